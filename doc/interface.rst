@@ -1,0 +1,274 @@
+Auklet-RLM interface
+====================
+
+This page gives what is seen at the ports and registers of ``auklet_rlm``. It is the
+reference for the testbench and the reference model. Numbers are two's complement where
+a field is called signed. ``Qm.n`` means m integer and n fraction bits.
+
+Ports
+-----
+
+=================== ====== ===== ========== ================================================
+port                dir    width clock      meaning
+=================== ====== ===== ========== ================================================
+clk_smp             in     1                983.04 MHz front-end clock
+rst_smp_n           in     1     async      reset of the clk_smp domain, active low
+fe_valid            in     1     clk_smp    a tap beat is present
+fe_stream           in     3     clk_smp    bit 2 group, bits 1:0 antenna
+fe_data             in     32    clk_smp    I in bits 31:16, Q in bits 15:0, signed
+win_strobe          out    2     clk_smp    one cycle when the group's window opens
+clk_dsp             in     1                1.125 GHz datapath clock
+rst_dsp_n           in     1     async      reset of the clk_dsp domain, active low
+eph_valid           in     1     clk_dsp    east load beat present
+eph_first           in     1     clk_dsp    the beat is a frame header
+eph_data            in     64    clk_dsp    header or data word
+eph_ready           out    1     clk_dsp    the beat is taken in this cycle
+rpt_valid           out    1     clk_dsp    a report is offered
+rpt_data            out    64    clk_dsp    report word
+rpt_ready           in     1     clk_dsp    the report is taken in this cycle
+clk_ring            in     1                200 MHz register ring clock
+rst_ring_n          in     1     async      reset of the ring node, active low
+ring_in_valid       in     1     clk_ring   a ring byte is present
+ring_in_data        in     8     clk_ring   ring byte
+ring_out_valid      out    1     clk_ring   forwarded byte present
+ring_out_data       out    8     clk_ring   forwarded byte
+tck_scan            in     1                100 MHz test clock
+test_mode           in     1     static     test modes when high
+scan_en             in     1     tck_scan   scan shift when high
+test_pulses         in     1     static     0: one capture pulse, 1: two
+scan_in             in     8     tck_scan   chain inputs
+scan_out            out    8     tck_scan   chain outputs, 0 while test_mode is low
+=================== ====== ===== ========== ================================================
+
+A beat, a report or an east-port word is transferred in a cycle in which both valid and
+ready are high. Every output comes from a register. While a domain is in reset its port
+transfers nothing: tap beats are dropped and ``win_strobe`` stays low; ``eph_ready`` and
+``rpt_valid`` stay low; the ring node drives ``ring_out_valid`` low.
+
+Front-end tap
+-------------
+
+Each beat carries one sample of one of eight streams. Stream number ``4 * group +
+antenna`` is ``fe_stream``. The block accepts a beat in every cycle. The front end must
+keep this order within a group: the antenna 0 beat of a sample comes before the beats of
+antennas 1 to 3 of that sample, and these come before the antenna 0 beat of the next
+sample. Groups may interleave freely.
+
+Sample count. Each group has a 32-bit sample count. The antenna 0 beat of the group's
+first sample after ``rst_smp_n`` is sample 0, and every further antenna 0 beat adds one.
+The count wraps at 2^32. Beats of antennas 1 to 3 belong to the sample of the last
+antenna 0 beat.
+
+Occasions. The ring configuration gives the reference sample ``REF`` of occasion 0 and
+the occasion period ``PERIOD`` in samples (at least 1,024). Occasion ``k`` has its
+boundary at sample ``REF + k * PERIOD``; a group reaches the boundary at the antenna 0
+beat whose count is at least that value. Occasion numbers are 8 bits and wrap; the
+ephemeris uses their low four bits. After ``rst_smp_n`` the time base is invalid, and the
+block places no window until the ring writes ``REF_HI`` again (a resent configuration does
+not count). A new ``REF_HI`` restarts the numbering at occasion 0.
+
+Window placement. Before boundary ``k`` the block holds, for each group, a prediction of
+the delay ``D`` (unsigned Q21.32 samples, counted from the boundary sample, wrapping at
+2^21) and its rate ``R`` (signed, 2^-32 samples per clk_smp cycle). ``D`` is loaded when
+the boundary beat is processed, and ``R`` is added to it in every following clk_smp cycle.
+The window opens at the first antenna 0 beat, from the boundary beat on, whose relative
+sample number ``n = count - boundary`` satisfies ``n + 64 >= floor(D)``, with ``D`` as it
+stands in the cycle in which that beat is processed. The opening is decided once for the
+group and holds for all four antennas: antenna 0 takes its opening beat and the next 511,
+antennas 1 to 3 take their next 512 beats. The block latches the window offset
+``D - 64 - n`` as signed Q8.16 (the fraction truncated, saturated to the range -128 to
+127.99998). ``win_strobe[group]`` is high for one cycle, three clk_smp cycles after the
+opening beat was at the port (input register, compare, strobe register). A beat that the
+port receives in cycle t is processed, for ``D``, in cycle t + 2, so the ``D`` used for a
+beat at port cycle t is ``D_pred + R * (t - t_boundary)`` where ``t_boundary`` is the port
+cycle of the boundary beat.
+
+An occasion is missed for a group when its boundary passes while the group holds its
+prediction but its buffers are still in use, or when the next boundary arrives before the
+group's four windows are full. A boundary that passes while the group holds no prediction
+for it is skipped without a report.
+
+East port
+---------
+
+Loads come in frames. A header beat (``eph_first`` high) starts a frame and cuts any
+unfinished one, whose words already written stay. Data beats write consecutive words.
+
+============ ============================================================
+header bits  meaning
+============ ============================================================
+63:60        target: 0 ephemeris, 1 replica of cells 0 to 3, 2 replica of cells 4 to 7; others drop the frame's data beats
+24:16        word count, 1 to 256 (0 means 256)
+7:0          first address; addresses wrap at 256
+============ ============================================================
+
+A data beat outside a frame is taken and dropped. After ``rst_dsp_n`` the loader drops
+every beat up to the next header. ``eph_ready`` is low during reset and in a cycle in which
+a data beat's memory is read by the datapath. A write waits while the datapath reads: a
+datapath read and a port write of the same word in the same cycle return the old word,
+and every later read returns the new one. Headers and dropped beats are always ready
+outside reset.
+
+Ephemeris memory, 256 words. Address ``32 * cell + 2 * occasion + word``.
+
+====== ========= ================================================================
+word   bits      field
+====== ========= ================================================================
+0      31:0      delay, unsigned Q21.11 samples from the boundary sample
+0      63:32     delay rate, signed, 2^-32 samples per clk_smp cycle
+1      31:0      Doppler, signed, 2^-32 cycles per sample
+1      63:32     Doppler rate, signed, 2^-48 cycles per sample per sample
+====== ========= ================================================================
+
+A cell's ephemeris counts as valid once a frame has written word 0 of any of its
+occasions after ``rst_dsp_n``.
+
+Replica memories. Cell ``c`` lies in replica memory ``c / 4`` at addresses ``64 * (c mod
+4)`` to ``64 * (c mod 4) + 63``. Sample ``n`` (0 to 255) of the pilot is in word ``n / 4``,
+bits ``16 * (n mod 4) + 15`` down to ``16 * (n mod 4)``, as signed 8-bit I (high byte) and
+Q (low byte).
+
+Reports
+-------
+
+One 64-bit beat for each enabled cell of a group and occasion, in rising cell order.
+
+====== ===================================================================
+bits   field
+====== ===================================================================
+63     group
+62:60  cell
+59:52  occasion number
+51     missed: the occasion was not measured; SINR and error are 0
+50     edge: the peak is at lag 0 or 127, so it is not interpolated
+49     out of range: the cell's expected lag lies outside 0 to 127
+48     measured
+47:32  SINR, unsigned Q8.8, saturated at 0xFFFF
+31:0   timing error, signed Q16.16 samples
+====== ===================================================================
+
+Groups are served in the order in which their windows became full (group 0 first when both
+fill in one cycle). While ``rpt_ready`` is low the datapath stops after its current
+antenna, the group's buffers stay in use, and later occasions of that group are missed
+and reported as such once reports flow again.
+
+Datapath arithmetic
+-------------------
+
+The reference model follows these rules bit for bit.
+
+Cell offset. For a cell ``c`` of group ``g`` with reference cell ``r`` at occasion ``k``,
+``delta = delay[c][k] - delay[r][k]`` (signed Q21.11). ``shift = min(max(floor(delta), 0),
+129)``. The cell's bias is ``bias = offset + delta - shift`` in Q8.16 (``delta`` moved to
+16 fraction bits), where ``offset`` is the group's window offset. The cell's expected lag
+is ``64 + bias``; the out-of-range flag is set when its integer part is below 0 or above
+127.
+
+Derotation. For antenna ``a`` the correlator reads window samples ``x[m] =
+window[shift + m]`` for ``m = 0, 1, ...``. The NCO state at ``m = 0`` is phase 0 and
+frequency ``F = doppler * 2^16`` (48 bits). For each following sample ``phase += F >>
+16`` (32 bits, wrapping) and then ``F += sign_extend(doppler_rate)`` (48 bits, wrapping),
+both after derotating sample m. The sine and cosine come from the top 10 phase bits
+``p``: quadrant ``q = p[9:8]``, index ``i = p[7:0]``, table ``T[i] = round(32767 *
+sin(2 * pi * (i + 0.5) / 1024))``; ``sin = T[i], T[255 - i], -T[i], -T[255 - i]`` for
+q = 0 to 3, and ``cos`` is ``sin`` of ``p + 256``. The derotated sample, 17-bit signed,
+is ``yi = (xi * cos + xq * sin + 2^14) >>> 15`` and ``yq = (xq * cos - xi * sin + 2^14)
+>>> 15``.
+
+Correlation. Pass ``p`` (0 to ``ceil(128 / LAG_LANES) - 1``) gives lane ``j`` the lag
+``L = LAG_LANES * p + j`` and ``acc[L] = sum over n = 0..255 of y[L + n] * conj(r[n])``,
+with 34-bit I and Q: ``acc_i += yi * ri + yq * rq``, ``acc_q += yq * ri - yi * rq``.
+Lags of 128 and above are dropped.
+
+Energy. ``e[L] = (acc_i >>> 6)^2 + (acc_q >>> 6)^2`` for each antenna, and ``E[L]`` is the
+sum over the four antennas (58 bits).
+
+Peak and noise. ``P`` is the lowest lag with the largest ``E``. The noise sum is the sum
+of ``E`` over lags with ``|L - P| > 2``, and ``N`` is the number of those lags.
+``SINR = min(floor(E[P] * N * 256 / noise_sum), 0xFFFF)``, and 0xFFFF when the noise sum
+is 0.
+
+Interpolation. At ``P = 0`` or ``P = 127`` the fraction is 0 and the edge flag is set.
+Otherwise with ``em = E[P-1]``, ``ep = E[P+1]``, ``num = ep - em`` and ``den = 2 * E[P] -
+em - ep``: the fraction is 0 when ``den`` is 0, else ``sign(num) * min(floor(|num| *
+2^15 / den), 2^15)`` in units of 2^-16 samples.
+
+Timing error. ``error = P * 2^16 + fraction - 64 * 2^16 - bias`` (Q16.16, bias sign
+extended).
+
+Loop filter. After a group's occasion, when ``LOOP_GAIN`` bit 15 is set and the
+reference cell was measured in it, is not out of range and has ``SINR >= LOOP_THRESH``:
+``Cd += (error * 2^16) >>> kp`` (53 bits, wrapping) and ``Cr += (error * 2^16) >>> ki``
+(32 bits, wrapping), with the product sign extended before the shift. Both start at 0
+after ``rst_dsp_n``.
+
+Prediction. For occasion ``k`` of group ``g`` with reference cell ``r``: ``D = delay[r][k]
+* 2^21 + Cd`` (53 bits, wrapping) and ``R = delay_rate[r][k] + Cr`` (32 bits, wrapping).
+The sequencer sends it when the group's reference cell is enabled and its ephemeris is
+valid, the placer asks for occasion k, and the group's earlier occasion has been
+reported. The placer takes it only if boundary k has not passed.
+
+Register ring
+-------------
+
+The ring carries frames of four bytes in consecutive cycles with ``ring_in_valid`` high.
+A cycle with ``ring_in_valid`` low ends any partial frame, which is forwarded as it came
+and has no effect. Every byte is forwarded one clk_ring cycle later.
+
+======== ==================================================================
+byte     meaning
+======== ==================================================================
+0        bits 7:6 operation (0 write, 1 read, 2 read response, 3 none), bits 5:0 node (this block: 0x2A)
+1        register address
+2        data bits 15:8
+3        data bits 7:0
+======== ==================================================================
+
+A write to this node takes effect and is forwarded unchanged. A read to this node is
+forwarded as a read response with bytes 2 and 3 replaced by the register. Frames for other
+nodes and responses pass unchanged.
+
+======== =========== ====== ======== ===================================================
+address  name        access reset    fields
+======== =========== ====== ======== ===================================================
+0x00     ID          RO     0xA7C1   block identifier
+0x01     CELL_EN     RW     0x0000   bit c enables cell c
+0x02     CELL_GROUP  RW     0x00F0   bit c gives the group of cell c
+0x03     REF_CELL    RW     0x0040   bits 2:0 reference cell of group 0, bits 6:4 of group 1
+0x04     LOOP_GAIN   RW     0x0000   bits 3:0 kp, bits 9:4 ki, bit 15 loop enable
+0x05     LOOP_THRESH RW     0x0000   SINR threshold, Q8.8
+0x06     REF_LO      RW     0x0000   reference sample bits 15:0
+0x07     REF_HI      RW     0x0000   reference sample bits 31:16; a write starts a new time base
+0x08     PERIOD_LO   RW     0x0000   occasion period bits 15:0
+0x09     PERIOD_HI   RW     0x0000   occasion period bits 23:16 in bits 7:0
+0x10     STATUS      RO     0x0000   bit 0 time base valid, bits 2:1 windows open, bits 4:3 buffers in use, bit 5 datapath busy
+0x11     COUNT0_LO   RO     0x0000   group 0 sample count bits 15:0, sampled with COUNT0_HI
+0x12     COUNT0_HI   RO     0x0000   bits 31:16
+0x13     REPORTS     RO     0x0000   reports sent, modulo 2^16
+======== =========== ====== ======== ===================================================
+
+Unlisted addresses read 0 and ignore writes. Registers 0x01 to 0x05 act in clk_dsp and
+0x06 to 0x09 in clk_smp. The ring node sends the whole configuration to a domain after
+each write and after that domain leaves reset. A write made while a transfer is in flight
+is sent in the next transfer, so the domain sees the last value written. Status values are
+at most a few microseconds old.
+
+Resets
+------
+
+Each reset must be low for at least 100 ns. A reset of one domain alone does this:
+
+* ``rst_smp_n``: the placer drops its windows and predictions and the time base becomes
+  invalid. The sequencer abandons the occasion it is processing and any occasion whose
+  windows were full; their remaining reports are lost, and the loop filter keeps its
+  state. Every buffer is free afterwards.
+* ``rst_dsp_n``: the sequencer, correlator and SINR unit restart; ephemeris validity, the
+  loop filter and the report counter clear; the memories keep their contents. The placer
+  drops its open windows and prediction, gets all buffers back and asks again for a
+  prediction. The ring node sends the configuration again.
+* ``rst_ring_n``: the configuration returns to its reset values, so no cell is enabled.
+  The datapath finishes the occasion it is processing with the configuration it holds,
+  and then the new configuration arrives. The sequencer takes the configuration at the start
+  of each occasion, so a change never splits one.
+
+A transfer in the first cycle after a reset ends is taken normally.

@@ -1,0 +1,10 @@
+// Simulation model of the kit's two-input AND
+module AND2x2_ASAP7_75t_R (
+    input  wire A,
+    input  wire B,
+    output wire Y
+);
+
+    assign Y = A & B;
+
+endmodule
