@@ -54,6 +54,9 @@ keep this order within a group: the antenna 0 beat of a sample comes before the 
 antennas 1 to 3 of that sample, and these come before the antenna 0 beat of the next
 sample. Groups may interleave freely.
 
+The front end must send every sample of every stream. The block counts samples from the
+beats, so a gap in a stream shifts every later boundary of its group.
+
 Sample count. Each group has a 32-bit sample count. The antenna 0 beat of the group's
 first sample after ``rst_smp_n`` is sample 0, and every further antenna 0 beat adds one.
 The count wraps at 2^32. Beats of antennas 1 to 3 belong to the sample of the last
@@ -61,11 +64,19 @@ antenna 0 beat.
 
 Occasions. The ring configuration gives the reference sample ``REF`` of occasion 0 and
 the occasion period ``PERIOD`` in samples (at least 1,024). Occasion ``k`` has its
-boundary at sample ``REF + k * PERIOD``; a group reaches the boundary at the antenna 0
-beat whose count is at least that value. Occasion numbers are 8 bits and wrap; the
-ephemeris uses their low four bits. After ``rst_smp_n`` the time base is invalid, and the
-block places no window until the ring writes ``REF_HI`` again (a resent configuration does
-not count). A new ``REF_HI`` restarts the numbering at occasion 0.
+boundary at sample ``REF + k * PERIOD`` (modulo 2^32); a group reaches the boundary at the
+antenna 0 beat whose count lies at or past it, that is, when ``count - boundary`` modulo 2^32
+is below 2^31. Occasion numbers are 8 bits and wrap; the ephemeris uses their low four
+bits. After ``rst_smp_n`` the time base is invalid, and the block places no window until the
+ring writes ``REF_HI`` again after the reset has ended (a resent configuration, or a write
+made while clk_smp was in reset, does not count). A new ``REF_HI`` restarts the numbering
+at occasion 0. Boundaries that have already passed when the time base becomes valid are
+skipped without reports, one for each clk_smp cycle, so the first occasion is the first
+boundary still ahead. ``REF_LO`` and ``PERIOD`` are used as they stand, so software changes
+the time base only while no cell is enabled; otherwise the occasion in progress ends as its
+windows allow. ``PERIOD`` below 1,024 is not allowed, and every occasion is measured only
+when ``PERIOD`` exceeds ``max(floor(D) - 64, 0) + 512`` samples plus the processing time of
+the group's cells.
 
 Window placement. Before boundary ``k`` the block holds, for each group, a prediction of
 the delay ``D`` (unsigned Q21.32 samples, counted from the boundary sample, wrapping at
@@ -76,17 +87,20 @@ sample number ``n = count - boundary`` satisfies ``n + 64 >= floor(D)``, with ``
 stands in the cycle in which that beat is processed. The opening is decided once for the
 group and holds for all four antennas: antenna 0 takes its opening beat and the next 511,
 antennas 1 to 3 take their next 512 beats. The block latches the window offset
-``D - 64 - n`` as signed Q8.16 (the fraction truncated, saturated to the range -128 to
-127.99998). ``win_strobe[group]`` is high for one cycle, three clk_smp cycles after the
+``D - 64 - n`` as signed Q8.16 (rounded down, so -0.00001 becomes -1/65536, and
+saturated to the range -128 to 127.99998). ``win_strobe[group]`` is high for one cycle, three clk_smp cycles after the
 opening beat was at the port (input register, compare, strobe register). A beat that the
 port receives in cycle t is processed, for ``D``, in cycle t + 2, so the ``D`` used for a
 beat at port cycle t is ``D_pred + R * (t - t_boundary)`` where ``t_boundary`` is the port
 cycle of the boundary beat.
 
-An occasion is missed for a group when its boundary passes while the group holds its
-prediction but its buffers are still in use, or when the next boundary arrives before the
-group's four windows are full. A boundary that passes while the group holds no prediction
-for it is skipped without a report.
+An occasion is missed for a group when its boundary passes while the group has asked for
+its prediction and holds none, when it passes while the group holds its prediction but its
+buffers are still in use, or when the next boundary arrives before the group's four windows
+are full. The placer then asks for the next occasion. A missed occasion gives one report
+with the missed bit for each enabled cell of the group, provided that the group's reference
+cell is enabled and its ephemeris valid when the sequencer takes the missed message;
+otherwise (the prediction could not have been made) it gives no report.
 
 East port
 ---------
@@ -98,7 +112,7 @@ unfinished one, whose words already written stay. Data beats write consecutive w
 header bits  meaning
 ============ ============================================================
 63:60        target: 0 ephemeris, 1 replica of cells 0 to 3, 2 replica of cells 4 to 7; others drop the frame's data beats
-24:16        word count, 1 to 256 (0 means 256)
+24:16        word count; 0 means 256, and values above 256 are taken modulo 256
 7:0          first address; addresses wrap at 256
 ============ ============================================================
 
@@ -147,10 +161,11 @@ bits   field
 31:0   timing error, signed Q16.16 samples
 ====== ===================================================================
 
-Groups are served in the order in which their windows became full (group 0 first when both
-fill in one cycle). While ``rpt_ready`` is low the datapath stops after its current
+Groups are served in the order in which their window-full messages reach clk_dsp (group 0
+first when both arrive in one cycle). While ``rpt_ready`` is low the datapath stops after its current
 antenna, the group's buffers stay in use, and later occasions of that group are missed
-and reported as such once reports flow again.
+and reported as such once reports flow again. A report already on offer stays on offer
+through any reset but ``rst_dsp_n``.
 
 Datapath arithmetic
 -------------------
@@ -158,11 +173,13 @@ Datapath arithmetic
 The reference model follows these rules bit for bit.
 
 Cell offset. For a cell ``c`` of group ``g`` with reference cell ``r`` at occasion ``k``,
-``delta = delay[c][k] - delay[r][k]`` (signed Q21.11). ``shift = min(max(floor(delta), 0),
-129)``. The cell's bias is ``bias = offset + delta - shift`` in Q8.16 (``delta`` moved to
-16 fraction bits), where ``offset`` is the group's window offset. The cell's expected lag
-is ``64 + bias``; the out-of-range flag is set when its integer part is below 0 or above
-127.
+``delta = delay[c][k] - delay[r][k]`` (signed, 33 bits, Q22.11). ``shift = min(max(floor(delta),
+0), 129)``. The cell's bias is ``bias = offset + delta - shift`` (``delta`` moved to 16
+fraction bits), where ``offset`` is the group's window offset, and is kept as a signed
+Q16.16 value modulo 2^32. The cell's expected lag is ``64 + offset + delta - shift``,
+evaluated exactly; the out-of-range flag is set when its integer part is below 0 or above
+127. The words of each cell are read when that cell is processed, so an ephemeris write
+after the prediction changes that cell's delta.
 
 Derotation. For antenna ``a`` the correlator reads window samples ``x[m] =
 window[shift + m]`` for ``m = 0, 1, ...``. The NCO state at ``m = 0`` is phase 0 and
@@ -193,20 +210,23 @@ Otherwise with ``em = E[P-1]``, ``ep = E[P+1]``, ``num = ep - em`` and ``den = 2
 em - ep``: the fraction is 0 when ``den`` is 0, else ``sign(num) * min(floor(|num| *
 2^15 / den), 2^15)`` in units of 2^-16 samples.
 
-Timing error. ``error = P * 2^16 + fraction - 64 * 2^16 - bias`` (Q16.16, bias sign
-extended).
+Timing error. ``error = P * 2^16 + fraction - 64 * 2^16 - bias`` (Q16.16, modulo 2^32).
 
 Loop filter. After a group's occasion, when ``LOOP_GAIN`` bit 15 is set and the
 reference cell was measured in it, is not out of range and has ``SINR >= LOOP_THRESH``:
 ``Cd += (error * 2^16) >>> kp`` (53 bits, wrapping) and ``Cr += (error * 2^16) >>> ki``
-(32 bits, wrapping), with the product sign extended before the shift. Both start at 0
-after ``rst_dsp_n``.
+(32 bits, wrapping), with the product sign extended before the shift. Each group has its own
+``Cd`` and ``Cr``, and both start at 0 after ``rst_dsp_n``. The update for occasion k is made
+before the prediction for the next occasion is sent.
 
 Prediction. For occasion ``k`` of group ``g`` with reference cell ``r``: ``D = delay[r][k]
-* 2^21 + Cd`` (53 bits, wrapping) and ``R = delay_rate[r][k] + Cr`` (32 bits, wrapping).
-The sequencer sends it when the group's reference cell is enabled and its ephemeris is
-valid, the placer asks for occasion k, and the group's earlier occasion has been
-reported. The placer takes it only if boundary k has not passed.
+* 2^21 + Cd``, limited to 0 when the sum is negative and to 2^53 - 1 when it is larger, and
+``R = delay_rate[r][k] + Cr`` (32 bits, wrapping). The sequencer sends it when the group's
+reference cell is enabled and its ephemeris is valid, the placer has asked for occasion k,
+and every window-full or missed message of that group that arrived before the request has
+been reported. The placer takes it only if boundary k has not passed. Software writes all
+16 occasions of a reference cell before it enables the cell, because the memories are not
+cleared and a cell counts as valid after its first word 0.
 
 Register ring
 -------------
@@ -247,16 +267,19 @@ address  name        access reset    fields
 0x13     REPORTS     RO     0x0000   reports sent, modulo 2^16
 ======== =========== ====== ======== ===================================================
 
-Unlisted addresses read 0 and ignore writes. Registers 0x01 to 0x05 act in clk_dsp and
+Unlisted addresses and unused bits read 0, and writes to them are ignored. Registers 0x01 to 0x05 act in clk_dsp and
 0x06 to 0x09 in clk_smp. The ring node sends the whole configuration to a domain after
-each write and after that domain leaves reset. A write made while a transfer is in flight
+each write, after that domain leaves reset, and after its own reset (the reset values). A write made while a transfer is in flight
 is sent in the next transfer, so the domain sees the last value written. Status values are
 at most a few microseconds old.
 
 Resets
 ------
 
-Each reset must be low for at least 100 ns. A reset of one domain alone does this:
+Each reset must be low for at least 100 ns, and every clock must run while any reset is
+low. A domain leaves reset on the fourth rising edge of its clock after its reset pin rises
+(three synchronizer stages), and a transfer from that edge on is taken normally. A reset
+of one domain alone does this:
 
 * ``rst_smp_n``: the placer drops its windows and predictions and the time base becomes
   invalid. The sequencer abandons the occasion it is processing and any occasion whose
@@ -271,4 +294,3 @@ Each reset must be low for at least 100 ns. A reset of one domain alone does thi
   and then the new configuration arrives. The sequencer takes the configuration at the start
   of each occasion, so a change never splits one.
 
-A transfer in the first cycle after a reset ends is taken normally.

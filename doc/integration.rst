@@ -1,0 +1,140 @@
+Auklet-RLM integration notes
+============================
+
+``auklet_rlm`` is delivered as a hard block for the modem's top level. It takes the
+front end's tap on its west edge, the ephemeris and replica loads and the reports on its
+east edge, the register ring on its north edge, and its datapath clock and test ports on
+its south edge. Its behaviour at the ports is specified in *Auklet-RLM interface*, and
+its floorplan, clocking and budgets in *Auklet-RLM specification*. This page lists what
+the top must provide and what it receives.
+
+Deliverables
+------------
+
+The Makefile builds every view from a clean checkout of the repository.
+
+=============== =============================================================================
+view            contents
+=============== =============================================================================
+GDS             the routed block, merged with the standard cells and the SRAM macros
+LEF abstract    outline, signal pins on M4 (west, east) and M5 (north, south), VDD and VSS
+                pins on M9, and obstructions on M1 to M9 outside the pins
+netlist         Verilog of the routed block, scan chains included
+SDC             one file for each mode: func, shift and capture
+Liberty         timing views of the routed block at SS, TT and FF
+SPEF            parasitics of the routed block at each corner, for flat timing of the top
+pin order       the west-edge pin order for the front end (below)
+=============== =============================================================================
+
+The Liberty views carry the block's clock insertion in each mode, which the top uses to
+balance the front end's clk_smp. Views that rest on the SRAM macros' typical-only models
+are estimates, and the timing through the macros carries a 10% derate.
+
+Ports by edge
+-------------
+
+============ ============================================ ========== =====================
+edge         interface                                    clock      delays outside
+============ ============================================ ========== =====================
+west         front-end tap (fe_valid, fe_stream,          clk_smp    661 ps in
+             fe_data)
+west         window strobes (win_strobe[1:0])             clk_smp    661 ps out
+west         clk_smp, rst_smp_n                           none
+east         east-port loads (eph_valid, eph_first,       clk_dsp    400 ps in, 356 ps out
+             eph_data in, eph_ready out)
+east         reports (rpt_valid, rpt_data out, rpt_ready  clk_dsp    400 ps in, 356 ps out
+             in)
+north        register ring (ring_in_*, ring_out_*),       clk_ring   2.5 ns both ways
+             clk_ring, rst_ring_n
+south        clk_dsp, rst_dsp_n, tck_scan, test_mode,     tck_scan   25% of 10 ns
+             scan_en, test_pulses, scan_in, scan_out
+============ ============================================ ========== =====================
+
+Delays count from the mean clock arrival at the block's registers. Every output comes
+from a register, and no input reaches an output without one. The exact pin positions
+follow from the placed block, and the floorplan's intent is in *Auklet-RLM
+specification*, section Pins.
+
+West-edge pin order. The front end sits across the die, and the top allows no retiming
+flop, so the front end's pins must follow the block's order. The order is written from
+the placed pins of each layout run by a script committed in the repository, never by
+hand, and is delivered with the other views. It lists every west-edge pin from south to
+north with its layer and its distance from the block's south-west corner.
+
+Clocks and resets
+-----------------
+
+============ =========== ================= ============================================
+clock        frequency   source            notes
+============ =========== ================= ============================================
+clk_dsp      1.125 GHz   modem PLL
+clk_smp      983.04 MHz  front end         balanced at the front end to the block's
+                                           mean insertion, in every mode
+clk_ring     200 MHz     ring              must run while any reset is low
+tck_scan     100 MHz     test controller   may be stopped in func
+============ =========== ================= ============================================
+
+The four clocks are asynchronous to each other, and no phase relation between them is
+assumed. Insertion inside the block is at most 350 ps from each clock pin in every mode.
+In capture each fast pulse is one high phase of its source clock, so clk_dsp and clk_smp
+should reach the block with a duty cycle near 50%.
+
+rst_dsp_n, rst_smp_n and rst_ring_n are active low and may be asserted and released at
+any time, alone or together, with no relation to any clock. Each must stay low for at
+least 100 ns, and clk_dsp, clk_smp and clk_ring must run throughout, because the block
+resets synchronously. The 100 ns holds for clk_ring at 39 MHz or faster. Each domain
+leaves reset three or four of its own cycles after its pin rises, because the reset
+passes a three-stage synchronizer, and its ports take no transfer until then. The front
+end should therefore start the tap no earlier than four clk_smp cycles after rst_smp_n
+rises. In capture the reset pins are held high.
+
+Front end
+---------
+
+The front end must keep the beat order given in *Auklet-RLM interface*, section
+Front-end tap. Within a group, the antenna 0 beat of a sample comes before the antenna 1
+to 3 beats of that sample, and these come before the antenna 0 beat of the next sample.
+Groups may interleave freely. Each group's sample count advances on its antenna 0 beats,
+not on time, so a sample that the front end does not send moves every later occasion
+boundary of that group by one sample.
+
+win_strobe of a group is high for one clk_smp cycle, exactly three cycles after the
+antenna 0 beat that opens the group's window was at the port. The window then takes
+the next 512 samples of each of the group's four antennas, so the front end must keep
+sending them.
+
+Power
+-----
+
+VDD and VSS are the block's M9 straps, which run the full height of the block, and the
+top connects to every one of them. The block's static IR drop is held within 3% of the
+supply per rail at SS (0.63 V, 100 C), counted from its M9 pins with 3 mW in each
+capture macro and 5 mW in each single-port macro. The drop in the top's grid up to those
+pins adds to it, so it must come out of the top's own share of the chip's budget. The
+plan estimates 88 mW, or 140 mA at 0.63 V. The power of the workload run on the routed
+block replaces that estimate.
+
+Test
+----
+
+============ ================================================================================
+port         use
+============ ================================================================================
+test_mode    static. 0 for functional operation, 1 for both test modes
+scan_en      1 in shift, 0 in capture
+test_pulses  static. 0 gives one capture pulse on each fast clock, 1 gives two
+scan_in      chain inputs, shifted on tck_scan
+scan_out     chain outputs, constant 0 while test_mode is low
+============ ================================================================================
+
+The block has eight chains, each within one clock domain: chains 0 to 5 in clk_dsp,
+chain 6 in clk_smp and chain 7 in clk_ring. Their lengths come with the netlist. Every
+scan flop has only an inverting output, so each stage inverts, and the expected data at
+scan_out must take each chain's parity into account. The SRAM macros are not in the
+chains.
+
+In shift every domain runs on tck_scan. For capture, scan_en falls while tck_scan is
+low. Each fast clock's controller then synchronizes the fall and releases its one or two
+pulses at the functional rate, while the ring domain captures on tck_scan. scan_en must
+stay low for at least one tck_scan period before it rises again, and the controllers
+return to tck_scan only after it has risen.

@@ -1,0 +1,646 @@
+Auklet-RLM specification
+========================
+
+Auklet-RLM is the radio link monitor of a satellite-capable 5G NR handset modem. It
+watches two cell groups, a terrestrial one and a satellite one, each received on four
+antennas. For every measurement occasion it cuts a 512-sample window out of each of the
+eight antenna streams, removes the predicted Doppler, correlates the window against the
+pilot of every enabled cell over 128 lags, and reports each cell's SINR and timing error.
+The timing error of each group's reference cell is fed back to the window placer, so the
+windows follow a satellite's delay as it drifts.
+
+The block is one level, ``auklet_rlm``, in ASAP7 at 1.125 GHz. It holds about 50,000
+standard cells and 20 SRAM macros. What is seen at its ports and registers is fixed by
+*Auklet-RLM interface*, and the ports between its units by *Auklet-RLM units*. This page
+explains how the block works and derives its sizes, budgets and floorplan.
+
+Operation
+---------
+
+Data flow
+~~~~~~~~~
+
+The front end sends at most one tap beat per clk_smp cycle. A beat is one 32-bit I/Q
+sample of one of the eight streams, with its stream number. The eight streams run at 7.68 Msps each, so
+the tap carries 61.44 Mbeats/s, one beat every 16 clk_smp cycles on average (983.04 MHz
+is 128 x 7.68 MHz). The block takes a beat in every cycle, so a testbench can fill
+windows back to back.
+
+The window placer runs in clk_smp. It counts each group's samples, keeps each group's
+predicted delay ``D`` by adding the delay rate ``R`` in every cycle, and decides when the
+group's four windows open. It writes the window samples into sixteen two-clock 128x64
+macros, two per stream, over one shared write bus.
+
+Everything after the capture macros runs in clk_dsp. The window reader reads one sample
+per cycle from the selected stream's macros. The derotator inside the correlator removes
+the predicted Doppler ramp, and ``LAG_LANES`` lag lanes correlate the result against the
+cell's pilot replica. The SINR unit turns each lag's correlation into an energy, sums
+the four antennas, finds the peak and computes SINR and the interpolated peak position.
+The sequencer loads the ephemeris and replica memories from the east port, schedules
+cells and occasions, formats the reports and runs each group's loop filter.
+
+The register ring runs in clk_ring. It holds the configuration and sends a copy of it to
+each of the two fast domains.
+
+One occasion
+~~~~~~~~~~~~
+
+We follow group 1 through occasion 3, with the ring set to ``REF`` = 1,000,000 and
+``PERIOD`` = 153,600 samples (20 ms). Boundary 3 is then sample 1,460,800 of the group's
+sample count. Cell 4 is the group's reference cell, and we take ``R`` = 0 to keep the
+numbers round.
+
+1. Prediction. After the window of occasion 2 is full, the placer asks for occasion 3.
+   The sequencer reads cell 4's delay and delay rate for occasion 3 from the ephemeris
+   memory, adds the group's loop corrections, and sends ``D`` = 1,000.6 samples with the
+   occasion number. The placer keeps it until boundary 3 and loads it there.
+
+2. Window. The window opens at the first antenna 0 beat for which ``n + 64 >= floor(D)``,
+   where ``n`` counts samples from the boundary. Here that is ``n`` = 936. The decision is
+   made once, at the antenna 0 beat, and holds for all four antennas. The placer keeps
+   the window offset ``D - 64 - n`` = 0.6 and raises ``win_strobe[1]`` three clk_smp
+   cycles after the opening beat was at the port.
+
+3. Capture. Each antenna's next 512 samples (relative samples 936 to 1,447) are written
+   into that stream's two macros. When all four are full, the placer sends a FULL message
+   with the offset.
+
+4. Correlation. The sequencer handles the group's enabled cells in rising order, four
+   antenna commands per cell. A pilot that arrives exactly at 1,000.6 samples sits 64.6
+   samples into the window. For a cell whose predicted delay is 20 samples after the
+   reference cell's, the reader starts 20 samples later into the window, so the pilot
+   again appears near lag 64.6. Each cell takes 16 passes per antenna at 8 lanes.
+
+5. SINR. After antenna 3 of a cell the SINR unit finds the peak lag (65 here, the lag
+   nearest 64.6), the noise floor away from it, the SINR and the parabolic fraction
+   (about -0.4, limited to half a sample either way).
+
+6. Report. The sequencer subtracts 64 and the cell's bias (the window offset plus the
+   part of the cell's delay difference that the read start did not remove) and sends one
+   64-bit report per cell. A perfect prediction gives a timing error of 0.
+
+7. Loop filter. After the group's last report the reference cell's timing error, if the
+   cell was measured with enough SINR, updates the group's delay and rate corrections.
+   The sequencer then releases the group's four buffers, and the next prediction carries
+   the updated correction.
+
+The formats, the rules for missed and skipped occasions, and every arithmetic step are
+given in *Auklet-RLM interface*, sections Window placement, Reports and Datapath
+arithmetic.
+
+Units
+-----
+
+*Auklet-RLM units* fixes the hierarchy and the ports between units. The cell counts below
+are the plan's estimates, to be replaced by the first synthesis.
+
+===================== ========= ========================================== =================
+instance              clock     memories                                   cells (estimate)
+===================== ========= ========================================== =================
+u_placer              clk_smp   none                                       4,000
+u_capture_west, _east both      8 capture macros each                      1,000 together
+u_window_reader       clk_dsp   none                                       2,000
+u_correlator          clk_dsp   2 replica macros                           30,000 at 8 lanes
+u_sinr_unit           clk_dsp   energy macro                               6,000
+u_sequencer           clk_dsp   ephemeris macro                            5,000
+u_ring_node           clk_ring  none                                       2,000
+u_clock_control       each      none                                       300
+===================== ========= ========================================== =================
+
+The correlator count holds the derotator (about 6,000) and 3,000 cells a lane.
+``LAG_LANES`` is the only sizing parameter. It is 8 in the plan and may be set from 6 to
+12 after the first synthesis to come nearest 50,000 cells, with throughput in proportion.
+
+Arithmetic
+----------
+
+The bit-exact rules are in *Auklet-RLM interface*, section Datapath arithmetic. This
+section shows where the widths come from.
+
+================== ===================== =============================================
+quantity           format                width
+================== ===================== =============================================
+tap sample         16-bit I and Q        the front end's format
+derotated sample   17-bit I and Q        16 bits grow by up to sqrt(2)
+replica sample     8-bit I and Q         the east-port format
+lane accumulator   34-bit I and Q        17 + 8 + 1 + 8
+energy             58 bits unsigned      28-bit values squared, two parts, four antennas
+delay ``D``        unsigned Q21.32       273 ms of range, 2^-32 sample steps
+delay rate ``R``   signed 32 bits        2^-32 samples a cycle, 0.23 samples/s a step
+window offset      signed Q8.16          -128 to just under +128 samples
+timing error       signed Q16.16         reports
+SINR               unsigned Q8.8         reports, saturated at 0xFFFF
+================== ===================== =============================================
+
+Derotator output. A rotation can turn a sample's full amplitude onto one axis, so a
+16-bit input can grow by sqrt(2). The largest output is about 32,768 x sqrt(2) = 46,341,
+which needs 17 bits. For example, (30,000, -30,000) at phase word 896 (315 degrees) gives
+I = 42,426, which a 16-bit lane would wrap to -23,110.
+
+Lane accumulator. A 17-bit by 8-bit product needs 25 bits, because (-65,536) x (-128) =
+2^23. Each I or Q term adds two products, one more bit. A pass sums 256 terms, eight more
+bits, so the accumulators are 17 + 8 + 1 + 8 = 34 bits. With the derotator's real range
+(46,341 at most) the sums stay under 2^32, so the top bit is margin.
+
+Energy. Each accumulator is shifted right by 6 to 28 bits. The square of -2^27 is 2^54,
+which needs 55 bits, I squared plus Q squared needs 56, and the sum over four antennas 58.
+One energy word fits one 64-bit word of the energy memory. The SINR divider then works on
+a 58-bit noise sum and a dividend of at most 58 + 7 + 8 = 73 bits (``E[P] x N x 256``
+with ``N`` at most 125).
+
+Delay. ``D`` counts samples from the occasion's boundary sample. A LEO link at 10 degrees
+elevation has about 10.4 ms of delay, 80,207 samples at 7.68 Msps, which is more than
+2^16. 21 integer bits give 2^21 samples, 273 ms, which also leaves room for a prediction
+far from the boundary. 32 fraction bits match the rate. One step of ``R`` is 2^-32
+samples per clk_smp cycle, which is 983.04 MHz x 2^-32 = 0.23 samples/s, or 0.03 ppm of
+the sample rate. Over a 20 ms occasion one step of rate moves ``D`` by 0.005 samples.
+The ephemeris gives the delay in Q21.11, which the sequencer moves up by 21 bits.
+
+Occasion and throughput budget
+------------------------------
+
+A cell is four antennas. Each antenna needs ``ceil(128 / LAG_LANES)`` passes of 256
+cycles, and the first pass of each antenna first loads the lane delay line, which takes
+``LAG_LANES`` cycles. A cell therefore takes
+
+    cycles per cell = 4 x 256 x ceil(128 / LAG_LANES) + 4 x LAG_LANES
+
+At 8 lanes that is 4 x 256 x 16 + 32 = 16,416 cycles, 14.6 us at 1.125 GHz.
+
+The limit is set per pass, because the cell time scales with the pass count. The
+workload run reports ``cell_cycles``, the average clk_dsp cycles per processed cell in
+steady state, and ``lag_passes``, which is ``ceil(128 / LAG_LANES)``. Their ratio must
+be at most 1,050. The best possible ratio is 4 x 256 = 1,024, so 26 cycles per pass, or
+2.5%, are left for the preload, the gap between cells and the sequencer's own work.
+
+============ ====== ================ ================== ===============================
+lane count   passes cycles at limit  ideal plus preload left for gaps between cells
+============ ====== ================ ================== ===============================
+6            22     23,100           22,552             548
+8            16     16,800           16,416             384
+12           11     11,550           11,312             238
+============ ====== ================ ================== ===============================
+
+Passes run back to back. While pass ``p`` runs, the first ``LAG_LANES`` samples of pass
+``p + 1`` are caught in a shadow bank as they go by, and the derotated stream restarts
+``256 - LAG_LANES`` samples back (248 at 8 lanes). The NCO saves its phase and frequency
+at the restart sample and reloads them. The next antenna's command is queued while the
+current one runs, so antennas follow each other with no gap beyond the preload. The SINR
+unit's divider and interpolation for one cell overlap the next cell's first passes.
+Where ``LAG_LANES`` does not divide 128, the lanes of the last pass that fall beyond lag
+127 are kept out of the energy writes and the peak search.
+
+Occasions. For every occasion of a group to be measured, the group's window must be full
+and its cells processed before the next boundary, together with any work of the other
+group queued ahead of it. At 8 lanes all eight cells take at most 8 x 16,800 =
+134,400 cycles, 119.5 us or 918 samples. The window is full
+``max(floor(D) - 64, 0) + 512`` samples after the boundary. So, in samples,
+
+    PERIOD > max(floor(D) - 64, 0) + 512 + 918 + a few samples for the handshakes
+
+With a prediction near the boundary (``D`` around 64) that is about 1,440 samples, or
+190 us. *Auklet-RLM interface* allows periods from 1,024 samples, so a shorter period
+is legal, and then some occasions are missed or skipped as its section Window placement
+describes. The host places ``REF`` so that ``D`` stays small, and reloads each ephemeris
+entry within 16 occasions, because the memory holds 16.
+
+Clocks and modes
+----------------
+
+========= ======== ============ ============== ===========================================
+clock     port     period       uncertainty    registers
+========= ======== ============ ============== ===========================================
+clk_dsp   clk_dsp  888.889 ps   27 ps          sequencer, correlator, SINR unit, reader,
+                                               capture read ports
+clk_smp   clk_smp  1017.253 ps  30 ps          placer, capture channel write side,
+                                               capture write ports
+clk_ring  clk_ring 5 ns         150 ps         ring node
+tck_scan  tck_scan 10 ns        300 ps         scan shift in every domain, ring in test
+========= ======== ============ ============== ===========================================
+
+The four clocks are asynchronous to each other. The uncertainty column is for setup, and
+hold uncertainty is 8 ps for all. Setup
+is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
+
+=========== ========= ======= ============================================================
+mode        test_mode scan_en clocks on the trees
+=========== ========= ======= ============================================================
+func        0         0       clk_dsp, clk_smp and clk_ring, each on its own tree
+shift       1         1       tck_scan on all three trees
+capture     1         0       one or two pulses of clk_dsp and clk_smp, tck_scan on the ring
+=========== ========= ======= ============================================================
+
+Clock controllers. clk_dsp and clk_smp each pass through an on-chip clock controller at
+the root of their tree, inside ``u_clock_control``.
+
+* With test_mode low, the fast clock reaches the tree through a static multiplexer whose
+  select is test_mode. That path depends on no register and not on tck_scan, so the block
+  runs and leaves reset with tck_scan stopped.
+* With test_mode high and scan_en high, tck_scan reaches the tree through a latch-based
+  clock gate whose enable is scan_en.
+* When scan_en falls, the controller synchronizes the fall into the fast domain. Once the
+  tck_scan gate has closed, a second latch-based gate on the fast clock opens for exactly
+  one pulse (test_pulses low) or two (test_pulses high), counted by a small counter that
+  runs on the ungated fast clock. The gate then holds the output low.
+* The controller returns to tck_scan only after scan_en rises. No slow edge can reach a
+  fast tree during capture.
+
+Both gates open and close only while their own clock is low, and their enables are never
+high together, so every pulse is a whole high phase of its source clock. The controller
+simulation checks exactly the programmed pulse count at full rate and no pulse shorter
+than 45% of its period at either switch.
+
+Ring clock. The ring domain takes clk_ring in func and tck_scan in both test modes,
+through a static ``clock_mux`` on test_mode placed under the north edge.
+
+Case analysis. Each mode fixes test_mode and scan_en by case analysis, and also fixes the
+controllers' gate enables, so that no tree carries two clocks in one mode. In func the
+multiplexers select the fast clocks. In shift the pulse gates are held closed, and in
+capture the tck_scan gates are held closed, so capture is timed with the fast clocks at
+their functional periods. test_pulses is static and is not fixed, because both counts
+must work.
+
+Crossings. The block has these crossings.
+
+================= =============================================== ===========================
+from, to          what crosses                                    scheme
+================= =============================================== ===========================
+clk_smp, clk_dsp  NEED, FULL and MISSED messages with the offset  toggle handshake, data held
+clk_dsp, clk_smp  predictions, buffer releases                    toggle handshake, data held
+clk_ring, fast    configuration                                   held registers and a
+                                                                  synchronized update toggle
+fast, clk_ring    status                                          as the configuration
+clk_smp, clk_dsp  window samples, through the capture macros      ordered by the handshakes
+pins, every       rst_dsp_n, rst_smp_n, rst_ring_n                three-stage synchronizers
+================= =============================================== ===========================
+
+Handshake requests and acknowledges pass two-stage synchronizers. The data beside a
+request is held by the sender until the acknowledge returns, so its paths are bounded by
+``set_max_delay -ignore_clock_latency`` of the faster clock's period, with
+``set_false_path -hold``. The FULL message orders every write of a buffer before its
+first read, and the release orders every read before the next occasion's first write.
+
+Resets
+------
+
+rst_dsp_n, rst_smp_n and rst_ring_n are asynchronous and active low, and each belongs to
+one domain. No ASAP7 scan flop has an asynchronous reset, so each reset passes a
+three-stage synchronizer in every domain and is used synchronously. Each domain gets its
+own reset and the other two resets, which clear that domain's half of every handshake it
+shares with them. A reset of one domain alone thus leaves no crossing half done.
+
+What each reset alone does at the ports is stated in *Auklet-RLM interface*, section
+Resets. Inside the block that works out as follows.
+
+=========== ======================================== ===========================================
+reset       in its own domain                        in the other domains
+=========== ======================================== ===========================================
+rst_smp_n   the placer drops windows, predictions    the sequencer aborts the correlator and
+            and the time base, and restarts the      SINR unit and drops the occasion in work
+            sample counts                            and any full one. The ring node resends
+                                                     the configuration after the release
+rst_dsp_n   sequencer, reader, correlator and SINR   the placer drops its open windows and
+            unit restart. Ephemeris validity, loop   prediction, frees every buffer and asks
+            corrections and the report counter       for a prediction again. The ring node
+            clear. The memories keep their contents  resends the configuration
+rst_ring_n  the registers return to their reset      the dsp and smp copies of the
+            values                                   configuration are kept until the new one
+                                                     arrives. The sequencer takes it at the
+                                                     start of the next occasion
+=========== ======================================== ===========================================
+
+Minimum length. The specification asks for each reset to be low for at least 100 ns. We
+derive the length that the logic needs, from the synchronizers of every domain that the
+reset reaches and the handshakes that it clears.
+
+A reset must be seen by every domain, and must clear both halves of every handshake it
+touches before either half samples the other again. Take a handshake between domain X
+(period ``T_X``) and domain Y (period ``T_Y``), and a reset of length ``L``.
+
+* The first synchronizer stage in X takes the low level at the first clock edge after
+  the fall, or at the second if the first sample goes metastable, so within ``T_X``. Two
+  stages later the reset is asserted, and X's half is cleared at the edge after that,
+  within ``4 T_X`` of the fall.
+* On release, Y's first stage may take the high level as early as the first edge after
+  the rise.
+  Y's reset rises two edges later, and Y's handshake synchronizer samples X's toggle at
+  the next edge, no earlier than ``3 T_Y`` after the rise.
+* X's cleared toggle must be settled by then, so
+  ``L > 4 T_X - 3 T_Y + t_flop``, where ``t_flop`` (clock to output, setup and the two
+  sampling apertures) is about 0.1 ns.
+
+The handshake synchronizers are cleared by the same reset, so a transfer in flight does
+not have to finish during the reset. The round trip of a handshake (about ``3 T_X +
+3 T_Y``, 18 ns between clk_ring and clk_dsp) therefore adds nothing to the length. It
+only delays the configuration that the ring node sends after the release.
+
+========== ===================== =========== =============================================
+reset      handshakes it clears  worst pair  minimum length
+========== ===================== =========== =============================================
+rst_dsp_n  ring and dsp, smp     X ring,     4 x 5 - 3 x 0.889 + 0.1 = 17.4 ns
+           and dsp               Y dsp
+rst_smp_n  ring and smp, smp     X ring,     4 x 5 - 3 x 1.017 + 0.1 = 17.0 ns
+           and dsp               Y smp
+rst_ring_n ring and dsp, ring    X ring,     4 x 5 - 3 x 0.889 + 0.1 = 17.4 ns
+           and smp               Y dsp
+========== ===================== =========== =============================================
+
+Every domain also needs at least one cycle of reset, ``L > T_X + t_flop``, which is
+5.1 ns for clk_ring and is covered above. The logic thus needs 17.4 ns, and the 100 ns of
+the specification leaves a factor of 5.7. Put the other way, 100 ns holds as long as
+clk_ring runs at 39 MHz or faster (``T_ring`` at most (100 - 0.1 + 3 x 0.889) / 4 =
+25.6 ns). The reset tests use 100 ns.
+
+These figures hold in func. In shift every tree runs on tck_scan, and the same formula
+gives 4 x 10 - 3 x 10 + 0.1 = 10.1 ns. In capture the fast trees get only one or two
+pulses, which cannot carry a reset through a three-stage synchronizer, so the reset pins
+are held high in capture and the reset state is loaded by shift. Every clock must run
+while a reset is low, because the reset acts only on clock edges.
+
+Timing plan
+-----------
+
+Ports. Port budgets count from the mean clock arrival at the block's registers and hold
+in all three modes. Input minimum delays are 0. Every input is driven by
+BUFx4_ASAP7_75t_R and every output drives 5 fF. Every output comes straight from a
+register, and no input reaches an output without passing one.
+
+================================== ======== =========== ============ ======== ==============
+ports                              period   outside     uncertainty  budget   after 5% OCV
+================================== ======== =========== ============ ======== ==============
+fe_valid, fe_stream, fe_data in    1017.3   661         30           326      310
+win_strobe out                     1017.3   661         30           326      310
+eph_valid, eph_first, eph_data,    888.9    400         27           462      440
+rpt_ready in
+eph_ready, rpt_valid, rpt_data out 888.9    356         27           506      482
+ring_in_*, ring_out_*              5000     2500        150          2350     2238
+scan_in, scan_en, scan_out         10000    2500        300          7200     6857
+================================== ======== =========== ============ ======== ==============
+
+All figures are in picoseconds. The budget is the period less the outside delay and the
+setup uncertainty, for example 1017.3 - 661 - 30 = 326 ps for the tap. The last column
+divides by 1.05 for the late derate on the path. The derate on the clock paths of the
+port register and of the mean-arrival reference costs 10% of their unshared part only,
+a few picoseconds where the port registers sit on short branches near the mean.
+
+The tap input registers therefore sit within a few micrometres of the west edge, behind
+one buffer at most, and the window strobe registers drive their pins directly. Because
+input minimum delays are 0, a tap register clocked later than the mean needs hold delay
+ahead of it, which the 310 ps can afford. The window strobe comes three clk_smp cycles
+after its opening beat (input register, compare, strobe register), within the
+specification's four.
+
+One-cycle loops. Two loops must close in one cycle, because drift is integrated every
+cycle. The placer's delay accumulator is a 53-bit add with a load multiplexer in clk_smp
+(987 ps after uncertainty). The NCO's phase (32 bits) and frequency (48 bits)
+accumulators close in clk_dsp (862 ps), with the save and reload multiplexer for the pass
+restart inside the loop. A 53-bit prefix adder takes about 250 ps at SS (estimate), so
+both loops have room. The lanes' 34-bit accumulators are loops too, but their input sum
+is registered first.
+
+Long paths. Every other path is pipelined so that placed timing at SS, with scan flops,
+clock gates, OCV and uncertainty, is within about 5% of the period before routing.
+
+=============================================== =================================================
+path                                            pipelining
+=============================================== =================================================
+lane multipliers, 17 x 8, four per lane         two stages, the sum of each product pair
+                                                registered before the accumulator
+derotator multipliers, 16 x 16                  two stages
+replica broadcast to all lanes                  a registered copy for each pair of lanes
+16:1 capture read multiplexer                   a register after the 8:1 stage in each
+                                                channel and one after the final 2:1 stage
+squarers in the SINR unit                       two stages
+shared write bus to 16 macros                   a register stage in each capture channel
+SINR division                                   sequential, one quotient bit per cycle
+=============================================== =================================================
+
+The macros' Liberty views are typical only, so every path through them carries a 10%
+derate, and figures that rest on them are estimates. Flops and clock buffers use LVT,
+critical cells may use SLVT up to the specification's 35% of all cells, and the rest is
+RVT.
+
+Clock trees
+-----------
+
+Insertion delay is counted from the clock pin to every register and macro clock pin,
+with the controller included. It must be at most 350 ps in every mode, because the front
+end's clock is balanced to ours. Skew within each domain must be at most 80 ps. The trees
+route on M5 to M7 at double width and spacing.
+
+clk_dsp enters at the middle of the south edge, with its controller beside the pin.
+clk_smp enters at the south end of the west edge, and its controller sits at the
+south-west corner of the capture field. tck_scan enters on the south edge between the two
+controllers, within about 50 um of each, because in shift its route to a controller
+counts in that domain's insertion. The route passes over the capture macros on M5 and
+above.
+
+The plan's estimates below take about 0.5 ps/um of clock wire and 20 ps a buffer level
+at SS. The first clock-tree run replaces them and measures shift mode separately.
+
+========================= ========= ========= ========= ========= ========= ===============
+stage (estimate, ps)      dsp func  dsp shift smp func  smp shift ring func ring test
+========================= ========= ========= ========= ========= ========= ===============
+pin to controller or mux  5         25        15        25        10        80
+controller or mux         40        60        40        60        30        30
+tree to the sinks         200       200       180       180       100       100
+total                     245       285       235       265       140       210
+========================= ========= ========= ========= ========= ========= ===============
+
+In capture the fast clocks pass the pulse gate instead of the multiplexer alone, which
+adds about 20 ps to func. The ring test route is long, because tck_scan crosses the die
+to the ring's multiplexer under the north edge, but the ring tree is small. The clk_dsp
+tree also reaches the read clocks of all sixteen capture macros and the channel read
+registers, 100 um west of its root, and the clk_smp tree reaches their write clocks. Each
+capture macro takes both fast clocks, so the macros' clock pins are balanced with the
+registers of the same domain.
+
+Clock gates are the kit's ICG cells behind the ``clock_gate`` wrapper, with scan_en on
+the test enable.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+Utilization is the area of cells, taps and macros over the core area. The core is sized
+from the cell area after scan mapping, with every flop counted as SDFHx1, which is
+0.073 um2 larger than DFFHQNx1 (about 580 um2 at 8,000 flops). The macros take
+
+    16 x 8.36 x 33.6 + 3 x 16.72 x 42.0 + 16.72 x 21.6 = 4,494.3 + 2,106.7 + 361.2
+    = 6,962.2 um2
+
+so, with ``A_cells`` the scan-mapped cell area and taps,
+
+    A_core = (A_cells + 6,962) / 0.53
+
+The capture columns are four macros high and flush with the south core edge, so the core
+must be at least 4 x 33.6 + 2 = 136.4 um tall (the column and its top halo). The height
+is the larger of 136.4 um and the 3:2 height ``sqrt(A_core / 1.5)``, and the width is
+``A_core`` over the height, with the long side east-west. The 3:2 height exceeds
+136.4 um once ``A_core`` passes 1.5 x 136.4^2 = 27,907 um2, which is 7,829 um2 of cells.
+
+================= ========= ========== ========= ======= ===================================
+cells (um2)       A_core    height     width     ratio   note
+================= ========= ========== ========= ======= ===================================
+8,000             28,231    137.2      205.8     1.50    3:2
+7,829             27,908    136.4      204.6     1.50    both limits meet
+6,843             26,048    136.4      191.0     1.40    lowest ratio kept
+6,500             25,400    136.4      186.2     1.37    field rearranged
+5,800             24,080    136.4      176.5     1.29    field rearranged
+================= ========= ========== ========= ======= ===================================
+
+ASAP7 cell area per cell is uncertain by a third until the first synthesis, which is why
+the table spans 5,800 um2 (0.116 um2 a cell, as in public ASAP7 designs) to 8,000 um2.
+Taps add about 120 um2. The first synthesis replaces these estimates, and its run record
+gives the resulting ratio. Below 1.4, that is below 6,843 um2 of cells, the capture field
+is rearranged (for example as two stacks of two macros per column) rather than the
+utilization changed.
+
+Arrangement
+~~~~~~~~~~~
+
+The data flows west to east. At the 8,000 um2 estimate the core is 206 x 137 um.
+
+* The west strip, about 25 um wide, holds the placer. The tap and window strobe pins are
+  at the middle of the west edge, and clk_smp and rst_smp_n at its south end.
+* The capture field follows, four columns of four capture macros, flush with the south
+  core edge and abutted vertically (134.4 um). The two west columns hold
+  ``u_capture_west`` and face each other across a 20 um channel, and the two east columns
+  hold ``u_capture_east`` the same way. The field is 2 x (8.36 + 20 + 8.36) = 73.4 um
+  across its macros and channels, and 81.4 um with its halos.
+* The derotator and window reader sit just east of the field. The correlator lanes follow,
+  stacked north to south in the middle, with the two replica macros flush with the north
+  and south edges on the lanes' west side.
+* The east strip holds the SINR unit with the energy macro flush with the south edge, the
+  sequencer with the ephemeris macro flush with the north edge, and the east-edge ports.
+* The ring node sits under the north edge near the ring pins. clk_dsp, tck_scan and the
+  test ports are on the south edge.
+
+Channels. Every capture macro's pin edge opens onto its channel, which holds the write
+bus register, the first read multiplexer stage and its register, and the clock leaves of
+both fast clocks. A channel is 20 um wide so that its rows are 16 um long inside the 2 um
+halos, which is above the 14 um below which a row beside a macro gets no tap. About 130
+to 190 signals run along a channel (the write bus, the read multiplexer's 64 bits,
+addresses and enables), against roughly 1,000 vertical tracks on M3, M5 and M7 (an
+estimate). Any strip beside a macro that is narrower than 14 um, such as the 4 um between
+the two column pairs, or the space above the columns where the core is less than 14 um
+taller, gets a hard placement blockage.
+
+Macros keep a 2 um halo and use orientations N and FN only. Their signal pins lie on the
+west edge of the LEF in M4, so N puts them west and FN east.
+
+============================ ================================ ============== ===========
+macros                       place                            orientation    pins face
+============================ ================================ ============== ===========
+u_capture_west u_ram[0..3]   westmost column, south to north  FN             channel
+u_capture_west u_ram[4..7]   second column                    N              channel
+u_capture_east u_ram[0..3]   third column                     FN             channel
+u_capture_east u_ram[4..7]   fourth column                    N              channel
+replica, cells 0 to 3        flush south, west of the lanes   FN             lanes
+replica, cells 4 to 7        flush north, west of the lanes   FN             lanes
+energy                       east strip, flush south          N              west
+ephemeris                    east strip, flush north          N              west
+============================ ================================ ============== ===========
+
+Pins
+~~~~
+
+Pins on the west and east edges use M4, and pins on the north and south edges M5.
+
+====== ===== ===========================================================================
+edge   pins  ports
+====== ===== ===========================================================================
+west   40    fe_valid, fe_stream[2:0], fe_data[31:0], win_strobe[1:0] at the middle,
+             clk_smp and rst_smp_n at the south end
+east   133   eph_valid, eph_first, eph_data[63:0], eph_ready, rpt_valid, rpt_data[63:0],
+             rpt_ready, near the sequencer
+north  20    ring_in_valid, ring_in_data[7:0], ring_out_valid, ring_out_data[7:0],
+             clk_ring, rst_ring_n, near the ring node
+south  22    clk_dsp at the middle, tck_scan between the controllers, rst_dsp_n,
+             test_mode, scan_en, test_pulses, scan_in[7:0], scan_out[7:0]
+====== ===== ===========================================================================
+
+Scan pins 0 to 5 lie east of clk_dsp, where their chains run, and pins 6 (clk_smp) and 7
+(clk_ring) west of it. VDD and VSS are on M9.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has M1 rails along the rows (with M2 followpins as in the kit's grid), vertical
+straps on M5 and horizontal straps on M6 over the whole core including the macros, and
+straps on M7, M8 and M9. M6 and M8 run the same way, so sparse M7 straps tie them
+together. The macros' supply pins are M4 stripes across their width, which the M5 straps
+meet. VDD and VSS pins are the M9 straps, along the full height of the block. Signals may
+use M7 between the M7 straps.
+
+========= ========== ========== ===========================================
+layer     width (um) pitch (um) role
+========= ========== ========== ===========================================
+M1, M2    0.018      0.54       rails along the rows
+M5        0.12       2.16       vertical, over cells and macros
+M6        0.288      4.32       horizontal
+M7        0.544      10         vertical, ties M6 to M8
+M8        1.6        20         horizontal
+M9        1.6        20         vertical, the block's supply pins
+========= ========== ========== ===========================================
+
+The limit is the specification's 3% per rail at SS (0.63 V, 100 C), 18.9 mV on VDD and
+18.9 mV on VSS, counted from the M9 pins. The chip's own drop to those pins adds to it
+and comes out of the chip's share.
+
+Currents. Each capture macro is counted at 3 mW and each single-port macro at 5 mW, so
+the macros draw 16 x 3 + 4 x 5 = 68 mW. The standard cells are estimated at 20 mW:
+about 9 mW of clock (8,000 flops with 0.46 fF clock pins and about 1 fF more of tree each,
+switched at about 1.1 GHz, plus the flops' own clock power), about 3 mW of logic at 10%
+activity, and about 3 mW of leakage at SS, mostly in the SLVT cells, with margin. That is
+88 mW, or 140 mA at 0.63 V. The workload's activity on the first netlist replaces this
+estimate.
+
+The densest places are the energy macro (7.9 mA over about 530 um2 with its halo,
+15 uA/um2) and the capture field (four macros of 4.8 mA each per column, about 8 uA/um2
+with the channel logic).
+
+Drop by layer. A strap of width ``w`` and sheet resistance ``rho`` that serves a strip
+of width ``p`` (its pitch) at current density ``J``, fed from both ends by straps of the
+layer above at pitch ``s``, drops
+
+    dV = J x p x s^2 x rho / (8 w)
+
+Sheet resistances from the platform's RC settings are 1.27 ohm/sq on M1, 0.46 on M5,
+0.38 on M6 and 0.40 on M7. The platform gives none for M8 and M9, which we take equal
+to M7. All are estimates.
+
+============= ======================================= ================ ================
+layer         feed                                    capture field    energy macro
+============= ======================================= ================ ================
+M8            M9 at 20 um                             1.9 mV           3.8 mV
+M7            M8 at 20 um                             2.8 mV           5.5 mV
+M6            M7 at 10 um                             0.6 mV           1.1 mV
+M5            M6 at 4.32 um                           0.1 mV           0.3 mV
+M1, M2 rails  M5 at 2.16 um                           0.1 mV           none
+vias          stacked arrays at each crossing         1.0 mV           1.0 mV
+total                                                 6.5 mV (1.0%)    11.6 mV (1.8%)
+============= ======================================= ================ ================
+
+These are estimates at the plan's power, and both stay within 18.9 mV. If the first
+measured power raises them, the M7 pitch is halved first, because M7 carries the largest
+share.
+
+Scan
+----
+
+Scan uses eight chains, none of which crosses a clock domain: chains 0 to 5 in clk_dsp,
+chain 6 in clk_smp and chain 7 in clk_ring. Chains of one domain are balanced to within
+one flop. With an estimated 6,500, 1,100 and 400 flops (8,000 in all), the clk_dsp
+chains hold about 1,080 each and the clk_smp chain 1,100, which sets the shift at about
+11 us a pattern at 100 MHz.
+
+Flops are swapped to SDFHx1 after floorplanning and stitched by location after the first
+global placement, by the project's own scripts. SDFHx1 has only QN, so every stage
+inverts, and the shift simulation checks each chain's parity as well as its length. No
+chain ends on a synchronizer's first stage, and a synchronizer's first stage is always
+followed in its chain by its own second stage, so that the first stage feeds only the
+next one. Clock gates take scan_en on their test enable, so gated registers shift.
+scan_out is gated by test_mode in the RTL, so it is constant 0 in func.
