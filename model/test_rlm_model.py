@@ -1,0 +1,242 @@
+"""Self-tests of the reference model against hand-worked examples."""
+
+import filecmp
+import math
+import os
+import random
+import subprocess
+import sys
+import tempfile
+import unittest
+
+# Keep the bytecode cache out of the source tree.
+sys.dont_write_bytecode = True
+
+import rlm_model as model
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases")
+
+
+def q21_11(samples):
+    return round(samples * 2048)
+
+
+def energy_of(passes, lanes):
+    energy = [0] * model.LAGS
+    model.add_energy(energy, passes, lanes)
+    return energy
+
+
+def flat_energy(value, peaks):
+    energy = [value] * model.LAGS
+    for lag, e in peaks.items():
+        energy[lag] = e
+    return energy
+
+
+# Each entry is (name, function, arguments, expected), worked out by hand.
+EXAMPLES = [
+    # sine table and quadrants
+    ("sine 0", model.sine, (0,), 101),
+    ("sine 255", model.sine, (255,), 32767),
+    ("sine 256", model.sine, (256,), 32767),
+    ("sine 512", model.sine, (512,), -101),
+    ("sine 768", model.sine, (768,), -32767),
+
+    # derotator: phase 0 is 0.18 degrees, and a full-scale sample at 45 degrees needs 17 bits
+    ("derotate phase 0", model.derotate, (1000, 0, 0), (1000, -3)),
+    ("derotate 45 degrees", model.derotate, (30000, -30000, 0x20000000), (-130, -42426)),
+
+    # NCO phase and 48-bit frequency
+    ("nco ramp", model.nco_phases, (1000, 3 << 16, 4), [0, 1000, 2003, 3009]),
+    ("nco negative doppler", model.nco_phases, (-1, 0, 3), [0, 0xFFFFFFFF, 0xFFFFFFFE]),
+    ("nco negative rate", model.nco_phases, (0, -65536, 4), [0, 0, 0xFFFFFFFF, 0xFFFFFFFD]),
+
+    # correlation uses conj(r), 34-bit accumulators
+    ("correlate two lags", lambda: model.correlate([(1, 2), (3, -1), (0, 5)], [(2, 1), (-1, 3)], 2)[0],
+     (), [(-2, -5), (20, -10)]),
+    ("accumulator wraps at 34 bits", lambda: model.correlate([(1 << 16, 0)], [(1 << 17, 0)], 1)[0][0],
+     (), (-(1 << 33), 0)),
+    ("energy shifts right by 6", lambda: energy_of([[(-65, 130)]], 1)[0], (), 8),
+
+    # cell offset, shift and bias
+    ("cell 20.25 after", model.cell_offset, (q21_11(1020.75), q21_11(1000.5), 0x8000), (20, 49152, False)),
+    ("cell 4.5 before", model.cell_offset, (q21_11(996.0), q21_11(1000.5), 0), (0, -294912, False)),
+    ("cell 300 after", model.cell_offset, (q21_11(1300.0), q21_11(1000.0), 0), (129, 171 << 16, True)),
+    ("cell 120 before", model.cell_offset, (q21_11(880.0), q21_11(1000.0), 0), (0, -120 << 16, True)),
+
+    # window offset, truncated to 16 fraction bits and saturated
+    ("offset just below a sample", model.window_offset, ((1064 << 32) - 41984, 1000), -1),
+    ("offset one half", model.window_offset, ((100 << 32) + (1 << 31), 36), 32768),
+    ("offset saturates high", model.window_offset, (500 << 32, 0), (1 << 23) - 1),
+    ("offset negative", model.window_offset, (0, 10), -74 << 16),
+    ("offset saturates low", model.window_offset, (0, 100), -(1 << 23)),
+
+    # peak, noise, SINR and fraction
+    ("peak with neighbours", model.peak_search, (flat_energy(4, {9: 500, 10: 1000, 11: 100}),),
+     (10, 64000, -9362, False)),
+    ("lowest of equal peaks", model.peak_search, (flat_energy(7, {20: 50, 30: 50}),), (20, 1741, 0, False)),
+    ("peak at lag 0", model.peak_search, (flat_energy(1, {0: 900}),), (0, 0xFFFF, 0, True)),
+    ("fraction limit", model.peak_search, (flat_energy(0, {49: 100, 50: 100}),), (49, 0xFFFF, 32768, False)),
+
+    # timing error
+    ("error of an early peak", model.timing_error, (10, -9362, 0), -3548306),
+    ("error with bias", model.timing_error, (64, 0, 65536), -65536),
+
+    # loop filter
+    ("loop 2 samples", model.loop_update, (0, 0, 2 << 16, 1, 13), (1 << 32, 1 << 20)),
+    ("loop -1 sample", model.loop_update, (0, 0, -65536, 1, 13), ((1 << 53) - (1 << 31), -(1 << 19))),
+    ("loop smallest step", model.loop_update, (0, 0, -1, 4, 63), ((1 << 53) - 4096, -1)),
+
+    # prediction: 21 integer bits and wrapping
+    ("prediction above 2^16", lambda: model.prediction(q21_11(80207.3), 0, 0, 0)[0] >> 32, (), 80207),
+    ("prediction wraps at 2^21", model.prediction, (0xFFFFF800, 0, 2 << 32, 0), (1 << 32, 0)),
+    ("rate wraps at 32 bits", model.prediction, (q21_11(100), -5, 0, -(1 << 31)), (100 << 32, (1 << 31) - 5)),
+
+    # port words
+    ("report fields", lambda: model.pack_report(1, 5, 0x123, edge=True, measured=True, sinr=0xABCD, error=-1),
+     (), 0xD235ABCDFFFFFFFF),
+    ("missed report", lambda: model.pack_report(0, 2, 7, missed=True), (), 0x2078000000000000),
+    ("tap word", model.tap_sample, (0x80007FFF,), (-32768, 32767)),
+    ("replica sample 0", lambda: model.replica_samples([0] * 64 + [0xFF01000000007F80] + [0] * 191, 1)[0], (), (127, -128)),
+    ("replica sample 3", lambda: model.replica_samples([0] * 64 + [0xFF01000000007F80] + [0] * 191, 1)[3], (), (-1, 1)),
+]
+
+
+def check_examples(examples):
+    misses = []
+    for name, function, arguments, expected in examples:
+        got = function(*arguments)
+        if got != expected:
+            misses.append((name, got, expected))
+    return misses
+
+
+def direct_energy(windows, replica, shift, doppler, doppler_rate):
+    energy = []
+    y_all = [model.derotated_window(w, shift, doppler, doppler_rate, model.LAGS + model.PILOT - 1)
+             for w in windows]
+    for lag in range(model.LAGS):
+        total = 0
+        for y in y_all:
+            acc_i = sum(y[lag + n][0] * r[0] + y[lag + n][1] * r[1] for n, r in enumerate(replica))
+            acc_q = sum(y[lag + n][1] * r[0] - y[lag + n][0] * r[1] for n, r in enumerate(replica))
+            total += (acc_i >> 6) ** 2 + (acc_q >> 6) ** 2
+        energy.append(total)
+    return energy
+
+
+def unmasked_energy(windows, replica, shift, doppler, doppler_rate, lanes):
+    # Lanes past lag 127 land on words 0 to 3 of the energy memory, as a 7-bit address would.
+    energy = [0] * model.LAGS
+    count = model.lag_passes(lanes) * lanes + model.PILOT - 1
+    for window in windows:
+        y = model.derotated_window(window, shift, doppler, doppler_rate, count)
+        for p, accumulators in enumerate(model.correlate(y, replica, lanes)):
+            for j, (acc_i, acc_q) in enumerate(accumulators):
+                energy[(lanes * p + j) & 127] += (acc_i >> 6) ** 2 + (acc_q >> 6) ** 2
+    return energy
+
+
+class Arithmetic(unittest.TestCase):
+    def test_examples(self):
+        self.assertEqual(check_examples(EXAMPLES), [])
+
+    def test_wrong_value_is_caught(self):
+        wrong = list(EXAMPLES)
+        index = [e[0] for e in wrong].index("derotate 45 degrees")
+        name, function, arguments, _ = wrong[index]
+        wrong[index] = (name, function, arguments, (-130, 23110))
+        self.assertEqual(check_examples(wrong), [(name, (-130, -42426), (-130, 23110))])
+
+    def test_sine_table_rounding_is_clear(self):
+        for i in range(256):
+            exact = 32767 * math.sin(2 * math.pi * (i + 0.5) / 1024)
+            self.assertGreater(abs(exact - math.floor(exact) - 0.5), 1e-3)
+
+    def test_lag_passes(self):
+        self.assertEqual([model.lag_passes(n) for n in (6, 8, 12)], [22, 16, 11])
+
+
+class LagMasking(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        rng = random.Random(7)
+        cls.windows = [[(rng.randint(-20000, 20000), rng.randint(-20000, 20000)) for _ in range(model.WINDOW)]
+                       for _ in range(model.ANTENNAS)]
+        cls.replica = [(rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(model.PILOT)]
+        cls.arguments = (cls.windows, cls.replica, 129, 0x01234567, -0x3456)
+        cls.reference = direct_energy(*cls.arguments)
+
+    def test_masked_lanes_match(self):
+        for lanes in (6, 8, 12):
+            with self.subTest(lanes=lanes):
+                self.assertEqual(model.measure(*self.arguments, lanes=lanes), self.reference)
+
+    def test_unmasked_lanes_are_caught(self):
+        self.assertEqual(unmasked_energy(*self.arguments, 8), self.reference)
+        for lanes in (6, 12):
+            with self.subTest(lanes=lanes):
+                wrong = unmasked_energy(*self.arguments, lanes)
+                self.assertNotEqual(wrong[:4], self.reference[:4])
+                self.assertEqual(wrong[4:], self.reference[4:])
+
+
+def ring_setup(run, reference_sample, period):
+    for address, data in [(0x01, 0x01), (0x06, reference_sample), (0x08, period), (0x07, 0)]:
+        run.ring_write(address, data)
+    run.idle(model.SETTLE_CYCLES)
+
+
+def load_cell0(run, delay, rate):
+    run.east_beat(1, (4 << 16) | 0)
+    for _ in range(2):
+        run.east_beat(0, (model.unsigned(rate, 32) << 32) | delay)
+        run.east_beat(0, 0)
+    run.idle(model.SETTLE_CYCLES)
+
+
+class Placement(unittest.TestCase):
+    def test_rate_moves_the_opening(self):
+        # D starts at 100.5 and grows by 1/64 sample a cycle, one sample a cycle:
+        # relative sample 36 sees floor(D) = 101 > 100, sample 37 sees 101 and opens.
+        for rate, sample, offset in [(1 << 26, 37, 5120), (0, 36, 32768)]:
+            with self.subTest(rate=rate):
+                run = model.Run()
+                ring_setup(run, 10, 1024)
+                load_cell0(run, q21_11(100.5), rate)
+                run.tap(200, 0, 0x01, [])
+                self.assertEqual(run.openings, [(0, 0, offset, 10 + sample)])
+
+    def test_no_window_without_prediction(self):
+        run = model.Run()
+        ring_setup(run, 10, 1024)
+        run.tap(400, 0, 0x01, [])
+        load_cell0(run, q21_11(100.5), 0)
+        run.tap(1024, 0, 0x01, [])
+        self.assertEqual(run.openings, [(0, 1, 32768, 10 + 1024 + 36)])
+
+    def test_unsettled_boundary_is_refused(self):
+        run = model.Run()
+        ring_setup(run, 10, 1024)
+        run.east_beat(1, (2 << 16) | 0)
+        with self.assertRaises(model.ScenarioError):
+            run.tap(20, 0, 0x01, [])
+
+
+class Cases(unittest.TestCase):
+    def test_committed_cases_are_current(self):
+        with tempfile.TemporaryDirectory() as folder:
+            subprocess.run([sys.executable, os.path.join(HERE, "make_cases.py"), "--output", folder],
+                           check=True, stdout=subprocess.DEVNULL)
+            names = sorted(os.listdir(folder))
+            for name in names:
+                match, mismatch, errors = filecmp.cmpfiles(os.path.join(folder, name), os.path.join(CASES, name),
+                                                           sorted(os.listdir(os.path.join(folder, name))),
+                                                           shallow=False)
+                self.assertEqual((name, mismatch, errors), (name, [], []))
+
+
+if __name__ == "__main__":
+    unittest.main()
