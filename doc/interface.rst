@@ -232,8 +232,9 @@ Register ring
 -------------
 
 The ring carries frames of four bytes in consecutive cycles with ``ring_in_valid`` high.
-A cycle with ``ring_in_valid`` low ends any partial frame, which is forwarded as it came
-and has no effect. Every byte is forwarded one clk_ring cycle later.
+A cycle with ``ring_in_valid`` low ends any partial frame, which has no effect. Its bytes
+are forwarded, and a partial read to this node may already carry the response code and the
+high data byte. Every byte is forwarded one clk_ring cycle later.
 
 ======== ==================================================================
 byte     meaning
@@ -262,13 +263,13 @@ address  name        access reset    fields
 0x08     PERIOD_LO   RW     0x0000   occasion period bits 15:0
 0x09     PERIOD_HI   RW     0x0000   occasion period bits 23:16 in bits 7:0
 0x10     STATUS      RO     0x0000   bit 0 time base valid, bits 2:1 windows open, bits 4:3 buffers in use, bit 5 datapath busy
-0x11     COUNT0_LO   RO     0x0000   group 0 sample count bits 15:0, sampled with COUNT0_HI
-0x12     COUNT0_HI   RO     0x0000   bits 31:16
+0x11     COUNT0_LO   RO     0x0000   group 0 sample count bits 15:0; the read holds bits 31:16 for COUNT0_HI
+0x12     COUNT0_HI   RO     0x0000   bits 31:16 held by the last COUNT0_LO read
 0x13     REPORTS     RO     0x0000   reports sent, modulo 2^16
 ======== =========== ====== ======== ===================================================
 
 Unlisted addresses and unused bits read 0, and writes to them are ignored. Registers 0x01 to 0x05 act in clk_dsp and
-0x06 to 0x09 in clk_smp. The ring node sends the whole configuration to a domain after
+0x06 to 0x09 in clk_smp, and a write is sent only to the domain that uses it. The ring node sends the whole configuration to a domain after
 each write, after that domain leaves reset, and after its own reset (the reset values). A write made while a transfer is in flight
 is sent in the next transfer, so the domain sees the last value written. Status values are
 at most a few microseconds old.

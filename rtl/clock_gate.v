@@ -1,0 +1,16 @@
+// Latch-based clock gate: the kit's integrated clock gate cell
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gclk
+);
+
+    ICGx1_ASAP7_75t_L u_cell (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gclk)
+    );
+
+endmodule
