@@ -23,8 +23,8 @@ u_sinr_unit        sinr_unit               squarer, energy memory, peak, noise, 
 u_sequencer        sequencer               east-port loader, ephemeris memory, scheduling, loop filter, reports
 ================== ======================= ===============================================
 
-Inside a capture channel the macros are ``u_ram[0]`` to ``u_ram[7]`` (wrapper
-``ram_2clk_128x64``, macro instance ``u_macro``). Stream ``s`` uses channel ``s / 4``,
+Inside a capture channel the macros are ``u_ram[0].u_wrapper.u_macro`` to
+``u_ram[7].u_wrapper.u_macro`` (wrapper ``ram_2clk_128x64``). Stream ``s`` uses channel ``s / 4``,
 macros ``2 * (s mod 4)`` (window words 0 to 127) and ``2 * (s mod 4) + 1`` (words 128 to
 255). Sample ``j`` of a window is word ``j / 2``, bits 31:0 for even ``j`` and 63:32 for odd.
 
@@ -153,9 +153,10 @@ window_reader
 
 Clock ``dsp_clk``, reset ``dsp_rst_n``. From the correlator: ``req_valid``,
 ``req_stream`` (3), ``req_index`` (9, sample within the window), ``req_tag`` (parameter
-``TAG_WIDTH``). To the correlator, a fixed number of cycles later: ``smp_valid``,
-``smp_i`` (16), ``smp_q`` (16), ``smp_tag``. It drives both channels' read ports and
-takes their ``rd_data``.
+``TAG_WIDTH``, 12 in the top: two bits of sample kind and ten bits of NCO phase). To the
+correlator, five cycles later: ``smp_valid``, ``smp_i`` (16), ``smp_q`` (16), ``smp_tag``.
+It drives both channels' read ports (``rd_valid`` 2, ``rd_macro`` 6, ``rd_addr`` 14, channel
+0 in the low bits) and takes their ``rd_data`` (128). ``READ_LATENCY`` of a channel is 3.
 
 correlator
 ----------

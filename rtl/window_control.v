@@ -1,0 +1,349 @@
+// Window placement for one cell group. A beat is seen at stage 1 in the tap
+// register, where its sample number, the occasion boundary and the delay load
+// are decided; stage 2 compares the sample with the delay as it stands in that
+// cycle and gives the strobe; stage 3 decides the sample write. Messages to the
+// sequencer wait in one slot in front of the sender, which is enough because
+// each event after the first needs a prediction that the sequencer sends only
+// after it has taken the earlier message.
+module window_control (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        dsp_rst_n,
+    input  wire        timebase_valid,
+    input  wire        timebase_cut,
+    input  wire        timebase_start,
+    input  wire [31:0] reference,
+    input  wire [23:0] period,
+    input  wire        beat_valid,
+    input  wire [1:0]  beat_antenna,
+    output wire        write_enable,
+    output wire [8:0]  write_index,
+    output reg         strobe,
+    output reg         filling,
+    output reg         busy,
+    output reg  [31:0] sample_count,
+    output wire        evt_req,
+    output wire [33:0] evt_data,
+    input  wire        evt_ack,
+    input  wire        pred_req,
+    input  wire [92:0] pred_data,
+    output wire        pred_ack,
+    input  wire        rel_req,
+    input  wire [7:0]  rel_data,
+    output wire        rel_ack
+);
+
+    localparam KIND_NEED   = 2'd0;
+    localparam KIND_FULL   = 2'd1;
+    localparam KIND_MISSED = 2'd2;
+
+    // A clk_dsp reset clears the windows, the buffers and the message state
+    wire session_n = rst_n & dsp_rst_n;
+
+    reg         armed;
+    reg         held;
+    reg  [7:0]  occasion_current;
+
+    // Sample count and boundaries
+    reg  [31:0] next_sample;
+    reg  [31:0] boundary;
+    reg  [31:0] distance;
+    reg         distance_stale;
+    reg  [7:0]  occasion_next;
+    reg  [21:0] relative_next;
+    reg  [21:0] sample_limit;
+
+    wire sample_beat = beat_valid & (beat_antenna == 2'd0);
+
+    wire due = timebase_valid & ~timebase_cut & ~distance_stale & ~distance[31];
+
+    wire reached = sample_beat & due;
+
+    // Relative sample numbers beyond 2^21 all open at once, so they are clipped there
+    wire        far = |distance[30:21];
+    wire [21:0] boundary_relative = far ? 22'h200000 : {1'b0, distance[20:0]};
+    wire [21:0] relative = due ? boundary_relative : relative_next;
+    wire [21:0] relative_step = relative[21] ? relative : relative + 22'd1;
+    wire [21:0] relative_limit = relative + 22'd64;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            next_sample    <= 32'd0;
+            sample_count   <= 32'd0;
+            boundary       <= 32'd0;
+            occasion_next  <= 8'd0;
+            distance_stale <= 1'b1;
+        end else begin
+            distance_stale <= sample_beat | timebase_start;
+            if (sample_beat) begin
+                next_sample  <= next_sample + 32'd1;
+                sample_count <= next_sample;
+            end
+            if (timebase_start) begin
+                boundary      <= reference;
+                occasion_next <= 8'd0;
+            end else if (reached) begin
+                boundary      <= boundary + {8'd0, period};
+                occasion_next <= occasion_next + 8'd1;
+            end
+        end
+    end
+
+    // One cycle behind its operands, so distance_stale guards the cycle after a change
+    always @(posedge clk) begin
+        distance <= next_sample - boundary;
+    end
+
+    always @(posedge clk) begin
+        if (sample_beat) begin
+            relative_next <= relative_step;
+            sample_limit  <= relative_limit;
+        end
+    end
+
+    // Beat flags for stages 2 and 3
+    reg        second_sample;
+    reg        second_boundary;
+    reg        second_beat;
+    reg  [1:0] second_antenna;
+    reg        third_beat;
+    reg  [1:0] third_antenna;
+    reg        third_boundary;
+    wire       open;
+
+    always @(posedge clk) begin
+        if (!session_n) begin
+            second_sample   <= 1'b0;
+            second_boundary <= 1'b0;
+            second_beat     <= 1'b0;
+            third_beat      <= 1'b0;
+            third_boundary  <= 1'b0;
+        end else begin
+            second_sample   <= sample_beat;
+            second_boundary <= reached;
+            second_beat     <= beat_valid;
+            third_beat      <= second_beat;
+            third_boundary  <= second_boundary & ~open;
+        end
+    end
+
+    always @(posedge clk) begin
+        second_antenna <= beat_antenna;
+        third_antenna  <= second_antenna;
+    end
+
+    // Predictions and releases from the sequencer
+    wire        prediction_valid;
+    wire [92:0] prediction;
+    wire        release_valid;
+    wire [7:0]  release_occasion;
+
+    handshake_rx #(
+        .WIDTH (93)
+    ) u_prediction_rx (
+        .clk        (clk),
+        .rst_n      (session_n),
+        .req_async  (pred_req),
+        .data_async (pred_data),
+        .valid      (prediction_valid),
+        .data       (prediction),
+        .ack        (pred_ack)
+    );
+
+    handshake_rx #(
+        .WIDTH (8)
+    ) u_release_rx (
+        .clk        (clk),
+        .rst_n      (session_n),
+        .req_async  (rel_req),
+        .data_async (rel_data),
+        .valid      (release_valid),
+        .data       (release_occasion),
+        .ack        (rel_ack)
+    );
+
+    wire [7:0]  prediction_occasion = prediction[92:85];
+    wire [52:0] prediction_delay = prediction[84:32];
+    wire [31:0] prediction_rate = prediction[31:0];
+
+    wire waiting = timebase_valid & ~armed & ~filling;
+
+    // A prediction whose boundary has passed in this cycle is late too
+    wire accept = prediction_valid & waiting & ~timebase_cut & ~reached & (prediction_occasion == occasion_next);
+    wire refuse = prediction_valid & ~accept;
+
+    // A refused prediction has already overwritten the held one
+    wire holding = held & ~prediction_valid;
+
+    wire load = reached & holding & ~busy;
+    wire missed_busy = reached & holding & busy;
+    wire missed_armed = armed & (reached | timebase_cut);
+
+    // Delay tracking and the opening compare
+    wire        limit_reached;
+    wire [22:0] offset_whole;
+    wire [15:0] offset_fraction;
+
+    delay_tracker u_delay (
+        .clk             (clk),
+        .load            (load),
+        .load_delay      (prediction_delay),
+        .load_rate       (prediction_rate),
+        .advance         (armed),
+        .sample          (second_sample & armed),
+        .limit           (sample_limit),
+        .reached         (limit_reached),
+        .offset_whole    (offset_whole),
+        .offset_fraction (offset_fraction)
+    );
+
+    assign open = second_sample & armed & limit_reached;
+
+    // Window writes, one index per antenna; bit 9 marks a full stream
+    reg  [9:0] index0;
+    reg  [9:0] index1;
+    reg  [9:0] index2;
+    reg  [9:0] index3;
+    reg  [9:0] current;
+
+    always @(*) begin
+        case (third_antenna)
+            2'd0:    current = index0;
+            2'd1:    current = index1;
+            2'd2:    current = index2;
+            default: current = index3;
+        endcase
+    end
+
+    assign write_enable = third_beat & filling & ~current[9];
+    assign write_index = current[8:0];
+
+    wire all_done = index0[9] & index1[9] & index2[9] & index3[9];
+    wire full = filling & all_done;
+    wire abort = third_boundary & filling & ~all_done;
+
+    always @(posedge clk) begin
+        if (open) begin
+            index0 <= 10'd0;
+            index1 <= 10'd0;
+            index2 <= 10'd0;
+            index3 <= 10'd0;
+        end else if (write_enable) begin
+            case (third_antenna)
+                2'd0:    index0 <= index0 + 10'd1;
+                2'd1:    index1 <= index1 + 10'd1;
+                2'd2:    index2 <= index2 + 10'd1;
+                default: index3 <= index3 + 10'd1;
+            endcase
+        end
+    end
+
+    // Window state and buffer ownership
+    always @(posedge clk) begin
+        if (!session_n) begin
+            armed   <= 1'b0;
+            held    <= 1'b0;
+            filling <= 1'b0;
+            busy    <= 1'b0;
+            strobe  <= 1'b0;
+        end else begin
+            strobe <= open;
+            if (load)
+                armed <= 1'b1;
+            else if (open | missed_armed)
+                armed <= 1'b0;
+            if (prediction_valid)
+                held <= accept;
+            else if (reached | timebase_cut)
+                held <= 1'b0;
+            if (open)
+                filling <= 1'b1;
+            else if (full | abort)
+                filling <= 1'b0;
+            if (full)
+                busy <= 1'b1;
+            else if (release_valid & (release_occasion == occasion_current))
+                busy <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load)
+            occasion_current <= occasion_next;
+    end
+
+    // The window opens only where D - 64 - n is below one sample, so the
+    // offset can leave the Q8.16 range on the negative side only.
+    wire        offset_inside = (&offset_whole[22:7]) | ~(|offset_whole[22:7]);
+    wire [23:0] offset = offset_inside ? {offset_whole[7:0], offset_fraction} : 24'h800000;
+
+    // Message slot
+    reg         event_pending;
+    reg  [1:0]  event_kind;
+    reg  [7:0]  event_occasion;
+    reg  [23:0] event_offset;
+    reg         asked;
+    reg  [7:0]  asked_occasion;
+    wire        sender_idle;
+
+    wire need = waiting & ~held & ~(asked & (asked_occasion == occasion_next));
+    wire send = event_pending | need;
+    wire sent = send & sender_idle;
+    wire [33:0] message = event_pending ? {event_kind, event_occasion, event_offset} : {KIND_NEED, occasion_next, 24'd0};
+
+    always @(posedge clk) begin
+        if (!session_n) begin
+            event_pending <= 1'b0;
+        end else if (full | abort | missed_armed | missed_busy) begin
+            event_pending <= 1'b1;
+        end else if (sent) begin
+            event_pending <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (full) begin
+            event_kind     <= KIND_FULL;
+            event_occasion <= occasion_current;
+            event_offset   <= offset;
+        end else if (abort | missed_armed) begin
+            event_kind     <= KIND_MISSED;
+            event_occasion <= occasion_current;
+            event_offset   <= 24'd0;
+        end else if (missed_busy) begin
+            event_kind     <= KIND_MISSED;
+            event_occasion <= occasion_next;
+            event_offset   <= 24'd0;
+        end
+    end
+
+    // FULL and MISSED also ask for the occasion after theirs
+    always @(posedge clk) begin
+        if (!session_n) begin
+            asked <= 1'b0;
+        end else if (sent) begin
+            asked <= 1'b1;
+        end else if (refuse | timebase_cut) begin
+            asked <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (sent)
+            asked_occasion <= event_pending ? event_occasion + 8'd1 : occasion_next;
+    end
+
+    handshake_tx #(
+        .WIDTH (34)
+    ) u_event_tx (
+        .clk       (clk),
+        .rst_n     (session_n),
+        .send      (send),
+        .send_data (message),
+        .idle      (sender_idle),
+        .req       (evt_req),
+        .data      (evt_data),
+        .ack_async (evt_ack)
+    );
+
+endmodule
