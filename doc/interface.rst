@@ -117,11 +117,12 @@ header bits  meaning
 ============ ============================================================
 
 A data beat outside a frame is taken and dropped. After ``rst_dsp_n`` the loader drops
-every beat up to the next header. ``eph_ready`` is low during reset and in a cycle in which
-a data beat's memory is read by the datapath. A write waits while the datapath reads: a
+every beat up to the next header. ``eph_ready`` comes from a register in front of a
+two-beat queue. It is low during reset, and low for a cycle after a queued write has waited
+for a datapath read of its memory. A write waits while the datapath reads: a
 datapath read and a port write of the same word in the same cycle return the old word,
-and every later read returns the new one. Headers and dropped beats are always ready
-outside reset.
+and every later read returns the new one. A header offered while ``eph_ready`` is low waits like any
+other beat.
 
 Ephemeris memory, 256 words. Address ``32 * cell + 2 * occasion + word``.
 

@@ -1,0 +1,947 @@
+// Unit testbench of the sequencer with stand-ins for the placer, the
+// correlator and the SINR unit, checked against a model of the east port,
+// the scheduling rules, the report fields, the loop filter and predictions.
+// +wrong=NAME spoils one expectation, so that each check can be seen to fail:
+// memory, replica, drop, command, report, missed, order, prediction, release,
+// stall, collision, counter, abort, first.
+`timescale 1ns / 1ps
+
+module sequencer_tb;
+
+    reg clk = 1'b0;
+    reg smp_clk = 1'b0;
+
+    always #0.4445 clk = !clk;
+    always #0.5086 smp_clk = !smp_clk;
+
+    // resets as the clock controller gives them, both sides of the crossings
+    reg dsp_rst_n = 1'b0;
+    reg dsp_smp_rst_n = 1'b0;
+    reg smp_rst_n = 1'b0;
+    reg smp_dsp_rst_n = 1'b0;
+    wire placer_link_rst_n = smp_rst_n && smp_dsp_rst_n;
+
+    reg         eph_valid = 1'b0;
+    reg         eph_first = 1'b0;
+    reg  [63:0] eph_data = 64'd0;
+    wire        eph_ready;
+    wire        rpt_valid;
+    wire [63:0] rpt_data;
+    reg         rpt_ready = 1'b1;
+
+    reg [7:0]  cfg_cell_en = 8'h00;
+    reg [7:0]  cfg_cell_group = 8'hF0;
+    reg [2:0]  cfg_ref_cell0 = 3'd1;
+    reg [2:0]  cfg_ref_cell1 = 3'd5;
+    reg [3:0]  cfg_kp = 4'd2;
+    reg [5:0]  cfg_ki = 6'd9;
+    reg        cfg_loop_en = 1'b1;
+    reg [15:0] cfg_thresh = 16'h0100;
+    wire [16:0] status_dsp;
+
+    wire [1:0]   evt_req;
+    wire [67:0]  evt_data;
+    wire [1:0]   evt_ack;
+    wire [1:0]   pred_req;
+    wire [185:0] pred_data;
+    wire [1:0]   pred_ack;
+    wire [1:0]   rel_req;
+    wire [15:0]  rel_data;
+    wire [1:0]   rel_ack;
+
+    wire        cmd_valid;
+    reg         cmd_ready = 1'b0;
+    wire [2:0]  cmd_stream;
+    wire [7:0]  cmd_shift;
+    wire [2:0]  cmd_cell;
+    wire [1:0]  cmd_antenna;
+    wire [31:0] cmd_doppler;
+    wire [31:0] cmd_doppler_rate;
+    wire        rep_wvalid;
+    wire        rep_wsel;
+    wire [7:0]  rep_waddr;
+    wire [63:0] rep_wdata;
+    reg         rep_wready = 1'b1;
+    wire        abort;
+
+    reg        res_valid = 1'b0;
+    reg [6:0]  res_peak = 7'd0;
+    reg [16:0] res_fraction = 17'd0;
+    reg [15:0] res_sinr = 16'd0;
+    reg        res_edge = 1'b0;
+
+    sequencer dut (
+        .dsp_clk          (clk),
+        .dsp_rst_n        (dsp_rst_n),
+        .dsp_smp_rst_n    (dsp_smp_rst_n),
+        .eph_valid        (eph_valid),
+        .eph_first        (eph_first),
+        .eph_data         (eph_data),
+        .eph_ready        (eph_ready),
+        .rpt_valid        (rpt_valid),
+        .rpt_data         (rpt_data),
+        .rpt_ready        (rpt_ready),
+        .cfg_cell_en      (cfg_cell_en),
+        .cfg_cell_group   (cfg_cell_group),
+        .cfg_ref_cell0    (cfg_ref_cell0),
+        .cfg_ref_cell1    (cfg_ref_cell1),
+        .cfg_kp           (cfg_kp),
+        .cfg_ki           (cfg_ki),
+        .cfg_loop_en      (cfg_loop_en),
+        .cfg_thresh       (cfg_thresh),
+        .status_dsp       (status_dsp),
+        .evt_req          (evt_req),
+        .evt_data         (evt_data),
+        .evt_ack          (evt_ack),
+        .pred_req         (pred_req),
+        .pred_data        (pred_data),
+        .pred_ack         (pred_ack),
+        .rel_req          (rel_req),
+        .rel_data         (rel_data),
+        .rel_ack          (rel_ack),
+        .cmd_valid        (cmd_valid),
+        .cmd_ready        (cmd_ready),
+        .cmd_stream       (cmd_stream),
+        .cmd_shift        (cmd_shift),
+        .cmd_cell         (cmd_cell),
+        .cmd_antenna      (cmd_antenna),
+        .cmd_doppler      (cmd_doppler),
+        .cmd_doppler_rate (cmd_doppler_rate),
+        .rep_wvalid       (rep_wvalid),
+        .rep_wsel         (rep_wsel),
+        .rep_waddr        (rep_waddr),
+        .rep_wdata        (rep_wdata),
+        .rep_wready       (rep_wready),
+        .abort            (abort),
+        .res_valid        (res_valid),
+        .res_peak         (res_peak),
+        .res_fraction     (res_fraction),
+        .res_sinr         (res_sinr),
+        .res_edge         (res_edge)
+    );
+
+    int errors = 0;
+    string wrong = "";
+    longint cycle = 0;
+
+    always @(posedge clk) cycle <= cycle + 1;
+
+    task automatic fail(string message);
+        $error("%s", message);
+        errors++;
+    endtask
+
+    // ------------------------------------------------------------------
+    // placer stand-in on clk_smp, built from the project's handshake halves
+
+    reg  [1:0]  evt_send = 2'd0;
+    reg  [33:0] evt_word [0:1];
+    wire [1:0]  evt_idle;
+    wire [1:0]  pred_got;
+    wire [92:0] pred_word [0:1];
+    wire [1:0]  rel_got;
+    wire [7:0]  rel_word [0:1];
+
+    genvar channel;
+    generate
+        for (channel = 0; channel < 2; channel++) begin : g_placer
+            handshake_tx #(
+                .WIDTH (34)
+            ) u_event (
+                .clk       (smp_clk),
+                .rst_n     (placer_link_rst_n),
+                .send      (evt_send[channel]),
+                .send_data (evt_word[channel]),
+                .idle      (evt_idle[channel]),
+                .req       (evt_req[channel]),
+                .data      (evt_data[34*channel +: 34]),
+                .ack_async (evt_ack[channel])
+            );
+
+            handshake_rx #(
+                .WIDTH (93)
+            ) u_prediction (
+                .clk        (smp_clk),
+                .rst_n      (placer_link_rst_n),
+                .req_async  (pred_req[channel]),
+                .data_async (pred_data[93*channel +: 93]),
+                .valid      (pred_got[channel]),
+                .data       (pred_word[channel]),
+                .ack        (pred_ack[channel])
+            );
+
+            handshake_rx #(
+                .WIDTH (8)
+            ) u_release (
+                .clk        (smp_clk),
+                .rst_n      (placer_link_rst_n),
+                .req_async  (rel_req[channel]),
+                .data_async (rel_data[8*channel +: 8]),
+                .valid      (rel_got[channel]),
+                .data       (rel_word[channel]),
+                .ack        (rel_ack[channel])
+            );
+        end
+    endgenerate
+
+    localparam KIND_NEED   = 2'd0;
+    localparam KIND_FULL   = 2'd1;
+    localparam KIND_MISSED = 2'd2;
+
+    task automatic send_event(int group, logic [1:0] kind, logic [7:0] occasion, logic [23:0] offset);
+        @(posedge smp_clk);
+        while (!evt_idle[group])
+            @(posedge smp_clk);
+        evt_word[group] = {kind, occasion, offset};
+        evt_send[group] <= 1'b1;
+        @(posedge smp_clk);
+        evt_send[group] <= 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // model of the memories and the loop filter
+
+    logic [31:0] table_words [0:47];
+    logic [63:0] ephemeris_model [0:255];
+    logic [63:0] replica_model [0:1][0:255];
+    logic [63:0] replica_seen [0:1][0:255];
+    logic [7:0]  valid_model = 8'd0;
+    logic [52:0] delay_correction [0:1];
+    logic [31:0] rate_correction [0:1];
+
+    // east port model, fed by every beat that the port takes
+    bit          frame_open = 0;
+    logic [1:0]  frame_target;
+    logic [7:0]  frame_address;
+    int          frame_left;
+    int          beats_taken = 0;
+
+    always @(posedge clk) begin
+        if (!dsp_rst_n) begin
+            frame_open = 0;
+        end else if (eph_valid && eph_ready) begin
+            beats_taken++;
+            if (eph_first) begin
+                frame_open    = 1;
+                frame_target  = (eph_data[63:60] < 3) ? eph_data[61:60] : 2'd3;
+                frame_address = eph_data[7:0];
+                frame_left    = (eph_data[24:16] == 0) ? 256 : eph_data[24:16];
+            end else if (frame_open || wrong == "drop") begin
+                if (frame_target == 0 || (!frame_open && wrong == "drop")) begin
+                    ephemeris_model[frame_address] = eph_data;
+                    if (!frame_address[0])
+                        valid_model[frame_address[7:5]] = 1'b1;
+                end else if (frame_target != 3) begin
+                    replica_model[frame_target - 1][frame_address] = eph_data;
+                end
+                frame_address++;
+                frame_left--;
+                if (frame_left == 0)
+                    frame_open = 0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rep_wvalid && rep_wready)
+            replica_seen[rep_wsel][rep_waddr] = rep_wdata;
+    end
+
+    task automatic send_beat(bit first, logic [63:0] data);
+        eph_valid <= 1'b1;
+        eph_first <= first;
+        eph_data  <= data;
+        @(posedge clk);
+        while (!eph_ready)
+            @(posedge clk);
+        eph_valid <= 1'b0;
+        if ($urandom % 4 == 0)
+            @(posedge clk);
+    endtask
+
+    function automatic logic [63:0] header(int target, int address, int count);
+        return {target[3:0], 35'd0, count[8:0], 8'd0, address[7:0]};
+    endfunction
+
+    // full ephemeris image of all 16 occasions from the cell table
+    function automatic logic [63:0] table_word(int address);
+        int cell_number;
+        int occasion;
+        logic [31:0] delay;
+        cell_number = address / 32;
+        occasion = (address % 32) / 2;
+        delay = table_words[6*cell_number + 1] + occasion * table_words[6*cell_number + 2];
+        if (address % 2 == 0)
+            return {table_words[6*cell_number + 3], delay};
+        else
+            return {table_words[6*cell_number + 5], table_words[6*cell_number + 4]};
+    endfunction
+
+    task automatic load_ephemeris(int address, int count, logic [63:0] flip = 64'd0);
+        send_beat(1, header(0, address, count % 256));
+        for (int n = 0; n < count; n++)
+            send_beat(0, table_word((address + n) % 256) ^ flip);
+    endtask
+
+    task automatic check_memories(string where);
+        int bad;
+        bad = 0;
+        if (wrong == "memory" && where == "loads")
+            ephemeris_model[7] = ~ephemeris_model[7];
+        if (wrong == "replica" && where == "loads")
+            replica_model[1][3] = ~replica_model[1][3];
+        for (int address = 0; address < 256; address++) begin
+            if (dut.u_ephemeris.u_macro.mem[address] !== ephemeris_model[address]) begin
+                if (bad < 4)
+                    fail($sformatf("%s: ephemeris word %0d is %h, expected %h", where, address,
+                                   dut.u_ephemeris.u_macro.mem[address], ephemeris_model[address]));
+                bad++;
+            end
+            for (int memory = 0; memory < 2; memory++)
+                if (replica_seen[memory][address] !== replica_model[memory][address]) begin
+                    if (bad < 4)
+                        fail($sformatf("%s: replica %0d word %0d is %h, expected %h", where, memory, address,
+                                       replica_seen[memory][address], replica_model[memory][address]));
+                    bad++;
+                end
+        end
+        if (dut.cell_valid !== valid_model)
+            fail($sformatf("%s: ephemeris valid %b, expected %b", where, dut.cell_valid, valid_model));
+        $display("memories checked after %s", where);
+    endtask
+
+    // ------------------------------------------------------------------
+    // expected commands and occasions
+
+    typedef struct {
+        logic [2:0]  stream;
+        logic [7:0]  shift;
+        logic [2:0]  cell_index;
+        logic [1:0]  antenna;
+        logic [31:0] doppler;
+        logic [31:0] doppler_rate;
+        logic [23:0] bias;
+        bit          out_of_range;
+        int          group;
+        logic [7:0]  occasion;
+        logic [2:0]  reference;
+        bit          loop_enable;
+        logic [15:0] thresh;
+    } command_t;
+
+    typedef struct {
+        int         group;
+        logic [7:0] occasion;
+        bit         missed;
+        logic [7:0] cells;
+    } occasion_t;
+
+    command_t  expected_commands [$];
+    occasion_t occasions [$];
+    logic [63:0] measured [logic [15:0]];
+    logic [7:0]  wanted [0:1];
+    logic [7:0]  wanted_earlier [0:1];
+    bit [1:0]    wanted_valid = 2'b00;
+
+    // loop filter step of the reference cell, applied when its release comes back
+    bit          step_ready [0:1];
+    logic [31:0] step_error [0:1];
+    logic [7:0]  step_occasion [0:1];
+
+    function automatic logic [7:0] group_cells(int group);
+        return cfg_cell_en & (group ? cfg_cell_group : ~cfg_cell_group);
+    endfunction
+
+    task automatic expect_full(int group, logic [7:0] occasion, logic [23:0] offset);
+        logic [7:0]  cells;
+        logic [2:0]  reference;
+        logic [31:0] reference_delay;
+        logic signed [31:0] delta;
+        longint      whole;
+        longint      bias_full;
+        int          shift;
+        occasion_t   o;
+        command_t    c;
+        cells = group_cells(group);
+        reference = group ? cfg_ref_cell1 : cfg_ref_cell0;
+        reference_delay = ephemeris_model[{reference, occasion[3:0], 1'b0}][31:0];
+        for (int cell_number = 0; cell_number < 8; cell_number++) begin
+            if (!cells[cell_number])
+                continue;
+            delta = ephemeris_model[{cell_number[2:0], occasion[3:0], 1'b0}][31:0] - reference_delay;
+            whole = delta >>> 11;
+            shift = (whole < 0) ? 0 : (whole > 129) ? 129 : whole;
+            bias_full = longint'($signed(offset)) + longint'(delta) * 32 - longint'(shift) * 65536;
+            for (int antenna = 0; antenna < 4; antenna++) begin
+                c.stream       = {group[0], antenna[1:0]};
+                c.shift        = shift;
+                c.cell_index   = cell_number;
+                c.antenna      = antenna;
+                c.doppler      = ephemeris_model[{cell_number[2:0], occasion[3:0], 1'b1}][31:0];
+                c.doppler_rate = ephemeris_model[{cell_number[2:0], occasion[3:0], 1'b1}][63:32];
+                c.bias         = bias_full[23:0];
+                c.out_of_range = (bias_full < -(64 * 65536)) || (bias_full >= 64 * 65536);
+                c.group        = group;
+                c.occasion     = occasion;
+                c.reference    = reference;
+                c.loop_enable  = cfg_loop_en;
+                c.thresh       = cfg_thresh;
+                if (wrong == "command" && expected_commands.size() == 0 && occasions.size() == 0)
+                    c.shift = c.shift + 1;
+                expected_commands.push_back(c);
+            end
+        end
+        o.group = group;
+        o.occasion = occasion;
+        o.missed = 0;
+        o.cells = cells;
+        occasions.push_back(o);
+        wanted_earlier[group] = wanted[group];
+        wanted[group] = occasion + 1;
+        wanted_valid[group] = 1'b1;
+    endtask
+
+    // both groups full in the same clk_smp cycle
+    task automatic full_together(logic [7:0] occasion, logic [23:0] offset0, logic [23:0] offset1);
+        expect_full(0, occasion, offset0);
+        expect_full(1, occasion, offset1);
+        @(posedge smp_clk);
+        while (evt_idle != 2'b11)
+            @(posedge smp_clk);
+        evt_word[0] = {KIND_FULL, occasion, offset0};
+        evt_word[1] = {KIND_FULL, occasion, offset1};
+        evt_send <= 2'b11;
+        @(posedge smp_clk);
+        evt_send <= 2'b00;
+    endtask
+
+    task automatic full(int group, logic [7:0] occasion, logic [23:0] offset);
+        expect_full(group, occasion, offset);
+        send_event(group, KIND_FULL, occasion, offset);
+    endtask
+
+    task automatic missed(int group, logic [7:0] occasion);
+        occasion_t o;
+        o.group = group;
+        o.occasion = occasion;
+        o.missed = 1;
+        o.cells = group_cells(group);
+        occasions.push_back(o);
+        wanted_earlier[group] = wanted[group];
+        wanted[group] = occasion + 1;
+        wanted_valid[group] = 1'b1;
+        send_event(group, KIND_MISSED, occasion, 24'd0);
+    endtask
+
+    task automatic need(int group, logic [7:0] occasion);
+        wanted_earlier[group] = wanted[group];
+        wanted[group] = occasion;
+        wanted_valid[group] = 1'b1;
+        send_event(group, KIND_NEED, occasion, 24'd0);
+    endtask
+
+    // ------------------------------------------------------------------
+    // correlator and SINR unit stand-in: two commands in work, each antenna
+    // takes run_cycles, and a cell's result follows its fourth antenna
+
+    int run_cycles = 60;
+    command_t running [$];
+    int       running_left = 0;
+    command_t results [$];
+    int       result_wait [$];
+    int       commands_taken = 0;
+    int       idle_cycles = 0;
+    int       starved_cycles = 0;
+    int       aborts = 0;
+
+    bit random_ready = 0;
+
+    always @(negedge clk) begin
+        if (random_ready)
+            rpt_ready <= ($urandom % 3 != 0);
+        cmd_ready <= (running.size() < 2);
+        rep_wready <= ($urandom % 4 != 0);
+    end
+
+    always @(posedge clk) begin
+        command_t c;
+        command_t e;
+        res_valid <= 1'b0;
+        if (abort || !dsp_rst_n) begin
+            if (abort)
+                aborts++;
+            running.delete();
+            results.delete();
+            result_wait.delete();
+        end else begin
+            if (cmd_valid && cmd_ready) begin
+                commands_taken++;
+                if (expected_commands.size() == 0) begin
+                    fail($sformatf("unexpected command cell %0d antenna %0d", cmd_cell, cmd_antenna));
+                end else begin
+                    e = expected_commands.pop_front();
+                    if (cmd_stream !== e.stream || cmd_shift !== e.shift || cmd_cell !== e.cell_index
+                        || cmd_antenna !== e.antenna || cmd_doppler !== e.doppler
+                        || cmd_doppler_rate !== e.doppler_rate)
+                        fail($sformatf("command stream %0d shift %0d cell %0d antenna %0d doppler %h rate %h, expected %0d %0d %0d %0d %h %h",
+                                       cmd_stream, cmd_shift, cmd_cell, cmd_antenna, cmd_doppler, cmd_doppler_rate,
+                                       e.stream, e.shift, e.cell_index, e.antenna, e.doppler, e.doppler_rate));
+                    if (running.size() == 0)
+                        running_left = run_cycles;
+                    running.push_back(e);
+                end
+            end
+            if (running.size() != 0) begin
+                running_left--;
+                if (running_left == 0) begin
+                    c = running.pop_front();
+                    if (c.antenna == 3) begin
+                        results.push_back(c);
+                        result_wait.push_back(20);
+                    end
+                    running_left = run_cycles;
+                end
+            end else if (dut.state != 0) begin
+                idle_cycles++;
+                if (expected_commands.size() != 0 && rpt_ready)
+                    starved_cycles++;
+            end
+            foreach (result_wait[n])
+                if (result_wait[n] > 0)
+                    result_wait[n]--;
+            if (results.size() != 0 && result_wait[0] == 0) begin
+                c = results.pop_front();
+                void'(result_wait.pop_front());
+                drive_result(c);
+            end
+        end
+    end
+
+    task automatic drive_result(command_t c);
+        logic [6:0]  peak;
+        logic [16:0] fraction;
+        logic [15:0] sinr;
+        logic        edge_flag;
+        logic [31:0] error;
+        peak = $urandom % 128;
+        edge_flag = (peak == 0 || peak == 127);
+        fraction = edge_flag ? 17'd0 : ($urandom % 65537) - 32768;
+        sinr = ($urandom % 2) ? 16'h0180 + $urandom % 512 : $urandom % 16'h0100;
+        res_valid    <= 1'b1;
+        res_peak     <= peak;
+        res_fraction <= fraction;
+        res_sinr     <= sinr;
+        res_edge     <= edge_flag;
+        error = {9'd0, peak, 16'd0} + {{15{fraction[16]}}, fraction} - 32'h0040_0000
+              - {{8{c.bias[23]}}, c.bias};
+        if (wrong == "report" && measured.num() == 0)
+            sinr = sinr ^ 16'h8000;
+        measured[{c.group[0], c.cell_index, c.occasion, 4'd0}] =
+            {c.group[0], c.cell_index, c.occasion, 1'b0, edge_flag, c.out_of_range, 1'b1, sinr, error};
+        if (c.cell_index == c.reference) begin
+            step_ready[c.group] = c.loop_enable && !c.out_of_range && (sinr >= c.thresh);
+            step_error[c.group] = error;
+            step_occasion[c.group] = c.occasion;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // report checker: occasions in order, cells in rising order
+
+    int reports_seen = 0;
+    int reports_since_reset = 0;
+
+    always @(posedge clk) begin
+        occasion_t   o;
+        int          cell_number;
+        logic [63:0] expected;
+        if (!dsp_rst_n)
+            reports_since_reset = 0;
+        if (rpt_valid && rpt_ready) begin
+            reports_seen++;
+            reports_since_reset++;
+            if (occasions.size() == 0) begin
+                fail($sformatf("unexpected report %h", rpt_data));
+            end else begin
+                o = occasions[0];
+                cell_number = 0;
+                while (!o.cells[cell_number])
+                    cell_number++;
+                if (o.missed) begin
+                    expected = {o.group[0], cell_number[2:0], o.occasion, 1'b1, 51'd0};
+                    if (wrong == "missed")
+                        expected[59:52] = expected[59:52] + 1;
+                end else if (measured.exists({o.group[0], cell_number[2:0], o.occasion, 4'd0})) begin
+                    expected = measured[{o.group[0], cell_number[2:0], o.occasion, 4'd0}];
+                end else begin
+                    expected = 64'hx;
+                end
+                if (rpt_data !== expected)
+                    fail($sformatf("report %h, expected %h", rpt_data, expected));
+                o.cells[cell_number] = 1'b0;
+                if (o.cells == 0)
+                    void'(occasions.pop_front());
+                else
+                    occasions[0] = o;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // prediction and release checker on clk_smp
+
+    int predictions [0:1];
+    int releases [0:1];
+    logic [7:0] released [0:1];
+
+    always @(posedge smp_clk) begin
+        logic [2:0]  reference;
+        logic [63:0] word;
+        logic [52:0] delay;
+        logic [31:0] rate;
+        for (int group = 0; group < 2; group++) begin
+            if (rel_got[group]) begin
+                releases[group]++;
+                released[group] = rel_word[group];
+                if (step_ready[group] && step_occasion[group] == rel_word[group]) begin
+                    delay_correction[group] += {{5{step_error[group][31]}}, 48'($signed({step_error[group], 16'd0}) >>> cfg_kp)};
+                    rate_correction[group]  += 32'($signed({step_error[group], 16'd0}) >>> cfg_ki);
+                end
+                step_ready[group] = 0;
+            end
+            if (pred_got[group]) begin
+                predictions[group]++;
+                reference = group ? cfg_ref_cell1 : cfg_ref_cell0;
+                word = ephemeris_model[{reference, pred_word[group][88:85], 1'b0}];
+                delay = {word[31:0], 21'd0} + delay_correction[group];
+                rate = word[63:32] + rate_correction[group];
+                if (wrong == "prediction" && group == 0 && predictions[0] == 1)
+                    delay = delay + 1;
+                // one for the occasion wanted before may still be on its way
+                if (!wanted_valid[group] || (pred_word[group][92:85] !== wanted[group]
+                                             && pred_word[group][92:85] !== wanted_earlier[group]))
+                    fail($sformatf("group %0d prediction for occasion %0d, wanted %0d", group,
+                                   pred_word[group][92:85], wanted[group]));
+                if (pred_word[group][84:32] !== delay || pred_word[group][31:0] !== rate)
+                    fail($sformatf("group %0d prediction delay %h rate %h, expected %h %h", group,
+                                   pred_word[group][84:32], pred_word[group][31:0], delay, rate));
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // port write waiting for a datapath read of the ephemeris memory
+
+    int collisions = 0;
+    int ready_low = 0;
+
+    always @(posedge clk) begin
+        if (dut.read_grant && dut.ephemeris_wvalid)
+            collisions++;
+        if (dsp_rst_n && !eph_ready && eph_valid)
+            ready_low++;
+    end
+
+    // ------------------------------------------------------------------
+    // helpers
+
+    task automatic wait_until_idle(int limit);
+        int waited;
+        waited = 0;
+        while ((occasions.size() != 0 || expected_commands.size() != 0 || dut.state != 0) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (waited >= limit)
+            fail($sformatf("timeout: %0d occasions and %0d commands left", occasions.size(),
+                           expected_commands.size()));
+        repeat (40) @(posedge clk);
+    endtask
+
+    task automatic wait_prediction(int group, int count, int limit);
+        int waited;
+        waited = 0;
+        while (predictions[group] < count && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (predictions[group] < count)
+            fail($sformatf("group %0d: no prediction for occasion %0d", group, wanted[group]));
+    endtask
+
+    task automatic smp_reset();
+        // clk_smp reset alone, seen in both domains for 120 ns
+        smp_rst_n <= 1'b0;
+        @(posedge clk);
+        dsp_smp_rst_n <= 1'b0;
+        repeat (135) @(posedge clk);
+        dsp_smp_rst_n <= 1'b1;
+        smp_rst_n <= 1'b1;
+    endtask
+
+    task automatic dsp_reset();
+        dsp_rst_n <= 1'b0;
+        @(posedge smp_clk);
+        smp_dsp_rst_n <= 1'b0;
+        repeat (135) @(posedge clk);
+        dsp_rst_n <= 1'b1;
+        @(posedge smp_clk);
+        smp_dsp_rst_n <= 1'b1;
+    endtask
+
+    // ------------------------------------------------------------------
+    // scenario
+
+    initial begin
+        int stalled_commands;
+        int earlier;
+        string table_file;
+        if (!$value$plusargs("wrong=%s", wrong))
+            wrong = "";
+        if (!$value$plusargs("ephemeris=%s", table_file))
+            table_file = "tests/cases/unit_sequencer/ephemeris.hex";
+        $readmemh(table_file, table_words);
+        for (int address = 0; address < 256; address++) begin
+            ephemeris_model[address] = dut.u_ephemeris.u_macro.mem[address];
+            replica_model[0][address] = 64'hx;
+            replica_model[1][address] = 64'hx;
+            replica_seen[0][address] = 64'hx;
+            replica_seen[1][address] = 64'hx;
+        end
+        for (int group = 0; group < 2; group++) begin
+            delay_correction[group] = 53'd0;
+            rate_correction[group] = 32'd0;
+            step_ready[group] = 0;
+            predictions[group] = 0;
+            releases[group] = 0;
+            evt_word[group] = 34'd0;
+        end
+
+        repeat (10) @(posedge clk);
+        dsp_rst_n <= 1'b1;
+        dsp_smp_rst_n <= 1'b1;
+        smp_rst_n <= 1'b1;
+        smp_dsp_rst_n <= 1'b1;
+        repeat (2) @(posedge clk);
+
+        // data beats earlier any header are dropped
+        send_beat(0, 64'h1111_2222_3333_4444);
+        send_beat(0, 64'h5555_6666_7777_8888);
+
+        // every occasion of every cell in one frame of 256 words
+        load_ephemeris(0, 256);
+
+        // replica frames: one wrapping at address 255, one cut by the next header
+        send_beat(1, header(1, 250, 10));
+        for (int n = 0; n < 10; n++)
+            send_beat(0, {$urandom, $urandom});
+        send_beat(1, header(2, 0, 20));
+        for (int n = 0; n < 7; n++)
+            send_beat(0, {$urandom, $urandom});
+        send_beat(1, header(2, 64, 64));
+        for (int n = 0; n < 64; n++)
+            send_beat(0, {$urandom, $urandom});
+
+        // a frame for no memory, then data beats outside any frame
+        send_beat(1, header(5, 0, 4));
+        for (int n = 0; n < 6; n++)
+            send_beat(0, {$urandom, $urandom});
+        repeat (5) @(posedge clk);
+        check_memories("loads");
+
+        // predictions once the reference cells are valid and enabled
+        cfg_cell_en = 8'b1110_1111;
+        need(0, 8'd2);
+        need(1, 8'd2);
+        wait_prediction(0, 1, 400);
+        wait_prediction(1, 1, 400);
+
+        // occasion 2 of group 0, then group 1; the loop filter moves the next prediction
+        full(0, 8'd2, 24'h00_4000);
+        wait_until_idle(20000);
+        wait_prediction(0, 2, 400);
+        if (releases[0] != 1 || released[0] != 8'd2 || wrong == "release")
+            fail($sformatf("group 0: %0d releases, last for occasion %0d, expected one for 2", releases[0], released[0]));
+        full(1, 8'd2, 24'hFF_C000);
+        wait_until_idle(20000);
+        wait_prediction(1, 2, 400);
+
+        // both groups full together: group 0 goes first
+        full_together(8'd3, 24'h01_8000, 24'hFE_2000);
+        wait_until_idle(40000);
+
+        // group 1 full first, then group 0 one cycle of clk_smp later
+        full(1, 8'd4, 24'h00_0000);
+        full(0, 8'd4, 24'h00_0010);
+        if (wrong == "order") begin
+            occasion_t swap;
+            swap = occasions[0];
+            occasions[0] = occasions[1];
+            occasions[1] = swap;
+        end
+        wait_until_idle(40000);
+
+        // missed occasion: one report for each enabled cell
+        missed(1, 8'd5);
+        wait_until_idle(2000);
+
+        // back-pressure: reports stop, so commands stop after the current antenna
+        rpt_ready <= 1'b0;
+        full(0, 8'd5, 24'h00_2000);
+        full(1, 8'd6, 24'h00_0000);
+        repeat (30 * run_cycles) @(posedge clk);
+        stalled_commands = commands_taken;
+        repeat (20 * run_cycles) @(posedge clk);
+        if (commands_taken != stalled_commands || wrong == "stall")
+            fail($sformatf("%0d commands taken while the reports were full", commands_taken - stalled_commands));
+        if (dut.report_count < 3'd3)
+            fail($sformatf("report queue holds %0d while stalled", dut.report_count));
+        random_ready = 1;
+        wait_until_idle(40000);
+        random_ready = 0;
+        rpt_ready <= 1'b1;
+
+        // a port write waits while the datapath reads: reload cells 6 and 7 while group 0 runs
+        cfg_cell_en = 8'b0010_1111;
+        earlier = collisions;
+        full(0, 8'd6, 24'h00_0000);
+        for (int round = 1; round <= 6; round++)
+            load_ephemeris(192, 64, {32'(round), 32'(round)});
+        wait_until_idle(40000);
+        check_memories("reads against writes");
+        if (collisions == earlier || wrong == "collision")
+            fail($sformatf("%0d reads met a waiting write", collisions - earlier));
+        $display("%0d reads met a waiting port write, eph_ready low for %0d offered beats", collisions - earlier, ready_low);
+
+        // configuration is taken at the start of an occasion
+        cfg_cell_en = 8'b1110_1111;
+        full(0, 8'd7, 24'h00_1000);
+        while (dut.state == 0)
+            @(posedge clk);
+        cfg_cell_en = 8'b0000_0010;
+        cfg_ref_cell0 = 3'd3;
+        wait_until_idle(40000);
+        cfg_cell_en = 8'b1110_1111;
+        cfg_ref_cell0 = 3'd1;
+
+        // clk_smp reset in mid-occasion: the rest of the occasion is lost, the loop filter stays
+        earlier = aborts;
+        full(0, 8'd8, 24'h00_0800);
+        while (!measured.exists({1'b0, 3'd0, 8'd8, 4'd0}))
+            @(posedge clk);
+        repeat (10) @(posedge clk);
+        smp_reset();
+        if (aborts != earlier + 1 || wrong == "abort")
+            fail($sformatf("%0d abort pulses for one clk_smp reset", aborts - earlier));
+        begin
+            // keep the reports of cells whose results came earlier the reset
+            occasion_t o;
+            o = occasions[0];
+            for (int cell_number = 0; cell_number < 8; cell_number++)
+                if (o.cells[cell_number] && !measured.exists({o.group[0], cell_number[2:0], o.occasion, 4'd0}))
+                    o.cells[cell_number] = 1'b0;
+            occasions.delete();
+            if (o.cells != 0)
+                occasions.push_back(o);
+            expected_commands.delete();
+            step_ready[0] = 0;
+        end
+        // the first clk_smp cycle after the reset carries a NEED
+        @(posedge smp_clk);
+        need(0, 8'd9);
+        wait_prediction(0, predictions[0] + 1, 400);
+        wait_until_idle(40000);
+        full(0, 8'd9, 24'h00_0000);
+        wait_until_idle(40000);
+
+        // clk_dsp reset in mid-frame and mid-occasion
+        send_beat(1, header(0, 16, 8));
+        send_beat(0, 64'hDEAD_BEEF_0000_0001);
+        send_beat(0, 64'hDEAD_BEEF_0000_0002);
+        full(1, 8'd10, 24'h00_0000);
+        repeat (2 * run_cycles) @(posedge clk);
+        dsp_reset();
+        occasions.delete();
+        expected_commands.delete();
+        running.delete();
+        results.delete();
+        result_wait.delete();
+        valid_model = 8'd0;
+        for (int group = 0; group < 2; group++) begin
+            delay_correction[group] = 53'd0;
+            rate_correction[group] = 32'd0;
+            step_ready[group] = 0;
+        end
+        wanted_valid = 2'b00;
+        // a beat offered in the first cycle after the reset; the data beats drop until a header
+        send_beat(0, 64'h0BAD_0BAD_0BAD_0BAD);
+        send_beat(0, 64'h0BAD_0BAD_0BAD_0BAD);
+        if (status_dsp[15:0] != 16'd0 || wrong == "counter")
+            fail($sformatf("report counter %0d after the clk_dsp reset", status_dsp[15:0]));
+        // no prediction while the reference cell's ephemeris is not valid
+        earlier = predictions[0];
+        need(0, 8'd11);
+        repeat (300) @(posedge clk);
+        if (predictions[0] != earlier)
+            fail("prediction sent for a reference cell without valid ephemeris");
+        load_ephemeris(32 + 22, 2);
+        wait_prediction(0, earlier + 1, 400);
+        check_memories("clk_dsp reset");
+        full(0, 8'd11, 24'h00_0000);
+        wait_until_idle(40000);
+        if (status_dsp[15:0] != reports_since_reset)
+            fail($sformatf("report counter %0d, expected %0d", status_dsp[15:0], reports_since_reset));
+
+        // a header offered through a clk_dsp reset is taken once the reset ends
+        dsp_rst_n <= 1'b0;
+        smp_dsp_rst_n <= 1'b0;
+        valid_model = 8'd0;
+        wanted_valid = 2'b00;
+        eph_valid <= 1'b1;
+        eph_first <= 1'b1;
+        eph_data  <= header(0, 2, 1);
+        // eph_ready is a flop, so it falls one cycle into the reset
+        @(posedge clk);
+        repeat (134) begin
+            @(posedge clk);
+            if (eph_ready)
+                fail("eph_ready high during the clk_dsp reset");
+        end
+        dsp_rst_n <= 1'b1;
+        smp_dsp_rst_n <= 1'b1;
+        begin
+            int waited;
+            waited = 0;
+            @(posedge clk);
+            while (!eph_ready) begin
+                @(posedge clk);
+                waited++;
+            end
+            eph_valid <= 1'b0;
+            $display("header offered through the reset was taken %0d cycles after it ended", waited);
+            if (waited > 1 || wrong == "first")
+                fail($sformatf("header beat waited %0d cycles after the reset", waited));
+            send_beat(0, 64'h0123_4567_89AB_CDEF);
+        end
+        repeat (5) @(posedge clk);
+        check_memories("first beat after reset");
+
+        repeat (50) @(posedge clk);
+        if (occasions.size() != 0 || expected_commands.size() != 0)
+            fail($sformatf("%0d occasions and %0d commands left over", occasions.size(), expected_commands.size()));
+        $display("%0d reports, %0d commands, predictions %0d and %0d, correlator idle %0d cycles in occasions, %0d of them with commands due",
+                 reports_seen, commands_taken, predictions[0], predictions[1], idle_cycles, starved_cycles);
+        if (errors == 0)
+            $display("PASS sequencer_tb");
+        else
+            $error("FAIL sequencer_tb: %0d errors", errors);
+        $finish;
+    end
+
+    initial begin
+        #3000000;
+        $error("FAIL sequencer_tb: time limit");
+        $finish;
+    end
+
+endmodule
