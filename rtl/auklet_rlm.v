@@ -3,7 +3,7 @@
 // east: the tap fills capture buffers in clk_smp, the datapath reads them in
 // clk_dsp and reports on the east port, and the register ring configures both.
 module auklet_rlm #(
-    parameter LAG_LANES = 8
+    parameter LAG_LANES = 6
 ) (
     // front-end tap and window strobes
     input  wire        clk_smp,
