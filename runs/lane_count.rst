@@ -13,9 +13,8 @@ lanes       cells    registers  area (um2)      passes per antenna
 6           53,424   9,087      14,129.7        22
 =========== ======== ========== =============== ==================
 
-The areas include the 20 macros. Each lane costs about 2,660 cells, so six lanes is the
-count nearest 50,000 (seven lanes would not divide the work more evenly and still lies
-above six). We set ``LAG_LANES`` to 6 in the top level. A cell then takes 4 x 22 x 256 =
+The areas include the 20 macros. Each lane costs about 2,660 cells, so six lanes, the smallest
+count allowed, is the one nearest 50,000. We set ``LAG_LANES`` to 6 in the top level. A cell then takes 4 x 22 x 256 =
 22,528 correlation cycles plus preload, which is 1,024 cycles a pass against the limit of
 1,050, and the last pass's lanes at lags 128 to 131 are masked, so the built design
 exercises the masking of the architecture review's finding R3.
