@@ -1,0 +1,42 @@
+# Command lines of the project's tools: synthesis, layout, equivalence
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TOOL) --version)
+
+# synthesis: tools/synth.tcl reads its inputs from the environment
+SYNTHESIZE = SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_SDC=constraints/func.sdc SYNTH_LIBS="$(LIBS) $(MACRO_LIBS)" SYNTH_FILES="$(RTL_FILES)" \
+	$(SYNTH_TOOL) tools/synth.tcl
+
+# layout: an OpenROAD script, with the stage's files in the environment
+LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+
+# equivalence of the placed netlist with the RTL, in functional mode: scan_en
+# and test_mode held at 0, and the scan outputs taken off both sides
+EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	--remove-port scan_out --threads $(THREADS)
+EQUIV_CHECK = $(EQUIV_TOOL) --config
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+define EQUIV_JOB
+input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(abspath $(LIBS)) $(MACRO_LIBS)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [clk_dsp, clk_smp, clk_ring, tck_scan]
+constants: {scan_en: 0, test_mode: 0}
+control_rule: off
+hints: ['inputs/stages']
+budget_wall_s: 3600
+threads: $(THREADS)
+endef
+export EQUIV_JOB
