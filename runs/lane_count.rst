@@ -21,3 +21,9 @@ exercises the masking of the architecture review's finding R3.
 
 The eight-lane run is the flow's first synthesis of the complete RTL; the six-lane run used
 the same script with the lane parameter overridden.
+
+The full adder cell was left out of synthesis for timing before the lane count was set
+(the record on full adder cells and repair at placement): its sum output alone took 273 ps
+in the lane products. With it allowed, eight lanes would come to 49,892 cells but place
+0.3 ps short of clk_dsp, against 31.1 ps of slack for six lanes built from gates. We keep
+the timing decision first and the lane count second, so six lanes stand.

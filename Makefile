@@ -1,0 +1,133 @@
+# Auklet-RLM: synthesis, floorplan and placement of the block
+
+TOP := auklet_rlm
+BUILD := build/flow
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# RTL from design.json, else every file in rtl/
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+endif
+
+# Slow-corner libraries, unpacked into the build: low threshold for flops and
+# clock cells, regular and super-low threshold for logic.
+LIB_DIR := $(BUILD)/lib
+LIB_NAMES := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(group)_$(vt))) SEQ_LVT
+LIB_SOURCES := $(foreach name,$(LIB_NAMES),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(name)_SS_*.lib*))
+LIBS := $(patsubst %.gz,%,$(addprefix $(LIB_DIR)/,$(notdir $(LIB_SOURCES))))
+MACROS := fakeregfile_128x64 fakeram_256x64 fakeram7_128x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+EQUIV_DIR := $(abspath $(BUILD))/equivalence
+
+.PHONY: all synth floorplan place check-floorplan eqcheck early picture test clean FORCE
+
+all: check-floorplan eqcheck early
+
+synth: $(SYNTH_DIR)/$(TOP).v
+floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
+place: $(PLACE_DIR)/$(TOP).odb
+
+# Each stage is redone when the content of its inputs changes: the .inputs
+# file is rewritten only when the sums of the inputs and settings differ.
+define sum_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(THREADS) $(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# synthesis
+$(BUILD)/synth.inputs: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(LIBS) FORCE
+	$(call sum_inputs,$(TOP) $(RTL_FILES))
+
+$(SYNTH_DIR)/$(TOP).v: $(BUILD)/synth.inputs
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
+
+# layout stages
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) TOP=$(TOP)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(LIBS)
+
+$(BUILD)/floorplan.inputs: $(SYNTH_DIR)/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl FORCE
+	$(call sum_inputs)
+
+$(FLOORPLAN_DIR)/$(TOP).odb: $(BUILD)/floorplan.inputs
+	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
+	$(LAYOUT_ENV) NETLIST=$(SYNTH_DIR)/$(TOP).v OUT=$(FLOORPLAN_DIR) \
+		$(LAYOUT) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+		|| { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+
+$(BUILD)/place.inputs: $(FLOORPLAN_DIR)/$(TOP).odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(call sum_inputs)
+
+$(PLACE_DIR)/$(TOP).odb: $(BUILD)/place.inputs
+	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
+	$(LAYOUT_ENV) LAYOUT_DB=$(FLOORPLAN_DIR)/$(TOP).odb OUT=$(PLACE_DIR) \
+		$(LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+		|| { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+	cat $(PLACE_DIR)/timing.rpt
+
+# checks of the placed design
+check-floorplan: $(PLACE_DIR)/$(TOP).odb
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DIR)/$(TOP).def \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+early: $(PLACE_DIR)/$(TOP).odb
+	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def
+
+picture: $(PLACE_DIR)/$(TOP).png
+
+# The viewer leaves out cells under a few pixels, so the picture is drawn
+# finely and then reduced to a size that suits a README.
+$(BUILD)/picture.inputs: $(PLACE_DIR)/$(TOP).odb flow/picture.tcl FORCE
+	$(call sum_inputs)
+
+$(PLACE_DIR)/$(TOP).png: $(BUILD)/picture.inputs
+	rm -f $@ $(PLACE_DIR)/full.png
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DIR)/$(TOP).def IMAGE=$(PLACE_DIR)/full.png \
+		openroad -exit -no_init -no_splash flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+	convert $(PLACE_DIR)/full.png -resize 75% -colors 32 $@
+
+# The checker refuses inputs in its working folder and paths through links,
+# so it runs in the build's real folder with its inputs one level down.
+eqcheck: $(EQUIV_DIR)/pass
+
+$(BUILD)/equivalence.inputs: $(PLACE_DIR)/$(TOP).odb $(RTL_FILES) tools/tools.mk FORCE
+	$(call sum_inputs,$(RTL_FILES))
+
+$(EQUIV_DIR)/pass: $(BUILD)/equivalence.inputs
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	cp $(PLACE_DIR)/$(TOP)_equivalence.v $(EQUIV_DIR)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	echo "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_CHECK) job.yaml > check.log 2>&1 || { tail -20 check.log; exit 1; }
+	tail -3 $(EQUIV_DIR)/check.log
+	touch $@
+
+# filled in by the integration
+test:
+
+clean:
+	rm -rf $(BUILD)

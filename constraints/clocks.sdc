@@ -1,0 +1,38 @@
+# Clocks of the block, in ps
+
+set_units -time ps -capacitance fF
+
+# clk_dsp, 1.125 GHz
+create_clock -name clk_dsp -period 888.889 [get_ports clk_dsp]
+set_clock_uncertainty -setup 27 [get_clocks clk_dsp]
+set_clock_uncertainty -hold 8 [get_clocks clk_dsp]
+
+# clk_smp, 983.04 MHz
+create_clock -name clk_smp -period 1017.253 [get_ports clk_smp]
+set_clock_uncertainty -setup 30 [get_clocks clk_smp]
+set_clock_uncertainty -hold 8 [get_clocks clk_smp]
+
+# clk_ring, 200 MHz
+if {$constraint_mode eq "func"} {
+    create_clock -name clk_ring -period 5000 [get_ports clk_ring]
+    set_clock_uncertainty -setup 150 [get_clocks clk_ring]
+    set_clock_uncertainty -hold 8 [get_clocks clk_ring]
+} else {
+    # In the test modes the ring tree takes tck_scan and clk_ring ends at
+    # the ring mux, so it is held still.
+    set_case_analysis 0 [get_ports clk_ring]
+}
+
+# tck_scan, 100 MHz
+create_clock -name tck_scan -period 10000 [get_ports tck_scan]
+set_clock_uncertainty -setup 300 [get_clocks tck_scan]
+set_clock_uncertainty -hold 8 [get_clocks tck_scan]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The memories have a typical view only, so they get twice the derate of the cells.
+set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay -cell_check $memories

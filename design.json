@@ -1,0 +1,119 @@
+{
+  "top": "auklet_rlm",
+  "files": [
+    "rtl/booth_digits.v",
+    "rtl/booth_product.v",
+    "rtl/capture_channel.v",
+    "rtl/clock_control.v",
+    "rtl/clock_controller.v",
+    "rtl/clock_gate.v",
+    "rtl/clock_mux.v",
+    "rtl/correlator.v",
+    "rtl/delay_tracker.v",
+    "rtl/derotator.v",
+    "rtl/divider.v",
+    "rtl/east_loader.v",
+    "rtl/energy_squarer.v",
+    "rtl/handshake_rx.v",
+    "rtl/handshake_tx.v",
+    "rtl/lag_lane.v",
+    "rtl/loop_filter.v",
+    "rtl/nco.v",
+    "rtl/peak_search.v",
+    "rtl/placer.v",
+    "rtl/ram_2clk_128x64.v",
+    "rtl/ram_sp_128x64.v",
+    "rtl/ram_sp_256x64.v",
+    "rtl/report_queue.v",
+    "rtl/reset_sync.v",
+    "rtl/ring_node.v",
+    "rtl/ring_registers.v",
+    "rtl/sequencer.v",
+    "rtl/sine_table.v",
+    "rtl/sinr_result.v",
+    "rtl/sinr_unit.v",
+    "rtl/sync_bit.v",
+    "rtl/window_control.v",
+    "rtl/window_reader.v",
+    "rtl/auklet_rlm.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_dsp",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "clk_smp",
+      "period_ns": 1.017253,
+      "target_ns": 1.017253
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "tck_scan",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_dsp_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_smp_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "auklet_rlm_tb",
+    "files": [
+      "tb/auklet_rlm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +lag_lanes=8"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rlm_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles_per_lag_pass",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

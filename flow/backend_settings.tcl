@@ -1,0 +1,67 @@
+# Back-end settings, by stage
+
+# corners
+set fast_corner_pattern asap7sc7p5t_*_FF_*.lib
+set modes {func shift capture}
+
+# clock tree
+set clock_roots {
+    u_clock_control.u_dsp_controller.u_mode_mux.u_cell
+    u_clock_control.u_smp_controller.u_mode_mux.u_cell
+    u_clock_control.u_ring_mux.u_cell
+}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_rule_layers M5:M7
+set macro_clock_pins {clk rclk wclk}
+
+# repair after the tree
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set antenna_margin 10
+
+# finish
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# stage report
+# Setup and hold of each clock in each mode at both corners, and the area.
+proc stage_report {out stage} {
+    set report [open $out/timing.rpt w]
+    puts $report [format "%-8s %-8s %-9s %10s %12s %10s %12s" mode corner clock "WNS (ps)" "TNS (ps)" "hold (ps)" "hold TNS"]
+    foreach mode $::modes {
+        set_mode $mode
+        foreach corner {ss ff} {
+            set scene ${mode}_$corner
+            foreach clock [all_clocks] {
+                set name [get_name $clock]
+                set row [list $mode $corner $name]
+                foreach side {max min} {
+                    set worst [find_timing_paths -scenes $scene -path_group $name -path_delay $side -group_path_count 1]
+                    set failing [find_timing_paths -scenes $scene -path_group $name -path_delay $side \
+                        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+                    set total 0.0
+                    foreach path $failing {
+                        set total [expr {$total + [get_property $path slack]}]
+                    }
+                    lappend row [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "-"}]
+                    lappend row [format %.1f $total]
+                }
+                puts $report [format "%-8s %-8s %-9s %10s %12s %10s %12s" {*}$row]
+            }
+        }
+        report_checks -scenes ${mode}_ss -path_delay max -group_path_count 3 -format full_clock > $out/paths_${mode}_setup.rpt
+        report_checks -scenes ${mode}_ff -path_delay min -group_path_count 3 -format full_clock > $out/paths_${mode}_hold.rpt
+    }
+    close $report
+    set_mode func
+    report_design_area > $out/area.rpt
+    puts "$stage timing"
+    puts [exec cat $out/timing.rpt]
+    puts [exec cat $out/area.rpt]
+}

@@ -1,0 +1,245 @@
+# Floorplan: core size, macros, pins, controllers, taps, power grid and scan flops
+
+source flow/setup.tcl
+set out $::env(OUT)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+check_constraints
+
+# core size
+# Flops are counted as the scan flop that replaces them, so the core keeps
+# its utilization after the swap.
+set scan_master [$db findMaster $scan_cell]
+set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match DFF* [$master getName]]} {
+        set cell_area [expr {$cell_area + $scan_area}]
+        incr flops
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {max($least_core_height, sqrt($core_area / $widest_ratio))}]
+set row_step 2.16
+set core_height [expr {ceil($core_height / $row_step) * $row_step}]
+set column_step 0.432
+set core_width [expr {ceil($core_area / $core_height / $column_step) * $column_step}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+set sizing [open $out/sizing.rpt w]
+puts $sizing [format "cell area after scan mapping  %10.1f um2 (%d flops as %s)" $cell_area $flops $scan_cell]
+puts $sizing [format "macro area                    %10.1f um2" $macro_area]
+puts $sizing [format "core                          %10.2f x %.2f um, ratio %.2f" $core_width $core_height [expr {$core_width / $core_height}]]
+puts $sizing [format "die                           %10.2f x %.2f um" $die_width $die_height]
+puts $sizing [format "utilization                   %10.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $sizing
+
+# macros
+proc macros_of {prefix master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name && [string match $prefix.* [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc place_at {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# Capture field: the west columns face each other across a channel, and so
+# do the east columns. Macro 2s of a channel sits opposite macro 2s+1, so a
+# stream's two halves meet in the same channel row.
+set capture_master [$db findMaster fakeregfile_128x64]
+set capture_width [expr {[$capture_master getWidth] / double($dbu)}]
+set capture_height [expr {[$capture_master getHeight] / double($dbu)}]
+set field_left [expr {$core_left + $west_strip}]
+set column_x [list $field_left \
+    [expr {$field_left + $capture_width + $channel_width}] \
+    [expr {$field_left + 2 * $capture_width + $channel_width}] \
+    [expr {$field_left + 3 * $capture_width + 2 * $channel_width}]]
+set field_right [expr {[lindex $column_x 3] + $capture_width}]
+foreach channel {u_capture_west u_capture_east} first_column {0 2} {
+    set macros [macros_of $channel fakeregfile_128x64]
+    if {[llength $macros] != 8} {
+        error "$channel has [llength $macros] capture macros, not 8"
+    }
+    foreach inst $macros {
+        regexp {\[(\d+)\][^\[]*$} [string map {\\ {}} [$inst getName]] -> index
+        set column [expr {$first_column + $index % 2}]
+        set orientation [expr {$index % 2 ? "R0" : "MY"}]
+        set y [expr {$core_bottom + ($index / 2) * $capture_height}]
+        place_at $inst [lindex $column_x $column] $y $orientation
+    }
+}
+
+# Replicas on the lanes' west side, pins east; energy and ephemeris
+# memories in the east strip, pins west.
+set replicas [macros_of u_correlator fakeram_256x64]
+set replica_master [$db findMaster fakeram_256x64]
+set replica_height [expr {[$replica_master getHeight] / double($dbu)}]
+set replica_width [expr {[$replica_master getWidth] / double($dbu)}]
+set replica_x [expr {round(($field_right + $field_to_replicas) / 0.054) * 0.054}]
+place_at [lindex $replicas 0] $replica_x $core_bottom MY
+place_at [lindex $replicas 1] $replica_x [expr {$core_top - $replica_height}] MY
+set east_x [expr {round(($core_right - $east_to_macros - $replica_width) / 0.054) * 0.054}]
+place_at [lindex [macros_of u_sinr_unit fakeram7_128x64] 0] $east_x $core_bottom R0
+place_at [lindex [macros_of u_sequencer fakeram_256x64] 0] $east_x [expr {$core_top - $replica_height}] R0
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set halo [expr {round($macro_halo * $dbu)}]
+        $inst setHalo $halo $halo $halo $halo
+    }
+}
+
+# Rows above the capture columns would be too short for taps, so the strip
+# is blocked and its rows are cut before the taps go in.
+set field_top [expr {$core_bottom + 4 * $capture_height}]
+if {$core_top - $field_top - $macro_halo < $narrow_strip} {
+    set strip_left [expr {$field_left - $macro_halo}]
+    set strip_right [expr {$field_right + $macro_halo}]
+    set strip_bottom [expr {$core_bottom + ceil(($field_top - $core_bottom) / 0.27) * 0.27}]
+    create_blockage -region [list $strip_left $strip_bottom $strip_right $core_top]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < round($strip_bottom * $dbu) || [$box xMin] >= round($strip_right * $dbu) || [$box xMax] <= round($strip_left * $dbu)} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        lassign [$row getOrigin] x y
+        set orient [$row getOrient]
+        set name [$row getName]
+        set pieces [list [list $x [expr {int(floor(($strip_left * $dbu - $x) / $site_width))}]]]
+        set right_x [expr {int(ceil(($strip_right * $dbu - $x) / $site_width)) * $site_width + $x}]
+        lappend pieces [list $right_x [expr {([$box xMax] - $right_x) / $site_width}]]
+        odb::dbRow_destroy $row
+        foreach piece $pieces suffix {west east} {
+            lassign $piece start count
+            if {$count > 0} {
+                odb::dbRow_create $block ${name}_$suffix $site $start $y $orient HORIZONTAL $count $site_width
+            }
+        }
+    }
+}
+
+# clock controllers and the ring's test mux
+# Their cells are fenced beside the pin of their clock, so that the tree
+# starts where the clock enters.
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+proc fence {name prefix left bottom width height} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set left [snap $left 0.054]
+    set bottom [snap $bottom 0.27]
+    set right [snap [expr {$left + $width}] 0.054]
+    set top [snap [expr {$bottom + $height}] 0.27]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    $region setRegionType EXCLUSIVE
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $prefix.* [$inst getName]]} {
+            $region addInst $inst
+            incr members
+        }
+    }
+    if {$members == 0} {
+        error "no cells under $prefix"
+    }
+    return [expr {($left + $right) / 2}]
+}
+
+set smp_controller_x [fence smp_controller u_clock_control.u_smp_controller \
+    [expr {$field_left - $macro_halo - $controller_box}] $core_bottom $controller_box $controller_box]
+set middle [expr {$die_width / 2}]
+set dsp_left [expr {max($middle - $controller_box / 2, $field_right + $macro_halo)}]
+set dsp_controller_x [fence dsp_controller u_clock_control.u_dsp_controller \
+    $dsp_left $core_bottom $controller_box $controller_box]
+set ring_left [expr {$replica_x + $replica_width + $macro_halo}]
+set ring_right [expr {$east_x - $macro_halo}]
+set ring_middle [expr {($ring_left + $ring_right) / 2}]
+fence ring_mux u_clock_control.u_ring_mux [expr {$ring_middle - 1.08}] [expr {$core_top - 1.08}] 2.16 1.08
+
+# pins
+place_pin -pin_name clk_smp -layer M4 -location [list 0 [expr {$core_bottom + 1.0}]] -force_to_die_boundary
+place_pin -pin_name clk_dsp -layer M5 -location [list $middle 0] -force_to_die_boundary
+place_pin -pin_name tck_scan -layer M5 -location [list [expr {($smp_controller_x + $dsp_controller_x) / 2}] 0] -force_to_die_boundary
+place_pin -pin_name clk_ring -layer M5 -location [list $ring_middle $die_height] -force_to_die_boundary
+
+set west_middle [expr {$die_height / 2}]
+set_io_pin_constraint -pin_names [get_ports {fe_valid fe_stream[*] fe_data[*] win_strobe[*]}] \
+    -region left:[expr {$west_middle - 12}]-[expr {$west_middle + 12}]
+set_io_pin_constraint -pin_names [get_ports rst_smp_n] -region left:[expr {$core_bottom + 2}]-[expr {$core_bottom + 8}]
+set_io_pin_constraint -pin_names [get_ports {eph_* rpt_*}] -region right:*
+set_io_pin_constraint -pin_names [get_ports {ring_* rst_ring_n}] -region top:$ring_left-$ring_right
+set_io_pin_constraint -pin_names [get_ports {test_mode scan_en test_pulses scan_in[*] scan_out[*] rst_dsp_n}] \
+    -region bottom:[expr {$dsp_controller_x + $controller_box}]-[expr {$east_x - $macro_halo}]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+# taps
+# Rows are cut around the macros' halos; pieces too short for a tap drop out.
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The swap replaces instances, so the constraints that name them are dropped
+# for the rest of this session; placement reads the constraints again.
+source flow/scan_swap.tcl
+source flow/pdn.tcl
+
+# legal macros and a connected grid
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getOrient] ni {R0 MY}} {
+        error "$name is turned to [$inst getOrient]"
+    }
+    if {[$box xMin] < round($core_left * $dbu) || [$box yMin] < round($core_bottom * $dbu)
+        || [$box xMax] > round($core_right * $dbu) || [$box yMax] > round($core_top * $dbu)} {
+        error "$name lies outside the core"
+    }
+    foreach other $macro_boxes {
+        lassign $other other_name x1 y1 x2 y2
+        if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+            error "$name overlaps $other_name"
+        }
+    }
+    lappend macro_boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+write_db $out/$::env(TOP).odb
+write_def $out/$::env(TOP).def

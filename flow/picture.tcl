@@ -1,0 +1,16 @@
+# Picture of the placed block, from its DEF
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
+             fakeregfile_128x64 fakeram_256x64 fakeram7_128x64} {
+    read_lef $platform/lef/$lef.lef
+}
+read_def $::env(DEF)
+
+# cells, macros and pins, without the power grid
+save_image -resolution 0.25 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/* false} \
+    $::env(IMAGE)

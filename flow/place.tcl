@@ -1,0 +1,78 @@
+# Placement: global placement, scan stitching, design repair and legal sites
+
+source flow/setup.tcl
+set out $::env(OUT)
+set top $::env(TOP)
+
+# global placement
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# scan chains
+source flow/scan_stitch.tcl
+check_constraints
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+# design rules and setup
+estimate_parasitics -placement
+# The scan enable reaches every flop, so it gets a buffer tree like any
+# other net of large fanout, although case analysis holds it in each mode.
+set_max_fanout $max_fanout [current_design]
+repair_design -case_ports
+repair_timing -setup
+
+# legal sites
+detailed_placement
+check_placement -verbose
+
+# timing by mode and clock, with ideal clocks
+estimate_parasitics -placement
+set report [open $out/timing.rpt w]
+puts $report [format "%-8s %-9s %10s %12s %10s" mode clock "WNS (ps)" "TNS (ps)" "hold (ps)"]
+foreach mode {func shift capture} {
+    set_mode $mode
+    set scene ${mode}_ss
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set late [find_timing_paths -scenes $scene -path_group $name -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+        set early [find_timing_paths -scenes $scene -path_group $name -path_delay min -group_path_count 1]
+        set worst [find_timing_paths -scenes $scene -path_group $name -path_delay max -group_path_count 1]
+        set total 0.0
+        foreach path $late {
+            set total [expr {$total + [get_property $path slack]}]
+        }
+        set wns [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "-"}]
+        set hold [expr {[llength $early] ? [format %.1f [get_property [lindex $early 0] slack]] : "-"}]
+        puts $report [format "%-8s %-9s %10s %12.1f %10s" $mode $name $wns $total $hold]
+    }
+    report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock > $out/paths_$mode.rpt
+}
+close $report
+set_mode func
+report_design_area > $out/area.rpt
+
+# threshold mix of the standard cells
+set flavors [dict create]
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> flavor]} {
+        dict incr flavors $flavor
+        incr cells
+    }
+}
+set report [open $out/area.rpt a]
+dict for {flavor count} $flavors {
+    puts $report [format "%-3s %6d cells  %5.1f %%" $flavor $count [expr {100.0 * $count / $cells}]]
+}
+close $report
+
+write_db $out/$top.odb
+write_def $out/$top.def
+write_verilog -remove_cells $tap_cell $out/$top.v
+
+# A copy without the scan outputs, for the equivalence check.
+foreach port [get_ports scan_out*] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    $bterm disconnect
+    odb::dbBTerm_destroy $bterm
+}
+write_verilog -remove_cells $tap_cell $out/${top}_equivalence.v
