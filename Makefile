@@ -126,8 +126,64 @@ $(EQUIV_DIR)/pass: $(BUILD)/equivalence.inputs
 	tail -3 $(EQUIV_DIR)/check.log
 	touch $@
 
-# filled in by the integration
-test:
+# own simulations
+CHECKS := build/checks
+SIM_MODELS := $(sort $(wildcard tb/models/*.v))
+KIT_CELLS := $(PLATFORM_DIR)/verilog/stdcell
+GATE_MODELS = $(wildcard $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v) $(KIT_CELLS)/empty.v $(CHECKS)/cells/flavours.v $(wildcard tb/models/fake*.v)
+UNIT_BENCHES := correlator_tb derotator_tb placer_tb capture_tb sinr_unit_tb sequencer_tb ring_node_tb
+
+# A run passes when the simulator exits 0 and its last line reports a pass.
+define run_bench
+	$(1) > $(2) 2>&1 || { tail -20 $(2); echo "FAIL $(3)"; exit 1; }
+	tail -1 $(2) | grep -q PASS || { tail -20 $(2); echo "FAIL $(3)"; exit 1; }
+	echo "pass $(3)"
+endef
+
+.PHONY: model-test unit-tests clock-controller check-xstate check-xstate-gates check-scan check-slvt \
+	bench-signoff
+
+model-test:
+	python3 -B -m unittest discover -s model
+
+unit-tests:
+	@mkdir -p $(CHECKS)/unit
+	@$(foreach bench,$(UNIT_BENCHES),$(call run_bench,$(SIM_RTL) $(RTL_FILES) $(SIM_MODELS) tb/unit/$(bench).sv --top $(bench),$(CHECKS)/unit/$(bench).log,$(bench)) ;)
+	@$(foreach lanes,6 12,$(foreach bench,correlator_tb sinr_unit_tb,$(call run_bench,$(SIM_RTL) -G LAG_LANES=$(lanes) $(RTL_FILES) $(SIM_MODELS) tb/unit/$(bench).sv --top $(bench),$(CHECKS)/unit/$(bench)_$(lanes).log,$(bench) at $(lanes) lanes) ;))
+
+clock-controller:
+	@mkdir -p $(CHECKS)
+	@$(call run_bench,$(SIM_RTL_PS) $(RTL_FILES) $(SIM_MODELS) tb/clock_control_tb.sv --top clock_control_tb,$(CHECKS)/clock_control.log,clock controllers)
+
+$(CHECKS)/cells/flavours.v: scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py --kit $(KIT_CELLS) $@
+
+check-xstate:
+	@mkdir -p $(CHECKS)
+	@$(call run_bench,$(SIM_RTL) $(RTL_FILES) $(SIM_MODELS) tb/xstate_tb.sv --top xstate_tb,$(CHECKS)/xstate_rtl.log,four-state reset on the RTL)
+
+check-xstate-gates: $(CHECKS)/cells/flavours.v $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/$(TOP).odb
+	@$(call run_bench,$(SIM_GATES) $(GATE_MODELS) $(SYNTH_DIR)/$(TOP).v tb/xstate_tb.sv --top xstate_tb,$(CHECKS)/xstate_synth.log,four-state reset on the synthesized netlist)
+	@$(call run_bench,$(SIM_GATES) $(GATE_MODELS) $(PLACE_DIR)/$(TOP).v tb/xstate_tb.sv --top xstate_tb,$(CHECKS)/xstate_place.log,four-state reset on the placed netlist)
+
+check-scan: $(CHECKS)/cells/flavours.v $(PLACE_DIR)/$(TOP).odb
+	SCAN_SIM="$(SIM_GATES) --top scan_shift_tb $(GATE_MODELS)" python3 scripts/scan_shift.py \
+		$(PLACE_DIR)/$(TOP).v --chains $(PLACE_DIR)/chains.rpt --log $(CHECKS)/scan_shift.log
+
+check-slvt: $(PLACE_DIR)/$(TOP).odb
+	python3 scripts/slvt_share.py $(PLACE_DIR)/$(TOP).def
+
+doc/west_pins.rst: $(PLACE_DIR)/$(TOP).odb scripts/pin_order.py
+	python3 scripts/pin_order.py $(PLACE_DIR)/$(TOP).def --output $@
+
+# sign-off groups that need only the sources
+bench-signoff:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/bench
+
+# continuous integration
+test: model-test unit-tests clock-controller check-xstate bench-signoff check-floorplan eqcheck early \
+	check-xstate-gates check-scan check-slvt
 
 clean:
 	rm -rf $(BUILD)

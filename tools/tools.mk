@@ -40,3 +40,9 @@ budget_wall_s: 3600
 threads: $(THREADS)
 endef
 export EQUIV_JOB
+
+# simulation: RTL and gate-level runs of the project's own testbenches
+SIM_TOOL := poppy
+SIM_RTL = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 4 --build-threads 4
+SIM_RTL_PS = $(SIM_TOOL) sim --timescale 1ps/1ps --threads 4 --build-threads 4
+SIM_GATES = $(SIM_TOOL) sim -nospecify +define+NETLIST --threads 4 --build-threads 4
