@@ -80,18 +80,27 @@
   "bench": {
     "top": "auklet_rlm_tb",
     "files": [
+      "tb/auklet_rlm_tb_pkg.sv",
       "tb/auklet_rlm_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +lag_lanes=8"
+      "+test=workload +lag_lanes=6",
+      "+test=cases +cases=first_window+timing_zero+cell_offsets",
+      "+test=cases +cases=long_delay+full_scale+sample_crossing",
+      "+test=cases +cases=late_prediction+loop_tracking",
+      "+test=ring",
+      "+test=east",
+      "+test=reset_dsp",
+      "+test=reset_smp",
+      "+test=reset_ring",
+      "+test=reset_min +verilator+rand+reset+2",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/plan.rst",
