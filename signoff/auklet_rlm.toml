@@ -56,3 +56,43 @@ name = ["clk_smp"]
 modes = ["shift"]
 period_ns = 1.0173
 uncertainty_ns = [0.008, 0.030]
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_placer.u_group0.u_event_tx.req", "u_placer.u_group0.u_prediction_rx.ack", "u_placer.u_group0.u_release_rx.ack", "u_placer.u_group1.u_event_tx.req", "u_placer.u_group1.u_prediction_rx.ack", "u_placer.u_group1.u_release_rx.ack", "u_ring_node.u_dsp_config_rx.ack", "u_ring_node.u_dsp_config_tx.req", "u_ring_node.u_dsp_status_rx.ack", "u_ring_node.u_dsp_status_tx.req", "u_ring_node.u_smp_config_rx.ack", "u_ring_node.u_smp_config_tx.req", "u_ring_node.u_smp_status_rx.ack", "u_ring_node.u_smp_status_tx.req", "u_sequencer.g_channel[*].u_event.ack", "u_sequencer.g_channel[*].u_prediction.req", "u_sequencer.g_channel[*].u_release.req"]
+reason = "request and acknowledge toggles of the toggle handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_dsp_n", "rst_smp_n", "rst_ring_n"]
+to = ["u_clock_control.u_dsp_reset.stage", "u_clock_control.u_ring_dsp_reset.stage", "u_clock_control.u_smp_dsp_reset.stage", "u_clock_control.u_dsp_smp_reset.stage", "u_clock_control.u_ring_smp_reset.stage", "u_clock_control.u_smp_reset.stage", "u_clock_control.u_dsp_ring_reset.stage", "u_clock_control.u_ring_reset.stage", "u_clock_control.u_smp_ring_reset.stage"]
+reason = "asynchronous reset pins, each sampled by a three-flop synchronizer in every domain that uses it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["capture"]
+from = ["rst_dsp_n", "rst_smp_n", "rst_ring_n"]
+to = ["u_clock_control.u_dsp_reset.stage", "u_clock_control.u_ring_dsp_reset.stage", "u_clock_control.u_smp_dsp_reset.stage", "u_clock_control.u_dsp_smp_reset.stage", "u_clock_control.u_ring_smp_reset.stage", "u_clock_control.u_smp_reset.stage", "u_clock_control.u_dsp_ring_reset.stage", "u_clock_control.u_ring_reset.stage", "u_clock_control.u_smp_ring_reset.stage"]
+reason = "in capture the same synchronizers sample the reset pins, with the ring domain on tck_scan"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_placer.u_group0.u_event_tx.data", "u_placer.u_group1.u_event_tx.data", "u_sequencer.g_channel[*].u_prediction.data", "u_sequencer.g_channel[*].u_release.data", "u_ring_node.u_dsp_config_tx.data", "u_ring_node.u_smp_config_tx.data", "u_ring_node.u_dsp_status_tx.data", "u_ring_node.u_smp_status_tx.data"]
+to = ["u_sequencer.g_channel[*].u_event.data", "u_placer.u_group0.u_prediction_rx.data", "u_placer.u_group1.u_prediction_rx.data", "u_placer.u_group0.u_release_rx.data", "u_placer.u_group1.u_release_rx.data", "u_ring_node.u_dsp_config_rx.data", "u_ring_node.u_smp_config_rx.data", "u_ring_node.u_dsp_status_rx.data", "u_ring_node.u_smp_status_rx.data"]
+reason = "handshake data, held by the sender from the request toggle until the acknowledge returns and captured by the receiver on its synchronized request"
+
+[[crossing]]
+scheme = "static"
+modes = ["capture"]
+from = ["test_pulses"]
+reason = "the tester sets the pulse count before scan_en falls and holds it through the capture"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out is sampled by the tester only in shift; in capture the chain ends are not observed"
