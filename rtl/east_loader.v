@@ -103,7 +103,8 @@ module east_loader (
                 in_frame  <= 1'b1;
                 target    <= header_target;
                 address   <= head_data[7:0];
-                remaining <= (head_data[24:16] == 9'd0) ? 9'd256 : head_data[24:16];
+                // a count of 0 or 256 is 256 words, and larger counts wrap at 256
+                remaining <= (head_data[23:16] == 8'd0) ? 9'd256 : {1'b0, head_data[23:16]};
                 written   <= 1'b0;
                 if (in_frame && written && target == TARGET_EPHEMERIS)
                     ephemeris_loaded <= 1'b1;

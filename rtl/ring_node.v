@@ -253,6 +253,8 @@ module ring_node (
         .ack_async (smp_ack)
     );
 
+    wire smp_received;
+
     handshake_rx #(
         .WIDTH (61)
     ) u_smp_config_rx (
@@ -260,12 +262,30 @@ module ring_node (
         .rst_n      (smp_link_rst_n),
         .req_async  (smp_req),
         .data_async (smp_held),
-        .valid      (cfg_smp_update),
+        .valid      (smp_received),
         .data       (smp_copy),
         .ack        (smp_ack)
     );
 
     assign {cfg_ref, cfg_period, cfg_ref_epoch, cfg_ref_written} = smp_copy;
+
+    // A ring reset clears the clk_smp copy at once. One update pulse in the
+    // next cycle shows the cleared copy, so the placer ends its time base
+    // there rather than running on with a zero period until the resend.
+    reg smp_ring_live;
+    reg smp_ring_cleared;
+
+    always @(posedge smp_clk) begin
+        if (!smp_rst_n) begin
+            smp_ring_live    <= 1'b0;
+            smp_ring_cleared <= 1'b0;
+        end else begin
+            smp_ring_live    <= smp_ring_rst_n;
+            smp_ring_cleared <= smp_ring_live && !smp_ring_rst_n;
+        end
+    end
+
+    assign cfg_smp_update = smp_received || smp_ring_cleared;
 
     // status from clk_smp, resent whenever the previous copy has been taken
     wire        smp_status_req;

@@ -199,22 +199,45 @@ module sequencer #(
     reg  [7:0]  want_occasion [0:1];
     reg  [1:0]  sent;
     reg  [1:0]  predict_stale;
-    reg  [1:0]  pending [0:1];
     reg  [1:0]  hold_valid;
     reg  [33:0] hold_word [0:1];
 
-    wire        occasion_done;
     wire        queue_push;
+    wire        queue_merge;
     wire        queue_push_group = !hold_valid[0];
     reg  [2:0]  queue_count;
 
-    assign queue_push = (hold_valid != 2'd0) && (queue_count != 3'd4);
-
-    // occasion queue: group, missed, occasion, window offset
+    // Occasion queue: group, missed, occasion, then the window offset of a
+    // FULL or the number of occasions of a MISSED. While a group waits for its
+    // reports every boundary is missed, so a MISSED that follows the group's
+    // youngest waiting MISSED adds to its count. Each group then needs at most
+    // two entries, one occasion and one run of missed ones.
     reg  [33:0] queued [0:3];
     wire        queue_pop;
     wire [33:0] queue_entry = {queue_push_group, hold_word[queue_push_group][33], hold_word[queue_push_group][31:0]};
     wire [2:0]  queue_slot  = queue_pop ? queue_count - 3'd1 : queue_count;
+    wire [3:0]  entry_valid = {queue_count > 3'd3, queue_count > 3'd2, queue_count > 3'd1, queue_count != 3'd0};
+    wire [3:0]  entry_group;
+    wire [3:0]  entry_follows;
+    wire [3:0]  merge_hit;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+            assign entry_group[entry]   = queued[entry][33];
+            assign entry_follows[entry] = queued[entry][32] && hold_word[queue_push_group][33]
+                                       && (queued[entry][31:24] + queued[entry][7:0] == hold_word[queue_push_group][31:24])
+                                       && (queued[entry][7:0] != 8'hFF);
+        end
+    endgenerate
+
+    // the group's youngest entry, unless it leaves in this cycle
+    wire [3:0] entry_mine = entry_valid & (queue_push_group ? entry_group : ~entry_group);
+    wire [3:0] entry_youngest = entry_mine & ~{1'b0, |entry_mine[3], |entry_mine[3:2], |entry_mine[3:1]};
+
+    assign merge_hit   = entry_youngest & entry_follows & {3'b111, !queue_pop};
+    assign queue_merge = (hold_valid != 2'd0) && (merge_hit != 4'd0);
+    assign queue_push  = (hold_valid != 2'd0) && !queue_merge && (queue_count != 3'd4);
 
     integer entry_number;
 
@@ -230,7 +253,9 @@ module sequencer #(
             if (queue_push && queue_slot == entry_number)
                 queued[entry_number] <= queue_entry;
             else if (queue_pop && entry_number < 3)
-                queued[entry_number] <= queued[entry_number + 1];
+                queued[entry_number] <= queued[entry_number + 1] + {33'd0, merge_hit[entry_number + 1]};
+            else if (!queue_pop && merge_hit[entry_number])
+                queued[entry_number] <= queued[entry_number] + 34'd1;
         end
     end
 
@@ -260,6 +285,24 @@ module sequencer #(
             reports_sent <= reports_sent + 16'd1;
     end
 
+    // Reports of each group queued and not yet taken at the port. The take
+    // is registered first to keep rpt_ready, which arrives late, off the count.
+    reg  [2:0]  unreported0;
+    reg  [2:0]  unreported1;
+    reg  [1:0]  report_taken;
+
+    always @(posedge dsp_clk) begin
+        if (!dsp_rst_n) begin
+            report_taken <= 2'b00;
+            unreported0  <= 3'd0;
+            unreported1  <= 3'd0;
+        end else begin
+            report_taken <= {rpt_valid && rpt_ready && rpt_data[63], rpt_valid && rpt_ready && !rpt_data[63]};
+            unreported0  <= unreported0 + {2'd0, report_push && !report_word[63]} - {2'd0, report_taken[0]};
+            unreported1  <= unreported1 + {2'd0, report_push && report_word[63]} - {2'd0, report_taken[1]};
+        end
+    end
+
     // scheduler
     localparam IDLE        = 4'd0;
     localparam REF_READ    = 4'd1;
@@ -282,6 +325,7 @@ module sequencer #(
     reg  [7:0]  occasion;
     reg  [23:0] offset;
     reg  [7:0]  cells;
+    reg  [7:0]  run_cells;
     reg  [2:0]  ref_cell;
     reg         loop_enable;
     reg  [3:0]  loop_kp;
@@ -290,12 +334,12 @@ module sequencer #(
     reg  [2:0]  current_cell;
     reg  [1:0]  antenna;
     reg  [31:0] ref_delay;
-    reg  [31:0] delta;
+    reg  [32:0] delta;
     reg  [63:0] doppler_word;
     reg  [7:0]  shift;
-    reg  [37:0] partial;
-    reg  [37:0] bias_full;
-    reg  [23:0] bias;
+    reg  [38:0] partial;
+    reg  [38:0] bias_full;
+    reg  [31:0] bias;
     reg         out_of_range;
 
     // lowest remaining cell
@@ -304,7 +348,7 @@ module sequencer #(
                            : cells[4] ? 3'd4 : cells[5] ? 3'd5 : cells[6] ? 3'd6 : 3'd7;
 
     // cells in the correlator, oldest first: cell, bias, out of range
-    reg  [27:0] flight [0:1];
+    reg  [35:0] flight [0:1];
     reg  [1:0]  flight_count;
     reg         staged;
     reg  [63:0] staged_word;
@@ -337,10 +381,12 @@ module sequencer #(
     wire drained     = (flight_count == 2'd0) && !staged;
     wire loop_update = (state == DRAIN) && drained && loop_enable && ref_measured
                     && !ref_out_of_range && (ref_sinr >= loop_thresh);
+    // a run of missed occasions reports every cell of one occasion, then the next
     wire missed_push = (state == MISSED) && (cells != 8'd0) && (report_count != 3'd4);
+    wire missed_last = (offset[7:0] == 8'd1);
+    wire missed_step = (state == MISSED) && (cells == 8'd0) && !missed_last;
 
     assign queue_pop     = (state == IDLE) && (queue_count != 3'd0);
-    assign occasion_done = ((state == RELEASE) && release_idle[group]) || ((state == MISSED) && (cells == 8'd0));
     assign release_send  = {(state == RELEASE) && release_idle[1] && group, (state == RELEASE) && release_idle[0] && !group};
     assign release_word  = occasion;
 
@@ -407,7 +453,7 @@ module sequencer #(
                         state <= IDLE;
                 end
                 MISSED: begin
-                    if (cells == 8'd0)
+                    if (cells == 8'd0 && missed_last)
                         state <= IDLE;
                 end
                 default: begin
@@ -424,6 +470,7 @@ module sequencer #(
             occasion    <= queued[0][31:24];
             offset      <= queued[0][23:0];
             cells       <= group_cells;
+            run_cells   <= group_cells;
             ref_cell    <= queued[0][33] ? cfg_ref_cell1 : cfg_ref_cell0;
             loop_enable <= cfg_loop_en;
             loop_kp     <= cfg_kp;
@@ -438,23 +485,28 @@ module sequencer #(
         end
         if (missed_push)
             cells <= cells_rest;
+        if (missed_step) begin
+            occasion <= occasion + 8'd1;
+            offset   <= offset - 24'd1;
+            cells    <= run_cells;
+        end
         if (state == WORD0_DATA)
-            delta <= ephemeris_word[31:0] - ref_delay;
+            delta <= {1'b0, ephemeris_word[31:0]} - {1'b0, ref_delay};
         if (state == WORD1_DATA) begin
             doppler_word <= ephemeris_word;
-            if (delta[31])
+            if (delta[32])
                 shift <= 8'd0;
-            else if (delta[31:11] > 21'd129)
+            else if (delta[32:11] > 22'd129)
                 shift <= 8'd129;
             else
                 shift <= delta[18:11];
-            partial <= {{14{offset[23]}}, offset} + {{1{delta[31]}}, delta, 5'd0};
+            partial <= {{15{offset[23]}}, offset} + {delta[32], delta, 5'd0};
         end
         if (state == BIAS)
-            bias_full <= partial - {14'd0, shift, 16'd0};
+            bias_full <= partial - {15'd0, shift, 16'd0};
         if (state == RANGE) begin
-            bias         <= bias_full[23:0];
-            out_of_range <= (bias_full[37:22] != 16'h0000) && (bias_full[37:22] != 16'hFFFF);
+            bias         <= bias_full[31:0];
+            out_of_range <= (bias_full[38:22] != 17'h00000) && (bias_full[38:22] != 17'h1FFFF);
             antenna      <= 2'd0;
         end
         if (command_sent)
@@ -463,9 +515,9 @@ module sequencer #(
 
     // Results come back in command order. The timing error is
     // P * 2^16 + fraction - 64 * 2^16 - bias, in Q16.16.
-    wire [27:0] flight_head = flight[0];
+    wire [35:0] flight_head = flight[0];
     wire [31:0] error = {9'd0, res_peak, 16'd0} + {{15{res_fraction[16]}}, res_fraction}
-                      - 32'h0040_0000 - {{8{flight_head[24]}}, flight_head[24:1]};
+                      - 32'h0040_0000 - flight_head[32:1];
     wire        result_taken = res_valid && (flight_count != 2'd0);
     wire        flight_push  = command_sent && (antenna == 2'd0);
 
@@ -479,7 +531,7 @@ module sequencer #(
             staged       <= result_taken;
             if (queue_pop)
                 ref_measured <= 1'b0;
-            else if (result_taken && flight_head[27:25] == ref_cell)
+            else if (result_taken && flight_head[35:33] == ref_cell)
                 ref_measured <= 1'b1;
         end
     end
@@ -487,8 +539,8 @@ module sequencer #(
     always @(posedge dsp_clk) begin
         if (result_taken) begin
             flight[0]   <= flight[1];
-            staged_word <= {group, flight_head[27:25], occasion, 1'b0, res_edge, flight_head[0], 1'b1, res_sinr, error};
-            if (flight_head[27:25] == ref_cell) begin
+            staged_word <= {group, flight_head[35:33], occasion, 1'b0, res_edge, flight_head[0], 1'b1, res_sinr, error};
+            if (flight_head[35:33] == ref_cell) begin
                 ref_error        <= error;
                 ref_sinr         <= res_sinr;
                 ref_out_of_range <= flight_head[0];
@@ -540,11 +592,21 @@ module sequencer #(
     assign group_ref[0] = cfg_ref_cell0;
     assign group_ref[1] = cfg_ref_cell1;
 
+    // A group's prediction waits until every FULL and MISSED it sent before
+    // has been reported, that is until its last report has left the port.
+    wire [1:0] outstanding;
+    wire [1:0] reportable;
+
+    assign outstanding[0] = hold_valid[0] || (entry_valid & ~entry_group) != 4'd0
+                         || (state != IDLE && !group) || unreported0 != 3'd0;
+    assign outstanding[1] = hold_valid[1] || (entry_valid & entry_group) != 4'd0
+                         || (state != IDLE && group) || unreported1 != 3'd0;
+
     generate
         for (channel = 0; channel < 2; channel = channel + 1) begin : g_ready
-            assign predict_ready[channel] = want_valid[channel] && !sent[channel] && (pending[channel] == 2'd0)
-                                         && cfg_cell_en[group_ref[channel]] && cell_valid[group_ref[channel]]
-                                         && predict_idle[channel];
+            assign reportable[channel]    = cfg_cell_en[group_ref[channel]] && cell_valid[group_ref[channel]];
+            assign predict_ready[channel] = want_valid[channel] && !sent[channel] && !outstanding[channel]
+                                         && reportable[channel] && predict_idle[channel];
         end
     endgenerate
 
@@ -556,8 +618,12 @@ module sequencer #(
 
     assign predict_read    = (predict_state == PREDICT_READ);
     assign predict_address = {predict_ref, predict_occasion[3:0], 1'b0};
+    // D = delay * 2^21 + Cd with Cd signed, limited to 0 and 2^53 - 1
+    wire [54:0] delay_sum     = {2'b00, predict_ephemeris[31:0], 21'd0} + {{2{delay_correction[52]}}, delay_correction};
+    wire [52:0] delay_limited = delay_sum[54] ? 53'd0 : delay_sum[53] ? {53{1'b1}} : delay_sum[52:0];
+
     assign predict_word    = {predict_occasion,
-                              {predict_ephemeris[31:0], 21'd0} + delay_correction,
+                              delay_limited,
                               predict_ephemeris[63:32] + rate_correction};
     assign predict_send    = {(predict_state == PREDICT_SEND) && predict_group,
                               (predict_state == PREDICT_SEND) && !predict_group};
@@ -604,8 +670,6 @@ module sequencer #(
             sent          <= 2'd0;
             predict_stale <= 2'd0;
             hold_valid    <= 2'd0;
-            pending[0]    <= 2'd0;
-            pending[1]    <= 2'd0;
         end else begin
             // A prediction counts as sent unless an event or a load came
             // while it was read; events of the same cycle win.
@@ -614,7 +678,7 @@ module sequencer #(
             if (predict_start)
                 predict_stale[predict_choice] <= 1'b0;
             for (group_number = 0; group_number < 2; group_number = group_number + 1) begin
-                if (queue_push && queue_push_group == group_number)
+                if ((queue_push || queue_merge) && queue_push_group == group_number)
                     hold_valid[group_number] <= 1'b0;
                 if (ephemeris_loaded) begin
                     sent[group_number]          <= 1'b0;
@@ -628,7 +692,7 @@ module sequencer #(
                             sent[group_number]          <= 1'b0;
                             predict_stale[group_number] <= 1'b1;
                         end
-                        KIND_FULL, KIND_MISSED: begin
+                        KIND_FULL: begin
                             want_valid[group_number]    <= 1'b1;
                             want_occasion[group_number] <= event_word[34*group_number+24 +: 8] + 8'd1;
                             sent[group_number]          <= 1'b0;
@@ -636,13 +700,21 @@ module sequencer #(
                             hold_valid[group_number]    <= 1'b1;
                             hold_word[group_number]     <= event_word[34*group_number +: 34];
                         end
+                        // A missed occasion is reported only where its prediction could have been made
+                        KIND_MISSED: begin
+                            want_valid[group_number]    <= 1'b1;
+                            want_occasion[group_number] <= event_word[34*group_number+24 +: 8] + 8'd1;
+                            sent[group_number]          <= 1'b0;
+                            predict_stale[group_number] <= 1'b1;
+                            if (reportable[group_number]) begin
+                                hold_valid[group_number] <= 1'b1;
+                                hold_word[group_number]  <= {KIND_MISSED, event_word[34*group_number+24 +: 8], 24'd1};
+                            end
+                        end
                         default: begin
                         end
                     endcase
                 end
-                pending[group_number] <= pending[group_number]
-                    + {1'b0, event_valid[group_number] && (event_word[34*group_number+32 +: 2] == KIND_FULL || event_word[34*group_number+32 +: 2] == KIND_MISSED)}
-                    - {1'b0, occasion_done && group == group_number};
             end
         end
     end

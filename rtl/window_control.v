@@ -3,8 +3,8 @@
 // are decided; stage 2 compares the sample with the delay as it stands in that
 // cycle and gives the strobe; stage 3 decides the sample write. Messages to the
 // sequencer wait in one slot in front of the sender, which is enough because
-// each event after the first needs a prediction that the sequencer sends only
-// after it has taken the earlier message.
+// events come at most once per boundary and once per window, and boundaries
+// are at least 1,024 samples apart.
 module window_control (
     input  wire        clk,
     input  wire        rst_n,
@@ -44,54 +44,62 @@ module window_control (
     reg         held;
     reg  [7:0]  occasion_current;
 
-    // Sample count and boundaries
+    // Sample count and boundaries. distance is the count of the next antenna 0
+    // beat minus the coming boundary. It is kept exact in every cycle, by adding
+    // each beat and taking off the period at each boundary, so that a beat in
+    // every cycle still finds its boundary.
     reg  [31:0] next_sample;
-    reg  [31:0] boundary;
     reg  [31:0] distance;
-    reg         distance_stale;
+    reg         catching_up;
     reg  [7:0]  occasion_next;
     reg  [21:0] relative_next;
     reg  [21:0] sample_limit;
 
     wire sample_beat = beat_valid & (beat_antenna == 2'd0);
 
-    wire due = timebase_valid & ~timebase_cut & ~distance_stale & ~distance[31];
+    wire counting = timebase_valid & ~timebase_cut;
+    wire passed = ~distance[31] & (|distance);
 
+    // Boundaries already behind the last sample when the time base starts are
+    // skipped, one per cycle, with no message
+    wire skip = counting & catching_up & passed;
+    wire due = counting & ~distance[31] & ~skip;
     wire reached = sample_beat & due;
 
     // Relative sample numbers beyond 2^21 all open at once, so they are clipped there
     wire        far = |distance[30:21];
     wire [21:0] boundary_relative = far ? 22'h200000 : {1'b0, distance[20:0]};
-    wire [21:0] relative = due ? boundary_relative : relative_next;
+    wire [21:0] relative = reached ? boundary_relative : relative_next;
     wire [21:0] relative_step = relative[21] ? relative : relative + 22'd1;
     wire [21:0] relative_limit = relative + 22'd64;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            next_sample    <= 32'd0;
-            sample_count   <= 32'd0;
-            boundary       <= 32'd0;
-            occasion_next  <= 8'd0;
-            distance_stale <= 1'b1;
+            next_sample   <= 32'd0;
+            sample_count  <= 32'd0;
+            distance      <= 32'd0;
+            catching_up   <= 1'b0;
+            occasion_next <= 8'd0;
         end else begin
-            distance_stale <= sample_beat | timebase_start;
             if (sample_beat) begin
                 next_sample  <= next_sample + 32'd1;
                 sample_count <= next_sample;
             end
-            if (timebase_start) begin
-                boundary      <= reference;
+            if (timebase_start)
+                distance <= next_sample + {31'd0, sample_beat} - reference;
+            else if (reached | skip)
+                distance <= distance + {31'd0, sample_beat} - {8'd0, period};
+            else if (sample_beat)
+                distance <= distance + 32'd1;
+            if (timebase_start)
+                catching_up <= 1'b1;
+            else if (!skip)
+                catching_up <= 1'b0;
+            if (timebase_start)
                 occasion_next <= 8'd0;
-            end else if (reached) begin
-                boundary      <= boundary + {8'd0, period};
+            else if (reached | skip)
                 occasion_next <= occasion_next + 8'd1;
-            end
         end
-    end
-
-    // One cycle behind its operands, so distance_stale guards the cycle after a change
-    always @(posedge clk) begin
-        distance <= next_sample - boundary;
     end
 
     always @(posedge clk) begin
@@ -169,15 +177,19 @@ module window_control (
     wire waiting = timebase_valid & ~armed & ~filling;
 
     // A prediction whose boundary has passed in this cycle is late too
-    wire accept = prediction_valid & waiting & ~timebase_cut & ~reached & (prediction_occasion == occasion_next);
+    wire accept = prediction_valid & waiting & ~timebase_cut & ~catching_up & ~reached
+                & (prediction_occasion == occasion_next);
     wire refuse = prediction_valid & ~accept;
 
     // A refused prediction has already overwritten the held one
     wire holding = held & ~prediction_valid;
 
+    // A boundary that finds the group waiting loads its prediction, or is
+    // missed when none is held or the buffers are still in use. A window that
+    // opens in the same cycle is cut by the boundary at stage 3 instead.
     wire load = reached & holding & ~busy;
-    wire missed_busy = reached & holding & busy;
-    wire missed_armed = armed & (reached | timebase_cut);
+    wire missed_waiting = reached & waiting & ~load;
+    wire missed_armed = armed & ~open & (reached | timebase_cut);
 
     // Delay tracking and the opening compare
     wire        limit_reached;
@@ -286,7 +298,7 @@ module window_control (
     reg  [7:0]  asked_occasion;
     wire        sender_idle;
 
-    wire need = waiting & ~held & ~(asked & (asked_occasion == occasion_next));
+    wire need = waiting & ~held & ~catching_up & ~(asked & (asked_occasion == occasion_next));
     wire send = event_pending | need;
     wire sent = send & sender_idle;
     wire [33:0] message = event_pending ? {event_kind, event_occasion, event_offset} : {KIND_NEED, occasion_next, 24'd0};
@@ -294,7 +306,7 @@ module window_control (
     always @(posedge clk) begin
         if (!session_n) begin
             event_pending <= 1'b0;
-        end else if (full | abort | missed_armed | missed_busy) begin
+        end else if (full | abort | missed_armed | missed_waiting) begin
             event_pending <= 1'b1;
         end else if (sent) begin
             event_pending <= 1'b0;
@@ -310,7 +322,7 @@ module window_control (
             event_kind     <= KIND_MISSED;
             event_occasion <= occasion_current;
             event_offset   <= 24'd0;
-        end else if (missed_busy) begin
+        end else if (missed_waiting) begin
             event_kind     <= KIND_MISSED;
             event_occasion <= occasion_next;
             event_offset   <= 24'd0;

@@ -383,11 +383,13 @@ module placer_tb;
         longint offset;
         int occasion;
         int unsigned reached_boundary;
+        bit waiting;
         if (model_timebase && int'(c - model_boundary[g]) >= 0) begin
             occasion = model_occasion_next[g];
             reached_boundary = model_boundary[g];
             model_occasion_next[g] = (occasion + 1) & 255;
             model_boundary[g] = reached_boundary + model_period;
+            waiting = !model_filling[g] && !model_armed[g];
             if (model_filling[g] && !model_all_full(g)) begin
                 model_filling[g] = 1'b0;
                 model_missed[g] = 1'b1;
@@ -396,16 +398,17 @@ module placer_tb;
                 model_armed[g] = 1'b0;
                 model_missed[g] = 1'b1;
             end
-            if (model_held[g] && model_held_occasion[g] == occasion) begin
-                if (model_busy[g]) begin
-                    model_missed[g] = 1'b1;
-                end else begin
+            // a waiting group asks for every occasion, so a boundary it cannot load is missed
+            if (waiting) begin
+                if (model_held[g] && model_held_occasion[g] == occasion && !model_busy[g]) begin
                     model_armed[g] = 1'b1;
                     model_load_cycle[g] = t;
                     model_delay[g] = model_held_delay[g];
                     model_rate[g] = model_held_rate[g];
                     model_occasion[g] = occasion;
                     model_window_boundary[g] = reached_boundary;
+                end else begin
+                    model_missed[g] = 1'b1;
                 end
             end
             model_held[g] = 1'b0;
@@ -516,6 +519,11 @@ module placer_tb;
             for (int g = 0; g < 2; g++) begin
                 model_boundary[g] = reference;
                 model_occasion_next[g] = 0;
+                // boundaries already behind the last sample are skipped without a message
+                while (int'(model_next[g] - model_boundary[g]) > 0) begin
+                    model_boundary[g] = model_boundary[g] + period;
+                    model_occasion_next[g] = (model_occasion_next[g] + 1) & 255;
+                end
                 model_held[g] = 1'b0;
                 if (model_armed[g]) begin
                     model_armed[g] = 1'b0;
@@ -703,6 +711,8 @@ module placer_tb;
         end
     end
 
+    int unsigned last_sample;
+
     initial begin
         void'($value$plusargs("fault=%s", fault));
         model_reset_all();
@@ -770,11 +780,11 @@ module placer_tb;
             release_buffers(0, 1);
         check(status_smp_busy == 2'b00, "release", $sformatf("buffers in use %b after the releases", status_smp_busy));
 
-        // Occasion 3 passes with no prediction; a late one is refused and 4 asked for
-        $display("phase: Occasion 3 passes with no prediction; a late one is refused and 4 asked for (smp cycle %0d)", smp_cycle);
+        // Occasion 3 passes with no prediction and is missed; a late one is refused and 4 asked for
+        $display("phase: Occasion 3 passes with no prediction and is missed; a late one is refused and 4 asked for (smp cycle %0d)", smp_cycle);
         drive_samples(3092 + 10 - model_next[0], 3, 0);
-        expect_need(0, 4, "late");
-        expect_need(1, 4, "need");
+        expect_missed(0, 3, "missed");
+        expect_missed(1, 3, "missed");
         if (fault == "late")
             send_prediction(0, 4, 90 * ONE, 0);
         else
@@ -853,6 +863,46 @@ module placer_tb;
         expect_full(0, "offset");
         read_window(0);
         check_count("count");
+
+        // Antenna 0 beats in every cycle and nothing else: each boundary is
+        // found at the first beat at or past it, with D loaded there
+        $display("phase: Antenna 0 beats in every cycle find each boundary at its own beat (smp cycle %0d)", smp_cycle);
+        release_buffers(0, 0);
+        configure(model_next[0] + 40, 1024, 1'b1, 5);
+        expect_need(0, 0, "need");
+        expect_need(1, 0, "need");
+        hold_prediction(0, 0, 100 * ONE + ONE / 4, 3000000);
+        for (int s = 0; s < 300; s++)
+            drive_beat(0, 0);
+        drive_samples(600, 1, 0);
+        expect_full(0, "consecutive");
+        release_buffers(0, 0);
+
+        // The window opens on the beat before the next boundary, which then
+        // cuts it: one MISSED, and the occasion after that boundary asked for
+        $display("phase: A window opened on the beat before the next boundary is missed once (smp cycle %0d)", smp_cycle);
+        hold_prediction(0, 1, 1087 * ONE + ONE / 2, 0);
+        last_sample = model_boundary[0] + 1024 + 4;
+        while (model_next[0] != last_sample)
+            drive_beat(0, 0);
+        drive_idle();
+        check(expected_strobe[0].size() == 0, "strobe", "no strobe for the window opened before the boundary");
+        expect_missed(0, 1, "cut");
+        expect_need(0, 3, "cut");
+
+        // A new time base whose first boundaries group 0 has passed: they are
+        // skipped without messages and its first boundary ahead is occasion 5;
+        // group 1, far behind, starts at occasion 0
+        $display("phase: Boundaries passed before the time base starts are skipped (smp cycle %0d)", smp_cycle);
+        configure(model_next[0] - 5000, 1024, 1'b1, 6);
+        check(model_occasion_next[0] == 5 && model_occasion_next[1] == 0, "model", "the model skipped a different count");
+        expect_need(0, 5, "skip");
+        expect_need(1, 0, "skip");
+        hold_prediction(0, 5, 30 * ONE, 0);
+        drive_samples(model_boundary[0] + 600 - model_next[0], 1, 0);
+        expect_full(0, "skip");
+        read_window(0);
+        release_buffers(0, 5);
 
         expect_silence(0, "silence");
         expect_silence(1, "silence");

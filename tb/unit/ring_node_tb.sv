@@ -339,15 +339,40 @@ module ring_node_tb;
     endtask
 
     integer smp_updates = 0;
+    reg     smp_update_written = 1'b0;
 
     always @(posedge smp_clk) begin
-        if (cfg_smp_update)
+        if (cfg_smp_update) begin
             smp_updates = smp_updates + 1;
+            smp_update_written = cfg_ref_written;
+        end
+    end
+
+    integer dsp_updates = 0;
+
+    always @(posedge dsp_clk) begin
+        if (dut.u_dsp_config_rx.valid)
+            dsp_updates = dsp_updates + 1;
+    end
+
+    // ring outputs after each clk_ring edge counted from a reset release
+    integer    release_edge = -1;
+    reg        after_valid [0:15];
+    reg [7:0]  after_data [0:15];
+
+    always @(posedge ring_clk) begin
+        if (release_edge >= 0 && release_edge < 15) begin
+            release_edge = release_edge + 1;
+            #1;
+            after_valid[release_edge] = ring_out_valid;
+            after_data[release_edge] = ring_out_data;
+        end
     end
 
     integer k;
     integer n;
     integer updates_before;
+    integer dsp_updates_before;
 
     initial begin
         model_reset;
@@ -530,6 +555,57 @@ module ring_node_tb;
         write_register(8'h07, 16'h0001);
         wait_ns(300);
         check_smp(1'b0, "after REF_HI write");
+
+        // rst_ring_n alone, with both copies away from the reset values. The
+        // clk_smp copy is shown cleared in an update during the reset.
+        write_random;
+        write_register(8'h07, 16'h1234);
+        wait_ns(300);
+        check_dsp(1'b0, "before a ring reset");
+        check_smp(1'b0, "before a ring reset");
+        updates_before = smp_updates;
+        rst_ring_n = 1'b0;
+        wait_ns(100);
+        check_dsp(1'b1, "in ring reset");
+        check_smp(1'b1, "in ring reset");
+        if (smp_updates != updates_before + 1 || smp_update_written !== 1'b0)
+            fail("no single clk_smp update with the copy cleared by the ring reset");
+
+        // Released a quarter period after an edge, the node leaves reset on
+        // the fourth edge: bytes on edges 1 to 3 are not forwarded, and a read
+        // of ID that starts on edge 4 is forwarded and answered
+        @(posedge clk_ring);
+        #1250;
+        rst_ring_n = 1'b1;
+        release_edge = 0;
+        updates_before = smp_updates;
+        dsp_updates_before = dsp_updates;
+        ring_in_valid = 1'b1;
+        ring_in_data = 8'h6A;
+        send_byte(1'b1, 8'h10);
+        send_byte(1'b1, 8'h00);
+        send_byte(1'b1, 8'h6A);
+        send_byte(1'b1, 8'h00);
+        send_byte(1'b1, 8'h00);
+        send_byte(1'b1, 8'h00);
+        idle(4);
+        for (n = 1; n <= 3; n = n + 1)
+            if (after_valid[n] !== 1'b0)
+                fail("ring_out_valid high after an edge in reset");
+        if (after_valid[4] !== 1'b1 || after_data[4] !== 8'hAA || after_valid[5] !== 1'b1 || after_data[5] !== 8'h00)
+            fail("read starting on the fourth edge after the release not forwarded as a response");
+        if (after_valid[6] !== 1'b1 || after_data[6] !== 8'hA7 || after_valid[7] !== 1'b1 || after_data[7] !== 8'hC1)
+            fail("read starting on the fourth edge after the release not answered with the ID");
+        release_edge = -1;
+
+        // and then both domains get the reset values once more
+        wait_ns(300);
+        check_dsp(1'b1, "after a ring reset alone");
+        check_smp(1'b1, "after a ring reset alone");
+        if (dsp_updates == dsp_updates_before)
+            fail("no clk_dsp configuration transfer after the ring reset");
+        if (smp_updates == updates_before || smp_update_written !== 1'b0)
+            fail("no clk_smp configuration transfer of the reset values after the ring reset");
 
         // all three together, then random traffic
         rst_dsp_n = 1'b0;

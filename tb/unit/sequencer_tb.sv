@@ -3,7 +3,7 @@
 // the scheduling rules, the report fields, the loop filter and predictions.
 // +wrong=NAME spoils one expectation, so that each check can be seen to fail:
 // memory, replica, drop, command, report, missed, order, prediction, release,
-// stall, collision, counter, abort, first.
+// stall, collision, counter, abort, first, held, silent, limit.
 `timescale 1ns / 1ps
 
 module sequencer_tb;
@@ -225,7 +225,7 @@ module sequencer_tb;
                 frame_open    = 1;
                 frame_target  = (eph_data[63:60] < 3) ? eph_data[61:60] : 2'd3;
                 frame_address = eph_data[7:0];
-                frame_left    = (eph_data[24:16] == 0) ? 256 : eph_data[24:16];
+                frame_left    = (eph_data[23:16] == 0) ? 256 : eph_data[23:16];
             end else if (frame_open || wrong == "drop") begin
                 if (frame_target == 0 || (!frame_open && wrong == "drop")) begin
                     ephemeris_model[frame_address] = eph_data;
@@ -320,7 +320,7 @@ module sequencer_tb;
         logic [1:0]  antenna;
         logic [31:0] doppler;
         logic [31:0] doppler_rate;
-        logic [23:0] bias;
+        logic [31:0] bias;
         bit          out_of_range;
         int          group;
         logic [7:0]  occasion;
@@ -356,7 +356,7 @@ module sequencer_tb;
         logic [7:0]  cells;
         logic [2:0]  reference;
         logic [31:0] reference_delay;
-        logic signed [31:0] delta;
+        logic signed [32:0] delta;
         longint      whole;
         longint      bias_full;
         int          shift;
@@ -368,7 +368,8 @@ module sequencer_tb;
         for (int cell_number = 0; cell_number < 8; cell_number++) begin
             if (!cells[cell_number])
                 continue;
-            delta = ephemeris_model[{cell_number[2:0], occasion[3:0], 1'b0}][31:0] - reference_delay;
+            // delta has 33 bits, and the bias is kept modulo 2^32
+            delta = $signed({1'b0, ephemeris_model[{cell_number[2:0], occasion[3:0], 1'b0}][31:0]}) - $signed({1'b0, reference_delay});
             whole = delta >>> 11;
             shift = (whole < 0) ? 0 : (whole > 129) ? 129 : whole;
             bias_full = longint'($signed(offset)) + longint'(delta) * 32 - longint'(shift) * 65536;
@@ -379,7 +380,7 @@ module sequencer_tb;
                 c.antenna      = antenna;
                 c.doppler      = ephemeris_model[{cell_number[2:0], occasion[3:0], 1'b1}][31:0];
                 c.doppler_rate = ephemeris_model[{cell_number[2:0], occasion[3:0], 1'b1}][63:32];
-                c.bias         = bias_full[23:0];
+                c.bias         = bias_full[31:0];
                 c.out_of_range = (bias_full < -(64 * 65536)) || (bias_full >= 64 * 65536);
                 c.group        = group;
                 c.occasion     = occasion;
@@ -433,6 +434,22 @@ module sequencer_tb;
         send_event(group, KIND_MISSED, occasion, 24'd0);
     endtask
 
+    // the reference cell is disabled or not valid, so no report follows
+    task automatic missed_unreported(int group, logic [7:0] occasion);
+        if (wrong == "silent") begin
+            occasion_t o;
+            o.group = group;
+            o.occasion = occasion;
+            o.missed = 1;
+            o.cells = group_cells(group);
+            occasions.push_back(o);
+        end
+        wanted_earlier[group] = wanted[group];
+        wanted[group] = occasion + 1;
+        wanted_valid[group] = 1'b1;
+        send_event(group, KIND_MISSED, occasion, 24'd0);
+    endtask
+
     task automatic need(int group, logic [7:0] occasion);
         wanted_earlier[group] = wanted[group];
         wanted[group] = occasion;
@@ -455,6 +472,7 @@ module sequencer_tb;
     int       aborts = 0;
 
     bit random_ready = 0;
+    int forced_peak = -1;
 
     always @(negedge clk) begin
         if (random_ready)
@@ -527,13 +545,19 @@ module sequencer_tb;
         edge_flag = (peak == 0 || peak == 127);
         fraction = edge_flag ? 17'd0 : ($urandom % 65537) - 32768;
         sinr = ($urandom % 2) ? 16'h0180 + $urandom % 512 : $urandom % 16'h0100;
+        if (forced_peak >= 0) begin
+            peak = forced_peak;
+            edge_flag = 1'b1;
+            fraction = 17'd0;
+            sinr = 16'h0200;
+        end
         res_valid    <= 1'b1;
         res_peak     <= peak;
         res_fraction <= fraction;
         res_sinr     <= sinr;
         res_edge     <= edge_flag;
         error = {9'd0, peak, 16'd0} + {{15{fraction[16]}}, fraction} - 32'h0040_0000
-              - {{8{c.bias[23]}}, c.bias};
+              - c.bias;
         if (wrong == "report" && measured.num() == 0)
             sinr = sinr ^ 16'h8000;
         measured[{c.group[0], c.cell_index, c.occasion, 4'd0}] =
@@ -594,9 +618,12 @@ module sequencer_tb;
     int releases [0:1];
     logic [7:0] released [0:1];
 
+    logic [52:0] predicted_delay [0:1];
+
     always @(posedge smp_clk) begin
         logic [2:0]  reference;
         logic [63:0] word;
+        logic [54:0] delay_sum;
         logic [52:0] delay;
         logic [31:0] rate;
         for (int group = 0; group < 2; group++) begin
@@ -613,8 +640,18 @@ module sequencer_tb;
                 predictions[group]++;
                 reference = group ? cfg_ref_cell1 : cfg_ref_cell0;
                 word = ephemeris_model[{reference, pred_word[group][88:85], 1'b0}];
-                delay = {word[31:0], 21'd0} + delay_correction[group];
+                // D = delay * 2^21 + Cd, Cd signed, limited to 0 and 2^53 - 1
+                delay_sum = {2'b00, word[31:0], 21'd0} + {{2{delay_correction[group][52]}}, delay_correction[group]};
+                if (delay_sum[54])
+                    delay = 53'd0;
+                else if (delay_sum[53])
+                    delay = {53{1'b1}};
+                else
+                    delay = delay_sum[52:0];
+                if (wrong == "limit" && (delay_sum[54] || delay_sum[53]))
+                    delay = delay_sum[52:0];
                 rate = word[63:32] + rate_correction[group];
+                predicted_delay[group] = pred_word[group][84:32];
                 if (wrong == "prediction" && group == 0 && predictions[0] == 1)
                     delay = delay + 1;
                 // one for the occasion wanted before may still be on its way
@@ -746,6 +783,13 @@ module sequencer_tb;
         send_beat(1, header(5, 0, 4));
         for (int n = 0; n < 6; n++)
             send_beat(0, {$urandom, $urandom});
+
+        // a word count of 258 is taken modulo 256: two words, and the beats after them drop
+        send_beat(1, header(0, 40, 258));
+        send_beat(0, table_word(40));
+        send_beat(0, table_word(41));
+        send_beat(0, 64'hBAD0_0000_0000_0001);
+        send_beat(0, 64'hBAD0_0000_0000_0002);
         repeat (5) @(posedge clk);
         check_memories("loads");
 
@@ -891,6 +935,103 @@ module sequencer_tb;
         wait_until_idle(40000);
         if (status_dsp[15:0] != reports_since_reset)
             fail($sformatf("report counter %0d, expected %0d", status_dsp[15:0], reports_since_reset));
+
+        // The next prediction waits until the occasion's last report has been
+        // taken at the port, not only queued: two of three taken is not enough.
+        cfg_cell_en = 8'b1110_0111;
+        rpt_ready <= 1'b0;
+        earlier = predictions[0];
+        full(0, 8'd12, 24'h00_0000);
+        while (dut.state != 0 || dut.report_count != 3'd3)
+            @(posedge clk);
+        repeat (2) begin
+            @(negedge clk);
+            rpt_ready <= 1'b1;
+            @(negedge clk);
+            rpt_ready <= 1'b0;
+        end
+        repeat (300) @(posedge clk);
+        if (predictions[0] != earlier || wrong == "held")
+            fail($sformatf("group 0: %0d predictions with one report of the occasion still queued", predictions[0] - earlier));
+        rpt_ready <= 1'b1;
+        wait_until_idle(2000);
+        wait_prediction(0, earlier + 1, 400);
+        cfg_cell_en = 8'b1110_1111;
+
+        // A MISSED gives reports only where the reference cell is enabled and
+        // valid when it arrives: cell 5 of group 1 is not valid after the
+        // reset, and then it is disabled
+        missed_unreported(1, 8'd12);
+        repeat (300) @(posedge clk);
+        load_ephemeris(160 + 26, 2);
+        cfg_cell_en = 8'b1100_1111;
+        missed_unreported(1, 8'd13);
+        repeat (300) @(posedge clk);
+        cfg_cell_en = 8'b1110_1111;
+        missed(1, 8'd14);
+        wait_until_idle(2000);
+
+        // While reports are held every boundary is missed; a run of them
+        // queues behind the held occasion without a loss and is reported in
+        // order once the port takes reports again
+        rpt_ready <= 1'b0;
+        earlier = predictions[0];
+        full(0, 8'd13, 24'h00_1000);
+        for (int k = 14; k < 20; k++) begin
+            repeat (100) @(posedge clk);
+            missed(0, k[7:0]);
+        end
+        repeat (2000) @(posedge clk);
+        if (predictions[0] != earlier)
+            fail("group 0: prediction sent while its reports were held");
+        random_ready = 1;
+        wait_until_idle(40000);
+        random_ready = 0;
+        rpt_ready <= 1'b1;
+        wait_prediction(0, earlier + 1, 400);
+
+        // D is limited to 0 and to 2^53 - 1: drive Cd well below zero, then
+        // well above, with the reference delay at 0.0025 and at its maximum
+        cfg_kp = 4'd0;
+        send_beat(1, header(0, 32 + 2 * 5, 1));
+        send_beat(0, 64'h0000_1000_0000_0005);
+        send_beat(1, header(0, 32 + 2 * 7, 1));
+        send_beat(0, 64'h0000_1000_FFFF_FFFF);
+        forced_peak = 0;
+        earlier = predictions[0];
+        full(0, 8'd20, 24'h00_0000);
+        wait_until_idle(40000);
+        wait_prediction(0, earlier + 1, 400);
+        if (predicted_delay[0] !== 53'd0)
+            fail($sformatf("group 0: delay %h below zero not limited to 0", predicted_delay[0]));
+        forced_peak = 127;
+        full(0, 8'd21, 24'h00_0000);
+        wait_until_idle(40000);
+        earlier = predictions[0];
+        full(0, 8'd22, 24'h00_0000);
+        wait_until_idle(40000);
+        wait_prediction(0, earlier + 1, 400);
+        if (predicted_delay[0] !== {53{1'b1}})
+            fail($sformatf("group 0: delay %h above 2^53 - 1 not limited", predicted_delay[0]));
+        forced_peak = -1;
+        cfg_kp = 4'd2;
+
+        // Cells far from the reference cell: 1,100,035 samples after it needs
+        // a 33-bit delta, and 300 samples after it a bias beyond 24 bits
+        send_beat(1, header(0, 2 * 8, 2));
+        send_beat(0, {32'd0, 32'd200 * 32'd2048});
+        send_beat(0, 64'd0);
+        send_beat(1, header(0, 32 + 2 * 8, 2));
+        send_beat(0, {32'd0, 32'd180 * 32'd2048});
+        send_beat(0, 64'd0);
+        send_beat(1, header(0, 64 + 2 * 8, 2));
+        send_beat(0, {32'd0, 32'd1100215 * 32'd2048});
+        send_beat(0, 64'd0);
+        send_beat(1, header(0, 96 + 2 * 8, 2));
+        send_beat(0, {32'd0, 32'd480 * 32'd2048});
+        send_beat(0, 64'd0);
+        full(0, 8'd24, 24'h00_4000);
+        wait_until_idle(40000);
 
         // a header offered through a clk_dsp reset is taken once the reset ends
         dsp_rst_n <= 1'b0;
