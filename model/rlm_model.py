@@ -151,7 +151,7 @@ def window_offset(delay, relative_sample):
 
 
 def cell_offset(delay_cell, delay_reference, offset):
-    delta = wrap(delay_cell - delay_reference, 32)
+    delta = delay_cell - delay_reference
     shift = min(max(delta >> 11, 0), MAX_SHIFT)
     bias = offset + (delta << 5) - (shift << 16)
     expected_lag = 64 + (bias >> 16)
@@ -170,11 +170,22 @@ def loop_update(delay_correction, rate_correction, error, kp, ki):
 
 
 def prediction(delay, rate, delay_correction, rate_correction):
-    return unsigned((delay << 21) + delay_correction, 53), wrap(rate + rate_correction, 32)
+    total = (delay << 21) + wrap(delay_correction, 53)
+    return min(max(total, 0), MASK53), wrap(rate + rate_correction, 32)
 
 
 def delay_at(delay, rate, cycles):
     return unsigned(delay + rate * cycles, 53)
+
+
+def reached(count, boundary):
+    return (count - boundary) & MASK32 < 1 << 31
+
+
+def header_count(field):
+    if field == 0 or field == 256:
+        return 256
+    return field % 256
 
 
 # Ports
@@ -272,7 +283,11 @@ class Run:
         return [c for c in range(CELLS) if (enable >> c) & 1 and ((membership >> c) & 1) == group]
 
     def boundary_sample(self, occasion):
-        return self.reference_sample() + occasion * self.period()
+        return (self.reference_sample() + occasion * self.period()) & MASK32
+
+    def reference_valid(self, group):
+        reference = self.reference_cell(group)
+        return bool((self.registers[0x01] >> reference) & 1) and self.ephemeris_valid[reference]
 
     # commands whose length the model does not know
 
@@ -285,19 +300,30 @@ class Run:
         if address in RING_RESET:
             self.registers[address] = data
         if address == 0x07:
+            self.time_base = True
             for group in self.groups:
                 if group.state != "idle":
                     raise ScenarioError("new time base while a window is open")
-                group.next_occasion = 0
-            self.time_base = True
+                group.next_occasion = self.first_occasion_ahead(group)
+
+    def first_occasion_ahead(self, group):
+        # Boundaries already passed are skipped without reports, one in each clk_smp cycle.
+        count = 0 if group.sample is None else group.sample
+        if group.sample is None and reached(count, self.boundary_sample(0)):
+            raise ScenarioError("group %d: boundary 0 at or before sample 0 with no beat yet" % group.index)
+        occasion = 0
+        while reached(count, self.boundary_sample(occasion)):
+            occasion += 1
+            if occasion > SETTLE_CYCLES:
+                raise ScenarioError("group %d: too many boundaries passed to skip in time" % group.index)
+        return occasion
 
     def east_beat(self, first, data):
         self._unknown_length()
         if first:
             target = data >> 60
             count = (data >> 16) & 0x1FF
-            self.frame = {"target": target, "address": data & 0xFF,
-                          "left": 256 if count == 0 else min(count, 256)}
+            self.frame = {"target": target, "address": data & 0xFF, "left": header_count(count)}
             return
         if self.frame is None or self.frame["left"] == 0:
             return
@@ -352,13 +378,13 @@ class Run:
         if antenna == 0:
             group.sample = group.count
             group.count = (group.count + 1) & MASK32
-            if self.time_base and group.sample >= self.boundary_sample(group.next_occasion):
+            if self.time_base and reached(group.sample, self.boundary_sample(group.next_occasion)):
                 self.reach_boundary(group)
             if group.state == "seeking":
                 self.seek(group)
         if group.state == "collecting":
-            relative = group.sample - group.opening
-            if 0 <= relative < WINDOW:
+            # Antenna 0 takes its opening beat and the next 511, the others their next 512 beats.
+            if len(group.windows[antenna]) < WINDOW:
                 group.windows[antenna].append(tap_sample(word))
             if all(len(w) == WINDOW for w in group.windows):
                 self.full(group)
@@ -367,20 +393,23 @@ class Run:
         occasion = group.next_occasion
         group.next_occasion += 1
 
-        if group.state in ("seeking", "collecting"):
-            self.missed(group, group.occasion)
-            group.state = "idle"
-            group.windows = None
-            # The placer asks for this occasion only now, so it holds no prediction for it.
-            return
-
         if self.settled_cycles < SETTLE_CYCLES:
             raise ScenarioError("group %d boundary %d comes %d cycles after a command of unknown length"
                                 % (group.index, occasion, self.settled_cycles))
+
+        if group.state in ("seeking", "collecting"):
+            self.log.append("group %d occasion %d missed: windows not full" % (group.index, group.occasion))
+            self.missed(group, group.occasion)
+            group.state = "idle"
+            group.windows = None
+            # The placer asks for the next occasion only now, so it holds no prediction for this one.
+            return
+
         reference = self.reference_cell(group.index)
-        enabled = (self.registers[0x01] >> reference) & 1
-        if not enabled or not self.ephemeris_valid[reference]:
-            self.log.append("group %d occasion %d skipped: no ephemeris" % (group.index, occasion))
+        if not self.reference_valid(group.index):
+            self.log.append("group %d occasion %d missed without a report: no valid reference cell"
+                            % (group.index, occasion))
+            self.missed(group, occasion)
             return
         if group.latest_end > self.reports_taken:
             if group.latest_blocked:
@@ -403,7 +432,7 @@ class Run:
     def seek(self, group):
         if self.epoch != group.boundary_epoch:
             raise ScenarioError("a command of unknown length between boundary and opening")
-        relative = group.sample - group.boundary
+        relative = (group.sample - group.boundary) & MASK32
         delay = delay_at(group.delay, group.rate, self.cycle - group.boundary_cycle)
         if relative + 64 < delay >> 32:
             return
@@ -420,6 +449,9 @@ class Run:
         group.latest_blocked = not self.ready
 
     def missed(self, group, occasion):
+        # Without a valid reference cell the prediction could not have been made, so nothing is reported.
+        if not self.reference_valid(group.index):
+            return
         self.queue(group, [pack_report(group.index, cell, occasion, missed=True)
                            for cell in self.group_cells(group.index)])
 

@@ -65,6 +65,7 @@ EXAMPLES = [
     ("cell 4.5 before", model.cell_offset, (q21_11(996.0), q21_11(1000.5), 0), (0, -294912, False)),
     ("cell 300 after", model.cell_offset, (q21_11(1300.0), q21_11(1000.0), 0), (129, 171 << 16, True)),
     ("cell 120 before", model.cell_offset, (q21_11(880.0), q21_11(1000.0), 0), (0, -120 << 16, True)),
+    ("delta of 33 bits", model.cell_offset, (0xFFFFF800, 0, 0), (129, (0xFFFFF800 << 5) - (129 << 16), True)),
 
     # window offset, truncated to 16 fraction bits and saturated
     ("offset just below a sample", model.window_offset, ((1064 << 32) - 41984, 1000), -1),
@@ -91,7 +92,9 @@ EXAMPLES = [
 
     # prediction: 21 integer bits and wrapping
     ("prediction above 2^16", lambda: model.prediction(q21_11(80207.3), 0, 0, 0)[0] >> 32, (), 80207),
-    ("prediction wraps at 2^21", model.prediction, (0xFFFFF800, 0, 2 << 32, 0), (1 << 32, 0)),
+    ("prediction limited at 2^53 - 1", model.prediction, (0xFFFFF800, 0, 2 << 32, 0), ((1 << 53) - 1, 0)),
+    ("prediction limited at 0", model.prediction, (2048, 0, (1 << 53) - (2 << 32), 0), (0, 0)),
+    ("negative correction", model.prediction, (q21_11(100), 0, (1 << 53) - (1 << 32), 0), (99 << 32, 0)),
     ("rate wraps at 32 bits", model.prediction, (q21_11(100), -5, 0, -(1 << 31)), (100 << 32, (1 << 31) - 5)),
 
     # port words
@@ -99,6 +102,14 @@ EXAMPLES = [
      (), 0xD235ABCDFFFFFFFF),
     ("missed report", lambda: model.pack_report(0, 2, 7, missed=True), (), 0x2078000000000000),
     ("tap word", model.tap_sample, (0x80007FFF,), (-32768, 32767)),
+    ("word count 0", model.header_count, (0,), 256),
+    ("word count 256", model.header_count, (256,), 256),
+    ("word count 258", model.header_count, (258,), 2),
+
+    # boundaries compare modulo 2^32
+    ("boundary reached", model.reached, (100, 100), True),
+    ("boundary ahead", model.reached, (99, 100), False),
+    ("boundary across the wrap", model.reached, (5, 0xFFFFFFF0), True),
     ("replica sample 0", lambda: model.replica_samples([0] * 64 + [0xFF01000000007F80] + [0] * 191, 1)[0], (), (127, -128)),
     ("replica sample 3", lambda: model.replica_samples([0] * 64 + [0xFF01000000007F80] + [0] * 191, 1)[3], (), (-1, 1)),
 ]
@@ -216,6 +227,50 @@ class Placement(unittest.TestCase):
         load_cell0(run, q21_11(100.5), 0)
         run.tap(1024, 0, 0x01, [])
         self.assertEqual(run.openings, [(0, 1, 32768, 10 + 1024 + 36)])
+
+    def test_passed_boundaries_are_skipped(self):
+        # Sample 5,199 is the last one sent, so boundaries 0 to 4 of 5,000 - 4,096 + 1,024 k have passed.
+        run = model.Run()
+        run.tap(5200, 0, 0x01, [])
+        load_cell0(run, q21_11(100.5), 0)
+        ring_setup(run, (5000 - 4096) & 0xFFFFFFFF, 1024)
+        run.tap(1200, 0, 0x01, [])
+        self.assertEqual([o[:2] for o in run.openings], [(0, 5)])
+
+    def test_skip_across_the_count_wrap(self):
+        # The reference lies 300 periods back, below 0, so boundary 300 is the first one ahead.
+        run = model.Run()
+        run.tap(3000, 0, 0x11, [])
+        load_cell0(run, q21_11(100.5), 0)
+        reference = (3100 - 300 * 1024) & 0xFFFFFFFF
+        for address, data in [(0x01, 0x01), (0x06, reference & 0xFFFF), (0x08, 1024), (0x07, reference >> 16)]:
+            run.ring_write(address, data)
+        run.idle(model.SETTLE_CYCLES)
+        run.tap(300, 0, 0x11, [])
+        # Occasion 300 reads entry 12, which holds a delay of 0, so the window opens at the boundary beat.
+        self.assertEqual(run.openings, [(0, 300, -64 << 16, 3100)])
+
+    def test_missed_needs_a_valid_reference(self):
+        # Antenna 0 alone never fills the windows, so boundary 1 finds occasion 0 unfinished.
+        for enable, reports in [(0x03, [model.pack_report(0, 0, 0, missed=True),
+                                        model.pack_report(0, 1, 0, missed=True)]), (0x02, [])]:
+            with self.subTest(enable=enable):
+                run = model.Run()
+                ring_setup(run, 10, 1024)
+                run.ring_write(0x01, 0x03)
+                load_cell0(run, q21_11(100.5), 0)
+                run.tap(200, 0, 0x01, [])
+                run.ring_write(0x01, enable)
+                run.idle(model.SETTLE_CYCLES)
+                run.tap(900, 0, 0x01, [])
+                self.assertEqual(run.reports, reports)
+
+    def test_header_count_above_256(self):
+        run = model.Run()
+        run.east_beat(1, (258 << 16) | 10)
+        for word in (11, 12, 13):
+            run.east_beat(0, word)
+        self.assertEqual(run.ephemeris[10:13], [11, 12, 0])
 
     def test_unsettled_boundary_is_refused(self):
         run = model.Run()
