@@ -72,7 +72,8 @@ ring writes ``REF_HI`` again after the reset has ended (a resent configuration, 
 made while clk_smp was in reset, does not count). A new ``REF_HI`` restarts the numbering
 at occasion 0. Boundaries that have already passed when the time base becomes valid are
 skipped without reports, one for each clk_smp cycle, so the first occasion is the first
-boundary still ahead. ``REF_LO`` and ``PERIOD`` are used as they stand, so software changes
+boundary still ahead. Beats that arrive during the skip are counted, and the boundaries
+that they reach are skipped too until the skip has caught up. ``REF_LO`` and ``PERIOD`` are used as they stand, so software changes
 the time base only while no cell is enabled; otherwise the occasion in progress ends as its
 windows allow. ``PERIOD`` below 1,024 is not allowed, and every occasion is measured only
 when ``PERIOD`` exceeds ``max(floor(D) - 64, 0) + 512`` samples plus the processing time of
@@ -97,10 +98,14 @@ cycle of the boundary beat.
 An occasion is missed for a group when its boundary passes while the group has asked for
 its prediction and holds none, when it passes while the group holds its prediction but its
 buffers are still in use, or when the next boundary arrives before the group's four windows
-are full. The placer then asks for the next occasion. A missed occasion gives one report
+are full. The placer then asks for the next occasion; in the last case the boundary that
+ended the occasion has just passed too, so occasion k + 1 is skipped without a report and
+the placer asks for k + 2. A missed occasion gives one report
 with the missed bit for each enabled cell of the group, provided that the group's reference
 cell is enabled and its ephemeris valid when the sequencer takes the missed message;
-otherwise (the prediction could not have been made) it gives no report.
+otherwise (the prediction could not have been made) it gives no report. The enabled cells
+are those of the configuration held when the message is taken, and a missed report has
+bits 50 and 49 clear.
 
 East port
 ---------
@@ -280,7 +285,8 @@ Resets
 
 Each reset must be low for at least 100 ns, and every clock must run while any reset is
 low. A domain leaves reset on the fourth rising edge of its clock after its reset pin rises
-(three synchronizer stages), and a transfer from that edge on is taken normally. A reset
+(three synchronizer stages), and a transfer from that edge on is taken normally. Because
+``eph_ready`` comes from a register, the east port may take its first beat one edge later. A reset
 of one domain alone does this:
 
 * ``rst_smp_n``: the placer drops its windows and predictions and the time base becomes
