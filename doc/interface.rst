@@ -168,7 +168,10 @@ bits   field
 ====== ===================================================================
 
 Groups are served in the order in which their window-full messages reach clk_dsp (group 0
-first when both arrive in one cycle). While ``rpt_ready`` is low the datapath stops after its current
+first when both arrive in one cycle). Missed reports of one group keep their occasion order, but
+their order against the other group's reports is free. A stall that outlasts about 255
+boundaries of one group, or a ``REF_HI`` write while cells are enabled, can lose missed
+reports. While ``rpt_ready`` is low the datapath stops after its current
 antenna, the group's buffers stay in use, and later occasions of that group are missed
 and reported as such once reports flow again. A report already on offer stays on offer
 through any reset but ``rst_dsp_n``.
