@@ -126,6 +126,9 @@ $(EQUIV_DIR)/pass: $(BUILD)/equivalence.inputs
 	tail -3 $(EQUIV_DIR)/check.log
 	touch $@
 
+# back end: clock tree, routing, finish and GDS
+include flow/backend.mk
+
 # own simulations
 CHECKS := build/checks
 SIM_MODELS := $(sort $(wildcard tb/models/*.v))
@@ -184,6 +187,13 @@ bench-signoff:
 # continuous integration
 test: model-test unit-tests clock-controller check-xstate bench-signoff check-floorplan eqcheck early \
 	check-xstate-gates check-scan check-slvt
+
+# the whole sign-off run on the finished layout, then the project's own checks
+.PHONY: signoff
+signoff: $(FINISH_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt
+	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=$$?; \
+	$(MAKE) check-xstate check-xstate-gates check-scan check-slvt clock-controller || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -28,7 +28,7 @@ $(CTS_DIR)/$(TOP).odb: $(BUILD)/cts.inputs
 	$(LAYOUT_ENV) LAYOUT_DB=$(PLACE_DIR)/$(TOP).odb OUT=$(CTS_DIR) \
 		$(LAYOUT) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
 		|| { tail -20 $(CTS_DIR)/cts.log; exit 1; }
-	cat $(CTS_DIR)/timing.rpt
+	cat $(CTS_DIR)/timing_cts.rpt
 
 # global and detailed routing
 $(BUILD)/route.inputs: $(CTS_DIR)/$(TOP).odb $(BACKEND_COMMON) flow/route.tcl FORCE
@@ -39,7 +39,7 @@ $(ROUTE_DIR)/$(TOP).odb: $(BUILD)/route.inputs
 	$(LAYOUT_ENV) LAYOUT_DB=$(CTS_DIR)/$(TOP).odb OUT=$(ROUTE_DIR) \
 		$(LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
 		|| { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
-	cat $(ROUTE_DIR)/timing.rpt
+	cat $(ROUTE_DIR)/timing_route.rpt
 
 # fill, final checks and the views for sign-off
 $(BUILD)/finish.inputs: $(ROUTE_DIR)/$(TOP).odb $(BACKEND_COMMON) flow/finish.tcl FORCE
@@ -50,7 +50,7 @@ $(FINISH_DIR)/$(TOP).odb: $(BUILD)/finish.inputs
 	$(LAYOUT_ENV) LAYOUT_DB=$(ROUTE_DIR)/$(TOP).odb OUT=$(FINISH_DIR) \
 		$(LAYOUT) flow/finish.tcl > $(FINISH_DIR)/finish.log 2>&1 \
 		|| { tail -20 $(FINISH_DIR)/finish.log; exit 1; }
-	cat $(FINISH_DIR)/timing.rpt
+	cat $(FINISH_DIR)/timing_finish.rpt
 
 # The macros have no layout in the kit, so their cells stay empty in the GDS
 # and sign-off takes them as black boxes from their LEF.
@@ -64,7 +64,7 @@ $(BUILD)/gds.inputs: $(FINISH_DIR)/$(TOP).odb flow/merge_gds.py $(GDS_LEFS) $(CE
 
 $(FINISH_DIR)/$(TOP).gds: $(BUILD)/gds.inputs
 	rm -f $@
-	klayout -zz -r flow/merge_gds.py -rd def=$(FINISH_DIR)/$(TOP).def -rd top=$(TOP) \
+	klayout -zz -r flow/merge_gds.py -rd design=$(FINISH_DIR)/$(TOP).def -rd top=$(TOP) \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(CELL_GDS)" \
 		-rd empty='fake.*' -rd output=$@ > $(FINISH_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(FINISH_DIR)/gds.log; exit 1; }
@@ -77,7 +77,7 @@ $(BUILD)/clock_report.inputs: $(FINISH_DIR)/$(TOP).odb scripts/clock_tree_report
 $(CLOCK_REPORT_DIR)/clock_tree.rpt: $(BUILD)/clock_report.inputs
 	rm -rf $(CLOCK_REPORT_DIR) && mkdir -p $(CLOCK_REPORT_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) DEF=$(FINISH_DIR)/$(TOP).def REPORT=$@.new \
-		openroad -exit -no_init -no_splash -threads $(THREADS) scripts/clock_tree_report.tcl \
-		> $(CLOCK_REPORT_DIR)/clock_report.log 2>&1 || { tail -30 $(CLOCK_REPORT_DIR)/clock_report.log; exit 1; }
+		$(LAYOUT) scripts/clock_tree_report.tcl > $(CLOCK_REPORT_DIR)/clock_report.log 2>&1 \
+		|| { tail -40 $(CLOCK_REPORT_DIR)/clock_report.log; exit 1; }
 	mv $@.new $@
 	cat $@

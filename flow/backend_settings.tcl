@@ -14,8 +14,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 40
+set clock_cluster_diameter 30
+set trunk_step 100
 set clock_rule_layers M5:M7
-set macro_clock_pins {clk rclk wclk}
 
 # repair after the tree
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -23,16 +24,48 @@ set setup_margin 10
 set hold_margin 10
 
 # routing
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
-set antenna_margin 10
+set layer_adjustment 0.25
 
 # finish
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour gets fillers of its own implant.
+set filler_cells {}
+foreach flavor {R L SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
+# fast corner
+# With several scenes standing, a library must be read into one of them. The
+# fast libraries go into func_ss, whose timing they leave as it was, and
+# the fast scenes then take them by name. The memories have one typical
+# view, which serves both corners.
+proc define_fast_scenes {} {
+    set fast_libraries [lsort [glob $::lib_dir/$::fast_corner_pattern]]
+    foreach library $fast_libraries {
+        read_liberty -scene func_ss $library
+    }
+    set memory_libraries [lrange $::libraries end-2 end]
+    foreach mode $::modes {
+        define_scene ${mode}_ff -mode $mode -liberty [concat $fast_libraries $memory_libraries]
+    }
+    set_mode func
+}
+
+# constraints with the built tree
+# The port budgets then count from the mean arrival at the registers.
+proc read_constraints_with_tree {} {
+    set ::clock_tree_built 1
+    foreach mode $::modes {
+        read_sdc -mode $mode constraints/$mode.sdc
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
 
 # stage report
 # Setup and hold of each clock in each mode at both corners, and the area.
 proc stage_report {out stage} {
-    set report [open $out/timing.rpt w]
+    set report [open $out/timing_$stage.rpt w]
     puts $report [format "%-8s %-8s %-9s %10s %12s %10s %12s" mode corner clock "WNS (ps)" "TNS (ps)" "hold (ps)" "hold TNS"]
     foreach mode $::modes {
         set_mode $mode
@@ -55,13 +88,12 @@ proc stage_report {out stage} {
                 puts $report [format "%-8s %-8s %-9s %10s %12s %10s %12s" {*}$row]
             }
         }
-        report_checks -scenes ${mode}_ss -path_delay max -group_path_count 3 -format full_clock > $out/paths_${mode}_setup.rpt
-        report_checks -scenes ${mode}_ff -path_delay min -group_path_count 3 -format full_clock > $out/paths_${mode}_hold.rpt
+        report_checks -scenes ${mode}_ss -path_delay max -group_path_count 3 -format full_clock > $out/paths_${stage}_${mode}_setup.rpt
+        report_checks -scenes ${mode}_ff -path_delay min -group_path_count 3 -format full_clock > $out/paths_${stage}_${mode}_hold.rpt
     }
-    close $report
     set_mode func
-    report_design_area > $out/area.rpt
-    puts "$stage timing"
-    puts [exec cat $out/timing.rpt]
-    puts [exec cat $out/area.rpt]
+    puts $report ""
+    close $report
+    report_design_area >> $out/timing_$stage.rpt
+    puts [exec cat $out/timing_$stage.rpt]
 }

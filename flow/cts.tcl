@@ -7,105 +7,95 @@ set top $::env(TOP)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# fast corner
-# With several scenes standing, a library must be read into one of them. The
-# fast libraries go into func_ss, whose timing they leave as it was, and
-# the fast scenes then take them by name. The memories have one typical
-# view, which serves both corners.
-set fast_libraries [lsort [glob $lib_dir/$fast_corner_pattern]]
-foreach library $fast_libraries {
-    read_liberty -scene func_ss $library
-}
-set memory_libraries [lrange $libraries end-2 end]
-foreach mode $modes {
-    define_scene ${mode}_ff -mode $mode -liberty [concat $fast_libraries $memory_libraries]
-}
-set_mode func
+define_fast_scenes
 
 # clock wires
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# memory clock pins
-# The tree builder gives the memories a branch of their own, which arrives
-# well before the registers. Their clock pins leave the root nets here and
-# join the nearest register leaf once the tree stands.
-set memory_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
-            lappend memory_pins [list $iterm [[$iterm getNet] getName]]
-            $iterm disconnect
-        }
-    }
-}
-puts "memory clock pins taken off the roots: [llength $memory_pins]"
-
 # trees
+# The trees start at the controllers' outputs and at the ring mux. Built
+# from the pins, the tree builder balanced the tck_scan net to the ring mux
+# under the north edge against the two controllers, and so put ten buffers
+# ahead of each controller, which count in shift insertion. The nets from
+# the pins to the controllers get no tree.
+# The memory clock pins stay on the root nets, so that the tree builder
+# balances them with the registers. Hung by hand on the register leaves
+# after the tree, the capture macros' write clocks came up to 80 ps after
+# the clk_smp registers.
+
 # The clock buffers are LVT, which the rest of the flow keeps out of logic.
 unset_dont_use $clock_buffers
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -apply_ndr none
+
+# tck_scan to the ring mux
+# In both test modes the route from the tck_scan pin to the ring mux counts
+# in the ring tree's insertion, and it crosses the die. It gets a chain of
+# root buffers at even steps on the straight line, which the legalizer then
+# moves off the macros.
+set tck_scan [$block findNet tck_scan]
+lassign [[$block findBTerm tck_scan] getFirstPinLocation] found pin_x pin_y
+set ring_mux [$block findInst [lindex $clock_roots 2]]
+foreach iterm [$ring_mux getITerms] {
+    if {[$iterm getNet] eq $tck_scan} {
+        set load [get_pins [$ring_mux getName]/[[$iterm getMTerm] getName]]
+        lassign [$iterm getAvgXY] found load_x load_y
+    }
+}
+set length [expr {(abs($load_x - $pin_x) + abs($load_y - $pin_y)) / double($dbu)}]
+set steps [expr {int(ceil($length / $trunk_step))}]
+for {set step 1} {$step < $steps} {incr step} {
+    set x [expr {($load_x + ($pin_x - $load_x) * $step / double($steps)) / $dbu}]
+    set y [expr {($load_y + ($pin_y - $load_y) * $step / double($steps)) / $dbu}]
+    set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $load -location [list $x $y] \
+        -buffer_name tck_scan_ring -net_name tck_scan_ring]
+    set load [get_pins [get_full_name $buffer]/A]
+}
+puts [format "tck_scan to the ring mux: %.0f um, %d buffers" $length [expr {$steps - 1}]]
+
+# root buffers at the pins
+# Each clock pin that reaches registers drives one root buffer beside it,
+# so the port's weak driver sees a short net and the controllers' own
+# registers are behind a buffer. For tck_scan the buffer drives both
+# controllers and the ring's chain.
+set core [$block getCoreArea]
+set inset [expr {round(1.0 * $dbu)}]
+foreach pin {clk_dsp clk_smp tck_scan} {
+    lassign [[$block findBTerm $pin] getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset) / double($dbu)}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset) / double($dbu)}]
+    insert_buffer -buffer_cell $clock_root_buffer -net $pin -location [list $x $y] \
+        -buffer_name ${pin}_root -net_name ${pin}_root
+}
+
+# clock trees
+# The lane clock gates get their trees first, so that the root trees see
+# the delay behind each gate and balance the gated registers with the rest.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clock_control.* [$inst getName]]} {
+        lappend gates [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set roots {}
+foreach name $clock_roots {
+    lappend roots [[[[$block findInst $name] findITerm Y] getNet] getName]
+}
+
+clock_tree_synthesis -clk_nets $gates -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+clock_tree_synthesis -clk_nets $roots -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+repair_clock_nets
 set_dont_use $clock_buffers
 global_connect
 
-# memories onto the register leaves
-proc leaf_nets {root_name} {
-    set block [ord::get_db_block]
-    set leaves {}
-    set pending [list [$block findNet $root_name]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set master [[$iterm getInst] getMaster]
-            if {[string match BUF* [$master getName]]} {
-                lappend pending [[[$iterm getInst] findITerm Y] getNet]
-            } elseif {[string match SDF* [$master getName]]} {
-                incr registers
-            }
-        }
-        if {$registers > 0} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
-foreach pair $memory_pins {
-    lassign $pair iterm root_name
-    lassign [$iterm getAvgXY] found x y
-    set nearest ""
-    set best 1e30
-    foreach net [leaf_nets $root_name] {
-        set driver [[$net getFirstOutput] getInst]
-        lassign [$driver getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $net
-        }
-    }
-    if {$nearest eq ""} {
-        error "no register leaf under $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    $iterm connect $nearest
-    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$nearest getName] [expr {$best / double($dbu)}]]
-}
-
 # trunk wiring rule
-# The nets between tree cells get double width and spacing on the clock
-# layers. Leaf nets reach the register pins on the lower layers and keep the
-# default rule, which would cost the most tracks there.
-create_ndr -name clock_trunk -width [list $clock_rule_layers *2] -spacing [list $clock_rule_layers *2]
+# The nets between tree cells get double spacing on the clock layers. The
+# router kept a rule of double width too at the least width, and then
+# dropped its spacing as well. Leaf nets reach the register pins
+# on the lower layers and keep the default rule, which would cost the most
+# tracks there.
+create_ndr -name clock_trunk -spacing [list $clock_rule_layers *2]
 set trunks 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -125,15 +115,7 @@ foreach net [$block getNets] {
 }
 puts "clock nets with the trunk rule: $trunks"
 
-# constraints with the built tree
-# The port budgets now count from the mean arrival at the registers.
-set ::clock_tree_built 1
-foreach mode $modes {
-    read_sdc -mode $mode constraints/$mode.sdc
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
+read_constraints_with_tree
 estimate_parasitics -placement
 stage_report $out cts_before_repair
 

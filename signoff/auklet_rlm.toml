@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/auklet_rlm.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/finish/auklet_rlm.def"
+gds = "build/flow/finish/auklet_rlm.gds"
 
 [[mode]]
 name = "func"
