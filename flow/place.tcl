@@ -12,6 +12,28 @@ source flow/scan_stitch.tcl
 check_constraints
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
+# port buffers
+# Every switching port needs a cell of its own between it and the logic.
+# Repair buffers the timed data ports, but leaves bare those that only case
+# analysis or a maximum delay constrains (resets, scan_out) and some that
+# feed one gate, so those get a buffer here. Clock ports get theirs with the
+# clock tree.
+set clock_ports {clk_dsp clk_smp clk_ring tck_scan}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$name in $clock_ports || $net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set terms [$net getITerms]
+    if {[llength $terms] == 1 && [string match BUF* [[[lindex $terms 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set safe [string map {[ _ ] _} $name]
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+        -buffer_name port_buffer_$safe -net_name port_net_$safe
+}
+
 # design rules and setup
 estimate_parasitics -placement
 # The scan enable reaches every flop, so it gets a buffer tree like any

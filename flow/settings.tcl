@@ -29,13 +29,14 @@ set tap_distance 25.0
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
 # placement
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set place_density 0.62
 set place_seed 1
 set max_fanout 24

@@ -64,7 +64,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set spef [file rootname $::env(REPORT)].spef
+    set spef [file join [file dirname $::env(REPORT)] clock_tree.spef]
     write_spef $spef
     read_spef $spef
 } else {
