@@ -26,10 +26,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         continue
     }
     set terms [$net getITerms]
-    if {[llength $terms] == 1 && [string match BUF* [[[lindex $terms 0] getInst] getMaster] getName]]} {
-        continue
+    if {[llength $terms] == 1} {
+        set master [[[lindex $terms 0] getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            continue
+        }
     }
-    set safe [string map {[ _ ] _} $name]
+    set safe [regsub -all {[^A-Za-z0-9_]} $name _]
     insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
         -buffer_name port_buffer_$safe -net_name port_net_$safe
 }
