@@ -5,7 +5,7 @@ Each row is a fault found in the plan before design work, with a case that fails
 change that followed. Rows R1 to R15 were found in the first plan and R16 to R20 in the
 revised one. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
 interface*. Testbench runs are named as selected by ``+test=NAME``, and an entry marked
-planned has not landed yet.
+each entry names a run or check that exists and passes, except where it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ planned has not landed yet.
      - The sequencer sends each group's prediction (reference cell's delay and rate plus
        the loop corrections) over a held-data handshake. The placer loads it at the
        boundary and opens no window for a group that holds none.
-     - first_window (planned)
+     - ``+test=cases`` with first_window
    * - R2
      - The timing error had no zero. A window opening at floor(D) put an on-time pilot at
        lag 0, so a pilot 2 samples early fell at lag -1.4, which no lane computes. frac(D)
@@ -32,7 +32,7 @@ planned has not landed yet.
      - high
      - The window opens 64 samples early and the window offset travels with the FULL
        message. The error is the interpolated peak minus 64 minus the offset.
-     - timing_zero (planned)
+     - ``+test=cases`` with timing_zero
    * - R3
      - Lane counts other than 8 broke the throughput bound. At 6 lanes a cell takes 22
        passes, 22,528 cycles, against 16,800. Lags 128 to 131 of the last pass wrapped
@@ -40,21 +40,21 @@ planned has not landed yet.
      - medium
      - The bound is per pass, cell_cycles over lag_passes at most 1,050. Lanes beyond lag
        127 are kept out of the energy writes and the peak search.
-     - workload (planned), reference model self-test at 6, 8 and 12 lanes (planned)
+     - ``+test=workload`` at six lanes (1,027 cycles a pass), model self-test at 6, 8 and 12 lanes, correlator and SINR unit benches at 6, 8 and 12 lanes
    * - R4
      - 16 integer bits of delay hold 8.5 ms. A LEO link at 10 degrees elevation has
        10.4 ms (80,207 samples), so D wrapped and the window opened 65,536 samples early.
      - medium
      - D is unsigned Q21.32 (273 ms) and counts from the occasion's boundary sample. The
        add stays one cycle at 53 bits.
-     - long_delay (planned)
+     - ``+test=cases`` with long_delay
    * - R5
      - Rotating (30,000, -30,000) by 45 degrees gives I = 42,426, which wraps to -23,110
        in a 16-bit lane.
      - medium
      - The derotator outputs 17-bit I and Q, and the lanes multiply 17 x 8 bits into
        34-bit accumulators.
-     - full_scale (planned)
+     - ``+test=cases`` with full_scale, derotator unit bench
    * - R6
      - The clock controller went back to tck_scan while scan_en was still low, so the
        tck_scan edges at 20 and 30 ns reached the fast trees after the capture pulses and
@@ -62,7 +62,7 @@ planned has not landed yet.
      - high
      - After its pulses the controller holds its output low. tck_scan passes only while
        scan_en is high, through a latch-based gate.
-     - clock controller pulse simulation (planned)
+     - clock-controller testbench (``make clock-controller``), five broken controllers seen to fail it
    * - R7
      - rst_smp_n while a group was processed. The placer forgot that the sequencer held
        the buffers and refilled them, so the remaining cells were correlated over mixed
@@ -71,7 +71,7 @@ planned has not landed yet.
      - On a clk_smp reset the sequencer abandons the occasion, stops the reader and drops
        partial energies, so every buffer is free on both sides. The lost reports are
        listed in the interface.
-     - resets (planned)
+     - ``+test=reset_dsp``, ``+test=reset_smp``, ``+test=reset_ring``, ``+test=reset_min``
    * - R8
      - rst_dsp_n alone returned the clk_dsp copy of the configuration to its default (no
        cell enabled) while the ring still read back cells 0 to 3 as enabled, and no update
@@ -79,7 +79,7 @@ planned has not landed yet.
      - high
      - The ring node sends its whole configuration again after each receiving domain
        leaves reset, including writes made during that reset.
-     - resets (planned)
+     - ``+test=reset_dsp``, ``+test=reset_smp``, ``+test=reset_ring``, ``+test=reset_min``
    * - R9
      - In func with tck_scan stopped, a glitch-free switch whose tck_scan side powered up
        selected could never leave tck_scan. The fast tree never toggled and the block never
@@ -87,7 +87,7 @@ planned has not landed yet.
      - high
      - With test_mode low the fast clock reaches its tree through a path that depends on
        no register and not on tck_scan.
-     - four-state reset simulation with tck_scan stopped (planned)
+     - four-state reset simulation with tck_scan stopped, on RTL, synthesized and placed netlists (``make check-xstate``, ``check-xstate-gates``)
    * - R10
      - rst_dsp_n after beat 20 of a 65-beat replica load. The loader took beat 21 as a
        header and wrote 43 words wherever it pointed. A report cut before its last beat
@@ -95,13 +95,13 @@ planned has not landed yet.
      - medium
      - eph_first marks headers, and after reset the loader drops beats up to the next
        header. A report is a single 64-bit beat.
-     - resets (planned)
+     - ``+test=reset_dsp``, ``+test=reset_smp``, ``+test=reset_ring``, ``+test=reset_min``
    * - R11
      - 15 um capture channels less two 2 um halos left 11 um rows, under the 14 um below
        which a row gets no tap, so the channel registers and clock leaves were untapped.
      - high
      - Channels are 20 um, which leaves 16 um rows inside the halos.
-     - floorplan check in CI (planned), sign-off placement check
+     - floorplan check in CI (``make check-floorplan``), sign-off placement check
    * - R12
      - At 53% and 3:2 the core was 137.2 um tall against a 136.4 um column with its halo.
        2% fewer cells and the column no longer fitted. At the 0.11 to 0.12 um2 a cell of
@@ -110,20 +110,20 @@ planned has not landed yet.
      - The core is at least 136.4 um tall and the width follows from 53%, with 3:2 where
        that is taller. Below a ratio of 1.4 the capture field is rearranged, not the
        utilization changed.
-     - floorplan check in CI (planned), first synthesis run record (planned)
+     - floorplan check in CI, floorplan sizing report (core 205.2 x 138.2 um at 53.0%)
    * - R13
      - The IR limit belongs to SS at 0.63 V but was to be judged at typical. At 0.63 V the
        same macro power draws (0.7 / 0.63)^2 = 1.23 times the current share.
      - medium
      - The drop is judged at SS (0.63 V, 100 C).
-     - sign-off IR check at SS (planned)
+     - sign-off IR check at SS (2.95% on VDD, record on the upper straps)
    * - R14
      - The core was sized before the scan swap. SDFHx1 is 0.073 um2 larger than DFFHQNx1,
        about 580 um2 at 8,000 flops, so the placed core started above 53%.
      - medium
      - The core is sized from the area after scan mapping, with every flop counted as
        SDFHx1.
-     - floorplan check in CI (planned), sign-off placement check
+     - floorplan check in CI (``make check-floorplan``), sign-off placement check
    * - R15
      - In shift, tck_scan entering at the middle of the south edge needed about 146 um to
        reach the clk_smp controller (an estimated 70 to 90 ps), too much of the 350 ps
@@ -132,7 +132,7 @@ planned has not landed yet.
      - tck_scan enters between the two controllers, within about 50 um of each, and
        clk_smp at the south end of the west edge. Shift-mode insertion has its own line in
        the clock budget.
-     - insertion and skew script in shift mode, first clock-tree run (planned)
+     - ``scripts/clock_tree_report.tcl`` in shift mode (about 340 ps at SS), clock-tree records
    * - R16
      - The window was missed or misplaced when a drifting delay crossed a whole sample. An
        equality compare with floor(D) could skip the sample and never open. A
@@ -141,7 +141,7 @@ planned has not landed yet.
      - high
      - The opening is decided once per group at the antenna 0 beat, with n + 64 >=
        floor(D), and the placer sends the signed window offset D - 64 - n.
-     - sample_crossing (planned)
+     - ``+test=cases`` with sample_crossing, placer unit bench
    * - R17
      - A group stopped for good after rst_dsp_n alone, or when its cells were enabled after
        the ephemeris load, because nothing asked for a new prediction.
@@ -149,21 +149,21 @@ planned has not landed yet.
      - On a clk_dsp reset the placer drops its windows and prediction. The sequencer sends
        a prediction whenever the group's reference cell is enabled with valid ephemeris
        and the placer asks for one.
-     - resets (planned), first_window with CELL_EN written after the load (planned)
+     - ``+test=reset_dsp`` (no ephemeris reload, cells enabled later)
    * - R18
      - A prediction that arrived late was applied to the following occasion, and the
        placer and sequencer stayed one occasion apart.
      - medium
      - Every prediction and message carries its occasion number. The placer refuses a
        prediction whose boundary has passed and asks for the next occasion.
-     - late_prediction (planned)
+     - ``+test=cases`` with late_prediction, ``+test=backpressure``
    * - R19
      - After rst_smp_n alone the sample count restarted, so the configured reference
        sample pointed at the wrong time.
      - medium
      - The count's origin is defined and can be read over the ring (COUNT0). After a
        clk_smp reset no window opens until the ring writes REF_HI again.
-     - resets (planned)
+     - ``+test=reset_dsp``, ``+test=reset_smp``, ``+test=reset_ring``, ``+test=reset_min``
    * - R20
      - Cells other than the reference cell were searched and reported against the
        reference cell's delay, so a cell 100 samples later peaked outside the window.
@@ -171,4 +171,4 @@ planned has not landed yet.
      - Each cell's read start moves by its predicted delay less the reference cell's, the
        remainder enters the timing error, and the report flags a cell whose expected lag
        leaves the window.
-     - cell_offsets (planned)
+     - ``+test=cases`` with cell_offsets, far cells in ``+test=east``
