@@ -5,8 +5,10 @@ Each row is one run of the flow on the whole block, at SS with OCV and the
 specification's uncertainty, with ideal clocks. Slack is the worst of the
 three modes (``func`` and ``capture`` agree for clk_dsp), hold is the worst of
 all clocks, overflow is that of the last global placement (not kept for the second run),
-and area is the placed area of cells and memories. No run has reached routing yet, so there is
-no DRC count.
+and area is the placed area of cells and memories. From the clock tree on, slack and hold are
+at SS and FF with the stage's parasitics (extracted after routing), and DRC is the router's
+violation count. Rows up to the first route ran on copies of the placed database; the later
+ones are ``make gds`` runs.
 
 ======================== ========= ================ ======== ========= ======== ===== ===========
 run                      stage     clk_dsp WNS (ps) TNS (ps) hold (ps) overflow DRC   area (um2)
@@ -21,6 +23,15 @@ repair
 repair
 6 lanes, gates           placement +26.6            0        -6.7      0.100    --    15,455
 6 lanes, gates, repair   placement +31.1            0        -6.7      0.100    --    15,439
+trees from the pins      cts       +20.3            0        -82.5     --       --    15,741
+trees at controllers     cts       +9.1             0        +10.0     --       --    15,827
+first route              route     -5.8             -17.5    +5.0      0        0     15,940
+gate trees first         route     +21.3            0        +5.1      0        0     15,824
+memories in the tree     route     +23.2            0        +8.4      0        0     15,757
+pin root buffers         finish    +25.8            0        +9.6      0        0     15,739
+first whole sign-off     finish    +25.4            0        +9.1      0        0     15,795
+straps at 10.8 um        finish    +29.3            0        +3.2      0        0     15,800
+port buffers             finish    +23.8            0        +8.8      0        0     --
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -33,6 +44,11 @@ Records
 * ``constraints_modes.rst``: the clocks that each mode defines.
 * ``placement_adders.rst``: full adder cells and setup repair at placement.
 * ``flow_checks.rst``: the flow and the floorplan check on faulty inputs.
+* ``clock_tree_roots.rst``, ``clock_tree_gates.rst``, ``clock_tree_memories.rst``,
+  ``clock_tree_test_route.rst``, ``clock_trunk_rule.rst``, ``clock_pin_buffers.rst``: the
+  clock trees.
+* ``signoff_first.rst``: the first whole sign-off run.
+* ``ir_drop_straps.rst``: upper straps at half the pitch for the IR drop.
 
 The last run, from ``make``, has 53,424 cells after synthesis, a core of
 204.34 x 138.24 um (ratio 1.48) at 52.9% before placement and 55% after it, and
