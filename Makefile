@@ -180,9 +180,9 @@ check-slvt: $(PLACE_DIR)/$(TOP).odb
 doc/west_pins.rst: $(PLACE_DIR)/$(TOP).odb scripts/pin_order.py
 	python3 scripts/pin_order.py $(PLACE_DIR)/$(TOP).def --output $@
 
-# sign-off groups that need only the sources
+# sign-off groups that need only the sources: bench, coverage and mutants
 bench-signoff:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # continuous integration
 test: model-test unit-tests clock-controller check-xstate bench-signoff check-floorplan eqcheck early \
