@@ -12,12 +12,19 @@ source flow/scan_stitch.tcl
 check_constraints
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
+# design rules and setup
+estimate_parasitics -placement
+# The scan enable reaches every flop, so it gets a buffer tree like any
+# other net of large fanout, although case analysis holds it in each mode.
+set_max_fanout $max_fanout [current_design]
+repair_design -case_ports
+repair_timing -setup
+
 # port buffers
 # Every switching port needs a cell of its own between it and the logic.
-# Repair buffers the timed data ports, but leaves bare those that only case
-# analysis or a maximum delay constrains (resets, scan_out) and some that
-# feed one gate, so those get a buffer here. Clock ports get theirs with the
-# clock tree.
+# After repair, a port whose net reaches anything but one buffer gets a
+# buffer of its own, and the port's net is then held, so that later repair
+# buffers behind it. Clock ports get theirs with the clock tree.
 set clock_ports {clk_dsp clk_smp clk_ring tck_scan}
 foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
@@ -36,14 +43,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
         -buffer_name port_buffer_$safe -net_name port_net_$safe
 }
-
-# design rules and setup
-estimate_parasitics -placement
-# The scan enable reaches every flop, so it gets a buffer tree like any
-# other net of large fanout, although case analysis holds it in each mode.
-set_max_fanout $max_fanout [current_design]
-repair_design -case_ports
-repair_timing -setup
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getName] ni $clock_ports && [$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL"} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
 
 # legal sites
 detailed_placement
@@ -97,6 +101,7 @@ write_verilog -remove_cells $tap_cell $out/$top.v
 # A copy without the scan outputs, for the equivalence check.
 foreach port [get_ports scan_out*] {
     set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    [$bterm getNet] setDoNotTouch 0
     $bterm disconnect
     odb::dbBTerm_destroy $bterm
 }

@@ -265,6 +265,20 @@ proc chain_loads {net} {
     }
     return $loads
 }
+# Whether a net reaches the named port, through the port's buffer.
+proc reaches_port {net name} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [reaches_port [[$inst getFirstOutput] getNet] $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
@@ -291,7 +305,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set ends_at_output 0
     foreach iterm [chain_loads $net] {
         set gate [$iterm getInst]
-        if {[[[$gate getFirstOutput] getNet] getName] eq "scan_out\[$chain\]"} { set ends_at_output 1 }
+        if {[reaches_port [[$gate getFirstOutput] getNet] "scan_out\[$chain\]"]} { set ends_at_output 1 }
     }
     if {!$ends_at_output} { miss "chain $chain does not end at scan_out\[$chain\]" }
     if {[dict size $roots] != 1} { miss "chain $chain crosses clock roots: [dict keys $roots]" }
