@@ -58,7 +58,7 @@ specification*, section Pins.
 West-edge pin order. The front end sits across the die, and the top allows no retiming
 flop, so the front end's pins must follow the block's order. The order is written from
 the placed pins of each layout run by ``scripts/pin_order.py`` (``make doc/west_pins.rst``),
-never by hand, and is delivered with the other views as *Auklet-RLM west-edge pin order*. It lists every west-edge pin from south to
+never by hand, and is delivered with the other views as the page *West-edge pin order*. It lists every west-edge pin from south to
 north with its layer and its distance from the block's south-west corner.
 
 Clocks and resets
