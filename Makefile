@@ -143,7 +143,7 @@ define run_bench
 	echo "pass $(3)"
 endef
 
-.PHONY: model-test unit-tests clock-controller check-xstate check-xstate-gates check-scan check-slvt \
+.PHONY: model-test unit-tests clock-controller check-xstate check-xstate-gates check-scan check-slvt check-final \
 	bench-signoff
 
 model-test:
@@ -174,6 +174,12 @@ check-scan: $(CHECKS)/cells/flavours.v $(PLACE_DIR)/$(TOP).odb
 	SCAN_SIM="$(SIM_GATES) --top scan_shift_tb $(GATE_MODELS)" python3 scripts/scan_shift.py \
 		$(PLACE_DIR)/$(TOP).v --chains $(PLACE_DIR)/chains.rpt --log $(CHECKS)/scan_shift.log
 
+check-final: $(CHECKS)/cells/flavours.v $(FINISH_DIR)/$(TOP).odb
+	@$(call run_bench,$(SIM_GATES) $(GATE_MODELS) $(FINISH_DIR)/$(TOP).v tb/xstate_tb.sv --top xstate_tb,$(CHECKS)/xstate_final.log,four-state reset on the final netlist)
+	SCAN_SIM="$(SIM_GATES) --top scan_shift_tb $(GATE_MODELS)" python3 scripts/scan_shift.py \
+		$(FINISH_DIR)/$(TOP).v --chains $(PLACE_DIR)/chains.rpt --log $(CHECKS)/scan_shift_final.log
+	python3 scripts/slvt_share.py $(FINISH_DIR)/$(TOP).def
+
 check-slvt: $(PLACE_DIR)/$(TOP).odb
 	python3 scripts/slvt_share.py $(PLACE_DIR)/$(TOP).def
 
@@ -192,7 +198,7 @@ test: model-test unit-tests clock-controller check-xstate bench-signoff check-fl
 .PHONY: signoff
 signoff: $(FINISH_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt
 	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=$$?; \
-	$(MAKE) check-xstate check-xstate-gates check-scan check-slvt clock-controller || status=1; \
+	$(MAKE) check-xstate check-xstate-gates check-final clock-controller || status=1; \
 	exit $$status
 
 clean:
