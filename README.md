@@ -4,69 +4,91 @@ Auklet-RLM is the radio link monitor of a satellite-capable 5G NR handset modem.
 measurement windows out of a terrestrial and a satellite cell group's four antenna
 streams, removes the predicted Doppler, correlates each cell's pilot over 128 lags and
 reports SINR and timing error, while a loop keeps the windows on the satellite's
-drifting delay. It is one block, `auklet_rlm`, in ASAP7 at 1.125 GHz, with about 50,000
-standard cells and 20 SRAM macros.
+drifting delay. It is one flat block, `auklet_rlm`, in ASAP7 at 1.125 GHz, with about
+54,000 standard cells, six lag lanes and 20 SRAM macros.
 
 ![Routed auklet_rlm](doc/auklet_rlm.png)
 
-The documents are in `doc/`: the specification with its floorplan and clocking, the
-interface (ports, registers and arithmetic), the ports between units, the design review
-and the integration notes.
+The documents are in `doc/`: the specification with its floorplan and clocking
+(`plan.rst`), the ports, registers and arithmetic (`interface.rst`), the ports between
+units (`units.rst`), the design review, the integration notes and the generated west-edge
+pin order. Run records are in `runs/`.
 
 ## Targets and results
 
-The block is not signed off. No figure has been measured yet.
+The last whole sign-off run gave **SIGNOFF PASS**, on the layout that `make gds` built from
+commit 905b1b1, in func, shift and capture at SS 0.63 V 100 C and FF with extracted
+parasitics and 5% OCV (`runs/signoff_pass.rst`, figures in `runs/signoff.csv`). The
+project's own checks passed on the same layout. Figures below come from that run unless
+the row names another source. The memories have typical views only, so figures that rest
+on them (power, IR drop, paths through the macros) are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| standard cells | about 50,000, with `LAG_LANES` from 6 to 12 | not yet measured |
-| SRAM macros | 20 | not yet measured |
-| clk_dsp, clk_smp | 1.125 GHz and 983.04 MHz, setup at SS 0.63 V 100 C with 5% OCV | not yet measured |
-| clk_ring, tck_scan | 200 MHz and 100 MHz | not yet measured |
-| uncertainty | setup 27, 30, 150 and 300 ps, hold 8 ps | not yet measured |
-| hold | met at SS and FF in func, shift and capture | not yet measured |
-| tap input, west | 661 ps outside | not yet measured |
-| window strobe output, west | 661 ps outside | not yet measured |
-| window strobe latency | at most 4 clk_smp cycles after the opening sample | not yet measured |
-| east inputs and outputs | 400 ps in, 356 ps out | not yet measured |
-| ring, north | 2.5 ns in and out | not yet measured |
-| clock skew | at most 80 ps in each domain | not yet measured |
-| clock insertion | at most 350 ps from the pin, controller included, in every mode | not yet measured |
-| utilization | 53% at the start | not yet measured |
-| core shape | near 3:2, long side east-west | not yet measured |
-| routing layers | signals on M1 to M7, power on M8 and M9 | not yet measured |
-| SLVT share | at most 35% of cells | not yet measured |
-| static IR drop | at most 3% per rail at SS, 3 mW a capture macro, 5 mW a single-port macro | not yet measured |
-| throughput | cell_cycles / lag_passes at most 1,050 | not yet measured |
-| clock controllers | exactly the programmed pulse count at full rate, no pulse under 45% of its period at either switch | not yet measured |
-| sign-off | SIGNOFF PASS in func, shift and capture | not yet measured |
+| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 54,190 after synthesis at six lanes (`runs/lane_count.rst`) |
+| SRAM macros | 20 | 20 |
+| setup, all modes and corners | slack not negative | +32.6 ps worst |
+| hold, SS and FF, all modes | slack not negative | +8.8 ps worst |
+| uncertainty | 27, 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS |
+| port budgets (tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns) | at mean clock arrival | sign-off `sdc`, `slack`, `clocks` PASS |
+| window strobe latency | at most 4 clk_smp cycles | 3 cycles, asserted on every window in the testbench |
+| clock skew per domain | 80 ps | 33.8 ps worst (clk_dsp), `scripts/clock_tree_report.tcl` |
+| insertion from the pin, controller included | 350 ps in every mode | 335.9 ps worst (shift, SS) |
+| utilization at the start | 53% | 53.0% at the floorplan, 55.9% at sign-off |
+| core shape | near 3:2, long side east-west | 205.2 x 138.2 um, ratio 1.48 |
+| routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 |
+| SLVT share | at most 35% | 12.4% (`scripts/slvt_share.py`) |
+| static IR drop at SS | 3% per rail | 2.95% (18.6 mV), estimate |
+| throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027 |
+| clock controllers | exact pulse count, no pulse under 45% | pass, `tb/clock_control_tb.sv` (126 captures, both controllers) |
+| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS |
 
 ## Build and test
 
-Everything builds from a clean checkout with the tools below. Results go to `build/`.
+Everything builds from a clean checkout with the tools below; results go to `build/`.
 
 ```
-make signoff    # every level from RTL to GDS, then the sign-off command and the project's own checks
+make test       # what CI runs: model, unit and controller benches, sign-off's function groups,
+                # the flow through placement with its floorplan check, equivalence, early sign-off,
+                # four-state and scan-shift simulations and the SLVT share
+make gds        # synthesis, floorplan, placement, clock tree, routing, finish and GDS
+make signoff    # the whole sign-off run on the finished layout, then the project's own checks
 ```
 
-The top-level testbench's runs are selected by `+test=NAME`, for example `+test=workload`.
-<!-- The make targets for the hand-off views and the testbench are added here when they land. -->
+The hand-off views are the finished DEF, netlist, SPEF and GDS in `build/flow/finish/`
+and the constraints in `constraints/`. The top-level testbench's runs are selected by
+`+test=NAME`; `tb/README.rst` lists them.
 
 ## Tools
 
 - Synthesis, place and route, the simulator and the equivalence checker: see
   `tools/README.rst` for their versions and which one runs each step.
 - `signoff`, the installed sign-off command, configured in `signoff/`.
-- OpenROAD for layout pictures and for the timing, layout and power checks that sign-off
-  runs, with the ASAP7 platform of OpenROAD-flow-scripts.
-- KLayout for the GDS merge and DRC.
-- Yosys and Verilator, which sign-off uses for its logic checks and testbench runs.
-- Python 3 for the reference model and the generated tables.
+- OpenROAD for layout pictures, with the ASAP7 platform of OpenROAD-flow-scripts.
+- KLayout (Python module) for the GDS merge.
+- Verilator, which sign-off uses for its testbench runs.
+- Python 3 for the reference model, the generated tables and the project's own checks.
 
 ## Status
 
-Written: the specification, the interface and unit pages, and the design review, whose
-fixes are in the specification.
+Closed: the specification and review, the full RTL with six lag lanes, the reference model
+and the self-checking testbench (eleven runs, 98.6% of lines and 98.3% of branches, 27 of
+30 and 19 of 20 mutants caught), constraints for three modes, the flow from RTL to GDS
+with eight scan chains, clock trees from the controllers and the M1-M9 power grid, the
+whole sign-off run and the project's own checks (clock-tree report, SLVT share, scan shift
+and four-state reset on the final netlist, clock-controller testbench, floorplan check).
 
-Open: everything that is measured. The RTL, the testbench and the reference model are in
-progress, and synthesis, layout and sign-off have not been run.
+RTL freeze. The RTL is frozen at commit 4593b9e: 54,190 cells and 14,218 um2 after
+synthesis (7,256 um2 of standard cells and 6,962 um2 of memories), 8,067 um2 of standard
+cells after scan mapping with every flop counted as SDFHx1, and a core of 205.20 x
+138.24 um in a die of 209.52 x 142.56 um. A later RTL change needs a reason from a report,
+a review or a failing test.
+
+Open:
+
+- The clock-controller testbench runs on the RTL only, not yet on the synthesized netlist.
+- The clock trunks carry a double-spacing rule; the router dropped the double width on
+  about 6 mm of trunk, so double width is not in (`runs/clock_trunk_rule.rst`).
+- The IR drop passes with 0.05 points of margin, on typical-only memory views.
+- DRC ran on the sign-off command's sample of 63 of 315 windows.
+- Surviving mutants judged unreachable from the ports are listed in `tb/README.rst`.
