@@ -191,8 +191,11 @@ bench-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # continuous integration
-test: model-test unit-tests clock-controller check-xstate bench-signoff check-floorplan eqcheck early \
+TEST_STEPS := model-test unit-tests clock-controller check-xstate bench-signoff check-floorplan eqcheck early \
 	check-xstate-gates check-scan check-slvt
+
+test: $(TEST_STEPS)
+	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
 # the whole sign-off run on the finished layout, then the project's own checks
 .PHONY: signoff
