@@ -143,7 +143,7 @@ define run_bench
 	echo "pass $(3)"
 endef
 
-.PHONY: model-test unit-tests clock-controller check-xstate check-xstate-gates check-scan check-slvt check-final \
+.PHONY: model-test unit-tests clock-controller clock-controller-gates control-netlist check-xstate check-xstate-gates check-scan check-slvt check-final \
 	bench-signoff
 
 model-test:
@@ -157,6 +157,23 @@ unit-tests:
 clock-controller:
 	@mkdir -p $(CHECKS)
 	@$(call run_bench,$(SIM_RTL_PS) $(RTL_FILES) $(SIM_MODELS) tb/clock_control_tb.sv --top clock_control_tb,$(CHECKS)/clock_control.log,clock controllers)
+
+# The clock-controller testbench also runs on a netlist of clock_control
+# synthesized alone with the block's script, since the bench instantiates it.
+CONTROL_FILES := rtl/sync_bit.v rtl/reset_sync.v rtl/clock_gate.v rtl/clock_mux.v rtl/clock_controller.v rtl/clock_control.v
+CONTROL_DIR := $(CHECKS)/clock_control
+
+clock-controller-gates: $(CHECKS)/cells/flavours.v $(LIBS)
+	@mkdir -p $(CONTROL_DIR)
+	printf 'create_clock -name %s -period %s [get_ports %s]\n' clk_dsp 888.889 clk_dsp clk_smp 1017.253 clk_smp \
+		clk_ring 5000 clk_ring tck_scan 10000 tck_scan > $(CONTROL_DIR)/clocks.sdc
+	$(MAKE) --no-print-directory SYNTH_DIR=$(CONTROL_DIR) TOP=clock_control RTL_FILES="$(CONTROL_FILES)" \
+		control-netlist
+	@$(call run_bench,$(SIM_RTL_PS) -nospecify $(filter-out $(wildcard tb/models/fake*.v),$(GATE_MODELS)) \
+		$(CONTROL_DIR)/clock_control.v tb/clock_control_tb.sv --top clock_control_tb,$(CHECKS)/clock_control_gates.log,clock controllers on the synthesized netlist)
+
+control-netlist:
+	$(subst constraints/func.sdc,$(SYNTH_DIR)/clocks.sdc,$(SYNTHESIZE)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
 $(CHECKS)/cells/flavours.v: scripts/cell_models.py
 	@mkdir -p $(@D)
@@ -191,7 +208,7 @@ bench-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # continuous integration
-TEST_STEPS := model-test unit-tests clock-controller check-xstate bench-signoff check-floorplan eqcheck early \
+TEST_STEPS := model-test unit-tests clock-controller clock-controller-gates check-xstate bench-signoff check-floorplan eqcheck early \
 	check-xstate-gates check-scan check-slvt
 
 test: $(TEST_STEPS)
@@ -201,7 +218,7 @@ test: $(TEST_STEPS)
 .PHONY: signoff
 signoff: $(FINISH_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt
 	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=$$?; \
-	$(MAKE) check-xstate check-xstate-gates check-final clock-controller || status=1; \
+	$(MAKE) check-xstate check-xstate-gates check-final clock-controller clock-controller-gates || status=1; \
 	exit $$status
 
 clean:

@@ -55,6 +55,6 @@ What the run leaves to the project's own checks, and their results on the same l
 the clock-tree report (insertion at most 335.9 ps in shift at SS, skew at most 33.8 ps),
 the SLVT share (12.4%), the scan shift through all eight chains, the four-state reset
 simulation on RTL, synthesized and placed netlists, and the clock-controller testbench
-on the RTL. The memories have typical views only, so every figure that rests on them,
+on the RTL and on a netlist of the controllers synthesized alone. The memories have typical views only, so every figure that rests on them,
 power and IR drop included, is an estimate. DRC ran on the sign-off command's sample of
 windows, and its 44,352 markers all lie in rules that stock blocks break too.

@@ -76,7 +76,8 @@ and the self-checking testbench (eleven runs, 98.6% of lines and 98.3% of branch
 30 and 19 of 20 mutants caught), constraints for three modes, the flow from RTL to GDS
 with eight scan chains, clock trees from the controllers and the M1-M9 power grid, the
 whole sign-off run and the project's own checks (clock-tree report, SLVT share, scan shift
-and four-state reset on the final netlist, clock-controller testbench, floorplan check).
+and four-state reset on the final netlist, clock-controller testbench on the RTL and on
+a synthesized netlist of the controllers, floorplan check).
 
 RTL freeze. The RTL is frozen at commit 4593b9e: 54,190 cells and 14,218 um2 after
 synthesis (7,256 um2 of standard cells and 6,962 um2 of memories), 8,067 um2 of standard
@@ -86,7 +87,6 @@ a review or a failing test.
 
 Open:
 
-- The clock-controller testbench runs on the RTL only, not yet on the synthesized netlist.
 - The clock trunks carry a double-spacing rule; the router dropped the double width on
   about 6 mm of trunk, so double width is not in (`runs/clock_trunk_rule.rst`).
 - The IR drop passes with 0.05 points of margin, on typical-only memory views.
