@@ -4,8 +4,9 @@ Auklet-RLM design review
 Each row is a fault found in the plan before design work, with a case that fails, and the
 change that followed. Rows R1 to R15 were found in the first plan and R16 to R20 in the
 revised one. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
-interface*. Testbench runs are named as selected by ``+test=NAME``, and an entry marked
-each entry names a run or check that exists and passes, except where it says otherwise.
+interface*. Testbench runs are named by their ``+test=NAME`` selection. Every entry in
+the last column names a run or check that exists and passes, unless the entry says
+otherwise.
 
 .. list-table::
    :header-rows: 1

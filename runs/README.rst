@@ -50,8 +50,8 @@ Records
 * ``signoff_first.rst``: the first whole sign-off run.
 * ``ir_drop_straps.rst``: upper straps at half the pitch for the IR drop.
 
-The last run, from ``make``, has 53,424 cells after synthesis, a core of
-204.34 x 138.24 um (ratio 1.48) at 52.9% before placement and 55% after it, and
-7.1% of its cells in SLVT. clk_smp has 169.1 ps of slack and clk_ring
-1,944 ps; in ``shift``, tck_scan has 6,709 ps. The placed netlist is
-equivalent to the RTL with scan_en and test_mode at 0.
+The last row is the layout that ``make gds`` built from commit 905b1b1, on which the whole
+sign-off run passed. It has 54,190 cells after synthesis, a core of 205.20 x 138.24 um
+(ratio 1.48) started at 53% and 55.9% used after routing, and 12.4% of its cells in SLVT.
+In that run's timing at SS, clk_smp has +41.3 ps of setup slack, clk_ring +694.6 ps, and
+tck_scan in ``shift`` +5,494 ps.

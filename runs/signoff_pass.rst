@@ -56,5 +56,25 @@ the clock-tree report (insertion at most 335.9 ps in shift at SS, skew at most 3
 the SLVT share (12.4%), the scan shift through all eight chains, the four-state reset
 simulation on RTL, synthesized and placed netlists, and the clock-controller testbench
 on the RTL and on a netlist of the controllers synthesized alone. The memories have typical views only, so every figure that rests on them,
-power and IR drop included, is an estimate. DRC ran on the sign-off command's sample of
-windows, and its 44,352 markers all lie in rules that stock blocks break too.
+power and IR drop included, is an estimate.
+
+DRC ran on the sign-off command's sample of 63 of the die's 315 windows. It reported no
+violation that it judges, and 44,352 markers in 12 rules that stock blocks break too,
+which it does not judge. By rule, counted from the run's marker list:
+
+=============== =======
+rule            markers
+=============== =======
+V7.M8.AUX.2     14,545
+V4.M5.AUX.2     7,294
+V5.M6.AUX.2     6,686
+V6.M7.AUX.2     5,663
+V2.M3.AUX.2     3,389
+LIG.S.4-5       2,794
+M1.S.2          2,751
+M4.S.5          858
+M5.S.5          350
+M4.S.3          15
+M4.S.4          5
+V0.S.1          2
+=============== =======
