@@ -426,7 +426,29 @@ Clock trees
 Insertion delay is counted from the clock pin to every register and macro clock pin,
 with the controller included. It must be at most 350 ps in every mode, because the front
 end's clock is balanced to ours. Skew within each domain must be at most 80 ps. The trees
-route on M5 to M7 at double width and spacing.
+route on M5 to M7.
+
+Trunk rule. The nets between tree cells carry a non-default rule of double spacing on M5
+to M7, and the leaf nets to the register pins keep the default rule, because they would
+cost the most tracks. The rule has no double width. A wider wire on those layers needs
+vias as wide as the wire, or a width from the layer's table, and the kit's technology LEF
+gives neither, so the router kept such trunks at the least width and dropped the rule's
+spacing with it. We measured what the spacing buys on the routed layout of commit
+905b1b1, against the same trees and placement routed with no rule (record *Routing: the
+clock trunk rule*):
+
+============================== =============== ===============
+figure (SS unless noted)       double spacing  no rule
+============================== =============== ===============
+trunk nets                     117             117
+trunk wire                     4,637 um        4,619 um
+largest insertion (shift)      335.9 ps        338.1 ps
+largest skew (clk_dsp)         33.8 ps         34.8 ps
+worst slew at a clk_dsp sink   33.8 ps         34.2 ps
+============================== =============== ===============
+
+The spacing is worth about 2 ps of insertion and 1 ps of skew, at no cost in routing, so
+we keep it. The insertion limit leaves 14 ps either way.
 
 clk_dsp enters at the middle of the south edge, with its controller beside the pin.
 clk_smp enters at the south end of the west edge, and its controller sits at the

@@ -23,5 +23,37 @@ rule spacing kept on M5 to M7   no                  yes
 router violations               0                   0
 =============================== =================== ===================
 
-Not done: a trunk of double width, which needs wider vias in the technology
-LEF.
+A trunk of double width would need wider vias in the technology LEF, so it stays out
+of the flow, and the specification keeps double spacing alone as a design decision.
+
+What the spacing buys
+---------------------
+
+To measure the rule, we took the clock-tree database of the layout of commit 905b1b1,
+removed the rule from its 131 nets by script, and ran the routing stage on it
+(``flow/route.tcl`` at three threads, in a scratch folder). The clock-tree report
+(``scripts/clock_tree_report.tcl``) and ``scripts/clock_trunks.py`` then read both routed
+DEFs. The repair on the global routes ran again in both, with a different thread count,
+so the data paths differ a little too.
+
+============================= =================== ===================
+figure                        double spacing      no rule
+============================= =================== ===================
+trunk nets (rule in the DEF)  117                 117, same names
+trunk wire, M5 / M6 / M7 (um) 704 / 2,296 / 1,586 632 / 2,297 / 1,645
+trunk wire, all layers        4,637 um            4,619 um
+largest insertion, shift, SS  335.9 ps            338.1 ps
+largest insertion, func, SS   277.1 ps            279.2 ps
+skew of clk_dsp, SS           33.8 ps             34.8 ps
+worst slew at a clk_dsp sink  33.8 ps             34.2 ps
+router violations             0                   0
+============================= =================== ===================
+
+::
+
+   trunk nets 117, with the rule 117
+   trunk wire 4637.4 um: M2 14.8, M3 12.1, M4 25.2, M5 703.6, M6 2295.5, M7 1586.2
+   tapered trunk wire on M5/M6/M7 1.1 um on 2 nets
+
+The spacing is worth about 2 ps of insertion and 1 ps of skew. Only 1.1 um of trunk wire
+on two nets is tapered near the pins on the rule's layers.

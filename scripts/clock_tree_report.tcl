@@ -218,8 +218,25 @@ foreach mode $modes {
     }
 }
 
+# worst slew at the sinks, the largest of every mode and corner
+set slews {}
+foreach {tree root clocks} $trees {
+    set worst 0.0
+    foreach pin [dict get $sinks $root] {
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin $pin
+            }
+        }
+    }
+    lappend slews [format "%-5s worst sink slew %.1f ps at %s" $tree $worst [get_full_name $worst_pin]]
+}
+
 set text [join $lines \n]
 append text "\n\n[join $extremes \n]\n"
+append text "\n[join $slews \n]\n"
 append text "\n[expr {$routed ? "extracted" : "estimated"}] parasitics; limits $insertion_limit ps insertion, $skew_limit ps skew\n"
 append text [expr {$misses ? "clock trees: $misses misses\n" : "clock trees: PASS\n"}]
 puts -nonewline $text
