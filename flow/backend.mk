@@ -1,7 +1,8 @@
-# Back end: clock trees, routing, fill, sign-off views and the GDS
+# Back end: clock trees, routing, timing ECO, fill, sign-off views and the GDS
 
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
+ECO_DIR := $(BUILD)/eco
 FINISH_DIR := $(BUILD)/finish
 CLOCK_REPORT_DIR := $(BUILD)/clock_report
 
@@ -11,10 +12,11 @@ FAST_LIB_SOURCES := $(foreach name,$(LIB_NAMES),$(firstword $(sort $(wildcard $(
 FAST_LIBS := $(patsubst %.gz,%,$(addprefix $(LIB_DIR)/,$(notdir $(FAST_LIB_SOURCES))))
 BACKEND_COMMON := $(FLOW_COMMON) flow/backend_settings.tcl $(FAST_LIBS)
 
-.PHONY: cts route finish gds clock-report
+.PHONY: cts route eco finish gds clock-report
 
 cts: $(CTS_DIR)/$(TOP).odb
 route: $(ROUTE_DIR)/$(TOP).odb
+eco: $(ECO_DIR)/$(TOP).odb
 finish: $(FINISH_DIR)/$(TOP).odb
 gds: $(FINISH_DIR)/$(TOP).gds
 clock-report: $(CLOCK_REPORT_DIR)/clock_tree.rpt
@@ -41,13 +43,24 @@ $(ROUTE_DIR)/$(TOP).odb: $(BUILD)/route.inputs
 		|| { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	cat $(ROUTE_DIR)/timing_route.rpt
 
+# timing ECO on the routed database and its extracted wires
+$(BUILD)/eco.inputs: $(ROUTE_DIR)/$(TOP).odb $(BACKEND_COMMON) flow/eco.tcl FORCE
+	$(call sum_inputs)
+
+$(ECO_DIR)/$(TOP).odb: $(BUILD)/eco.inputs
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	$(LAYOUT_ENV) LAYOUT_DB=$(ROUTE_DIR)/$(TOP).odb PARASITICS=$(ROUTE_DIR)/$(TOP).spef OUT=$(ECO_DIR) \
+		$(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	cat $(ECO_DIR)/eco.rpt
+
 # fill, final checks and the views for sign-off
-$(BUILD)/finish.inputs: $(ROUTE_DIR)/$(TOP).odb $(BACKEND_COMMON) flow/finish.tcl FORCE
+$(BUILD)/finish.inputs: $(ECO_DIR)/$(TOP).odb $(BACKEND_COMMON) flow/finish.tcl FORCE
 	$(call sum_inputs)
 
 $(FINISH_DIR)/$(TOP).odb: $(BUILD)/finish.inputs
 	rm -rf $(FINISH_DIR) && mkdir -p $(FINISH_DIR)
-	$(LAYOUT_ENV) LAYOUT_DB=$(ROUTE_DIR)/$(TOP).odb OUT=$(FINISH_DIR) \
+	$(LAYOUT_ENV) LAYOUT_DB=$(ECO_DIR)/$(TOP).odb OUT=$(FINISH_DIR) \
 		$(LAYOUT) flow/finish.tcl > $(FINISH_DIR)/finish.log 2>&1 \
 		|| { tail -20 $(FINISH_DIR)/finish.log; exit 1; }
 	cat $(FINISH_DIR)/timing_finish.rpt

@@ -26,6 +26,12 @@ set hold_margin 10
 # routing
 set layer_adjustment 0.25
 
+# ECO after routing
+# Hold is kept 15 ps clear at both corners, because flat timing at the chip
+# top reads hold inside a block several picoseconds worse than alone.
+set eco_setup_margin $setup_margin
+set eco_hold_margin 15
+
 # finish
 # Each threshold flavour gets fillers of its own implant.
 set filler_cells {}

@@ -32,6 +32,7 @@ pin root buffers         finish    +25.8            0        +9.6      0        
 first whole sign-off     finish    +25.4            0        +9.1      0        0     15,795
 straps at 10.8 um        finish    +29.3            0        +3.2      0        0     15,800
 port buffers             finish    +23.8            0        +8.8      0        0     --
+hold ECO                 eco       +26.3            0        +15.9     --       0     15,997
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -49,6 +50,7 @@ Records
   clock trees.
 * ``signoff_first.rst``: the first whole sign-off run.
 * ``ir_drop_straps.rst``: upper straps at half the pitch for the IR drop.
+* ``eco_hold.rst``: the ECO stage after routing, and hold taken to 15 ps at FF.
 
 The last row is the layout that ``make gds`` built from commit 905b1b1, on which the whole
 sign-off run passed. It has 54,190 cells after synthesis, a core of 205.20 x 138.24 um
