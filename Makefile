@@ -200,6 +200,55 @@ check-final: $(CHECKS)/cells/flavours.v $(FINISH_DIR)/$(TOP).odb
 check-slvt: $(PLACE_DIR)/$(TOP).odb
 	python3 scripts/slvt_share.py $(PLACE_DIR)/$(TOP).def
 
+# clock-controller acceptance on the finished layout, with its delays at SS and FF
+ACCEPT_DIR := $(CHECKS)/accept
+ACCEPT_CORNERS := ss ff
+ACCEPT_DELAYS_ss := max
+ACCEPT_DELAYS_ff := min
+
+.PHONY: accept-clocks
+accept-clocks: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_DIR)/$(corner)/pass)
+
+# Each corner is written in a session of its own, from the one SPEF, since
+# the kit has a single set of extraction rules. Only these sessions run on
+# four threads: the stages ahead keep the flow's count, which their input
+# sums include, or they would be redone.
+$(ACCEPT_DIR)/%.sdf: private THREADS := 4
+$(ACCEPT_DIR)/%.sdf: $(FINISH_DIR)/$(TOP).odb flow/write_sdf.tcl $(LIBS) $(FAST_LIBS)
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) CORNER=$* LAYOUT_DB=$< SPEF=$(FINISH_DIR)/$(TOP).spef SDF=$@.new \
+		$(LAYOUT) flow/write_sdf.tcl > $(ACCEPT_DIR)/sdf_$*.log 2>&1 \
+		|| { tail -20 $(ACCEPT_DIR)/sdf_$*.log; exit 1; }
+	mv $@.new $@
+
+# func insertion of the dsp and smp trees at the corner, which the bench
+# holds the simulated insertion to
+$(ACCEPT_DIR)/%/insertion.svh: $(CLOCK_REPORT_DIR)/clock_tree.rpt
+	@mkdir -p $(@D)
+	awk -v corner=$* '$$1 == "func" && $$2 == corner && ($$3 == "dsp" || $$3 == "smp") && NF == 9 { \
+		printf "`define %s_INSERTION_MIN %s\n`define %s_INSERTION_MAX %s\n", toupper($$3), $$6, toupper($$3), $$7; found++ } \
+		END { exit found != 2 }' $< > $@.new || { echo "FAIL no func insertion of dsp and smp at $* in $<"; exit 1; }
+	mv $@.new $@
+
+.SECONDARY: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_DIR)/$(corner).sdf $(ACCEPT_DIR)/$(corner)/insertion.svh)
+
+# The bench's own verdict is taken from its log, because the simulator
+# prints its timing-check summary after the bench has finished.
+$(ACCEPT_DIR)/%/pass: $(ACCEPT_DIR)/%.sdf $(ACCEPT_DIR)/%/insertion.svh $(CHECKS)/cells/flavours.v tb/clock_accept_tb.sv
+	rm -f $@
+	@for tree in dsp smp; do \
+		net=$$(grep -A6 "u_clock_control\.u_$${tree}_controller\.u_mode_mux\.u_cell " $(FINISH_DIR)/$(TOP).v | sed -n 's/.*\.Y(\([^)]*\)).*/\1/p'); \
+		test -n "$$net" || { echo "FAIL no $$tree clock net leaves u_clock_control in $(FINISH_DIR)/$(TOP).v"; exit 1; }; \
+		echo "$$tree tree leaves u_clock_control on net $$net"; \
+	done
+	$(call SIM_TIMED,$(ACCEPT_DELAYS_$*),clock_accept_tb.dut,$<) +incdir+$(@D) $(GATE_MODELS) $(FINISH_DIR)/$(TOP).v \
+		tb/clock_accept_tb.sv --top clock_accept_tb +corner=$* > $(@D)/sim.log 2>&1 \
+		|| { tail -20 $(@D)/sim.log; echo "FAIL clock controllers on the routed netlist at $*"; exit 1; }
+	@$(SIM_SDF_APPLIED) $(@D)/sim.log || { echo "FAIL $< was not annotated whole"; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/sim.log || { tail -20 $(@D)/sim.log; echo "FAIL clock controllers on the routed netlist at $*"; exit 1; }
+	@grep -E '^(insertion|phases)' $(@D)/sim.log
+	touch $@
+
 doc/west_pins.rst: $(PLACE_DIR)/$(TOP).odb scripts/pin_order.py
 	python3 scripts/pin_order.py $(PLACE_DIR)/$(TOP).def --output $@
 
@@ -218,7 +267,7 @@ test: $(TEST_STEPS)
 .PHONY: signoff
 signoff: $(FINISH_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt
 	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=$$?; \
-	$(MAKE) check-xstate check-xstate-gates check-final clock-controller clock-controller-gates || status=1; \
+	$(MAKE) check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks || status=1; \
 	exit $$status
 
 clean:

@@ -136,5 +136,6 @@ chains.
 In shift every domain runs on tck_scan. For capture, scan_en falls while tck_scan is
 low. Each fast clock's controller then synchronizes the fall and releases its one or two
 pulses at the functional rate, while the ring domain captures on tck_scan. scan_en must
-stay low for at least one tck_scan period before it rises again, and the controllers
-return to tck_scan only after it has risen.
+be low at two successive falling edges of tck_scan before it rises again, because the
+pulses end up to 6 ns after the first of them at SS. The controllers return to tck_scan
+only after scan_en has risen.

@@ -245,6 +245,13 @@ the root of their tree, inside ``u_clock_control``.
 * The controller returns to tck_scan only after scan_en rises. No slow edge can reach a
   fast tree during capture.
 
+scan_en must be low at two successive falling edges of tck_scan for a capture. The
+controller turns to the fast clock at the first falling edge that sees scan_en low, and
+its pulses follow three to four fast cycles later. At SS the last pulse reaches the
+registers up to 6 ns after that edge, so with one tck_scan period of scan_en low the
+pulses can arrive after scan_en has risen, and the capture is lost (record *Clock
+controllers on the routed netlist*).
+
 Both gates open and close only while their own clock is low, and their enables are never
 high together, so every pulse is a whole high phase of its source clock. The controller
 simulation checks exactly the programmed pulse count at full rate and no pulse shorter

@@ -51,6 +51,8 @@ Records
 * ``signoff_first.rst``: the first whole sign-off run.
 * ``ir_drop_straps.rst``: upper straps at half the pitch for the IR drop.
 * ``eco_hold.rst``: the ECO stage after routing, and hold taken to 15 ps at FF.
+* ``clock_acceptance.rst``: the clock controllers simulated on the routed netlist with its
+  delays at SS and FF.
 
 The last row is the layout that ``make gds`` built from commit 905b1b1, on which the whole
 sign-off run passed. It has 54,190 cells after synthesis, a core of 205.20 x 138.24 um

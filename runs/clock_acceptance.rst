@@ -1,0 +1,192 @@
+Clock controllers on the routed netlist
+=======================================
+
+The clk_dsp and clk_smp controllers sit at the roots of their trees, inside
+``u_clock_control``. In shift they pass tck_scan, and in capture they release one or two
+pulses of the fast clock. The specification accepts the block when a simulation of each
+controller at full rate shows exactly the programmed count, with no phase shorter than 45%
+of its period at either switch. This run checks that on the finished layout, with its
+delays, at SS and FF.
+
+What was run
+------------
+
+``make accept-clocks`` on the layout that ``make gds`` built from the sources of commit
+fbbc595 (the input sums of every stage match that checkout). ``flow/write_sdf.tcl`` writes
+an SDF of ``build/flow/finish/auklet_rlm.odb`` for each corner in a session of its own,
+with the corner's libraries and the extracted ``build/flow/finish/auklet_rlm.spef``. The kit
+has one set of extraction rules, so the one SPEF serves both corners. The simulator then
+runs ``tb/clock_accept_tb.sv`` on the whole netlist ``build/flow/finish/auklet_rlm.v`` with
+the kit's cell models, taking the SDF's maximum values at SS and its minimum values at FF.
+The target took 2 min 20 s from an empty ``build/checks/accept``, about 65 s for each
+simulation.
+
+The clocks run at their real periods (clk_dsp 888.889 ps, clk_smp 1017.253 ps, tck_scan
+10 ns) and start at 137.1, 411.9 and 1293.7 ps. The block starts in func with tck_scan
+stopped, holds the resets for 100 ns and then runs two test sessions, one with test_pulses
+low and one with it high. test_pulses is static, so it is set in func before each session.
+A session enters shift, then makes 24 captures. Each capture shifts three periods of
+tck_scan, takes scan_en low for two or three periods and shifts three more. A pause of
+tck_scan before each capture moves its phase against both fast clocks. scan_en changes
+100 to 2,500 ps after a rising edge of tck_scan in even captures, which is inside the test
+ports' budget, and in the low phase of tck_scan in odd ones.
+
+Two points are watched on each tree:
+
+============== ===============================================================================
+tree           probes
+============== ===============================================================================
+clk_dsp        ``u_clock_control.u_dsp_controller.u_mode_mux.u_cell/Y`` (net ``_010347_``) and
+               ``u_capture_east.macro_word[53]/CLK``, the latest register that no clock gate holds
+clk_smp        ``u_clock_control.u_smp_controller.u_mode_mux.u_cell/Y`` (net ``_010346_``) and
+               ``u_placer.tap_data[5]/CLK``, the latest register of the tree
+============== ===============================================================================
+
+The make target names each net that leaves ``u_clock_control`` from the netlist and stops if
+there is none. The bench counts the pulses of every capture at each point and measures every
+high and low phase. A high phase is judged against the period of the clock that made the
+pulse, and a low phase against the clock of the pulse that ends it. A pulse belongs to
+capture from the falling edge of tck_scan at which the controllers select the fast clock
+until 1 ns after they turn back. Each capture must give exactly the programmed count, two
+pulses must lie one fast period apart, every capture pulse must reach the registers while
+scan_en is still low, and the shift pulses must match a reference of the controllers' select.
+
+Annotation is checked twice. The simulator's summary must match every cell and resolve every
+net (``tools/log_excerpts.rst``), and the bench holds each register's func insertion to the
+range that the clock-tree report gives for its tree. The hand sum of the SDF entries from the
+clk_dsp pin to the controller output is 6.61 + 20.85 + 1.25 + 42.35 = 71.06 ps, and through
+the pulse gate 111.27 ps, which is what the simulation shows.
+
+================= =========== ============= ==============================
+insertion (ps)    controller  register      clock-tree report, func
+================= =========== ============= ==============================
+clk_dsp, SS       71.06       261.50        243.3 to 277.1
+clk_smp, SS       57.96       259.09        247.1 to 271.4
+clk_dsp, FF       35.29       145.99        142.5 to 165.0
+clk_smp, FF       30.24       149.34        148.9 to 166.6
+================= =========== ============= ==============================
+
+The report's arrivals carry the 5% late derate, so the simulated figures sit about that much
+lower.
+
+Results
+-------
+
+Both corners pass: 48 captures each, the programmed count at all four points in every
+capture, and no phase under 45%.
+
+::
+
+   phases ss smp register pulses 2: capture high 51.95% low 48.05%, shift high 50.20% low 49.80%, switch low in 316.3% out 192.6% (48, 48, 156, 155 phases)
+   corner ss, 48 captures, errors 0
+   BENCH PASS
+
+The narrowest phases, at the controller output and at the register, as a share of their
+period. Capture phases are shares of the fast period and shift phases of 10 ns. The low
+phase into capture runs from the last shift pulse to the first capture pulse, and the low
+phase back to shift from the last capture pulse to the first shift pulse.
+
+====== ====== ====== ============= ============= ============= ============= ============= =============
+tree   corner pulses capture high  low between   shift high    shift low     low into      low back to
+                                   capture                                   capture       shift
+                                   pulses
+====== ====== ====== ============= ============= ============= ============= ============= =============
+dsp    SS     1      51.10 / 51.69 --            50.10 / 50.15 49.90 / 49.85 322.7 / 322.1 209.0 / 209.0
+dsp    SS     2      51.10 / 51.69 48.90 / 48.31 50.10 / 50.15 49.90 / 49.85 315.0 / 314.4 199.9 / 199.8
+dsp    FF     1      50.34 / 50.83 --            50.05 / 50.09 49.95 / 49.91 308.5 / 308.0 210.1 / 210.0
+dsp    FF     2      50.34 / 50.83 49.66 / 49.17 50.05 / 50.09 49.95 / 49.91 313.2 / 312.7 201.1 / 201.1
+smp    SS     1      51.23 / 51.95 --            50.12 / 50.20 49.88 / 49.80 320.4 / 319.7 203.5 / 203.4
+smp    SS     2      51.23 / 51.95 48.77 / 48.05 50.12 / 50.20 49.88 / 49.80 317.0 / 316.3 192.7 / 192.6
+smp    FF     1      50.35 / 50.80 --            50.05 / 50.10 49.95 / 49.90 306.2 / 305.8 204.6 / 204.6
+smp    FF     2      50.35 / 50.80 49.65 / 49.20 50.05 / 50.10 49.95 / 49.90 311.1 / 310.7 193.4 / 193.3
+====== ====== ====== ============= ============= ============= ============= ============= =============
+
+The source clocks have a duty cycle of exactly 50%. The controller and tree lengthen the high
+phase, by 1.95 points at the clk_smp register at SS, so the narrowest phase of all is the low
+phase between two clk_smp pulses at SS, 48.05% (488.8 ps). That leaves 3.05 points: clk_smp
+may arrive with a high phase of up to about 53% of its period before the check fails.
+
+Capture window too short at one period
+--------------------------------------
+
+The first runs took scan_en low for one period of tck_scan, changing it in the low phase, as
+the integration notes allow. The counts were right, but one capture showed setup violations
+on about 900 scan flops in every domain, 24 ps before a capture pulse. The pulses had
+reached the registers after scan_en had risen::
+
+   scan_en rises                   1732.72 ns
+   capture pulse, dsp register     1733.33 ns
+   capture pulse, smp register     1733.60 ns
+
+The controllers select the fast clock only at the falling edge of tck_scan that first sees
+scan_en low. The select then passes two synchronizer stages and the count register, so the
+first pulse comes three to four fast cycles after that edge. At SS the last pulse ended at
+the registers up to 5.3 ns (clk_dsp) and 6.0 ns (clk_smp) after it. When scan_en changes in
+the low phase and stays low for one period, it rises 0.4 to 4.6 ns after that edge, while
+the pulses are still coming, and the flops take them with scan enable high, so the capture
+is lost. When it changes in the high phase, one period leaves 5 ns plus the offset of the
+rise, which the second clk_smp pulse can still overrun.
+
+The bench now fails on a capture pulse that reaches a point after scan_en has risen. Run with
+one period of scan_en low (``+capture_periods=1``) at SS, it fails in 22 of the 24 captures
+that change scan_en in the low phase and in 1 of the 24 that change it in the high phase,
+with 126 late pulses over the four points::
+
+   ERROR 273582.0 ps: dsp root: capture pulse after scan_en rose
+   ERROR 273772.5 ps: dsp register: capture pulse after scan_en rose
+
+The accepted run keeps scan_en low for two or three periods. The interface has to require
+scan_en to be low at two successive falling edges of tck_scan, which puts its rise at least
+10 ns after the edge that starts the pulses.
+
+A second figure came from the run with no capture window below. scan_en reaches the clk_smp
+controller's shift gate 904 ps after its pin at SS, and the clk_dsp one 548 ps after it. No
+constraint covers that, because every mode fixes scan_en by case analysis. A change within the
+ports' 2.5 ns after a rising edge of tck_scan arrives by 3.4 ns, before the falling edge that
+samples it.
+
+The check on bad inputs
+-----------------------
+
+Each of these is the SS run of ``make accept-clocks``, repeated by hand with the change given.
+
+===================================== ============================================================
+input                                 result
+===================================== ============================================================
+``+min_share=0.50``, above the        FAIL, 960 errors: the low phases between capture pulses
+narrowest phase                       (48.05 to 48.90%) and the shift low phases (49.8 to 49.9%)
+no SDF                                FAIL: every insertion 0 ps, ``insertion 0.00 ps outside the
+                                      tree's 206.8 to 277.1 ps; delays not annotated``, while every
+                                      count and phase passed
+323 clock buffers of the SDF given    bench PASS with the dsp register at 226.77 ps, inside the
+the wrong cell type                   range, but ``SIM_SDF_APPLIED`` fails on 323 unmatched cells
+``+capture_periods=1``                FAIL: capture pulses after scan_en rose, as above
+``+capture_periods=0``, scan_en       FAIL: ``0 capture pulses, expected 1`` and ``expected 2`` at
+rises in the low phase it fell in     every point of all 48 captures
+the dsp mode mux renamed in a copy    the bench does not build: the probe's instance is not in the
+of the netlist                        netlist
+===================================== ============================================================
+
+The third case is why both annotation checks are kept. A range wide enough for every register
+of a tree cannot see 35 ps of missing buffer delay. With ``+capture_periods=0`` the shift
+gates also missed the next rising edge of tck_scan where scan_en rose late in the low phase,
+in 10 of 48 captures at clk_smp and 2 at clk_dsp, which the figure above explains.
+
+Not checked
+-----------
+
+* Timing checks run in report-only mode, so a violation never makes a flop unknown and
+  metastability is not modelled. The SS run reports 2,465 violations on 2,168 instances: 707
+  in the first 100 ns from unknown state, one at the reset release, 936 and 820 at the two
+  returns to func, and single ones on the first stage of the controllers' select
+  synchronizers, which sample the select of the tck_scan side asynchronously.
+* The change of test_mode itself is not judged. test_mode is static and changes with
+  tck_scan stopped, but the fast clocks run on, and the mode mux can cut a fast pulse then.
+  This is where the bursts at the returns to func come from.
+* Phases in func, the ring mux, macro clock pins and registers behind functional clock gates
+  are not watched. One register is watched per tree, the latest ungated one on this layout.
+* The source clocks are ideal, with a duty cycle of 50% and no jitter. Crosstalk is not in the
+  SDF.
+* 13,219 instances are annotated in part: SDF entries with conditions that the kit's models
+  lack are left out, and their unconditional entries apply. The clock path was checked by the
+  hand sums above.
