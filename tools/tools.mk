@@ -46,3 +46,8 @@ SIM_TOOL := poppy
 SIM_RTL = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 4 --build-threads 4
 SIM_RTL_PS = $(SIM_TOOL) sim --timescale 1ps/1ps --threads 4 --build-threads 4
 SIM_GATES = $(SIM_TOOL) sim -nospecify +define+NETLIST --threads 4 --build-threads 4
+
+# gate-level runs with the layout's delays: $(call SIM_TIMED,min or max,instance,SDF file)
+SIM_TIMED = $(SIM_TOOL) sim --timescale 1ps/1fs --threads 4 --build-threads 4 -sdf $(1):$(2)=$(3)
+# The annotation summary of such a run must match every cell and resolve every net.
+SIM_SDF_APPLIED = grep -qE '^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\);.* INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, 0 unresolved\);.* parse errors 0;'
