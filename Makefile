@@ -129,6 +129,9 @@ $(EQUIV_DIR)/pass: $(BUILD)/equivalence.inputs
 # back end: clock tree, routing, finish and GDS
 include flow/backend.mk
 
+# hand-off views and their committed copies
+include flow/handoff.mk
+
 # own simulations
 CHECKS := build/checks
 SIM_MODELS := $(sort $(wildcard tb/models/*.v))
@@ -258,16 +261,22 @@ bench-signoff:
 
 # continuous integration
 TEST_STEPS := model-test unit-tests clock-controller clock-controller-gates check-xstate bench-signoff check-floorplan eqcheck early \
-	check-xstate-gates check-scan check-slvt
+	check-xstate-gates check-scan check-slvt check-west-pins
 
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
-# the whole sign-off run on the finished layout, then the project's own checks
+# the hand-off views, the whole sign-off run on the finished layout, then the
+# project's own checks
 .PHONY: signoff
-signoff: $(FINISH_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt
-	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=$$?; \
-	$(MAKE) check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks || status=1; \
+# SIGNOFF_FLAGS passes options such as --release or --record to the command.
+SIGNOFF_FLAGS :=
+SIGNOFF_OWN_CHECKS := check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
+	check-views check-west-pins
+
+signoff: $(FINISH_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS)
+	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	exit $$status
 
 clean:

@@ -11,24 +11,45 @@ the top must provide and what it receives.
 Deliverables
 ------------
 
-The Makefile builds every view from a clean checkout of the repository.
+``make handoff`` writes every view into ``build/handoff/`` from the finished layout. The
+LEF abstract and the timing models are also committed in ``views/`` (``make views``), and
+sign-off checks that the committed copies equal the ones just built.
 
-=============== =============================================================================
-view            contents
-=============== =============================================================================
-GDS             the routed block, merged with the standard cells and the SRAM macros
-LEF abstract    outline, signal pins on M4 (west, east) and M5 (north, south), VDD and VSS
-                pins on M9, and obstructions on M1 to M9 outside the pins
-netlist         Verilog of the routed block, scan chains included
-SDC             one file for each mode: func, shift and capture
-Liberty         timing views of the routed block at SS, TT and FF
-SPEF            parasitics of the routed block at each corner, for flat timing of the top
-pin order       the west-edge pin order for the front end (below)
-=============== =============================================================================
+======================== ========================================================================
+view                     contents
+======================== ========================================================================
+GDS                      ``auklet_rlm.gds``, the routed block, merged with the standard cells and
+                         the SRAM macros
+LEF abstract             ``auklet_rlm.lef``: outline, signal pins on M4 (west, east) and M5
+                         (north, south), VDD and VSS pins on M9, and obstructions over the whole
+                         block on M1 to M8. M9 carries no obstruction, so that the top's straps
+                         can land on the pins, and the top must keep its signals off M9 there.
+netlists                 ``auklet_rlm.v`` for timing, without fillers, taps and decaps, and
+                         ``auklet_rlm_supply.v`` for LVS, with every cell and its VDD and VSS pins
+SPEF                     ``auklet_rlm.spef``. The kit has one set of extraction rules, so the one
+                         file serves every corner.
+SDC                      ``auklet_rlm_func.sdc``, ``_shift.sdc`` and ``_capture.sdc``, which read
+                         with the netlist, Liberty and SPEF alone
+Liberty                  ``auklet_rlm_MODE_CORNER.lib``: func at SS, TT and FF, shift and capture at
+                         SS and FF
+pin order                ``west_pins.rst``, the west-edge pin order for the front end (below)
+======================== ========================================================================
 
-The Liberty views carry the block's clock insertion in each mode, which the top uses to
-balance the front end's clk_smp. Views that rest on the SRAM macros' typical-only models
-are estimates, and the timing through the macros carries a 10% derate.
+The SDC files are the block's own constraints with the port budgets' reference
+register written out by name. It is the register nearest the mean clock arrival at
+both sign-off corners. OpenSTA passes no clock through a clock gate whose test enable
+is held at 1, so in that timer the trees of clk_dsp and clk_smp go unclocked in shift,
+and so do the shift file's tck_scan budgets, whose reference register sits on the
+clk_dsp tree. Shift needs a timer that passes the clock through such gates, as the
+layout tool (``tools/README.rst``) and the sign-off command do.
+
+Each timing model carries the block's clock insertion in its mode, which the top uses
+to balance the front end's clk_smp. Setup and hold arcs already hold the block's 5% OCV
+derate, and the delay arcs (clock to output, clock insertion) are nominal, so the top's
+own derate applies to them as to any cell. Exceptions with ``-through`` or ``-to`` are
+left out of the models, which gives the reset and scan ports arcs that the block's
+constraints exclude. Views that rest on the SRAM macros' typical-only models are
+estimates, and the timing through the macros carries a 10% derate.
 
 Ports by edge
 -------------
@@ -59,7 +80,9 @@ West-edge pin order. The front end sits across the die, and the top allows no re
 flop, so the front end's pins must follow the block's order. The order is written from
 the placed pins of each layout run by ``scripts/pin_order.py`` (``make doc/west_pins.rst``),
 never by hand, and is delivered with the other views as the page *West-edge pin order*. It lists every west-edge pin from south to
-north with its layer and its distance from the block's south-west corner.
+north with its layer and its distance from the block's south-west corner. CI fails
+when the committed page differs from the one that the placed layout gives
+(``make check-west-pins``).
 
 Clocks and resets
 -----------------

@@ -53,6 +53,7 @@ Records
 * ``eco_hold.rst``: the ECO stage after routing, and hold taken to 15 ps at FF.
 * ``clock_acceptance.rst``: the clock controllers simulated on the routed netlist with its
   delays at SS and FF.
+* ``handoff_views.rst``: the hand-off views of the finished layout and their check.
 
 The last row is the layout that ``make gds`` built from commit 905b1b1, on which the whole
 sign-off run passed. It has 54,190 cells after synthesis, a core of 205.20 x 138.24 um

@@ -96,3 +96,14 @@ modes = ["capture"]
 from = ["*"]
 to = ["scan_out"]
 reason = "scan_out is sampled by the tester only in shift; in capture the chain ends are not observed"
+
+# Hand-off views: the committed abstract and timing models must equal the
+# ones that make handoff writes from the finished layout.
+
+[[rebuilt]]
+committed = "views/auklet_rlm.lef"
+built = "build/handoff/auklet_rlm.lef"
+
+[[rebuilt]]
+committed = "views/auklet_rlm_*.lib"
+built = "build/handoff/auklet_rlm_*.lib"

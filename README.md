@@ -50,14 +50,19 @@ Everything builds from a clean checkout with the tools below; results go to `bui
 ```
 make test       # what CI runs: model, unit and controller benches, sign-off's function groups,
                 # the flow through placement with its floorplan check, equivalence, early sign-off,
-                # four-state and scan-shift simulations and the SLVT share
+                # four-state and scan-shift simulations, the SLVT share and the west-edge pin order
 make gds        # synthesis, floorplan, placement, clock tree, routing, finish and GDS
-make signoff    # the whole sign-off run on the finished layout, then the project's own checks
+make handoff    # the hand-off views of the finished layout, in build/handoff/
+make views      # copies the LEF abstract and the timing models into views/
+make check-views # the views against each other and the block's own timing
+make signoff    # the hand-off views, the whole sign-off run on the finished layout,
+                # then the project's own checks
 ```
 
-The hand-off views are the finished DEF, netlist, SPEF and GDS in `build/flow/finish/`
-and the constraints in `constraints/`. The top-level testbench's runs are selected by
-`+test=NAME`; `tb/README.rst` lists them.
+The hand-off views (GDS, LEF abstract, netlists, SPEF, SDC for each mode, Liberty
+models and the west-edge pin order) are listed in `doc/integration.rst`, and
+`runs/handoff_views.rst` records how they were built and checked. The top-level
+testbench's runs are selected by `+test=NAME`; `tb/README.rst` lists them.
 
 ## Tools
 
@@ -91,4 +96,7 @@ Open:
   about 6 mm of trunk, so double width is not in (`runs/clock_trunk_rule.rst`).
 - The IR drop passes with 0.05 points of margin, on typical-only memory views.
 - DRC ran on the sign-off command's sample of 63 of 315 windows.
+- In plain OpenSTA the shift constraints time neither the clk_dsp and clk_smp trees nor
+  the tck_scan port budgets, because that timer passes no clock through a clock gate
+  held open (`doc/integration.rst`, section Deliverables).
 - Surviving mutants judged unreachable from the ports are listed in `tb/README.rst`.
