@@ -108,13 +108,6 @@ set east_x [expr {round(($core_right - $east_to_macros - $replica_width) / 0.054
 place_at [lindex [macros_of u_sinr_unit fakeram7_128x64] 0] $east_x $core_bottom R0
 place_at [lindex [macros_of u_sequencer fakeram_256x64] 0] $east_x [expr {$core_top - $replica_height}] R0
 
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set halo [expr {round($macro_halo * $dbu)}]
-        $inst setHalo $halo $halo $halo $halo
-    }
-}
-
 # Rows above the capture columns would be too short for taps, so the strip
 # is blocked and its rows are cut before the taps go in.
 set field_top [expr {$core_bottom + 4 * $capture_height}]
@@ -213,6 +206,17 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 # for the rest of this session; placement reads the constraints again.
 source flow/scan_swap.tcl
 source flow/pdn.tcl
+
+# macro halos
+# They are set after the grid, because the grid builder drops a memory's
+# straps wherever the halos of abutted macros overlap, which left the
+# capture macros without straps along every abutted edge.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set halo [expr {round($macro_halo * $dbu)}]
+        $inst setHalo $halo $halo $halo $halo
+    }
+}
 
 # legal macros and a connected grid
 set macro_boxes {}

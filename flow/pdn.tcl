@@ -1,5 +1,5 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps over the whole core and the
-# memories, M8 and M9 straps, and the block's pins on M9
+# Power grid: M1 and M2 rails, M5 and M6 straps over the whole core, M7 to
+# M9 straps, a denser M5 and M7 grid over each memory, and the pins on M9
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -24,8 +24,21 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# The memories' supply pins are M4 bars, which the M5 straps cross.
-define_pdn_grid -name memories -macro -default -voltage_domains CORE -halo $macro_halo
+# memory grid
+# The memories' supply pins are M4 bars. At the core's pitch a capture
+# macro met only one or two M5 straps of each net, and the outer capture
+# columns no M7 strap, so every memory gets dense M5 and M7 straps of its
+# own in place of the core's. M6 stays the core's, because the signals
+# that cross the capture field run on it.
+define_pdn_grid -name memories -macro -default -voltage_domains CORE -halo 0
+foreach layer {M5 M7} {
+    set strap [set memory_[string tolower $layer]_strap]
+    add_pdn_stripe -grid memories -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+        -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid memories -layers {M7 M8}
 
 pdngen

@@ -32,6 +32,8 @@ set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
 set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
+set memory_m5_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.15}
+set memory_m7_strap {width 0.544 spacing 0.544 pitch 4.32 offset 1.0}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 

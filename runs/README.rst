@@ -33,6 +33,7 @@ first whole sign-off     finish    +25.4            0        +9.1      0        
 straps at 10.8 um        finish    +29.3            0        +3.2      0        0     15,800
 port buffers             finish    +23.8            0        +8.8      0        0     --
 hold ECO                 eco       +26.3            0        +15.9     --       0     15,997
+memory grid              finish    +24.1            0        +7.5      0        0     15,854
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -54,6 +55,7 @@ Records
 * ``clock_acceptance.rst``: the clock controllers simulated on the routed netlist with its
   delays at SS and FF.
 * ``handoff_views.rst``: the hand-off views of the finished layout and their check.
+* ``ir_drop_macro_grid.rst``: dense M5 and M7 straps over every memory for the IR drop.
 
 The last row is the layout that ``make gds`` built from commit 905b1b1, on which the whole
 sign-off run passed. It has 54,190 cells after synthesis, a core of 205.20 x 138.24 um
