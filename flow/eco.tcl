@@ -6,9 +6,11 @@ set out $::env(OUT)
 set top $::env(TOP)
 set block [ord::get_db_block]
 
+# The parasitics come before the constraints, because the port budgets take
+# their reference register from the clock arrivals, which the wires move.
 define_fast_scenes
-read_constraints_with_tree
 read_spef $::env(PARASITICS)
+read_constraints_with_tree
 
 # worst slack of each mode and corner, and the design rule misses
 # Fanout counts against the Liberty and SDC limits, as in sign-off. The
