@@ -598,22 +598,28 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The grid has M1 rails along the rows (with M2 followpins as in the kit's grid), vertical
-straps on M5 and horizontal straps on M6 over the whole core including the macros, and
-straps on M7, M8 and M9. M6 and M8 run the same way, so sparse M7 straps tie them
-together. The macros' supply pins are M4 stripes across their width, which the M5 straps
-meet. VDD and VSS pins are the M9 straps, along the full height of the block. Signals may
-use M7 between the M7 straps.
+straps on M5 and horizontal straps on M6 over the whole core, and straps on M7, M8 and
+M9. M6 and M8 run the same way, so M7 straps tie them together. VDD and VSS pins are the
+M9 straps, along the full height of the block. Signals may use M7 between the M7 straps.
 
-========= ========== ========== ===========================================
-layer     width (um) pitch (um) role
-========= ========== ========== ===========================================
-M1, M2    0.018      0.54       rails along the rows
-M5        0.12       2.16       vertical, over cells and macros
-M6        0.288      4.32       horizontal
-M7        0.544      10         vertical, ties M6 to M8
-M8        1.6        20         horizontal
-M9        1.6        20         vertical, the block's supply pins
-========= ========== ========== ===========================================
+The macros' supply pins are M4 bars across their width. Each memory has a grid of its
+own over its outline, with dense M5 straps that meet every pair of bars and M7 straps
+at less than half the core's pitch, joined to the core's M6 and M8. The core's M5 and
+M7 straps stop at the memories. The memories' M6 is left to the core grid, because
+signals already use a third of its tracks over the capture field.
+
+================== ========== ========== =============================================
+layer              width (um) pitch (um) role
+================== ========== ========== =============================================
+M1, M2             0.018      0.54       rails along the rows
+M5                 0.12       5.4        vertical, over the cells
+M6                 0.288      5.4        horizontal, over cells and memories
+M7                 0.544      10.8       vertical, ties M6 to M8
+M8                 1.6        10.8       horizontal
+M9                 1.6        10.8       vertical, the block's supply pins
+M5 over memories   0.12       1.08       vertical, across the M4 bars
+M7 over memories   0.544      4.32       vertical, ties M6 to M8 over the memories
+================== ========== ========== =============================================
 
 The limit is the specification's 3% per rail at SS (0.63 V, 100 C), 18.9 mV on VDD and
 18.9 mV on VSS, counted from the M9 pins. The chip's own drop to those pins adds to it
@@ -653,9 +659,16 @@ vias          stacked arrays at each crossing         1.0 mV           1.0 mV
 total                                                 6.5 mV (1.0%)    11.6 mV (1.8%)
 ============= ======================================= ================ ================
 
-These are estimates at the plan's power, and both stay within 18.9 mV. If the first
-measured power raises them, the M7 pitch is halved first, because M7 carries the largest
-share.
+These are the plan's estimates at the plan's power, for a first grid with M5 at 2.16 um,
+M6 at 4.32 um, M7 at 10 um and M8 and M9 at 20 um.
+
+The measured power was 199 mW, more than twice the estimate, and sign-off's drop followed
+it. The first routed layout, with M7 to M9 at 21.6 um, dropped 5.6% (record *Static IR
+drop: upper straps at half the pitch*). Halving the upper pitch gave 2.95%, with the worst
+points on the capture macros, whose bars met the core's M5 straps only once or twice a
+net. The memory grid took VDD to 1.25% and VSS to 0.99% (record *Static IR drop: a grid
+of its own over each memory*). The memories have typical views only, so these figures are
+estimates.
 
 Scan
 ----
