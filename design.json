@@ -100,7 +100,8 @@
       "+test=reset_smp",
       "+test=reset_ring",
       "+test=reset_min +verilator+rand+reset+2",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",

@@ -107,3 +107,36 @@ built = "build/handoff/auklet_rlm.lef"
 [[rebuilt]]
 committed = "views/auklet_rlm_*.lib"
 built = "build/handoff/auklet_rlm_*.lib"
+
+# Planted faults, each caught by the run or test named (tests/faults/README.rst)
+
+[[fault]]
+name = "third_capture_pulse"
+patch = "tests/faults/third_capture_pulse.patch"
+fails = "bench:run/test=capture"
+
+[[fault]]
+name = "third_capture_pulse_controller"
+patch = "tests/faults/third_capture_pulse.patch"
+command = "make clock-controller"
+says = "FAIL clock controllers"
+
+[[fault]]
+name = "late_window_strobe"
+patch = "tests/faults/late_window_strobe.patch"
+fails = "bench:run/test=cases,cases=long_delay+full_scale+sample_crossing"
+
+[[fault]]
+name = "equal_window_compare"
+patch = "tests/faults/equal_window_compare.patch"
+fails = "bench:run/test=cases,cases=long_delay+full_scale+sample_crossing"
+
+[[fault]]
+name = "eph_ready_in_reset"
+patch = "tests/faults/eph_ready_in_reset.patch"
+fails = "bench:run/test=reset_dsp"
+
+[[fault]]
+name = "stale_view"
+patch = "tests/faults/stale_view.patch"
+fails = "rebuilt"
