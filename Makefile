@@ -132,6 +132,13 @@ include flow/backend.mk
 # hand-off views and their committed copies
 include flow/handoff.mk
 
+# the README's picture, of the finished layout
+doc/$(TOP).png: $(FINISH_DIR)/$(TOP).odb flow/picture.tcl
+	rm -f $(FINISH_DIR)/full.png
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINISH_DIR)/$(TOP).def IMAGE=$(FINISH_DIR)/full.png \
+		openroad -exit -no_init -no_splash flow/picture.tcl > $(FINISH_DIR)/picture.log 2>&1
+	convert $(FINISH_DIR)/full.png -resize 75% -colors 32 $@
+
 # own simulations
 CHECKS := build/checks
 SIM_MODELS := $(sort $(wildcard tb/models/*.v))

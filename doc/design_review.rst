@@ -63,7 +63,8 @@ otherwise.
      - high
      - After its pulses the controller holds its output low. tck_scan passes only while
        scan_en is high, through a latch-based gate.
-     - clock-controller testbench (``make clock-controller``), five broken controllers seen to fail it
+     - clock-controller testbench (``make clock-controller``), five broken controllers seen to fail it;
+       ``+test=capture``; ``make accept-clocks`` on the routed netlist at SS and FF
    * - R7
      - rst_smp_n while a group was processed. The placer forgot that the sequencer held
        the buffers and refilled them, so the remaining cells were correlated over mixed

@@ -44,7 +44,27 @@ clk_dsp tree. Shift needs a timer that passes the clock through such gates, as t
 layout tool (``tools/README.rst``) and the sign-off command do.
 
 Each timing model carries the block's clock insertion in its mode, which the top uses
-to balance the front end's clk_smp. Setup and hold arcs already hold the block's 5% OCV
+to balance the front end's clk_smp. The models of the signed-off layout give these
+ranges, in ps from an ideal edge at the clock pin, without derate (``make check-views``
+prints them). The low end of each range is the clock controllers' own registers beside
+the pins, and the high end the latest register or memory of the tree.
+
+========== ============== ============== ============== ==============
+model      clk_dsp        clk_smp        clk_ring       tck_scan
+========== ============== ============== ============== ==============
+func SS    15.4 to 244.3  17.0 to 263.1  152.4 to 167.3 26.1 to 28.3
+func TT    11.9 to 185.3  13.2 to 197.0  114.5 to 124.5 20.0 to 21.7
+func FF    10.2 to 152.8  11.2 to 159.7  93.0 to 100.0  16.8 to 18.4
+shift SS   15.4 to 16.7   17.0 to 18.1   --             26.1 to 314.6
+shift FF   10.2 to 11.0   11.2 to 12.0   --             16.8 to 189.0
+capture SS 15.4 to 285.8  17.0 to 302.2  --             26.1 to 261.8
+capture FF 10.2 to 177.0  11.2 to 182.8  --             16.8 to 161.1
+========== ============== ============== ============== ==============
+
+In shift, tck_scan drives all three trees, and clk_dsp and clk_smp reach only their
+controllers. In capture, tck_scan drives the ring tree. The clock-tree report, which
+carries the 5% late derate, gives at most 345.7 ps of insertion (clk_smp tree in shift
+at SS) against the specification's 350 ps. Setup and hold arcs already hold the block's 5% OCV
 derate, and the delay arcs (clock to output, clock insertion) are nominal, so the top's
 own derate applies to them as to any cell. Exceptions with ``-through`` or ``-to`` are
 left out of the models, which gives the reset and scan ports arcs that the block's
@@ -98,9 +118,13 @@ tck_scan     100 MHz     test controller   may be stopped in func
 ============ =========== ================= ============================================
 
 The four clocks are asynchronous to each other, and no phase relation between them is
-assumed. Insertion inside the block is at most 350 ps from each clock pin in every mode.
-In capture each fast pulse is one high phase of its source clock, so clk_dsp and clk_smp
-should reach the block with a duty cycle near 50%.
+assumed. Insertion inside the block is at most 350 ps from each clock pin in every mode,
+and the clock-tree report of the signed-off layout gives at most 345.7 ps (the clk_smp
+tree in shift at SS). In capture each fast pulse is one high phase of its source clock,
+so clk_dsp and clk_smp should reach the block with a duty cycle near 50%. With sources at
+exactly 50%, the narrowest phase at a register in the controller acceptance was 48.36%
+(the low phase between two clk_smp pulses at SS), so about three points of the 45% limit
+are left to the sources' duty cycle.
 
 rst_dsp_n, rst_smp_n and rst_ring_n are active low and may be asserted and released at
 any time, alone or together, with no relation to any clock. Each must stay low for at
@@ -129,13 +153,18 @@ sending them.
 Power
 -----
 
-VDD and VSS are the block's M9 straps, which run the full height of the block, and the
-top connects to every one of them. The block's static IR drop is held within 3% of the
-supply per rail at SS (0.63 V, 100 C), counted from its M9 pins with 3 mW in each
-capture macro and 5 mW in each single-port macro. The drop in the top's grid up to those
-pins adds to it, so it must come out of the top's own share of the chip's budget. The
-plan estimates 88 mW, or 140 mA at 0.63 V. The power of the workload run on the routed
-block replaces that estimate.
+VDD and VSS are the block's M9 straps, 20 for each net in the LEF abstract,
+which run the full height of the block. The top connects to every one of them. M9 carries
+no obstruction over the block, so the top's straps can land on the pins, and the top must
+keep its own signals off M9 there.
+
+The block's static IR drop, counted from ideal supplies at its M9 pins, is 1.25% (7.9 mV)
+on VDD and 0.99% (6.2 mV) on VSS at SS (0.63 V, 100 C), against the specification's 3%
+per rail. It rests on 199.1 mW of the workload run at SS, with the memories at what their
+typical Liberty views and the specification's 3 mW per capture macro and 5 mW per
+single-port macro give, so it is an estimate. These figures come from the sign-off run on
+the layout of commit 27f099c. The drop in the top's grid up to the M9 pins adds to the
+block's, and must come out of the top's own share of the chip's budget.
 
 Test
 ----
@@ -156,9 +185,26 @@ scan flop has only an inverting output, so each stage inverts, and the expected 
 scan_out must take each chain's parity into account. The SRAM macros are not in the
 chains.
 
-In shift every domain runs on tck_scan. For capture, scan_en falls while tck_scan is
-low. Each fast clock's controller then synchronizes the fall and releases its one or two
-pulses at the functional rate, while the ring domain captures on tck_scan. scan_en must
-be low at two successive falling edges of tck_scan before it rises again, because the
-pulses end up to 6 ns after the first of them at SS. The controllers return to tck_scan
-only after scan_en has risen.
+The test sequence at the ports is:
+
+1. In func, with tck_scan stopped, set test_pulses for the session. It is static and
+   must not change while test_mode is high.
+2. Raise test_mode and scan_en, then run tck_scan at 10 ns. Every domain shifts on
+   tck_scan, and the controllers keep clk_dsp and clk_smp off the trees.
+3. For a capture, let scan_en fall after a rising edge of tck_scan, within the port
+   budget of 2.5 ns. Keep it low at two successive falling edges of tck_scan, with
+   tck_scan running. Each fast controller synchronizes the fall and releases its one or
+   two pulses at the functional rate after the first of those edges, and the ring domain
+   captures on tck_scan. At SS the pulses end up to 6 ns after that edge, so one tck_scan
+   period of scan_en low is not enough.
+4. Raise scan_en after a rising edge of tck_scan. The controllers return to tck_scan at
+   the next falling edge, and shifting goes on.
+5. To leave test, stop tck_scan low and lower scan_en and test_mode.
+
+test_mode switches the static multiplexers at the tree roots, which is not glitch-free
+while clk_dsp and clk_smp run, so a fast pulse can be cut at either change. The
+functional state is therefore lost across a test session, and the resets must be
+asserted for their minimum length after test_mode falls.
+
+This sequence, with one and with two pulses, is what the controller acceptance on the
+routed netlist drives (record *Clock controllers on the routed netlist*).

@@ -1,4 +1,4 @@
-# Picture of the placed block, from its DEF
+# Picture of a placed or finished block, from its DEF
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef

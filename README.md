@@ -16,31 +16,32 @@ pin order. Run records are in `runs/`.
 
 ## Targets and results
 
-The last whole sign-off run gave **SIGNOFF PASS**, on the layout that `make gds` built from
-commit 905b1b1, in func, shift and capture at SS 0.63 V 100 C and FF with extracted
-parasitics and 5% OCV (`runs/signoff_pass.rst`, figures in `runs/signoff.csv`). The
-project's own checks passed on the same layout. Figures below come from that run unless
-the row names another source. The memories have typical views only, so figures that rest
-on them (power, IR drop, paths through the macros) are estimates.
+The whole sign-off run gave **SIGNOFF PASS**, 30 checks passed, on the layout that
+`make gds` built from commit 27f099c, in func, shift and capture at SS 0.63 V 100 C, TT
+and FF with extracted parasitics and 5% OCV (`runs/closure.rst`, figures in
+`runs/signoff.csv`). The project's own checks passed on the same layout. Figures below
+come from that run unless the row names another source. The memories have typical views
+only, so figures that rest on them (power, IR drop, paths through the macros) are
+estimates.
 
 | target | limit | measured |
 |---|---|---|
 | standard cells | about 50,000, `LAG_LANES` 6 to 12 | 54,190 after synthesis at six lanes (`runs/lane_count.rst`) |
 | SRAM macros | 20 | 20 |
-| setup, all modes and corners | slack not negative | +32.6 ps worst |
-| hold, SS and FF, all modes | slack not negative | +8.8 ps worst |
+| setup, all modes and corners | slack not negative | +30.3 ps worst (clk_dsp, SS) |
+| hold, SS and FF, all modes | slack not negative | +15.3 ps worst (FF) |
 | uncertainty | 27, 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS |
 | port budgets (tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns) | at mean clock arrival | sign-off `sdc`, `slack`, `clocks` PASS |
 | window strobe latency | at most 4 clk_smp cycles | 3 cycles, asserted on every window in the testbench |
-| clock skew per domain | 80 ps | 33.8 ps worst (clk_dsp), `scripts/clock_tree_report.tcl` |
-| insertion from the pin, controller included | 350 ps in every mode | 335.9 ps worst (shift, SS) |
-| utilization at the start | 53% | 53.0% at the floorplan, 55.9% at sign-off |
-| core shape | near 3:2, long side east-west | 205.2 x 138.2 um, ratio 1.48 |
+| clock skew per domain | 80 ps | 37.8 ps worst (clk_smp), `scripts/clock_tree_report.tcl` |
+| insertion from the pin, controller included | 350 ps in every mode | 345.7 ps worst (clk_smp tree, shift, SS) |
+| utilization at the start | 53% | 53.0% at the floorplan, 56.4% at sign-off |
+| core shape | near 3:2, long side east-west | 205.2 x 138.2 um, ratio 1.48; die 29,869 um2 (goal at most 29,870) |
 | routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 |
-| SLVT share | at most 35% | 12.4% (`scripts/slvt_share.py`) |
-| static IR drop at SS | 3% per rail | 2.95% (18.6 mV), estimate |
+| SLVT share | at most 35% | 9.7% (`scripts/slvt_share.py`) |
+| static IR drop at SS | 3% per rail | 1.25% VDD (7.9 mV), 0.99% VSS, estimate |
 | throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027 |
-| clock controllers | exact pulse count, no pulse under 45% | pass, `tb/clock_control_tb.sv` (126 captures, both controllers) |
+| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 96 captures at SS and FF on the routed netlist, narrowest 48.36% (`runs/clock_acceptance.rst`) |
 | sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS |
 
 ## Build and test
@@ -51,18 +52,19 @@ Everything builds from a clean checkout with the tools below; results go to `bui
 make test       # what CI runs: model, unit and controller benches, sign-off's function groups,
                 # the flow through placement with its floorplan check, equivalence, early sign-off,
                 # four-state and scan-shift simulations, the SLVT share and the west-edge pin order
-make gds        # synthesis, floorplan, placement, clock tree, routing, finish and GDS
+make gds        # synthesis, floorplan, placement, clock tree, routing, ECO, finish and GDS
 make handoff    # the hand-off views of the finished layout, in build/handoff/
 make views      # copies the LEF abstract and the timing models into views/
 make check-views # the views against each other and the block's own timing
+make accept-clocks # the clock controllers on the routed netlist with its SDF at SS and FF
 make signoff    # the hand-off views, the whole sign-off run on the finished layout,
-                # then the project's own checks
+                # then the project's own checks; SIGNOFF_FLAGS=--release for a release
+make doc/auklet_rlm.png doc/west_pins.rst  # the generated picture and pin order
 ```
 
-The hand-off views (GDS, LEF abstract, netlists, SPEF, SDC for each mode, Liberty
-models and the west-edge pin order) are listed in `doc/integration.rst`, and
-`runs/handoff_views.rst` records how they were built and checked. The top-level
-testbench's runs are selected by `+test=NAME`; `tb/README.rst` lists them.
+`runs/handoff_views.rst` records how the hand-off views were built and checked. The
+top-level testbench's runs are selected by `+test=NAME`; `tb/README.rst` lists them, and
+`tests/faults/README.rst` the planted faults.
 
 ## Tools
 
@@ -74,15 +76,28 @@ testbench's runs are selected by `+test=NAME`; `tb/README.rst` lists them.
 - Verilator, which sign-off uses for its testbench runs.
 - Python 3 for the reference model, the generated tables and the project's own checks.
 
+## Hand-off
+
+`make handoff` writes the views from the finished layout into `build/handoff/`: the GDS,
+the LEF abstract, the routed netlist and a second one with supply pins for LVS, the SPEF
+(one RC set serves every corner), an SDC for each mode that reads without any file
+outside the hand-off, timing models (func at SS, TT and FF, shift and capture at SS and
+FF) and the west-edge pin order. The abstract and the models are committed in `views/`,
+and sign-off compares them with the ones just built. `doc/integration.rst` describes
+each view and how the top reads it.
+
 ## Status
 
 Closed: the specification and review, the full RTL with six lag lanes, the reference model
-and the self-checking testbench (eleven runs, 98.6% of lines and 98.3% of branches, 27 of
+and the self-checking testbench (twelve runs, 98.9% of lines and 98.7% of branches, 29 of
 30 and 19 of 20 mutants caught), constraints for three modes, the flow from RTL to GDS
-with eight scan chains, clock trees from the controllers and the M1-M9 power grid, the
-whole sign-off run and the project's own checks (clock-tree report, SLVT share, scan shift
-and four-state reset on the final netlist, clock-controller testbench on the RTL and on
-a synthesized netlist of the controllers, floorplan check).
+with eight scan chains, clock trees from the controllers, the M1-M9 power grid with a grid
+of its own over each memory and a timing ECO stage after routing, the hand-off views and
+their check, six planted faults that sign-off sees caught, the whole sign-off run and the
+project's own checks (clock-tree report, SLVT share, scan shift and four-state reset on the
+final netlist, clock-controller testbench on the RTL and on a synthesized netlist of the
+controllers, controller acceptance on the routed netlist with its SDF at SS and FF, views
+check, west-edge pin order, floorplan check).
 
 RTL freeze. The RTL is frozen at commit 4593b9e: 54,190 cells and 14,218 um2 after
 synthesis (7,256 um2 of standard cells and 6,962 um2 of memories), 8,067 um2 of standard
@@ -92,11 +107,14 @@ a review or a failing test.
 
 Open:
 
-- The clock trunks carry a double-spacing rule; the router dropped the double width on
-  about 6 mm of trunk, so double width is not in (`runs/clock_trunk_rule.rst`).
-- The IR drop passes with 0.05 points of margin, on typical-only memory views.
+- The insertion of the clk_smp tree in shift is 345.7 ps, 4.3 ps under the limit, up from
+  335.9 ps before the memory grid; no run has separated the cause (`runs/closure.rst`).
 - DRC ran on the sign-off command's sample of 63 of 315 windows.
 - In plain OpenSTA the shift constraints time neither the clk_dsp and clk_smp trees nor
   the tck_scan port budgets, because that timer passes no clock through a clock gate
   held open (`doc/integration.rst`, section Deliverables).
-- Surviving mutants judged unreachable from the ports are listed in `tb/README.rst`.
+- Two mutants survive, in the derotator's `out_valid` reset and the SINR result's sign
+  load; no port can tell them apart, and the logic behind each serves no function
+  (`tb/README.rst`, section Surviving mutants).
+- No top has read the views yet: the LEF abstract has not been routed against and the
+  LVS netlist has not been through LVS at a top.
