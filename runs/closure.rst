@@ -113,6 +113,31 @@ mode. What limits each, and what we would try next:
 Not run
 -------
 
-The run was made on the machine's build folder, not on a clean checkout, and with
-``--record``, so the record check compared nothing. DRC covered the command's sample of
-windows only.
+The first run was made on the machine's build folder with ``--record``, so its record
+check compared nothing. The release run below made up for both. DRC covered the
+command's sample of windows only.
+
+Release run from a clean checkout
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit e84bb2b (tag v1.0),
+with an empty build folder and without ``--record``, so the record check compared every
+figure with ``runs/signoff.csv``. It rebuilt synthesis, the layout, the hand-off views
+and every own check, in 40 min 30 s. The pending list was empty.
+
+::
+
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  slack        54 of 54 items passed, 525 s
+   PASS  ir           2 of 2 items passed, 959 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 112 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS auklet_rlm: 31 passed; not applicable: frozen, antenna, levels
+
+Every figure came out equal to the recorded one, for example ``setup_slack_ns 0.030316,
+recorded as 0.030316`` and ``power_mw 199.09, recorded as 199.09``. The netlist after
+synthesis, the placed DEF, the finished DEF and its SPEF are byte for byte the ones of
+the machine's build that the recorded run measured. The two GDS files have the same size
+and differ in 1,146 bytes, which we did not look into further. All own checks passed
+again on the clean build, with the same figures.

@@ -16,11 +16,14 @@ pin order. Run records are in `runs/`.
 
 ## Targets and results
 
-The whole sign-off run gave **SIGNOFF PASS**, 30 checks passed, on the layout that
-`make gds` built from commit 27f099c, in func, shift and capture at SS 0.63 V 100 C, TT
-and FF with extracted parasitics and 5% OCV (`runs/closure.rst`, figures in
-`runs/signoff.csv`). The project's own checks passed on the same layout. Figures below
-come from that run unless the row names another source. The memories have typical views
+Release 1.0 is signed off. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+commit e84bb2b (tag `v1.0`) rebuilt the block and gave **SIGNOFF PASS**, 31 checks
+passed, in func, shift and capture at SS 0.63 V 100 C, TT and FF with extracted
+parasitics and 5% OCV, with an empty pending list and every figure equal to the one
+recorded in `runs/signoff.csv` (`runs/closure.rst`). The project's own checks passed on
+the same layout. Its flow inputs are those of commit 27f099c, whose recorded run gave the
+same figures. Figures below come from the release run unless the row names another
+source. The memories have typical views
 only, so figures that rest on them (power, IR drop, paths through the macros) are
 estimates.
 
