@@ -166,7 +166,17 @@ Not run
 
 No top level has read the views yet: the LEF has not been placed or routed against,
 the LVS netlist has not been through LVS, and the models have not been timed in a top.
-The views rest on the current finished layout, ahead of the new power grid and the
-ECO, and must be rebuilt and committed again (``make views``) from the final one.
 Timing through the memories rests on their typical-only views, so those arcs are
 estimates.
+
+On the final layout
+-------------------
+
+The figures above are from the layout of commit fbbc595. The views were built again from
+the layout with the memory grid and the ECO stage (flow inputs of commit 27f099c) and
+committed. ``make check-views`` passed on them with 0 problems, in the recorded sign-off
+run and again in the release run from a clean checkout of v1.0, where sign-off's
+comparison of the committed and rebuilt views passed 8 of 8. The models of that layout
+carry the insertion given in *Auklet-RLM integration notes*, section Deliverables. The
+west-edge order changed with the new placement, and ``make check-west-pins`` failed on the
+committed page until it was written again from the placed layout, as it should.
