@@ -15,6 +15,10 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 40
 set clock_cluster_diameter 30
+# Leaves take at most 24 sinks. Without a bound, the leaves of the clk_smp
+# tree took up to 37 on the layout with the memory grid, and its latest sink
+# came 17 ps later.
+set clock_cluster_size 24
 set trunk_step 100
 set clock_rule_layers M5:M7
 

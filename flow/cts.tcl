@@ -82,9 +82,11 @@ foreach name $clock_roots {
 }
 
 clock_tree_synthesis -clk_nets $gates -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+    -max_skew $clock_max_skew -sink_clustering_max_diameter $clock_cluster_diameter \
+    -sink_clustering_size $clock_cluster_size -apply_ndr none
 clock_tree_synthesis -clk_nets $roots -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+    -max_skew $clock_max_skew -sink_clustering_max_diameter $clock_cluster_diameter \
+    -sink_clustering_size $clock_cluster_size -apply_ndr none
 repair_clock_nets
 set_dont_use $clock_buffers
 global_connect
