@@ -52,18 +52,18 @@ the pins, and the high end the latest register or memory of the tree.
 ========== ============== ============== ============== ==============
 model      clk_dsp        clk_smp        clk_ring       tck_scan
 ========== ============== ============== ============== ==============
-func SS    15.4 to 244.3  17.0 to 263.1  152.4 to 167.3 26.1 to 28.3
-func TT    11.9 to 185.3  13.2 to 197.0  114.5 to 124.5 20.0 to 21.7
-func FF    10.2 to 152.8  11.2 to 159.7  93.0 to 100.0  16.8 to 18.4
-shift SS   15.4 to 16.7   17.0 to 18.1   --             26.1 to 314.6
-shift FF   10.2 to 11.0   11.2 to 12.0   --             16.8 to 189.0
-capture SS 15.4 to 285.8  17.0 to 302.2  --             26.1 to 261.8
-capture FF 10.2 to 177.0  11.2 to 182.8  --             16.8 to 161.1
+func SS    15.4 to 252.3  17.0 to 230.8  161.5 to 179.1 26.1 to 28.3
+func TT    11.9 to 189.3  13.2 to 174.3  121.9 to 133.4 19.9 to 21.8
+func FF    10.2 to 155.2  11.2 to 142.2  99.3 to 107.2  16.8 to 18.4
+shift SS   15.4 to 16.7   17.0 to 18.1   --             26.1 to 304.1
+shift FF   10.2 to 11.0   11.2 to 12.0   --             16.8 to 184.6
+capture SS 15.4 to 293.8  17.0 to 269.9  --             26.1 to 273.8
+capture FF 10.2 to 179.3  11.2 to 165.2  --             16.8 to 168.6
 ========== ============== ============== ============== ==============
 
 In shift, tck_scan drives all three trees, and clk_dsp and clk_smp reach only their
 controllers. In capture, tck_scan drives the ring tree. The clock-tree report, which
-carries the 5% late derate, gives at most 345.7 ps of insertion (clk_smp tree in shift
+carries the 5% late derate, gives at most 333.4 ps of insertion (clk_dsp tree in shift
 at SS) against the specification's 350 ps. Setup and hold arcs already hold the block's 5% OCV
 derate, and the delay arcs (clock to output, clock insertion) are nominal, so the top's
 own derate applies to them as to any cell. Exceptions with ``-through`` or ``-to`` are
@@ -119,10 +119,10 @@ tck_scan     100 MHz     test controller   may be stopped in func
 
 The four clocks are asynchronous to each other, and no phase relation between them is
 assumed. Insertion inside the block is at most 350 ps from each clock pin in every mode,
-and the clock-tree report of the signed-off layout gives at most 345.7 ps (the clk_smp
+and the clock-tree report of the signed-off layout gives at most 333.4 ps (the clk_dsp
 tree in shift at SS). In capture each fast pulse is one high phase of its source clock,
 so clk_dsp and clk_smp should reach the block with a duty cycle near 50%. With sources at
-exactly 50%, the narrowest phase at a register in the controller acceptance was 48.36%
+exactly 50%, the narrowest phase at a register in the controller acceptance was 48.34%
 (the low phase between two clk_smp pulses at SS), so about three points of the 45% limit
 are left to the sources' duty cycle.
 
@@ -158,12 +158,12 @@ which run the full height of the block. The top connects to every one of them. M
 no obstruction over the block, so the top's straps can land on the pins, and the top must
 keep its own signals off M9 there.
 
-The block's static IR drop, counted from ideal supplies at its M9 pins, is 1.25% (7.9 mV)
-on VDD and 0.99% (6.2 mV) on VSS at SS (0.63 V, 100 C), against the specification's 3%
-per rail. It rests on 199.1 mW of the workload run at SS, with the memories at what their
+The block's static IR drop, counted from ideal supplies at its M9 pins, is 1.26% (8.0 mV)
+on VDD and 0.94% (5.9 mV) on VSS at SS (0.63 V, 100 C), against the specification's 3%
+per rail. It rests on 198.9 mW of the workload run at SS, with the memories at what their
 typical Liberty views and the specification's 3 mW per capture macro and 5 mW per
 single-port macro give, so it is an estimate. These figures come from the sign-off run on
-the layout of commit 27f099c. The drop in the top's grid up to the M9 pins adds to the
+the layout of commit 9220ca6. The drop in the top's grid up to the M9 pins adds to the
 block's, and must come out of the top's own share of the chip's budget.
 
 Test

@@ -457,6 +457,11 @@ worst slew at a clk_dsp sink   33.8 ps         34.2 ps
 The spacing is worth about 2 ps of insertion and 1 ps of skew, at no cost in routing, so
 we keep it. The insertion limit leaves 14 ps either way.
 
+Leaves. A leaf buffer drives at most 24 sinks within 30 um. Bounded by the diameter
+alone, the clk_smp leaves of one placement took up to 37 sinks and the tree's latest sink
+came 17 ps later, 4.3 ps under the insertion limit (record *Clock trees: leaves bounded to
+24 sinks*).
+
 clk_dsp enters at the middle of the south edge, with its controller beside the pin.
 clk_smp enters at the south end of the west edge, and its controller sits at the
 south-west corner of the capture field. tck_scan enters on the south edge between the two

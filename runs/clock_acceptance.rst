@@ -176,35 +176,36 @@ On the final layout
 -------------------
 
 The run was made again, unchanged, on the layout that ``make gds`` built from commit
-27f099c, with the memory grid and the ECO stage (``make accept-clocks``, SDF written from
-that layout). Both corners pass again, 48 captures each with the programmed count at all
-four points. The narrowest phase is now the low phase between two clk_smp pulses at the
-register at SS, 48.36%.
+9220ca6, with the memory grid, the ECO stage and the clock leaves bounded to 24 sinks
+(``make accept-clocks``, SDF written from that layout). Both corners pass again, 48
+captures each with the programmed count at all four points. The narrowest phase is the
+low phase between two clk_smp pulses at the register at SS, 48.34%.
 
 ::
 
-   insertion ss dsp register: 250.36 ps (tree 242.8 to 269.2 ps)
-   insertion ss smp register: 268.33 ps (tree 251.3 to 289.1 ps)
-   insertion ff dsp register: 139.47 ps (tree 144.0 to 166.1 ps)
-   insertion ff smp register: 153.64 ps (tree 149.4 to 174.9 ps)
+   insertion ss dsp register: 257.20 ps (tree 250.8 to 277.5 ps)
+   insertion ss smp register: 234.92 ps (tree 239.9 to 253.9 ps)
+   insertion ff dsp register: 139.30 ps (tree 136.7 to 168.6 ps)
+   insertion ff smp register: 136.74 ps (tree 138.7 to 154.5 ps)
 
 ==== ====== ====== ============= ============= ============= ============= =============== ===============
 tree corner pulses capture high  low between   shift high    shift low     low into        low back to
 ==== ====== ====== ============= ============= ============= ============= =============== ===============
-dsp  SS     1      51.23 / 51.43 --            50.12 / 50.14 49.88 / 49.86 322.90 / 322.70 209.00 / 209.00
-dsp  SS     2      51.23 / 51.43 48.77 / 48.57 50.12 / 50.14 49.88 / 49.86 315.20 / 315.00 199.80 / 199.80
-dsp  FF     1      50.36 / 50.84 --            50.05 / 50.10 49.95 / 49.90 308.60 / 308.10 210.00 / 210.00
-dsp  FF     2      50.36 / 50.84 49.64 / 49.16 50.05 / 50.10 49.95 / 49.90 313.30 / 312.80 201.10 / 201.10
-smp  SS     1      51.14 / 51.64 --            50.12 / 50.17 49.88 / 49.83 320.50 / 320.00 203.50 / 203.50
-smp  SS     2      51.14 / 51.64 48.86 / 48.36 50.12 / 50.17 49.88 / 49.83 317.10 / 316.60 192.70 / 192.60
-smp  FF     1      50.34 / 50.82 --            50.06 / 50.10 49.94 / 49.90 306.20 / 305.70 204.60 / 204.60
-smp  FF     2      50.34 / 50.82 49.66 / 49.18 50.06 / 50.10 49.94 / 49.90 311.10 / 310.60 194.40 / 194.40
+dsp  SS     1      51.24 / 51.15 --            50.12 / 50.11 49.88 / 49.89 322.90 / 323.00 209.00 / 209.00
+dsp  SS     2      51.24 / 51.15 48.76 / 48.85 50.12 / 50.11 49.88 / 49.89 315.20 / 315.30 199.80 / 199.80
+dsp  FF     1      50.36 / 50.79 --            50.05 / 50.09 49.95 / 49.91 308.60 / 308.20 210.00 / 210.00
+dsp  FF     2      50.36 / 50.79 49.64 / 49.21 50.05 / 50.09 49.95 / 49.91 313.30 / 312.90 201.10 / 201.10
+smp  SS     1      51.24 / 51.66 --            50.13 / 50.17 49.87 / 49.83 320.40 / 320.00 203.50 / 203.50
+smp  SS     2      51.24 / 51.66 48.76 / 48.34 50.13 / 50.17 49.87 / 49.83 317.00 / 316.50 192.70 / 192.60
+smp  FF     1      50.35 / 50.87 --            50.06 / 50.11 49.94 / 49.89 306.20 / 305.70 204.60 / 204.60
+smp  FF     2      50.35 / 50.87 49.65 / 49.13 50.06 / 50.11 49.94 / 49.89 311.10 / 310.60 194.40 / 194.40
 ==== ====== ====== ============= ============= ============= ============= =============== ===============
 
 Values are the controller output and the register, in percent of the period, as in the
-table above. The simulated clk_dsp insertion at FF, 139.5 ps, lies 4.5 ps under the
-clock-tree report's range for that tree, which carries the 5% late derate, and the bench
-accepted it, because it widens the lower end of that range by 15% for the derate.
+table above. The simulated insertion at the clk_smp register lies 5 ps under the
+clock-tree report's range for its tree at SS and 2 ps under it at FF, because the report
+carries the 5% late derate, and the bench widens the lower end of that range by 15% for
+it.
 
 Not checked
 -----------

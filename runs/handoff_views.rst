@@ -173,10 +173,10 @@ On the final layout
 -------------------
 
 The figures above are from the layout of commit fbbc595. The views were built again from
-the layout with the memory grid and the ECO stage (flow inputs of commit 27f099c) and
-committed. ``make check-views`` passed on them with 0 problems, in the recorded sign-off
-run and again in the release run from a clean checkout of v1.0, where sign-off's
-comparison of the committed and rebuilt views passed 8 of 8. The models of that layout
+each later layout and committed, last from the layout with the memory grid, the ECO stage
+and the bounded clock leaves (commit 9220ca6). ``make check-views`` passed on them with 0
+problems in the recorded sign-off runs and in the release runs from a clean checkout,
+where sign-off's comparison of the committed and rebuilt views passed 8 of 8. The models of that layout
 carry the insertion given in *Auklet-RLM integration notes*, section Deliverables. The
 west-edge order changed with the new placement, and ``make check-west-pins`` failed on the
 committed page until it was written again from the placed layout, as it should.

@@ -1,4 +1,4 @@
-Worst path of each clock, sign-off run of commit 27f099c
+Worst path of each clock, sign-off run of commit 9220ca6
 ========================================================
 
 Written by scripts/worst_paths.py from the sign-off run's timing reports.
@@ -9,24 +9,24 @@ data side.
 ======= ======== ======== ======= ====== ======= ====== ====== ================================================================== ==================================================================
 mode    check    clock    slack   launch capture data   stages startpoint                                                         endpoint
 ======= ======== ======== ======= ====== ======= ====== ====== ================================================================== ==================================================================
-func    setup SS clk_dsp  +30.3   260.3  212.8   783.9  24     u_correlator.replica_copy[2]$_DFF_P_                               u_correlator.g_lane[1].u_lane.product_qq[22]$_DFF_P_
-func    setup SS clk_ring +668.3  179.6  150.8   1636.5 20     ring_in_valid                                                      u_ring_node.frame_write$_SDFFE_PP0P_
-func    setup SS clk_smp  +36.5   282.9  240.3   228.5  4      fe_data[16]                                                        u_placer.tap_data[16]$_DFF_P_
-capture setup SS clk_dsp  +30.3   303.6  251.4   783.9  24     u_correlator.replica_copy[2]$_DFF_P_                               u_correlator.g_lane[1].u_lane.product_qq[22]$_DFF_P_
-capture setup SS clk_smp  +32.1   323.7  276.7   228.5  4      fe_data[16]                                                        u_placer.tap_data[16]$_DFF_P_
-capture setup SS tck_scan +5506.3 288.0  247.2   1636.5 20     ring_in_valid                                                      u_ring_node.frame_write$_SDFFE_PP0P_
-shift   setup SS clk_dsp  +703.2  30.0   24.7    153.9  3      u_clock_control.u_dsp_controller.u_select_sync.stage[1]$_SDFF_PP0_ u_clock_control.u_dsp_controller.pulse_enable$_SDFF_PP0_
-shift   setup SS clk_smp  +823.8  30.4   24.9    159.2  3      u_clock_control.u_smp_controller.u_select_sync.stage[1]$_SDFF_PP0_ u_clock_control.u_smp_controller.pulse_enable$_SDFF_PP0_
-shift   setup SS tck_scan +5476.8 317.5  247.2   1636.5 20     ring_in_valid                                                      u_ring_node.frame_write$_SDFFE_PP0P_
-func    hold FF  clk_dsp  +15.3   130.9  153.6   33.7   1      u_sinr_unit.u_result.operand[57]$_DFFE_PP_                         u_sinr_unit.u_result.operand[50]$_DFFE_PP_
-func    hold FF  clk_ring +15.6   91.2   106.1   30.6   1      u_ring_node.u_smp_config_tx.data[26]$_DFFE_PP_                     u_ring_node.u_smp_config_tx.data[37]$_DFFE_PP_
-func    hold FF  clk_smp  +15.3   146.9  169.6   33.0   1      u_placer.u_group1.u_delay.delay[4]$_DFFE_PP_                       u_placer.u_group1.u_delay.delay[3]$_DFFE_PP_
-capture hold FF  clk_dsp  +15.3   152.6  178.8   33.6   1      u_sinr_unit.u_result.operand[57]$_DFFE_PP_                         u_sinr_unit.u_result.operand[50]$_DFFE_PP_
-capture hold FF  clk_smp  +15.3   167.7  193.8   33.1   1      u_placer.u_group1.u_delay.delay[4]$_DFFE_PP_                       u_placer.u_group1.u_delay.delay[3]$_DFFE_PP_
-capture hold FF  tck_scan +15.6   151.8  175.3   30.6   1      u_ring_node.u_smp_config_tx.data[26]$_DFFE_PP_                     u_ring_node.u_smp_config_tx.data[37]$_DFFE_PP_
+func    setup SS clk_dsp  +30.1   255.9  214.0   805.2  16     u_sinr_unit.u_energy.u_macro                                       u_sinr_unit.sum[55]$_DFFE_PP_
+func    setup SS clk_ring +633.8  191.9  161.4   1667.2 19     ring_in_valid                                                      u_ring_node.frame_write$_SDFFE_PP0P_
+func    setup SS clk_smp  +58.0   244.6  207.5   213.5  3      fe_data[9]                                                         u_placer.tap_data[9]$_DFF_P_
+capture setup SS clk_dsp  +30.1   299.2  252.5   805.2  16     u_sinr_unit.u_energy.u_macro                                       u_sinr_unit.sum[55]$_DFFE_PP_
+capture setup SS clk_smp  +52.9   286.0  243.8   213.5  3      fe_data[9]                                                         u_placer.tap_data[9]$_DFF_P_
+capture setup SS tck_scan +5474.5 297.2  257.3   1667.2 19     ring_in_valid                                                      u_ring_node.frame_write$_SDFFE_PP0P_
+shift   setup SS clk_dsp  +702.5  29.9   24.7    154.6  3      u_clock_control.u_dsp_controller.u_select_sync.stage[1]$_SDFF_PP0_ u_clock_control.u_dsp_controller.pulse_enable$_SDFF_PP0_
+shift   setup SS clk_smp  +823.2  30.4   24.9    159.8  3      u_clock_control.u_smp_controller.u_select_sync.stage[1]$_SDFF_PP0_ u_clock_control.u_smp_controller.pulse_enable$_SDFF_PP0_
+shift   setup SS tck_scan +5458.9 312.7  257.3   1667.3 19     ring_in_valid                                                      u_ring_node.frame_write$_SDFFE_PP0P_
+func    hold FF  clk_dsp  +15.2   129.3  151.1   29.6   1      u_sequencer.g_channel[0].u_prediction.data[86]$_DFFE_PP_           u_sequencer.g_channel[0].u_prediction.data[92]$_DFFE_PP_
+func    hold FF  clk_ring +15.5   97.7   113.9   29.1   1      u_ring_node.u_smp_config_tx.data[14]$_DFFE_PP_                     u_ring_node.u_smp_config_tx.data[26]$_DFFE_PP_
+func    hold FF  clk_smp  +15.4   130.0  152.1   29.9   1      u_placer.u_group0.sample_count[15]$_DFFE_PP_                       u_placer.u_group0.sample_count[14]$_DFFE_PP_
+capture hold FF  clk_dsp  +15.2   151.0  176.3   29.6   1      u_sequencer.g_channel[0].u_prediction.data[86]$_DFFE_PP_           u_sequencer.g_channel[0].u_prediction.data[92]$_DFFE_PP_
+capture hold FF  clk_smp  +15.4   150.9  176.2   29.8   1      u_placer.u_group0.sample_count[15]$_DFFE_PP_                       u_placer.u_group0.sample_count[14]$_DFFE_PP_
+capture hold FF  tck_scan +15.5   158.1  182.9   29.1   1      u_ring_node.u_smp_config_tx.data[14]$_DFFE_PP_                     u_ring_node.u_smp_config_tx.data[26]$_DFFE_PP_
 shift   hold FF  clk_dsp  +18.4   14.4   17.1    36.2   2      u_clock_control.u_dsp_controller.u_select_sync.stage[0]$_SDFF_PP0_ u_clock_control.u_dsp_controller.u_select_sync.stage[1]$_SDFF_PP0_
 shift   hold FF  clk_smp  +19.4   14.9   17.7    37.9   2      u_clock_control.u_smp_controller.u_select_sync.stage[0]$_SDFF_PP0_ u_clock_control.u_smp_controller.u_select_sync.stage[1]$_SDFF_PP0_
-shift   hold FF  tck_scan +15.3   157.8  185.0   33.6   1      u_sinr_unit.u_result.operand[57]$_DFFE_PP_                         u_sinr_unit.u_result.operand[50]$_DFFE_PP_
+shift   hold FF  tck_scan +15.2   156.1  182.4   29.6   1      u_sequencer.g_channel[0].u_prediction.data[86]$_DFFE_PP_           u_sequencer.g_channel[0].u_prediction.data[92]$_DFFE_PP_
 ======= ======== ======== ======= ====== ======= ====== ====== ================================================================== ==================================================================
 
 func, setup, clk_dsp
@@ -34,9 +34,9 @@ func, setup, clk_dsp
 
 ::
 
-   Startpoint: u_correlator.replica_copy[2]$_DFF_P_
+   Startpoint: u_sinr_unit.u_energy.u_macro
                (rising edge-triggered flip-flop clocked by clk_dsp)
-   Endpoint: u_correlator.g_lane[1].u_lane.product_qq[22]$_DFF_P_
+   Endpoint: u_sinr_unit.sum[55]$_DFFE_PP_
              (rising edge-triggered flip-flop clocked by clk_dsp)
    Path Group: clk_dsp
    Path Type: max
@@ -45,70 +45,60 @@ func, setup, clk_dsp
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk_dsp (rise edge)
                                  0.0000    0.0000   clock source latency
-        1    3.0119    0.0214    0.0069    0.0069 ^ clk_dsp (in)
-        7    5.8965    0.0126    0.0218    0.0287 ^ clk_dsp_root7926/Y (BUFx12f_ASAP7_75t_L)
-        1    4.7726    0.0391    0.0366    0.0654 ^ u_clock_control.u_dsp_controller.u_mode_mux.u_cell/Y (AO22x2_ASAP7_75t_L)
-        5   33.3530    0.0459    0.0342    0.0995 ^ clkbuf_0__010347_/Y (BUFx12f_ASAP7_75t_L)
-        2    6.8750    0.0157    0.0487    0.1483 ^ clkbuf_1_1_0__010347_/Y (BUFx12f_ASAP7_75t_L)
-        7   29.5877    0.0400    0.0296    0.1778 ^ clkbuf_3_7_0__010347_/Y (BUFx12f_ASAP7_75t_L)
-       13   22.8646    0.0324    0.0430    0.2209 ^ clkbuf_5_23__f__010347_/Y (BUFx12f_ASAP7_75t_L)
-       13    8.1093    0.0295    0.0390    0.2598 ^ clkbuf_leaf_338__010347_/Y (BUFx4f_ASAP7_75t_L)
-                       0.0295    0.0004    0.2603 ^ u_correlator.replica_copy[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-        2    2.4517    0.0434    0.0757    0.3360 ^ u_correlator.replica_copy[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-       26   27.2361    0.0538    0.0390    0.3750 ^ rebuffer2818/Y (BUFx6f_ASAP7_75t_SL)
-       21   22.9491    0.0866    0.0564    0.4314 ^ rebuffer183/Y (BUFx3_ASAP7_75t_SL)
-        3    1.7198    0.0210    0.0612    0.4926 v _070420_/Y (XOR2x2_ASAP7_75t_R)
-        1    0.6875    0.0168    0.0279    0.5205 v _070421_/Y (OR3x1_ASAP7_75t_SL)
-        3    2.1385    0.0263    0.0167    0.5372 ^ _070422_/Y (INVx1_ASAP7_75t_SL)
-        2    1.8676    0.0386    0.0429    0.5801 ^ _070423_/Y (AO221x1_ASAP7_75t_R)
-        2    1.6926    0.0216    0.0456    0.6257 ^ _070428_/Y (MAJx2_ASAP7_75t_R)
-        2    1.1648    0.0135    0.0245    0.6502 ^ _070450_/Y (MAJx2_ASAP7_75t_SL)
-        3    1.7581    0.0168    0.0115    0.6617 v _070451_/Y (INVx1_ASAP7_75t_SL)
-        3    2.1063    0.0214    0.0278    0.6895 v _089284_/Y (AO21x1_ASAP7_75t_SL)
-        3    2.2043    0.0320    0.0189    0.7084 ^ _089289_/Y (OAI21x1_ASAP7_75t_SL)
-        2    2.5894    0.0213    0.0300    0.7384 ^ _089394_/Y (MAJx2_ASAP7_75t_SL)
-        2    2.1331    0.0188    0.0272    0.7656 ^ _089516_/Y (MAJx2_ASAP7_75t_SL)
-        2    1.3209    0.0179    0.0107    0.7763 v _089518_/Y (OAI21x1_ASAP7_75t_SL)
-        3    2.0312    0.0233    0.0320    0.8084 v _089520_/Y (AO22x1_ASAP7_75t_SL)
-        2    1.5642    0.0209    0.0341    0.8425 v _098779_/Y (AO221x1_ASAP7_75t_SL)
-        2    1.6635    0.0162    0.0290    0.8715 v _098780_/Y (MAJx2_ASAP7_75t_SL)
-        2    1.1539    0.0145    0.0267    0.8981 v _098782_/Y (MAJx2_ASAP7_75t_SL)
-        3    3.2101    0.0197    0.0281    0.9262 v _098783_/Y (OR2x2_ASAP7_75t_SL)
-        3    2.9982    0.0463    0.0242    0.9504 ^ _098823_/Y (AOI22x1_ASAP7_75t_SL)
-        2    1.6662    0.0279    0.0153    0.9657 v _098827_/Y (OAI22x1_ASAP7_75t_SL)
-        3    1.9380    0.0349    0.0187    0.9844 ^ _098828_/Y (AOI21x1_ASAP7_75t_SL)
-        1    0.6331    0.0147    0.0598    1.0442 v _098831_/Y (XNOR2x2_ASAP7_75t_R)
-                       0.0147    0.0000    1.0442 v u_correlator.g_lane[1].u_lane.product_qq[22]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-                                           1.0442   data arrival time
+        1    3.0102    0.0214    0.0069    0.0069 ^ clk_dsp (in)
+        7    5.8953    0.0126    0.0218    0.0287 ^ clk_dsp_root7926/Y (BUFx12f_ASAP7_75t_L)
+        1    4.5996    0.0379    0.0362    0.0649 ^ u_clock_control.u_dsp_controller.u_mode_mux.u_cell/Y (AO22x2_ASAP7_75t_L)
+        4   32.0616    0.0440    0.0351    0.1000 ^ clkbuf_0__010347_/Y (BUFx12f_ASAP7_75t_L)
+        8   23.8805    0.0346    0.0482    0.1482 ^ clkbuf_1_1_0__010347_/Y (BUFx12f_ASAP7_75t_L)
+       21   35.6307    0.0657    0.0601    0.2083 ^ clkbuf_5_16__f__010347_/Y (BUFx8_ASAP7_75t_L)
+        1   25.4016    0.0355    0.0441    0.2523 ^ clkbuf_leaf_332__010347_/Y (BUFx12f_ASAP7_75t_L)
+                       0.0274    0.0035    0.2559 ^ u_sinr_unit.u_energy.u_macro/clk (fakeram7_128x64)
+        2    3.8656    0.0085    0.2398    0.4957 v u_sinr_unit.u_energy.u_macro/rd_out[0] (fakeram7_128x64)
+        3    2.1631    0.0193    0.0360    0.5317 v _068351_/Y (AND2x2_ASAP7_75t_R)
+        3    1.8166    0.0165    0.0291    0.5607 v _068352_/Y (MAJx2_ASAP7_75t_SL)
+        1    0.5323    0.0183    0.0181    0.5788 v _080443_/Y (OA331x1_ASAP7_75t_SL)
+        5    3.7812    0.0217    0.0295    0.6083 v _080446_/Y (OR2x2_ASAP7_75t_SL)
+        3    1.9848    0.0208    0.0273    0.6356 v _080459_/Y (AO21x1_ASAP7_75t_SL)
+        4    2.2144    0.0279    0.0417    0.6773 v _085745_/Y (AO331x1_ASAP7_75t_SL)
+        3    2.3552    0.0289    0.0435    0.7209 v _085759_/Y (AO331x1_ASAP7_75t_SL)
+        7    4.5295    0.0453    0.0526    0.7735 v _085760_/Y (AO331x1_ASAP7_75t_SL)
+        5    3.4524    0.0317    0.0380    0.8115 v _085761_/Y (AO21x1_ASAP7_75t_SL)
+        3    1.9918    0.0241    0.0370    0.8485 v _085839_/Y (AO32x1_ASAP7_75t_SL)
+        1    0.6386    0.0176    0.0504    0.8989 v _085840_/Y (AO32x1_ASAP7_75t_R)
+        3    1.8110    0.0311    0.0226    0.9215 ^ _085841_/Y (INVx1_ASAP7_75t_R)
+        1    0.7827    0.0152    0.0467    0.9682 v _085844_/Y (XOR2x2_ASAP7_75t_R)
+        1    0.9813    0.0219    0.0471    1.0153 v _086358_/Y (AO32x1_ASAP7_75t_R)
+        1    0.5900    0.0184    0.0458    1.0611 v _086359_/Y (AO32x1_ASAP7_75t_R)
+                       0.0184    0.0000    1.0611 v u_sinr_unit.sum[55]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                           1.0611   data arrival time
 
                                  0.8889    0.8889   clock clk_dsp (rise edge)
                                  0.0000    0.8889   clock source latency
-        1    2.4797    0.0194    0.0051    0.8940 ^ clk_dsp (in)
-        7    4.5305    0.0109    0.0187    0.9128 ^ clk_dsp_root7926/Y (BUFx12f_ASAP7_75t_L)
-        1    4.2404    0.0325    0.0303    0.9430 ^ u_clock_control.u_dsp_controller.u_mode_mux.u_cell/Y (AO22x2_ASAP7_75t_L)
-        5   30.6922    0.0424    0.0288    0.9718 ^ clkbuf_0__010347_/Y (BUFx12f_ASAP7_75t_L)
-        7   16.3311    0.0256    0.0417    1.0136 ^ clkbuf_leaf_2__010347_/Y (BUFx12f_ASAP7_75t_L)
-        5   16.4676    0.0249    0.0277    1.0412 ^ clkbuf_3_6_0__010347_/Y (BUFx12f_ASAP7_75t_L)
-       12   19.0015    0.0277    0.0286    1.0698 ^ clkbuf_5_17__f__010347_/Y (BUFx12f_ASAP7_75t_L)
-       15    6.7834    0.0253    0.0316    1.1014 ^ clkbuf_leaf_255__010347_/Y (BUFx4f_ASAP7_75t_L)
-                       0.0253    0.0003    1.1017 ^ u_correlator.g_lane[1].u_lane.product_qq[22]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                -0.0270    1.0747   clock uncertainty
-                                 0.0166    1.0913   clock reconvergence pessimism
-                                -0.0168    1.0746   library setup time
-                                           1.0746   data required time
+        1    2.4780    0.0194    0.0051    0.8940 ^ clk_dsp (in)
+        7    4.5293    0.0109    0.0187    0.9128 ^ clk_dsp_root7926/Y (BUFx12f_ASAP7_75t_L)
+        1    4.0674    0.0314    0.0298    0.9426 ^ u_clock_control.u_dsp_controller.u_mode_mux.u_cell/Y (AO22x2_ASAP7_75t_L)
+        4   29.9330    0.0413    0.0297    0.9723 ^ clkbuf_0__010347_/Y (BUFx12f_ASAP7_75t_L)
+        8   22.2871    0.0332    0.0416    1.0139 ^ clkbuf_1_1_0__010347_/Y (BUFx12f_ASAP7_75t_L)
+       21   30.2208    0.0567    0.0507    1.0646 ^ clkbuf_5_16__f__010347_/Y (BUFx8_ASAP7_75t_L)
+       14    6.7377    0.0264    0.0380    1.1026 ^ clkbuf_leaf_326__010347_/Y (BUFx4f_ASAP7_75t_L)
+                       0.0264    0.0003    1.1029 ^ u_sinr_unit.sum[55]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0270    1.0759   clock uncertainty
+                                 0.0326    1.1084   clock reconvergence pessimism
+                                -0.0172    1.0912   library setup time
+                                           1.0912   data required time
    -------------------------------------------------------------------------------------
-                                           1.0746   data required time
-                                          -1.0442   data arrival time
+                                           1.0912   data required time
+                                          -1.0611   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.0303   slack (MET)
+                                           0.0301   slack (MET)
 
 func, setup, clk_smp
 --------------------
 
 ::
 
-   Startpoint: fe_data[16] (input port clocked by clk_smp)
-   Endpoint: u_placer.tap_data[16]$_DFF_P_
+   Startpoint: fe_data[9] (input port clocked by clk_smp)
+   Endpoint: u_placer.tap_data[9]$_DFF_P_
              (rising edge-triggered flip-flop clocked by clk_smp)
    Path Group: clk_smp
    Path Type: max
@@ -118,54 +108,49 @@ func, setup, clk_smp
                                  0.0000    0.0000   clock clk_smp (rise edge)
                                  0.0000    0.0000   clock source latency
         1    2.6257    0.0199    0.0060    0.0060 ^ clk_smp (in)
-        7    7.5672    0.0149    0.0220    0.0280 ^ clk_smp_root7927/Y (BUFx12f_ASAP7_75t_L)
-        1    5.3981    0.0415    0.0405    0.0685 ^ u_clock_control.u_smp_controller.u_mode_mux.u_cell/Y (AO22x2_ASAP7_75t_L)
-        1   18.1034    0.0277    0.0298    0.0983 ^ clkbuf_0__010346_/Y (BUFx12f_ASAP7_75t_L)
-        3   24.7064    0.0352    0.0507    0.1490 ^ clkbuf_1_0_0__010346_/Y (BUFx12f_ASAP7_75t_L)
-        5   23.5355    0.0337    0.0421    0.1911 ^ clkbuf_2_0_0__010346_/Y (BUFx12f_ASAP7_75t_L)
-        1    2.2874    0.0096    0.0296    0.2206 ^ clkbuf_4_0_0__010346_/Y (BUFx12f_ASAP7_75t_L)
-        8   24.8045    0.0334    0.0273    0.2480 ^ clkbuf_5_0__f__010346_/Y (BUFx12f_ASAP7_75t_L)
-       22   14.9531    0.0230    0.0332    0.2812 ^ clkbuf_leaf_27__010346_/Y (BUFx12f_ASAP7_75t_L)
-                       0.0234    0.0016    0.2829 ^ u_capture_west.write_mask[18]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.6610    0.9439 v input external delay
-        1    0.7477    0.0153    0.0016    0.9455 v fe_data[16] (in)
-        1    3.9203    0.0285    0.0401    0.9855 v port_buffer_fe_data_16_7792/Y (BUFx2_ASAP7_75t_R)
-        1    0.6591    0.0330    0.1102    1.0958 v hold9753/Y (HB4xp67_ASAP7_75t_R)
-        1    0.6631    0.0114    0.0368    1.1326 v hold9754/Y (BUFx2_ASAP7_75t_R)
-        1    0.7763    0.0155    0.0397    1.1723 v hold11347/Y (BUFx4_ASAP7_75t_R)
-                       0.0155    0.0001    1.1724 v u_placer.tap_data[16]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-                                           1.1724   data arrival time
+        7    7.5646    0.0149    0.0220    0.0280 ^ clk_smp_root7927/Y (BUFx12f_ASAP7_75t_L)
+        1    2.3707    0.0240    0.0321    0.0600 ^ u_clock_control.u_smp_controller.u_mode_mux.u_cell/Y (AO22x2_ASAP7_75t_L)
+        1   16.9411    0.0253    0.0245    0.0845 ^ clkbuf_0__010346_/Y (BUFx12f_ASAP7_75t_L)
+        7   42.4664    0.0559    0.0521    0.1366 ^ clkbuf_1_0_0__010346_/Y (BUFx12f_ASAP7_75t_L)
+       14   31.6156    0.0437    0.0584    0.1950 ^ clkbuf_3_0__f__010346_/Y (BUFx12f_ASAP7_75t_L)
+       20   11.2909    0.0266    0.0490    0.2440 ^ clkbuf_leaf_4__010346_/Y (BUFx8_ASAP7_75t_L)
+                       0.0266    0.0007    0.2446 ^ u_placer.cap_wdata[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.6610    0.9056 v input external delay
+        1    0.5363    0.0148    0.0011    0.9068 v fe_data[9] (in)
+        1    3.6494    0.0640    0.0566    0.9634 v port_buffer_fe_data_9_7815/Y (HB1xp67_ASAP7_75t_R)
+        1    0.4322    0.0291    0.1183    1.0817 v hold10099/Y (HB4xp67_ASAP7_75t_R)
+        1    0.5732    0.0161    0.0373    1.1191 v hold15240/Y (HB1xp67_ASAP7_75t_R)
+                       0.0161    0.0000    1.1191 v u_placer.tap_data[9]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           1.1191   data arrival time
 
                                  1.0173    1.0173   clock clk_smp (rise edge)
                                  0.0000    1.0173   clock source latency
         1    2.0935    0.0180    0.0043    1.0216 ^ clk_smp (in)
-        7    6.2011    0.0130    0.0189    1.0405 ^ clk_smp_root7927/Y (BUFx12f_ASAP7_75t_L)
-        1    4.8659    0.0361    0.0334    1.0739 ^ u_clock_control.u_smp_controller.u_mode_mux.u_cell/Y (AO22x2_ASAP7_75t_L)
-        1   17.5712    0.0269    0.0257    1.0996 ^ clkbuf_0__010346_/Y (BUFx12f_ASAP7_75t_L)
-        3   23.1099    0.0333    0.0445    1.1441 ^ clkbuf_1_0_0__010346_/Y (BUFx12f_ASAP7_75t_L)
-        5   21.7247    0.0323    0.0366    1.1807 ^ clkbuf_2_0_0__010346_/Y (BUFx12f_ASAP7_75t_L)
-        1    1.7553    0.0090    0.0256    1.2063 ^ clkbuf_4_0_0__010346_/Y (BUFx12f_ASAP7_75t_L)
-        8   20.8304    0.0293    0.0230    1.2293 ^ clkbuf_5_0__f__010346_/Y (BUFx12f_ASAP7_75t_L)
-       26   10.8750    0.0180    0.0275    1.2568 ^ clkbuf_leaf_30__010346_/Y (BUFx12f_ASAP7_75t_L)
-                       0.0181    0.0008    1.2576 ^ u_placer.tap_data[16]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                -0.0300    1.2276   clock uncertainty
-                                 0.0000    1.2276   clock reconvergence pessimism
-                                -0.0187    1.2089   library setup time
-                                           1.2089   data required time
+        7    6.1986    0.0130    0.0189    1.0405 ^ clk_smp_root7927/Y (BUFx12f_ASAP7_75t_L)
+        1    1.8385    0.0176    0.0256    1.0661 ^ u_clock_control.u_smp_controller.u_mode_mux.u_cell/Y (AO22x2_ASAP7_75t_L)
+        1   16.4090    0.0245    0.0207    1.0868 ^ clkbuf_0__010346_/Y (BUFx12f_ASAP7_75t_L)
+        7   39.7402    0.0526    0.0456    1.1324 ^ clkbuf_1_0_0__010346_/Y (BUFx12f_ASAP7_75t_L)
+       14   28.1612    0.0394    0.0499    1.1823 ^ clkbuf_3_0__f__010346_/Y (BUFx12f_ASAP7_75t_L)
+       20    8.3587    0.0226    0.0414    1.2237 ^ clkbuf_leaf_1__010346_/Y (BUFx8_ASAP7_75t_L)
+                       0.0228    0.0011    1.2248 ^ u_placer.tap_data[9]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0300    1.1948   clock uncertainty
+                                 0.0000    1.1948   clock reconvergence pessimism
+                                -0.0177    1.1771   library setup time
+                                           1.1771   data required time
    -------------------------------------------------------------------------------------
-                                           1.2089   data required time
-                                          -1.1724   data arrival time
+                                           1.1771   data required time
+                                          -1.1191   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.0365   slack (MET)
+                                           0.0580   slack (MET)
 
 func, hold, clk_dsp
 -------------------
 
 ::
 
-   Startpoint: u_sinr_unit.u_result.operand[57]$_DFFE_PP_
+   Startpoint: u_sequencer.g_channel[0].u_prediction.data[86]$_DFFE_PP_
                (rising edge-triggered flip-flop clocked by clk_dsp)
-   Endpoint: u_sinr_unit.u_result.operand[50]$_DFFE_PP_
+   Endpoint: u_sequencer.g_channel[0].u_prediction.data[92]$_DFFE_PP_
              (rising edge-triggered flip-flop clocked by clk_dsp)
    Path Group: clk_dsp
    Path Type: min
@@ -174,36 +159,34 @@ func, hold, clk_dsp
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk_dsp (rise edge)
                                  0.0000    0.0000   clock source latency
-        1    2.9954    0.0101    0.0029    0.0029 ^ clk_dsp (in)
-        7    5.4296    0.0066    0.0105    0.0134 ^ clk_dsp_root7926/Y (BUFx12f_ASAP7_75t_L)
-        1    4.7561    0.0178    0.0167    0.0301 ^ u_clock_control.u_dsp_controller.u_mode_mux.u_cell/Y (AO22x2_ASAP7_75t_L)
-        5   33.2705    0.0222    0.0151    0.0452 ^ clkbuf_0__010347_/Y (BUFx12f_ASAP7_75t_L)
-        2    6.8420    0.0087    0.0309    0.0761 ^ clkbuf_1_1_0__010347_/Y (BUFx12f_ASAP7_75t_L)
-        7   29.4722    0.0208    0.0135    0.0896 ^ clkbuf_3_7_0__010347_/Y (BUFx12f_ASAP7_75t_L)
-       18   24.6016    0.0182    0.0214    0.1110 ^ clkbuf_5_25__f__010347_/Y (BUFx12f_ASAP7_75t_L)
-       14    8.0950    0.0144    0.0193    0.1303 ^ clkbuf_leaf_359__010347_/Y (BUFx4f_ASAP7_75t_L)
-                       0.0145    0.0007    0.1309 ^ u_sinr_unit.u_result.operand[57]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
-        3    2.5205    0.0205    0.0333    0.1643 v u_sinr_unit.u_result.operand[57]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
-                       0.0205    0.0003    0.1646 v u_sinr_unit.u_result.operand[50]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
-                                           0.1646   data arrival time
+        1    2.9937    0.0101    0.0029    0.0029 ^ clk_dsp (in)
+        7    5.4284    0.0066    0.0105    0.0134 ^ clk_dsp_root7926/Y (BUFx12f_ASAP7_75t_L)
+        1    4.5831    0.0172    0.0165    0.0299 ^ u_clock_control.u_dsp_controller.u_mode_mux.u_cell/Y (AO22x2_ASAP7_75t_L)
+        4   31.9956    0.0222    0.0155    0.0454 ^ clkbuf_0__010347_/Y (BUFx12f_ASAP7_75t_L)
+        8   23.5472    0.0180    0.0276    0.0731 ^ clkbuf_1_1_0__010347_/Y (BUFx12f_ASAP7_75t_L)
+       25   37.0169    0.0349    0.0309    0.1039 ^ clkbuf_5_15__f__010347_/Y (BUFx8_ASAP7_75t_L)
+       12    7.4622    0.0142    0.0244    0.1283 ^ clkbuf_leaf_311__010347_/Y (BUFx4f_ASAP7_75t_L)
+                       0.0145    0.0010    0.1293 ^ u_sequencer.g_channel[0].u_prediction.data[86]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+        2    1.2947    0.0142    0.0294    0.1588 v u_sequencer.g_channel[0].u_prediction.data[86]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+                       0.0142    0.0001    0.1589 v u_sequencer.g_channel[0].u_prediction.data[92]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+                                           0.1589   data arrival time
 
                                  0.0000    0.0000   clock clk_dsp (rise edge)
                                  0.0000    0.0000   clock source latency
-        1    3.4673    0.0109    0.0037    0.0037 ^ clk_dsp (in)
-        7    6.7539    0.0075    0.0120    0.0157 ^ clk_dsp_root7926/Y (BUFx12f_ASAP7_75t_L)
-        1    5.2280    0.0204    0.0193    0.0350 ^ u_clock_control.u_dsp_controller.u_mode_mux.u_cell/Y (AO22x2_ASAP7_75t_L)
-        5   35.6302    0.0236    0.0175    0.0526 ^ clkbuf_0__010347_/Y (BUFx12f_ASAP7_75t_L)
-        2    7.7859    0.0094    0.0360    0.0885 ^ clkbuf_1_1_0__010347_/Y (BUFx12f_ASAP7_75t_L)
-        7   32.7757    0.0227    0.0154    0.1040 ^ clkbuf_3_7_0__010347_/Y (BUFx12f_ASAP7_75t_L)
-       18   28.5905    0.0207    0.0253    0.1293 ^ clkbuf_5_25__f__010347_/Y (BUFx12f_ASAP7_75t_L)
-       13    9.2130    0.0164    0.0234    0.1527 ^ clkbuf_leaf_360__010347_/Y (BUFx4f_ASAP7_75t_L)
-                       0.0165    0.0009    0.1536 ^ u_sinr_unit.u_result.operand[50]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.0080    0.1616   clock uncertainty
-                                -0.0183    0.1433   clock reconvergence pessimism
-                                 0.0060    0.1493   library hold time
-                                           0.1493   data required time
+        1    3.4656    0.0109    0.0037    0.0037 ^ clk_dsp (in)
+        7    6.7527    0.0075    0.0120    0.0157 ^ clk_dsp_root7926/Y (BUFx12f_ASAP7_75t_L)
+        1    5.0550    0.0200    0.0192    0.0349 ^ u_clock_control.u_dsp_controller.u_mode_mux.u_cell/Y (AO22x2_ASAP7_75t_L)
+        4   33.8834    0.0234    0.0180    0.0529 ^ clkbuf_0__010347_/Y (BUFx12f_ASAP7_75t_L)
+        8   25.1042    0.0190    0.0317    0.0846 ^ clkbuf_1_1_0__010347_/Y (BUFx12f_ASAP7_75t_L)
+       25   42.5681    0.0396    0.0360    0.1206 ^ clkbuf_5_15__f__010347_/Y (BUFx8_ASAP7_75t_L)
+       12    8.6693    0.0161    0.0291    0.1498 ^ clkbuf_leaf_311__010347_/Y (BUFx4f_ASAP7_75t_L)
+                       0.0164    0.0014    0.1511 ^ u_sequencer.g_channel[0].u_prediction.data[92]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.1591   clock uncertainty
+                                -0.0215    0.1377   clock reconvergence pessimism
+                                 0.0060    0.1437   library hold time
+                                           0.1437   data required time
    -------------------------------------------------------------------------------------
-                                           0.1493   data required time
-                                          -0.1646   data arrival time
+                                           0.1437   data required time
+                                          -0.1589   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.0153   slack (MET)
+                                           0.0152   slack (MET)

@@ -16,14 +16,11 @@ pin order. Run records are in `runs/`.
 
 ## Targets and results
 
-Release 1.0 is signed off. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-commit e84bb2b (tag `v1.0`) rebuilt the block and gave **SIGNOFF PASS**, 31 checks
-passed, in func, shift and capture at SS 0.63 V 100 C, TT and FF with extracted
-parasitics and 5% OCV, with an empty pending list and every figure equal to the one
-recorded in `runs/signoff.csv` (`runs/closure.rst`). The project's own checks passed on
-the same layout. Its flow inputs are those of commit 27f099c, whose recorded run gave the
-same figures. Figures below come from the release run unless the row names another
-source. The memories have typical views
+The whole sign-off run gave **SIGNOFF PASS**, 30 checks passed, on the layout that
+`make gds` built from commit 9220ca6, in func, shift and capture at SS 0.63 V 100 C, TT
+and FF with extracted parasitics and 5% OCV (`runs/closure.rst`, figures in
+`runs/signoff.csv`). The project's own checks passed on the same layout. Figures below
+come from that run unless the row names another source. The memories have typical views
 only, so figures that rest on them (power, IR drop, paths through the macros) are
 estimates.
 
@@ -31,20 +28,20 @@ estimates.
 |---|---|---|
 | standard cells | about 50,000, `LAG_LANES` 6 to 12 | 54,190 after synthesis at six lanes (`runs/lane_count.rst`) |
 | SRAM macros | 20 | 20 |
-| setup, all modes and corners | slack not negative | +30.3 ps worst (clk_dsp, SS) |
-| hold, SS and FF, all modes | slack not negative | +15.3 ps worst (FF) |
+| setup, all modes and corners | slack not negative | +30.1 ps worst (clk_dsp, SS) |
+| hold, SS and FF, all modes | slack not negative | +15.2 ps worst (FF) |
 | uncertainty | 27, 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS |
 | port budgets (tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns) | at mean clock arrival | sign-off `sdc`, `slack`, `clocks` PASS |
 | window strobe latency | at most 4 clk_smp cycles | 3 cycles, asserted on every window in the testbench |
-| clock skew per domain | 80 ps | 37.8 ps worst (clk_smp), `scripts/clock_tree_report.tcl` |
-| insertion from the pin, controller included | 350 ps in every mode | 345.7 ps worst (clk_smp tree, shift, SS) |
-| utilization at the start | 53% | 53.0% at the floorplan, 56.4% at sign-off |
+| clock skew per domain | 80 ps | 31.8 ps worst (clk_dsp, FF), `scripts/clock_tree_report.tcl` |
+| insertion from the pin, controller included | 350 ps in every mode | 333.4 ps worst (clk_dsp tree, shift, SS) |
+| utilization at the start | 53% | 53.0% at the floorplan, 56.3% at sign-off |
 | core shape | near 3:2, long side east-west | 205.2 x 138.2 um, ratio 1.48; die 29,869 um2 (goal at most 29,870) |
 | routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 |
 | SLVT share | at most 35% | 9.7% (`scripts/slvt_share.py`) |
-| static IR drop at SS | 3% per rail | 1.25% VDD (7.9 mV), 0.99% VSS, estimate |
+| static IR drop at SS | 3% per rail | 1.26% VDD (8.0 mV), 0.94% VSS, estimate |
 | throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027 |
-| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 96 captures at SS and FF on the routed netlist, narrowest 48.36% (`runs/clock_acceptance.rst`) |
+| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 96 captures at SS and FF on the routed netlist, narrowest 48.34% (`runs/clock_acceptance.rst`) |
 | sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS |
 
 ## Build and test
@@ -95,7 +92,8 @@ Closed: the specification and review, the full RTL with six lag lanes, the refer
 and the self-checking testbench (twelve runs, 98.9% of lines and 98.7% of branches, 29 of
 30 and 19 of 20 mutants caught), constraints for three modes, the flow from RTL to GDS
 with eight scan chains, clock trees from the controllers, the M1-M9 power grid with a grid
-of its own over each memory and a timing ECO stage after routing, the hand-off views and
+of its own over each memory, clock tree leaves bounded to 24 sinks and a timing ECO stage
+after routing, the hand-off views and
 their check, six planted faults that sign-off sees caught, the whole sign-off run and the
 project's own checks (clock-tree report, SLVT share, scan shift and four-state reset on the
 final netlist, clock-controller testbench on the RTL and on a synthesized netlist of the
@@ -110,8 +108,6 @@ a review or a failing test.
 
 Open:
 
-- The insertion of the clk_smp tree in shift is 345.7 ps, 4.3 ps under the limit, up from
-  335.9 ps before the memory grid; no run has separated the cause (`runs/closure.rst`).
 - DRC ran on the sign-off command's sample of 63 of 315 windows.
 - In plain OpenSTA the shift constraints time neither the clk_dsp and clk_smp trees nor
   the tck_scan port budgets, because that timer passes no clock through a clock gate
