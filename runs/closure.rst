@@ -39,7 +39,7 @@ then every own check.
 
 The own checks all passed on the same layout: four-state reset on the RTL, the synthesized,
 placed and final netlists, scan shift through the eight chains of the final netlist (9,052
-flops), SLVT 9.7%, the clock-controller testbench on the RTL and on a synthesized netlist
+flops), SLVT 9.6%, the clock-controller testbench on the RTL and on a synthesized netlist
 of the controllers, the controller acceptance on the routed netlist at SS and FF (narrowest
 phase 48.34%), the views check and the west-edge pin order. The clock-tree report gives at
 most 333.4 ps of insertion (the clk_dsp tree in shift at SS) and at most 31.8 ps of skew.
@@ -57,7 +57,7 @@ utilization              55.9%            56.4%            56.3%
 wire length              399,003 um       397,732 um       398,209 um
 largest insertion        335.9 ps         345.7 ps         333.4 ps
 largest skew             33.8 ps          37.8 ps          31.8 ps
-SLVT share               12.4%            9.7%             9.7%
+SLVT share               12.4%            9.7%             9.6%
 DRC markers, stock rules 44,352           49,332           49,332
 ======================== ================ ================ ================
 
@@ -116,8 +116,34 @@ clock in each mode. What limits each, and what we would try next:
   held at the ECO stage's 15 ps margin. Next: a higher ECO margin, which costs more delay
   cells (2,773 for 15 ps), or delay on the chain stitches when the chains are made.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 054010f (tag v1.0),
+with an empty build folder and without ``--record``, so the record check compared every
+figure with ``runs/signoff.csv``. It rebuilt synthesis, the layout, the hand-off views and
+every own check, in 33 min 29 s, with an empty pending list.
+
+::
+
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 82 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS auklet_rlm: 31 passed; not applicable: frozen, antenna, levels
+
+Every figure came out equal to the recorded one, for example ``setup_slack_ns 0.030069,
+recorded as 0.030069`` and ``hold_slack_ns 0.015173, recorded as 0.015173``. The finished
+DEF and its SPEF are byte for byte those of the machine's build that the recorded run on
+9220ca6 measured. All own checks passed again on the clean build, with the same figures.
+
+DRC was also run on three more draws of windows on the same layout (``signoff run
+signoff/auklet_rlm.toml --only drc --seed N`` for N = 2, 3 and 4), each again on 63 of the
+315 windows, and each passed with no violation judged. How many distinct windows the four
+draws cover together was not counted.
+
 Not run
 -------
 
 The record runs compared nothing with the record, which only the release runs do. DRC
-covered the command's sample of windows only.
+covered four of the command's samples of windows, not the whole die.

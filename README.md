@@ -16,11 +16,14 @@ pin order. Run records are in `runs/`.
 
 ## Targets and results
 
-The whole sign-off run gave **SIGNOFF PASS**, 30 checks passed, on the layout that
-`make gds` built from commit 9220ca6, in func, shift and capture at SS 0.63 V 100 C, TT
-and FF with extracted parasitics and 5% OCV (`runs/closure.rst`, figures in
-`runs/signoff.csv`). The project's own checks passed on the same layout. Figures below
-come from that run unless the row names another source. The memories have typical views
+Release 1.0 is signed off. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+commit 054010f (tag `v1.0`) rebuilt the block and gave **SIGNOFF PASS**, 31 checks
+passed, in func, shift and capture at SS 0.63 V 100 C, TT and FF with extracted
+parasitics and 5% OCV, with an empty pending list and every figure equal to the one
+recorded in `runs/signoff.csv` (`runs/closure.rst`). The project's own checks passed on
+the same layout. Its flow inputs are those of commit 9220ca6, whose recorded run gave the
+same figures. Figures below come from the release run unless the row names another
+source. The memories have typical views
 only, so figures that rest on them (power, IR drop, paths through the macros) are
 estimates.
 
@@ -38,7 +41,7 @@ estimates.
 | utilization at the start | 53% | 53.0% at the floorplan, 56.3% at sign-off |
 | core shape | near 3:2, long side east-west | 205.2 x 138.2 um, ratio 1.48; die 29,869 um2 (goal at most 29,870) |
 | routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 |
-| SLVT share | at most 35% | 9.7% (`scripts/slvt_share.py`) |
+| SLVT share | at most 35% | 9.6% (`scripts/slvt_share.py`) |
 | static IR drop at SS | 3% per rail | 1.26% VDD (8.0 mV), 0.94% VSS, estimate |
 | throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027 |
 | clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 96 captures at SS and FF on the routed netlist, narrowest 48.34% (`runs/clock_acceptance.rst`) |
@@ -71,7 +74,8 @@ top-level testbench's runs are selected by `+test=NAME`; `tb/README.rst` lists t
 - Synthesis, place and route, the simulator and the equivalence checker: see
   `tools/README.rst` for their versions and which one runs each step.
 - `signoff`, the installed sign-off command, configured in `signoff/`.
-- OpenROAD for layout pictures, with the ASAP7 platform of OpenROAD-flow-scripts.
+- OpenROAD for layout pictures, with the ASAP7 platform of OpenROAD-flow-scripts, and
+  ImageMagick's `convert` to reduce them.
 - KLayout (Python module) for the GDS merge.
 - Verilator, which sign-off uses for its testbench runs.
 - Python 3 for the reference model, the generated tables and the project's own checks.
@@ -108,7 +112,8 @@ a review or a failing test.
 
 Open:
 
-- DRC ran on the sign-off command's sample of 63 of 315 windows.
+- DRC ran on four of the sign-off command's samples of 63 of 315 windows, not on the whole
+  die.
 - In plain OpenSTA the shift constraints time neither the clk_dsp and clk_smp trees nor
   the tck_scan port budgets, because that timer passes no clock through a clock gate
   held open (`doc/integration.rst`, section Deliverables).
