@@ -176,6 +176,86 @@ antenna, the group's buffers stay in use, and later occasions of that group are 
 and reported as such once reports flow again. A report already on offer stays on offer
 through any reset but ``rst_dsp_n``.
 
+Link state
+----------
+
+Each group has a link state, in sync or out of sync, which the block decides from the
+reports of the group's reference cell in the way that radio link monitoring does. Every
+report of the reference cell is one evaluation, and each evaluation falls in one of three
+classes:
+
+=============== =============================================================================
+class           report of the reference cell
+=============== =============================================================================
+out-of-sync     the missed bit is set, or the report is measured with SINR below ``Q_OUT``
+in-sync         measured with SINR at or above ``Q_IN``, and not out-of-sync
+neither         measured with SINR at or above ``Q_OUT`` and below ``Q_IN``
+=============== =============================================================================
+
+The edge and out-of-range bits play no part. A missed occasion whose window was still
+unfinished, or not yet open, when the next boundary passed takes that boundary's
+occasion with it (section Window placement: occasion k + 1 is skipped without a report).
+Its missed report therefore counts as two out-of-sync evaluations, so that every occasion
+after the time base became valid is evaluated once. Boundaries skipped while a new time
+base catches up are not occasions of the link and are not evaluated. Each group keeps a run of consecutive
+out-of-sync evaluations and a run of consecutive in-sync ones, each counting up to 15 and
+holding there. An out-of-sync evaluation adds one to the out-of-sync run and clears the
+in-sync run; an in-sync evaluation does the opposite; a neither evaluation clears both
+runs. A group in sync becomes out of sync at the out-of-sync evaluation after which its
+out-of-sync run is at least ``N_OUT``, and that adds one to the group's count in
+``OUT_OF_SYNC``. A group out of sync becomes in sync at the in-sync evaluation after which
+its in-sync run is at least ``N_IN``. ``STATUS`` bit 6 (group 0) or bit 7 (group 1) is high
+while the group is out of sync.
+
+For example, with ``Q_OUT`` = 0x0300, ``Q_IN`` = 0x0500, ``N_OUT`` = 3 and ``N_IN`` = 2, a
+group in sync whose reference cell reports SINR 0x0200, a missed occasion, 0x0400, 0x0100,
+0x0100, 0x0100 and then 0x0500, 0x0600 has runs broken by the 0x0400 report, is declared
+out of sync at the third 0x0100, and is in sync again at 0x0600.
+
+The evaluation is made when the sequencer writes the report into the block's report
+queue, which holds four reports. It uses the reference cell, thresholds and counts of the
+configuration that the sequencer took when it started the occasion. Missed occasions of a
+group that wait together while reports are stalled are started, reported and evaluated as
+one run, with the configuration taken when the first of them is started. ``STATUS`` and
+``OUT_OF_SYNC`` show an evaluation at the latest 100 ns after its report has been taken at
+the port, and may show it up to four reports earlier. A read that meets an evaluation
+within that time may return the value from before or after it. The cases that a user will
+meet are these.
+
+* After ``rst_dsp_n`` both groups are in sync, with both runs at 0 and both counts in
+  ``OUT_OF_SYNC`` at 0. ``rst_smp_n`` and ``rst_ring_n`` leave the states, runs and counts
+  as they are. ``rst_smp_n`` drops every occasion, measured or missed, that has not yet
+  written its reports into the report queue, and these are not evaluated. Reports already
+  in the queue are delivered, and their evaluations stand. After ``rst_ring_n`` the
+  thresholds and counts return to their reset values (0x0000, 0x0000, 1 and 1), which take
+  effect from the next occasion that the sequencer starts once the configuration has
+  arrived. Within 100 ns after any reset ends, a read of ``STATUS`` or ``OUT_OF_SYNC`` may
+  return the value from before the reset or the new one.
+* A threshold or count written while a group is in a run takes effect from the next
+  occasion that the sequencer starts. The runs are not cleared, so a group whose
+  out-of-sync run is 5 when ``N_OUT`` is lowered to 3 is declared out of sync at its next
+  out-of-sync evaluation, not at the write. ``N_OUT`` or ``N_IN`` written as 0 acts as 1.
+* A change of ``REF_CELL`` takes effect from the next occasion that the sequencer starts.
+  The runs and the state carry over, so a run can be made of reports of both cells.
+* A group whose reference cell is disabled, not valid, or given to the other group by
+  ``CELL_GROUP`` gets no report of it and is not evaluated. Its state and runs hold, so a
+  group whose reference cell is disabled while it is in sync reads in sync until the cell
+  reports again.
+* With ``Q_IN`` below ``Q_OUT``, a SINR below ``Q_OUT`` is out-of-sync even where it is at
+  or above ``Q_IN``, and no evaluation is neither.
+* While ``rpt_ready`` is low, later occasions of a group are missed and reported as such
+  once reports flow again (section Reports), so each of them is an out-of-sync
+  evaluation, and a stall of ``N_OUT`` occasions or more declares the group out of sync.
+  A stall of more than about 255 boundaries can lose missed reports (section Reports).
+  The lost ones always come after the first 255 missed occasions of the stall, which are
+  reported and evaluated, so the group has been declared out of sync before any is lost.
+  The lost occasions are not evaluated. Because the runs hold at 15 and the group is
+  already out of sync, the state and ``OUT_OF_SYNC`` end as they would have without the
+  loss.
+* The sequencer writes at most one report a cycle, so the two groups are never evaluated
+  in the same cycle. Each group has its own state, runs and count, so the order in which
+  the groups are evaluated does not change either result.
+
 Datapath arithmetic
 -------------------
 
@@ -271,17 +351,21 @@ address  name        access reset    fields
 0x07     REF_HI      RW     0x0000   reference sample bits 31:16; a write starts a new time base
 0x08     PERIOD_LO   RW     0x0000   occasion period bits 15:0
 0x09     PERIOD_HI   RW     0x0000   occasion period bits 23:16 in bits 7:0
-0x10     STATUS      RO     0x0000   bit 0 time base valid, bits 2:1 windows open, bits 4:3 buffers in use, bit 5 datapath busy
+0x0A     Q_OUT       RW     0x0000   out-of-sync threshold, SINR Q8.8
+0x0B     Q_IN        RW     0x0000   in-sync threshold, SINR Q8.8
+0x0C     SYNC_COUNT  RW     0x0011   bits 3:0 N_OUT, bits 7:4 N_IN; 0 acts as 1
+0x10     STATUS      RO     0x0000   bit 0 time base valid, bits 2:1 windows open, bits 4:3 buffers in use, bit 5 datapath busy, bits 7:6 group out of sync
 0x11     COUNT0_LO   RO     0x0000   group 0 sample count bits 15:0; the read holds bits 31:16 for COUNT0_HI
 0x12     COUNT0_HI   RO     0x0000   bits 31:16 held by the last COUNT0_LO read
 0x13     REPORTS     RO     0x0000   reports sent, modulo 2^16
+0x14     OUT_OF_SYNC RO     0x0000   out-of-sync declarations modulo 256, group 0 in bits 7:0, group 1 in bits 15:8
 ======== =========== ====== ======== ===================================================
 
-Unlisted addresses and unused bits read 0, and writes to them are ignored. Registers 0x01 to 0x05 act in clk_dsp and
-0x06 to 0x09 in clk_smp, and a write is sent only to the domain that uses it. The ring node sends the whole configuration to a domain after
+Unlisted addresses and unused bits read 0, and writes to them are ignored. Registers 0x01 to 0x05 and 0x0A to 0x0C act
+in clk_dsp and 0x06 to 0x09 in clk_smp, and a write is sent only to the domain that uses it. The ring node sends the whole configuration to a domain after
 each write, after that domain leaves reset, and after its own reset (the reset values). A write made while a transfer is in flight
 is sent in the next transfer, so the domain sees the last value written. Status values are
-at most a few microseconds old.
+at most 100 ns old, and a read within 100 ns of a change may return the old or the new value.
 
 Resets
 ------
@@ -293,11 +377,13 @@ low. A domain leaves reset on the fourth rising edge of its clock after its rese
 of one domain alone does this:
 
 * ``rst_smp_n``: the placer drops its windows and predictions and the time base becomes
-  invalid. The sequencer abandons the occasion it is processing and any occasion whose
-  windows were full; their remaining reports are lost, and the loop filter keeps its
-  state. Every buffer is free afterwards.
+  invalid. The sequencer abandons the occasion it is processing, any occasion whose
+  windows were full and any missed occasion not yet reported; their remaining reports are
+  lost. Reports already in the report queue are delivered. The loop filter and the link
+  states keep their state. Every buffer is free afterwards.
 * ``rst_dsp_n``: the sequencer, correlator and SINR unit restart; ephemeris validity, the
-  loop filter and the report counter clear; the memories keep their contents. The placer
+  loop filter, the link states and the report and out-of-sync counters clear; the memories
+  keep their contents. The placer
   drops its open windows and prediction, gets all buffers back and asks again for a
   prediction. The ring node sends the configuration again.
 * ``rst_ring_n``: the configuration returns to its reset values, so no cell is enabled.

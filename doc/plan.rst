@@ -88,6 +88,29 @@ The formats, the rules for missed and skipped occasions, and every arithmetic st
 given in *Auklet-RLM interface*, sections Window placement, Reports and Datapath
 arithmetic.
 
+Link state
+~~~~~~~~~~
+
+Release 1.1 takes over a decision that the protocol stack used to make from the reports:
+whether each group's link is in sync. Every report of a group's reference cell is one
+evaluation against two SINR thresholds, ``Q_OUT`` and ``Q_IN``, and a missed occasion
+counts as out-of-sync. After ``N_OUT`` consecutive out-of-sync evaluations the group is
+declared out of sync, and after ``N_IN`` consecutive in-sync ones it is in sync again.
+This follows the outline of radio link monitoring in 3GPP TS 38.133, section 8.1, and
+the counts N310 and N311 of TS 38.331, section 5.3.10. The stack keeps the timer T310
+and the declaration of radio link failure.
+
+The decision sits in the sequencer, at the input of the report queue, where every
+report of both groups passes one at a time together with the occasion's configuration.
+That point sees missed and measured reports alike, takes one evaluation a cycle, and
+uses the reference cell and thresholds that the occasion was processed with, so a
+configuration change never splits an occasion. The states reach the ring with the rest
+of ``STATUS``, and the declaration counts have a register of their own. The logic is two
+sets of 4-bit runs, a state bit and an 8-bit count, two 16-bit compares, and the
+configuration and status bits that the ring node carries, a few hundred cells in all.
+The rules and the cases that a user meets are in *Auklet-RLM interface*, section Link
+state.
+
 Units
 -----
 
@@ -303,17 +326,22 @@ Resets. Inside the block that works out as follows.
 reset       in its own domain                        in the other domains
 =========== ======================================== ===========================================
 rst_smp_n   the placer drops windows, predictions    the sequencer aborts the correlator and
-            and the time base, and restarts the      SINR unit and drops the occasion in work
-            sample counts                            and any full one. The ring node resends
-                                                     the configuration after the release
+            and the time base, and restarts the      SINR unit and drops the occasion in work,
+            sample counts                            any full one and any missed one not yet
+                                                     reported. Queued reports, the loop and
+                                                     the link states stay. The ring node
+                                                     resends the configuration after the
+                                                     release
 rst_dsp_n   sequencer, reader, correlator and SINR   the placer drops its open windows and
             unit restart. Ephemeris validity, loop   prediction, frees every buffer and asks
-            corrections and the report counter       for a prediction again. The ring node
-            clear. The memories keep their contents  resends the configuration
+            corrections, link states, and the        for a prediction again. The ring node
+            report and out-of-sync counters clear.   resends the configuration
+            The memories keep their contents
 rst_ring_n  the registers return to their reset      the dsp and smp copies of the
             values                                   configuration are kept until the new one
                                                      arrives. The sequencer takes it at the
-                                                     start of the next occasion
+                                                     start of the next occasion. The link
+                                                     states stay
 =========== ======================================== ===========================================
 
 Minimum length. The specification asks for each reset to be low for at least 100 ns. We
