@@ -51,3 +51,8 @@ SIM_GATES = $(SIM_TOOL) sim -nospecify +define+NETLIST --threads 4 --build-threa
 SIM_TIMED = $(SIM_TOOL) sim --timescale 1ps/1fs --threads 4 --build-threads 4 -sdf $(1):$(2)=$(3)
 # The annotation summary of such a run must match every cell and resolve every net.
 SIM_SDF_APPLIED = grep -qE '^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\);.* INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, 0 unresolved\);.* parse errors 0;'
+# Every timing-check violation of such a run, one tab-separated row each:
+# $(call SIM_TIMING_REPORT,FILE). SIM_TIMING_COUNT LOG prints the number of
+# violations that the run's summary gives, which the report must hold.
+SIM_TIMING_REPORT = -tchk_report $(1)
+SIM_TIMING_COUNT = sed -n 's/^\[tchk\] timing checks .*: \([0-9][0-9]*\) violation(s) on [0-9][0-9]* instance(s)$$/\1/p'
