@@ -132,6 +132,9 @@ include flow/backend.mk
 # hand-off views and their committed copies
 include flow/handoff.mk
 
+# release 1.0 rebuilt, the start of the frozen check
+include flow/release.mk
+
 # the README's picture, of the finished layout
 doc/$(TOP).png: $(FINISH_DIR)/$(TOP).odb flow/picture.tcl
 	rm -f $(FINISH_DIR)/full.png
@@ -217,7 +220,7 @@ ACCEPT_DELAYS_ss := max
 ACCEPT_DELAYS_ff := min
 
 .PHONY: accept-clocks
-accept-clocks: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_DIR)/$(corner)/pass)
+accept-clocks: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_DIR)/$(corner)/pass $(ACCEPT_DIR)/$(corner)/timing_checks.txt)
 
 # Each corner is written in a session of its own, from the one SPEF, since
 # the kit has a single set of extraction rules. Only these sessions run on
@@ -245,19 +248,28 @@ $(ACCEPT_DIR)/%/insertion.svh: $(CLOCK_REPORT_DIR)/clock_tree.rpt
 # The bench's own verdict is taken from its log, because the simulator
 # prints its timing-check summary after the bench has finished.
 $(ACCEPT_DIR)/%/pass: $(ACCEPT_DIR)/%.sdf $(ACCEPT_DIR)/%/insertion.svh $(CHECKS)/cells/flavours.v tb/clock_accept_tb.sv
-	rm -f $@
+	rm -f $@ $(@D)/timing_checks.tsv
 	@for tree in dsp smp; do \
 		net=$$(grep -A6 "u_clock_control\.u_$${tree}_controller\.u_mode_mux\.u_cell " $(FINISH_DIR)/$(TOP).v | sed -n 's/.*\.Y(\([^)]*\)).*/\1/p'); \
 		test -n "$$net" || { echo "FAIL no $$tree clock net leaves u_clock_control in $(FINISH_DIR)/$(TOP).v"; exit 1; }; \
 		echo "$$tree tree leaves u_clock_control on net $$net"; \
 	done
-	$(call SIM_TIMED,$(ACCEPT_DELAYS_$*),clock_accept_tb.dut,$<) +incdir+$(@D) $(GATE_MODELS) $(FINISH_DIR)/$(TOP).v \
-		tb/clock_accept_tb.sv --top clock_accept_tb +corner=$* > $(@D)/sim.log 2>&1 \
+	$(call SIM_TIMED,$(ACCEPT_DELAYS_$*),clock_accept_tb.dut,$<) $(call SIM_TIMING_REPORT,$(@D)/timing_checks.tsv) \
+		+incdir+$(@D) $(GATE_MODELS) $(FINISH_DIR)/$(TOP).v tb/clock_accept_tb.sv --top clock_accept_tb +corner=$* > $(@D)/sim.log 2>&1 \
 		|| { tail -20 $(@D)/sim.log; echo "FAIL clock controllers on the routed netlist at $*"; exit 1; }
 	@$(SIM_SDF_APPLIED) $(@D)/sim.log || { echo "FAIL $< was not annotated whole"; exit 1; }
 	@grep -q '^BENCH PASS' $(@D)/sim.log || { tail -20 $(@D)/sim.log; echo "FAIL clock controllers on the routed netlist at $*"; exit 1; }
 	@grep -E '^(insertion|phases)' $(@D)/sim.log
 	touch $@
+
+# The timing checks report without changing a flop, so the bench cannot see
+# them. Each run's violations are counted by check, cell, unit and phase of
+# the bench for the record.
+$(ACCEPT_DIR)/%/timing_checks.txt: $(ACCEPT_DIR)/%/pass scripts/timing_checks.py
+	python3 scripts/timing_checks.py --report $(@D)/timing_checks.tsv --log $(@D)/sim.log --scope clock_accept_tb.dut \
+		--violations "$$($(SIM_TIMING_COUNT) $(@D)/sim.log)" --corner $* > $@.new
+	mv $@.new $@
+	cat $@
 
 doc/west_pins.rst: $(PLACE_DIR)/$(TOP).odb scripts/pin_order.py
 	python3 scripts/pin_order.py $(PLACE_DIR)/$(TOP).def --output $@
@@ -273,15 +285,15 @@ TEST_STEPS := model-test unit-tests clock-controller clock-controller-gates chec
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
-# the hand-off views, the whole sign-off run on the finished layout, then the
-# project's own checks
+# the hand-off views and the frozen check's start (release 1.0 rebuilt), the
+# whole sign-off run on the finished layout, then the project's own checks
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
 SIGNOFF_OWN_CHECKS := check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
 	check-views check-west-pins
 
-signoff: $(FINISH_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS)
+signoff: $(FINISH_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) $(RELEASE_DIR)/def.pass
 	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	exit $$status

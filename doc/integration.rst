@@ -24,6 +24,8 @@ LEF abstract             ``auklet_rlm.lef``: outline, signal pins on M4 (west, e
                          (north, south), VDD and VSS pins on M9, and obstructions over the whole
                          block on M1 to M8. M9 carries no obstruction, so that the top's straps
                          can land on the pins, and the top must keep its signals off M9 there.
+                         clk_dsp, clk_smp, clk_ring and tck_scan are ``USE CLOCK``, so that the
+                         top routes them as clocks.
 netlists                 ``auklet_rlm.v`` for timing, without fillers, taps and decaps, and
                          ``auklet_rlm_supply.v`` for LVS, with every cell and its VDD and VSS pins
 SPEF                     ``auklet_rlm.spef``. The kit has one set of extraction rules, so the one
@@ -103,6 +105,11 @@ never by hand, and is delivered with the other views as the page *West-edge pin 
 north with its layer and its distance from the block's south-west corner. CI fails
 when the committed page differs from the one that the placed layout gives
 (``make check-west-pins``).
+
+Later releases keep the ports, pin shapes, pin order and outline of release 1.0, so the
+top's floorplan and routing to the block stay valid. From release 1.1 on, sign-off's
+``frozen`` check holds each finished layout to release 1.0's, rebuilt from its commit
+(record *Release 1.0 rebuilt from its commit*).
 
 Clocks and resets
 -----------------

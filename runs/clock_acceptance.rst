@@ -207,21 +207,141 @@ clock-tree report's range for its tree at SS and 2 ps under it at FF, because th
 carries the 5% late derate, and the bench widens the lower end of that range by 15% for
 it.
 
+Timing-check violations
+-----------------------
+
+The simulator's timing checks only report, so a violation never makes a flop unknown and
+the bench cannot see it. ``make accept-clocks`` now has the simulator write every
+violation to ``build/checks/accept/CORNER/timing_checks.tsv`` and counts them by class
+with ``scripts/timing_checks.py``, into ``timing_checks.txt`` beside it. The bench logs a
+``phase`` line as each phase starts (unknown start, reset release, switch to test, shift,
+capture, return to func), and a violation belongs to the last phase that started before
+it. Every violation is a setup or hold check. Nothing is read from the absence of width
+violations: a kit flop given a 13 ps high pulse, against an annotated 40 ps WIDTH limit,
+reported none in a short run of its own. The pulse widths are judged by the bench itself.
+
+The figures below come from ``make accept-clocks`` on the release 1.0 layout (commit
+a7ea780, the same layout as 054010f), which took 2 min 6 s with both SDF files written
+again. The classes were read from ``timing_checks.txt``, and where a class needed more,
+from the report's rows and a short run of the same bench with a monitor on one flop of
+the class.
+
+============================= ============== ============ ==========================================
+class                         SS             FF           where
+============================= ============== ============ ==========================================
+scan enable, first clock edge 1,054 (975     0            SDFHx1 flops of the clk_dsp units, 0.77 to
+                              setup, 79                   0.84 ns after time zero
+                              hold)
+scan enable, return to func   2,319 (2,150   372 (337     SDFHx1 flops of every unit, 0.61 to 1.0 ns
+                              setup, 169     setup, 35    (SS) and 0.14 to 0.18 ns (FF) after
+                              hold), 1,069   hold)        test_mode falls
+                              and 1,250
+handshake data in a capture   127 setup      0            ``u_placer.u_group*.u_prediction_rx`` and
+                                                          ``u_release_rx`` data, in one two-pulse
+                                                          capture (the 7th of the second session)
+synchronizer first stages     4 setup        1 setup      at SS the ``u_sequencer.g_channel[1]``
+                                                          request and acknowledge synchronizers and
+                                                          ``u_placer.u_group1.u_release_rx``; at FF
+                                                          the clk_smp controller's select
+                                                          synchronizer
+scan_en late in a capture     84 setup, 42   0            41 ring-domain flops (``u_ring_node``,
+                              in each                     ``u_clock_control.u_ring_dsp_reset``) and
+                              session                     the clk_smp controller's scan gate, in the
+                                                          10th capture of each session
+total                         3,588 on       373 on 371
+                              3,411
+============================= ============== ============ ==========================================
+
+Scan enable at the first clock edge. The bench starts every net unknown, and scan_en's
+first value (0) reaches the flops' scan enable pins through its buffer tree several hundred
+ps later. The first edge of clk_dsp reaches the registers at 0.82 ns, so about a thousand
+scan enable pins change within its setup or hold window. The monitored flop
+``u_correlator.line_q[15]`` shows it, with SE falling at 771.5 ps and CLK rising at
+821.1 ps. The resets are held and nothing is judged then. At FF no arrival falls in that
+window.
+
+Scan enable at the returns to func. Each session ends with test_mode and scan_en falling
+together and tck_scan stopped. The mode muxes pass the fast clocks at once, while scan_en
+reaches the flops 0.6 to 1.0 ns later at SS, inside a setup or hold window of one of the
+first fast edges. The monitored flop ``u_correlator.g_lane[0].u_lane.result_i[17]`` took
+SE falling at 2438.115 ns and its clock edge at 2438.158 ns, after a whole fast pulse (the
+root rose on a regular edge of clk_dsp, 479 ps after test_mode fell). The bench stops
+watching at the return, and *Auklet-RLM integration notes*, section Test, treat the
+functional state as lost across a test session, so the resets follow. These flops hold data, not the judged
+pulses.
+
+Handshake data in a capture. In two-pulse captures the clk_dsp and clk_smp pulses have no
+fixed phase. In one capture the second clk_dsp pulse launched the sequencer's prediction
+and release data, which reached the placer's receiving registers 15 ps before their second
+clk_smp pulse (the monitored ``u_placer.u_group1.u_prediction_rx.data[68]`` took D at
+3071.249 ns and its clock at 3071.264 ns). This is the asynchronous crossing that the
+handshake protects in func, captured in test, so a pattern that captures across it is not
+repeatable and these registers must be masked. No controller cell is involved.
+
+Synchronizer first stages. Each of these samples a signal of another clock, which is what
+it is for. The FF case lies inside the clk_smp controller: its select synchronizer samples
+the select that tck_scan's falling edge set. Whichever way that stage resolves, the
+pulses start one clk_smp cycle sooner or later and the pulse gate still opens for the
+programmed count, because the count starts from the synchronizer's second stage. It does
+touch the judged path, but neither the count nor a width.
+
+Late scan_en in a capture. In odd captures the bench moves scan_en in the low phase of
+tck_scan, which is outside the test ports' 2.5 ns after a rising edge. In the 10th capture
+of each session it rose 9.36 ns after a rising edge and reached the ring flops and the
+clk_smp controller's scan gate (``u_clock_control.u_smp_controller.u_scan_gate``) a few
+tens of ps before the next one. The ring flops' scan enable then changes at their own edge, which
+can spoil that capture's ring data. The scan gate lies on the judged path, so this class
+does touch it: its latch may take the enable late at that edge. Its output cannot reach
+the tree, because the test mux still selects the capture side, which the count holds low,
+until the next falling edge, and it turns back there while the gated tck_scan is low. The
+first shift pulse after the capture comes one period later with the enable settled. A
+scan_en that keeps to the ports' budget gives none of these.
+
+No class lies on a pulse that the acceptance judges, and two of them lie inside a
+controller, on cells that the judged pulses pass.
+
+Why the record gave 2,465
+-------------------------
+
+The figure of 2,465 violations on 2,168 instances came from the first run, on the layout
+of commit fbbc595, and stayed in this record when the run was repeated on the final
+layout. The bench and the simulator command have not changed since. The layout of commit
+fbbc595 was built again (``make gds`` and ``make clock-report`` in a checkout of that
+commit) and run with the present ``make accept-clocks``, and gave the same figure at SS
+with the insertion of the first run (71.06 ps at the clk_dsp controller):
+
+============================= ============ ============ ============ ============
+class                         fbbc595 SS   a7ea780 SS   fbbc595 FF   a7ea780 FF
+============================= ============ ============ ============ ============
+scan enable, first clock edge 707          1,054        0            0
+after the reset release       1            0            0            0
+scan enable, return to func   935 + 819    1,069 +      195 + 1,328  2 + 370
+                                           1,250
+captures                      3            215          8            1
+total                         2,465 on     3,588 on     1,531 on     373 on 371
+                              2,168        3,411        1,332
+============================= ============ ============ ============ ============
+
+The counts at the first edge and at the returns depend on how scan_en's buffer tree and
+the clock trees of each layout place the scan enable arrivals against the first fast
+edges, so they move with every new layout. The captures of the old layout held the same
+late scan_en case at the clk_dsp controller's scan gate (the 24th capture of each session)
+and one select synchronizer stage at SS, and a crossing capture of 7 violations at FF. At SS
+the crossing capture and the ring flops appear only on the new layout. The final figures
+will be taken again on the layout of release 1.1.
+
 Not checked
 -----------
 
-* Timing checks run in report-only mode, so a violation never makes a flop unknown and
-  metastability is not modelled. The SS run reports 2,465 violations on 2,168 instances: 707
-  in the first 100 ns from unknown state, one at the reset release, 936 and 820 at the two
-  returns to func, and single ones on the first stage of the controllers' select
-  synchronizers, which sample the select of the tck_scan side asynchronously.
+* Timing checks only report, so metastability is not modelled (section Timing-check
+  violations).
 * The change of test_mode itself is not judged. test_mode is static and changes with
   tck_scan stopped, but the fast clocks run on, and the mode mux can cut a fast pulse then.
-  This is where the bursts at the returns to func come from.
 * Phases in func, the ring mux, macro clock pins and registers behind functional clock gates
   are not watched. One register is watched per tree, the latest ungated one on this layout.
 * The source clocks are ideal, with a duty cycle of 50% and no jitter. Crosstalk is not in the
   SDF.
-* 13,219 instances are annotated in part: SDF entries with conditions that the kit's models
-  lack are left out, and their unconditional entries apply. The clock path was checked by the
+* 13,219 instances are annotated in part (12,317 on the release 1.0 layout): SDF entries
+  with conditions that the kit's models lack are left out, and their unconditional entries
+  apply. The clock path was checked by the
   hand sums above.

@@ -180,3 +180,36 @@ where sign-off's comparison of the committed and rebuilt views passed 8 of 8. Th
 carry the insertion given in *Auklet-RLM integration notes*, section Deliverables. The
 west-edge order changed with the new placement, and ``make check-west-pins`` failed on the
 committed page until it was written again from the placed layout, as it should.
+
+Clock pins
+----------
+
+The first abstracts gave every signal pin ``USE SIGNAL``, clk_dsp, clk_smp, clk_ring and
+tck_scan included, so a top router would take them as data. ``flow/handoff/abstract.tcl``
+now marks as clock pins the ports whose nets carry a clock tree in the finished database,
+in its own session before the abstract is written. The database itself is not written
+back, so the finished DEF keeps its ports as release 1.0 had them, which is what the
+frozen check compares. The script stops if it finds no such port.
+
+``make handoff views`` on the layout of commit a7ea780 (the release 1.0 layout) changed
+only those four lines of the LEF, and the seven models and the pin order came out byte
+for byte as before:
+
+::
+
+   clock pins clk_dsp clk_ring clk_smp tck_scan
+   -    USE SIGNAL ;
+   +    USE CLOCK ;
+
+The views check now also requires the LEF's ``USE CLOCK`` pins to be exactly the pins that
+any model marks as a clock (clk_ring is a clock in the func models only). ``make
+check-views`` passed with 0 problems, and failed on a copy of the views whose LEF gave
+clk_ring as ``USE SIGNAL``:
+
+::
+
+   $ make check-views CHECKED_VIEWS=build/scratch/lef_clock_signal
+   clock pins differ: ['clk_dsp', 'clk_ring', 'clk_smp', 'tck_scan'] in the models, ['clk_dsp', 'clk_smp', 'tck_scan'] with USE CLOCK in the LEF
+   check views 1 problems FAIL
+
+The committed ``views/auklet_rlm.lef`` now differs from release 1.0's in these four lines.

@@ -59,7 +59,7 @@ def lef_ports(path, top):
     macro = re.search(rf"^MACRO\s+{top}\s*$(.*?)^END\s+{top}\s*$", text, re.M | re.S)
     if not macro:
         raise ViewError(f"{path} has no macro {top}")
-    signals, supplies = {}, {}
+    signals, supplies, clocks = {}, {}, set()
     for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", macro.group(1), re.M | re.S):
         direction = re.search(r"DIRECTION\s+(\w+)", body)
         use = re.search(r"USE\s+(\w+)", body)
@@ -67,7 +67,9 @@ def lef_ports(path, top):
             raise ViewError(f"{path}: pin {name} has no direction or use")
         target = supplies if use.group(1) in ("POWER", "GROUND") else signals
         add_bit(target, name, direction.group(1).lower(), path)
-    return signals, supplies
+        if use.group(1) == "CLOCK":
+            clocks.add(name)
+    return signals, supplies, clocks
 
 
 def def_ports(path):
@@ -214,7 +216,7 @@ def main():
     try:
         netlist = netlist_ports(f"{views}/{top}.v", top)
         supply_netlist = netlist_ports(f"{views}/{top}_supply.v", top)
-        lef, lef_supplies = lef_ports(f"{views}/{top}.lef", top)
+        lef, lef_supplies, lef_clocks = lef_ports(f"{views}/{top}.lef", top)
         problems += compare_ports("LEF", lef, netlist)
         problems += compare_ports("DEF", def_ports(args.def_file), netlist)
         supplies = {base: value for base, value in supply_netlist.items() if base not in netlist}
@@ -229,9 +231,16 @@ def main():
             problems += compare_ports(os.path.basename(path), liberty_ports(path, pins), netlist)
             if pg_pins != set(lef_supplies):
                 problems.append(f"{os.path.basename(path)}: supply pins {sorted(pg_pins)}")
+        # A pin that is a clock in any mode's model must be a clock pin of
+        # the abstract, so that the top routes it as one.
+        model_clocks = {port for templates, pins in models.values()
+                        for port, body in pins.items() if "clock : true;" in body}
+        if not model_clocks or lef_clocks != model_clocks:
+            problems.append(f"clock pins differ: {sorted(model_clocks)} in the models, "
+                            f"{sorted(lef_clocks)} with USE CLOCK in the LEF")
         bits = sum(len(indices) for direction, indices in netlist.values())
         print(f"netlist: {len(netlist)} ports, {bits} bits, compared with the LEF, the DEF, "
-              f"the LVS netlist and {len(models)} models")
+              f"the LVS netlist and {len(models)} models; clock pins {' '.join(sorted(lef_clocks))}")
     except ViewError as error:
         print(f"check views FAIL: {error}")
         return 1

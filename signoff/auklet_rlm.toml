@@ -97,6 +97,14 @@ from = ["*"]
 to = ["scan_out"]
 reason = "scan_out is sampled by the tester only in shift; in capture the chain ends are not observed"
 
+# Release 1.0, rebuilt from its commit by make release-1.0. The top was
+# placed and routed against its abstract, so a later release that runs the
+# whole flow again on changed RTL must keep its ports, pins and outline.
+[frozen]
+start = "build/release_1_0/src/build/flow/finish/auklet_rlm.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top is built against release 1.0's abstract and the front end against its west-edge pin order; later releases change the RTL and rebuild the layout, so only the ports, pin shapes, pin order and outline are held"
+
 # Hand-off views: the committed abstract and timing models must equal the
 # ones that make handoff writes from the finished layout.
 

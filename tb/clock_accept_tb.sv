@@ -155,6 +155,12 @@ module clock_accept_tb;
         $display("ERROR %0.1f ps: %s", $realtime, what);
     endtask
 
+    // Each phase of the run is logged as it starts, so that the simulator's
+    // timing-check violations can be counted by phase.
+    task automatic phase(input string name);
+        $display("phase %0.1f ps: %s", $realtime, name);
+    endtask
+
     // One phase of a probe against the period of the clock it belongs to. A
     // low phase belongs to the pulse that ends it.
     task automatic measure(input integer index, input reg capture, input reg high, input real width);
@@ -238,6 +244,14 @@ module clock_accept_tb;
             expected_shift++;
     end
 
+    // A capture lasts as long as the bench counts its pulses.
+    always @(posedge select) phase("capture");
+
+    always @(negedge select) begin
+        #(WINDOW_TAIL);
+        phase("shift");
+    end
+
     // One period of tck_scan, in which scan_en takes its next value offset ps
     // after the rising edge.
     task automatic tck_period(input reg next_scan_en, input real offset);
@@ -315,6 +329,7 @@ module clock_accept_tb;
         // enter shift with tck_scan stopped; the selects settle at its first falling edge
         test_mode = 1'b1;
         scan_en = 1'b1;
+        phase("switch to test");
         #(2000.0);
         repeat (2)
             tck_period(1'b1, 0.0);
@@ -324,6 +339,7 @@ module clock_accept_tb;
         end
         clear_phases();
         checking = 1'b1;
+        phase("shift");
 
         // A pause of tck_scan before each capture moves its phase against
         // both fast clocks. scan_en changes within the test ports' 2.5 ns
@@ -361,6 +377,7 @@ module clock_accept_tb;
         // back to func, tck_scan stopped
         test_mode = 1'b0;
         scan_en = 1'b0;
+        phase("return to func");
         #(5000.0);
     endtask
 
@@ -390,8 +407,10 @@ module clock_accept_tb;
         end
 
         // func start with tck_scan stopped, resets held for 100 ns
+        phase("unknown start");
         #(100000.0);
         resets_n = 1'b1;
+        phase("reset release");
         #(20000.0);
         check_insertion();
 

@@ -19,6 +19,22 @@ foreach bterm [$block getBTerms] {
 set supply_layers [lsort -unique $supply_layers]
 puts "supply pins on $supply_layers"
 
+# clock pins
+# A port whose net carries a clock tree is made a clock pin, so that the top
+# routes it as a clock. This is done in this session only, because the
+# finished database keeps its ports as they were released.
+set clock_pins {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] eq "CLOCK"} {
+        $bterm setSigType CLOCK
+        lappend clock_pins [$bterm getName]
+    }
+}
+if {$clock_pins eq {}} {
+    error "no port of $::env(LAYOUT_DB) drives a clock net"
+}
+puts "clock pins [lsort $clock_pins]"
+
 # abstract
 # Every layer in use is blocked over the whole block, which keeps the top's
 # routing out of M1 to M8. The supply pins' own layer is left open, so the

@@ -59,9 +59,12 @@ make gds        # synthesis, floorplan, placement, clock tree, routing, ECO, fin
 make handoff    # the hand-off views of the finished layout, in build/handoff/
 make views      # copies the LEF abstract and the timing models into views/
 make check-views # the views against each other and the block's own timing
-make accept-clocks # the clock controllers on the routed netlist with its SDF at SS and FF
-make signoff    # the hand-off views, the whole sign-off run on the finished layout,
-                # then the project's own checks; SIGNOFF_FLAGS=--release for a release
+make accept-clocks # the clock controllers on the routed netlist with its SDF at SS and FF,
+                # and its timing-check violations counted by class
+make release-1.0 # release 1.0 rebuilt from commit 054010f, the start of the frozen check
+make signoff    # the hand-off views, the rebuilt release 1.0, the whole sign-off run on the
+                # finished layout, then the project's own checks; SIGNOFF_FLAGS=--release
+                # for a release
 make doc/auklet_rlm.png doc/west_pins.rst  # the generated picture and pin order
 ```
 
