@@ -208,6 +208,14 @@ The test sequence at the ports is:
    the next falling edge, and shifting goes on.
 5. To leave test, stop tck_scan low and lower scan_en and test_mode.
 
+In two-pulse captures the clk_dsp and clk_smp pulses have no fixed phase, so data that
+crosses between the two domains through a handshake can be captured on either side of
+its receiving register's pulse. The pattern generator must mask the receiving data
+registers of the handshakes between clk_dsp and clk_smp (``u_placer.u_group*.u_prediction_rx``
+and ``u_release_rx``, ``u_sequencer.g_channel[*].u_event``) in two-pulse captures. One
+acceptance run at SS saw 127 such setup violations (record *Clock controllers on the
+routed netlist*).
+
 test_mode switches the static multiplexers at the tree roots, which is not glitch-free
 while clk_dsp and clk_smp run, so a fast pulse can be cut at either change. The
 functional state is therefore lost across a test session, and the resets must be
