@@ -69,7 +69,8 @@ $(SYNTH_DIR)/$(TOP).v: $(BUILD)/synth.inputs
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) TOP=$(TOP)
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(LIBS)
 
-$(BUILD)/floorplan.inputs: $(SYNTH_DIR)/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl FORCE
+$(BUILD)/floorplan.inputs: $(SYNTH_DIR)/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/release_1_0_pins.tcl flow/spares.tcl \
+		flow/pdn.tcl flow/scan_swap.tcl FORCE
 	$(call sum_inputs)
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(BUILD)/floorplan.inputs
@@ -77,6 +78,13 @@ $(FLOORPLAN_DIR)/$(TOP).odb: $(BUILD)/floorplan.inputs
 	$(LAYOUT_ENV) NETLIST=$(SYNTH_DIR)/$(TOP).v OUT=$(FLOORPLAN_DIR) \
 		$(LAYOUT) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 		|| { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+
+# The pins of release 1.0, which the floorplan places, from that release's
+# finished DEF (a build of commit 054010f), given as RELEASE_DEF.
+.PHONY: release-pins
+release-pins:
+	@test -n "$(RELEASE_DEF)" || { echo "release pins FAIL: give RELEASE_DEF, the finished DEF of release 1.0"; exit 1; }
+	python3 scripts/release_pins.py $(RELEASE_DEF) --release 1.0 --commit 054010f --output flow/release_1_0_pins.tcl
 
 $(BUILD)/place.inputs: $(FLOORPLAN_DIR)/$(TOP).odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl FORCE
 	$(call sum_inputs)

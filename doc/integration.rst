@@ -94,9 +94,10 @@ south        clk_dsp, rst_dsp_n, tck_scan, test_mode,     tck_scan   25% of 10 n
 ============ ============================================ ========== =====================
 
 Delays count from the mean clock arrival at the block's registers. Every output comes
-from a register, and no input reaches an output without one. The exact pin positions
-follow from the placed block, and the floorplan's intent is in *Auklet-RLM
-specification*, section Pins.
+from a register, and no input reaches an output without one. The outline and every pin's
+shape, layer and position are those of release 1.0, and later releases keep them
+(*Auklet-RLM specification*, sections Core size and Pins), so the release 1.0 abstract
+and pin order stay valid.
 
 West-edge pin order. The front end sits across the die, and the top allows no retiming
 flop, so the front end's pins must follow the block's order. The order is written from
@@ -223,3 +224,40 @@ asserted for their minimum length after test_mode falls.
 
 This sequence, with one and with two pulses, is what the controller acceptance on the
 routed netlist drives (record *Clock controllers on the routed netlist*).
+
+Spare cells
+-----------
+
+From release 1.1 on the block carries 48 clusters of spare cells in its base layers for
+metal-only fixes. A cluster has 11 or 12 cells:
+
+================== =========== ==================================================
+cell               count       instance names
+================== =========== ==================================================
+SDFHx1 (LVT)       1           ``spare_<cluster>_flop_0``
+INVx2              2           ``spare_<cluster>_inv_0``, ``_inv_1``
+BUFx4              1           ``spare_<cluster>_buf_0``
+BUFx2              0 or 1      ``spare_<cluster>_buf_1``
+NAND2x1            2           ``spare_<cluster>_nand2_0``, ``_nand2_1``
+NOR2x1             1           ``spare_<cluster>_nor2_0``
+AOI22x1, OAI22x1   1 each      ``spare_<cluster>_aoi22_0``, ``spare_<cluster>_oai22_0``
+XOR2x1             1           ``spare_<cluster>_xor2_0``
+TIELOx1            1           ``spare_<cluster>_tie_0``, driving ``spare_<cluster>_low_0``
+================== =========== ==================================================
+
+A cluster is named by its tile, ``x<column>y<row>``, counted from the south-west corner
+of a grid of 8 x 6 tiles of 25.65 x 23.04 um over the core. Each tile that holds rows has
+one cluster, at the free row site nearest the tile's centre, so the clusters over the
+capture field lie in its channels or beside it. ``spares.rpt`` of the floorplan lists each
+cluster's centre. The rule is that no row site lies more than 20 um, in a straight line,
+from a cluster's centre. On the layout of record *Spare cells, frozen outline and pins*
+the largest distance is 17.9 um, at (103.79, 71.14) um, just east of the capture field.
+
+Every input of a spare, the flop's clock included, is on the cluster's tie net
+``spare_<cluster>_low_0``, and every output is open. To use a spare, a metal fix takes the
+inputs it needs off the tie net, connects them and the output to the logic, and leaves the
+unused inputs on the tie net. A flop used this way also needs its clock from the nearest
+leaf of its domain's tree and its scan input and enable on a chain, or it stays out of
+scan. The spares and their tie nets are marked don't touch, so no step of the flow
+resizes, buffers or moves them. They add 66.1 um2 to the block (0.2 points of
+utilization), and their leakage is in the block's power.

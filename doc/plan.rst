@@ -560,6 +560,14 @@ gives the resulting ratio. Below 1.4, that is below 6,843 um2 of cells, the capt
 is rearranged (for example as two stacks of two macros per column) rather than the
 utilization changed.
 
+Release 1.0's netlist has 8,067 um2 of scan-mapped cells, which gave a core of 205.20 x
+138.24 um inside a 2.16 um margin and a die of 209.52 x 142.56 um (29,869.2 um2). The chip's top level holds release 1.0's abstract, so from release 1.1 on
+the outline is no longer sized from the netlist. These figures stand in the flow's
+settings, the floorplan check misses any core or die that differs from them, and the
+floorplan reports the utilization that the synthesized netlist gives in that core,
+counted as above, with the spare cells' area apart. For release 1.0's netlist that is
+53.0%, and 53.2% with the spare cells.
+
 Arrangement
 ~~~~~~~~~~~
 
@@ -626,6 +634,60 @@ south  22    clk_dsp at the middle, tck_scan between the controllers, rst_dsp_n,
 
 Scan pins 0 to 5 lie east of clk_dsp, where their chains run, and pins 6 (clk_smp) and 7
 (clk_ring) west of it. VDD and VSS are on M9.
+
+From release 1.1 on, every signal pin keeps exactly the shape, layer and place that it has
+in release 1.0, so the top's abstract and the front end's pin order stay valid. The pins
+are written as fixed pins from release 1.0's finished layout, and the pin placer no longer
+runs. The floorplan stops if a clock pin lies more than 0.5 um from where its tree starts
+(the controllers' fences and the ring's multiplexer), and the floorplan check compares
+every placed pin with release 1.0's.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 on the block carries spare gates in its base layers, so that a fault
+found after the chip has taped out can be mended by a change of metal and via masks alone.
+They stand in clusters, each with the cells that a fix in this logic would most likely
+need:
+
+================== ======================= ===========================================
+cell               in a cluster            for
+================== ======================= ===========================================
+SDFHx1 (LVT)       1                       a lost pipeline stage or state bit, of the
+                                           chains' kind
+INVx2              2                       polarity
+BUFx4, BUFx2       1 each (BUFx2 in some)  drive on a long or heavy net, delay for hold
+NAND2x1            2                       an enable or gating term (AND with INVx2)
+NOR2x1             1                       an OR term
+AOI22x1, OAI22x1   1 each                  a 2:1 select, an and-or change
+XOR2x1             1                       a compare, a conditional inversion
+TIELOx1            1 for each 24 inputs    holds every input low
+================== ======================= ===========================================
+
+The count is 1% of the synthesized netlist's standard cells, so it follows the netlist: 542
+of 54,190 cells and 66.1 um2 for release 1.0's netlist. The cells are dealt evenly to the
+clusters, so each has 11 or 12, and the clusters with the most free row length in their
+tile get the twelfth. A cluster takes the kinds in the order of the table, so every
+cluster has one of each kind before any kind comes twice.
+
+Places. The core is divided into a grid of tiles at most 27 um on a side (8 x 6 tiles of
+25.65 x 23.04 um), and each tile that holds free row sites gets one cluster, at the free
+site nearest the tile's centre. Free sites leave out the macros and their halos, the
+blocked strip above the capture field, the controllers' fences and the taps. A tile over
+the capture field therefore puts its cluster into a channel or beside the field, which
+gives 48 clusters. Every row site must lie within 20 um, in a straight line, of a
+cluster's centre, and the floorplan stops otherwise. A route along the tracks can be up to
+1.4 times that distance.
+
+Every input of a cluster, the flop's clock, data, scan input and scan enable included, is
+on the cluster's tie-low cell, and every output is open. The flop is on no clock tree and
+no scan chain. The timer lists its clock pin as unclocked, and both the flow's constraint
+check and sign-off accept a clock pin that a tie cell holds. The spares are placed and
+fixed in the floorplan, before global placement, so the placer and legalizer work around
+them rather than pushing placed cells aside, and they and their tie nets are marked don't
+touch, so no repair resizes, buffers or moves them. A don't-touch flop on a clock net would
+stop the tree builder, but ours have their clock tied. The spares are ordinary cells of the
+layout, so power, IR drop and the placed utilization count them.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

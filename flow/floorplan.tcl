@@ -1,4 +1,4 @@
-# Floorplan: core size, macros, pins, controllers, taps, power grid and scan flops
+# Floorplan: outline, macros, controllers, pins, taps, spare cells, power grid and scan flops
 
 source flow/setup.tcl
 set out $::env(OUT)
@@ -8,32 +8,31 @@ set dbu [$block getDbUnitsPerMicron]
 
 check_constraints
 
-# core size
-# Flops are counted as the scan flop that replaces them, so the core keeps
-# its utilization after the swap.
+# core and utilization
+# The outline is release 1.0's. Flops are counted as the scan flop that
+# replaces them, so the utilization is the one that the netlist gives after
+# the swap.
 set scan_master [$db findMaster $scan_cell]
 set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
+set netlist_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[string match DFF* [$master getName]]} {
+        continue
+    }
+    incr netlist_cells
+    if {[string match DFF* [$master getName]]} {
         set cell_area [expr {$cell_area + $scan_area}]
         incr flops
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {max($least_core_height, sqrt($core_area / $widest_ratio))}]
-set row_step 2.16
-set core_height [expr {ceil($core_height / $row_step) * $row_step}]
-set column_step 0.432
-set core_width [expr {ceil($core_area / $core_height / $column_step) * $column_step}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
@@ -46,12 +45,13 @@ set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
+set core_area [expr {$core_width * $core_height}]
 set sizing [open $out/sizing.rpt w]
-puts $sizing [format "cell area after scan mapping  %10.1f um2 (%d flops as %s)" $cell_area $flops $scan_cell]
+puts $sizing [format "cell area after scan mapping  %10.1f um2 (%d cells, %d flops as %s)" $cell_area $netlist_cells $flops $scan_cell]
 puts $sizing [format "macro area                    %10.1f um2" $macro_area]
-puts $sizing [format "core                          %10.2f x %.2f um, ratio %.2f" $core_width $core_height [expr {$core_width / $core_height}]]
-puts $sizing [format "die                           %10.2f x %.2f um" $die_width $die_height]
-puts $sizing [format "utilization                   %10.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $sizing [format "core                          %10.2f x %.2f um, ratio %.2f, release 1.0's" $core_width $core_height [expr {$core_width / $core_height}]]
+puts $sizing [format "die                           %10.2f x %.2f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+puts $sizing [format "utilization of the netlist    %10.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 close $sizing
 
 # macros
@@ -182,25 +182,36 @@ set ring_middle [expr {($ring_left + $ring_right) / 2}]
 fence ring_mux u_clock_control.u_ring_mux [expr {$ring_middle - 1.08}] [expr {$core_top - 1.08}] 2.16 1.08
 
 # pins
-place_pin -pin_name clk_smp -layer M4 -location [list 0 [expr {$core_bottom + 1.0}]] -force_to_die_boundary
-place_pin -pin_name clk_dsp -layer M5 -location [list $middle 0] -force_to_die_boundary
-place_pin -pin_name tck_scan -layer M5 -location [list [expr {($smp_controller_x + $dsp_controller_x) / 2}] 0] -force_to_die_boundary
-place_pin -pin_name clk_ring -layer M5 -location [list $ring_middle $die_height] -force_to_die_boundary
+# Every signal pin takes release 1.0's shape, and no pin is left to the pin
+# placer.
+source $released_pins
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+        error "port [$bterm getName] has no pin in $released_pins"
+    }
+}
 
-set west_middle [expr {$die_height / 2}]
-set_io_pin_constraint -pin_names [get_ports {fe_valid fe_stream[*] fe_data[*] win_strobe[*]}] \
-    -region left:[expr {$west_middle - 12}]-[expr {$west_middle + 12}]
-set_io_pin_constraint -pin_names [get_ports rst_smp_n] -region left:[expr {$core_bottom + 2}]-[expr {$core_bottom + 8}]
-set_io_pin_constraint -pin_names [get_ports {eph_* rpt_*}] -region right:*
-set_io_pin_constraint -pin_names [get_ports {ring_* rst_ring_n}] -region top:$ring_left-$ring_right
-set_io_pin_constraint -pin_names [get_ports {test_mode scan_en test_pulses scan_in[*] scan_out[*] rst_dsp_n}] \
-    -region bottom:[expr {$dsp_controller_x + $controller_box}]-[expr {$east_x - $macro_halo}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+# The clock pins must still stand where their trees start, beside the
+# controllers' fences and the ring mux.
+set clock_pins [list \
+    clk_smp 0 [expr {$core_bottom + 1.0}] \
+    clk_dsp $middle 0 \
+    tck_scan [expr {($smp_controller_x + $dsp_controller_x) / 2}] 0 \
+    clk_ring $ring_middle $die_height]
+foreach {pin x y} $clock_pins {
+    lassign [[$block findBTerm $pin] getFirstPinLocation] found pin_x pin_y
+    set offset [expr {hypot($pin_x / double($dbu) - $x, $pin_y / double($dbu) - $y)}]
+    if {$offset > 0.5} {
+        error [format "%s is %.2f um from where its tree starts, (%.2f, %.2f)" $pin $offset $x $y]
+    }
+}
 
 # taps
 # Rows are cut around the macros' halos; pieces too short for a tap drop out.
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/spares.tcl
 
 # The swap replaces instances, so the constraints that name them are dropped
 # for the rest of this session; placement reads the constraints again.

@@ -89,9 +89,11 @@ foreach {clock count} $chain_counts {
 }
 close $report
 
+# Spare flops have their clock tied low, so no clock finds them and they
+# stay off the chains.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }

@@ -12,10 +12,15 @@ set signal_layers M2-M7
 set clock_layers M5-M7
 
 # floorplan
+# The outline and pins are held at release 1.0's, because the top holds that
+# release's abstract. The core was sized then at 53% utilization.
+set core_width 205.2
+set core_height 138.24
+set core_margin 2.16
+set released_pins flow/release_1_0_pins.tcl
 set utilization 0.53
 set least_core_height 136.4
 set widest_ratio 1.5
-set core_margin 2.16
 set west_strip 25.0
 set channel_width 20.0
 set macro_halo 2.0
@@ -24,6 +29,34 @@ set field_to_replicas 12.0
 set east_to_macros 20.0
 set controller_box 6.48
 set tap_distance 25.0
+
+# spare cells
+# The mix covers the metal fixes that this logic would need: a flop of the
+# chains' kind for a missed pipeline stage, inverters and buffers for
+# polarity and drive, NAND2 and NOR2 for a gating term, AOI22 and OAI22 for a
+# select or and-or change, and XOR2 for a compare. A cluster takes the kinds
+# in this order, so every cluster has each of them before any comes twice.
+# One tie cell holds at most 24 inputs, the placement's fanout limit. The
+# grid's tiles are at most 27 um on a side, and a cluster stands in each tile
+# that holds rows, so that no row site lies farther than 20 um from one.
+set spare_share 0.01
+set spare_pitch 27.0
+set spare_reach 20.0
+set spare_tie {tie TIELOx1_ASAP7_75t_R}
+set spare_tie_loads 24
+set spare_mix {
+    flop SDFHx1_ASAP7_75t_L
+    inv INVx2_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    nor2 NOR2x1_ASAP7_75t_R
+    aoi22 AOI22x1_ASAP7_75t_R
+    oai22 OAI22x1_ASAP7_75t_R
+    xor2 XOR2x1_ASAP7_75t_R
+    buf BUFx4_ASAP7_75t_R
+    inv INVx2_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    buf BUFx2_ASAP7_75t_R
+}
 
 # power grid
 set rail_width 0.018

@@ -44,6 +44,50 @@ foreach mode {func shift capture} {
 }
 set_mode func
 
+# Whether a pin's net is driven by a tie cell.
+proc tied {pin_name} {
+    set block [ord::get_db_block]
+    set cut [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}
+
+# The spare flops have their clock pin on a tie cell, and the timer lists
+# such a pin as unclocked. Those pins are taken out of the list, as sign-off
+# takes them, and every other one stays.
+proc without_tied_clocks {gaps} {
+    set blocks {}
+    foreach line [split $gaps \n] {
+        if {[string match Warning:* $line] || [llength $blocks] == 0} {
+            lappend blocks [list $line]
+        } else {
+            lset blocks end [linsert [lindex $blocks end] end $line]
+        }
+    }
+    set kept {}
+    foreach lines $blocks {
+        if {![string match {*unclocked register*} [lindex $lines 0]]} {
+            lappend kept {*}$lines
+            continue
+        }
+        set pins [lsearch -all -inline -not -exact [lmap line [lrange $lines 1 end] {
+            expr {[string trim $line] eq "" || [tied [string trim $line]] ? "" : $line}
+        }] ""]
+        if {[llength $pins]} {
+            lappend kept [lindex $lines 0] {*}$pins
+        }
+    }
+    join $kept \n
+}
+
 # Every mode must stay fully constrained: no unclocked register, port
 # without a delay or endpoint without a check.
 proc check_constraints {} {
@@ -52,6 +96,7 @@ proc check_constraints {} {
         with_output_to_variable gaps {
             check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks
         }
+        set gaps [without_tied_clocks $gaps]
         if {[string match *Warning* $gaps]} {
             puts $gaps
             error "the $mode constraints leave paths untimed"

@@ -25,27 +25,41 @@ proc plain {name} {
 
 # core and utilization
 set core [$block getCoreArea]
-set core_width [um [$core dx]]
-set core_height [um [$core dy]]
+set die [$block getDieArea]
+set placed_width [um [$core dx]]
+set placed_height [um [$core dy]]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set placed_utilization [expr {$used / ($core_width * $core_height)}]
-puts [format "core %.2f x %.2f um, ratio %.2f, utilization %.1f %%" $core_width $core_height \
-    [expr {$core_width / $core_height}] [expr {100 * $placed_utilization}]]
+set placed_utilization [expr {$used / ($placed_width * $placed_height)}]
+puts [format "core %.2f x %.2f um, ratio %.2f, utilization %.1f %%" $placed_width $placed_height \
+    [expr {$placed_width / $placed_height}] [expr {100 * $placed_utilization}]]
 if {$utilization != 0.53} {
     miss "the flow sizes the core at $utilization, not 0.53"
 }
 if {$placed_utilization > $utilization + 0.10} {
     miss [format "placed utilization %.1f %% is more than 10 points over the floorplan's" [expr {100 * $placed_utilization}]]
 }
-if {$core_height < $least_core_height} {
-    miss "core height $core_height um is under $least_core_height um"
+if {$placed_height < $least_core_height} {
+    miss "core height $placed_height um is under $least_core_height um"
 }
-if {$core_width < $core_height || $core_width / $core_height > $widest_ratio + 0.01} {
-    miss "core ratio [expr {$core_width / $core_height}] is outside 1 to $widest_ratio"
+if {$placed_width < $placed_height || $placed_width / $placed_height > $widest_ratio + 0.01} {
+    miss "core ratio [expr {$placed_width / $placed_height}] is outside 1 to $widest_ratio"
+}
+
+# outline: release 1.0's, which the top holds
+set margin_dbu [expr {round($core_margin * $dbu)}]
+set released_core [list $margin_dbu $margin_dbu [expr {$margin_dbu + round($core_width * $dbu)}] \
+    [expr {$margin_dbu + round($core_height * $dbu)}]]
+set released_die [list 0 0 [expr {round(($core_width + 2 * $core_margin) * $dbu)}] \
+    [expr {round(($core_height + 2 * $core_margin) * $dbu)}]]
+foreach {name box released} [list core $core $released_core die $die $released_die] {
+    set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$found ne $released} {
+        miss "the $name is ([join [lmap value $found {um $value}] {, }]) um, not release 1.0's ([join [lmap value $released {um $value}] {, }])"
+    }
 }
 
 # macros: orientation, halo, and the places of the floorplan
@@ -160,7 +174,6 @@ foreach inst [$block getInsts] {
 }
 
 # pins: edges and layers
-set die [$block getDieArea]
 proc edge_of {bterm} {
     set box [$bterm getBBox]
     set die [[ord::get_db_block] getDieArea]
@@ -197,6 +210,41 @@ foreach bterm [$block getBTerms] {
     }
     if {$side ne [edge_of $bterm]} { miss "pin $name is on the [edge_of $bterm] edge, not the $side edge" }
 }
+# pins: release 1.0's shapes, as the floorplan's pin file gives them
+set released [open $released_pins]
+set placed_pins 0
+foreach line [split [read $released] \n] {
+    if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} $line \
+        -> name layer x y width height]} {
+        continue
+    }
+    incr placed_pins
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        miss "released pin $name is not a port"
+        continue
+    }
+    set wanted [list $layer [expr {round(($x - $width / 2) * $dbu)}] [expr {round(($y - $height / 2) * $dbu)}] \
+        [expr {round(($x + $width / 2) * $dbu)}] [expr {round(($y + $height / 2) * $dbu)}]]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$shapes ne [list $wanted]} {
+        miss "pin $name is [join $shapes {, }], not release 1.0's $wanted"
+    }
+}
+close $released
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_pins }
+}
+if {$placed_pins == 0 || $placed_pins != $signal_pins} {
+    miss "$released_pins places $placed_pins pins, and the block has $signal_pins signal pins"
+}
+
 set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 lassign [[$block findBTerm clk_dsp] getFirstPinLocation] ok x y
@@ -281,7 +329,7 @@ proc reaches_port {net name} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 set on_chains 0
 set lengths {}
@@ -298,6 +346,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         if {$next eq ""} { break }
         incr length
         set last $next
+        if {[string match spare_* [$next getName]]} { miss "chain $chain passes the spare flop [$next getName]" }
         dict set roots [clock_root [$next findITerm CLK]] 1
         set net [[$next findITerm QN] getNet]
         if {$length > $scan_flops} { miss "chain $chain loops"; break }

@@ -196,7 +196,9 @@ def main():
     except (OSError, ChainError) as error:
         print(f"scan shift FAIL: {error}")
         return 1
-    scan_flops = sum(1 for name in netlist.masters if netlist.is_scan_flop(name))
+    # Spare flops have their clock tied low and belong on no chain.
+    spares = {name for name in netlist.masters if netlist.is_scan_flop(name) and name.startswith("spare_")}
+    scan_flops = sum(1 for name in netlist.masters if netlist.is_scan_flop(name)) - len(spares)
     for chain in range(CHAINS):
         try:
             flops, inversions = trace(netlist, chain)
@@ -204,6 +206,7 @@ def main():
             problems.append(str(error))
             continue
         lengths[chain] = len(flops)
+        problems += [f"chain {chain} passes the spare flop {flop}" for flop in flops if flop in spares]
         if report is not None and report.get(chain) != len(flops):
             problems.append(f"chain {chain} has {len(flops)} flops, the stitch report {report.get(chain)}")
         plusargs += [f"+latency{chain}={latency(netlist, flops)}", f"+invert{chain}={(len(flops) + inversions) % 2}"]
