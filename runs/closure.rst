@@ -119,7 +119,7 @@ clock in each mode. What limits each, and what we would try next:
 Release run
 -----------
 
-``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 054010f (tag v1.0),
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 054010f,
 with an empty build folder and without ``--record``, so the record check compared every
 figure with ``runs/signoff.csv``. It rebuilt synthesis, the layout, the hand-off views and
 every own check, in 33 min 29 s, with an empty pending list.

@@ -14,7 +14,7 @@ How the start is built
 ``flow/release.mk`` exports commit 054010f with ``git archive`` into
 ``build/release_1_0/src``, gives it a build folder of its own, and runs that checkout's
 ``make gds`` there, as from a clean clone. The release is named by its commit, because
-the tag ``v1.0`` does not travel with the delivered repository. The variables of the
+tags do not travel with the delivered repository. The variables of the
 calling make are kept out of the inner one, so a THREADS given on the command line cannot
 change the rebuilt layout, and 1.0's Makefile keeps its own 8 threads. The time taken goes
 to ``build/release_1_0/elapsed.txt``.
