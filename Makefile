@@ -299,12 +299,18 @@ test: $(TEST_STEPS)
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
 SIGNOFF_OWN_CHECKS := check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
-	check-views check-west-pins
+	check-views check-west-pins power-split
 
 signoff: $(FINISH_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) $(RELEASE_DIR)/def.pass
 	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	exit $$status
+
+# The workload power of the last whole run by part: the memories' typical
+# Liberty, the specification's allowance for them, and the standard cells.
+.PHONY: power-split
+power-split:
+	python3 scripts/power_split.py --report build/signoff/$(TOP)/report.json --def $(FINISH_DIR)/$(TOP).def
 
 clean:
 	rm -rf $(BUILD)
