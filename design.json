@@ -17,6 +17,7 @@
     "rtl/handshake_rx.v",
     "rtl/handshake_tx.v",
     "rtl/lag_lane.v",
+    "rtl/link_state.v",
     "rtl/loop_filter.v",
     "rtl/nco.v",
     "rtl/peak_search.v",

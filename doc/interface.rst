@@ -208,9 +208,10 @@ its in-sync run is at least ``N_IN``. ``STATUS`` bit 6 (group 0) or bit 7 (group
 while the group is out of sync.
 
 For example, with ``Q_OUT`` = 0x0300, ``Q_IN`` = 0x0500, ``N_OUT`` = 3 and ``N_IN`` = 2, a
-group in sync whose reference cell reports SINR 0x0200, a missed occasion, 0x0400, 0x0100,
-0x0100, 0x0100 and then 0x0500, 0x0600 has runs broken by the 0x0400 report, is declared
-out of sync at the third 0x0100, and is in sync again at 0x0600.
+group in sync whose reference cell reports SINR 0x0200, a missed occasion (with no
+occasion skipped after it), 0x0400, 0x0100, 0x0100, 0x0100 and then 0x0500, 0x0600 has
+runs broken by the 0x0400 report, is declared out of sync at the third 0x0100, and is in
+sync again at 0x0600.
 
 The evaluation is made when the sequencer writes the report into the block's report
 queue, which holds four reports. It uses the reference cell, thresholds and counts of the
@@ -230,7 +231,7 @@ meet are these.
   thresholds and counts return to their reset values (0x0000, 0x0000, 1 and 1), which take
   effect from the next occasion that the sequencer starts once the configuration has
   arrived. Within 100 ns after any reset ends, a read of ``STATUS`` or ``OUT_OF_SYNC`` may
-  return the value from before the reset or the new one.
+  return the value from before the reset, 0, or the current value.
 * A threshold or count written while a group is in a run takes effect from the next
   occasion that the sequencer starts. The runs are not cleared, so a group whose
   out-of-sync run is 5 when ``N_OUT`` is lowered to 3 is declared out of sync at its next

@@ -20,7 +20,8 @@ u_capture_east     capture_channel         macros of streams 4 to 7 (group 1)
 u_window_reader    window_reader           read addressing and the second read multiplexer stage
 u_correlator       correlator              pass control, derotator, lag lanes, replica memories
 u_sinr_unit        sinr_unit               squarer, energy memory, peak, noise, divider
-u_sequencer        sequencer               east-port loader, ephemeris memory, scheduling, loop filter, reports
+u_sequencer        sequencer               east-port loader, ephemeris memory, scheduling, loop filter, reports,
+                                           link state (``u_link_state``)
 ================== ======================= ===============================================
 
 Inside a capture channel the macros are ``u_ram[0].u_wrapper.u_macro`` to
@@ -91,6 +92,10 @@ cfg_kp              4     dsp   LOOP_GAIN bits 3:0
 cfg_ki              6     dsp   LOOP_GAIN bits 9:4
 cfg_loop_en         1     dsp   LOOP_GAIN bit 15
 cfg_thresh          16    dsp   LOOP_THRESH
+cfg_q_out           16    dsp   Q_OUT
+cfg_q_in            16    dsp   Q_IN
+cfg_n_out           4     dsp   SYNC_COUNT bits 3:0
+cfg_n_in            4     dsp   SYNC_COUNT bits 7:4
 cfg_ref             32    smp   REF_HI, REF_LO
 cfg_period          24    smp   PERIOD
 cfg_ref_written     1     smp   REF_HI was written since the ring node's reset
@@ -100,7 +105,8 @@ cfg_smp_update      1     smp   one cycle when the smp copy has just been loaded
 
 Status inputs: ``status_smp`` (35 bits, smp: bit 34 time base valid, bits 33:32 windows
 open, bits 31:0 group 0 sample count), ``status_smp_busy`` (2, smp: buffers in use),
-``status_dsp`` (17, dsp: bit 16 busy, bits 15:0 reports sent).
+``status_dsp`` (35, dsp: bits 34:27 and 26:19 the out-of-sync declarations of groups 1 and
+0, bits 18:17 groups 1 and 0 out of sync, bit 16 busy, bits 15:0 reports sent).
 
 placer
 ------
@@ -133,8 +139,11 @@ evt_ack      2     acknowledge toggles from the sequencer
 
 Kinds: 0 NEED (the placer wants a prediction for this occasion), 1 FULL (the group's four
 windows of this occasion are full, offset is the window offset; it now wants the next
-occasion), 2 MISSED (this occasion was missed; it now wants the next). A FULL or MISSED is
-never lost; a NEED may be replaced by a later NEED before it is sent.
+occasion), 2 MISSED (this occasion was missed; it now wants the next). A MISSED has offset
+bit 23 set when its window was still waiting to open or still filling as the next boundary
+passed, so that the next occasion is skipped without a message of its own, and all other
+offset bits clear. A FULL or MISSED is never lost; a NEED may be replaced by a later NEED
+before it is sent.
 
 Messages from the sequencer: ``pred_req`` (2), ``pred_data`` (186: 93 bits per group,
 occasion 92:85, delay 84:32, rate 31:0), ``pred_ack`` (2); ``rel_req`` (2), ``rel_data``
@@ -188,6 +197,39 @@ sequencer
 ---------
 
 Clock ``dsp_clk``, resets ``dsp_rst_n``, ``dsp_smp_rst_n``. East and report ports as at
-the top. Configuration ``cfg_*`` of the dsp domain, ``status_dsp``. The message channels
-to the placer, the correlator's command and replica write ports, ``abort`` to the
-correlator and SINR unit, and the SINR unit's results.
+the top. Configuration ``cfg_*`` of the dsp domain, the thresholds and counts included,
+and ``status_dsp`` (35 bits, as listed for the ring node). The message channels to the
+placer, the correlator's command and replica write ports, ``abort`` to the correlator and
+SINR unit, and the SINR unit's results.
+
+The sequencer takes the reference cell, ``cfg_q_out``, ``cfg_q_in``, ``cfg_n_out`` and
+``cfg_n_in`` with the rest of an occasion's configuration when it starts the occasion,
+and holds them until the occasion's last report has been evaluated.
+
+link_state
+----------
+
+Inside the sequencer, clock ``clk`` (``dsp_clk``) and reset ``rst_n`` (``dsp_rst_n``
+alone, so a clk_smp reset keeps the states). It sees every report written into the report
+queue and evaluates those of the occasion's reference cell.
+
+============ ===== === ==============================================================
+port         width dir meaning
+============ ===== === ==============================================================
+push         1     in  a report is written into the queue
+push_data    64    in  the report
+push_twice   1     in  the report is the missed one of a run's last occasion, and the
+                       MISSED that ended the run had bit 23 set: two evaluations
+ref_cell     3     in  the occasion's reference cell
+q_out        16    in  the occasion's Q_OUT
+q_in         16    in  the occasion's Q_IN
+n_out        4     in  the occasion's N_OUT
+n_in         4     in  the occasion's N_IN
+out_of_sync  2     out bit g high while group g is out of sync
+declarations 16    out out-of-sync declarations, group 0 in bits 7:0, modulo 256
+============ ===== === ==============================================================
+
+A report's evaluation shows in ``out_of_sync`` from the third cycle after the one in which
+``push`` is high, and in ``declarations`` from the fourth. The configuration inputs are
+read in the cycle after the push, which is at least two cycles before the sequencer can
+start another occasion.

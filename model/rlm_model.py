@@ -3,9 +3,11 @@
 The functions below follow the datapath arithmetic of the interface page on Python
 integers. Run replays a testbench script: it places windows cycle by cycle, measures each
 group of full windows and lists the reports in port order. It has no clk_dsp timing, so it
-refuses a script whose outcome would depend on it.
+refuses a script whose outcome would depend on it. The link state of each group follows
+from those reports.
 """
 
+import collections
 import math
 
 LAGS = 128
@@ -188,6 +190,65 @@ def header_count(field):
     return field % 256
 
 
+# Link state
+
+RUN_LIMIT = 15
+
+LinkState = collections.namedtuple("LinkState", "out_of_sync out_run in_run declarations")
+LINK_RESET = LinkState(False, 0, 0, 0)
+
+
+def link_class(report, q_out, q_in):
+    missed = (report >> 51) & 1
+    sinr = (report >> 32) & 0xFFFF
+    if missed or sinr < q_out:
+        return "out"
+    if sinr >= q_in:
+        return "in"
+    return "neither"
+
+
+def run_reaches(run, count):
+    # A count written as 0 acts as 1.
+    return run >= max(count, 1)
+
+
+def link_step(state, report, q_out, q_in, n_out, n_in, evaluations=1):
+    out_of_sync, out_run, in_run, declarations = state
+    kind = link_class(report, q_out, q_in)
+    for _ in range(evaluations):
+        if kind == "out":
+            out_run = min(out_run + 1, RUN_LIMIT)
+            in_run = 0
+            if not out_of_sync and run_reaches(out_run, n_out):
+                out_of_sync = True
+                declarations = (declarations + 1) & 0xFF
+        elif kind == "in":
+            in_run = min(in_run + 1, RUN_LIMIT)
+            out_run = 0
+            if out_of_sync and run_reaches(in_run, n_in):
+                out_of_sync = False
+        else:
+            out_run = 0
+            in_run = 0
+    return LinkState(out_of_sync, out_run, in_run, declarations)
+
+
+def link_states(reports, reference, q_out, q_in, n_out, n_in, twice=(), state=LINK_RESET):
+    """The link state after each of a group's reports, taken in port order.
+
+    Only reports of the reference cell are evaluated. twice holds the indices of the
+    missed reports whose occasion took the next boundary's occasion with it, which count
+    as two out-of-sync evaluations.
+    """
+    states = []
+    for index, report in enumerate(reports):
+        if (report >> 60) & 7 == reference:
+            state = link_step(state, report, q_out, q_in, n_out, n_in, 2 if index in twice else 1)
+        states.append(state)
+    return states
+
+
 # Ports
 
 def pack_report(group, cell, occasion, missed=False, edge=False, out_of_range=False,
@@ -217,7 +278,8 @@ def replica_samples(memory, cell):
 # Occasion-level model
 
 RING_RESET = {0x01: 0x0000, 0x02: 0x00F0, 0x03: 0x0040, 0x04: 0x0000, 0x05: 0x0000,
-              0x06: 0x0000, 0x07: 0x0000, 0x08: 0x0000, 0x09: 0x0000}
+              0x06: 0x0000, 0x07: 0x0000, 0x08: 0x0000, 0x09: 0x0000,
+              0x0A: 0x0000, 0x0B: 0x0000, 0x0C: 0x0011}
 
 
 class ScenarioError(Exception):
@@ -242,6 +304,7 @@ class Group:
         self.windows = None
         self.delay_correction = 0
         self.rate_correction = 0
+        self.link = LINK_RESET
         self.latest_end = 0
         self.latest_blocked = False
 
@@ -264,6 +327,7 @@ class Run:
         self.reports = []
         self.openings = []
         self.cells_measured = 0
+        self.link_trace = []
         self.log = []
 
     # configuration
@@ -288,6 +352,17 @@ class Run:
     def reference_valid(self, group):
         reference = self.reference_cell(group)
         return bool((self.registers[0x01] >> reference) & 1) and self.ephemeris_valid[reference]
+
+    def link_configuration(self):
+        count = self.registers[0x0C]
+        return self.registers[0x0A], self.registers[0x0B], count & 0xF, (count >> 4) & 0xF
+
+    def status_link(self):
+        """STATUS bits 7:6, each high while its group is out of sync."""
+        return sum(int(group.link.out_of_sync) << (6 + group.index) for group in self.groups)
+
+    def out_of_sync_register(self):
+        return self.groups[0].link.declarations | (self.groups[1].link.declarations << 8)
 
     # commands whose length the model does not know
 
@@ -399,7 +474,7 @@ class Run:
 
         if group.state in ("seeking", "collecting"):
             self.log.append("group %d occasion %d missed: windows not full" % (group.index, group.occasion))
-            self.missed(group, group.occasion)
+            self.missed(group, group.occasion, skipped=True)
             group.state = "idle"
             group.windows = None
             # The placer asks for the next occasion only now, so it holds no prediction for this one.
@@ -443,17 +518,25 @@ class Run:
         group.state = "collecting"
         self.openings.append((group.index, group.occasion, offset, group.sample))
 
-    def queue(self, group, reports):
+    def queue(self, group, reports, skipped=False):
+        # The configuration is the one held when the reports are queued, which equals the one
+        # the sequencer takes at the start of the occasion in every script that Run accepts.
+        reference = self.reference_cell(group.index)
+        configuration = self.link_configuration()
+        for report in reports:
+            if (report >> 60) & 7 == reference:
+                group.link = link_step(group.link, report, *configuration, evaluations=2 if skipped else 1)
+            self.link_trace.append((group.index, group.link))
         self.reports.extend(reports)
         group.latest_end = len(self.reports)
         group.latest_blocked = not self.ready
 
-    def missed(self, group, occasion):
+    def missed(self, group, occasion, skipped=False):
         # Without a valid reference cell the prediction could not have been made, so nothing is reported.
         if not self.reference_valid(group.index):
             return
         self.queue(group, [pack_report(group.index, cell, occasion, missed=True)
-                           for cell in self.group_cells(group.index)])
+                           for cell in self.group_cells(group.index)], skipped)
 
     def full(self, group):
         group.state = "idle"

@@ -8,6 +8,7 @@ import subprocess
 import sys
 import tempfile
 import unittest
+from unittest import mock
 
 # Keep the bytecode cache out of the source tree.
 sys.dont_write_bytecode = True
@@ -194,6 +195,105 @@ class LagMasking(unittest.TestCase):
                 self.assertEqual(wrong[4:], self.reference[4:])
 
 
+# Link state. Reports are of cell 0, the reference cell, unless said otherwise; a number is
+# a measured report with that SINR and None a missed report.
+
+def link_reports(values, cell=0):
+    return [model.pack_report(0, cell, k, missed=True) if v is None
+            else model.pack_report(0, cell, k, measured=True, sinr=v) for k, v in enumerate(values)]
+
+
+def link(out_of_sync, out_run, in_run, declarations):
+    return model.LinkState(out_of_sync, out_run, in_run, declarations)
+
+
+LOST = link(True, 0, 0, 1)
+THRESHOLDS = {"q_out": 0x0300, "q_in": 0x0500}
+
+# Each entry is (name, reports, arguments of link_states, expected), where expected maps
+# report indices to the state after that report, worked out by hand from the interface.
+LINK_EXAMPLES = [
+    ("SINR exactly Q_OUT is not out-of-sync", [0x0300], dict(THRESHOLDS, n_out=1, n_in=1),
+     {0: link(False, 0, 0, 0)}),
+    ("SINR Q_OUT - 1 is out-of-sync", [0x02FF], dict(THRESHOLDS, n_out=1, n_in=1),
+     {0: link(True, 1, 0, 1)}),
+    ("SINR exactly Q_IN is in-sync", [0x0500], dict(THRESHOLDS, n_out=1, n_in=1, state=LOST),
+     {0: link(False, 0, 1, 1)}),
+    ("SINR Q_IN - 1 is neither", [0x04FF], dict(THRESHOLDS, n_out=1, n_in=1, state=LOST),
+     {0: link(True, 0, 0, 1)}),
+    ("N_OUT 15: fifteen in a row", [None] * 15, dict(THRESHOLDS, n_out=15, n_in=1),
+     {13: link(False, 14, 0, 0), 14: link(True, 15, 0, 1)}),
+    ("N_OUT 15: fourteen, one neither, fourteen", [None] * 14 + [0x0400] + [None] * 14,
+     dict(THRESHOLDS, n_out=15, n_in=1), {14: link(False, 0, 0, 0), 28: link(False, 14, 0, 0)}),
+    ("N_OUT 15: fourteen, one in-sync, fourteen", [None] * 14 + [0x0600] + [None] * 14,
+     dict(THRESHOLDS, n_out=15, n_in=1), {14: link(False, 0, 1, 0), 28: link(False, 14, 0, 0)}),
+    ("N_IN 15: fifteen in a row", [0x0600] * 15, dict(THRESHOLDS, n_out=1, n_in=15, state=LOST),
+     {13: link(True, 0, 14, 1), 14: link(False, 0, 15, 1)}),
+    ("N_IN 15: fourteen, one out-of-sync, fourteen", [0x0600] * 14 + [0x0100] + [0x0600] * 14,
+     dict(THRESHOLDS, n_out=1, n_in=15, state=LOST), {14: link(True, 1, 0, 1), 28: link(True, 0, 14, 1)}),
+    ("a run broken by one evaluation", [None, 0x0100, 0x0400, None, 0x0200, 0x0100],
+     dict(THRESHOLDS, n_out=3, n_in=1), {4: link(False, 2, 0, 0), 5: link(True, 3, 0, 1)}),
+    ("Q_IN below Q_OUT", [0x0400, 0x04FF, 0x0500], dict(q_out=0x0500, q_in=0x0300, n_out=2, n_in=1),
+     {0: link(False, 1, 0, 0), 1: link(True, 2, 0, 1), 2: link(False, 0, 1, 1)}),
+    ("N_OUT and N_IN written as 0", [None, 0x0600], dict(THRESHOLDS, n_out=0, n_in=0),
+     {0: link(True, 1, 0, 1), 1: link(False, 0, 1, 1)}),
+    ("runs hold at 15", [None] * 20 + [0x0600] * 20, dict(THRESHOLDS, n_out=15, n_in=15),
+     {19: link(True, 15, 0, 1), 39: link(False, 0, 15, 1)}),
+    ("declarations count modulo 256", [None, 0x0600] * 256, dict(THRESHOLDS, n_out=1, n_in=1),
+     {508: link(True, 1, 0, 255), 510: link(True, 1, 0, 0), 511: link(False, 0, 1, 0)}),
+    ("other cells are not evaluated", [None, 0x0100], dict(THRESHOLDS, n_out=1, n_in=1, reference=1),
+     {1: link(False, 0, 0, 0)}),
+    ("a skipped occasion counts twice", [None, None], dict(THRESHOLDS, n_out=2, n_in=1, twice={0}),
+     {0: link(True, 2, 0, 1), 1: link(True, 3, 0, 1)}),
+    ("a skipped occasion declares once", [None], dict(THRESHOLDS, n_out=1, n_in=1, twice={0}),
+     {0: link(True, 2, 0, 1)}),
+    ("a skipped occasion holds at 15", [None], dict(THRESHOLDS, n_out=15, n_in=1, twice={0},
+                                                    state=link(False, 14, 0, 0)),
+     {0: link(True, 15, 0, 1)}),
+    # the example of the interface's section Link state
+    ("interface example", [0x0200, None, 0x0400, 0x0100, 0x0100, 0x0100, 0x0500, 0x0600],
+     dict(THRESHOLDS, n_out=3, n_in=2),
+     {1: link(False, 2, 0, 0), 2: link(False, 0, 0, 0), 4: link(False, 2, 0, 0), 5: link(True, 3, 0, 1),
+      6: link(True, 0, 1, 1), 7: link(False, 0, 2, 1)}),
+    ("interface example with a skipped occasion", [0x0200, None, 0x0400], dict(THRESHOLDS, n_out=3, n_in=2, twice={1}),
+     {1: link(True, 3, 0, 1), 2: link(True, 0, 0, 1)}),
+]
+
+
+def check_link_examples(examples):
+    misses = []
+    for name, values, arguments, expected in examples:
+        arguments = dict(arguments)
+        reference = arguments.pop("reference", 0)
+        states = model.link_states(link_reports(values), reference, **arguments)
+        got = {index: states[index] for index in expected}
+        if got != expected:
+            misses.append(name)
+    return misses
+
+
+class LinkState(unittest.TestCase):
+    def test_examples(self):
+        self.assertEqual(check_link_examples(LINK_EXAMPLES), [])
+
+    def test_strict_in_sync_compare_is_caught(self):
+        # A copy of the class rule that takes SINR above Q_IN, not at or above it
+        def strict_class(report, q_out, q_in):
+            sinr = (report >> 32) & 0xFFFF
+            if (report >> 51) & 1 or sinr < q_out:
+                return "out"
+            return "in" if sinr > q_in else "neither"
+        with mock.patch.object(model, "link_class", strict_class):
+            self.assertEqual(check_link_examples(LINK_EXAMPLES), ["SINR exactly Q_IN is in-sync", "interface example"])
+
+    def test_strict_count_compare_is_caught(self):
+        with mock.patch.object(model, "run_reaches", lambda run, count: run > max(count, 1)):
+            misses = check_link_examples(LINK_EXAMPLES)
+        self.assertIn("N_OUT 15: fifteen in a row", misses)
+        self.assertIn("interface example", misses)
+        self.assertNotIn("SINR exactly Q_OUT is not out-of-sync", misses)
+
+
 def ring_setup(run, reference_sample, period):
     for address, data in [(0x01, 0x01), (0x06, reference_sample), (0x08, period), (0x07, 0)]:
         run.ring_write(address, data)
@@ -264,6 +364,22 @@ class Placement(unittest.TestCase):
                 run.idle(model.SETTLE_CYCLES)
                 run.tap(900, 0, 0x01, [])
                 self.assertEqual(run.reports, reports)
+
+    def test_missed_link_evaluations(self):
+        # An unfinished window at boundary 1 takes occasion 1 with it, so its missed report
+        # counts twice: N_OUT = 2 declares, N_OUT = 3 does not.
+        for count, expected in [(0x12, link(True, 2, 0, 1)), (0x13, link(False, 2, 0, 0))]:
+            with self.subTest(count=count):
+                run = model.Run()
+                ring_setup(run, 10, 1024)
+                run.ring_write(0x0C, count)
+                load_cell0(run, q21_11(100.5), 0)
+                run.tap(1100, 0, 0x01, [])
+                self.assertEqual(run.reports, [model.pack_report(0, 0, 0, missed=True)])
+                self.assertEqual(run.groups[0].link, expected)
+                self.assertEqual(run.link_trace, [(0, expected)])
+                self.assertEqual((run.status_link(), run.out_of_sync_register()),
+                                 (0x40, 0x0001) if expected.out_of_sync else (0x00, 0x0000))
 
     def test_header_count_above_256(self):
         run = model.Run()

@@ -91,6 +91,10 @@ module auklet_rlm #(
     wire [5:0]  cfg_ki;
     wire        cfg_loop_en;
     wire [15:0] cfg_thresh;
+    wire [15:0] cfg_q_out;
+    wire [15:0] cfg_q_in;
+    wire [3:0]  cfg_n_out;
+    wire [3:0]  cfg_n_in;
     wire [31:0] cfg_ref;
     wire [23:0] cfg_period;
     wire        cfg_ref_written;
@@ -98,7 +102,7 @@ module auklet_rlm #(
     wire        cfg_smp_update;
     wire [34:0] status_smp;
     wire [1:0]  status_smp_busy;
-    wire [16:0] status_dsp;
+    wire [34:0] status_dsp;
 
     ring_node u_ring_node (
         .ring_clk        (ring_clk),
@@ -123,6 +127,10 @@ module auklet_rlm #(
         .cfg_ki          (cfg_ki),
         .cfg_loop_en     (cfg_loop_en),
         .cfg_thresh      (cfg_thresh),
+        .cfg_q_out       (cfg_q_out),
+        .cfg_q_in        (cfg_q_in),
+        .cfg_n_out       (cfg_n_out),
+        .cfg_n_in        (cfg_n_in),
         .cfg_ref         (cfg_ref),
         .cfg_period      (cfg_period),
         .cfg_ref_written (cfg_ref_written),
@@ -353,6 +361,10 @@ module auklet_rlm #(
         .cfg_ki           (cfg_ki),
         .cfg_loop_en      (cfg_loop_en),
         .cfg_thresh       (cfg_thresh),
+        .cfg_q_out        (cfg_q_out),
+        .cfg_q_in         (cfg_q_in),
+        .cfg_n_out        (cfg_n_out),
+        .cfg_n_in         (cfg_n_in),
         .status_dsp       (status_dsp),
         .evt_req          (evt_req),
         .evt_data         (evt_data),

@@ -27,6 +27,10 @@ module ring_node (
     output wire [5:0]  cfg_ki,
     output wire        cfg_loop_en,
     output wire [15:0] cfg_thresh,
+    output wire [15:0] cfg_q_out,
+    output wire [15:0] cfg_q_in,
+    output wire [3:0]  cfg_n_out,
+    output wire [3:0]  cfg_n_in,
     output wire [31:0] cfg_ref,
     output wire [23:0] cfg_period,
     output wire        cfg_ref_written,
@@ -34,7 +38,7 @@ module ring_node (
     output wire        cfg_smp_update,
     input  wire [34:0] status_smp,
     input  wire [1:0]  status_smp_busy,
-    input  wire [16:0] status_dsp
+    input  wire [34:0] status_dsp
 );
 
     localparam [5:0] NODE          = 6'h2A;
@@ -121,6 +125,10 @@ module ring_node (
     wire [5:0]  ki;
     wire        loop_en;
     wire [15:0] thresh;
+    wire [15:0] q_out;
+    wire [15:0] q_in;
+    wire [3:0]  n_out;
+    wire [3:0]  n_in;
     wire [31:0] ref_sample;
     wire [23:0] period;
     wire [3:0]  ref_epoch;
@@ -128,7 +136,7 @@ module ring_node (
     wire        dsp_written;
     wire        smp_written;
     wire [36:0] smp_status_copy;
-    wire [16:0] dsp_status_copy;
+    wire [34:0] dsp_status_copy;
 
     ring_registers u_registers (
         .clk             (ring_clk),
@@ -148,6 +156,10 @@ module ring_node (
         .ki              (ki),
         .loop_en         (loop_en),
         .thresh          (thresh),
+        .q_out           (q_out),
+        .q_in            (q_in),
+        .n_out           (n_out),
+        .n_in            (n_in),
         .ref_sample      (ref_sample),
         .period          (period),
         .ref_epoch       (ref_epoch),
@@ -159,14 +171,16 @@ module ring_node (
 
     // Each configuration crosses as its difference from the reset values, so a
     // receiving copy cleared by its handshake reset shows the reset configuration.
-    localparam [48:0] DSP_DEFAULT = {8'h00, 8'hF0, 3'd0, 3'd4, 4'd0, 6'd0, 1'b0, 16'h0000};
+    localparam [88:0] DSP_DEFAULT = {8'h00, 8'hF0, 3'd0, 3'd4, 4'd0, 6'd0, 1'b0, 16'h0000,
+                                     16'h0000, 16'h0000, 4'd1, 4'd1};
 
-    wire [48:0] dsp_config;
-    wire [48:0] dsp_copy;
+    wire [88:0] dsp_config;
+    wire [88:0] dsp_copy;
     wire [60:0] smp_config;
     wire [60:0] smp_copy;
 
-    assign dsp_config = {cell_en, cell_group, ref_cell0, ref_cell1, kp, ki, loop_en, thresh} ^ DSP_DEFAULT;
+    assign dsp_config = {cell_en, cell_group, ref_cell0, ref_cell1, kp, ki, loop_en, thresh,
+                         q_out, q_in, n_out, n_in} ^ DSP_DEFAULT;
     assign smp_config = {ref_sample, period, ref_epoch, ref_written};
 
     // configuration to clk_dsp
@@ -175,7 +189,7 @@ module ring_node (
     reg         dsp_pending;
     wire        dsp_idle;
     wire        dsp_req;
-    wire [48:0] dsp_held;
+    wire [88:0] dsp_held;
     wire        dsp_ack;
 
     assign ring_dsp_link_rst_n = ring_rst_n & ring_dsp_rst_n;
@@ -193,7 +207,7 @@ module ring_node (
     end
 
     handshake_tx #(
-        .WIDTH (49)
+        .WIDTH (89)
     ) u_dsp_config_tx (
         .clk       (ring_clk),
         .rst_n     (ring_dsp_link_rst_n),
@@ -206,7 +220,7 @@ module ring_node (
     );
 
     handshake_rx #(
-        .WIDTH (49)
+        .WIDTH (89)
     ) u_dsp_config_rx (
         .clk        (dsp_clk),
         .rst_n      (dsp_link_rst_n),
@@ -217,7 +231,8 @@ module ring_node (
         .ack        (dsp_ack)
     );
 
-    assign {cfg_cell_en, cfg_cell_group, cfg_ref_cell0, cfg_ref_cell1, cfg_kp, cfg_ki, cfg_loop_en, cfg_thresh} = dsp_copy ^ DSP_DEFAULT;
+    assign {cfg_cell_en, cfg_cell_group, cfg_ref_cell0, cfg_ref_cell1, cfg_kp, cfg_ki, cfg_loop_en, cfg_thresh,
+            cfg_q_out, cfg_q_in, cfg_n_out, cfg_n_in} = dsp_copy ^ DSP_DEFAULT;
 
     // configuration to clk_smp
     wire        ring_smp_link_rst_n;
@@ -317,13 +332,13 @@ module ring_node (
         .ack        (smp_status_ack)
     );
 
-    // status from clk_dsp
+    // status from clk_dsp, resent the same way
     wire        dsp_status_req;
-    wire [16:0] dsp_status_held;
+    wire [34:0] dsp_status_held;
     wire        dsp_status_ack;
 
     handshake_tx #(
-        .WIDTH (17)
+        .WIDTH (35)
     ) u_dsp_status_tx (
         .clk       (dsp_clk),
         .rst_n     (dsp_link_rst_n),
@@ -336,7 +351,7 @@ module ring_node (
     );
 
     handshake_rx #(
-        .WIDTH (17)
+        .WIDTH (35)
     ) u_dsp_status_rx (
         .clk        (ring_clk),
         .rst_n      (ring_dsp_link_rst_n),

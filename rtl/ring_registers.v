@@ -17,13 +17,17 @@ module ring_registers (
     output reg  [5:0]  ki,
     output reg         loop_en,
     output reg  [15:0] thresh,
+    output reg  [15:0] q_out,
+    output reg  [15:0] q_in,
+    output reg  [3:0]  n_out,
+    output reg  [3:0]  n_in,
     output reg  [31:0] ref_sample,
     output reg  [23:0] period,
     output reg  [3:0]  ref_epoch,
     output reg         ref_written,
     input  wire [34:0] status_smp,
     input  wire [1:0]  status_smp_busy,
-    input  wire [16:0] status_dsp
+    input  wire [34:0] status_dsp
 );
 
     localparam [7:0] ID          = 8'h00;
@@ -36,16 +40,21 @@ module ring_registers (
     localparam [7:0] REF_HI      = 8'h07;
     localparam [7:0] PERIOD_LO   = 8'h08;
     localparam [7:0] PERIOD_HI   = 8'h09;
+    localparam [7:0] Q_OUT       = 8'h0A;
+    localparam [7:0] Q_IN        = 8'h0B;
+    localparam [7:0] SYNC_COUNT  = 8'h0C;
     localparam [7:0] STATUS      = 8'h10;
     localparam [7:0] COUNT0_LO   = 8'h11;
     localparam [7:0] COUNT0_HI   = 8'h12;
     localparam [7:0] REPORTS     = 8'h13;
+    localparam [7:0] OUT_OF_SYNC = 8'h14;
 
     localparam [15:0] BLOCK_ID = 16'hA7C1;
 
     reg [15:0] count_high;
 
-    assign dsp_written = write && (address >= CELL_EN) && (address <= LOOP_THRESH);
+    assign dsp_written = write && (((address >= CELL_EN) && (address <= LOOP_THRESH))
+                                || ((address >= Q_OUT) && (address <= SYNC_COUNT)));
     assign smp_written = write && (address >= REF_LO) && (address <= PERIOD_HI);
 
     // writes
@@ -59,6 +68,10 @@ module ring_registers (
             ki          <= 6'd0;
             loop_en     <= 1'b0;
             thresh      <= 16'h0000;
+            q_out       <= 16'h0000;
+            q_in        <= 16'h0000;
+            n_out       <= 4'd1;
+            n_in        <= 4'd1;
             ref_sample  <= 32'h0000_0000;
             period      <= 24'h00_0000;
             ref_epoch   <= 4'd0;
@@ -97,6 +110,16 @@ module ring_registers (
                 PERIOD_HI: begin
                     period[23:16] <= write_data[7:0];
                 end
+                Q_OUT: begin
+                    q_out <= write_data;
+                end
+                Q_IN: begin
+                    q_in <= write_data;
+                end
+                SYNC_COUNT: begin
+                    n_out <= write_data[3:0];
+                    n_in  <= write_data[7:4];
+                end
                 default: begin
                 end
             endcase
@@ -124,10 +147,14 @@ module ring_registers (
             REF_HI:      read_data = ref_sample[31:16];
             PERIOD_LO:   read_data = period[15:0];
             PERIOD_HI:   read_data = {8'h00, period[23:16]};
-            STATUS:      read_data = {10'd0, status_dsp[16], status_smp_busy, status_smp[33:32], status_smp[34]};
+            Q_OUT:       read_data = q_out;
+            Q_IN:        read_data = q_in;
+            SYNC_COUNT:  read_data = {8'h00, n_in, n_out};
+            STATUS:      read_data = {8'd0, status_dsp[18:17], status_dsp[16], status_smp_busy, status_smp[33:32], status_smp[34]};
             COUNT0_LO:   read_data = status_smp[15:0];
             COUNT0_HI:   read_data = count_high;
             REPORTS:     read_data = status_dsp[15:0];
+            OUT_OF_SYNC: read_data = status_dsp[34:19];
             default:     read_data = 16'h0000;
         endcase
     end

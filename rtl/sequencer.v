@@ -2,8 +2,9 @@
 // and takes the placer's window events in the order they arrive. For each full
 // occasion it runs the group's enabled cells, in rising order, through the
 // correlator with four antenna commands back to back, turns the SINR unit's
-// results into reports, updates the loop filter from the reference cell, and
-// sends the release and the next prediction back to the placer.
+// results into reports, judges each group's link from the reference cell's
+// reports, updates the loop filter, and sends the release and the next
+// prediction back to the placer.
 module sequencer #(
     parameter LAG_LANES = 8
 ) (
@@ -27,7 +28,11 @@ module sequencer #(
     input  wire [5:0]   cfg_ki,
     input  wire         cfg_loop_en,
     input  wire [15:0]  cfg_thresh,
-    output wire [16:0]  status_dsp,
+    input  wire [15:0]  cfg_q_out,
+    input  wire [15:0]  cfg_q_in,
+    input  wire [3:0]   cfg_n_out,
+    input  wire [3:0]   cfg_n_in,
+    output wire [34:0]  status_dsp,
 
     input  wire [1:0]   evt_req,
     input  wire [67:0]  evt_data,
@@ -208,10 +213,12 @@ module sequencer #(
     reg  [2:0]  queue_count;
 
     // Occasion queue: group, missed, occasion, then the window offset of a
-    // FULL or the number of occasions of a MISSED. While a group waits for its
-    // reports every boundary is missed, so a MISSED that follows the group's
-    // youngest waiting MISSED adds to its count. Each group then needs at most
-    // two entries, one occasion and one run of missed ones.
+    // FULL, or for a MISSED the skip flag in bit 23 and the number of
+    // occasions in bits 7:0. While a group waits for its reports every
+    // boundary is missed, so a MISSED that follows the group's youngest
+    // waiting MISSED adds to its count. It becomes the run's last occasion, so
+    // the run takes its skip flag. Each group then needs at most two entries,
+    // one occasion and one run of missed ones.
     reg  [33:0] queued [0:3];
     wire        queue_pop;
     wire [33:0] queue_entry = {queue_push_group, hold_word[queue_push_group][33], hold_word[queue_push_group][31:0]};
@@ -220,6 +227,8 @@ module sequencer #(
     wire [3:0]  entry_group;
     wire [3:0]  entry_follows;
     wire [3:0]  merge_hit;
+    wire [33:0] entry_merged [0:3];
+    wire        merge_skipped = hold_word[queue_push_group][23];
 
     genvar entry;
     generate
@@ -228,6 +237,7 @@ module sequencer #(
             assign entry_follows[entry] = queued[entry][32] && hold_word[queue_push_group][33]
                                        && (queued[entry][31:24] + queued[entry][7:0] == hold_word[queue_push_group][31:24])
                                        && (queued[entry][7:0] != 8'hFF);
+            assign entry_merged[entry]  = {queued[entry][33:24], merge_skipped, queued[entry][22:8], queued[entry][7:0] + 8'd1};
         end
     endgenerate
 
@@ -253,9 +263,9 @@ module sequencer #(
             if (queue_push && queue_slot == entry_number)
                 queued[entry_number] <= queue_entry;
             else if (queue_pop && entry_number < 3)
-                queued[entry_number] <= queued[entry_number + 1] + {33'd0, merge_hit[entry_number + 1]};
+                queued[entry_number] <= merge_hit[entry_number + 1] ? entry_merged[entry_number + 1] : queued[entry_number + 1];
             else if (!queue_pop && merge_hit[entry_number])
-                queued[entry_number] <= queued[entry_number] + 34'd1;
+                queued[entry_number] <= entry_merged[entry_number];
         end
     end
 
@@ -331,6 +341,10 @@ module sequencer #(
     reg  [3:0]  loop_kp;
     reg  [5:0]  loop_ki;
     reg  [15:0] loop_thresh;
+    reg  [15:0] link_q_out;
+    reg  [15:0] link_q_in;
+    reg  [3:0]  link_n_out;
+    reg  [3:0]  link_n_in;
     reg  [2:0]  current_cell;
     reg  [1:0]  antenna;
     reg  [31:0] ref_delay;
@@ -476,6 +490,10 @@ module sequencer #(
             loop_kp     <= cfg_kp;
             loop_ki     <= cfg_ki;
             loop_thresh <= cfg_thresh;
+            link_q_out  <= cfg_q_out;
+            link_q_in   <= cfg_q_in;
+            link_n_out  <= cfg_n_out;
+            link_n_in   <= cfg_n_in;
         end
         if (state == REF_DATA)
             ref_delay <= ephemeris_word[31:0];
@@ -708,7 +726,8 @@ module sequencer #(
                             predict_stale[group_number] <= 1'b1;
                             if (reportable[group_number]) begin
                                 hold_valid[group_number] <= 1'b1;
-                                hold_word[group_number]  <= {KIND_MISSED, event_word[34*group_number+24 +: 8], 24'd1};
+                                hold_word[group_number]  <= {KIND_MISSED, event_word[34*group_number+24 +: 8],
+                                                             event_word[34*group_number+23], 15'd0, 8'd1};
                             end
                         end
                         default: begin
@@ -719,6 +738,27 @@ module sequencer #(
         end
     end
 
-    assign status_dsp = {(state != IDLE), reports_sent};
+    // Link state, from every report written into the queue. The reference
+    // cell's missed report of a run's last occasion counts twice when the
+    // placer skipped the occasion after it.
+    wire [1:0]  out_of_sync;
+    wire [15:0] declarations;
+
+    link_state u_link_state (
+        .clk          (dsp_clk),
+        .rst_n        (dsp_rst_n),
+        .push         (report_push),
+        .push_data    (report_word),
+        .push_twice   (missed_push && missed_last && offset[23]),
+        .ref_cell     (ref_cell),
+        .q_out        (link_q_out),
+        .q_in         (link_q_in),
+        .n_out        (link_n_out),
+        .n_in         (link_n_in),
+        .out_of_sync  (out_of_sync),
+        .declarations (declarations)
+    );
+
+    assign status_dsp = {declarations, out_of_sync, (state != IDLE), reports_sent};
 
 endmodule

@@ -289,7 +289,9 @@ module window_control (
     wire        offset_inside = (&offset_whole[22:7]) | ~(|offset_whole[22:7]);
     wire [23:0] offset = offset_inside ? {offset_whole[7:0], offset_fraction} : 24'h800000;
 
-    // Message slot
+    // Message slot. Bit 23 of a MISSED's offset marks an occasion still armed
+    // or filling when the next boundary was reached, whose occasion is then
+    // skipped; a cut time base leaves it clear.
     reg         event_pending;
     reg  [1:0]  event_kind;
     reg  [7:0]  event_occasion;
@@ -321,7 +323,7 @@ module window_control (
         end else if (abort | missed_armed) begin
             event_kind     <= KIND_MISSED;
             event_occasion <= occasion_current;
-            event_offset   <= 24'd0;
+            event_offset   <= {abort | reached, 23'd0};
         end else if (missed_waiting) begin
             event_kind     <= KIND_MISSED;
             event_occasion <= occasion_next;

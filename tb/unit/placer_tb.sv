@@ -343,6 +343,7 @@ module placer_tb;
     bit          model_open_equal[2];
     bit          model_full[2];
     bit          model_missed[2];
+    bit          model_skip[2];
     longint      expected_strobe[2][$];
 
     function automatic bit [31:0] sample_word(input int g, input int a, input int unsigned c);
@@ -356,6 +357,7 @@ module placer_tb;
         model_filling[g] = 1'b0;
         model_full[g] = 1'b0;
         model_missed[g] = 1'b0;
+        model_skip[g] = 1'b0;
         expected_strobe[g].delete();
     endfunction
 
@@ -390,13 +392,16 @@ module placer_tb;
             model_occasion_next[g] = (occasion + 1) & 255;
             model_boundary[g] = reached_boundary + model_period;
             waiting = !model_filling[g] && !model_armed[g];
+            // a window unfinished or not yet open takes this boundary's occasion with it
             if (model_filling[g] && !model_all_full(g)) begin
                 model_filling[g] = 1'b0;
                 model_missed[g] = 1'b1;
+                model_skip[g] = 1'b1;
             end
             if (model_armed[g]) begin
                 model_armed[g] = 1'b0;
                 model_missed[g] = 1'b1;
+                model_skip[g] = 1'b1;
             end
             // a waiting group asks for every occasion, so a boundary it cannot load is missed
             if (waiting) begin
@@ -683,11 +688,17 @@ module placer_tb;
               $sformatf("group %0d offset %h, expected %h", g, offset, model_offset[g][23:0]));
     endtask
 
+    // bit 23 of a MISSED's offset marks the next occasion as skipped
     task automatic expect_missed(input int g, input int occasion, input string name);
         bit [23:0] offset;
+        bit        skip;
         check(model_missed[g], "model", $sformatf("group %0d: the stimulus missed no occasion", g));
+        skip = model_skip[g] ^ (fault == "skip");
         model_missed[g] = 1'b0;
+        model_skip[g] = 1'b0;
         expect_message(g, KIND_MISSED, occasion, name, offset);
+        check(offset == {skip, 23'd0}, "skip", $sformatf("group %0d MISSED offset %h, expected %h", g, offset, {skip, 23'd0}));
+        $display("group %0d missed occasion %0d, next occasion %s", g, occasion & 255, skip ? "skipped" : "asked for");
     endtask
 
     // Resets in mid-window, while the beats go on: 1 clk_dsp, 2 clk_smp

@@ -69,6 +69,10 @@ module ring_node_tb;
     wire [5:0]  cfg_ki;
     wire        cfg_loop_en;
     wire [15:0] cfg_thresh;
+    wire [15:0] cfg_q_out;
+    wire [15:0] cfg_q_in;
+    wire [3:0]  cfg_n_out;
+    wire [3:0]  cfg_n_in;
     wire [31:0] cfg_ref;
     wire [23:0] cfg_period;
     wire        cfg_ref_written;
@@ -76,7 +80,7 @@ module ring_node_tb;
     wire        cfg_smp_update;
     reg  [34:0] status_smp = 35'd0;
     reg  [1:0]  status_smp_busy = 2'd0;
-    reg  [16:0] status_dsp = 17'd0;
+    reg  [34:0] status_dsp = 35'd0;
 
     ring_node dut (
         .ring_clk        (ring_clk),
@@ -101,6 +105,10 @@ module ring_node_tb;
         .cfg_ki          (cfg_ki),
         .cfg_loop_en     (cfg_loop_en),
         .cfg_thresh      (cfg_thresh),
+        .cfg_q_out       (cfg_q_out),
+        .cfg_q_in        (cfg_q_in),
+        .cfg_n_out       (cfg_n_out),
+        .cfg_n_in        (cfg_n_in),
         .cfg_ref         (cfg_ref),
         .cfg_period      (cfg_period),
         .cfg_ref_written (cfg_ref_written),
@@ -134,6 +142,7 @@ module ring_node_tb;
             model[8'h00] = 16'hA7C1;
             model[8'h02] = 16'h00F0;
             model[8'h03] = 16'h0040;
+            model[8'h0C] = 16'h0011;
             model_count_high = 16'h0000;
             model_epoch = 4'd0;
             model_ref_written = 1'b0;
@@ -142,20 +151,21 @@ module ring_node_tb;
 
     function automatic [15:0] write_mask(input [7:0] address);
         case (address)
-            8'h01, 8'h02, 8'h09: write_mask = 16'h00FF;
+            8'h01, 8'h02, 8'h09, 8'h0C: write_mask = 16'h00FF;
             8'h03: write_mask = 16'h0077;
             8'h04: write_mask = 16'h83FF;
-            8'h05, 8'h06, 8'h07, 8'h08: write_mask = 16'hFFFF;
+            8'h05, 8'h06, 8'h07, 8'h08, 8'h0A, 8'h0B: write_mask = 16'hFFFF;
             default: write_mask = 16'h0000;
         endcase
     endfunction
 
     function automatic [15:0] model_read(input [7:0] address);
         case (address)
-            8'h10: model_read = {10'd0, status_dsp[16], status_smp_busy, status_smp[33:32], status_smp[34]};
+            8'h10: model_read = {8'd0, status_dsp[18:16], status_smp_busy, status_smp[33:32], status_smp[34]};
             8'h11: model_read = status_smp[15:0];
             8'h12: model_read = model_count_high;
             8'h13: model_read = status_dsp[15:0];
+            8'h14: model_read = status_dsp[34:19];
             default: model_read = model[address];
         endcase
     endfunction
@@ -289,14 +299,16 @@ module ring_node_tb;
 
     // configuration copies against the model
     task automatic check_dsp(input expect_default, input [8*24-1:0] when);
-        reg [48:0] seen;
-        reg [48:0] wanted;
+        reg [88:0] seen;
+        reg [88:0] wanted;
         begin
-            seen = {cfg_cell_en, cfg_cell_group, cfg_ref_cell0, cfg_ref_cell1, cfg_kp, cfg_ki, cfg_loop_en, cfg_thresh};
+            seen = {cfg_cell_en, cfg_cell_group, cfg_ref_cell0, cfg_ref_cell1, cfg_kp, cfg_ki, cfg_loop_en, cfg_thresh,
+                    cfg_q_out, cfg_q_in, cfg_n_out, cfg_n_in};
             if (expect_default)
-                wanted = {8'h00, 8'hF0, 3'd0, 3'd4, 4'd0, 6'd0, 1'b0, 16'h0000};
+                wanted = {8'h00, 8'hF0, 3'd0, 3'd4, 4'd0, 6'd0, 1'b0, 16'h0000, 16'h0000, 16'h0000, 4'd1, 4'd1};
             else
-                wanted = {model[1][7:0], model[2][7:0], model[3][2:0], model[3][6:4], model[4][3:0], model[4][9:4], model[4][15], model[5]};
+                wanted = {model[1][7:0], model[2][7:0], model[3][2:0], model[3][6:4], model[4][3:0], model[4][9:4], model[4][15], model[5],
+                          model[10], model[11], model[12][3:0], model[12][7:4]};
             if (seen !== wanted) begin
                 errors = errors + 1;
                 $display("ERROR %0t: dsp configuration %h, expected %h (%0s)", $time, seen, wanted, when);
@@ -323,7 +335,7 @@ module ring_node_tb;
     task automatic read_all;
         integer a;
         begin
-            for (a = 0; a < 8'h14; a = a + 1)
+            for (a = 0; a <= 8'h14; a = a + 1)
                 read_register(a);
             read_register(8'h3F);
             read_register(8'hFF);
@@ -333,7 +345,7 @@ module ring_node_tb;
     task automatic write_random;
         integer a;
         begin
-            for (a = 1; a <= 9; a = a + 1)
+            for (a = 1; a <= 12; a = a + 1)
                 write_register(a, $urandom);
         end
     endtask
@@ -366,6 +378,43 @@ module ring_node_tb;
             #1;
             after_valid[release_edge] = ring_out_valid;
             after_data[release_edge] = ring_out_data;
+        end
+    end
+
+    // status age: the time at which each count value was replaced
+    reg        age_run = 1'b0;
+    realtime   dsp_left [0:65535];
+    realtime   smp_left [0:65535];
+    realtime   dsp_age_max = 0;
+    realtime   smp_age_max = 0;
+    realtime   dsp_age_bound = 6 * 5000 + 3 * 888;
+    realtime   smp_age_bound = 6 * 5000 + 3 * 1018;
+    realtime   age_start = 0;
+    integer    age_edges = 0;
+
+    always @(posedge dsp_clk) begin
+        if (age_run) begin
+            dsp_left[status_dsp[15:0]] = $realtime;
+            status_dsp[15:0] <= status_dsp[15:0] + 16'd1;
+        end
+    end
+
+    always @(posedge smp_clk) begin
+        if (age_run) begin
+            smp_left[status_smp[15:0]] = $realtime;
+            status_smp[15:0] <= status_smp[15:0] + 16'd1;
+        end
+    end
+
+    always @(posedge ring_clk) begin
+        if (!age_run) begin
+            age_start = $realtime + 300000;
+        end else if ($realtime > age_start) begin
+            age_edges = age_edges + 1;
+            if (dut.dsp_status_copy[15:0] != status_dsp[15:0] && $realtime - dsp_left[dut.dsp_status_copy[15:0]] > dsp_age_max)
+                dsp_age_max = $realtime - dsp_left[dut.dsp_status_copy[15:0]];
+            if (dut.smp_status_copy[15:0] != status_smp[15:0] && $realtime - smp_left[dut.smp_status_copy[15:0]] > smp_age_max)
+                smp_age_max = $realtime - smp_left[dut.smp_status_copy[15:0]];
         end
     end
 
@@ -477,16 +526,51 @@ module ring_node_tb;
         // status read-back; COUNT0_HI keeps the sample taken with COUNT0_LO
         status_smp = {1'b1, 2'b10, 32'h1234_5678};
         status_smp_busy = 2'b01;
-        status_dsp = {1'b1, 16'hBEEF};
+        status_dsp = {8'hC3, 8'h5A, 2'b10, 1'b1, 16'hBEEF};
         wait_ns(200);
         read_register(8'h10);
         read_register(8'h11);
         status_smp[31:0] = 32'h9ABC_DEF0;
+        status_dsp[18:17] = 2'b01;
         wait_ns(200);
         read_register(8'h12);
         read_register(8'h13);
+        read_register(8'h14);
+        read_register(8'h10);
         read_register(8'h11);
         read_register(8'h12);
+
+        // the new registers alone: every bit, and writes to the read-only ones ignored
+        for (n = 8'h0A; n <= 8'h0C; n = n + 1) begin
+            write_register(n, 16'hFFFF);
+            read_register(n);
+            write_register(n, 16'h0000);
+            read_register(n);
+            write_register(n, 16'h5AA5 ^ (n * 16'h0101));
+            read_register(n);
+        end
+        write_register(8'h14, 16'h1234);
+        write_register(8'h10, 16'h00C0);
+        read_register(8'h14);
+        read_register(8'h10);
+        wait_ns(300);
+        check_dsp(1'b0, "after threshold writes");
+
+        // Status age. Both status inputs count their own clock's cycles, and at
+        // every clk_ring edge the copy that a read would return is looked up:
+        // its age is the time since that count was replaced. Without a late
+        // synchronizer sample the round trip bounds it to six clk_ring periods
+        // and three of the sending clock.
+        age_run = 1'b1;
+        wait_ns(20000);
+        age_run = 1'b0;
+        $display("status age at a ring read: clk_dsp status at most %0.2f ns (bound %0.2f), clk_smp status at most %0.2f ns (bound %0.2f), over %0d edges",
+                 dsp_age_max / 1000.0, dsp_age_bound / 1000.0, smp_age_max / 1000.0, smp_age_bound / 1000.0, age_edges);
+        if (dsp_age_max > dsp_age_bound || smp_age_max > smp_age_bound || age_edges < 3000)
+            fail("status copy older than the handshake round trip");
+        status_dsp = {8'hC3, 8'h5A, 2'b10, 1'b1, 16'hBEEF};
+        status_smp = {1'b1, 2'b10, 32'h1234_5678};
+        wait_ns(200);
 
         // clk_dsp reset alone, with a write during it
         write_random;

@@ -1,9 +1,11 @@
 // Unit testbench of the sequencer with stand-ins for the placer, the
 // correlator and the SINR unit, checked against a model of the east port,
-// the scheduling rules, the report fields, the loop filter and predictions.
+// the scheduling rules, the report fields, the loop filter, predictions and
+// the link state.
 // +wrong=NAME spoils one expectation, so that each check can be seen to fail:
 // memory, replica, drop, command, report, missed, order, prediction, release,
-// stall, collision, counter, abort, first, held, silent, limit.
+// stall, collision, counter, abort, first, held, silent, limit, class, twice,
+// latency.
 `timescale 1ns / 1ps
 
 module sequencer_tb;
@@ -37,7 +39,11 @@ module sequencer_tb;
     reg [5:0]  cfg_ki = 6'd9;
     reg        cfg_loop_en = 1'b1;
     reg [15:0] cfg_thresh = 16'h0100;
-    wire [16:0] status_dsp;
+    reg [15:0] cfg_q_out = 16'h0100;
+    reg [15:0] cfg_q_in = 16'h0200;
+    reg [3:0]  cfg_n_out = 4'd2;
+    reg [3:0]  cfg_n_in = 4'd3;
+    wire [34:0] status_dsp;
 
     wire [1:0]   evt_req;
     wire [67:0]  evt_data;
@@ -89,6 +95,10 @@ module sequencer_tb;
         .cfg_ki           (cfg_ki),
         .cfg_loop_en      (cfg_loop_en),
         .cfg_thresh       (cfg_thresh),
+        .cfg_q_out        (cfg_q_out),
+        .cfg_q_in         (cfg_q_in),
+        .cfg_n_out        (cfg_n_out),
+        .cfg_n_in         (cfg_n_in),
         .status_dsp       (status_dsp),
         .evt_req          (evt_req),
         .evt_data         (evt_data),
@@ -330,10 +340,16 @@ module sequencer_tb;
     } command_t;
 
     typedef struct {
-        int         group;
-        logic [7:0] occasion;
-        bit         missed;
-        logic [7:0] cells;
+        int          group;
+        logic [7:0]  occasion;
+        bit          missed;
+        bit          skipped;
+        logic [7:0]  cells;
+        logic [2:0]  reference;
+        logic [15:0] q_out;
+        logic [15:0] q_in;
+        logic [3:0]  n_out;
+        logic [3:0]  n_in;
     } occasion_t;
 
     command_t  expected_commands [$];
@@ -351,6 +367,97 @@ module sequencer_tb;
     function automatic logic [7:0] group_cells(int group);
         return cfg_cell_en & (group ? cfg_cell_group : ~cfg_cell_group);
     endfunction
+
+    // the configuration that the sequencer takes when it starts the occasion
+    function automatic occasion_t new_occasion(int group, logic [7:0] occasion, bit missed, bit skipped);
+        occasion_t o;
+        o.group     = group;
+        o.occasion  = occasion;
+        o.missed    = missed;
+        o.skipped   = skipped;
+        o.cells     = group_cells(group);
+        o.reference = group ? cfg_ref_cell1 : cfg_ref_cell0;
+        o.q_out     = cfg_q_out;
+        o.q_in      = cfg_q_in;
+        o.n_out     = cfg_n_out;
+        o.n_in      = cfg_n_in;
+        return o;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // link state model, fed with the reports in port order
+
+    bit   link_lost [0:1];
+    int   link_out_run [0:1];
+    int   link_in_run [0:1];
+    int   link_count [0:1];
+    int   link_evaluations = 0;
+    int   link_twice = 0;
+
+    function automatic void link_reset();
+        for (int group = 0; group < 2; group++) begin
+            link_lost[group] = 0;
+            link_out_run[group] = 0;
+            link_in_run[group] = 0;
+            link_count[group] = 0;
+        end
+    endfunction
+
+    function automatic void link_evaluate(occasion_t o, logic [63:0] report);
+        bit out_class;
+        bit in_class;
+        int times;
+        out_class = report[51] || (report[47:32] < o.q_out);
+        if (wrong == "class")
+            in_class = !out_class && (report[47:32] > o.q_in);
+        else
+            in_class = !out_class && (report[47:32] >= o.q_in);
+        times = (o.missed && o.skipped && wrong != "twice") ? 2 : 1;
+        link_evaluations++;
+        if (times == 2)
+            link_twice++;
+        repeat (times) begin
+            if (out_class) begin
+                link_out_run[o.group] = (link_out_run[o.group] == 15) ? 15 : link_out_run[o.group] + 1;
+                link_in_run[o.group] = 0;
+                if (!link_lost[o.group] && link_out_run[o.group] >= ((o.n_out == 0) ? 1 : o.n_out)) begin
+                    link_lost[o.group] = 1;
+                    link_count[o.group] = (link_count[o.group] + 1) % 256;
+                end
+            end else if (in_class) begin
+                link_in_run[o.group] = (link_in_run[o.group] == 15) ? 15 : link_in_run[o.group] + 1;
+                link_out_run[o.group] = 0;
+                if (link_lost[o.group] && link_in_run[o.group] >= ((o.n_in == 0) ? 1 : o.n_in))
+                    link_lost[o.group] = 0;
+            end else begin
+                link_out_run[o.group] = 0;
+                link_in_run[o.group] = 0;
+            end
+        end
+    endfunction
+
+    function automatic logic [17:0] link_status();
+        return {link_count[1][7:0], link_count[0][7:0], link_lost[1], link_lost[0]};
+    endfunction
+
+    // status bits 34:17 and both groups' runs against the model
+    task automatic check_link(string where);
+        if (status_dsp[34:17] !== link_status()
+            || dut.u_link_state.g_group[0].out_run !== link_out_run[0][3:0]
+            || dut.u_link_state.g_group[0].in_run !== link_in_run[0][3:0]
+            || dut.u_link_state.g_group[1].out_run !== link_out_run[1][3:0]
+            || dut.u_link_state.g_group[1].in_run !== link_in_run[1][3:0])
+            fail($sformatf("%s: link state %h runs %0d %0d and %0d %0d, expected %h runs %0d %0d and %0d %0d", where,
+                           status_dsp[34:17], dut.u_link_state.g_group[0].out_run, dut.u_link_state.g_group[0].in_run,
+                           dut.u_link_state.g_group[1].out_run, dut.u_link_state.g_group[1].in_run, link_status(),
+                           link_out_run[0], link_in_run[0], link_out_run[1], link_in_run[1]));
+    endtask
+
+    task automatic expect_lost(int group, bit lost, string where);
+        check_link(where);
+        if (link_lost[group] != lost)
+            fail($sformatf("%s: group %0d in the model is %s", where, group, lost ? "in sync" : "out of sync"));
+    endtask
 
     task automatic expect_full(int group, logic [7:0] occasion, logic [23:0] offset);
         logic [7:0]  cells;
@@ -392,10 +499,7 @@ module sequencer_tb;
                 expected_commands.push_back(c);
             end
         end
-        o.group = group;
-        o.occasion = occasion;
-        o.missed = 0;
-        o.cells = cells;
+        o = new_occasion(group, occasion, 0, 0);
         occasions.push_back(o);
         wanted_earlier[group] = wanted[group];
         wanted[group] = occasion + 1;
@@ -421,29 +525,19 @@ module sequencer_tb;
         send_event(group, KIND_FULL, occasion, offset);
     endtask
 
-    task automatic missed(int group, logic [7:0] occasion);
-        occasion_t o;
-        o.group = group;
-        o.occasion = occasion;
-        o.missed = 1;
-        o.cells = group_cells(group);
-        occasions.push_back(o);
+    // skipped: the placer also passed the next boundary, bit 23 of the offset
+    task automatic missed(int group, logic [7:0] occasion, bit skipped = 0);
+        occasions.push_back(new_occasion(group, occasion, 1, skipped));
         wanted_earlier[group] = wanted[group];
         wanted[group] = occasion + 1;
         wanted_valid[group] = 1'b1;
-        send_event(group, KIND_MISSED, occasion, 24'd0);
+        send_event(group, KIND_MISSED, occasion, {skipped, 23'd0});
     endtask
 
     // the reference cell is disabled or not valid, so no report follows
     task automatic missed_unreported(int group, logic [7:0] occasion);
-        if (wrong == "silent") begin
-            occasion_t o;
-            o.group = group;
-            o.occasion = occasion;
-            o.missed = 1;
-            o.cells = group_cells(group);
-            occasions.push_back(o);
-        end
+        if (wrong == "silent")
+            occasions.push_back(new_occasion(group, occasion, 1, 0));
         wanted_earlier[group] = wanted[group];
         wanted[group] = occasion + 1;
         wanted_valid[group] = 1'b1;
@@ -473,6 +567,7 @@ module sequencer_tb;
 
     bit random_ready = 0;
     int forced_peak = -1;
+    int forced_sinr = -1;
 
     always @(negedge clk) begin
         if (random_ready)
@@ -551,6 +646,8 @@ module sequencer_tb;
             fraction = 17'd0;
             sinr = 16'h0200;
         end
+        if (forced_sinr >= 0 && c.cell_index == c.reference)
+            sinr = forced_sinr;
         res_valid    <= 1'b1;
         res_peak     <= peak;
         res_fraction <= fraction;
@@ -574,6 +671,8 @@ module sequencer_tb;
 
     int reports_seen = 0;
     int reports_since_reset = 0;
+    longint link_taken_cycle = 0;
+    int     link_taken_group = 0;
 
     always @(posedge clk) begin
         occasion_t   o;
@@ -602,6 +701,11 @@ module sequencer_tb;
                 end
                 if (rpt_data !== expected)
                     fail($sformatf("report %h, expected %h", rpt_data, expected));
+                if (cell_number == o.reference) begin
+                    link_evaluate(o, rpt_data);
+                    link_taken_cycle = cycle;
+                    link_taken_group = o.group;
+                end
                 o.cells[cell_number] = 1'b0;
                 if (o.cells == 0)
                     void'(occasions.pop_front());
@@ -693,6 +797,7 @@ module sequencer_tb;
             fail($sformatf("timeout: %0d occasions and %0d commands left", occasions.size(),
                            expected_commands.size()));
         repeat (40) @(posedge clk);
+        check_link("idle");
     endtask
 
     task automatic wait_prediction(int group, int count, int limit);
@@ -704,6 +809,32 @@ module sequencer_tb;
         end
         if (predictions[group] < count)
             fail($sformatf("group %0d: no prediction for occasion %0d", group, wanted[group]));
+    endtask
+
+    // One occasion whose reference cell reports the given SINR, with the
+    // cycles from the report's take at the port until the status shows it
+    int link_latency_max = 0;
+
+    task automatic link_occasion(int group, logic [7:0] occasion, logic [15:0] sinr, bit lost, string name);
+        int seen;
+        int waited;
+        forced_sinr = sinr;
+        seen = reports_seen;
+        full(group, occasion, 24'h00_0000);
+        while (reports_seen == seen)
+            @(posedge clk);
+        waited = 0;
+        while (status_dsp[34:17] !== link_status() && waited < 20) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (waited > link_latency_max)
+            link_latency_max = waited;
+        if (waited > ((wrong == "latency") ? 0 : 2))
+            fail($sformatf("%s: status shows the evaluation %0d cycles after the report was taken", name, waited));
+        wait_until_idle(20000);
+        forced_sinr = -1;
+        expect_lost(group, lost, name);
     endtask
 
     task automatic smp_reset();
@@ -745,6 +876,7 @@ module sequencer_tb;
             replica_seen[0][address] = 64'hx;
             replica_seen[1][address] = 64'hx;
         end
+        link_reset();
         for (int group = 0; group < 2; group++) begin
             delay_correction[group] = 53'd0;
             rate_correction[group] = 32'd0;
@@ -905,6 +1037,7 @@ module sequencer_tb;
         full(1, 8'd10, 24'h00_0000);
         repeat (2 * run_cycles) @(posedge clk);
         dsp_reset();
+        link_reset();
         occasions.delete();
         expected_commands.delete();
         running.delete();
@@ -979,7 +1112,7 @@ module sequencer_tb;
         full(0, 8'd13, 24'h00_1000);
         for (int k = 14; k < 20; k++) begin
             repeat (100) @(posedge clk);
-            missed(0, k[7:0]);
+            missed(0, k[7:0], k == 19);
         end
         repeat (2000) @(posedge clk);
         if (predictions[0] != earlier)
@@ -1033,11 +1166,95 @@ module sequencer_tb;
         full(0, 8'd24, 24'h00_4000);
         wait_until_idle(40000);
 
+        // Link state at the class boundaries, each group with its reference
+        // cell alone: SINR of exactly Q_OUT is neither, one below is
+        // out-of-sync, one below Q_IN is neither and exactly Q_IN is in-sync
+        cfg_cell_en = 8'b0010_0010;
+        cfg_q_out = 16'h0300;
+        cfg_q_in = 16'h0500;
+        cfg_n_out = 4'd1;
+        cfg_n_in = 4'd1;
+        link_occasion(0, 8'd25, 16'h0500, 0, "in sync to start");
+        link_occasion(0, 8'd26, 16'h0300, 0, "SINR of exactly Q_OUT");
+        link_occasion(0, 8'd27, 16'h02FF, 1, "SINR of Q_OUT - 1");
+        link_occasion(0, 8'd28, 16'h04FF, 1, "SINR of Q_IN - 1");
+        link_occasion(0, 8'd29, 16'h0500, 0, "SINR of exactly Q_IN");
+
+        // Q_IN below Q_OUT: no evaluation is neither
+        cfg_q_out = 16'h0500;
+        cfg_q_in = 16'h0300;
+        link_occasion(0, 8'd30, 16'h0400, 1, "Q_IN below Q_OUT, SINR between them");
+        link_occasion(0, 8'd31, 16'h0500, 0, "Q_IN below Q_OUT, SINR of Q_OUT");
+        cfg_q_out = 16'h0300;
+        cfg_q_in = 16'h0500;
+
+        // A MISSED with bit 23 counts twice: it declares with N_OUT 2, a
+        // plain one does not, and N_OUT written as 0 acts as 1
+        cfg_n_out = 4'd2;
+        link_occasion(1, 8'd15, 16'h0600, 0, "group 1 in sync");
+        missed(1, 8'd16, 1);
+        wait_until_idle(2000);
+        expect_lost(1, 1, "skipped occasion with N_OUT 2");
+        need(1, 8'd18);
+        link_occasion(1, 8'd18, 16'h0600, 0, "group 1 in sync again");
+        missed(1, 8'd19);
+        wait_until_idle(2000);
+        expect_lost(1, 0, "one missed occasion with N_OUT 2");
+        cfg_n_out = 4'd0;
+        link_occasion(1, 8'd20, 16'h0100, 1, "N_OUT written as 0");
+
+        // N_OUT 15: a run of 14 broken by one neither does not declare, and
+        // one of 14 ended by a skipped occasion holds at 15 and declares once.
+        // The runs are missed while reports are held, as they would be in the
+        // block, so each waits in the queue as one entry and sends no prediction.
+        cfg_n_out = 4'd15;
+        link_occasion(1, 8'd21, 16'h0600, 0, "in sync before the long runs");
+        rpt_ready <= 1'b0;
+        for (int k = 22; k < 36; k++)
+            missed(1, k[7:0]);
+        rpt_ready <= 1'b1;
+        wait_until_idle(4000);
+        link_occasion(1, 8'd36, 16'h0400, 0, "fourteen out-of-sync and one neither");
+        rpt_ready <= 1'b0;
+        for (int k = 37; k < 51; k++)
+            missed(1, k[7:0]);
+        rpt_ready <= 1'b1;
+        wait_until_idle(4000);
+        expect_lost(1, 0, "fourteen out-of-sync");
+        rpt_ready <= 1'b0;
+        for (int k = 51; k < 66; k++)
+            missed(1, k[7:0], k == 65);
+        rpt_ready <= 1'b1;
+        wait_until_idle(4000);
+        expect_lost(1, 1, "fourteen and a skipped occasion with N_OUT 15");
+        if (link_out_run[1] != 15)
+            fail($sformatf("out-of-sync run %0d after fourteen and a skipped occasion", link_out_run[1]));
+
+        // 256 declarations wrap the group's count to where it was
+        cfg_n_out = 4'd1;
+        cfg_n_in = 4'd0;
+        need(1, 8'd67);
+        link_occasion(1, 8'd67, 16'h0600, 0, "in sync before the declarations");
+        earlier = link_count[1];
+        for (int round = 0; round < 256; round++) begin
+            missed(1, 8'(68 + 2 * round));
+            link_occasion(1, 8'(69 + 2 * round), 16'h0600, 0, "declarations");
+        end
+        if (status_dsp[34:27] !== earlier[7:0] || link_count[1] != earlier)
+            fail($sformatf("OUT_OF_SYNC of group 1 %0d after 256 declarations, expected %0d", status_dsp[34:27], earlier));
+        $display("OUT_OF_SYNC of group 1 at %0d after 256 more declarations", status_dsp[34:27]);
+        cfg_cell_en = 8'b1110_1111;
+        cfg_q_out = 16'h0100;
+        cfg_q_in = 16'h0200;
+        cfg_n_out = 4'd2;
+        cfg_n_in = 4'd3;
+
         // a header offered through a clk_dsp reset is taken once the reset ends
         dsp_rst_n <= 1'b0;
         smp_dsp_rst_n <= 1'b0;
         valid_model = 8'd0;
         wanted_valid = 2'b00;
+        link_reset();
         eph_valid <= 1'b1;
         eph_first <= 1'b1;
         eph_data  <= header(0, 2, 1);
@@ -1066,12 +1283,15 @@ module sequencer_tb;
         end
         repeat (5) @(posedge clk);
         check_memories("first beat after reset");
+        check_link("after the last clk_dsp reset");
 
         repeat (50) @(posedge clk);
         if (occasions.size() != 0 || expected_commands.size() != 0)
             fail($sformatf("%0d occasions and %0d commands left over", occasions.size(), expected_commands.size()));
         $display("%0d reports, %0d commands, predictions %0d and %0d, correlator idle %0d cycles in occasions, %0d of them with commands due",
                  reports_seen, commands_taken, predictions[0], predictions[1], idle_cycles, starved_cycles);
+        $display("%0d link evaluations, %0d of them counted twice, declarations %0d and %0d; status at most %0d cycles after the take",
+                 link_evaluations, link_twice, link_count[0], link_count[1], link_latency_max);
         if (errors == 0)
             $display("PASS sequencer_tb");
         else
