@@ -33,7 +33,10 @@ set layer_adjustment 0.25
 # ECO after routing
 # Hold is kept 15 ps clear at both corners, because flat timing at the chip
 # top reads hold inside a block several picoseconds worse than alone.
-set eco_setup_margin $setup_margin
+# The ECO repairs setup up to 35 ps at SS on the extracted wires. With the
+# repair stages' 10 ps the east port's inputs and the ephemeris read were left
+# at +25.9 ps at sign-off; 35 ps took 55 resizes and gave +37.4 ps.
+set eco_setup_margin 35
 set eco_hold_margin 15
 
 # finish
