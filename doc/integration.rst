@@ -200,7 +200,9 @@ The test sequence at the ports is:
 2. Raise test_mode and scan_en, then run tck_scan at 10 ns. Every domain shifts on
    tck_scan, and the controllers keep clk_dsp and clk_smp off the trees.
 3. For a capture, let scan_en fall after a rising edge of tck_scan, within the port
-   budget of 2.5 ns. Keep it low at two successive falling edges of tck_scan, with
+   budget of 2.5 ns. The budget counts from the edge's mean arrival at the registers,
+   the shift insertion of the models (about 320 ps at SS and 190 ps at FF), so scan_en
+   must not change earlier than that after the edge at the pin. Keep it low at two successive falling edges of tck_scan, with
    tck_scan running. Each fast controller synchronizes the fall and releases its one or
    two pulses at the functional rate after the first of those edges, and the ring domain
    captures on tck_scan. At SS the pulses end up to 6 ns after that edge, so one tck_scan

@@ -328,7 +328,64 @@ edges, so they move with every new layout. The captures of the old layout held t
 late scan_en case at the clk_dsp controller's scan gate (the 24th capture of each session)
 and one select synchronizer stage at SS, and a crossing capture of 7 violations at FF. At SS
 the crossing capture and the ring flops appear only on the new layout. The final figures
-will be taken again on the layout of release 1.1.
+were taken again on the layout of release 1.1 (section On the release 1.1 layout).
+
+On the release 1.1 layout
+-------------------------
+
+The run was made again, unchanged, on the layout that ``make gds`` built from commit
+a0cc01c (release 1.1: the link state, the spare cells and the ECO's setup margin of 35 ps),
+with ``make accept-clocks`` writing both SDF files from it. Both corners pass, 48 captures
+each with the programmed count at all four points. The narrowest phase is again the low
+phase between two clk_smp pulses at the register at SS, 48.51%.
+
+::
+
+   insertion ss dsp register: 249.02 ps (tree 244.1 to 282.6 ps)
+   insertion ss smp register: 262.36 ps (tree 248.0 to 275.1 ps)
+   insertion ff dsp register: 134.32 ps (tree 139.4 to 167.6 ps)
+   insertion ff smp register: 149.38 ps (tree 146.9 to 165.6 ps)
+
+Its timing-check violations, from ``timing_checks.txt`` of each corner, are 3,314 on 2,756
+instances at SS and 583 on 443 at FF, all setup or hold.
+
+============================== ================== ============== =========================================
+class                          SS                 FF             where
+============================== ================== ============== =========================================
+scan enable, first clock edge  703 (700 setup,    0              SDFHx1 flops of the clk_dsp units, 0.78
+                               3 hold)                           to 0.84 ns after time zero
+scan enable before the tree's  88 setup           0              ``u_capture_east``, lanes and
+edge in a capture                                                ``u_sinr_unit``, in the first capture of
+                                                                 each session
+scan enable, return to func    2,434 (2,014       581 (478       SDFHx1 flops of every unit, 0.15 to 6 ns
+                               setup, 420 hold)   setup, 103     after test_mode falls
+                                                  hold)
+scan_en late in a capture      84 setup, 42 in    0              ring-domain flops (``u_ring_node``,
+                               each session                      ``u_clock_control.u_ring_smp_reset``), in
+                                                                 the 10th capture of each session
+synchronizer first stages      5 setup            2 setup        request and acknowledge synchronizers of
+                                                                 ``u_ring_node.u_smp_status_tx`` and
+                                                                 ``_rx``, ``u_placer.u_group1.u_release_rx``
+                                                                 and ``u_sequencer.g_channel[1]``; at FF
+                                                                 also the clk_smp controller's select
+                                                                 synchronizer
+handshake data in a capture    0                  0              none on this layout
+total                          3,314 on 2,756     583 on 443
+============================== ================== ============== =========================================
+
+One class is new. In the first capture of each session the bench lets scan_en fall 100 ps
+after tck_scan rises at the pin. The port budgets count from the mean clock arrival at the
+registers, about 320 ps after the pin in shift at SS, so a change 100 ps after the pin is
+earlier than the test ports' budget allows. On this layout scan_en's buffer tree brings
+the fall to 88 flops 11 ps before that edge reaches them (``u_correlator.g_lane[4].u_lane.accumulator_i[26]``:
+SE at 175,343.8 ps, clock at 175,354.9 ps), so they may take the last shift or the
+capture at that edge. These are data flops, not the judged pulses, and a tester that keeps
+to the budget, changing scan_en after the edge has reached the registers, gives none. The
+integration notes' test sequence now says so. The other classes are those of the release
+1.0 layout, with counts that move with the arrival of scan_en against the first fast
+edges. None lies on a judged pulse, and the FF case inside the clk_smp controller is the
+select synchronizer described above, which moves the pulses by a clk_smp cycle and
+changes neither the count nor a width.
 
 Not checked
 -----------

@@ -299,13 +299,14 @@ proc clock_root {iterm} {
         }
     }
 }
-# The next pin on a chain's net, through buffers and inverters.
+# The next pin on a chain's net, through buffers and inverters. Repair may
+# use a clock inverter on a flop's output too.
 proc chain_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { continue }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             lappend loads {*}[chain_loads [[$inst getFirstOutput] getNet]]
         } else {
             lappend loads $iterm
