@@ -2,8 +2,8 @@ Auklet-RLM design review
 ========================
 
 Each row is a fault found in the plan before design work, with a case that fails, and the
-change that followed. Rows R1 to R15 were found in the first plan and R16 to R20 in the
-revised one. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
+change that followed. Rows R1 to R15 were found in the first plan, R16 to R20 in the
+revised one, and R21 to R27 in the plan of the link state of release 1.1. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
 interface*. Testbench runs are named by their ``+test=NAME`` selection. Every entry in
 the last column names a run or check that exists and passes, unless the entry says
 otherwise.
@@ -174,3 +174,58 @@ otherwise.
        remainder enters the timing error, and the report flags a cell whose expected lag
        leaves the window.
      - ``+test=cases`` with cell_offsets, far cells in ``+test=east``
+   * - R21
+     - A skipped occasion was never evaluated. At PERIOD = 1,024 with D = 600 the window
+       is full at n = 1,048, after boundary k + 1, so every other occasion is skipped
+       without a report, and N_OUT = 4 was reached only after seven lost occasions.
+     - high
+     - A missed occasion whose next boundary passed too counts as two out-of-sync
+       evaluations at its report. The placer flags such a MISSED message and the
+       sequencer's queue carries the flag.
+     - ``+test=backpressure`` (windows unfinished at the next boundary, counted twice), placer
+       and sequencer unit benches, model self-tests
+   * - R22
+     - The outcome of a stall that loses missed reports was open, so a group might never
+       be declared after 34 ms without a measurement.
+     - medium
+     - Lost reports always come after the first 255 missed occasions of a stall, which
+       are evaluated, so the group is declared first and the runs, which hold at 15, end
+       as without the loss. The interface states this.
+     - not simulated (a stall of 255 boundaries takes over 530 us); the runs holding at
+       15 in the model self-tests and the sequencer unit bench
+   * - R23
+     - A read of STATUS or OUT_OF_SYNC in the first ring cycle after a reset had two
+       possible answers, and "a few microseconds" gave the test no time to wait for.
+     - medium
+     - Status values are at most 100 ns old. Within 100 ns after a reset ends a read may
+       return the value from before the reset or the new one, which the interface states.
+     - ring node unit bench (status age, at most 28.2 ns simulated); ``+test=reset_ring`` and
+       ``+test=reset_min`` for the state after each reset
+   * - R24
+     - rst_smp_n during a stall left open whether the missed occasions waiting to be
+       reported, and the reports already queued, were delivered and evaluated.
+     - medium
+     - Occasions that have not written their reports into the report queue are dropped
+       and not evaluated; queued reports are delivered and their evaluations stand.
+     - ``+test=reset_smp``
+   * - R25
+     - A configuration write during a stall could be read three ways for a run of missed
+       occasions.
+     - medium
+     - Missed occasions that wait together are started as one run with the configuration
+       taken when the first of them starts. Interface, section Link state.
+     - sequencer unit bench (merged runs); a write during a stall is not simulated at the top
+   * - R26
+     - No figure bounded how soon STATUS shows an evaluation, so the bench could never
+       require bit 6 at a given time.
+     - medium
+     - STATUS and OUT_OF_SYNC show an evaluation at the latest 100 ns after its report is
+       taken, and may show it up to four reports earlier.
+     - ring node unit bench; the link checks of every top-level run, 100 ns after the last
+       evaluation
+   * - R27
+     - The specification's Resets table did not say what the resets do to the link
+       state, while the interface said that rst_dsp_n clears it.
+     - low
+     - The table now gives the link states and counters for each reset.
+     - ``+test=reset_dsp``, ``+test=reset_smp``, ``+test=reset_ring``
