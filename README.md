@@ -4,8 +4,9 @@ Auklet-RLM is the radio link monitor of a satellite-capable 5G NR handset modem.
 measurement windows out of a terrestrial and a satellite cell group's four antenna
 streams, removes the predicted Doppler, correlates each cell's pilot over 128 lags and
 reports SINR and timing error, while a loop keeps the windows on the satellite's
-drifting delay. It is one flat block, `auklet_rlm`, in ASAP7 at 1.125 GHz, with about
-54,000 standard cells, six lag lanes and 20 SRAM macros.
+drifting delay, and decides from each group's reference cell whether the link is in sync.
+It is one flat block, `auklet_rlm`, in ASAP7 at 1.125 GHz, with about 55,000 standard
+cells, six lag lanes, 552 spare cells and 20 SRAM macros.
 
 ![Routed auklet_rlm](doc/auklet_rlm.png)
 
@@ -16,35 +17,39 @@ pin order. Run records are in `runs/`.
 
 ## Targets and results
 
-Release 1.0 is signed off. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-commit 054010f (tag `v1.0`) rebuilt the block and gave **SIGNOFF PASS**, 31 checks
-passed, in func, shift and capture at SS 0.63 V 100 C, TT and FF with extracted
-parasitics and 5% OCV, with an empty pending list and every figure equal to the one
-recorded in `runs/signoff.csv` (`runs/closure.rst`). The project's own checks passed on
-the same layout. Its flow inputs are those of commit 9220ca6, whose recorded run gave the
-same figures. Figures below come from the release run unless the row names another
-source. The memories have typical views
-only, so figures that rest on them (power, IR drop, paths through the macros) are
-estimates.
+| release | commit built | run record | verdict |
+|---|---|---|---|
+| 1.0 | 054010f | `runs/closure.rst` (release run from a clean checkout) | SIGNOFF PASS, release mode |
+| 1.1 | 93f59ec | `runs/release_1_1.rst` (recorded run) | SIGNOFF PASS, recorded run; the release run from a clean checkout is still to be made |
+
+Release 1.1 adds the link state per group and spare cells, on release 1.0's pins and
+outline. `make signoff SIGNOFF_FLAGS=--record` on the layout that `make gds` built from
+commit 93f59ec gave **SIGNOFF PASS**, 31 checks passed, with the frozen check against
+release 1.0 (rebuilt from its commit, byte for byte the released DEF) in it, in func,
+shift and capture at SS 0.63 V 100 C, TT and FF with extracted parasitics and 5% OCV. Every
+own check passed on the same layout. Figures below come from that run unless the row names
+another source. The memories have typical views only, so figures that rest on them
+(power, IR drop, paths through the macros) are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 54,190 after synthesis at six lanes (`runs/lane_count.rst`) |
+| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 55,232 after synthesis at six lanes (1.0: 54,190), and 552 spare cells |
 | SRAM macros | 20 | 20 |
-| setup, all modes and corners | slack not negative | +30.1 ps worst (clk_dsp, SS) |
-| hold, SS and FF, all modes | slack not negative | +15.2 ps worst (FF) |
+| setup, all modes and corners | slack not negative | +37.4 ps worst (clk_dsp, SS; 1.0: +30.1) |
+| hold, SS and FF, all modes | slack not negative | +15.2 ps worst (FF; 1.0: +15.2) |
 | uncertainty | 27, 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS |
 | port budgets (tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns) | at mean clock arrival | sign-off `sdc`, `slack`, `clocks` PASS |
 | window strobe latency | at most 4 clk_smp cycles | 3 cycles, asserted on every window in the testbench |
-| clock skew per domain | 80 ps | 31.8 ps worst (clk_dsp, FF), `scripts/clock_tree_report.tcl` |
-| insertion from the pin, controller included | 350 ps in every mode | 333.4 ps worst (clk_dsp tree, shift, SS) |
-| utilization at the start | 53% | 53.0% at the floorplan, 56.3% at sign-off |
+| clock skew per domain | 80 ps | 38.5 ps worst (clk_dsp, SS; 1.0: 31.8), `scripts/clock_tree_report.tcl` |
+| insertion from the pin, controller included | 350 ps in every mode | 341.4 ps worst (clk_dsp tree, shift, SS; 1.0: 333.4) |
+| utilization at the start | 53% | 53.5% at the floorplan in release 1.0's held outline (1.0: 53.0%), 53.8% with the spares, 56.4% at sign-off |
 | core shape | near 3:2, long side east-west | 205.2 x 138.2 um, ratio 1.48; die 29,869 um2 (goal at most 29,870) |
 | routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 |
-| SLVT share | at most 35% | 9.6% (`scripts/slvt_share.py`) |
-| static IR drop at SS | 3% per rail | 1.26% VDD (8.0 mV), 0.94% VSS, estimate |
+| SLVT share | at most 35% | 8.7% of the final netlist (`scripts/slvt_share.py`) |
+| static IR drop at SS | 3% per rail | 0.96% VDD (6.1 mV), 1.09% VSS (6.9 mV), estimate |
 | throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027 |
-| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 96 captures at SS and FF on the routed netlist, narrowest 48.34% (`runs/clock_acceptance.rst`) |
+| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 96 captures at SS and FF on the routed netlist, narrowest 48.51% (`runs/clock_acceptance.rst`) |
+| power, workload at SS | estimate only | 199.1 mW in all: 105.5 mW the memories by their typical Liberty, 68.0 mW the specification's IR allowance (3 and 5 mW a memory) that sign-off adds on top, and 25.6 mW the standard cells (clock 5.6, sequential 11.2, combinational 8.8), `make power-split` |
 | sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS |
 
 ## Build and test
@@ -107,13 +112,20 @@ final netlist, clock-controller testbench on the RTL and on a synthesized netlis
 controllers, controller acceptance on the routed netlist with its SDF at SS and FF, views
 check, west-edge pin order, floorplan check).
 
-RTL freeze. The RTL is frozen at commit 4593b9e: 54,190 cells and 14,218 um2 after
-synthesis (7,256 um2 of standard cells and 6,962 um2 of memories), 8,067 um2 of standard
-cells after scan mapping with every flop counted as SDFHx1, and a core of 205.20 x
-138.24 um in a die of 209.52 x 142.56 um. A later RTL change needs a reason from a report,
-a review or a failing test.
+RTL freeze. Release 1.0's RTL was frozen at commit 4593b9e: 54,190 cells and 14,218 um2
+after synthesis, and a core of 205.20 x 138.24 um in a die of 209.52 x 142.56 um. Release
+1.1 changes it for one reason: the block takes over from the protocol stack the decision
+whether each group's link is in sync (link state per group, *Auklet-RLM specification*,
+section Link state). The RTL is frozen again at commit f830820: 55,232 cells and
+14,351 um2 after synthesis, in release 1.0's outline and pins, which are held. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 Open:
+
+- Release 1.1 has its recorded run (SIGNOFF PASS) but not yet the release run, `make signoff
+  SIGNOFF_FLAGS=--release` on a clean checkout with an empty build folder.
+- The start utilization is 53.5%, not 53.0%, because the outline is release 1.0's and the
+  link state added 1,042 cells after synthesis; the spares' 66.8 um2 come on top (53.8%).
 
 - DRC ran on four of the sign-off command's samples of 63 of 315 windows, not on the whole
   die.
