@@ -312,5 +312,12 @@ signoff: $(FINISH_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_V
 power-split:
 	python3 scripts/power_split.py --report build/signoff/$(TOP)/report.json --def $(FINISH_DIR)/$(TOP).def
 
+# Where the finished layout places each unit's registers and the memories,
+# against release 1.0 rebuilt from its commit.
+.PHONY: layout-moves
+layout-moves: $(RELEASE_DIR)/def.pass $(FINISH_DIR)/$(TOP).def scripts/layout_moves.py
+	python3 scripts/layout_moves.py $(RELEASE_DEF) $(FINISH_DIR)/$(TOP).def \
+		--old-label "release 1.0" --new-label "this layout"
+
 clean:
 	rm -rf $(BUILD)
