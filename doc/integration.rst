@@ -46,26 +46,27 @@ clk_dsp tree. Shift needs a timer that passes the clock through such gates, as t
 layout tool (``tools/README.rst``) and the sign-off command do.
 
 Each timing model carries the block's clock insertion in its mode, which the top uses
-to balance the front end's clk_smp. The models of the signed-off layout give these
-ranges, in ps from an ideal edge at the clock pin, without derate (``make check-views``
-prints them). The low end of each range is the clock controllers' own registers beside
-the pins, and the high end the latest register or memory of the tree.
+to balance the front end's clk_smp. The models of the release 1.1 layout, as the release
+run of commit ae18506 wrote them, give these ranges, in ps from an ideal edge at the clock
+pin, without derate (``make check-views`` prints them). The low end of each range is the
+clock controllers' own registers beside the pins, and the high end the latest register or
+memory of the tree.
 
 ========== ============== ============== ============== ==============
 model      clk_dsp        clk_smp        clk_ring       tck_scan
 ========== ============== ============== ============== ==============
-func SS    15.4 to 252.3  17.0 to 230.8  161.5 to 179.1 26.1 to 28.3
-func TT    11.9 to 189.3  13.2 to 174.3  121.9 to 133.4 19.9 to 21.8
-func FF    10.2 to 155.2  11.2 to 142.2  99.3 to 107.2  16.8 to 18.4
-shift SS   15.4 to 16.7   17.0 to 18.1   --             26.1 to 304.1
-shift FF   10.2 to 11.0   11.2 to 12.0   --             16.8 to 184.6
-capture SS 15.4 to 293.8  17.0 to 269.9  --             26.1 to 273.8
-capture FF 10.2 to 179.3  11.2 to 165.2  --             16.8 to 168.6
+func SS    15.6 to 257.1  17.0 to 250.9  160.8 to 175.5 25.3 to 27.6
+func TT    12.0 to 190.8  13.2 to 187.8  119.3 to 131.2 19.3 to 21.1
+func FF    10.3 to 154.3  11.2 to 151.7  96.6 to 106.4  16.1 to 17.8
+shift SS   15.6 to 16.7   17.0 to 18.2   --             25.3 to 311.7
+shift FF   10.3 to 11.0   11.2 to 12.0   --             16.1 to 184.7
+capture SS 15.6 to 296.8  17.0 to 290.9  --             25.3 to 268.5
+capture FF 10.3 to 177.7  11.2 to 175.2  --             16.1 to 166.6
 ========== ============== ============== ============== ==============
 
 In shift, tck_scan drives all three trees, and clk_dsp and clk_smp reach only their
 controllers. In capture, tck_scan drives the ring tree. The clock-tree report, which
-carries the 5% late derate, gives at most 333.4 ps of insertion (clk_dsp tree in shift
+carries the 5% late derate, gives at most 341.4 ps of insertion (clk_dsp tree in shift
 at SS) against the specification's 350 ps. Setup and hold arcs already hold the block's 5% OCV
 derate, and the delay arcs (clock to output, clock insertion) are nominal, so the top's
 own derate applies to them as to any cell. Exceptions with ``-through`` or ``-to`` are
@@ -127,10 +128,10 @@ tck_scan     100 MHz     test controller   may be stopped in func
 
 The four clocks are asynchronous to each other, and no phase relation between them is
 assumed. Insertion inside the block is at most 350 ps from each clock pin in every mode,
-and the clock-tree report of the signed-off layout gives at most 333.4 ps (the clk_dsp
-tree in shift at SS). In capture each fast pulse is one high phase of its source clock,
+and the clock-tree report of the release 1.1 layout (release run of ae18506) gives at most
+341.4 ps (the clk_dsp tree in shift at SS). In capture each fast pulse is one high phase of its source clock,
 so clk_dsp and clk_smp should reach the block with a duty cycle near 50%. With sources at
-exactly 50%, the narrowest phase at a register in the controller acceptance was 48.34%
+exactly 50%, the narrowest phase at a register in the controller acceptance was 48.51%
 (the low phase between two clk_smp pulses at SS), so about three points of the 45% limit
 are left to the sources' duty cycle.
 

@@ -44,6 +44,8 @@ release 1.0, 054010f     sign-off  +30.1            0        +15.2     --       
 frozen pins, no spares   finish    +24.3            0        +15.9     0        0     15,979
 spare cells              finish    +30.1            0        +15.8     0        0     16,080
 spare cells, slack group sign-off  +36.1            0        +15.3     --       0     15,911
+whole sign-off, 93f59ec  sign-off  +37.4            0        +15.2     --       0     16,004
+release 1.1, ae18506     sign-off  +37.4            0        +15.2     --       0     16,004
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -74,6 +76,8 @@ Records
   frozen check.
 * ``spare_cells.rst``: release 1.0's outline and pins held, and spare cells for metal-only
   fixes.
+* ``release_1_1.rst``: release 1.1, the link state and spare cells on release 1.0's pins
+  and outline: the recorded run, what moved where, and the release run.
 
 The row "whole sign-off, 9220ca6" is the whole sign-off run on the layout that
 ``make gds`` built from commit 9220ca6, with the memory grid, the ECO stage and the clock
@@ -87,9 +91,14 @@ layout of 27f099c, and the second the run from a clean checkout of commit 054010
 rebuilt the layout of 9220ca6. The row after it is ``make release-1.0``, which built
 commit 054010f again as the start of the frozen check and gave the released finished DEF
 byte for byte (``release_1_0_rebuild.rst``).
-rebuilt the layout of 9220ca6.
 
-The last three rows are release 1.1's flow on release 1.0's netlist, with the outline and
+The three rows after it are release 1.1's flow on release 1.0's netlist, with the outline and
 pins held at release 1.0's (``spare_cells.rst``). Without spares it rebuilt release 1.0's
 layout exactly. With them, sign-off's ``slack`` group alone was run, and its worst setup
 is clk_smp's, +21.9 ps in capture.
+
+The last two rows are release 1.1 with the link state (``release_1_1.rst``): the recorded
+whole sign-off run on the layout that ``make gds`` built from commit 93f59ec, and the run
+from a clean checkout of commit ae18506 in release mode, which rebuilt the same DEF byte
+for byte. The layout has 55,232 cells after synthesis and 552 spare cells in release 1.0's
+core, started at 53.5% and 56.4% used at sign-off, with 8.7% of its cells in SLVT.

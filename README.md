@@ -20,16 +20,17 @@ pin order. Run records are in `runs/`.
 | release | commit built | run record | verdict |
 |---|---|---|---|
 | 1.0 | 054010f | `runs/closure.rst` (release run from a clean checkout) | SIGNOFF PASS, release mode |
-| 1.1 | 93f59ec | `runs/release_1_1.rst` (recorded run) | SIGNOFF PASS, recorded run; the release run from a clean checkout is still to be made |
+| 1.1 | ae18506 | `runs/release_1_1.rst` (release run from a clean checkout; recorded run of 93f59ec, same DEF) | SIGNOFF PASS, release mode |
 
 Release 1.1 adds the link state per group and spare cells, on release 1.0's pins and
-outline. `make signoff SIGNOFF_FLAGS=--record` on the layout that `make gds` built from
-commit 93f59ec gave **SIGNOFF PASS**, 31 checks passed, with the frozen check against
-release 1.0 (rebuilt from its commit, byte for byte the released DEF) in it, in func,
+outline. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit ae18506,
+with an empty build folder, gave **SIGNOFF PASS**, 32 checks passed (antenna and levels not
+applicable), with the frozen check against release 1.0 (rebuilt from its commit, byte for
+byte the released DEF) and the record of the run of 93f59ec compared in it, in func,
 shift and capture at SS 0.63 V 100 C, TT and FF with extracted parasitics and 5% OCV. Every
-own check passed on the same layout. Figures below come from that run unless the row names
-another source. The memories have typical views only, so figures that rest on them
-(power, IR drop, paths through the macros) are estimates.
+own check passed on the same layout, whose DEF equals the recorded run's. Figures below
+come from that run unless the row names another source. The memories have typical views
+only, so figures that rest on them (power, IR drop, paths through the macros) are estimates.
 
 | target | limit | measured |
 |---|---|---|
@@ -67,6 +68,8 @@ make check-views # the views against each other and the block's own timing
 make accept-clocks # the clock controllers on the routed netlist with its SDF at SS and FF,
                 # and its timing-check violations counted by class
 make release-1.0 # release 1.0 rebuilt from commit 054010f, the start of the frozen check
+make layout-moves # where this layout places each unit's registers and the memories,
+                # against release 1.0
 make signoff    # the hand-off views, the rebuilt release 1.0, the whole sign-off run on the
                 # finished layout, then the project's own checks; SIGNOFF_FLAGS=--release
                 # for a release
@@ -101,8 +104,8 @@ each view and how the top reads it.
 ## Status
 
 Closed: the specification and review, the full RTL with six lag lanes, the reference model
-and the self-checking testbench (twelve runs, 98.9% of lines and 98.7% of branches, 29 of
-30 and 19 of 20 mutants caught), constraints for three modes, the flow from RTL to GDS
+and the self-checking testbench (twelve runs, 99.4% of lines and 98.9% of branches, 29 of
+30 and 19 of 20 mutants caught, in the release 1.1 run), constraints for three modes, the flow from RTL to GDS
 with eight scan chains, clock trees from the controllers, the M1-M9 power grid with a grid
 of its own over each memory, clock tree leaves bounded to 24 sinks and a timing ECO stage
 after routing, the hand-off views and
@@ -110,7 +113,11 @@ their check, six planted faults that sign-off sees caught, the whole sign-off ru
 project's own checks (clock-tree report, SLVT share, scan shift and four-state reset on the
 final netlist, clock-controller testbench on the RTL and on a synthesized netlist of the
 controllers, controller acceptance on the routed netlist with its SDF at SS and FF, views
-check, west-edge pin order, floorplan check).
+check, west-edge pin order, floorplan check). Release 1.1: the link state per group, 552
+spare cells in 48 tied clusters within 17.9 um of every row, release 1.0 rebuilt from its
+commit as the frozen check's start, and the four findings of the review of 1.0 (power by
+part, timing-check violations by class, clock pins as clocks in the abstract, a release
+table in place of a tag).
 
 RTL freeze. Release 1.0's RTL was frozen at commit 4593b9e: 54,190 cells and 14,218 um2
 after synthesis, and a core of 205.20 x 138.24 um in a die of 209.52 x 142.56 um. Release
@@ -122,11 +129,11 @@ change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- Release 1.1 has its recorded run (SIGNOFF PASS) but not yet the release run, `make signoff
-  SIGNOFF_FLAGS=--release` on a clean checkout with an empty build folder.
 - The start utilization is 53.5%, not 53.0%, because the outline is release 1.0's and the
   link state added 1,042 cells after synthesis; the spares' 66.8 um2 come on top (53.8%).
-
+- The structure check flags nothing for the spare cells, and sign-off fails an `[[allow]]`
+  entry that matches nothing, so the spares carry no `[[allow]]` entry with a reason; they
+  are listed in `runs/spare_cells.rst` and the integration notes instead.
 - DRC ran on four of the sign-off command's samples of 63 of 315 windows, not on the whole
   die.
 - In plain OpenSTA the shift constraints time neither the clk_dsp and clk_smp trees nor
