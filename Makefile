@@ -140,15 +140,18 @@ include flow/backend.mk
 # hand-off views and their committed copies
 include flow/handoff.mk
 
-# release 1.0 rebuilt, the start of the frozen check
+# releases 1.0 and 1.1 rebuilt from their commits
 include flow/release.mk
 
+# release 1.2: the metal-only fix on release 1.1's layout
+include flow/metal_fix.mk
+
 # the README's picture, of the finished layout
-doc/$(TOP).png: $(FINISH_DIR)/$(TOP).odb flow/picture.tcl
-	rm -f $(FINISH_DIR)/full.png
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINISH_DIR)/$(TOP).def IMAGE=$(FINISH_DIR)/full.png \
-		openroad -exit -no_init -no_splash flow/picture.tcl > $(FINISH_DIR)/picture.log 2>&1
-	convert $(FINISH_DIR)/full.png -resize 75% -colors 32 $@
+doc/$(TOP).png: $(RELEASED_DIR)/$(TOP).odb flow/picture.tcl
+	rm -f $(RELEASED_DIR)/full.png
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RELEASED_DIR)/$(TOP).def IMAGE=$(RELEASED_DIR)/full.png \
+		openroad -exit -no_init -no_splash flow/picture.tcl > $(RELEASED_DIR)/picture.log 2>&1
+	convert $(RELEASED_DIR)/full.png -resize 75% -colors 32 $@
 
 # own simulations
 CHECKS := build/checks
@@ -212,11 +215,11 @@ check-scan: $(CHECKS)/cells/flavours.v $(PLACE_DIR)/$(TOP).odb
 	SCAN_SIM="$(SIM_GATES) --top scan_shift_tb $(GATE_MODELS)" python3 scripts/scan_shift.py \
 		$(PLACE_DIR)/$(TOP).v --chains $(PLACE_DIR)/chains.rpt --log $(CHECKS)/scan_shift.log
 
-check-final: $(CHECKS)/cells/flavours.v $(FINISH_DIR)/$(TOP).odb
-	@$(call run_bench,$(SIM_GATES) $(GATE_MODELS) $(FINISH_DIR)/$(TOP).v tb/xstate_tb.sv --top xstate_tb,$(CHECKS)/xstate_final.log,four-state reset on the final netlist)
+check-final: $(CHECKS)/cells/flavours.v $(RELEASED_DIR)/$(TOP).odb
+	@$(call run_bench,$(SIM_GATES) $(GATE_MODELS) $(RELEASED_DIR)/$(TOP).v tb/xstate_tb.sv --top xstate_tb,$(CHECKS)/xstate_final.log,four-state reset on the final netlist)
 	SCAN_SIM="$(SIM_GATES) --top scan_shift_tb $(GATE_MODELS)" python3 scripts/scan_shift.py \
-		$(FINISH_DIR)/$(TOP).v --chains $(PLACE_DIR)/chains.rpt --log $(CHECKS)/scan_shift_final.log
-	python3 scripts/slvt_share.py $(FINISH_DIR)/$(TOP).def
+		$(RELEASED_DIR)/$(TOP).v --chains $(RELEASED_CHAINS) --log $(CHECKS)/scan_shift_final.log
+	python3 scripts/slvt_share.py $(RELEASED_DIR)/$(TOP).def
 
 check-slvt: $(PLACE_DIR)/$(TOP).odb
 	python3 scripts/slvt_share.py $(PLACE_DIR)/$(TOP).def
@@ -235,9 +238,9 @@ accept-clocks: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_DIR)/$(corner)/pass $
 # four threads: the stages ahead keep the flow's count, which their input
 # sums include, or they would be redone.
 $(ACCEPT_DIR)/%.sdf: private THREADS := 4
-$(ACCEPT_DIR)/%.sdf: $(FINISH_DIR)/$(TOP).odb flow/write_sdf.tcl $(LIBS) $(FAST_LIBS)
+$(ACCEPT_DIR)/%.sdf: $(RELEASED_DIR)/$(TOP).odb flow/write_sdf.tcl $(LIBS) $(FAST_LIBS)
 	@mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) CORNER=$* LAYOUT_DB=$< SPEF=$(FINISH_DIR)/$(TOP).spef SDF=$@.new \
+	PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) CORNER=$* LAYOUT_DB=$< SPEF=$(RELEASED_DIR)/$(TOP).spef SDF=$@.new \
 		$(LAYOUT) flow/write_sdf.tcl > $(ACCEPT_DIR)/sdf_$*.log 2>&1 \
 		|| { tail -20 $(ACCEPT_DIR)/sdf_$*.log; exit 1; }
 	mv $@.new $@
@@ -258,12 +261,12 @@ $(ACCEPT_DIR)/%/insertion.svh: $(CLOCK_REPORT_DIR)/clock_tree.rpt
 $(ACCEPT_DIR)/%/pass: $(ACCEPT_DIR)/%.sdf $(ACCEPT_DIR)/%/insertion.svh $(CHECKS)/cells/flavours.v tb/clock_accept_tb.sv
 	rm -f $@ $(@D)/timing_checks.tsv
 	@for tree in dsp smp; do \
-		net=$$(grep -A6 "u_clock_control\.u_$${tree}_controller\.u_mode_mux\.u_cell " $(FINISH_DIR)/$(TOP).v | sed -n 's/.*\.Y(\([^)]*\)).*/\1/p'); \
-		test -n "$$net" || { echo "FAIL no $$tree clock net leaves u_clock_control in $(FINISH_DIR)/$(TOP).v"; exit 1; }; \
+		net=$$(grep -A6 "u_clock_control\.u_$${tree}_controller\.u_mode_mux\.u_cell " $(RELEASED_DIR)/$(TOP).v | sed -n 's/.*\.Y(\([^)]*\)).*/\1/p'); \
+		test -n "$$net" || { echo "FAIL no $$tree clock net leaves u_clock_control in $(RELEASED_DIR)/$(TOP).v"; exit 1; }; \
 		echo "$$tree tree leaves u_clock_control on net $$net"; \
 	done
 	$(call SIM_TIMED,$(ACCEPT_DELAYS_$*),clock_accept_tb.dut,$<) $(call SIM_TIMING_REPORT,$(@D)/timing_checks.tsv) \
-		+incdir+$(@D) $(GATE_MODELS) $(FINISH_DIR)/$(TOP).v tb/clock_accept_tb.sv --top clock_accept_tb +corner=$* > $(@D)/sim.log 2>&1 \
+		+incdir+$(@D) $(GATE_MODELS) $(RELEASED_DIR)/$(TOP).v tb/clock_accept_tb.sv --top clock_accept_tb +corner=$* > $(@D)/sim.log 2>&1 \
 		|| { tail -20 $(@D)/sim.log; echo "FAIL clock controllers on the routed netlist at $*"; exit 1; }
 	@$(SIM_SDF_APPLIED) $(@D)/sim.log || { echo "FAIL $< was not annotated whole"; exit 1; }
 	@grep -q '^BENCH PASS' $(@D)/sim.log || { tail -20 $(@D)/sim.log; echo "FAIL clock controllers on the routed netlist at $*"; exit 1; }
@@ -301,7 +304,7 @@ SIGNOFF_FLAGS :=
 SIGNOFF_OWN_CHECKS := check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
 	check-views check-west-pins power-split
 
-signoff: $(FINISH_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) $(RELEASE_DIR)/def.pass
+signoff: $(RELEASED_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) $(RELEASE_DIR_1.1)/def.pass
 	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	exit $$status
@@ -310,13 +313,13 @@ signoff: $(FINISH_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_V
 # Liberty, the specification's allowance for them, and the standard cells.
 .PHONY: power-split
 power-split:
-	python3 scripts/power_split.py --report build/signoff/$(TOP)/report.json --def $(FINISH_DIR)/$(TOP).def
+	python3 scripts/power_split.py --report build/signoff/$(TOP)/report.json --def $(RELEASED_DIR)/$(TOP).def
 
 # Where the finished layout places each unit's registers and the memories,
 # against release 1.0 rebuilt from its commit.
 .PHONY: layout-moves
-layout-moves: $(RELEASE_DIR)/def.pass $(FINISH_DIR)/$(TOP).def scripts/layout_moves.py
-	python3 scripts/layout_moves.py $(RELEASE_DEF) $(FINISH_DIR)/$(TOP).def \
+layout-moves: $(RELEASE_DIR)/def.pass $(RELEASED_DIR)/$(TOP).def scripts/layout_moves.py
+	python3 scripts/layout_moves.py $(RELEASE_DEF) $(RELEASED_DIR)/$(TOP).def \
 		--old-label "release 1.0" --new-label "this layout"
 
 clean:

@@ -6,19 +6,24 @@ ECO_DIR := $(BUILD)/eco
 FINISH_DIR := $(BUILD)/finish
 CLOCK_REPORT_DIR := $(BUILD)/clock_report
 
+# What is released is release 1.1's layout with the metal-only fix of
+# flow/metal_fix.mk. The stages below take the current RTL through the whole
+# flow, which is the start of the next release that changes the base layers.
+RELEASED_DIR := $(BUILD)/metal_fix
+
 # Fast-corner libraries of the same cells, for hold. The kit has two dates
 # of one of them; the older one matches the slow corner.
 FAST_LIB_SOURCES := $(foreach name,$(LIB_NAMES),$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(name)_FF_*.lib*))))
 FAST_LIBS := $(patsubst %.gz,%,$(addprefix $(LIB_DIR)/,$(notdir $(FAST_LIB_SOURCES))))
 BACKEND_COMMON := $(FLOW_COMMON) flow/backend_settings.tcl $(FAST_LIBS)
 
-.PHONY: cts route eco finish gds clock-report
+.PHONY: cts route eco finish flow-gds clock-report
 
 cts: $(CTS_DIR)/$(TOP).odb
 route: $(ROUTE_DIR)/$(TOP).odb
 eco: $(ECO_DIR)/$(TOP).odb
 finish: $(FINISH_DIR)/$(TOP).odb
-gds: $(FINISH_DIR)/$(TOP).gds
+flow-gds: $(FINISH_DIR)/$(TOP).gds
 clock-report: $(CLOCK_REPORT_DIR)/clock_tree.rpt
 
 # clock trees
@@ -83,13 +88,13 @@ $(FINISH_DIR)/$(TOP).gds: $(BUILD)/gds.inputs
 		|| { tail -20 $(FINISH_DIR)/gds.log; exit 1; }
 	tail -3 $(FINISH_DIR)/gds.log
 
-# insertion delay and skew of each domain in each mode, from the routed DEF
-$(BUILD)/clock_report.inputs: $(FINISH_DIR)/$(TOP).odb scripts/clock_tree_report.tcl $(wildcard constraints/*.sdc) $(LIBS) $(FAST_LIBS) FORCE
+# insertion delay and skew of each domain in each mode, from the released DEF
+$(BUILD)/clock_report.inputs: $(RELEASED_DIR)/$(TOP).odb scripts/clock_tree_report.tcl $(wildcard constraints/*.sdc) $(LIBS) $(FAST_LIBS) FORCE
 	$(call sum_inputs)
 
 $(CLOCK_REPORT_DIR)/clock_tree.rpt: $(BUILD)/clock_report.inputs
 	rm -rf $(CLOCK_REPORT_DIR) && mkdir -p $(CLOCK_REPORT_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) DEF=$(FINISH_DIR)/$(TOP).def REPORT=$@.new \
+	PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) DEF=$(RELEASED_DIR)/$(TOP).def REPORT=$@.new \
 		$(LAYOUT) scripts/clock_tree_report.tcl > $(CLOCK_REPORT_DIR)/clock_report.log 2>&1 \
 		|| { tail -40 $(CLOCK_REPORT_DIR)/clock_report.log; exit 1; }
 	mv $@.new $@

@@ -15,7 +15,7 @@ TYPICAL_LIB_SOURCES := $(foreach name,$(LIB_NAMES),$(wildcard $(PLATFORM_DIR)/li
 TYPICAL_LIBS := $(patsubst %.gz,%,$(addprefix $(LIB_DIR)/,$(notdir $(TYPICAL_LIB_SOURCES))))
 
 HANDOFF_SCRIPTS := flow/handoff/views.tcl
-HANDOFF_ENV = TOP=$(TOP) LAYOUT_DB=$(FINISH_DIR)/$(TOP).odb SPEF=$(HANDOFF_DIR)/$(TOP).spef MEMORY_LIBS="$(MACRO_LIBS)"
+HANDOFF_ENV = TOP=$(TOP) LAYOUT_DB=$(RELEASED_DIR)/$(TOP).odb SPEF=$(HANDOFF_DIR)/$(TOP).spef MEMORY_LIBS="$(MACRO_LIBS)"
 
 .PHONY: handoff views check-views check-west-pins
 
@@ -24,27 +24,27 @@ handoff: $(HANDOFF_VIEWS)
 
 # copies of the finished layout and parasitics
 # The kit has one set of extraction rules, so the one SPEF serves every corner.
-$(HANDOFF_DIR)/$(TOP).gds: $(FINISH_DIR)/$(TOP).gds
+$(HANDOFF_DIR)/$(TOP).gds: $(RELEASED_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).spef: $(FINISH_DIR)/$(TOP).odb
+$(HANDOFF_DIR)/$(TOP).spef: $(RELEASED_DIR)/$(TOP).odb
 	@mkdir -p $(@D)
-	cp $(FINISH_DIR)/$(TOP).spef $@
+	cp $(RELEASED_DIR)/$(TOP).spef $@
 
 # abstract and netlists
-$(HANDOFF_DIR)/$(TOP).lef: $(FINISH_DIR)/$(TOP).odb flow/handoff/abstract.tcl $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP).lef: $(RELEASED_DIR)/$(TOP).odb flow/handoff/abstract.tcl $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) OUT=$@ $(LAYOUT) flow/handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
-$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_supply.v &: $(FINISH_DIR)/$(TOP).odb flow/handoff/netlist.tcl $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_supply.v &: $(RELEASED_DIR)/$(TOP).odb flow/handoff/netlist.tcl $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) OUT=$(@D) $(LAYOUT) flow/handoff/netlist.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
 
 # constraints by mode, with the budgets' reference register written out
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FINISH_DIR)/$(TOP).odb $(HANDOFF_DIR)/$(TOP).spef $(wildcard constraints/*.sdc) \
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(RELEASED_DIR)/$(TOP).odb $(HANDOFF_DIR)/$(TOP).spef $(wildcard constraints/*.sdc) \
 		flow/handoff/constraints.tcl $(HANDOFF_SCRIPTS) $(LIBS) $(FAST_LIBS)
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) MODE=$* OUT=$@ SLOW_LIBS="$(LIBS)" FAST_LIBS="$(FAST_LIBS)" \
@@ -65,7 +65,7 @@ define write_model
 		$(LAYOUT) flow/handoff/liberty.tcl > $(HANDOFF_WORK)/liberty_$(1)_$(2).log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/liberty_$(1)_$(2).log; exit 1; }
 endef
-MODEL_INPUTS := $(HANDOFF_DIR)/$(TOP).spef $(FINISH_DIR)/$(TOP).odb flow/handoff/liberty.tcl $(HANDOFF_SCRIPTS)
+MODEL_INPUTS := $(HANDOFF_DIR)/$(TOP).spef $(RELEASED_DIR)/$(TOP).odb flow/handoff/liberty.tcl $(HANDOFF_SCRIPTS)
 
 $(HANDOFF_DIR)/$(TOP)_%_ss.lib: $(HANDOFF_WORK)/$(TOP)_%_model.sdc $(MODEL_INPUTS) $(LIBS)
 	$(call write_model,$*,ss,$(LIBS))
@@ -77,9 +77,9 @@ $(HANDOFF_DIR)/$(TOP)_%_ff.lib: $(HANDOFF_WORK)/$(TOP)_%_model.sdc $(MODEL_INPUT
 	$(call write_model,$*,ff,$(FAST_LIBS))
 
 # west-edge pin order of the finished layout
-$(HANDOFF_DIR)/west_pins.rst: $(FINISH_DIR)/$(TOP).odb scripts/pin_order.py
+$(HANDOFF_DIR)/west_pins.rst: $(RELEASED_DIR)/$(TOP).odb scripts/pin_order.py
 	@mkdir -p $(@D)
-	python3 scripts/pin_order.py $(FINISH_DIR)/$(TOP).def --output $@
+	python3 scripts/pin_order.py $(RELEASED_DIR)/$(TOP).def --output $@
 
 # committed copies of the abstract and the models
 views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBERTY)
@@ -91,7 +91,7 @@ views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBERTY)
 CHECKED_VIEWS := $(HANDOFF_DIR)
 
 check-views: $(HANDOFF_VIEWS) scripts/check_views.py scripts/view_timing.tcl
-	@python3 scripts/check_views.py --views $(CHECKED_VIEWS) --top $(TOP) --def $(FINISH_DIR)/$(TOP).def \
+	@python3 scripts/check_views.py --views $(CHECKED_VIEWS) --top $(TOP) --def $(RELEASED_DIR)/$(TOP).def \
 		--models $(MODELS) --work $(CHECKED_VIEWS)/work/check --layout "$(LAYOUT)" --memories "$(MACRO_LIBS)" \
 		--corner ss "$(LIBS)" --corner tt "$(TYPICAL_LIBS)" --corner ff "$(FAST_LIBS)"
 

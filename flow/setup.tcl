@@ -24,6 +24,8 @@ foreach library $libraries {
 
 if {[info exists ::env(LAYOUT_DB)]} {
     read_db $::env(LAYOUT_DB)
+} elseif {[info exists ::env(LAYOUT_DEF)]} {
+    read_def $::env(LAYOUT_DEF)
 } else {
     read_verilog $::env(NETLIST)
     link_design $::env(TOP)
@@ -111,7 +113,7 @@ proc check_constraints {} {
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
-if {[info exists ::env(LAYOUT_DB)]} {
+if {[info exists ::env(LAYOUT_DB)] || [info exists ::env(LAYOUT_DEF)]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 

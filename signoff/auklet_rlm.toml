@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/auklet_rlm.v"
-def = "build/flow/finish/auklet_rlm.def"
-gds = "build/flow/finish/auklet_rlm.gds"
+def = "build/flow/metal_fix/auklet_rlm.def"
+gds = "build/flow/metal_fix/auklet_rlm.gds"
 
 [[mode]]
 name = "func"
@@ -97,13 +97,12 @@ from = ["*"]
 to = ["scan_out"]
 reason = "scan_out is sampled by the tester only in shift; in capture the chain ends are not observed"
 
-# Release 1.0, rebuilt from its commit by make release-1.0. The top was
-# placed and routed against its abstract, so a later release that runs the
-# whole flow again on changed RTL must keep its ports, pins and outline.
+# Release 1.1, rebuilt from its commit by make release-1.1. Release 1.2 is a
+# metal-only fix on it, so its base layers and clock trees are held as well.
 [frozen]
-start = "build/release_1_0/src/build/flow/finish/auklet_rlm.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the top is built against release 1.0's abstract and the front end against its west-edge pin order; later releases change the RTL and rebuild the layout, so only the ports, pin shapes, pin order and outline are held"
+start = "build/release_1_1/src/build/flow/finish/auklet_rlm.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "release 1.2 changes only metal and vias on release 1.1's base layers: spare cells already placed take the new logic, so every cell, pin, the outline and the clock trees stay as released"
 
 # Hand-off views: the committed abstract and timing models must equal the
 # ones that make handoff writes from the finished layout.
