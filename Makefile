@@ -147,9 +147,11 @@ include flow/release.mk
 include flow/metal_fix.mk
 
 # the README's picture, of the finished layout
+# The spare cells that the metal fix uses and its nets are marked.
 doc/$(TOP).png: $(RELEASED_DIR)/$(TOP).odb flow/picture.tcl
 	rm -f $(RELEASED_DIR)/full.png
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RELEASED_DIR)/$(TOP).def IMAGE=$(RELEASED_DIR)/full.png \
+		CHANGES=$(RELEASED_DIR)/changes.tsv NETS=$(RELEASED_DIR)/touched_nets.txt \
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(RELEASED_DIR)/picture.log 2>&1
 	convert $(RELEASED_DIR)/full.png -resize 75% -colors 32 $@
 
@@ -302,7 +304,7 @@ test: $(TEST_STEPS)
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
 SIGNOFF_OWN_CHECKS := check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
-	check-views check-west-pins power-split
+	check-views check-west-pins power-split gds-layers
 
 signoff: $(RELEASED_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) $(RELEASE_DIR_1.1)/def.pass
 	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=$$?; \
@@ -321,6 +323,16 @@ power-split:
 layout-moves: $(RELEASE_DIR)/def.pass $(RELEASED_DIR)/$(TOP).def scripts/layout_moves.py
 	python3 scripts/layout_moves.py $(RELEASE_DEF) $(RELEASED_DIR)/$(TOP).def \
 		--old-label "release 1.0" --new-label "this layout"
+
+# Layers in which the released GDS differs from release 1.1's. A metal-only
+# fix may change M1 to M9 and V0 to V8 and nothing else.
+OLD_GDS ?= $(RELEASE_BUILD_1.1)/$(TOP).gds
+NEW_GDS ?= $(RELEASED_DIR)/$(TOP).gds
+
+.PHONY: gds-layers
+gds-layers: $(NEW_GDS) $(RELEASE_DIR_1.1)/def.pass scripts/gds_layers.py
+	python3 scripts/gds_layers.py --old $(OLD_GDS) --new $(NEW_GDS) --platform $(PLATFORM_DIR) \
+		--output $(BUILD)/gds_layers.txt
 
 clean:
 	rm -rf $(BUILD)
