@@ -35,7 +35,15 @@ starts. With clk_dsp moved 5.4 um east in a copy of the pin file, it gave::
 Spare cells
 -----------
 
-From ``build/flow/floorplan/spares.rpt`` and ``sizing.rpt``::
+These runs took release 1.0's netlist, so the figures below are 542 spare cells and
+66.1 um2. Release 1.1's netlist gives 552 cells (504 gates and 48 tie cells) and 66.8 um2,
+from ``spares.rpt`` of ``make release-1.1``::
+
+   spare cells      552, 1.00 % of the netlist's 55212 cells, 66.8 um2
+
+Release 1.2 uses 16 of its gates and leaves 488 (record *Release 1.2*).
+
+From ``build/flow/floorplan/spares.rpt`` and ``sizing.rpt`` of these runs::
 
    spare cells      542, 1.00 % of the netlist's 54190 cells, 66.1 um2
    clusters         48, one in each tile with rows of a 8 x 6 grid of 25.65 x 23.04 um tiles

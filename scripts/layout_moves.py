@@ -47,6 +47,12 @@ def group_of(name, master):
         return "memories"
     if name.startswith("spare"):
         return "spare cells"
+    # The controllers stand in fences at the clock pins, and the reset
+    # synchronizers of the same unit are placed freely, so they are apart.
+    if re.match(r"u_clock_control\.u_\w+_reset\.", name):
+        return "u_clock_control, reset synchronizers"
+    if name.startswith("u_clock_control."):
+        return "u_clock_control, controllers"
     match = re.match(r"(u_[A-Za-z0-9_]+)\.", name)
     if match:
         return match.group(1)
