@@ -262,5 +262,47 @@ inputs it needs off the tie net, connects them and the output to the logic, and 
 unused inputs on the tie net. A flop used this way also needs its clock from the nearest
 leaf of its domain's tree and its scan input and enable on a chain, or it stays out of
 scan. The spares and their tie nets are marked don't touch, so no step of the flow
-resizes, buffers or moves them. They add 66.1 um2 to the block (0.2 points of
-utilization), and their leakage is in the block's power.
+resizes, buffers or moves them. Release 1.1 placed 552 of them (504 gates and 48 tie
+cells), which add 66.8 um2 to the block (0.3 points of utilization), and their leakage is
+in the block's power.
+
+Release 1.2 uses 16 of the gates, all in the four clusters along the north edge east of the
+middle, for the count's hold at 255 (*Auklet-RLM interface*, section Link state). Each
+group's eight count bits are ANDed in two levels, and the result joins the declared flag
+ahead of the count's enable. The used spares are these:
+
+======= ============= ====================== =====================================================
+cluster cell          instance               role
+======= ============= ====================== =====================================================
+x5y5    NAND2x1       ``spare_x5y5_nand2_1`` group 0, count bits 0 and 1 not both set
+x5y5    NAND2x1       ``spare_x5y5_nand2_0`` group 0, count bits 2 and 3 not both set
+x6y5    NAND2x1       ``spare_x6y5_nand2_1`` group 0, count bits 4 and 5 not both set
+x6y5    NAND2x1       ``spare_x6y5_nand2_0`` group 0, count bits 6 and 7 not both set
+x5y5    NOR2x1        ``spare_x5y5_nor2_0``  group 0, count bits 0 to 3 all set
+x6y5    NOR2x1        ``spare_x6y5_nor2_0``  group 0, count bits 4 to 7 all set
+x6y5    OAI22x1       ``spare_x6y5_oai22_0`` group 0, declared while the count is below 255
+x6y5    INVx2         ``spare_x6y5_inv_1``   group 0, its inverse, into the count's enable term
+x6y4    NAND2x1       ``spare_x6y4_nand2_1`` group 1, count bits 0 and 1 not both set
+x6y4    NAND2x1       ``spare_x6y4_nand2_0`` group 1, count bits 2 and 3 not both set
+x7y5    NAND2x1       ``spare_x7y5_nand2_0`` group 1, count bits 4 and 5 not both set
+x7y5    NAND2x1       ``spare_x7y5_nand2_1`` group 1, count bits 6 and 7 not both set
+x6y4    NOR2x1        ``spare_x6y4_nor2_0``  group 1, count bits 0 to 3 all set
+x7y5    NOR2x1        ``spare_x7y5_nor2_0``  group 1, count bits 4 to 7 all set
+x7y5    OAI22x1       ``spare_x7y5_oai22_0`` group 1, declared while the count is below 255
+x6y5    INVx2         ``spare_x6y5_inv_0``   group 1, its inverse, into the count's enable term
+======= ============= ====================== =====================================================
+
+That leaves 488 gates unused. The four clusters keep these:
+
+======= ============================================================
+cluster gates left
+======= ============================================================
+x5y5    8: flop, 2 INVx2, AOI22x1, OAI22x1, XOR2x1, BUFx4, BUFx2
+x6y4    7: flop, 2 INVx2, AOI22x1, OAI22x1, XOR2x1, BUFx4
+x6y5    4: flop, AOI22x1, XOR2x1, BUFx4
+x7y5    7: flop, 2 INVx2, AOI22x1, XOR2x1, BUFx4, BUFx2
+======= ============================================================
+
+The other 44 clusters are as release 1.1 placed them. A later fix in this corner should
+take its NAND2 and NOR2 gates from the neighbouring clusters x4y5, x5y4 or x7y4, one tile further away.
+``spares_used.rpt`` of the fix stage lists every cluster's free gates by kind.

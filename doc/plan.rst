@@ -664,8 +664,10 @@ XOR2x1             1                       a compare, a conditional inversion
 TIELOx1            1 for each 24 inputs    holds every input low
 ================== ======================= ===========================================
 
-The count is 1% of the synthesized netlist's standard cells, so it follows the netlist: 542
-of 54,190 cells and 66.1 um2 for release 1.0's netlist. The cells are dealt evenly to the
+The count is 1% of the synthesized netlist's standard cells, so it follows the netlist. On
+release 1.0's netlist of 54,190 cells it gave 542 spare cells and 66.1 um2. Release 1.1,
+whose floorplan holds 55,212 cells, carries 552 (504 gates and 48 tie cells) of
+66.8 um2. The cells are dealt evenly to the
 clusters, so each has 11 or 12, and the clusters with the most free row length in their
 tile get the twelfth. A cluster takes the kinds in the order of the table, so every
 cluster has one of each kind before any kind comes twice.
