@@ -276,10 +276,11 @@ $(ACCEPT_DIR)/%/pass: $(ACCEPT_DIR)/%.sdf $(ACCEPT_DIR)/%/insertion.svh $(CHECKS
 	touch $@
 
 # The timing checks report without changing a flop, so the bench cannot see
-# them. Each run's violations are counted by check, cell, unit and phase of
-# the bench for the record.
-$(ACCEPT_DIR)/%/timing_checks.txt: $(ACCEPT_DIR)/%/pass scripts/timing_checks.py
+# them. Each run's violations are counted by cause, check, pin, cell, unit and
+# phase of the bench for the record. The SDF's limits tell the pin.
+$(ACCEPT_DIR)/%/timing_checks.txt: $(ACCEPT_DIR)/%/pass $(ACCEPT_DIR)/%.sdf scripts/timing_checks.py
 	python3 scripts/timing_checks.py --report $(@D)/timing_checks.tsv --log $(@D)/sim.log --scope clock_accept_tb.dut \
+		--sdf $(ACCEPT_DIR)/$*.sdf --delays $(ACCEPT_DELAYS_$*) \
 		--violations "$$($(SIM_TIMING_COUNT) $(@D)/sim.log)" --corner $* > $@.new
 	mv $@.new $@
 	cat $@

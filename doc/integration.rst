@@ -194,39 +194,66 @@ scan flop has only an inverting output, so each stage inverts, and the expected 
 scan_out must take each chain's parity into account. The SRAM macros are not in the
 chains.
 
+test_mode and scan_en must be low before clk_dsp and clk_smp start at power-up. scan_en
+reaches the scan flops through a buffer tree up to 1.2 ns after its pin at SS, and a flop
+whose scan enable changes at its first clock edges can take either input.
+
 The test sequence at the ports is:
 
-1. In func, with tck_scan stopped, set test_pulses for the session. It is static and
-   must not change while test_mode is high.
-2. Raise test_mode and scan_en, then run tck_scan at 10 ns. Every domain shifts on
-   tck_scan, and the controllers keep clk_dsp and clk_smp off the trees.
-3. For a capture, let scan_en fall after a rising edge of tck_scan, within the port
-   budget of 2.5 ns. The budget counts from the edge's mean arrival at the registers,
-   the shift insertion of the models (about 320 ps at SS and 190 ps at FF), so scan_en
-   must not change earlier than that after the edge at the pin. Keep it low at two successive falling edges of tck_scan, with
-   tck_scan running. Each fast controller synchronizes the fall and releases its one or
-   two pulses at the functional rate after the first of those edges, and the ring domain
-   captures on tck_scan. At SS the pulses end up to 6 ns after that edge, so one tck_scan
-   period of scan_en low is not enough.
-4. Raise scan_en after a rising edge of tck_scan. The controllers return to tck_scan at
-   the next falling edge, and shifting goes on.
-5. To leave test, stop tck_scan low and lower scan_en and test_mode.
+1. In func, with scan_en low, set test_pulses for the session and give tck_scan one
+   pulse, then keep it stopped low. test_pulses is static and must not change while
+   test_mode is high. The controllers' selects have no reset, and this pulse puts both
+   on the capture side, so that the next step is the same after power-up and after an
+   earlier session.
+2. Raise test_mode. Each controller releases its one or two pulses, as in a capture,
+   and then holds its tree low. The pulses end within 6 ns at SS, and the flops take
+   them with scan enable settled low.
+3. At least 10 ns later, raise scan_en, and at least 10 ns after that, run tck_scan at
+   10 ns. The controllers turn to tck_scan at its first falling edge, so the first
+   rising edge shifts only the ring domain, as after every capture. From the second
+   one on, every domain shifts.
+4. For a capture, lower scan_en 0.35 to 2.5 ns after a rising edge of tck_scan at the
+   pin, and keep it low at two successive falling edges of tck_scan, with tck_scan
+   running. Each fast controller synchronizes the fall and releases its pulses at the
+   functional rate after the first of those edges, and the ring domain captures on
+   tck_scan. At SS the pulses end up to 6 ns after that edge, so one period of scan_en
+   low is not enough.
+5. Raise scan_en 0.35 to 2.5 ns after a rising edge of tck_scan. The controllers return
+   to tck_scan at the next falling edge, and shifting goes on.
+6. To leave test, stop tck_scan low after the last shift pulse. One period after that
+   pulse's rising edge or later, lower scan_en and assert rst_dsp_n, rst_smp_n and
+   rst_ring_n. At least 10 ns later, lower test_mode, and keep the resets low for at
+   least 100 ns after that, with every clock running.
+
+scan_en is fixed by case analysis in every mode, so no timing path covers it, and its
+window is set at the pin. The test ports' budget of 2.5 ns counts from the mean arrival
+of tck_scan at the registers. By 350 ps after the pin, the specification's insertion
+limit, the edge has reached every register in every mode (at most 341.4 ps in the
+clock-tree report of the release 1.1 layout), and 2.5 ns after the pin is inside the
+budget at every corner. A change at 2.5 ns reaches every scan flop by 3.7 ns at SS and
+the controllers by 3.1 ns, before the falling edge of tck_scan at which the controllers
+sample it.
+
+test_mode switches the static multiplexers at the tree roots, which is not glitch-free
+while clk_dsp and clk_smp run, so a fast pulse can be cut at either change. The fast
+clocks can reach the trees at both changes, so scan_en must be settled low at both. The
+functional state is lost across a test session, and the
+resets of step 6 clear it once the fast clocks reach the trees. Until they have passed
+their synchronizers, three or four cycles, the handshakes between clk_dsp and clk_smp
+still hold the scan state and can load data that is changing. The resets then clear
+those registers too.
 
 In two-pulse captures the clk_dsp and clk_smp pulses have no fixed phase, so data that
 crosses between the two domains through a handshake can be captured on either side of
 its receiving register's pulse. The pattern generator must mask the receiving data
 registers of the handshakes between clk_dsp and clk_smp (``u_placer.u_group*.u_prediction_rx``
-and ``u_release_rx``, ``u_sequencer.g_channel[*].u_event``) in two-pulse captures. One
-acceptance run at SS saw 127 such setup violations (record *Clock controllers on the
-routed netlist*).
+and ``u_release_rx``, ``u_sequencer.g_channel[*].u_event``) in two-pulse captures.
 
-test_mode switches the static multiplexers at the tree roots, which is not glitch-free
-while clk_dsp and clk_smp run, so a fast pulse can be cut at either change. The
-functional state is therefore lost across a test session, and the resets must be
-asserted for their minimum length after test_mode falls.
-
-This sequence, with one and with two pulses, is what the controller acceptance on the
-routed netlist drives (record *Clock controllers on the routed netlist*).
+The controller acceptance on the routed netlist drives this sequence, with one and with
+two pulses, and takes every change of scan_en in the window of steps 4 and 5. On the
+release 1.1 layout it saw no timing-check violation on a scan enable pin at SS or FF.
+What remains are synchronizer first stages and the handshake data above (record *Clock
+controllers on the routed netlist*, section A tester's sequence).
 
 Spare cells
 -----------

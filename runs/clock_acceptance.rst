@@ -29,7 +29,8 @@ A session enters shift, then makes 24 captures. Each capture shifts three period
 tck_scan, takes scan_en low for two or three periods and shifts three more. A pause of
 tck_scan before each capture moves its phase against both fast clocks. scan_en changes
 100 to 2,500 ps after a rising edge of tck_scan in even captures, which is inside the test
-ports' budget, and in the low phase of tck_scan in odd ones.
+ports' budget, and in the low phase of tck_scan in odd ones. The bench now drives the
+sequence of the integration notes instead (section A tester's sequence).
 
 Two points are watched on each tree:
 
@@ -387,6 +388,117 @@ edges. None lies on a judged pulse, and the FF case inside the clk_smp controlle
 select synchronizer described above, which moves the pulses by a clk_smp cycle and
 changes neither the count nor a width.
 
+A tester's sequence
+-------------------
+
+Nearly all of the violations on the release 1.1 layout came from the way the bench drove
+the test ports, not from the design. scan_en fell together with test_mode at the end of
+each session while the fast clocks ran, it changed 100 ps after a rising edge of tck_scan
+in some captures and in the low phase in others, and its first value reached the scan
+flops after the first clk_dsp edge. We changed the bench to drive a sequence that a
+tester can keep, and wrote that sequence into *Auklet-RLM integration notes*, section
+Test:
+
+* The ports are driven from time zero, and the clocks start 10 ns later. The resets are
+  released 100 ns after that.
+* Each session starts in func with one pulse of tck_scan with scan_en low, which puts
+  both controllers' selects on the capture side. test_mode rises at the end of that
+  period, scan_en 10 ns later and tck_scan starts 10 ns after that.
+* Every change of scan_en in a capture comes 350 to 2,499 ps after a rising edge of
+  tck_scan at the pin, never earlier than the edge reaches the registers.
+* Each session ends with tck_scan stopped low. scan_en falls and the three resets are
+  asserted 350 ps into the period after the last shift pulse, test_mode falls 10 ns
+  later, and the resets are released 100 ns after that.
+
+The timing-check report names no pin, but its limit is one of the SDF's limits for that
+instance. ``scripts/timing_checks.py`` now reads the SDF that the run took and names the
+pin of every violation, and from the pin, the instance and the phase a cause: scan enable,
+synchronizer first stage, handshake data in a capture, handshake data before the reset,
+or other. Where two pins share a limit both are named, which gives the cause "scan
+enable or another pin".
+
+We ran ``make -j2 accept-clocks`` on the release 1.1 layout, the build folder of the
+release run of commit ae18506, copied into this checkout's build folder. The input sums of
+every stage equal this checkout's, so make rebuilt no stage, and both SDF files it wrote
+are byte for byte the release run's. The two corners took 2 min 8 s side by side. The
+counts before are the release run's own reports, which this checkout's bench made before
+the change, classed again by the new script with the same SDF.
+
+=================================================== ========== ========== ========= =========
+class                                               SS before  FF before  SS after  FF after
+=================================================== ========== ========== ========= =========
+scan enable, first clock edges                      703        0          0         0
+scan enable, changed 100 ps after tck_scan rose     88         0          0         0
+scan enable, changed in the low phase of a capture  84         0          0         0
+scan enable, return to func                         2,429      580        0         0
+scan enable or another pin, return to func          5          0          0         0
+handshake data in a capture                         0          0          32        0
+handshake data before the reset                     0          0          20        0
+synchronizer first stage                            5          3          6         3
+total                                               3,314 on   583 on     58 on     3 on 2
+                                                    2,756      443        26
+=================================================== ========== ========== ========= =========
+
+Both corners pass their verdicts as before: 48 captures each with the programmed count at
+all four points, and the narrowest phase is again the low phase between two clk_smp
+pulses at the register at SS::
+
+   phases ss smp register pulses 2: capture high 51.49% low 48.51%, shift high 50.15% low 49.85%, switch low in 324.4% out 194.4% (48, 48, 168, 167 phases)
+   corner ss, 48 captures, errors 0
+   BENCH PASS
+   timing checks ss: 58 violations on 26 instances, 8 classes, 106 phases
+   timing checks ff: 3 violations on 2 instances, 3 classes, 106 phases
+
+Every class of scan enable is gone. The classes that remain have these causes.
+
+Handshake data in a capture. In two of the two-pulse captures at SS, a clk_dsp pulse
+launched the sequencer's prediction data, which reached the placer's receiving registers
+(``u_placer.u_group*.u_prediction_rx.data``) 4.7 to 5.0 ns after the capture began,
+within the setup window of their clk_smp pulse. The release run saw none, and the run
+before the func pulse of tck_scan was added (below) saw 131. The phases of the fast pulses against each other
+move with every change to the timing of tck_scan, so the count does too. This is the
+crossing that the integration notes tell the pattern generator to mask.
+
+Handshake data before the reset. At the second return to func at SS, 20 of the same
+receiving registers took a setup violation 1.2 ns after test_mode fell. The handshakes
+hold the state of the last shift until the asserted resets have passed their three
+synchronizer stages, so a receiver can load the sender's data while the sender changes
+it. The resets then clear both sides, and no functional state is kept across a session.
+
+Synchronizer first stages. Six at SS and three at FF: the select synchronizers of both
+controllers (``u_select_sync``) where the select turns at a falling edge of tck_scan, the
+request synchronizer of ``u_placer.u_group1.u_release_rx`` in two captures and at the
+return to func, and the acknowledge synchronizer of ``u_ring_node.u_smp_status_tx`` at FF.
+Each samples a signal of another clock, which is its job. Of the 581 violations at the
+return to func at FF in section On the release 1.1 layout, the new script puts one on the
+D pin of ``u_placer.u_group0.u_event_tx.u_ack_sync.stage[0]``, and the other 580 on scan
+enable pins.
+
+scan_en's buffer tree, summed from the SS SDF's entries along it, brings a change to the last scan
+flop (``u_ring_node.u_dsp_config_tx.data[2]``) 1,170 ps after the pin, to the
+controllers' select registers after 131 and 132 ps and to their scan gates after 304 ps
+(clk_smp) and 603 ps (clk_dsp). The FF SDF gives 503 ps to the last flop. A change at
+2.5 ns is thus settled everywhere 1.3 ns before the falling edge of tck_scan.
+
+Before the func pulse of tck_scan was added, the sessions started with test_mode rising
+alone and scan_en 10 ns later. The first session then showed 252 violations on scan enable
+pins and 3 on scan inputs at SS, and 472 and 1 at FF, all 10.2 to 10.7 ns after test_mode
+rose. The selects had never been clocked, so in the simulation they were unknown until
+the first falling edge of tck_scan, and the pulse gates passed unknown pulses to the trees
+in every fast cycle while scan_en rose. In silicon such a select is 0 or 1 and gives at
+most two pulses, but a pulse of tck_scan in func makes the entry the same after power-up
+and after an earlier session. The second session, which starts from a known select, had
+none.
+
+The new classes were each seen on an input that should give them. The release run's
+reports give every scan enable class and "scan enable or another pin" (the table above),
+and the run before the func pulse gave "other", on the scan inputs. The script fails when
+a limit of the report is not in the SDF, as with the SS report read against the FF SDF::
+
+   timing checks ss FAIL: no hold limit of 16.650 ps on u_clock_control.u_smp_controller.u_select_sync.stage[0]$_SDFF_PP0_ in the SDF
+
+and when the SDF is missing.
+
 Not checked
 -----------
 
@@ -394,6 +506,17 @@ Not checked
   violations).
 * The change of test_mode itself is not judged. test_mode is static and changes with
   tck_scan stopped, but the fast clocks run on, and the mode mux can cut a fast pulse then.
+  The pulses that the controllers release when test_mode rises, and the first edge of
+  tck_scan after it, which shifts only the ring domain, are not watched either.
+* The bench no longer moves scan_en outside the test ports' window, except with
+  ``+capture_periods=0``. The counts of such changes are those of the release run above.
+* With every change of scan_en in the window, ``+capture_periods=1`` no longer fails at SS
+  on this layout (48 captures, errors 0, 1 min 56 s). Each rise now comes at least
+  5.35 ns after the falling edge that starts the pulses, and the pulses had ended by then.
+  The bench's check of a capture pulse after scan_en rose was thus seen to fail only with
+  the earlier offsets (section Capture window too short at one period). The rule of two
+  falling edges stays, because at SS the pulses can end up to 6 ns after that edge.
+* The tester's sequence was run on the release 1.1 layout only, not on a later one.
 * Phases in func, the ring mux, macro clock pins and registers behind functional clock gates
   are not watched. One register is watched per tree, the latest ungated one on this layout.
 * The source clocks are ideal, with a duty cycle of 50% and no jitter. Crosstalk is not in the

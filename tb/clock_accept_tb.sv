@@ -8,6 +8,18 @@ module clock_accept_tb;
     localparam real RING_PERIOD = 5000.0;
     localparam real TCK_PERIOD  = 10000.0;
     localparam integer CAPTURES = 24;
+    localparam real RESET_LENGTH = 100000.0;
+
+    // The ports are driven from time zero and the clocks start later, as on
+    // a tester, because scan_en takes over 1 ns through its buffer tree and
+    // would otherwise reach the scan flops at their first edges.
+    localparam real CLOCK_START = 10000.0;
+
+    // scan_en changes this long after a rising edge of tck_scan at the pin.
+    // By 350 ps, the specification's insertion limit, the edge has reached
+    // every register in every mode, and 2.5 ns is the test ports' budget.
+    localparam real SCAN_EN_EARLIEST = 350.0;
+    localparam real SCAN_EN_LATEST = 2500.0;
 
     // The pulse window stays open this long after the select turns back,
     // which is longer than any insertion and shorter than the half period of
@@ -77,17 +89,17 @@ module clock_accept_tb;
 
     // free-running clocks, started at unrelated phases
     initial begin
-        #(137.1);
+        #(CLOCK_START + 137.1);
         forever #(DSP_PERIOD / 2.0) clk_dsp = ~clk_dsp;
     end
 
     initial begin
-        #(411.9);
+        #(CLOCK_START + 411.9);
         forever #(SMP_PERIOD / 2.0) clk_smp = ~clk_smp;
     end
 
     initial begin
-        #(1293.7);
+        #(CLOCK_START + 1293.7);
         forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
     end
 
@@ -326,11 +338,17 @@ module clock_accept_tb;
         test_pulses = two_pulses;
         #(3000.0);
 
-        // enter shift with tck_scan stopped; the selects settle at its first falling edge
+        // Enter shift. The controllers' selects have no reset, so one pulse of
+        // tck_scan in func, with scan_en low, puts both on the capture side.
+        // When test_mode rises they release their pulses with scan_en settled
+        // and then hold the trees low. scan_en rises one period later, and
+        // the selects turn to shift at the first falling edge of tck_scan.
+        tck_period(1'b0, 0.0);
         test_mode = 1'b1;
-        scan_en = 1'b1;
         phase("switch to test");
-        #(2000.0);
+        #(TCK_PERIOD);
+        scan_en = 1'b1;
+        #(TCK_PERIOD);
         repeat (2)
             tck_period(1'b1, 0.0);
         for (int i = 0; i < 4; i++) begin
@@ -342,21 +360,20 @@ module clock_accept_tb;
         phase("shift");
 
         // A pause of tck_scan before each capture moves its phase against
-        // both fast clocks. scan_en changes within the test ports' 2.5 ns
-        // after a rising edge in even captures and in the low phase in odd
-        // ones. It stays low for two or three periods, because the pulses
-        // start some fast cycles after the first falling edge that sees it
-        // low, and after one period they can still be on their way.
+        // both fast clocks. scan_en stays low for two or three periods,
+        // because the pulses start some fast cycles after the first falling
+        // edge that sees it low, and after one period they can still be on
+        // their way. With no period (+capture_periods=0) it falls and rises
+        // in one low phase, outside the budget.
         for (int k = 0; k < CAPTURES; k++) begin
             #(50.0 + ((k * 3137) % 10173) / 10.0);
             periods = (capture_periods >= 0) ? capture_periods : 2 + (k / 2) % 2;
-            if (k % 2 == 0 && periods > 0) begin
-                fall_offset = 100.0 + (k * 1733) % 2400;
-                rise_offset = 100.0 + (k * 907) % 2400;
+            if (periods > 0) begin
+                fall_offset = SCAN_EN_EARLIEST + (k * 1733) % int'(SCAN_EN_LATEST - SCAN_EN_EARLIEST);
+                rise_offset = SCAN_EN_EARLIEST + (k * 907) % int'(SCAN_EN_LATEST - SCAN_EN_EARLIEST);
             end else begin
                 fall_offset = 5400.0 + (k * 1733) % 3000;
-                rise_offset = (periods > 0) ? 5400.0 + (k * 907) % 4200
-                                            : fall_offset + (k * 907) % (9600 - int'(fall_offset));
+                rise_offset = fall_offset + (k * 907) % (9600 - int'(fall_offset));
             end
             capture(periods, fall_offset, rise_offset);
         end
@@ -374,10 +391,20 @@ module clock_accept_tb;
                 measured[i * 4 + 3], measured[i * 4 + 2], measured[i * 4 + 1], measured[i * 4]);
         end
 
-        // back to func, tck_scan stopped
-        test_mode = 1'b0;
+        // Leave test with tck_scan stopped low. scan_en falls and the resets
+        // are asserted in the period after the last shift pulse, and test_mode
+        // falls one period later. The mode muxes can cut a fast pulse there,
+        // so the resets stay low for their length with the fast clocks
+        // running and clear the state that the session left.
+        #(SCAN_EN_EARLIEST);
         scan_en = 1'b0;
+        resets_n = 1'b0;
+        #(TCK_PERIOD);
+        test_mode = 1'b0;
         phase("return to func");
+        #(RESET_LENGTH);
+        resets_n = 1'b1;
+        phase("reset release");
         #(5000.0);
     endtask
 
@@ -406,9 +433,9 @@ module clock_accept_tb;
             fall_seen[i] = 1'b0;
         end
 
-        // func start with tck_scan stopped, resets held for 100 ns
+        // func start with tck_scan stopped, resets held for their length once the clocks run
         phase("unknown start");
-        #(100000.0);
+        #(CLOCK_START + RESET_LENGTH);
         resets_n = 1'b1;
         phase("reset release");
         #(20000.0);
