@@ -3,7 +3,8 @@ Auklet-RLM design review
 
 Each row is a fault found in the plan before design work, with a case that fails, and the
 change that followed. Rows R1 to R15 were found in the first plan, R16 to R20 in the
-revised one, and R21 to R27 in the plan of the link state of release 1.1. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
+revised one, R21 to R27 in the plan of the link state of release 1.1, and R28 in the
+change of release 1.2. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
 interface*. Testbench runs are named by their ``+test=NAME`` selection. Every entry in
 the last column names a run or check that exists and passes, unless the entry says
 otherwise.
@@ -229,3 +230,13 @@ otherwise.
      - low
      - The table now gives the link states and counters for each reset.
      - ``+test=reset_dsp``, ``+test=reset_smp``, ``+test=reset_ring``
+   * - R28
+     - OUT_OF_SYNC counted modulo 256. A group declared 256 times between two reads
+       read the same count as before, and 258 times read as two, so software that reads
+       the register seldom saw a long series of link losses as few or none.
+     - medium
+     - Each count holds at 255, and only rst_dsp_n clears it. A count of 255 means at
+       least 255 declarations since the reset. State, runs and STATUS bits 7:6 are
+       unchanged.
+     - ``+test=reset_min`` (group 0 read at 254, at 255 and after one more declaration,
+       group 1 at 1 beside it, then rst_dsp_n), sequencer unit bench, model self-tests

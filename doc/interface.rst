@@ -203,9 +203,10 @@ holding there. An out-of-sync evaluation adds one to the out-of-sync run and cle
 in-sync run; an in-sync evaluation does the opposite; a neither evaluation clears both
 runs. A group in sync becomes out of sync at the out-of-sync evaluation after which its
 out-of-sync run is at least ``N_OUT``, and that adds one to the group's count in
-``OUT_OF_SYNC``. A group out of sync becomes in sync at the in-sync evaluation after which
-its in-sync run is at least ``N_IN``. ``STATUS`` bit 6 (group 0) or bit 7 (group 1) is high
-while the group is out of sync.
+``OUT_OF_SYNC``. The count holds at 255, so a declaration that finds it at 255 leaves it
+there, and only ``rst_dsp_n`` clears it. A group out of sync becomes in sync at the
+in-sync evaluation after which its in-sync run is at least ``N_IN``. ``STATUS`` bit 6
+(group 0) or bit 7 (group 1) is high while the group is out of sync.
 
 For example, with ``Q_OUT`` = 0x0300, ``Q_IN`` = 0x0500, ``N_OUT`` = 3 and ``N_IN`` = 2, a
 group in sync whose reference cell reports SINR 0x0200, a missed occasion (with no
@@ -359,7 +360,7 @@ address  name        access reset    fields
 0x11     COUNT0_LO   RO     0x0000   group 0 sample count bits 15:0; the read holds bits 31:16 for COUNT0_HI
 0x12     COUNT0_HI   RO     0x0000   bits 31:16 held by the last COUNT0_LO read
 0x13     REPORTS     RO     0x0000   reports sent, modulo 2^16
-0x14     OUT_OF_SYNC RO     0x0000   out-of-sync declarations modulo 256, group 0 in bits 7:0, group 1 in bits 15:8
+0x14     OUT_OF_SYNC RO     0x0000   out-of-sync declarations, each held at 255, group 0 in bits 7:0, group 1 in bits 15:8
 ======== =========== ====== ======== ===================================================
 
 Unlisted addresses and unused bits read 0, and writes to them are ignored. Registers 0x01 to 0x05 and 0x0A to 0x0C act

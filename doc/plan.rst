@@ -105,9 +105,13 @@ report of both groups passes one at a time together with the occasion's configur
 That point sees missed and measured reports alike, takes one evaluation a cycle, and
 uses the reference cell and thresholds that the occasion was processed with, so a
 configuration change never splits an occasion. The states reach the ring with the rest
-of ``STATUS``, and the declaration counts have a register of their own. The logic is two
-sets of 4-bit runs, a state bit and an 8-bit count, two 16-bit compares, and the
-configuration and status bits that the ring node carries, a few hundred cells in all.
+of ``STATUS``, and the declaration counts have a register of their own. From release 1.2
+each count holds at 255 until ``rst_dsp_n``. Under the count modulo 256 of release 1.1,
+software that reads the register seldom could take 256 declarations for none and 258 for
+two, while a count held at 255 tells it that the link was lost at least 255 times. The
+logic is two sets of 4-bit runs, a state bit and an 8-bit count with its compare with 255,
+two 16-bit compares, and the configuration and status bits that the ring node carries, a
+few hundred cells in all.
 The rules and the cases that a user meets are in *Auklet-RLM interface*, section Link
 state.
 

@@ -226,7 +226,7 @@ q_in         16    in  the occasion's Q_IN
 n_out        4     in  the occasion's N_OUT
 n_in         4     in  the occasion's N_IN
 out_of_sync  2     out bit g high while group g is out of sync
-declarations 16    out out-of-sync declarations, group 0 in bits 7:0, modulo 256
+declarations 16    out out-of-sync declarations, group 0 in bits 7:0, each held at 255
 ============ ===== === ==============================================================
 
 A report's evaluation shows in ``out_of_sync`` from the third cycle after the one in which

@@ -193,6 +193,7 @@ def header_count(field):
 # Link state
 
 RUN_LIMIT = 15
+DECLARATION_LIMIT = 255
 
 LinkState = collections.namedtuple("LinkState", "out_of_sync out_run in_run declarations")
 LINK_RESET = LinkState(False, 0, 0, 0)
@@ -222,7 +223,7 @@ def link_step(state, report, q_out, q_in, n_out, n_in, evaluations=1):
             in_run = 0
             if not out_of_sync and run_reaches(out_run, n_out):
                 out_of_sync = True
-                declarations = (declarations + 1) & 0xFF
+                declarations = min(declarations + 1, DECLARATION_LIMIT)
         elif kind == "in":
             in_run = min(in_run + 1, RUN_LIMIT)
             out_run = 0

@@ -239,8 +239,16 @@ LINK_EXAMPLES = [
      {0: link(True, 1, 0, 1), 1: link(False, 0, 1, 1)}),
     ("runs hold at 15", [None] * 20 + [0x0600] * 20, dict(THRESHOLDS, n_out=15, n_in=15),
      {19: link(True, 15, 0, 1), 39: link(False, 0, 15, 1)}),
-    ("declarations count modulo 256", [None, 0x0600] * 256, dict(THRESHOLDS, n_out=1, n_in=1),
-     {508: link(True, 1, 0, 255), 510: link(True, 1, 0, 0), 511: link(False, 0, 1, 0)}),
+    ("declarations hold at 255", [None, 0x0600] * 256, dict(THRESHOLDS, n_out=1, n_in=1),
+     {506: link(True, 1, 0, 254), 508: link(True, 1, 0, 255), 510: link(True, 1, 0, 255),
+      511: link(False, 0, 1, 255)}),
+    ("declaration 254 to 255", [None], dict(THRESHOLDS, n_out=1, n_in=1, state=link(False, 0, 1, 254)),
+     {0: link(True, 1, 0, 255)}),
+    ("declaration at 255 holds", [None, 0x0600, None], dict(THRESHOLDS, n_out=1, n_in=1, state=link(False, 0, 1, 255)),
+     {0: link(True, 1, 0, 255), 1: link(False, 0, 1, 255), 2: link(True, 1, 0, 255)}),
+    ("a skipped occasion at 255 holds", [None], dict(THRESHOLDS, n_out=1, n_in=1, twice={0},
+                                                     state=link(False, 0, 0, 255)),
+     {0: link(True, 2, 0, 255)}),
     ("other cells are not evaluated", [None, 0x0100], dict(THRESHOLDS, n_out=1, n_in=1, reference=1),
      {1: link(False, 0, 0, 0)}),
     ("a skipped occasion counts twice", [None, None], dict(THRESHOLDS, n_out=2, n_in=1, twice={0}),
@@ -285,6 +293,20 @@ class LinkState(unittest.TestCase):
             return "in" if sinr > q_in else "neither"
         with mock.patch.object(model, "link_class", strict_class):
             self.assertEqual(check_link_examples(LINK_EXAMPLES), ["SINR exactly Q_IN is in-sync", "interface example"])
+
+    def test_lower_declaration_limit_is_caught(self):
+        with mock.patch.object(model, "DECLARATION_LIMIT", 254):
+            self.assertEqual(check_link_examples(LINK_EXAMPLES),
+                             ["declarations hold at 255", "declaration 254 to 255", "declaration at 255 holds",
+                              "a skipped occasion at 255 holds"])
+
+    def test_reset_at_255(self):
+        # rst_dsp_n is the only way out of 255: the state starts again from LINK_RESET and counts up
+        reports = link_reports([None, 0x0600] * 256)
+        held = model.link_states(reports, 0, **THRESHOLDS, n_out=1, n_in=1)[-2]
+        self.assertEqual(held, link(True, 1, 0, 255))
+        after = model.link_states(reports[:3], 0, **THRESHOLDS, n_out=1, n_in=1, state=model.LINK_RESET)
+        self.assertEqual(after, [link(True, 1, 0, 1), link(False, 0, 1, 1), link(True, 1, 0, 2)])
 
     def test_strict_count_compare_is_caught(self):
         with mock.patch.object(model, "run_reaches", lambda run, count: run > max(count, 1)):

@@ -3,8 +3,8 @@
 // registered, classed in the next cycle as out-of-sync, in-sync or neither
 // against Q_OUT and Q_IN, and applied to its group's runs and state in the
 // cycle after that, with the declaration count one cycle later. The runs hold
-// at 15, and a missed report whose next occasion was skipped counts as two
-// out-of-sync evaluations.
+// at 15, each declaration count holds at 255 until rst_n, and a missed report
+// whose next occasion was skipped counts as two out-of-sync evaluations.
 module link_state (
     input  wire        clk,
     input  wire        rst_n,
@@ -120,7 +120,7 @@ module link_state (
             always @(posedge clk) begin
                 if (!rst_n)
                     count <= 8'd0;
-                else if (declared)
+                else if (declared && count != 8'd255)
                     count <= count + 8'd1;
             end
 

@@ -5,7 +5,7 @@
 // +wrong=NAME spoils one expectation, so that each check can be seen to fail:
 // memory, replica, drop, command, report, missed, order, prediction, release,
 // stall, collision, counter, abort, first, held, silent, limit, class, twice,
-// latency.
+// latency, hold.
 `timescale 1ns / 1ps
 
 module sequencer_tb;
@@ -422,7 +422,8 @@ module sequencer_tb;
                 link_in_run[o.group] = 0;
                 if (!link_lost[o.group] && link_out_run[o.group] >= ((o.n_out == 0) ? 1 : o.n_out)) begin
                     link_lost[o.group] = 1;
-                    link_count[o.group] = (link_count[o.group] + 1) % 256;
+                    if (link_count[o.group] < 255 || wrong == "hold")
+                        link_count[o.group] = (link_count[o.group] + 1) % 256;
                 end
             end else if (in_class) begin
                 link_in_run[o.group] = (link_in_run[o.group] == 15) ? 15 : link_in_run[o.group] + 1;
@@ -863,6 +864,7 @@ module sequencer_tb;
     initial begin
         int stalled_commands;
         int earlier;
+        int occasion_next;
         string table_file;
         if (!$value$plusargs("wrong=%s", wrong))
             wrong = "";
@@ -1230,19 +1232,52 @@ module sequencer_tb;
         if (link_out_run[1] != 15)
             fail($sformatf("out-of-sync run %0d after fourteen and a skipped occasion", link_out_run[1]));
 
-        // 256 declarations wrap the group's count to where it was
+        // Declarations up to 254, then one to 255 and one more that holds
+        // there, with group 0's count left as it was
         cfg_n_out = 4'd1;
         cfg_n_in = 4'd0;
         need(1, 8'd67);
         link_occasion(1, 8'd67, 16'h0600, 0, "in sync before the declarations");
-        earlier = link_count[1];
-        for (int round = 0; round < 256; round++) begin
-            missed(1, 8'(68 + 2 * round));
-            link_occasion(1, 8'(69 + 2 * round), 16'h0600, 0, "declarations");
+        earlier = link_count[0];
+        occasion_next = 68;
+        while (link_count[1] < 254) begin
+            missed(1, 8'(occasion_next));
+            link_occasion(1, 8'(occasion_next + 1), 16'h0600, 0, "declarations");
+            occasion_next = occasion_next + 2;
         end
-        if (status_dsp[34:27] !== earlier[7:0] || link_count[1] != earlier)
-            fail($sformatf("OUT_OF_SYNC of group 1 %0d after 256 declarations, expected %0d", status_dsp[34:27], earlier));
-        $display("OUT_OF_SYNC of group 1 at %0d after 256 more declarations", status_dsp[34:27]);
+        for (int round = 0; round < 3; round++) begin
+            if (status_dsp[34:27] !== 8'(254 + (round > 0)) || status_dsp[26:19] !== earlier[7:0])
+                fail($sformatf("OUT_OF_SYNC %h %h after %0d declarations at 254, expected %0d and %0d", status_dsp[34:27],
+                               status_dsp[26:19], round, 254 + (round > 0), earlier));
+            if (round == 2)
+                break;
+            missed(1, 8'(occasion_next));
+            wait_until_idle(2000);
+            expect_lost(1, 1, "declared at 254 or above");
+            link_occasion(1, 8'(occasion_next + 1), 16'h0600, 0, "in sync at 255");
+            occasion_next = occasion_next + 2;
+        end
+        $display("OUT_OF_SYNC of group 1 at %0d after a declaration at 255", status_dsp[34:27]);
+
+        // rst_dsp_n clears a count that holds at 255
+        dsp_reset();
+        link_reset();
+        occasions.delete();
+        expected_commands.delete();
+        running.delete();
+        results.delete();
+        result_wait.delete();
+        valid_model = 8'd0;
+        for (int group = 0; group < 2; group++) begin
+            delay_correction[group] = 53'd0;
+            rate_correction[group] = 32'd0;
+            step_ready[group] = 0;
+        end
+        wanted_valid = 2'b00;
+        repeat (5) @(posedge clk);
+        if (status_dsp[34:17] !== 18'd0)
+            fail($sformatf("link status %h after rst_dsp_n at 255", status_dsp[34:17]));
+        check_link("after rst_dsp_n at 255");
         cfg_cell_en = 8'b1110_1111;
         cfg_q_out = 16'h0100;
         cfg_q_in = 16'h0200;
