@@ -169,7 +169,7 @@ define run_bench
 	echo "pass $(3)"
 endef
 
-.PHONY: model-test unit-tests clock-controller clock-controller-gates control-netlist check-xstate check-xstate-gates check-scan check-slvt check-final \
+.PHONY: check-count-hold model-test unit-tests clock-controller clock-controller-gates control-netlist check-xstate check-xstate-gates check-scan check-slvt check-final \
 	bench-signoff
 
 model-test:
@@ -204,6 +204,17 @@ control-netlist:
 $(CHECKS)/cells/flavours.v: scripts/cell_models.py
 	@mkdir -p $(@D)
 	python3 scripts/cell_models.py --kit $(KIT_CELLS) $@
+
+# The top-level bench's reset_min run with +count_hold takes group 0's count
+# through 255 declarations and one more. It needs about 6.5 ms of simulated
+# time, so it runs here on the RTL and stays out of sign-off's runs, which
+# repeat every run on two netlists.
+TB_FILES := tb/auklet_rlm_tb_pkg.sv tb/auklet_rlm_tb.sv
+
+check-count-hold:
+	@mkdir -p $(CHECKS)
+	@$(call run_bench,$(SIM_RTL) $(RTL_FILES) $(SIM_MODELS) $(TB_FILES) --top auklet_rlm_tb \
+		+test=reset_min +count_hold +period_ns=0.888889,$(CHECKS)/count_hold.log,OUT_OF_SYNC held at 255 in the top-level bench)
 
 check-xstate:
 	@mkdir -p $(CHECKS)
@@ -293,7 +304,7 @@ bench-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # continuous integration
-TEST_STEPS := model-test unit-tests clock-controller clock-controller-gates check-xstate bench-signoff check-floorplan eqcheck early \
+TEST_STEPS := model-test unit-tests check-count-hold clock-controller clock-controller-gates check-xstate bench-signoff check-floorplan eqcheck early \
 	check-xstate-gates check-scan check-slvt check-west-pins
 
 test: $(TEST_STEPS)
@@ -304,7 +315,7 @@ test: $(TEST_STEPS)
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
-SIGNOFF_OWN_CHECKS := check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
+SIGNOFF_OWN_CHECKS := check-count-hold check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
 	check-views check-west-pins power-split gds-layers
 
 signoff: $(RELEASED_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) $(RELEASE_DIR_1.1)/def.pass
