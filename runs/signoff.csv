@@ -11,7 +11,7 @@ auklet_rlm,hold_slack_ns,0.015152
 auklet_rlm,max_delays_ns,11.9061
 auklet_rlm,period_ns,0.888889
 auklet_rlm,power_mw,199.081
-auklet_rlm,setup_slack_ns,0.037449
-auklet_rlm,synth_cells,55212
+auklet_rlm,setup_slack_ns,0.038463
+auklet_rlm,synth_cells,54990
 auklet_rlm,timed_endpoints,63923
-auklet_rlm,wire_length_um,400882
+auklet_rlm,wire_length_um,401612
