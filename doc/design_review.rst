@@ -238,5 +238,6 @@ otherwise.
      - Each count holds at 255, and only rst_dsp_n clears it. A count of 255 means at
        least 255 declarations since the reset. State, runs and STATUS bits 7:6 are
        unchanged.
-     - ``+test=reset_min`` (group 0 read at 254, at 255 and after one more declaration,
-       group 1 at 1 beside it, then rst_dsp_n), sequencer unit bench, model self-tests
+     - ``+test=reset_min +count_hold`` (``make check-count-hold``: group 0 read at 254, at
+       255 and after one more declaration, group 1 at 1 beside it, then rst_dsp_n),
+       sequencer unit bench, model self-tests
