@@ -318,7 +318,10 @@ SIGNOFF_FLAGS :=
 SIGNOFF_OWN_CHECKS := check-count-hold check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
 	check-views check-west-pins power-split gds-layers
 
-signoff: $(RELEASED_DIR)/$(TOP).gds $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) $(RELEASE_DIR_1.1)/def.pass
+# The synthesized netlist of the current RTL is what the fixed layout's
+# netlist is proved equal to.
+signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) \
+		$(RELEASE_DIR_1.1)/def.pass
 	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	exit $$status
