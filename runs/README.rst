@@ -46,6 +46,10 @@ spare cells              finish    +30.1            0        +15.8     0        
 spare cells, slack group sign-off  +36.1            0        +15.3     --       0     15,911
 whole sign-off, 93f59ec  sign-off  +37.4            0        +15.2     --       0     16,004
 release 1.1, ae18506     sign-off  +37.4            0        +15.2     --       0     16,004
+1.1 rebuilt (ae18506)    finish    +35.1            0        +15.8     --       0     16,004
+metal fix on 1.1         finish    +35.1            0        +15.8     --       0     16,004
+whole sign-off, 1a1a00c  sign-off  +38.5            0        +15.2     --       0     16,004
+release 1.2, 6ca4b36     sign-off  +38.5            0        +15.2     --       0     16,004
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -78,6 +82,9 @@ Records
   fixes.
 * ``release_1_1.rst``: release 1.1, the link state and spare cells on release 1.0's pins
   and outline: the recorded run, what moved where, and the release run.
+* ``release_1_2.rst``: release 1.2, OUT_OF_SYNC held at 255 as a metal-only fix on
+  release 1.1's layout: the fix stage, the held nets, the changed masks, the new paths'
+  timing, the recorded run and the release run.
 
 The row "whole sign-off, 9220ca6" is the whole sign-off run on the layout that
 ``make gds`` built from commit 9220ca6, with the memory grid, the ECO stage and the clock
@@ -102,3 +109,11 @@ whole sign-off run on the layout that ``make gds`` built from commit 93f59ec, an
 from a clean checkout of commit ae18506 in release mode, which rebuilt the same DEF byte
 for byte. The layout has 55,232 cells after synthesis and 552 spare cells in release 1.0's
 core, started at 53.5% and 56.4% used at sign-off, with 8.7% of its cells in SLVT.
+
+The rows after them are release 1.2 (``release_1_2.rst``): ``make release-1.1``, which built
+commit ae18506 again and gave its finished DEF byte for byte, the flow's own timing of the
+metal-only fix on that layout, whose clk_dsp figures equal 1.1's and whose clk_ring setup
+went from +51.1 to +48.5 ps, and the recorded whole sign-off run of commit 1a1a00c on the
+fixed layout, which passed every check but gatesim (section Sign-off of that record), and
+the release run from a clean checkout of commit 6ca4b36, which rebuilt the same DEF and
+passed. The cells, places and area are release 1.1's.
