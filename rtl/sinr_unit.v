@@ -141,39 +141,25 @@ module sinr_unit #(
     wire [7:0] square_lag     = square_tag[7:0];
     wire       square_kept    = (square_lag < 8'd128);
 
-    // lane energy, I square plus Q square
+    // Energy memory slots. A lag's stored sum is read with its Q magnitude,
+    // two cycles ahead of its Q square, so the read data can be registered
+    // before the add. The write goes out with the new sum, three cycles after
+    // the read: reads fall on one parity of cycle and writes on the other, and
+    // the single port never has both in one cycle.
+    wire       magnitude_q    = magnitude_tag[8];
+    wire [1:0] read_antenna   = magnitude_tag[10:9];
+    wire [7:0] read_lag       = magnitude_tag[7:0];
+    wire       read_energy    = magnitude_valid && magnitude_q && !read_lag[7] && (read_antenna != 2'd0);
+
+    wire [63:0] read_data;
+    reg  [57:0] stored;
+
+    always @(posedge dsp_clk) begin
+        stored <= read_data[57:0];
+    end
+
+    // lane energy plus the stored sum of the earlier antennas
     reg [54:0] square_i;
-    reg        energy_valid;
-    reg        energy_kept;
-    reg        energy_end;
-    reg [1:0]  energy_antenna;
-    reg [6:0]  energy_lag;
-    reg [55:0] energy;
-
-    always @(posedge dsp_clk) begin
-        if (clear)
-            energy_valid <= 1'b0;
-        else
-            energy_valid <= square_valid && square_q;
-    end
-
-    always @(posedge dsp_clk) begin
-        if (square_valid && !square_q)
-            square_i <= square;
-        if (square_valid && square_q) begin
-            energy         <= {1'b0, square_i} + {1'b0, square};
-            energy_kept    <= square_kept;
-            energy_end     <= square_end;
-            energy_antenna <= square_antenna;
-            energy_lag     <= square_lag[6:0];
-        end
-    end
-
-    // Memory slots: the read of a lag is issued with its Q square, so the read
-    // data meets the lane energy one cycle later; the write goes out one cycle
-    // after the sum, so reads fall on one parity of cycle and writes on the other.
-    wire read_energy = square_valid && square_q && square_kept && (square_antenna != 2'd0);
-
     reg        sum_valid;
     reg        sum_end;
     reg [1:0]  sum_antenna;
@@ -181,7 +167,7 @@ module sinr_unit #(
     reg [57:0] sum;
     reg        write_energy;
 
-    wire [63:0] stored;
+    wire [57:0] carried = (square_antenna == 2'd0) ? 58'd0 : stored;
 
     always @(posedge dsp_clk) begin
         if (clear) begin
@@ -189,20 +175,19 @@ module sinr_unit #(
             sum_end      <= 1'b0;
             write_energy <= 1'b0;
         end else begin
-            sum_valid    <= energy_valid && energy_kept;
-            sum_end      <= energy_valid && energy_end;
-            write_energy <= sum_valid && (sum_antenna != 2'd3);
+            sum_valid    <= square_valid && square_q && square_kept;
+            sum_end      <= square_valid && square_q && square_end;
+            write_energy <= square_valid && square_q && square_kept && (square_antenna != 2'd3);
         end
     end
 
     always @(posedge dsp_clk) begin
-        if (energy_valid) begin
-            sum_antenna <= energy_antenna;
-            sum_lag     <= energy_lag;
-            if (energy_antenna == 2'd0)
-                sum <= {2'd0, energy};
-            else
-                sum <= {2'd0, energy} + stored[57:0];
+        if (square_valid && !square_q)
+            square_i <= square;
+        if (square_valid && square_q) begin
+            sum_antenna <= square_antenna;
+            sum_lag     <= square_lag[6:0];
+            sum         <= {3'd0, square_i} + {3'd0, square} + carried;
         end
     end
 
@@ -210,9 +195,9 @@ module sinr_unit #(
         .clk   (dsp_clk),
         .ce    (read_energy || write_energy),
         .we    (write_energy),
-        .addr  (write_energy ? sum_lag : square_lag[6:0]),
+        .addr  (write_energy ? sum_lag : read_lag[6:0]),
         .wdata ({6'd0, sum}),
-        .rdata (stored)
+        .rdata (read_data)
     );
 
     // peak search on the fourth antenna
