@@ -1,7 +1,7 @@
 // Unit testbench of the SINR unit against a bit-exact model of the
 // specification's energy, peak, noise, SINR and interpolation rules.
 // +wrong=NAME spoils one expected value or input, so that each check can be
-// seen to fail: peak, sinr, fraction, edge, count, input.
+// seen to fail: peak, sinr, fraction, edge, count, input, energy, sum, hold.
 `timescale 1ns / 1ps
 
 module sinr_unit_tb;
@@ -268,6 +268,157 @@ module sinr_unit_tb;
         end
     end
 
+    // Energy memory scoreboard. The bench keeps its own copy of the stored
+    // sums, built from the passes it drives, and watches the memory's pins:
+    // every write of antennas 0 to 2 and every sum that antenna 3 hands to the
+    // peak search must be the stored sum plus the lane's new energy.
+    logic [57:0] stored_model [0:127];
+    logic [57:0] pass_energy [0:LAG_LANES-1];
+    bit          lag_read [0:127];
+    int          pass_antenna_seen = -1;
+    int          pass_base = 0;
+    int          pass_kept = 0;
+    bit          pass_cut = 0;
+    int          pass_reads = 0;
+    int          pass_writes = 0;
+    int          pass_sums = 0;
+    int          total_reads = 0;
+    int          total_writes = 0;
+    int          total_sums = 0;
+    int          memory_errors = 0;
+    bit          hold_due = 0;
+    int          hold_lag = 0;
+    logic [57:0] hold_value;
+    bit          spoiled_energy = 0;
+    bit          spoiled_sum = 0;
+    bit          spoiled_hold = 0;
+
+    // the first few are printed, all are counted
+    function automatic void memory_error(string text);
+        errors++;
+        memory_errors++;
+        if (memory_errors <= 8)
+            $error("%s", text);
+    endfunction
+
+    // A pass that an abort cut short is left out of the counts
+    function automatic void close_pass();
+        int want_reads;
+        int want_writes;
+        int want_sums;
+        if (pass_antenna_seen < 0 || pass_cut)
+            return;
+        want_reads  = (pass_antenna_seen == 0) ? 0 : pass_kept;
+        want_writes = (pass_antenna_seen == 3) ? 0 : pass_kept;
+        want_sums   = (pass_antenna_seen == 3) ? pass_kept : 0;
+        if (pass_reads != want_reads || pass_writes != want_writes || pass_sums != want_sums)
+            memory_error($sformatf("antenna %0d lags %0d to %0d: %0d reads, %0d writes, %0d sums, expected %0d, %0d, %0d",
+                                   pass_antenna_seen, pass_base, pass_base + pass_kept - 1,
+                                   pass_reads, pass_writes, pass_sums, want_reads, want_writes, want_sums));
+    endfunction
+
+    always @(posedge clk) begin
+        logic [57:0] expected_value;
+        int lag;
+
+        // the peak search reads a sum in two cycles, compare and update
+        if (hold_due) begin
+            if (dut.u_peak_search.in_energy !== hold_value)
+                memory_error($sformatf("sum of lag %0d changed to %0h in its second cycle, held %0h",
+                                       hold_lag, dut.u_peak_search.in_energy, hold_value));
+            hold_due = 0;
+        end
+
+        // A single port: a read that meets a write is lost, and the lag's sum
+        // then takes the previous read's data.
+        if (dut.read_energy === 1'b1 && dut.u_energy.we === 1'b1)
+            memory_error($sformatf("energy write of lag %0d in the cycle of a read", dut.u_energy.addr));
+
+        // reads
+        if (dut.u_energy.ce === 1'b1 && dut.u_energy.we === 1'b0) begin
+            lag = dut.u_energy.addr;
+            if (pass_antenna_seen < 1 || lag < pass_base || lag >= pass_base + pass_kept || lag_read[lag])
+                memory_error($sformatf("energy read of lag %0d on antenna %0d, pass lags %0d to %0d",
+                                       lag, pass_antenna_seen, pass_base, pass_base + pass_kept - 1));
+            else
+                lag_read[lag] = 1;
+            pass_reads++;
+            total_reads++;
+        end
+
+        // writes
+        if (dut.u_energy.ce === 1'b1 && dut.u_energy.we === 1'b1) begin
+            lag = dut.u_energy.addr;
+            if (pass_antenna_seen < 0 || pass_antenna_seen == 3 || lag < pass_base || lag >= pass_base + pass_kept) begin
+                memory_error($sformatf("energy write of lag %0d on antenna %0d, pass lags %0d to %0d",
+                                       lag, pass_antenna_seen, pass_base, pass_base + pass_kept - 1));
+            end else begin
+                expected_value = pass_energy[lag - pass_base];
+                if (pass_antenna_seen != 0)
+                    expected_value = expected_value + stored_model[lag];
+                if (wrong == "energy" && pass_antenna_seen == 1 && !spoiled_energy) begin
+                    expected_value = expected_value ^ 58'd1;
+                    spoiled_energy = 1;
+                end
+                if (pass_antenna_seen != 0 && !lag_read[lag])
+                    memory_error($sformatf("lag %0d written on antenna %0d without a read", lag, pass_antenna_seen));
+                if (dut.u_energy.wdata !== {6'd0, expected_value})
+                    memory_error($sformatf("antenna %0d wrote %0h to lag %0d, expected %0h", pass_antenna_seen,
+                                           dut.u_energy.wdata, lag, expected_value));
+                stored_model[lag] = expected_value;
+            end
+            pass_writes++;
+            total_writes++;
+        end
+
+        // antenna 3's sums go to the peak search
+        if (dut.u_peak_search.in_valid === 1'b1) begin
+            lag = dut.u_peak_search.in_lag;
+            if (pass_antenna_seen != 3 || lag < pass_base || lag >= pass_base + pass_kept) begin
+                memory_error($sformatf("sum of lag %0d to the peak search on antenna %0d", lag, pass_antenna_seen));
+            end else begin
+                expected_value = stored_model[lag] + pass_energy[lag - pass_base];
+                if (wrong == "sum" && !spoiled_sum) begin
+                    expected_value = expected_value ^ 58'd1;
+                    spoiled_sum = 1;
+                end
+                if (!lag_read[lag])
+                    memory_error($sformatf("sum of lag %0d on antenna 3 without a read", lag));
+                if (dut.u_peak_search.in_energy !== expected_value)
+                    memory_error($sformatf("antenna 3 sum of lag %0d is %0h, expected %0h", lag,
+                                           dut.u_peak_search.in_energy, expected_value));
+                hold_due = 1;
+                hold_lag = lag;
+                hold_value = dut.u_peak_search.in_energy;
+                if (wrong == "hold" && !spoiled_hold) begin
+                    hold_value = hold_value ^ 58'd1;
+                    spoiled_hold = 1;
+                end
+            end
+            pass_sums++;
+            total_sums++;
+        end
+
+        if (abort)
+            pass_cut = 1;
+
+        // a new pass: the lane energies that it brings
+        if (pass_valid) begin
+            close_pass();
+            pass_antenna_seen = pass_antenna;
+            pass_base = pass_index * LAG_LANES;
+            pass_kept = (128 - pass_base < LAG_LANES) ? 128 - pass_base : LAG_LANES;
+            pass_cut = 0;
+            pass_reads = 0;
+            pass_writes = 0;
+            pass_sums = 0;
+            for (int lane = 0; lane < LAG_LANES; lane++)
+                pass_energy[lane] = lane_energy(pass_acc_i[34*lane +: 34], pass_acc_q[34*lane +: 34]);
+            for (int l = 0; l < 128; l++)
+                lag_read[l] = 0;
+        end
+    end
+
     initial begin
         if (!$value$plusargs("wrong=%s", wrong))
             wrong = "";
@@ -363,6 +514,9 @@ module sinr_unit_tb;
         end
 
         repeat (400) @(posedge clk);
+        close_pass();
+        $display("energy memory: %0d reads, %0d writes, %0d sums to the peak search checked",
+                 total_reads, total_writes, total_sums);
         if (expected.size() != 0) begin
             $error("%0d results missing", expected.size());
             errors++;
