@@ -116,7 +116,9 @@ module sequencer #(
     );
 
     // Ephemeris memory. A read wins over a waiting port write, and no read
-    // follows a read, so a waiting write always goes in the next cycle.
+    // follows a read, so a waiting write always goes in the next cycle. The
+    // read word goes straight into a register in the state after its grant,
+    // because the macro's output leaves little of the cycle for arithmetic.
     wire        schedule_read;
     wire [7:0]  schedule_address;
     wire        predict_read;
@@ -508,8 +510,13 @@ module sequencer #(
             offset   <= offset - 24'd1;
             cells    <= run_cells;
         end
+        // Word 0's delay goes into delta as read, and the reference is taken
+        // off as WORD1_READ is granted. The memory's read then only reaches a
+        // register, and delta is ready in WORD1_DATA as before.
         if (state == WORD0_DATA)
-            delta <= {1'b0, ephemeris_word[31:0]} - {1'b0, ref_delay};
+            delta <= {1'b0, ephemeris_word[31:0]};
+        if (state == WORD1_READ && schedule_grant)
+            delta <= {1'b0, delta[31:0]} - {1'b0, ref_delay};
         if (state == WORD1_DATA) begin
             doppler_word <= ephemeris_word;
             if (delta[32])
