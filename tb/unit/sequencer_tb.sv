@@ -5,7 +5,7 @@
 // +wrong=NAME spoils one expectation, so that each check can be seen to fail:
 // memory, replica, drop, command, report, missed, order, prediction, release,
 // stall, collision, counter, abort, first, held, silent, limit, class, twice,
-// latency, hold.
+// latency, hold, word.
 `timescale 1ns / 1ps
 
 module sequencer_tb;
@@ -724,6 +724,7 @@ module sequencer_tb;
     logic [7:0] released [0:1];
 
     logic [52:0] predicted_delay [0:1];
+    logic [92:0] predicted_word [0:1];
 
     always @(posedge smp_clk) begin
         logic [2:0]  reference;
@@ -757,6 +758,7 @@ module sequencer_tb;
                     delay = delay_sum[52:0];
                 rate = word[63:32] + rate_correction[group];
                 predicted_delay[group] = pred_word[group][84:32];
+                predicted_word[group] = pred_word[group];
                 if (wrong == "prediction" && group == 0 && predictions[0] == 1)
                     delay = delay + 1;
                 // one for the occasion wanted before may still be on its way
@@ -775,14 +777,173 @@ module sequencer_tb;
     // port write waiting for a datapath read of the ephemeris memory
 
     int collisions = 0;
+    int same_word = 0;
     int ready_low = 0;
 
     always @(posedge clk) begin
         if (dut.read_grant && dut.ephemeris_wvalid)
             collisions++;
+        if (dut.read_grant && dut.ephemeris_wvalid && dut.ephemeris_waddr == dut.u_ephemeris.addr)
+            same_word++;
         if (dsp_rst_n && !eph_ready && eph_valid)
             ready_low++;
     end
+
+    // One data beat of a frame to the word that group 0 reads next, offered
+    // so that the port presents it in the cycle of the read's grant: word 1
+    // while WORD0_DATA ends, word 0 while PICK ends.
+    task automatic write_at_read(int cell_number, int word, logic [7:0] occasion, logic [63:0] data);
+        send_beat(1, header(0, {cell_number[2:0], occasion[3:0], word[0]}, 1));
+        do
+            @(negedge clk);
+        while (!(word == 1 && dut.state == dut.WORD0_DATA && dut.current_cell == cell_number)
+               && !(word == 0 && dut.state == dut.PICK && dut.cells != 8'd0 && dut.cells_first == cell_number));
+        eph_valid <= 1'b1;
+        eph_first <= 1'b0;
+        eph_data  <= data;
+        @(negedge clk);
+        eph_valid <= 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Each read of the ephemeris memory must take the word of its own
+    // address. The first command of each cell and each cell's report are
+    // kept, and with the SINR unit's peak at lag 64 the report's error is
+    // minus the cell's bias.
+
+    bit          read_watch = 0;
+    bit   [7:0]  read_commanded = 8'd0;
+    bit   [7:0]  read_reported = 8'd0;
+    logic [7:0]  read_shift [0:7];
+    logic [63:0] read_doppler [0:7];
+    logic [31:0] read_bias [0:7];
+    bit          read_range [0:7];
+
+    always @(posedge clk) begin
+        if (read_watch && cmd_valid && cmd_ready && cmd_antenna == 2'd0) begin
+            read_commanded[cmd_cell] = 1'b1;
+            read_shift[cmd_cell]     = cmd_shift;
+            read_doppler[cmd_cell]   = {cmd_doppler_rate, cmd_doppler};
+        end
+        if (read_watch && rpt_valid && rpt_ready && !rpt_data[51]) begin
+            read_reported[rpt_data[62:60]] = 1'b1;
+            read_bias[rpt_data[62:60]]     = -rpt_data[31:0];
+            read_range[rpt_data[62:60]]    = rpt_data[49];
+        end
+    end
+
+    // Words of one occasion whose fields all differ. Each cell's delay is
+    // whole + part / 2048 samples from 16,384 (group 0) or 24,576 (group 1).
+    int          distinct_whole [0:7] = '{-70, 0, 41, 100, 12, 0, 129, 3};
+    int          distinct_part [0:7] = '{1536, 291, 1280, 1792, 1024, 677, 512, 1408};
+    logic [31:0] distinct_rate [0:7] = '{32'h1A2B_3C4D, 32'h2F1E_0D9C, 32'h3C5A_7E91, 32'h47D2_1F08,
+                                         32'h5B36_C2E7, 32'h6E81_94A5, 32'h7294_0B6F, 32'h8D07_E3C2};
+    logic [31:0] distinct_doppler [0:7] = '{32'h0013_57A9, 32'hFFE2_4B16, 32'h0031_9C4E, 32'hFFC7_2D83,
+                                            32'h0058_E1F0, 32'hFF9A_3627, 32'h0076_8B5D, 32'hFF0B_C4E2};
+    logic [31:0] distinct_doppler_rate [0:7] = '{32'h0000_0A31, 32'hFFFF_F4C7, 32'h0000_1E58, 32'hFFFF_E29D,
+                                                 32'h0000_3C16, 32'hFFFF_C7EB, 32'h0000_52A4, 32'hFFFF_A97F};
+
+    // the first address that holds the word, or -1
+    function automatic int address_of(logic [63:0] word);
+        for (int address = 0; address < 256; address++)
+            if (ephemeris_model[address] === word)
+                return address;
+        return -1;
+    endfunction
+
+    // shift, bias and range of a cell from the delays at two addresses
+    function automatic logic [40:0] cell_offset(int word0_address, int reference_address, logic [23:0] offset);
+        logic signed [32:0] delta;
+        longint whole;
+        longint bias_full;
+        int shift;
+        delta = $signed({1'b0, ephemeris_model[word0_address][31:0]})
+              - $signed({1'b0, ephemeris_model[reference_address][31:0]});
+        whole = delta >>> 11;
+        shift = (whole < 0) ? 0 : (whole > 129) ? 129 : whole;
+        bias_full = longint'($signed(offset)) + longint'(delta) * 32 - longint'(shift) * 65536;
+        return {(bias_full < -(64 * 65536)) || (bias_full >= 64 * 65536), shift[7:0], bias_full[31:0]};
+    endfunction
+
+    // A pair of addresses that gives the seen shift, bias and range: a wrong
+    // reference alone, a wrong word 0 alone, then both wrong.
+    function automatic string offset_source(int word0_address, int reference_address, logic [23:0] offset,
+                                            logic [40:0] seen);
+        for (int address = 0; address < 256; address++)
+            if (cell_offset(word0_address, address, offset) === seen)
+                return $sformatf(", as with the reference taken from address %0d", address);
+        for (int address = 0; address < 256; address++)
+            if (cell_offset(address, reference_address, offset) === seen)
+                return $sformatf(", as with word 0 taken from address %0d", address);
+        for (int address = 0; address < 256; address++)
+            for (int reference = 0; reference < 256; reference++)
+                if (cell_offset(address, reference, offset) === seen)
+                    return $sformatf(", as with word 0 taken from address %0d and the reference from %0d", address, reference);
+        return ", as from no two loaded words";
+    endfunction
+
+    // the prediction that word 0 at an address would give
+    function automatic logic [92:0] prediction_from(int group, logic [7:0] occasion, int address);
+        logic [63:0] word;
+        logic [54:0] delay_sum;
+        word = ephemeris_model[address];
+        delay_sum = {2'b00, word[31:0], 21'd0} + {{2{delay_correction[group][52]}}, delay_correction[group]};
+        return {occasion, delay_sum[54] ? 53'd0 : delay_sum[53] ? {53{1'b1}} : delay_sum[52:0],
+                word[63:32] + rate_correction[group]};
+    endfunction
+
+    // both groups' cells of one occasion against the words of their own addresses
+    task automatic check_reads(logic [7:0] occasion, logic [23:0] offset0, logic [23:0] offset1);
+        int          reference_address;
+        int          word0_address;
+        int          word1_address;
+        logic [40:0] expected;
+        logic [40:0] seen;
+        logic [23:0] offset;
+        for (int cell_number = 0; cell_number < 8; cell_number++) begin
+            reference_address = {cell_number < 4 ? cfg_ref_cell0 : cfg_ref_cell1, occasion[3:0], 1'b0};
+            word0_address = {cell_number[2:0], occasion[3:0], 1'b0};
+            word1_address = {cell_number[2:0], occasion[3:0], 1'b1};
+            if (wrong == "word" && cell_number == 0)
+                word1_address = word0_address;
+            offset = (cell_number < 4) ? offset0 : offset1;
+            if (!read_commanded[cell_number] || !read_reported[cell_number]) begin
+                fail($sformatf("occasion %0d cell %0d: %0d commands and %0d reports seen", occasion, cell_number,
+                               read_commanded[cell_number], read_reported[cell_number]));
+                continue;
+            end
+            if (read_doppler[cell_number] !== ephemeris_model[word1_address])
+                fail($sformatf("occasion %0d cell %0d: Doppler %h and rate %h are the word at address %0d, expected word 1 at address %0d",
+                               occasion, cell_number, read_doppler[cell_number][31:0], read_doppler[cell_number][63:32],
+                               address_of(read_doppler[cell_number]), word1_address));
+            expected = cell_offset(word0_address, reference_address, offset);
+            seen = {read_range[cell_number], read_shift[cell_number], read_bias[cell_number]};
+            if (seen !== expected)
+                fail($sformatf("occasion %0d cell %0d: shift %0d bias %h range %0d, expected %0d %h %0d from word 0 at address %0d less the reference at %0d%s",
+                               occasion, cell_number, seen[39:32], seen[31:0], seen[40], expected[39:32], expected[31:0],
+                               expected[40], word0_address, reference_address,
+                               offset_source(word0_address, reference_address, offset, seen)));
+        end
+    endtask
+
+    // a group's last prediction against word 0 of its reference cell's own address
+    task automatic check_prediction_read(int group, logic [7:0] occasion);
+        int          address;
+        int          found;
+        logic [54:0] delay_sum;
+        address = {group ? cfg_ref_cell1 : cfg_ref_cell0, occasion[3:0], 1'b0};
+        found = -1;
+        for (int other = 0; other < 256 && found < 0; other++)
+            if (prediction_from(group, occasion, other) === predicted_word[group])
+                found = other;
+        delay_sum = {2'b00, ephemeris_model[address][31:0], 21'd0} + {{2{delay_correction[group][52]}}, delay_correction[group]};
+        if (delay_sum[54:53] != 2'b00)
+            fail($sformatf("group %0d: the delay of occasion %0d is limited, so it does not show the word", group, occasion));
+        if (predicted_word[group] !== prediction_from(group, occasion, address))
+            fail($sformatf("group %0d prediction for occasion %0d: delay %h rate %h, as from word 0 at address %0d, expected address %0d",
+                           group, predicted_word[group][92:85], predicted_word[group][84:32], predicted_word[group][31:0],
+                           found, address));
+    endtask
 
     // ------------------------------------------------------------------
     // helpers
@@ -1319,6 +1480,48 @@ module sequencer_tb;
         repeat (5) @(posedge clk);
         check_memories("first beat after reset");
         check_link("after the last clk_dsp reset");
+
+        // Words of occasion 9 that differ from each other in every field, with
+        // delays that put each cell at its own shift. Both groups are full
+        // together, so group 1's reference read follows reads of group 0's
+        // addresses, and each prediction follows a read of another address.
+        for (int cell_number = 0; cell_number < 8; cell_number++) begin
+            send_beat(1, header(0, 32 * cell_number + 18, 2));
+            send_beat(0, {distinct_rate[cell_number], (cell_number < 4 ? 32'h0200_0000 : 32'h0300_0000)
+                          + 32'(distinct_whole[cell_number] * 2048 + distinct_part[cell_number])});
+            send_beat(0, {distinct_doppler_rate[cell_number], distinct_doppler[cell_number]});
+        end
+        cfg_cell_en = 8'b1111_1111;
+        need(0, 8'd25);
+        need(1, 8'd25);
+        wait_prediction(0, predictions[0] + 1, 400);
+        wait_prediction(1, predictions[1] + 1, 400);
+        repeat (20) @(posedge clk);
+        check_prediction_read(0, 8'd25);
+        check_prediction_read(1, 8'd25);
+        forced_peak = 64;
+        read_watch = 1;
+        full_together(8'd25, 24'h00_1000, 24'hFF_F400);
+        wait_until_idle(40000);
+        read_watch = 0;
+        forced_peak = -1;
+        check_reads(8'd25, 24'h00_1000, 24'hFF_F400);
+        $display("reads of occasion 25 checked: %0d cells commanded, %0d reported", $countones(read_commanded),
+                 $countones(read_reported));
+
+        // A port write and a datapath read of the same word in the same cycle:
+        // the read takes the old word, and the next occasion reads the new one
+        cfg_cell_en = 8'b0000_1111;
+        earlier = same_word;
+        full(0, 8'd26, 24'h00_0000);
+        write_at_read(2, 1, 8'd26, {distinct_doppler_rate[5], distinct_doppler[5]});
+        write_at_read(3, 0, 8'd26, {distinct_rate[6], 32'h0002_0000 + ephemeris_model[{3'd1, 4'd10, 1'b0}][31:0]});
+        wait_until_idle(40000);
+        if (same_word != earlier + 2)
+            fail($sformatf("%0d reads met a port write of their own word, expected 2", same_word - earlier));
+        full(0, 8'd26, 24'h00_0000);
+        wait_until_idle(40000);
+        check_memories("writes of the word being read");
 
         repeat (50) @(posedge clk);
         if (occasions.size() != 0 || expected_commands.size() != 0)
