@@ -140,18 +140,13 @@ include flow/backend.mk
 # hand-off views and their committed copies
 include flow/handoff.mk
 
-# releases 1.0 and 1.1 rebuilt from their commits
+# releases 1.0, 1.1 and 1.2 rebuilt from their commits
 include flow/release.mk
 
-# release 1.2: the metal-only fix on release 1.1's layout
-include flow/metal_fix.mk
-
 # the README's picture, of the finished layout
-# The spare cells that the metal fix uses and its nets are marked.
 doc/$(TOP).png: $(RELEASED_DIR)/$(TOP).odb flow/picture.tcl
 	rm -f $(RELEASED_DIR)/full.png
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RELEASED_DIR)/$(TOP).def IMAGE=$(RELEASED_DIR)/full.png \
-		CHANGES=$(RELEASED_DIR)/changes.tsv NETS=$(RELEASED_DIR)/touched_nets.txt \
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(RELEASED_DIR)/picture.log 2>&1
 	convert $(RELEASED_DIR)/full.png -resize 75% -colors 32 $@
 
@@ -191,7 +186,7 @@ CONTROL_DIR := $(CHECKS)/clock_control
 
 clock-controller-gates: $(CHECKS)/cells/flavours.v $(LIBS)
 	@mkdir -p $(CONTROL_DIR)
-	printf 'create_clock -name %s -period %s [get_ports %s]\n' clk_dsp 888.889 clk_dsp clk_smp 1017.253 clk_smp \
+	printf 'create_clock -name %s -period %s [get_ports %s]\n' clk_dsp 800 clk_dsp clk_smp 1017.253 clk_smp \
 		clk_ring 5000 clk_ring tck_scan 10000 tck_scan > $(CONTROL_DIR)/clocks.sdc
 	$(MAKE) --no-print-directory SYNTH_DIR=$(CONTROL_DIR) TOP=clock_control RTL_FILES="$(CONTROL_FILES)" \
 		control-netlist
@@ -214,7 +209,7 @@ TB_FILES := tb/auklet_rlm_tb_pkg.sv tb/auklet_rlm_tb.sv
 check-count-hold:
 	@mkdir -p $(CHECKS)
 	@$(call run_bench,$(SIM_RTL) $(RTL_FILES) $(SIM_MODELS) $(TB_FILES) --top auklet_rlm_tb \
-		+test=reset_min +count_hold +period_ns=0.888889,$(CHECKS)/count_hold.log,OUT_OF_SYNC held at 255 in the top-level bench)
+		+test=reset_min +count_hold +period_ns=0.8,$(CHECKS)/count_hold.log,OUT_OF_SYNC held at 255 in the top-level bench)
 
 check-xstate:
 	@mkdir -p $(CHECKS)
@@ -231,7 +226,7 @@ check-scan: $(CHECKS)/cells/flavours.v $(PLACE_DIR)/$(TOP).odb
 check-final: $(CHECKS)/cells/flavours.v $(RELEASED_DIR)/$(TOP).odb
 	@$(call run_bench,$(SIM_GATES) $(GATE_MODELS) $(RELEASED_DIR)/$(TOP).v tb/xstate_tb.sv --top xstate_tb,$(CHECKS)/xstate_final.log,four-state reset on the final netlist)
 	SCAN_SIM="$(SIM_GATES) --top scan_shift_tb $(GATE_MODELS)" python3 scripts/scan_shift.py \
-		$(RELEASED_DIR)/$(TOP).v --chains $(RELEASED_CHAINS) --log $(CHECKS)/scan_shift_final.log
+		$(RELEASED_DIR)/$(TOP).v --chains $(PLACE_DIR)/chains.rpt --log $(CHECKS)/scan_shift_final.log
 	python3 scripts/slvt_share.py $(RELEASED_DIR)/$(TOP).def
 
 check-slvt: $(PLACE_DIR)/$(TOP).odb
@@ -310,18 +305,16 @@ TEST_STEPS := model-test unit-tests check-count-hold clock-controller clock-cont
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
-# the hand-off views and the frozen check's start (release 1.0 rebuilt), the
+# the hand-off views and the frozen check's start (release 1.2 rebuilt), the
 # whole sign-off run on the finished layout, then the project's own checks
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
 SIGNOFF_OWN_CHECKS := check-count-hold check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
-	check-views check-west-pins power-split gds-layers
+	check-views check-west-pins power-split
 
-# The synthesized netlist of the current RTL is what the fixed layout's
-# netlist is proved equal to.
 signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) \
-		$(RELEASE_DIR_1.1)/def.pass
+		$(RELEASE_DIR_1.2)/def.pass
 	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	exit $$status
@@ -338,16 +331,6 @@ power-split:
 layout-moves: $(RELEASE_DIR)/def.pass $(RELEASED_DIR)/$(TOP).def scripts/layout_moves.py
 	python3 scripts/layout_moves.py $(RELEASE_DEF) $(RELEASED_DIR)/$(TOP).def \
 		--old-label "release 1.0" --new-label "this layout"
-
-# Layers in which the released GDS differs from release 1.1's. A metal-only
-# fix may change M1 to M9 and V0 to V8 and nothing else.
-OLD_GDS ?= $(RELEASE_BUILD_1.1)/$(TOP).gds
-NEW_GDS ?= $(RELEASED_DIR)/$(TOP).gds
-
-.PHONY: gds-layers
-gds-layers: $(NEW_GDS) $(RELEASE_DIR_1.1)/def.pass scripts/gds_layers.py
-	python3 scripts/gds_layers.py --old $(OLD_GDS) --new $(NEW_GDS) --platform $(PLATFORM_DIR) \
-		--output $(BUILD)/gds_layers.txt
 
 clean:
 	rm -rf $(BUILD)

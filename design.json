@@ -42,8 +42,8 @@
   "clocks": [
     {
       "port": "clk_dsp",
-      "period_ns": 0.888889,
-      "target_ns": 0.888889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "clk_smp",

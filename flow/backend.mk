@@ -6,10 +6,8 @@ ECO_DIR := $(BUILD)/eco
 FINISH_DIR := $(BUILD)/finish
 CLOCK_REPORT_DIR := $(BUILD)/clock_report
 
-# What is released is release 1.1's layout with the metal-only fix of
-# flow/metal_fix.mk. The stages below take the current RTL through the whole
-# flow, which is the start of the next release that changes the base layers.
-RELEASED_DIR := $(BUILD)/metal_fix
+# What is released is the finished layout of the whole flow below.
+RELEASED_DIR := $(BUILD)/finish
 
 # Fast-corner libraries of the same cells, for hold. The kit has two dates
 # of one of them; the older one matches the slow corner.
@@ -17,13 +15,14 @@ FAST_LIB_SOURCES := $(foreach name,$(LIB_NAMES),$(firstword $(sort $(wildcard $(
 FAST_LIBS := $(patsubst %.gz,%,$(addprefix $(LIB_DIR)/,$(notdir $(FAST_LIB_SOURCES))))
 BACKEND_COMMON := $(FLOW_COMMON) flow/backend_settings.tcl $(FAST_LIBS)
 
-.PHONY: cts route eco finish flow-gds clock-report
+.PHONY: cts route eco finish gds flow-gds clock-report
 
 cts: $(CTS_DIR)/$(TOP).odb
 route: $(ROUTE_DIR)/$(TOP).odb
 eco: $(ECO_DIR)/$(TOP).odb
 finish: $(FINISH_DIR)/$(TOP).odb
-flow-gds: $(FINISH_DIR)/$(TOP).gds
+gds: $(FINISH_DIR)/$(TOP).gds
+flow-gds: gds
 clock-report: $(CLOCK_REPORT_DIR)/clock_tree.rpt
 
 # clock trees

@@ -39,12 +39,6 @@ set layer_adjustment 0.25
 set eco_setup_margin 35
 set eco_hold_margin 15
 
-# metal-only fix
-# The fix's wires are kept to the two lowest routing layers.
-set fix_signal_layers M2-M3
-set fix_pin_layer M4
-set fix_closed_layers M4
-
 # finish
 # Each threshold flavour gets fillers of its own implant.
 set filler_cells {}

@@ -1,10 +1,15 @@
 include = "signoff/auklet_rlm.limits.toml"
 design = "design.json"
 
+# The finished layout; -D layout=FOLDER judges another one, such as release
+# 1.2 rebuilt from its commit.
+[vars]
+layout = "build/flow/finish"
+
 [files]
 synth = "build/flow/synth/auklet_rlm.v"
-def = "build/flow/metal_fix/auklet_rlm.def"
-gds = "build/flow/metal_fix/auklet_rlm.gds"
+def = "$layout/auklet_rlm.def"
+gds = "$layout/auklet_rlm.gds"
 
 [[mode]]
 name = "func"
@@ -48,8 +53,8 @@ uncertainty_ns = [0.008, 0.300]
 [[timing.clock]]
 name = ["clk_dsp"]
 modes = ["shift"]
-period_ns = 0.8889
-uncertainty_ns = [0.008, 0.027]
+period_ns = 0.8
+uncertainty_ns = [0.008, 0.024]
 
 [[timing.clock]]
 name = ["clk_smp"]
@@ -97,12 +102,16 @@ from = ["*"]
 to = ["scan_out"]
 reason = "scan_out is sampled by the tester only in shift; in capture the chain ends are not observed"
 
-# Release 1.1, rebuilt from its commit by make release-1.1. Release 1.2 is a
-# metal-only fix on it, so its base layers and clock trees are held as well.
+# Release 1.2, rebuilt from its commit by make release-1.2. Release 2.0 is a
+# speed grade of the same block that the top takes as it is, so the ports,
+# the pin shapes, their order and the outline are held; the RTL gains
+# pipeline stages, so every cell may change, and the figures cells_added,
+# cells_removed, cells_resized, cells_moved and nets_rerouted record by how
+# much.
 [frozen]
-start = "build/release_1_1/src/build/flow/finish/auklet_rlm.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-reason = "release 1.2 changes only metal and vias on release 1.1's base layers: spare cells already placed take the new logic, so every cell, pin, the outline and the clock trees stay as released"
+start = "build/release_1_2/src/build/flow/metal_fix/auklet_rlm.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a drop-in for release 1.2 at the top: the same ports, pins, pin order and outline, with new base layers from the pipelined RTL"
 
 # Hand-off views: the committed abstract and timing models must equal the
 # ones that make handoff writes from the finished layout.

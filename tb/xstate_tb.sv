@@ -11,7 +11,7 @@ module xstate_tb;
     localparam real RUN_NS = 5000.0;
     localparam int MAX_REPORTED = 5;
 
-    real dsp_period = 0.888889;
+    real dsp_period = 0.8;
     real smp_period = 1.017253;
     real ring_period = 5.0;
 
