@@ -505,10 +505,12 @@ module sequencer #(
         end
         if (missed_push)
             cells <= cells_rest;
+        // A run's count is at least 2 when it steps, so the decrement never
+        // borrows from bit 8 and stays off the skip flag in bit 23.
         if (missed_step) begin
-            occasion <= occasion + 8'd1;
-            offset   <= offset - 24'd1;
-            cells    <= run_cells;
+            occasion     <= occasion + 8'd1;
+            offset[7:0]  <= offset[7:0] - 8'd1;
+            cells        <= run_cells;
         end
         // Word 0's delay goes into delta as read, and the reference is taken
         // off as WORD1_READ is granted. The memory's read then only reaches a
