@@ -290,15 +290,9 @@ module sequencer #(
         .count     (report_count)
     );
 
-    always @(posedge dsp_clk) begin
-        if (!dsp_rst_n)
-            reports_sent <= 16'd0;
-        else if (rpt_valid && rpt_ready)
-            reports_sent <= reports_sent + 16'd1;
-    end
-
-    // Reports of each group queued and not yet taken at the port. The take
-    // is registered first to keep rpt_ready, which arrives late, off the count.
+    // Reports of each group queued and not yet taken at the port, and the
+    // count of reports sent. The take is registered first to keep rpt_ready,
+    // which arrives late, off the counts.
     reg  [2:0]  unreported0;
     reg  [2:0]  unreported1;
     reg  [1:0]  report_taken;
@@ -308,10 +302,13 @@ module sequencer #(
             report_taken <= 2'b00;
             unreported0  <= 3'd0;
             unreported1  <= 3'd0;
+            reports_sent <= 16'd0;
         end else begin
             report_taken <= {rpt_valid && rpt_ready && rpt_data[63], rpt_valid && rpt_ready && !rpt_data[63]};
             unreported0  <= unreported0 + {2'd0, report_push && !report_word[63]} - {2'd0, report_taken[0]};
             unreported1  <= unreported1 + {2'd0, report_push && report_word[63]} - {2'd0, report_taken[1]};
+            if (report_taken != 2'b00)
+                reports_sent <= reports_sent + 16'd1;
         end
     end
 
