@@ -448,19 +448,22 @@ module correlator #(
         end
     endgenerate
 
-    // pass results
+    // pass results, four cycles after the last step as the lanes hold them
     reg last_1;
     reg last_2;
+    reg last_3;
 
     always @(posedge dsp_clk) begin
         if (!dsp_rst_n || abort) begin
             last_1     <= 1'b0;
             last_2     <= 1'b0;
+            last_3     <= 1'b0;
             pass_valid <= 1'b0;
         end else begin
             last_1     <= step_last;
             last_2     <= last_1;
-            pass_valid <= last_2;
+            last_3     <= last_2;
+            pass_valid <= last_3;
         end
     end
 
@@ -468,13 +471,13 @@ module correlator #(
         if (!dsp_rst_n) begin
             pass_index   <= 5'd0;
             pass_antenna <= 2'd0;
-        end else if (last_2) begin
+        end else if (last_3) begin
             pass_index   <= finished_pass;
             pass_antenna <= finished_antenna;
         end
     end
 
     assign busy = queued || active || draining || outstanding != 8'd0 || input_valid
-               || derotator_busy || last_1 || last_2 || pass_valid;
+               || derotator_busy || last_1 || last_2 || last_3 || pass_valid;
 
 endmodule

@@ -1,7 +1,9 @@
 // One lag lane: y * conj(r) accumulated over a pass, then held for the SINR unit.
-// Products are registered and then summed into the 34-bit accumulators, and the
-// last sum of a pass is copied to the holding bank one cycle later. Both banks run
-// on gated clocks, so they move only while the pass runs and once at its end.
+// The Booth rows of each complex product's I and Q are compressed to carry-save
+// form and registered, the carries are resolved in the next stage, and only the
+// 34-bit add stays in the accumulator loop. The last sum of a pass is copied to
+// the holding bank one cycle later. Both banks run on gated clocks, so they move
+// only while the pass runs and once at its end.
 module lag_lane (
     input  wire        clk,
     input  wire        rst_n,
@@ -20,49 +22,64 @@ module lag_lane (
     output reg  [33:0] result_q
 );
 
-    // products
-    wire [24:0] product_ii_next;
-    wire [24:0] product_qq_next;
-    wire [24:0] product_qi_next;
-    wire [24:0] product_iq_next;
+    // pair products in carry-save form, I = ii + qq and Q = qi - iq
+    // Q takes iq with the sign of each digit of r_q turned over.
+    wire [11:0] minus_q_digits = replica_q_digits ^ 12'b100_100_100_100;
+    wire [25:0] partial_i_sum_next;
+    wire [25:0] partial_i_carry_next;
+    wire [25:0] partial_q_sum_next;
+    wire [25:0] partial_q_carry_next;
 
-    booth_product u_product_ii (
-        .sample  (sample_i),
-        .digits  (replica_i_digits),
-        .product (product_ii_next)
+    booth_product #(
+        .SAMPLE_WIDTH (17),
+        .WIDTH        (26)
+    ) u_product_i (
+        .sample_a (sample_i),
+        .digits_a (replica_i_digits),
+        .sample_b (sample_q),
+        .digits_b (replica_q_digits),
+        .sum      (partial_i_sum_next),
+        .carry    (partial_i_carry_next)
     );
 
-    booth_product u_product_qq (
-        .sample  (sample_q),
-        .digits  (replica_q_digits),
-        .product (product_qq_next)
+    booth_product #(
+        .SAMPLE_WIDTH (17),
+        .WIDTH        (26)
+    ) u_product_q (
+        .sample_a (sample_q),
+        .digits_a (replica_i_digits),
+        .sample_b (sample_i),
+        .digits_b (minus_q_digits),
+        .sum      (partial_q_sum_next),
+        .carry    (partial_q_carry_next)
     );
 
-    booth_product u_product_qi (
-        .sample  (sample_q),
-        .digits  (replica_i_digits),
-        .product (product_qi_next)
-    );
-
-    booth_product u_product_iq (
-        .sample  (sample_i),
-        .digits  (replica_q_digits),
-        .product (product_iq_next)
-    );
-
-    reg signed [24:0] product_ii;
-    reg signed [24:0] product_qq;
-    reg signed [24:0] product_qi;
-    reg signed [24:0] product_iq;
+    // carry-save stage, without the carry rows' bit 0, which is always 0
+    reg [25:0] partial_i_sum;
+    reg [25:1] partial_i_carry;
+    reg [25:0] partial_q_sum;
+    reg [25:1] partial_q_carry;
 
     always @(posedge clk) begin
-        product_ii <= product_ii_next;
-        product_qq <= product_qq_next;
-        product_qi <= product_qi_next;
-        product_iq <= product_iq_next;
+        partial_i_sum   <= partial_i_sum_next;
+        partial_i_carry <= partial_i_carry_next[25:1];
+        partial_q_sum   <= partial_q_sum_next;
+        partial_q_carry <= partial_q_carry_next[25:1];
+    end
+
+    // resolved pair products, exact in 26 bits
+    reg signed [25:0] product_i;
+    reg signed [25:0] product_q;
+
+    always @(posedge clk) begin
+        product_i <= partial_i_sum + {partial_i_carry, 1'b0};
+        product_q <= partial_q_sum + {partial_q_carry, 1'b0};
     end
 
     // step controls
+    reg partial_valid;
+    reg partial_first;
+    reg partial_last;
     reg product_valid;
     reg product_first;
     reg product_last;
@@ -70,14 +87,20 @@ module lag_lane (
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            partial_valid <= 1'b0;
+            partial_first <= 1'b0;
+            partial_last  <= 1'b0;
             product_valid <= 1'b0;
             product_first <= 1'b0;
             product_last  <= 1'b0;
             sum_last      <= 1'b0;
         end else begin
-            product_valid <= step_valid;
-            product_first <= step_first;
-            product_last  <= step_last;
+            partial_valid <= step_valid;
+            partial_first <= step_first;
+            partial_last  <= step_last;
+            product_valid <= partial_valid;
+            product_first <= partial_first;
+            product_last  <= partial_last;
             sum_last      <= product_valid && product_last;
         end
     end
@@ -99,8 +122,8 @@ module lag_lane (
     wire signed [33:0] base_q = product_first ? 34'sd0 : accumulator_q;
 
     always @(posedge accumulator_clk) begin
-        accumulator_i <= base_i + product_ii + product_qq;
-        accumulator_q <= base_q + product_qi - product_iq;
+        accumulator_i <= base_i + product_i;
+        accumulator_q <= base_q + product_q;
     end
 
     // holding bank
