@@ -1,8 +1,9 @@
 // Derotator: removes the predicted Doppler ramp from the window samples. The NCO
 // steps with the window requests and its top ten phase bits travel with each
-// request, so the rotation needs no knowledge of the read latency. A sample is first
-// turned by the phase's quadrant, exactly in 17 bits, and then by the first-quadrant
-// angle, whose sine and cosine are two reads of one table.
+// request, so the rotation needs no knowledge of the read latency. A sample is
+// turned by the phase's quadrant and by the first-quadrant angle, whose sine and
+// cosine are two reads of one table. The multipliers end in carry-save form at
+// stage 2, and stage 3 adds the rows and rounds.
 module derotator #(
     parameter SIDE_WIDTH = 2
 ) (
@@ -58,92 +59,147 @@ module derotator #(
     );
 
     // quarter turns
-    wire signed [16:0] sample_i = {in_i[15], in_i};
-    wire signed [16:0] sample_q = {in_q[15], in_q};
-    reg  signed [16:0] turned_i_next;
-    reg  signed [16:0] turned_q_next;
-
-    always @(*) begin
-        case (in_phase[9:8])
-            2'd0: begin
-                turned_i_next = sample_i;
-                turned_q_next = sample_q;
-            end
-            2'd1: begin
-                turned_i_next = sample_q;
-                turned_q_next = -sample_i;
-            end
-            2'd2: begin
-                turned_i_next = -sample_i;
-                turned_q_next = -sample_q;
-            end
-            default: begin
-                turned_i_next = -sample_q;
-                turned_q_next = sample_i;
-            end
-        endcase
-    end
+    // Phase quadrants 1 and 3 swap I and Q, and the signs of the turn are kept
+    // apart and applied to the table's Booth digits, so no sample is negated.
+    wire [1:0] quadrant = in_phase[9:8];
 
     // stage 1
     reg                  valid_1;
     reg [SIDE_WIDTH-1:0] side_1;
-    reg signed [16:0]    turned_i;
-    reg signed [16:0]    turned_q;
+    reg [15:0]           turned_i;
+    reg [15:0]           turned_q;
+    reg                  minus_i;
+    reg                  minus_q;
     reg [14:0]           table_a;
     reg [14:0]           table_b;
 
     always @(posedge clk) begin
-        turned_i <= turned_i_next;
-        turned_q <= turned_q_next;
+        turned_i <= quadrant[0] ? in_q : in_i;
+        turned_q <= quadrant[0] ? in_i : in_q;
+        minus_i  <= quadrant[1];
+        minus_q  <= quadrant[1] ^ quadrant[0];
         table_a  <= table_a_next;
         table_b  <= table_b_next;
         side_1   <= in_side;
     end
 
-    // The 17 x 15 products are split at bit 8 of the table value, so that each
-    // multiplier stage holds half of the work.
-    wire signed [8:0] a_low  = {1'b0, table_a[7:0]};
-    wire signed [7:0] a_high = {1'b0, table_a[14:8]};
-    wire signed [8:0] b_low  = {1'b0, table_b[7:0]};
-    wire signed [7:0] b_high = {1'b0, table_b[14:8]};
+    // Booth digits of the table values, each set with the sign of its product
+    // y_i = (+-turned_i) B + (+-turned_q) A and y_q = (+-turned_q) B - (+-turned_i) A
+    wire [23:0] a_digits;
+    wire [23:0] b_digits;
+    wire [23:0] negative_bits = 24'b100_100_100_100_100_100_100_100;
 
-    wire signed [23:0] ib_low_next  = turned_i * b_low;
-    wire signed [22:0] ib_high_next = turned_i * b_high;
-    wire signed [23:0] qa_low_next  = turned_q * a_low;
-    wire signed [22:0] qa_high_next = turned_q * a_high;
-    wire signed [23:0] qb_low_next  = turned_q * b_low;
-    wire signed [22:0] qb_high_next = turned_q * b_high;
-    wire signed [23:0] ia_low_next  = turned_i * a_low;
-    wire signed [22:0] ia_high_next = turned_i * a_high;
+    booth_digits #(
+        .WIDTH (16)
+    ) u_a_digits (
+        .value  ({1'b0, table_a}),
+        .digits (a_digits)
+    );
 
-    // stage 2
+    booth_digits #(
+        .WIDTH (16)
+    ) u_b_digits (
+        .value  ({1'b0, table_b}),
+        .digits (b_digits)
+    );
+
+    wire [23:0] ib_digits = b_digits ^ (negative_bits & {24{minus_i}});
+    wire [23:0] qa_digits = a_digits ^ (negative_bits & {24{minus_q}});
+    wire [23:0] qb_digits = b_digits ^ (negative_bits & {24{minus_q}});
+    wire [23:0] ia_digits = a_digits ^ (negative_bits & {24{!minus_i}});
+
+    // Each sum is taken in two halves of the table's digits, low (digits 0 to 3)
+    // and high (digits 4 to 7, worth 256 times as much), each in carry-save form.
+    // Every bit of a low half's rows from bit 26 up equals bit 26, so the rows
+    // are kept in 27 bits and sign-extended to 32. The high half is needed only
+    // modulo 2^24.
+    wire [26:0] i_low_sum_next;
+    wire [26:0] i_low_carry_next;
+    wire [23:0] i_high_sum_next;
+    wire [23:0] i_high_carry_next;
+    wire [26:0] q_low_sum_next;
+    wire [26:0] q_low_carry_next;
+    wire [23:0] q_high_sum_next;
+    wire [23:0] q_high_carry_next;
+
+    booth_product #(
+        .SAMPLE_WIDTH (16),
+        .WIDTH        (27)
+    ) u_i_low (
+        .sample_a (turned_i),
+        .digits_a (ib_digits[11:0]),
+        .sample_b (turned_q),
+        .digits_b (qa_digits[11:0]),
+        .sum      (i_low_sum_next),
+        .carry    (i_low_carry_next)
+    );
+
+    booth_product #(
+        .SAMPLE_WIDTH (16),
+        .WIDTH        (24)
+    ) u_i_high (
+        .sample_a (turned_i),
+        .digits_a (ib_digits[23:12]),
+        .sample_b (turned_q),
+        .digits_b (qa_digits[23:12]),
+        .sum      (i_high_sum_next),
+        .carry    (i_high_carry_next)
+    );
+
+    booth_product #(
+        .SAMPLE_WIDTH (16),
+        .WIDTH        (27)
+    ) u_q_low (
+        .sample_a (turned_q),
+        .digits_a (qb_digits[11:0]),
+        .sample_b (turned_i),
+        .digits_b (ia_digits[11:0]),
+        .sum      (q_low_sum_next),
+        .carry    (q_low_carry_next)
+    );
+
+    booth_product #(
+        .SAMPLE_WIDTH (16),
+        .WIDTH        (24)
+    ) u_q_high (
+        .sample_a (turned_q),
+        .digits_a (qb_digits[23:12]),
+        .sample_b (turned_i),
+        .digits_b (ia_digits[23:12]),
+        .sum      (q_high_sum_next),
+        .carry    (q_high_carry_next)
+    );
+
+    // stage 2, without the carry rows' bit 0, which is always 0
     reg                  valid_2;
     reg [SIDE_WIDTH-1:0] side_2;
-    reg signed [23:0]    ib_low;
-    reg signed [22:0]    ib_high;
-    reg signed [23:0]    qa_low;
-    reg signed [22:0]    qa_high;
-    reg signed [23:0]    qb_low;
-    reg signed [22:0]    qb_high;
-    reg signed [23:0]    ia_low;
-    reg signed [22:0]    ia_high;
+    reg [26:0]           i_low_sum;
+    reg [26:1]           i_low_carry;
+    reg [23:0]           i_high_sum;
+    reg [23:1]           i_high_carry;
+    reg [26:0]           q_low_sum;
+    reg [26:1]           q_low_carry;
+    reg [23:0]           q_high_sum;
+    reg [23:1]           q_high_carry;
 
     always @(posedge clk) begin
-        ib_low  <= ib_low_next;
-        ib_high <= ib_high_next;
-        qa_low  <= qa_low_next;
-        qa_high <= qa_high_next;
-        qb_low  <= qb_low_next;
-        qb_high <= qb_high_next;
-        ia_low  <= ia_low_next;
-        ia_high <= ia_high_next;
-        side_2  <= side_1;
+        i_low_sum    <= i_low_sum_next;
+        i_low_carry  <= i_low_carry_next[26:1];
+        i_high_sum   <= i_high_sum_next;
+        i_high_carry <= i_high_carry_next[23:1];
+        q_low_sum    <= q_low_sum_next;
+        q_low_carry  <= q_low_carry_next[26:1];
+        q_high_sum   <= q_high_sum_next;
+        q_high_carry <= q_high_carry_next[23:1];
+        side_2       <= side_1;
     end
 
-    // sums with rounding: y = (sum + 2^14) >>> 15
-    wire signed [32:0] round_half = 33'sd16384;
-    wire signed [32:0] sum_i = ((ib_high + qa_high) <<< 8) + ib_low + qa_low + round_half;
-    wire signed [32:0] sum_q = ((qb_high - ia_high) <<< 8) + qb_low - ia_low + round_half;
+    // sums with rounding: y = (sum + 2^14) >>> 15, taken modulo 2^32
+    wire [31:0] round_half = 32'd16384;
+    wire [31:0] sum_i = {{5{i_low_sum[26]}}, i_low_sum} + {{5{i_low_carry[26]}}, i_low_carry, 1'b0}
+                      + {i_high_sum, 8'd0} + {i_high_carry, 9'd0} + round_half;
+    wire [31:0] sum_q = {{5{q_low_sum[26]}}, q_low_sum} + {{5{q_low_carry[26]}}, q_low_carry, 1'b0}
+                      + {q_high_sum, 8'd0} + {q_high_carry, 9'd0} + round_half;
 
     // stage 3
     always @(posedge clk) begin
