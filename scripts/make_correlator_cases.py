@@ -176,6 +176,9 @@ def make_derotator_cases(rng, folder):
     entries = []
     settings = [(-(1 << 29), 0), (0, 0)]
     settings += [(signed(rng.getrandbits(32), 32), signed(rng.getrandbits(32), 32)) for _ in range(6)]
+    # long carries: the phase add carries from bit 0 to bit 31 at sample 3, and
+    # the frequency add from bit 12 to bit 47 at sample 16
+    settings += [(-1, 1 << 16), (-1, 1 << 12)]
     for number, (doppler, doppler_rate) in enumerate(settings):
         # entry: kind 127:124 (1 start, 2 sample), save 121, restore 120,
         # doppler 63:32 and rate 31:0 for a start; xi 99:84, xq 83:68, yi 50:34, yq 16:0
