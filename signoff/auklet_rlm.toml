@@ -153,6 +153,23 @@ patch = "tests/faults/eph_ready_in_reset.patch"
 fails = "bench:run/test=reset_dsp"
 
 [[fault]]
+name = "energy_even_distance"
+patch = "tests/faults/energy_even_distance.patch"
+command = "make unit-tests"
+says = "FAIL sinr_unit_tb"
+
+[[fault]]
+name = "energy_even_distance_bench"
+patch = "tests/faults/energy_even_distance.patch"
+fails = "bench:run/test=workload,lag_lanes=6"
+
+[[fault]]
+name = "ephemeris_read_late"
+patch = "tests/faults/ephemeris_read_late.patch"
+command = "make unit-tests"
+says = "FAIL sequencer_tb"
+
+[[fault]]
 name = "stale_view"
 patch = "tests/faults/stale_view.patch"
 fails = "rebuilt"
