@@ -35,16 +35,18 @@ module sinr_result (
     reg        negative;
 
     // N = 128 - excluded: 3 lags are excluded at an edge, 4 next to one, 5 elsewhere
-    wire at_edge   = (peak == 7'd0) || (peak == 7'd127);
-    wire near_edge = (peak == 7'd1) || (peak == 7'd126);
+    reg at_edge;
+    reg near_edge;
 
-    wire [64:0] best_wide    = {7'd0, best};
-    wire [64:0] best_times_n = (best_wide << 7) - (at_edge ? best_wide << 1 : best_wide << 2)
-                             - (near_edge ? 65'd0 : best_wide);
+    // E[P] * N from E[P] * 124: plus E[P] at an edge, minus E[P] away from one
+    wire [64:0] best_wide      = {7'd0, best};
+    wire [64:0] best_times_124 = (best_wide << 7) - (best_wide << 2);
+    wire        subtract_best  = !at_edge && !near_edge;
+    wire [64:0] correction     = subtract_best ? ~best_wide : (at_edge ? best_wide : 65'd0);
 
-    wire [58:0] numerator   = {1'b0, above} - {1'b0, below};
-    wire [64:0] denominator = {6'd0, best, 1'b0} - {7'd0, below} - {7'd0, above};
-    wire [64:0] noise       = total - {5'd0, window};
+    wire [58:0] numerator = {1'b0, above} - {1'b0, below};
+    wire [58:0] reversed  = {1'b0, below} - {1'b0, above};
+    wire [64:0] noise     = total - {5'd0, window};
 
     // shared divider
     wire        fraction_step  = (state == FRAC_START);
@@ -118,10 +120,20 @@ module sinr_result (
         end
     end
 
+    // Every step is a single add of registered values, so the edge flags
+    // are taken from the peak as the cell starts, and den is built in two
+    // steps: 2 * E[P] - em after the SINR, less ep as the fraction starts.
     always @(posedge clk) begin
         case (state)
+            IDLE: begin
+                if (start) begin
+                    operand   <= best_times_124;
+                    at_edge   <= (peak == 7'd0) || (peak == 7'd127);
+                    near_edge <= (peak == 7'd1) || (peak == 7'd126);
+                end
+            end
             PRODUCT: begin
-                operand <= best_times_n;
+                operand <= operand + correction + {64'd0, subtract_best};
                 divisor <= noise;
             end
             SINR_START: begin
@@ -130,7 +142,7 @@ module sinr_result (
             end
             MAGNITUDE: begin
                 if (negative)
-                    operand <= 65'd0 - operand;
+                    operand <= {6'd0, reversed};
             end
             SINR_WAIT: begin
                 if (divide_done) begin
@@ -138,8 +150,12 @@ module sinr_result (
                     res_edge     <= at_edge;
                     res_sinr     <= saturated ? 16'hFFFF : quotient;
                     res_fraction <= 17'd0;
-                    divisor      <= denominator;
+                    divisor      <= {6'd0, best, 1'b0} - {7'd0, below};
                 end
+            end
+            // The divider reads the divisor only from the cycle after its start
+            FRAC_START: begin
+                divisor <= divisor - {7'd0, above};
             end
             FRAC_WAIT: begin
                 if (divide_done)
