@@ -16,9 +16,10 @@ module peak_search (
     output reg  [64:0] total
 );
 
-    // energies of the two lags before the current one
+    // energy of the lag before the current one, and its sum with the one
+    // before that, so the three-lag window takes a single add
     reg [57:0] history1;
-    reg [57:0] history2;
+    reg [58:0] recent;
 
     // compare
     reg        step;
@@ -45,7 +46,7 @@ module peak_search (
                 window_candidate <= {2'd0, in_energy};
                 total            <= {7'd0, in_energy};
             end else begin
-                window_candidate <= {2'd0, in_energy} + {2'd0, history1} + {2'd0, history2};
+                window_candidate <= {2'd0, in_energy} + {1'd0, recent};
                 total            <= total + {7'd0, in_energy};
             end
         end
@@ -57,7 +58,10 @@ module peak_search (
     always @(posedge clk) begin
         if (step) begin
             history1 <= in_energy;
-            history2 <= first ? 58'd0 : history1;
+            if (first)
+                recent <= {1'd0, in_energy};
+            else
+                recent <= {1'd0, in_energy} + {1'd0, history1};
             if (take) begin
                 peak     <= lag_held;
                 best     <= in_energy;
