@@ -438,6 +438,20 @@ module sinr_unit_tb;
         fill_noise(34);
         run_cell("full scale", 1);
 
+        // The most negative accumulator scales to -2^27, the only magnitude
+        // with bit 27 set, and its square 2^54 takes the squarer's top bit.
+        // Lags 80 and 81 tie at 2^57 and lag 79 sits just below them.
+        fill_noise(34);
+        for (int a = 0; a < 4; a++) begin
+            acc_i[a][79] = 34'sh1_FFFF_FFFF;
+            acc_q[a][79] = 34'sh1_FFFF_FFC0;
+            acc_i[a][80] = 34'sh2_0000_0000;
+            acc_q[a][80] = 34'sh2_0000_0000;
+            acc_i[a][81] = 34'sh2_0000_003F;
+            acc_q[a][81] = 34'sh2_0000_0000;
+        end
+        run_cell("negative full scale", 1);
+
         // tie of the two largest lags; the lower one wins and ep equals E[P]
         fill_noise(18);
         place_pulse(40, 30);
