@@ -73,15 +73,17 @@ module east_loader (
         end
     end
 
+    // An entry loads the port in every cycle in which it could take a beat,
+    // offered or not, because its contents matter only while it is valid.
+    // This keeps the late eph_valid off the entries' 130 enables. A full
+    // spare never takes a beat, since eph_ready is low while both entries
+    // are full.
     always @(posedge clk) begin
-        if (head_free && spare_valid) begin
-            head_first <= spare_first;
-            head_data  <= spare_data;
-        end else if (take && head_free) begin
-            head_first <= eph_first;
-            head_data  <= eph_data;
+        if (head_free) begin
+            head_first <= spare_valid ? spare_first : eph_first;
+            head_data  <= spare_valid ? spare_data : eph_data;
         end
-        if (take && (spare_valid || !head_free)) begin
+        if (!spare_valid) begin
             spare_first <= eph_first;
             spare_data  <= eph_data;
         end
