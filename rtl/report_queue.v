@@ -40,9 +40,12 @@ module report_queue #(
     wire [SLOT_BITS-1:0] read_slot  = read_wrap[SLOT_BITS-1:0];
     wire [SLOT_BITS-1:0] write_next = (write_slot == LAST_SLOT[SLOT_BITS-1:0]) ? {SLOT_BITS{1'b0}} : write_slot + 1'b1;
 
-    // Next values without and with a take. The head's next word is kept as a
-    // net of its own, so that synthesis leaves the take as the last choice in
-    // front of the head instead of folding it into the ring's read mux.
+    // Next values without and with a take. The head's two next words are
+    // kept as nets of their own, so that synthesis leaves rpt_ready as the
+    // last choice in front of the head instead of folding it into the ring's
+    // read mux.
+    (* keep *)
+    wire [63:0]          data_kept   = head_valid ? head_data : push_data;
     (* keep *)
     wire [63:0]          data_taken  = ring_used ? waiting[read_slot] : push_data;
     wire                 valid_kept  = head_valid || push;
@@ -64,10 +67,8 @@ module report_queue #(
         end
     end
 
-    // an empty head loads the push
     always @(posedge clk) begin
-        if (rpt_ready || !head_valid)
-            head_data <= data_taken;
+        head_data <= rpt_ready ? data_taken : data_kept;
     end
 
     // A push behind the head is written into the ring whether or not the
