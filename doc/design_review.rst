@@ -3,8 +3,9 @@ Auklet-RLM design review
 
 Each row is a fault found in the plan before design work, with a case that fails, and the
 change that followed. Rows R1 to R15 were found in the first plan, R16 to R20 in the
-revised one, R21 to R27 in the plan of the link state of release 1.1, and R28 in the
-change of release 1.2. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
+revised one, R21 to R27 in the plan of the link state of release 1.1, R28 in the
+change of release 1.2, and S1 to S5 in the plan of the 1.25 GHz speed grade of release
+2.0. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
 interface*. Testbench runs are named by their ``+test=NAME`` selection. Every entry in
 the last column names a run or check that exists and passes, unless the entry says
 otherwise.
@@ -241,3 +242,59 @@ otherwise.
      - ``+test=reset_min +count_hold`` (``make check-count-hold``: group 0 read at 254, at
        255 and after one more declaration, group 1 at 1 beside it, then rst_dsp_n),
        sequencer unit bench, model self-tests
+   * - S1
+     - A register after the energy memory's read moves the sum to t+2 and the write to
+       t+4, the cycle of lag k+2's read. The write takes the single port, the read data
+       stays stale, and with six lanes antennas 1 and 2 add lag L+1's energy into lags
+       L+2 to L+5, so every SINR and peak is wrong with no unknown value to show it.
+     - high
+     - The read moves to the lag's Q magnitude and the write to the sum's first cycle,
+       three cycles after the read, so reads and writes keep to opposite cycles. The sum's
+       end flag, the peak search's hold and the finish count move with the data.
+       Specification, section Occasion and throughput budget; units page, section
+       sinr_unit.
+     - SINR unit bench (no read and write in one cycle, every written sum the stored sum
+       plus the new energy), with the planted fault ``energy_even_distance`` seen to fail
+       it and the workload run
+   * - S2
+     - A registered ephemeris read makes the states that take the word (the reference,
+       word 0, word 1 and the prediction) take the previous read's word: delta from a
+       stale reference, Doppler loaded from the delay word, each prediction one read late.
+     - high
+     - Each read word goes straight into a register in the cycle after its grant; word 0
+       enters delta as read and the reference is subtracted in the next cycle, so no read
+       takes another address's word and no cycle is added. Units page, section sequencer.
+     - sequencer unit bench (words that differ in every field, each checked at the
+       outputs against its own address), with the planted fault ``ephemeris_read_late``
+       seen to fail it
+   * - S3
+     - The east inputs keep 400 ps outside, so at 800 ps they have 376 ps from the mean
+       clock arrival, less OCV. eph_valid into the loader's data registers and rpt_ready
+       into the report queue's shift missed by up to 44 ps in release 1.2's layout at
+       800 ps, with only about 355 ps of data.
+     - high
+     - eph_valid reaches only eph_ready and the two valid bits, and rpt_ready only the
+       queue's head, its valid bit and the count, each a choice between two values made
+       beforehand. eph_ready and the queue behave as before to the cycle. Units page,
+       section sequencer.
+     - sign-off ``slack`` of the release 2.0 layout, east inputs by mode in the record
+       *Speed grade: clk_dsp at 800 ps*; ``+test=east`` and ``+test=backpressure``
+   * - S4
+     - In the held outline release 1.2 already started at 53.5%, and every 100 added scan
+       flops add about 0.13 points, so a figure reported beside 53% would relax the
+       specification's 53% silently.
+     - medium
+     - 53% stays the target. The measured starting utilization and its excess are listed
+       as open, with the added cells by unit; existing registers were retimed where they
+       could be.
+     - the floorplan's sizing report and ``scripts/cells_by_unit.py`` in the record
+       *Speed grade: clk_dsp at 800 ps*; the README lists the excess as open
+   * - S5
+     - The plan's 13.1 us against 14.6 us was the eight-lane cell. The block has six lanes,
+       22,593 cycles a cell, 20.1 us at 1.125 GHz and 18.1 us at 1.25 GHz, and a host that
+       sizes the occasion period from the wrong figure misses occasions.
+     - medium
+     - The specification restates the cell time and the occasion budget at 1.25 GHz for
+       six lanes.
+     - ``+test=workload`` (``FIGURE cell_cycles``); specification, section Occasion and
+       throughput budget

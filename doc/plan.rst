@@ -9,8 +9,9 @@ pilot of every enabled cell over 128 lags, and reports each cell's SINR and timi
 The timing error of each group's reference cell is fed back to the window placer, so the
 windows follow a satellite's delay as it drifts.
 
-The block is one level, ``auklet_rlm``, in ASAP7 at 1.125 GHz. It holds about 50,000
-standard cells and 20 SRAM macros. What is seen at its ports and registers is fixed by
+The block is one level, ``auklet_rlm``, in ASAP7. Release 2.0 runs clk_dsp at 1.25 GHz,
+the speed grade of the modem's next chip, and releases 1.0 to 1.2 ran it at 1.125 GHz in
+the same outline and pins. It holds about 50,000 standard cells and 20 SRAM macros. What is seen at its ports and registers is fixed by
 *Auklet-RLM interface*, and the ports between its units by *Auklet-RLM units*. This page
 explains how the block works and derives its sizes, budgets and floorplan.
 
@@ -192,7 +193,7 @@ cycles, and the first pass of each antenna first loads the lane delay line, whic
 
     cycles per cell = 4 x 256 x ceil(128 / LAG_LANES) + 4 x LAG_LANES
 
-At 8 lanes that is 4 x 256 x 16 + 32 = 16,416 cycles, 14.6 us at 1.125 GHz.
+At 8 lanes that is 4 x 256 x 16 + 32 = 16,416 cycles, 13.1 us at 1.25 GHz.
 
 The limit is set per pass, because the cell time scales with the pass count. The
 workload run reports ``cell_cycles``, the average clk_dsp cycles per processed cell in
@@ -219,17 +220,43 @@ Where ``LAG_LANES`` does not divide 128, the lanes of the last pass that fall be
 
 Occasions. For every occasion of a group to be measured, the group's window must be full
 and its cells processed before the next boundary, together with any work of the other
-group queued ahead of it. At 8 lanes all eight cells take at most 8 x 16,800 =
-134,400 cycles, 119.5 us or 918 samples. The window is full
+group queued ahead of it. The block has six lanes, so a cell may take 22 x 1,050 = 23,100
+cycles, 18.5 us at 1.25 GHz. The workload run measures 22,593 cycles a cell, 18.1 us,
+where the same cell took 20.1 us at release 1.2's 1.125 GHz. All eight cells then take at
+most 184,800 cycles, 147.8 us or 1,136 samples. The window is full
 ``max(floor(D) - 64, 0) + 512`` samples after the boundary. So, in samples,
 
-    PERIOD > max(floor(D) - 64, 0) + 512 + 918 + a few samples for the handshakes
+    PERIOD > max(floor(D) - 64, 0) + 512 + 1,136 + a few samples for the handshakes
 
-With a prediction near the boundary (``D`` around 64) that is about 1,440 samples, or
-190 us. *Auklet-RLM interface* allows periods from 1,024 samples, so a shorter period
+With a prediction near the boundary (``D`` around 64) that is about 1,650 samples, or
+215 us, where 1.125 GHz needed about 1,780 samples (232 us) for the same eight cells.
+*Auklet-RLM interface* allows periods from 1,024 samples, so a shorter period
 is legal, and then some occasions are missed or skipped as its section Window placement
 describes. The host places ``REF`` so that ``D`` stays small, and reloads each ephemeris
 entry within 16 occasions, because the memory holds 16.
+
+Latency at 1.25 GHz. Release 2.0 pipelines the RTL for 800 ps (section Timing plan)
+with these changes of clk_dsp latency against release 1.2. Nothing else moves, and the
+window strobe stays three clk_smp cycles after its opening beat.
+
+================================== ======== ================================================
+what                               cycles   effect
+================================== ======== ================================================
+each pass's results to the SINR    +1       ``pass_valid`` four cycles after the pass's last
+unit                                        step; once a cell, because a cell's first antenna
+                                            waits while two cells await their results
+energy read-modify-write           -1       the read moves to the lag's Q magnitude, so each
+                                            cell's sums and result come one cycle earlier
+loop filter corrections            +1       complete one cycle later, still three cycles
+                                            before a prediction reads them
+``REPORTS`` count                  +1       counts a report one cycle after the port takes
+                                            it
+ephemeris read, east inputs,       0
+squarer, SINR result and divider
+================================== ======== ================================================
+
+The first two rows cancel within a cell: the workload run gives 22,593 cycles a cell at
+six lanes, as release 1.2's RTL did, 1,027 cycles a pass against the bound of 1,050.
 
 Clocks and modes
 ----------------
@@ -237,7 +264,7 @@ Clocks and modes
 ========= ======== ============ ============== ===========================================
 clock     port     period       uncertainty    registers
 ========= ======== ============ ============== ===========================================
-clk_dsp   clk_dsp  888.889 ps   27 ps          sequencer, correlator, SINR unit, reader,
+clk_dsp   clk_dsp  800 ps       24 ps          sequencer, correlator, SINR unit, reader,
                                                capture read ports
 clk_smp   clk_smp  1017.253 ps  30 ps          placer, capture channel write side,
                                                capture write ports
@@ -409,9 +436,9 @@ ports                              period   outside     uncertainty  budget   af
 ================================== ======== =========== ============ ======== ==============
 fe_valid, fe_stream, fe_data in    1017.3   661         30           326      310
 win_strobe out                     1017.3   661         30           326      310
-eph_valid, eph_first, eph_data,    888.9    400         27           462      440
+eph_valid, eph_first, eph_data,    800      400         24           376      358
 rpt_ready in
-eph_ready, rpt_valid, rpt_data out 888.9    356         27           506      482
+eph_ready, rpt_valid, rpt_data out 800      356         24           420      400
 ring_in_*, ring_out_*              5000     2500        150          2350     2238
 scan_in, scan_en, scan_out         10000    2500        300          7200     6857
 ================================== ======== =========== ============ ======== ==============
@@ -432,10 +459,20 @@ specification's four.
 One-cycle loops. Two loops must close in one cycle, because drift is integrated every
 cycle. The placer's delay accumulator is a 53-bit add with a load multiplexer in clk_smp
 (987 ps after uncertainty). The NCO's phase (32 bits) and frequency (48 bits)
-accumulators close in clk_dsp (862 ps), with the save and reload multiplexer for the pass
-restart inside the loop. A 53-bit prefix adder takes about 250 ps at SS (estimate), so
-both loops have room. The lanes' 34-bit accumulators are loops too, but their input sum
-is registered first.
+accumulators close in clk_dsp (776 ps), with the save and reload multiplexer for the pass
+restart inside the loop. Both adds are written as Kogge-Stone prefix adders of five and
+six levels, so the loops do not rest on how synthesis builds a wide add. A 53-bit prefix
+adder takes about 250 ps at SS (estimate), so both loops have room. The lanes' 34-bit
+accumulators are loops too, but the pair sum that feeds them is registered first, so only
+the add and the clear at a pass's first step stay in the loop.
+
+East inputs. At 800 ps the east inputs have 376 ps from the mean clock arrival, where
+1.125 GHz left 462 ps, so they are a class of their own. In release 1.2's layout timed at
+800 ps, ``eph_valid`` into the loader's queue registers and ``rpt_ready`` into the report
+queue missed by up to 44 ps with about 355 ps of data and nine cells, all of it fan-out
+and select logic. The first register behind each east input therefore takes the pin
+through as few cells as the queue allows, as *Auklet-RLM units*, section sequencer,
+describes.
 
 Long paths. Every other path is pipelined so that placed timing at SS, with scan flops,
 clock gates, OCV and uncertainty, is within about 5% of the period before routing.
@@ -443,15 +480,30 @@ clock gates, OCV and uncertainty, is within about 5% of the period before routin
 =============================================== =================================================
 path                                            pipelining
 =============================================== =================================================
-lane multipliers, 17 x 8, four per lane         two stages, the sum of each product pair
-                                                registered before the accumulator
-derotator multipliers, 16 x 16                  two stages
+lane multipliers, 17 x 8, four per lane         three stages: the Booth rows of I = ii + qq and
+                                                Q = qi - iq compressed to carry-save form, the
+                                                pair sums resolved, then the accumulator add
+derotator multipliers, 16 x 15                  two stages: the Booth rows in carry-save form in
+                                                a low and a high half, then one add with the
+                                                rounding; the quarter turn's signs act on the
+                                                table's digits
 replica broadcast to all lanes                  a registered copy for each pair of lanes
 16:1 capture read multiplexer                   a register after the 8:1 stage in each
                                                 channel and one after the final 2:1 stage
-squarers in the SINR unit                       two stages
+squarers in the SINR unit                       two stages: partial products compressed to four
+                                                carry-save rows, then two compressor levels and
+                                                the carry-propagate add
+energy memory read                              registered before the four-antenna add
+ephemeris memory read                           registered; the reference delay is subtracted
+                                                in the next cycle
+SINR result arithmetic                          one two-operand add a cycle from registered
+                                                values, edge flags registered at the start
+peak search window sum                          sum of the two previous lags held in a
+                                                register, one add a lag
+loop filter corrections                         each add in two halves over two cycles
 shared write bus to 16 macros                   a register stage in each capture channel
-SINR division                                   sequential, one quotient bit per cycle
+SINR division                                   sequential, non-restoring, one quotient bit per
+                                                cycle
 =============================================== =================================================
 
 The macros' Liberty views are typical only, so every path through them carries a 10%

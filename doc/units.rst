@@ -183,7 +183,9 @@ Window reads as for the window reader. Replica writes from the loader: ``rep_wva
 (the write happens in this cycle). Results of each pass to the SINR unit: ``pass_valid``
 (one cycle), ``pass_index`` (5), ``pass_antenna`` (2), ``pass_acc_i`` and ``pass_acc_q``
 (34 bits for each lane, lane 0 in the low bits), held until the next ``pass_valid``, which
-is at least 256 cycles later. ``busy`` is high while any command is in work.
+is at least 256 cycles later. ``pass_valid`` comes four cycles after the pass's last step,
+one more than in release 1.2, because each lane registers its pair sums ahead of the
+accumulator. ``busy`` is high while any command is in work.
 
 sinr_unit
 ---------
@@ -192,6 +194,17 @@ Clock ``dsp_clk``, reset ``dsp_rst_n``, ``abort``. Parameter ``LAG_LANES``. Pass
 above. After the last pass of antenna 3: ``res_valid`` (one cycle), ``res_peak`` (7),
 ``res_fraction`` (17, signed, 2^-16 samples), ``res_sinr`` (16), ``res_edge``. It must
 accept the next cell's first pass while it still divides.
+
+The energy memory has a single port, so its reads and writes take turns by cycle. For
+each lag of antennas 1 to 3 the stored sum is read two cycles before the lag's Q square
+leaves the squarer, and the read data is registered before it is added to the lag's I and
+Q squares. The new sum is written in its first cycle, three cycles after its read, so
+reads fall on one parity of cycle and writes on the other. Antenna 0 writes without
+reading, and antenna 3 reads without writing and hands each sum to the peak search, which
+holds it for two cycles (compare, then update). The result stage starts two cycles after
+the cell's last sum. Any stage added to this path must keep the read-to-write distance
+odd and move the sum's end flag, the peak search's hold and the finish count with the
+data.
 
 sequencer
 ---------
@@ -205,6 +218,22 @@ SINR unit, and the SINR unit's results.
 The sequencer takes the reference cell, ``cfg_q_out``, ``cfg_q_in``, ``cfg_n_out`` and
 ``cfg_n_in`` with the rest of an occasion's configuration when it starts the occasion,
 and holds them until the occasion's last report has been evaluated.
+
+The loader and the report queue are the first registers behind the east inputs. The
+loader's two entries load ``eph_first`` and ``eph_data`` in every cycle in which they
+could take a beat, because an entry is read only while it is valid, so ``eph_valid``
+reaches only ``eph_ready`` and the two valid bits. The report queue holds its head, which
+drives ``rpt_valid`` and ``rpt_data``, and three later reports in a ring. A take reaches
+only the head, its valid bit and the count, each of which chooses between two values made
+beforehand. A push into a full queue must come with a take in the same cycle, which the
+space rule gives.
+
+Each ephemeris read word is loaded straight into a register in the cycle after its
+grant, with no arithmetic in front of it, because the memory's output leaves only about
+510 ps of the 800 ps cycle. Word 0's delay is taken into the cell's delta as read, and
+the reference delay is subtracted in the next cycle while word 1's read is granted, so no
+cycle is added. The grants are as before: no read follows a read, and a port write waits
+only in the cycle of a read.
 
 link_state
 ----------
