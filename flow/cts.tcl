@@ -76,6 +76,34 @@ foreach inst [$block getInsts] {
         lappend gates [[[$inst findITerm GCLK] getNet] getName]
     }
 }
+
+# gates among their registers
+# A lane's registers spread over up to 120 um of the core, and a gate left
+# beside its enable logic at one end needed four buffer levels behind it; its
+# latest register set the clk_dsp tree's shift insertion, 358.4 ps. Each gate
+# moves to the median of its registers before its tree is built, and the
+# placement is legalized again.
+proc median {values} {
+    set sorted [lsort -integer $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+foreach name $gates {
+    set xs {}
+    set ys {}
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set gate [[$net getFirstOutput] getInst]
+    $gate setLocation [median $xs] [median $ys]
+    $gate setPlacementStatus PLACED
+}
+detailed_placement
+puts "clock gates moved to the median of their registers: [llength $gates]"
 set roots {}
 foreach name $clock_roots {
     lappend roots [[[[$block findInst $name] findITerm Y] getNet] getName]
