@@ -465,8 +465,83 @@ def loop_tracking():
     return case
 
 
+def missed_run(early=2, lead=2168):
+    # Group 0's second missed boundary must reach the sequencer in the very cycle in
+    # which it takes group 1's occasion from the head of its queue, so that the missed
+    # occasion joins its run as the queue moves up. The idle cycles early and lead
+    # (clk_smp) set that cycle for the RTL as it is and for this scenario's place in
+    # its bench run, and a change of either can move it.
+    case = Case("missed_run", 110, "a missed occasion joining its run as the queue moves up")
+    for cell, delay, doppler in [(0, 300.4, 0.012), (4, 260.7, -0.027), (6, 310.2, 0.044)]:
+        case.cell(cell)
+        for k in range(4):
+            case.entry(cell, k, delay + 0.3 * k, doppler=doppler, doppler_rate=-1e-6)
+    case.load()
+
+    # N_OUT 15 keeps group 0 in sync through its two missed reports.
+    case.ready(0)
+    case.configure(ring_setup([0, 4, 6], period=7000) + [(0x0C, 0x001F)])
+    case.idle(early)
+    case.occasion(0, 0)
+    case.occasion(1, 0)
+    case.tap_zero(0, case.run.boundary_sample(1) + 1 - case.run.groups[0].count)
+    case.idle(lead)
+    case.tap_zero(0, case.run.boundary_sample(2) + 1 - case.run.groups[0].count)
+    case.tap_zero(0, 16)
+    case.ready(1)
+    case.wait_for_all()
+    case.end()
+    return case
+
+
+class ReadyInTap(Case):
+    # Once armed, the next tap of window data stops before sample cut for an IDLE of
+    # pause clk_smp cycles and a READY 1, then goes on.
+    def __init__(self, name, seed, summary, cut, pause):
+        super().__init__(name, seed, summary)
+        self.cut = cut
+        self.pause = pause
+        self.armed = False
+
+    def tap_data(self, group, words):
+        if not self.armed:
+            super().tap_data(group, words)
+            return
+        self.armed = False
+        split = self.cut * model.ANTENNAS
+        super().tap_data(group, words[:split])
+        self.idle(self.pause)
+        self.ready(1)
+        super().tap_data(group, words[split:])
+
+
+def read_order(cut=521, pause=1):
+    # Group 1's report is held at the port until group 0's windows are full, and is
+    # released so that group 1's prediction read takes the ephemeris memory in the
+    # cycle before the reference read of group 0's occasion. Like missed_run's lead,
+    # cut and pause hold to the cycle only for the RTL as it is and this place in the run.
+    case = ReadyInTap("read_order", 111, "a prediction read just ahead of an occasion's first read",
+                      cut, pause)
+    for cell, delay, doppler in [(0, 240.3, -0.018), (4, 250.8, 0.036)]:
+        case.cell(cell)
+        for k in range(2):
+            case.entry(cell, k, delay + 0.4 * k, doppler=doppler, doppler_rate=2e-6)
+    case.load()
+    case.ready(0)
+    case.configure(ring_setup([0, 4], period=4096))
+    case.occasion(1, 0)
+
+    # group 1's cell is done before group 0's windows fill
+    case.idle(18000)
+    case.armed = True
+    case.occasion(0, 0)
+    case.wait_for_all()
+    case.end()
+    return case
+
+
 SCENARIOS = [workload, first_window, timing_zero, long_delay, full_scale, sample_crossing,
-             cell_offsets, late_prediction, loop_tracking]
+             cell_offsets, late_prediction, loop_tracking, missed_run, read_order]
 
 
 def main():
