@@ -93,7 +93,7 @@
     "plusargs": [
       "+test=workload +lag_lanes=6",
       "+test=cases +cases=first_window+timing_zero+cell_offsets",
-      "+test=cases +cases=long_delay+full_scale+sample_crossing",
+      "+test=cases +cases=long_delay+full_scale+sample_crossing+missed_run+read_order",
       "+test=cases +cases=late_prediction+loop_tracking",
       "+test=ring",
       "+test=east",
