@@ -140,12 +140,12 @@ says = "FAIL clock controllers"
 [[fault]]
 name = "late_window_strobe"
 patch = "tests/faults/late_window_strobe.patch"
-fails = "bench:run/test=cases,cases=long_delay+full_scale+sample_crossing"
+fails = "bench:run/test=cases,cases=long_delay+full_scale+sample_crossing+missed_run+read_order"
 
 [[fault]]
 name = "equal_window_compare"
 patch = "tests/faults/equal_window_compare.patch"
-fails = "bench:run/test=cases,cases=long_delay+full_scale+sample_crossing"
+fails = "bench:run/test=cases,cases=long_delay+full_scale+sample_crossing+missed_run+read_order"
 
 [[fault]]
 name = "eph_ready_in_reset"
