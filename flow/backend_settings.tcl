@@ -38,6 +38,8 @@ set layer_adjustment 0.25
 # at +25.9 ps at sign-off; 35 ps took 55 resizes and gave +37.4 ps.
 set eco_setup_margin 35
 set eco_hold_margin 15
+# Slew and capacitance are repaired to 20% inside their limits.
+set eco_design_margin 20
 
 # finish
 # Each threshold flavour gets fillers of its own implant.

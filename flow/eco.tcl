@@ -63,13 +63,12 @@ proc tell {line} {
 # what the routed timing misses
 set before [eco_figures]
 stage_report $out eco_before
-set rule_misses [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]}]
 set setup_before [worst_of $before ss max]
 set hold_before [worst_of $before {ss ff} min]
-set repairs {}
-if {$rule_misses > 0} {
-    lappend repairs design
-}
+# Design rules are always repaired, because the margin reaches below the
+# limits that the counts above see. The scan enable's tree is under case
+# analysis in every mode, and is repaired too.
+set repairs {design}
 if {$setup_before < $eco_setup_margin} {
     lappend repairs setup
 }
@@ -77,8 +76,8 @@ if {$hold_before < $eco_hold_margin} {
     lappend repairs hold
 }
 tell "ECO on $::env(LAYOUT_DB)"
-tell [format "margins: setup %.1f ps at SS, hold %.1f ps at SS and FF, no slew, capacitance or fanout miss" \
-    $eco_setup_margin $eco_hold_margin]
+tell [format "margins: setup %.1f ps at SS, hold %.1f ps at SS and FF, slew and capacitance %d%% inside their limits" \
+    $eco_setup_margin $eco_hold_margin $eco_design_margin]
 tell [format "routed: setup %.2f ps, hold %.2f ps, misses of slew %d, capacitance %d, fanout %d" \
     $setup_before $hold_before [dict get $before slew] [dict get $before capacitance] [dict get $before fanout]]
 
@@ -104,7 +103,7 @@ if {[llength $repairs] > 0} {
     tell "repairs: [join $repairs {, }]"
     global_route -start_incremental
     if {"design" in $repairs} {
-        repair_design
+        repair_design -case_ports -slew_margin $eco_design_margin -cap_margin $eco_design_margin
     }
     if {"setup" in $repairs} {
         repair_timing -setup -setup_margin $eco_setup_margin
@@ -116,6 +115,40 @@ if {[llength $repairs] > 0} {
     }
     global_connect
 }
+
+# trees of the test ports
+# scan_en and test_mode are constant under every mode's case analysis, so
+# the timer gives their buffer trees no slew, and no repair sees them, while
+# sign-off reads their slews without case analysis: up to 370 ps at an
+# inverter's input against the cells' 320 ps, on the scan enable's tree that
+# placement built from estimates. Every inverter and buffer of these trees is
+# made two sizes larger.
+set stronger {
+    INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 INVx4 INVx6 INVx5 INVx8 INVx6 INVx8
+    BUFx2 BUFx4 BUFx3 BUFx5 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx8
+}
+set upsized 0
+foreach port {scan_en test_mode} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]
+                || ![regexp {^(INV|BUF|HB)([0-9]*x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind size flavor]} {
+                continue
+            }
+            # The port's own buffer keeps its cell.
+            if {[dict exists $stronger $kind$size]} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $kind$size]_$flavor]
+                incr upsized
+            }
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+tell "inverters and buffers of the test ports' trees made larger: $upsized"
 
 # changed cells
 proc changed_cells {} {
