@@ -62,6 +62,26 @@ modes = ["shift"]
 period_ns = 1.0173
 uncertainty_ns = [0.008, 0.030]
 
+# Coverage left out: lines and branches that no input can reach
+# (testbench page, section Coverage). Three more of them stay counted,
+# because their text matches lines that are reached: sequencer.v's
+# WORD1_READ without its grant (line 441) and two of its case defaults.
+
+[[coverage.exclude]]
+module = "correlator"
+text = ["launch && flight_count == 2'd1"]
+reason = "a launch while an antenna is in flight: the count of launched antennas is 0 again within ten cycles of every launch, because the window reader's latency is fixed, and the next launch comes at least (PASSES - 1) * 256 cycles later"
+
+[[coverage.exclude]]
+module = "sequencer"
+text = ["if (release_idle[group])"]
+reason = "RELEASE while the group's previous release is in flight: that handshake is idle again within about ten cycles, and the group's next release needs full windows that the placer fills only after taking the previous release"
+
+[[coverage.exclude]]
+module = "sinr_result"
+text = ["default: begin"]
+reason = "case defaults of the result stage for state codes that are never used"
+
 # Clock-domain crossings
 
 [[crossing]]
