@@ -120,7 +120,10 @@ Every base layer, V0, V7, M8, V8 and M9 are unchanged::
 
 The fix costs 13 masks, M1 to M7 and V1 to V6, of which six change only by removed shapes.
 A fix that must spare M4 to M7 would need the old routes of the count-bit and declared
-nets kept and only a branch added, which this router cannot do.
+nets kept and only a branch added. That was not tried: the fix's routing session routed
+each touched net whole, and no session held a touched net's old wires as fixed or special
+wiring while routing only the branches to its new pins, so whether this router can do it
+is not known.
 
 Timing of the new paths
 -----------------------
