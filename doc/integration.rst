@@ -46,8 +46,8 @@ clk_dsp tree. Shift needs a timer that passes the clock through such gates, as t
 layout tool (``tools/README.rst``) and the sign-off command do.
 
 Each timing model carries the block's clock insertion in its mode, which the top uses
-to balance the front end's clk_smp. The models of the release 1.1 layout, as the release
-run of commit ae18506 wrote them, give these ranges, in ps from an ideal edge at the clock
+to balance the front end's clk_smp. The models of the release 2.0 layout, as the recorded
+run of commit f0db4ca wrote them, give these ranges, in ps from an ideal edge at the clock
 pin, without derate (``make check-views`` prints them). The low end of each range is the
 clock controllers' own registers beside the pins, and the high end the latest register or
 memory of the tree.
@@ -55,24 +55,35 @@ memory of the tree.
 ========== ============== ============== ============== ==============
 model      clk_dsp        clk_smp        clk_ring       tck_scan
 ========== ============== ============== ============== ==============
-func SS    15.6 to 257.1  17.0 to 250.9  160.8 to 175.5 25.3 to 27.6
-func TT    12.0 to 190.8  13.2 to 187.8  119.3 to 131.2 19.3 to 21.1
-func FF    10.3 to 154.3  11.2 to 151.7  96.6 to 106.4  16.1 to 17.8
-shift SS   15.6 to 16.7   17.0 to 18.2   --             25.3 to 311.7
-shift FF   10.3 to 11.0   11.2 to 12.0   --             16.1 to 184.7
-capture SS 15.6 to 296.8  17.0 to 290.9  --             25.3 to 268.5
-capture FF 10.3 to 177.7  11.2 to 175.2  --             16.1 to 166.6
+func SS    15.5 to 266.5  16.8 to 235.7  158.8 to 177.0 25.6 to 27.9
+func TT    12.0 to 197.8  13.0 to 177.5  117.1 to 131.2 19.5 to 21.4
+func FF    10.3 to 159.7  11.1 to 144.2  93.3 to 104.8  16.4 to 18.0
+shift SS   15.5 to 16.7   16.8 to 18.2   --             25.6 to 317.6
+shift FF   10.3 to 11.1   11.1 to 12.0   --             16.4 to 188.4
+capture SS 15.5 to 305.8  16.8 to 275.1  --             25.6 to 271.4
+capture FF 10.3 to 182.8  11.1 to 167.3  --             16.4 to 165.8
 ========== ============== ============== ============== ==============
 
 In shift, tck_scan drives all three trees, and clk_dsp and clk_smp reach only their
 controllers. In capture, tck_scan drives the ring tree. The clock-tree report, which
-carries the 5% late derate, gives at most 341.4 ps of insertion (clk_dsp tree in shift
+carries the 5% late derate, gives at most 347.0 ps of insertion (clk_dsp tree in shift
 at SS) against the specification's 350 ps. Setup and hold arcs already hold the block's 5% OCV
 derate, and the delay arcs (clock to output, clock insertion) are nominal, so the top's
 own derate applies to them as to any cell. Exceptions with ``-through`` or ``-to`` are
 left out of the models, which gives the reset and scan ports arcs that the block's
 constraints exclude. Views that rest on the SRAM macros' typical-only models are
 estimates, and the timing through the macros carries a 10% derate.
+
+Speed grade. Release 2.0 is a drop-in for release 1.2 at the top. The top keeps the
+abstract (byte for byte release 1.1's, and release 1.2's in another order), the pin
+order, the outline, the power pins and every port budget, which count from the mean clock
+arrival as before. It changes three things: the modem PLL's clk_dsp setting to 1.25 GHz
+(800 ps, with 24 ps of setup uncertainty), the timing models in ``views/``, which are
+written at that period, and the insertion ranges above, which the top's balancing of
+clk_smp and its own clk_dsp budget take from the new models. Everything else on this page
+holds for both grades. A host that sizes the occasion period takes the cell time at
+1.25 GHz from *Auklet-RLM specification*, section Occasion and throughput budget (18.1 us
+a cell at six lanes, 20.1 us at 1.125 GHz).
 
 Ports by edge
 -------------
@@ -111,7 +122,8 @@ when the committed page differs from the one that the placed layout gives
 Later releases keep the ports, pin shapes, pin order and outline of release 1.0, so the
 top's floorplan and routing to the block stay valid. From release 1.1 on, sign-off's
 ``frozen`` check holds each finished layout to release 1.0's, rebuilt from its commit
-(record *Release 1.0 rebuilt from its commit*).
+(record *Release 1.0 rebuilt from its commit*), and from release 2.0 on to release 1.2's
+(record *Speed grade: clk_dsp at 800 ps*).
 
 Clocks and resets
 -----------------
@@ -119,7 +131,8 @@ Clocks and resets
 ============ =========== ================= ============================================
 clock        frequency   source            notes
 ============ =========== ================= ============================================
-clk_dsp      1.125 GHz   modem PLL
+clk_dsp      1.25 GHz    modem PLL         800 ps from release 2.0; releases 1.0
+                                           to 1.2 ran at 1.125 GHz
 clk_smp      983.04 MHz  front end         balanced at the front end to the block's
                                            mean insertion, in every mode
 clk_ring     200 MHz     ring              must run while any reset is low
@@ -128,12 +141,12 @@ tck_scan     100 MHz     test controller   may be stopped in func
 
 The four clocks are asynchronous to each other, and no phase relation between them is
 assumed. Insertion inside the block is at most 350 ps from each clock pin in every mode,
-and the clock-tree report of the release 1.1 layout (release run of ae18506) gives at most
-341.4 ps (the clk_dsp tree in shift at SS). In capture each fast pulse is one high phase of its source clock,
+and the clock-tree report of the release 2.0 layout (recorded run of f0db4ca) gives at most
+347.0 ps (the clk_dsp tree in shift at SS). In capture each fast pulse is one high phase of its source clock,
 so clk_dsp and clk_smp should reach the block with a duty cycle near 50%. With sources at
-exactly 50%, the narrowest phase at a register in the controller acceptance was 48.51%
-(the low phase between two clk_smp pulses at SS), so about three points of the 45% limit
-are left to the sources' duty cycle.
+exactly 50%, the narrowest phase at a register in the controller acceptance at 1.25 GHz
+was 48.13% (the low phase between two clk_dsp pulses at SS), so about three points of the
+45% limit are left to the sources' duty cycle.
 
 rst_dsp_n, rst_smp_n and rst_ring_n are active low and may be asserted and released at
 any time, alone or together, with no relation to any clock. Each must stay low for at
@@ -228,8 +241,8 @@ The test sequence at the ports is:
 scan_en is fixed by case analysis in every mode, so no timing path covers it, and its
 window is set at the pin. The test ports' budget of 2.5 ns counts from the mean arrival
 of tck_scan at the registers. By 350 ps after the pin, the specification's insertion
-limit, the edge has reached every register in every mode (at most 341.4 ps in the
-clock-tree report of the release 1.1 layout), and 2.5 ns after the pin is inside the
+limit, the edge has reached every register in every mode (at most 347.0 ps in the
+clock-tree report of the release 2.0 layout), and 2.5 ns after the pin is inside the
 budget at every corner. A change at 2.5 ns reaches every scan flop by 3.7 ns at SS and
 the controllers by 3.1 ns, before the falling edge of tck_scan at which the controllers
 sample it.
@@ -251,7 +264,9 @@ and ``u_release_rx``, ``u_sequencer.g_channel[*].u_event``) in two-pulse capture
 
 The controller acceptance on the routed netlist drives this sequence, with one and with
 two pulses, and takes every change of scan_en in the window of steps 4 and 5. On the
-release 1.1 layout it saw no timing-check violation on a scan enable pin at SS or FF.
+release 1.1 layout it saw no timing-check violation on a scan enable pin at SS or FF,
+and on the release 2.0 layout at 1.25 GHz none either: 4 violations at SS and 1 at FF, all
+on synchronizer first stages.
 What remains are synchronizer first stages and the handshake data above (record *Clock
 controllers on the routed netlist*, section A tester's sequence).
 
@@ -292,6 +307,10 @@ scan. The spares and their tie nets are marked don't touch, so no step of the fl
 resizes, buffers or moves them. Release 1.1 placed 552 of them (504 gates and 48 tie
 cells), which add 66.8 um2 to the block (0.3 points of utilization), and their leakage is
 in the block's power.
+
+Release 2.0 places the spares again with the same mix and pitch, 562 cells of 67.6 um2,
+every one unused, with no row site more than 17.9 um from a cluster; a fix on release 2.0
+starts from them. The rest of this section is release 1.2's layout.
 
 Release 1.2 uses 16 of the gates, all in the four clusters along the north edge east of the
 middle, for the count's hold at 255 (*Auklet-RLM interface*, section Link state). Each

@@ -50,6 +50,15 @@ release 1.1, ae18506     sign-off  +37.4            0        +15.2     --       
 metal fix on 1.1         finish    +35.1            0        +15.8     --       0     16,004
 whole sign-off, 1a1a00c  sign-off  +38.5            0        +15.2     --       0     16,004
 release 1.2, 6ca4b36     sign-off  +38.5            0        +15.2     --       0     16,004
+1.2 rebuilt at 800 ps     sign-off  -47.4            -12,912  +15.2     --       0     16,004
+1.2's RTL at 800 ps       finish    +17.9            0        +15.5     0        0     --
+all but east inputs       sign-off  +30.8            0        +15.1     --       0     16,502
+(e95ef00)
+pipelined RTL (ce8c737)   finish    +35.5            0        +15.7     0        0     --
+gates at their registers  finish    +34.6            0        +15.7     0        0     16,478
+whole sign-off, cb1791d   sign-off  +38.8            0        +15.2     --       0     16,308
+test port trees sized     finish    +35.0            0        +15.7     0        0     --
+whole sign-off, f0db4ca   sign-off  +39.7            0        +15.2     --       0     16,327
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -85,6 +94,8 @@ Records
 * ``release_1_2.rst``: release 1.2, OUT_OF_SYNC held at 255 as a metal-only fix on
   release 1.1's layout: the fix stage, the held nets, the changed masks, the new paths'
   timing, the recorded run and the release run.
+* ``speed_grade.rst``: release 2.0, clk_dsp at 800 ps: release 1.2 measured at the new
+  period, the RTL and layout changes that followed, the recorded run and the release run.
 
 The row "whole sign-off, 9220ca6" is the whole sign-off run on the layout that
 ``make gds`` built from commit 9220ca6, with the memory grid, the ECO stage and the clock
@@ -117,3 +128,14 @@ went from +51.1 to +48.5 ps, and the recorded whole sign-off run of commit 1a1a0
 fixed layout, which passed every check but gatesim (section Sign-off of that record), and
 the release run from a clean checkout of commit 6ca4b36, which rebuilt the same DEF and
 passed. The cells, places and area are release 1.1's.
+
+The rows after them are release 2.0 (``speed_grade.rst``): release 1.2 rebuilt from its
+commit and timed by the sign-off command with clk_dsp at 800 ps, release 1.2's RTL
+taken through the flow at 800 ps on a working copy that already held the first sequencer
+and east-port edits (a probe, not a commit), the sign-off timing checks on the layout of
+commit e95ef00 with every pipeline change but the east inputs', the first layout of the
+finished RTL (commit ce8c737), which met timing but not the 350 ps insertion (358.4 ps),
+the layout with each lane clock gate among its registers, its first whole sign-off run,
+which failed ``electrical`` on the scan enable's tree and ``faults`` on a renamed run, the
+layout with the test ports' trees sized in the ECO stage, and its recorded whole sign-off
+run, which passed. The finish rows give the slack after the ECO stage.
