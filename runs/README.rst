@@ -59,6 +59,7 @@ gates at their registers  finish    +34.6            0        +15.7     0       
 whole sign-off, cb1791d   sign-off  +38.8            0        +15.2     --       0     16,308
 test port trees sized     finish    +35.0            0        +15.7     0        0     --
 whole sign-off, f0db4ca   sign-off  +39.7            0        +15.2     --       0     16,327
+release 2.0, 37f59b6     sign-off  +39.7            0        +15.2     --       0     16,327
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -137,5 +138,6 @@ commit e95ef00 with every pipeline change but the east inputs', the first layout
 finished RTL (commit ce8c737), which met timing but not the 350 ps insertion (358.4 ps),
 the layout with each lane clock gate among its registers, its first whole sign-off run,
 which failed ``electrical`` on the scan enable's tree and ``faults`` on a renamed run, the
-layout with the test ports' trees sized in the ECO stage, and its recorded whole sign-off
-run, which passed. The finish rows give the slack after the ECO stage.
+layout with the test ports' trees sized in the ECO stage, its recorded whole sign-off
+run, which passed, and the release run from a clean checkout of commit 37f59b6, which
+rebuilt the same DEF and passed. The finish rows give the slack after the ECO stage.

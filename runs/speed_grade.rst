@@ -364,3 +364,36 @@ in captures. None is on scan_en.
 The hand-off views were written again from this layout. The abstract is release 1.1's
 byte for byte (release 1.2's held the same lines with the supply pins first), the west
 pin order equals the committed page, and the timing models carry clk_dsp at 800 ps.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of commit 37f59b6 placed
+beside the project, so that the lock was found and judged, with an empty build folder. It
+took 45 min 37 s. ``make release-1.2`` inside it rebuilt release 1.2 from 6ca4b36, with
+release 1.1 from ae18506 in turn, in 8 min 39 s, and the DEF equalled its digest. The
+flow's finished DEF was byte for byte the recorded run's. The run ended:
+
+::
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  frozen       4 of 4 items passed, 255 s
+   PASS  faults       9 of 9 items passed, 248 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS auklet_rlm: 32 passed; not applicable: antenna, levels
+
+and every own check passed: the count sequence through 255, four-state reset on the RTL,
+synthesized, placed and final netlists, the scan shift through every chain, the SLVT share,
+both controller benches, the controller acceptance at SS and FF, the views check, the
+west-edge pin order and the power split.
+
+Open
+----
+
+* The starting utilization is 54.4% (54.6% with the spares) against the specification's
+  53% (S4); the 1,194 cells that the speed grade adds are listed by unit above.
+* The clk_dsp tree's shift insertion at SS keeps 3.0 ps of margin to 350 ps, where
+  release 1.2 kept 8.6 ps.
+* The shift-mode slack of the east inputs is sign-off's alone; the open timer cannot pass
+  the clock through the controllers' gates in that mode.
+* DRC ran on the sign-off command's samples of 63 of 315 windows.
