@@ -390,6 +390,13 @@ west-edge pin order and the power split.
 Open
 ----
 
+* The project's equivalence proof of the placed netlist against the RTL (``make eqcheck``,
+  in CI) ends undecided since the pipelining, which a CI rehearsal on commit 41eb684 found
+  after the release run: ``Verdict: INCONCLUSIVE (exit 2): no-proof no relation between
+  the registers was found``, with the synthesis stages' ladder out of budget at 41,680
+  open points. A reset of 8 cycles on all three resets timed out at 25 min, and the settled
+  mode, a step budget and a wall budget of 14,400 s answered as before. It is listed in
+  ``tb/pending``; sign-off's ``rtl`` and ``equiv`` checks passed.
 * The starting utilization is 54.4% (54.6% with the spares) against the specification's
   53% (S4); the 1,194 cells that the speed grade adds are listed by unit above.
 * The clk_dsp tree's shift insertion at SS keeps 3.0 ps of margin to 350 ps, where
