@@ -98,6 +98,8 @@ $(PLACE_DIR)/$(TOP).odb: $(BUILD)/place.inputs
 
 # checks of the placed design
 check-floorplan: $(PLACE_DIR)/$(TOP).odb
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOORPLAN_DIR)/$(TOP).def \
+		openroad -exit -no_init -no_splash scripts/check_sizing.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DIR)/$(TOP).def \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 

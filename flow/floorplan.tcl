@@ -8,10 +8,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 check_constraints
 
-# core and utilization
-# The outline is release 1.0's. Flops are counted as the scan flop that
-# replaces them, so the utilization is the one that the netlist gives after
-# the swap.
+# core size
+# Flops are counted as the scan flop that replaces them, so the size is the
+# one that the netlist gives after the swap. The core is as near 3:2 as the
+# row grid allows, at least as tall as the capture columns, and its width
+# then gives the area to within one site.
 set scan_master [$db findMaster $scan_cell]
 set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
 set cell_area 0.0
@@ -33,6 +34,24 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+foreach library [$db getLibs] {
+    set site_master [$library findSite $site]
+    if {$site_master ne "NULL"} {
+        break
+    }
+}
+set site_width [expr {[$site_master getWidth] / double($dbu)}]
+set row_height [expr {[$site_master getHeight] / double($dbu)}]
+set sized_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+# The height is a whole number of height steps, so that the memories flush
+# with the north edge land on the grid that macro placement snaps to.
+set step_rows [expr {round($height_step / $row_height)}]
+set core_steps [expr {round(sqrt($sized_area / $core_ratio) / $height_step)}]
+set core_steps [expr {max($core_steps, int(ceil($least_core_height / $height_step)))}]
+set core_rows [expr {$core_steps * $step_rows}]
+set core_height [expr {$core_rows * $row_height}]
+set core_sites [expr {round($sized_area / $core_height / $site_width)}]
+set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
@@ -46,13 +65,6 @@ set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 set core_area [expr {$core_width * $core_height}]
-set sizing [open $out/sizing.rpt w]
-puts $sizing [format "cell area after scan mapping  %10.1f um2 (%d cells, %d flops as %s)" $cell_area $netlist_cells $flops $scan_cell]
-puts $sizing [format "macro area                    %10.1f um2" $macro_area]
-puts $sizing [format "core                          %10.2f x %.2f um, ratio %.2f, release 1.0's" $core_width $core_height [expr {$core_width / $core_height}]]
-puts $sizing [format "die                           %10.2f x %.2f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
-puts $sizing [format "utilization of the netlist    %10.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-close $sizing
 
 # macros
 proc macros_of {prefix master_name} {
@@ -182,9 +194,46 @@ set ring_middle [expr {($ring_left + $ring_right) / 2}]
 fence ring_mux u_clock_control.u_ring_mux [expr {$ring_middle - 1.08}] [expr {$core_top - 1.08}] 2.16 1.08
 
 # pins
-# Every signal pin takes release 1.0's shape, and no pin is left to the pin
-# placer.
-source $released_pins
+# Every signal pin keeps release 1.0's layer, shape and order along its
+# edge, and no pin is left to the pin placer. A pin moves from release 1.0's
+# place with what it serves, by whole tracks of its layer: clk_smp and
+# rst_smp_n stay at the south end of the west edge, tck_scan stays midway
+# between the controllers, the north pins move with the ring's mux, and the
+# rest keep their offset from the middle of their edge.
+lassign $released_core released_width released_height
+set released_middle [expr {$released_width / 2 + $core_margin}]
+set released_dsp_left [expr {max($released_middle - $controller_box / 2, $field_right + $macro_halo)}]
+set released_east_x [expr {round(($core_margin + $released_width - $east_to_macros - $replica_width) / 0.054) * 0.054}]
+set moves [dict create \
+    middle_x [expr {($core_width - $released_width) / 2}] \
+    middle_y [expr {($core_height - $released_height) / 2}] \
+    controllers [expr {([snap $dsp_left 0.054] - [snap $released_dsp_left 0.054]) / 2}] \
+    ring [expr {($east_x - $released_east_x) / 2}]]
+set released_die_width [expr {$released_width + 2 * $core_margin}]
+set released_die_height [expr {$released_height + 2 * $core_margin}]
+set released [open $released_pins]
+foreach line [split [read $released] \n] {
+    if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} $line \
+        -> name layer x y width height]} {
+        continue
+    }
+    set pitch [expr {[[[$db getTech] findLayer $layer] getPitch] / double($dbu)}]
+    if {$x < $width} {
+        set move [expr {$name in {clk_smp rst_smp_n} ? 0.0 : [dict get $moves middle_y]}]
+        set y [expr {$y + round($move / $pitch) * $pitch}]
+    } elseif {$x > $released_die_width - $width} {
+        set x [expr {$x + $die_width - $released_die_width}]
+        set y [expr {$y + round([dict get $moves middle_y] / $pitch) * $pitch}]
+    } elseif {$y < $height} {
+        set move [dict get $moves [expr {$name eq "tck_scan" ? "controllers" : "middle_x"}]]
+        set x [expr {$x + round($move / $pitch) * $pitch}]
+    } else {
+        set y [expr {$y + $die_height - $released_die_height}]
+        set x [expr {$x + round([dict get $moves ring] / $pitch) * $pitch}]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+close $released
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
         error "port [$bterm getName] has no pin in $released_pins"
@@ -210,6 +259,31 @@ foreach {pin x y} $clock_pins {
 # Rows are cut around the macros' halos; pieces too short for a tap drop out.
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# utilization with the taps
+set tap_area 0.0
+set taps 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $tap_cell} {
+        set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        incr taps
+    }
+}
+set start_utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
+set sizing [open $out/sizing.rpt w]
+puts $sizing [format "cells after scan mapping      %10.1f um2 (%d cells, %d flops as %s)" $cell_area $netlist_cells $flops $scan_cell]
+puts $sizing [format "taps and endcaps              %10.1f um2 (%d cells, %.2f %% of the core)" $tap_area $taps [expr {100 * $tap_area / $core_area}]]
+puts $sizing [format "macros                        %10.1f um2" $macro_area]
+puts $sizing [format "core                          %10.3f x %.3f um, %d rows of %d sites, ratio %.3f" \
+    $core_width $core_height $core_rows $core_sites [expr {$core_width / $core_height}]]
+puts $sizing [format "die                           %10.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+puts $sizing [format "utilization                   %10.2f %% of cells, taps and macros" [expr {100 * $start_utilization}]]
+close $sizing
+if {abs($start_utilization - $utilization) > $utilization_tolerance} {
+    error [format "the core starts at %.2f %% with its taps, not %.1f %%: the tap share of %.2f %% is off" \
+        [expr {100 * $start_utilization}] [expr {100 * $utilization}] [expr {100 * $tap_share}]]
+}
 
 source flow/spares.tcl
 

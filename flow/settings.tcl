@@ -12,15 +12,23 @@ set signal_layers M2-M7
 set clock_layers M5-M7
 
 # floorplan
-# The outline and pins are held at release 1.0's, because the top holds that
-# release's abstract. The core was sized then at 53% utilization.
-set core_width 205.2
-set core_height 138.24
-set core_margin 2.16
-set released_pins flow/release_1_0_pins.tcl
+# The core is sized from the netlist at 53% utilization of cells, taps and
+# macros. Taps go in only once the rows exist, so the sizing takes their
+# share of the core (5,852 taps and endcaps, 0.58%) and the floorplan
+# measures the utilization again after tapcell. The height step is eight
+# rows, 0.048 um times 45, the grid on which macro placement puts a memory.
 set utilization 0.53
+set tap_share 0.0058
+set height_step 2.16
+set utilization_tolerance 0.0005
+set core_ratio 1.5
+set core_margin 2.16
 set least_core_height 136.4
 set widest_ratio 1.5
+# Pins keep release 1.0's order, layers and spacing, and move with what
+# they serve from that release's outline.
+set released_pins flow/release_1_0_pins.tcl
+set released_core {205.2 138.24}
 set west_strip 25.0
 set channel_width 20.0
 set macro_halo 2.0

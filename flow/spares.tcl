@@ -334,7 +334,7 @@ foreach inst $spare_insts {
 }
 set sizing [open $out/sizing.rpt a]
 puts $sizing [format "spare cells                   %10.1f um2 (%d cells)" $spare_area [llength $spare_insts]]
-puts $sizing [format "utilization with spares       %10.1f %%" [expr {100 * ($cell_area + $macro_area + $spare_area) / $core_area}]]
+puts $sizing [format "utilization with spares       %10.1f %%" [expr {100 * ($cell_area + $tap_area + $macro_area + $spare_area) / $core_area}]]
 close $sizing
 
 set report [open $out/spares.rpt w]

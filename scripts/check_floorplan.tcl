@@ -49,17 +49,12 @@ if {$placed_width < $placed_height || $placed_width / $placed_height > $widest_r
     miss "core ratio [expr {$placed_width / $placed_height}] is outside 1 to $widest_ratio"
 }
 
-# outline: release 1.0's, which the top holds
+# outline: a die of the core and its margin
 set margin_dbu [expr {round($core_margin * $dbu)}]
-set released_core [list $margin_dbu $margin_dbu [expr {$margin_dbu + round($core_width * $dbu)}] \
-    [expr {$margin_dbu + round($core_height * $dbu)}]]
-set released_die [list 0 0 [expr {round(($core_width + 2 * $core_margin) * $dbu)}] \
-    [expr {round(($core_height + 2 * $core_margin) * $dbu)}]]
-foreach {name box released} [list core $core $released_core die $die $released_die] {
-    set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {$found ne $released} {
-        miss "the $name is ([join [lmap value $found {um $value}] {, }]) um, not release 1.0's ([join [lmap value $released {um $value}] {, }])"
-    }
+set wanted_die [list 0 0 [expr {[$core xMax] + $margin_dbu}] [expr {[$core yMax] + $margin_dbu}]]
+set found_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+if {[$core xMin] != $margin_dbu || [$core yMin] != $margin_dbu || $found_die ne $wanted_die} {
+    miss "the die ([join [lmap value $found_die {um $value}] {, }]) um is not the core with a margin of $core_margin um"
 }
 
 # macros: orientation, halo, and the places of the floorplan
@@ -210,9 +205,12 @@ foreach bterm [$block getBTerms] {
     }
     if {$side ne [edge_of $bterm]} { miss "pin $name is on the [edge_of $bterm] edge, not the $side edge" }
 }
-# pins: release 1.0's shapes, as the floorplan's pin file gives them
+# pins: release 1.0's layers, shapes and order along each edge, as the
+# floorplan's pin file gives them
 set released [open $released_pins]
 set placed_pins 0
+set released_order [dict create]
+set placed_order [dict create]
 foreach line [split [read $released] \n] {
     if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} $line \
         -> name layer x y width height]} {
@@ -224,19 +222,31 @@ foreach line [split [read $released] \n] {
         miss "released pin $name is not a port"
         continue
     }
-    set wanted [list $layer [expr {round(($x - $width / 2) * $dbu)}] [expr {round(($y - $height / 2) * $dbu)}] \
-        [expr {round(($x + $width / 2) * $dbu)}] [expr {round(($y + $height / 2) * $dbu)}]]
     set shapes {}
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend shapes [list [[$box getTechLayer] getName] [$box getDX] [$box getDY]]
         }
     }
+    set wanted [list $layer [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
     if {$shapes ne [list $wanted]} {
         miss "pin $name is [join $shapes {, }], not release 1.0's $wanted"
     }
+    set edge [edge_of $bterm]
+    lassign [$bterm getFirstPinLocation] ok placed_x placed_y
+    set along [expr {$edge in {west east} ? $y : $x}]
+    set placed_along [expr {$edge in {west east} ? $placed_y : $placed_x}]
+    dict lappend released_order $edge [list $name $along]
+    dict lappend placed_order $edge [list $name $placed_along]
 }
 close $released
+dict for {edge pins} $released_order {
+    set released_names [lmap pin [lsort -real -index 1 $pins] {lindex $pin 0}]
+    set placed_names [lmap pin [lsort -integer -index 1 [dict get $placed_order $edge]] {lindex $pin 0}]
+    if {$placed_names ne $released_names} {
+        miss "the pins of the $edge edge are not in release 1.0's order"
+    }
+}
 set signal_pins 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_pins }
