@@ -153,6 +153,7 @@ derotated sample   17-bit I and Q        16 bits grow by up to sqrt(2)
 replica sample     8-bit I and Q         the east-port format
 lane accumulator   34-bit I and Q        17 + 8 + 1 + 8
 energy             58 bits unsigned      28-bit values squared, two parts, four antennas
+noise sum          65 bits unsigned      up to 125 energies
 delay ``D``        unsigned Q21.32       273 ms of range, 2^-32 sample steps
 delay rate ``R``   signed 32 bits        2^-32 samples a cycle, 0.23 samples/s a step
 window offset      signed Q8.16          -128 to just under +128 samples
@@ -172,9 +173,16 @@ bits, so the accumulators are 17 + 8 + 1 + 8 = 34 bits. With the derotator's rea
 
 Energy. Each accumulator is shifted right by 6 to 28 bits. The square of -2^27 is 2^54,
 which needs 55 bits, I squared plus Q squared needs 56, and the sum over four antennas 58.
-One energy word fits one 64-bit word of the energy memory. The SINR divider then works on
-a 58-bit noise sum and a dividend of at most 58 + 7 + 8 = 73 bits (``E[P] x N x 256``
-with ``N`` at most 125).
+One energy word fits one 64-bit word of the energy memory.
+
+Noise sum. The noise sum adds ``N`` energies, and ``N`` is at most 125 (a peak at lag 0
+or 127), so the sum stays below 125 x 2^58 < 2^65. The RTL holds it in 65 bits. Real
+inputs take it past 58 bits. With every tap sample at (-32768, -32768) on all four
+antennas, every replica sample at (-128, -128) and Doppler 0, every lag has ``E`` =
+0xFFFC9F6800000, just under 2^52, and the noise sum 125 x ``E`` needs 59 bits. The peak
+is then lag 0 and the SINR exactly 0x0100, where a 58-bit sum would wrap and give 0x020C.
+The dividend ``E[P] x N x 256`` has at most 58 + 7 + 8 = 73 bits. The divider takes the
+65-bit noise sum as its divisor and gives a 16-bit quotient, saturated at 0xFFFF.
 
 Delay. ``D`` counts samples from the occasion's boundary sample. A LEO link at 10 degrees
 elevation has about 10.4 ms of delay, 80,207 samples at 7.68 Msps, which is more than
@@ -310,6 +318,18 @@ Both gates open and close only while their own clock is low, and their enables a
 high together, so every pulse is a whole high phase of its source clock. The controller
 simulation checks exactly the programmed pulse count at full rate and no pulse shorter
 than 45% of its period at either switch.
+
+Test setup. The controllers' select registers have no reset. Each takes the inverse of
+scan_en at every falling edge of tck_scan, so it holds 1 (capture) or 0 (shift). Before
+test_mode rises, the test setup gives tck_scan one pulse in func with scan_en low, which
+sets both selects to 1, and then keeps tck_scan stopped low. When test_mode rises each
+controller releases its one or two pulses with scan_en low and holds its tree low. After
+scan_en rises, the selects turn to shift at the first falling edge of tck_scan, so the
+first rising edge shifts only the ring domain, as after every capture. The value 1 is also
+the one that func's case analysis gives the selects. A select left at 0 when test_mode
+rises would let that first edge reach the fast trees, and chains 0 to 6 would then shift
+once more in the first load than in every later one. *Auklet-RLM integration notes*,
+section Test, gives the whole sequence at the ports with its times.
 
 Ring clock. The ring domain takes clk_ring in func and tck_scan in both test modes,
 through a static ``clock_mux`` on test_mode placed under the north edge.
