@@ -188,6 +188,12 @@ command = "make unit-tests"
 says = "FAIL sequencer_tb"
 
 [[fault]]
+name = "noise_sum_58_bits"
+patch = "tests/faults/noise_sum_58_bits.patch"
+command = "make unit-tests"
+says = "FAIL sinr_unit_tb"
+
+[[fault]]
 name = "stale_view"
 patch = "tests/faults/stale_view.patch"
 fails = "rebuilt"
