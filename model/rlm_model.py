@@ -121,10 +121,14 @@ def measure(windows, replica, shift, doppler, doppler_rate, lanes=8):
 
 # Peak, SINR and interpolation
 
+# Up to 125 energies of 58 bits, so the sum never wraps at the RTL's width.
+NOISE_SUM_BITS = 65
+
+
 def peak_search(energy):
     peak = energy.index(max(energy))
     noise = [e for lag, e in enumerate(energy) if abs(lag - peak) > 2]
-    noise_sum = sum(noise)
+    noise_sum = unsigned(sum(noise), NOISE_SUM_BITS)
     if noise_sum == 0:
         sinr = 0xFFFF
     else:

@@ -195,6 +195,31 @@ class LagMasking(unittest.TestCase):
                 self.assertEqual(wrong[4:], self.reference[4:])
 
 
+class NoiseSum(unittest.TestCase):
+    # Every tap sample at (-32768, -32768) on all four antennas, every replica sample at
+    # (-128, -128), Doppler 0: E is just under 2^52 at every lag.
+    WINDOWS = [[(-32768, -32768)] * model.WINDOW for _ in range(model.ANTENNAS)]
+    REPLICA = [(-128, -128)] * model.PILOT
+    ENERGY = 0xFFFC9F6800000
+
+    def test_range(self):
+        self.assertLess(125 * ((1 << 58) - 1), 1 << model.NOISE_SUM_BITS)
+
+    def test_full_scale_input(self):
+        self.assertEqual(model.derotate(-32768, -32768, 0), (-32868, -32666))
+        self.assertEqual((125 * self.ENERGY).bit_length(), 59)
+        for lanes in (6, 8, 12):
+            with self.subTest(lanes=lanes):
+                energy = model.measure(self.WINDOWS, self.REPLICA, 0, 0, 0, lanes)
+                self.assertEqual(energy, [self.ENERGY] * model.LAGS)
+                self.assertEqual(model.peak_search(energy), (0, 0x0100, 0, True))
+
+    def test_58_bit_noise_sum_is_caught(self):
+        energy = [self.ENERGY] * model.LAGS
+        with mock.patch.object(model, "NOISE_SUM_BITS", 58):
+            self.assertEqual(model.peak_search(energy), (0, 0x020C, 0, True))
+
+
 # Link state. Reports are of cell 0, the reference cell, unless said otherwise; a number is
 # a measured report with that SINR and None a missed report.
 

@@ -1,7 +1,8 @@
 // Unit testbench of the SINR unit against a bit-exact model of the
 // specification's energy, peak, noise, SINR and interpolation rules.
 // +wrong=NAME spoils one expected value or input, so that each check can be
-// seen to fail: peak, sinr, fraction, edge, count, input, energy, sum, hold.
+// seen to fail: peak, sinr, fraction, edge, count, input, energy, sum, hold,
+// figure.
 `timescale 1ns / 1ps
 
 module sinr_unit_tb;
@@ -56,6 +57,7 @@ module sinr_unit_tb;
     } result_t;
 
     result_t expected [$];
+    string expected_cell [$];
     int errors = 0;
     int results = 0;
     string wrong = "";
@@ -215,9 +217,13 @@ module sinr_unit_tb;
                 if (wrong == "sinr")     r.sinr = r.sinr ^ 1;
                 if (wrong == "fraction") r.fraction = r.fraction + 1;
                 if (wrong == "edge")     r.edge_flag = !r.edge_flag;
-                if (wrong == "count")    expected.push_back(r);
+                if (wrong == "count") begin
+                    expected.push_back(r);
+                    expected_cell.push_back(name);
+                end
             end
             expected.push_back(r);
+            expected_cell.push_back(name);
         end
         $display("cell %s: peak %0d sinr 0x%04h fraction %0d edge %0d", name, r.peak, r.sinr,
                  $signed(r.fraction), r.edge_flag);
@@ -240,6 +246,7 @@ module sinr_unit_tb;
     always @(posedge clk) begin
         if (res_valid) begin
             result_t e;
+            string cell_name;
             if (cycle - last_pass_cycle > max_latency)
                 max_latency = cycle - last_pass_cycle;
             if (expected.size() == 0) begin
@@ -247,20 +254,21 @@ module sinr_unit_tb;
                 errors++;
             end else begin
                 e = expected.pop_front();
+                cell_name = expected_cell.pop_front();
                 if (res_peak !== e.peak) begin
-                    $error("peak %0d, expected %0d", res_peak, e.peak);
+                    $error("cell %s: peak %0d, expected %0d", cell_name, res_peak, e.peak);
                     errors++;
                 end
                 if (res_sinr !== e.sinr) begin
-                    $error("sinr 0x%04h, expected 0x%04h", res_sinr, e.sinr);
+                    $error("cell %s: sinr 0x%04h, expected 0x%04h", cell_name, res_sinr, e.sinr);
                     errors++;
                 end
                 if (res_fraction !== e.fraction) begin
-                    $error("fraction %0d, expected %0d", $signed(res_fraction), $signed(e.fraction));
+                    $error("cell %s: fraction %0d, expected %0d", cell_name, $signed(res_fraction), $signed(e.fraction));
                     errors++;
                 end
                 if (res_edge !== e.edge_flag) begin
-                    $error("edge %0d, expected %0d", res_edge, e.edge_flag);
+                    $error("cell %s: edge %0d, expected %0d", cell_name, res_edge, e.edge_flag);
                     errors++;
                 end
             end
@@ -420,6 +428,8 @@ module sinr_unit_tb;
     end
 
     initial begin
+        result_t full_scale;
+        logic [127:0] full_scale_energy;
         if (!$value$plusargs("wrong=%s", wrong))
             wrong = "";
         repeat (5) @(posedge clk);
@@ -451,6 +461,26 @@ module sinr_unit_tb;
             acc_q[a][81] = 34'sh2_0000_0000;
         end
         run_cell("negative full scale", 1);
+
+        // Full-scale input: every tap sample at (-32768, -32768) on all four
+        // antennas, every replica sample at (-128, -128) and Doppler 0 give
+        // these accumulators at every lag. E is just under 2^52, so the noise
+        // sum of 125 lags needs 59 bits, and the SINR must come out at exactly
+        // 0x0100, the reference model's figure.
+        for (int a = 0; a < 4; a++)
+            for (int lag = 0; lag < LAGS; lag++) begin
+                acc_i[a][lag] = 34'sd2147418112;
+                acc_q[a][lag] = -34'sd6619136;
+            end
+        full_scale_energy = (wrong == "figure") ? 128'hFFFC9F6800001 : 128'hFFFC9F6800000;
+        full_scale = model();
+        if (4 * lane_energy(acc_i[0][0], acc_q[0][0]) != full_scale_energy || full_scale.sinr != 16'h0100
+                || full_scale.peak != 7'd0 || !full_scale.edge_flag) begin
+            $error("full-scale input: E %0h, peak %0d, sinr 0x%04h, expected E %0h, peak 0, sinr 0x0100",
+                   4 * lane_energy(acc_i[0][0], acc_q[0][0]), full_scale.peak, full_scale.sinr, full_scale_energy);
+            errors++;
+        end
+        run_cell("full-scale input", 1);
 
         // tie of the two largest lags; the lower one wins and ep equals E[P]
         fill_noise(18);
