@@ -4,8 +4,9 @@ Auklet-RLM design review
 Each row is a fault found in the plan before design work, with a case that fails, and the
 change that followed. Rows R1 to R15 were found in the first plan, R16 to R20 in the
 revised one, R21 to R27 in the plan of the link state of release 1.1, R28 in the
-change of release 1.2, and S1 to S5 in the plan of the 1.25 GHz speed grade of release
-2.0. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
+change of release 1.2, S1 to S5 in the plan of the 1.25 GHz speed grade of release
+2.0, and the A rows in the plan of release 2.1, which places release 2.0's netlist in an
+outline sized at 53%. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
 interface*. Testbench runs are named by their ``+test=NAME`` selection. Every entry in
 the last column names a run or check that exists and passes, unless the entry says
 otherwise.
@@ -298,3 +299,30 @@ otherwise.
        six lanes.
      - ``+test=workload`` (``FIGURE cell_cycles``); specification, section Occasion and
        throughput budget
+   * - A3
+     - The specification gave the SINR noise sum as 58 bits, while it adds up to 125
+       energies and the RTL holds it in 65. With every replica sample at (-128, -128),
+       every tap sample on all four antennas at (-32768, -32768) and Doppler 0, E is
+       0xFFFC9F6800000 at every lag, just under 2^52, and the noise sum 125 E needs 59
+       bits. A 58-bit sum turns the SINR of 0x0100 into 0x020C.
+     - medium
+     - The RTL is unchanged. The specification gives the noise sum's range from the
+       arithmetic rules (below 125 x 2^58, 65 bits) and the 73-bit dividend, with this
+       case as its example. Specification, section Arithmetic.
+     - SINR unit bench at 8, 6 and 12 lanes (full-scale input cell, SINR exactly 0x0100),
+       with the planted fault ``noise_sum_58_bits`` seen to fail it with 0x020C; model
+       self-test at 6, 8 and 12 lanes
+   * - A4
+     - Forcing the clock controllers' select registers to their shift value (0) while
+       test_mode is low makes the first tck_scan edge after entry shift chains 0 to 6 once
+       more than every later load, and the func constraints' case analysis assumes the
+       capture value (1).
+     - medium
+     - The RTL is unchanged. The specification names the test-setup step, one tck_scan
+       pulse in func with scan_en low before test_mode rises, which gives both select
+       registers their capture value. Specification, section Clocks and modes;
+       *Auklet-RLM integration notes*, section Test, step 1.
+     - The controller acceptance bench (``make accept-clocks``) drives this step before
+       each session. No bench checks the wrong order: the acceptance bench starts counting
+       two shift periods after entry, and the controller bench enters test mode with
+       scan_en high.

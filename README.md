@@ -187,9 +187,6 @@ Open:
 - The top-level bench's sequence that takes a count through 255 runs only with
   `+count_hold` (`make check-count-hold`, in CI and among the own checks), not in
   sign-off's runs, because it needs about 6.5 ms of simulated time.
-- The controller acceptance's sequence pulses tck_scan once in func before test_mode
-  rises, to set the controllers' select registers, which have no reset. The integration
-  notes ask the tester for it; the specification does not mention it yet.
 - The structure check flags nothing for the spare cells, and sign-off fails an `[[allow]]`
   entry that matches nothing, so the spares carry no `[[allow]]` entry with a reason; they
   are listed in `runs/spare_cells.rst` and the integration notes instead.
