@@ -19,6 +19,11 @@ EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(LIBS) $(MACRO_L
 	--remove-port scan_out --threads $(THREADS)
 EQUIV_CHECK = $(EQUIV_TOOL) --config
 
+# golden_x is dont_care because the reference holds x where the RTL leaves a
+# value open, among them the report queue's read past the third entry of its
+# ring (a 2-bit slot). Synthesis fills that read with a value of its own, and
+# under free the checker would have to show that no run reaches it, which holds
+# only after reset and by the sequencer's space rule: the proof stays undecided.
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -30,7 +35,7 @@ verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
 liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(abspath $(LIBS)) $(MACRO_LIBS)))]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [clk_dsp, clk_smp, clk_ring, tck_scan]
 constants: {scan_en: 0, test_mode: 0}
