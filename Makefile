@@ -301,33 +301,11 @@ bench-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # continuous integration
-TEST_STEPS := model-test unit-tests check-count-hold clock-controller clock-controller-gates check-xstate bench-signoff check-floorplan \
-	eqcheck-or-listed early check-xstate-gates check-scan check-slvt check-west-pins
-
-# An own check that misses may land while tb/pending lists it under its
-# own key (a row without a colon). The equivalence proof runs every time: its
-# miss is printed with the row's reason and left out of the passed count, and
-# once it passes, the row must go.
-EQUIV_PENDING = grep -E '^eqcheck[[:space:]]' tb/pending 2> /dev/null
-
-.PHONY: eqcheck-or-listed
-eqcheck-or-listed:
-	@if $(EQUIV_PENDING) > /dev/null; then \
-		if $(MAKE) --no-print-directory eqcheck; then \
-			echo "FAIL eqcheck passes while tb/pending lists it: remove its row"; exit 1; \
-		fi; \
-		echo "MISS eqcheck, listed in tb/pending: $$($(EQUIV_PENDING) | sed -E 's/^eqcheck[[:space:]]+//')"; \
-	else \
-		$(MAKE) --no-print-directory eqcheck; \
-	fi
+TEST_STEPS := model-test unit-tests check-count-hold clock-controller clock-controller-gates check-xstate bench-signoff check-floorplan eqcheck early \
+	check-xstate-gates check-scan check-slvt check-west-pins
 
 test: $(TEST_STEPS)
-	@if $(EQUIV_PENDING) > /dev/null; then \
-		echo "test: $$(( $(words $(TEST_STEPS)) - 1 )) passed, 0 failed"; \
-		echo "listed miss: eqcheck (tb/pending)"; \
-	else \
-		echo "test: $(words $(TEST_STEPS)) passed, 0 failed"; \
-	fi
+	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
 # the hand-off views and the frozen check's start (release 2.0 rebuilt), the
 # whole sign-off run on the finished layout, then the project's own checks

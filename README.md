@@ -159,15 +159,6 @@ held. A later RTL change needs a reason from a report, a review or a failing tes
 
 Open:
 
-- The project's own equivalence proof of the placed netlist against the RTL, which CI
-  runs after placement, ends undecided (exit 2) since the 800 ps pipelining: the proof
-  through the synthesis stages runs out of its budget with 41,680 points open. A reset in
-  the job, the settled mode, a step budget and four times the wall time gave the same
-  answer. It is listed in `tb/pending`, and `make test` still runs it, prints the miss and
-  counts it out of the passed steps (13 passed); it was found by a CI rehearsal after the
-  release run, whose own checks do not include it. Sign-off's `rtl` (RTL against the
-  synthesized netlist) and `equiv` (synthesized against the final netlist, 9,672 of 9,672
-  registers) checks passed in both whole runs.
 - The start utilization is 54.4% in the held outline (54.6% with the spares), against the
   specification's 53% (review finding S4). Release 1.2 already started at 53.5%; the speed
   grade adds 1,194 cells after synthesis, 936 of them in the correlator (343 pipeline
