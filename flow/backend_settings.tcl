@@ -10,8 +10,12 @@ set clock_roots {
     u_clock_control.u_smp_controller.u_mode_mux.u_cell
     u_clock_control.u_ring_mux.u_cell
 }
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# The tree's buffers are SLVT. With LVT buffers the shift tree of clk_dsp
+# took 347.7 ps of the 350 ps, because shift and capture add the
+# controller's gate and test mux (41.2 ps) and shift the tck_scan route
+# (13.3 ps) to the trunk; the faster trunk gives every mode its margin.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_wire_layer M5
 set clock_max_skew 40
 set clock_cluster_diameter 30

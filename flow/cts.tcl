@@ -24,7 +24,7 @@ estimate_parasitics -placement
 # after the tree, the capture macros' write clocks came up to 80 ps after
 # the clk_smp registers.
 
-# The clock buffers are LVT, which the rest of the flow keeps out of logic.
+# The clock buffers are kept out of logic repair.
 unset_dont_use $clock_buffers
 
 # tck_scan to the ring mux
