@@ -299,6 +299,41 @@ otherwise.
        six lanes.
      - ``+test=workload`` (``FIGURE cell_cycles``); specification, section Occasion and
        throughput budget
+   * - A1
+     - The floorplan's sizing report added up the netlist's cells before tapcell ran, so
+       its 54.4% for release 2.0 left out 5,810 taps and endcaps (169.4 um2). Counted as
+       the specification counts, with taps, release 2.0 starts at 55.0% and release 1.0 at
+       53.6%, and 53% in the held core needs 565 um2 less, not 395.
+     - high
+     - The floorplan sizes the core with the taps' share and measures the utilization
+       again after tapcell; the sizing check holds the floorplan's database to 53%. The
+       specification restates releases 1.0 to 2.0 by that rule. Specification, section
+       Core size.
+     - ``make check-floorplan`` (sizing check: 53.00% on this outline, and seen to fail
+       release 2.0's floorplan at 54.99% and release 1.0's at 53.58%)
+   * - A2
+     - Recovering area inside the held outline is not credible: synthesis already holds
+       every clock to its own period and the ports to their budgets, the 523 cells from
+       the shorter period are clk_dsp cells, the correlator's pipeline flops carry the
+       worst sign-off path, and narrowing widths to their ranges gives an estimated 100 to
+       150 um2 of the 565 um2.
+     - high
+     - Area recovery in the held outline is dropped. Release 2.1 places release 2.0's
+       netlist, from the same synthesis, in a core sized at 53%: 209.628 x 140.400 um,
+       die 30,962.6 um2. Release 2.0 stays the drop-in for release 1.2's outline.
+     - the sign-off run of release 2.1 (goals: die area; frozen against release 2.0
+       rebuilt, keeping ports and pin order); record *Release 2.1*
+   * - A5
+     - Shift's 54.5 ps above func on clk_dsp is mostly the test side that capture shares
+       (capture 333.7 ps, 41.2 ps above func); only 13.3 ps lies on the tck_scan route,
+       so a 15 ps margin cannot come from that route, and capture sits 1.3 ps from a
+       335 ps line.
+     - medium
+     - The margin is taken from the trunk below the controllers, which every mode
+       shares: the trees are built of SLVT buffers. Insertion at SS is at most 296.8 ps
+       in every mode (53 ps of margin), capture at most 284.9 ps.
+     - ``make clock-report`` (every mode and corner against 350 ps; table in record
+       *Release 2.1*)
    * - A3
      - The specification gave the SINR noise sum as 58 bits, while it adds up to 125
        energies and the RTL holds it in 65. With every replica sample at (-128, -128),

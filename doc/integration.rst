@@ -106,10 +106,30 @@ south        clk_dsp, rst_dsp_n, tck_scan, test_mode,     tck_scan   25% of 10 n
 ============ ============================================ ========== =====================
 
 Delays count from the mean clock arrival at the block's registers. Every output comes
-from a register, and no input reaches an output without one. The outline and every pin's
-shape, layer and position are those of release 1.0, and later releases keep them
-(*Auklet-RLM specification*, sections Core size and Pins), so the release 1.0 abstract
-and pin order stay valid.
+from a register, and no input reaches an output without one.
+
+Release 2.1 is release 2.0's netlist in a core sized at 53% with its taps, so the top
+takes a new abstract. What changes for the top:
+
+======================== ============================== ==============================
+item                     releases 1.0 to 2.0            release 2.1
+======================== ============================== ==============================
+die                      209.52 x 142.56 um             213.948 x 144.720 um
+core                     205.20 x 138.24 um             209.628 x 140.400 um
+west pins                release 1.0's places           clk_smp and rst_smp_n unchanged,
+                                                        the rest 1.056 um further north
+east pins                x = 209.478 um                 x = 213.906 um, 1.056 um further
+                                                        north
+south pins               release 1.0's places           2.208 um further east, tck_scan
+                                                        0.576 um
+north pins               y = 142.518 um                 y = 144.678 um, 2.208 um further
+                                                        east
+======================== ============================== ==============================
+
+What does not change: the ports, the edge, layer and shape of every pin, their order along
+each edge (so the front end's pin order stands), the supply pins' layer, and every timing
+budget above (*Auklet-RLM specification*, sections Core size and Pins). Release 2.0 stays
+the drop-in for release 1.2's outline.
 
 West-edge pin order. The front end sits across the die, and the top allows no retiming
 flop, so the front end's pins must follow the block's order. The order is written from
@@ -119,11 +139,11 @@ north with its layer and its distance from the block's south-west corner. CI fai
 when the committed page differs from the one that the placed layout gives
 (``make check-west-pins``).
 
-Later releases keep the ports, pin shapes, pin order and outline of release 1.0, so the
-top's floorplan and routing to the block stay valid. From release 1.1 on, sign-off's
-``frozen`` check holds each finished layout to release 1.0's, rebuilt from its commit
-(record *Release 1.0 rebuilt from its commit*), and from release 2.0 on to release 1.2's
-(record *Speed grade: clk_dsp at 800 ps*).
+Releases 1.1 to 2.0 keep the ports, pin shapes, pin order and outline of release 1.0, so
+the top's floorplan and routing to the block stay valid. From release 1.1 on, sign-off's
+``frozen`` check holds each finished layout to the release before it, rebuilt from its
+commit: release 1.0 for 1.1, release 1.2 for 2.0 (ports, pins, pin order and outline),
+and release 2.0 for 2.1 (ports and pin order).
 
 Clocks and resets
 -----------------

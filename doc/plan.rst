@@ -636,13 +636,46 @@ gives the resulting ratio. Below 1.4, that is below 6,843 um2 of cells, the capt
 is rearranged (for example as two stacks of two macros per column) rather than the
 utilization changed.
 
-Release 1.0's netlist has 8,067 um2 of scan-mapped cells, which gave a core of 205.20 x
-138.24 um inside a 2.16 um margin and a die of 209.52 x 142.56 um (29,869.2 um2). The chip's top level holds release 1.0's abstract, so from release 1.1 on
-the outline is no longer sized from the netlist. These figures stand in the flow's
-settings, the floorplan check misses any core or die that differs from them, and the
-floorplan reports the utilization that the synthesized netlist gives in that core,
-counted as above, with the spare cells' area apart. For release 1.0's netlist that is
-53.0%, and 53.2% with the spare cells.
+Taps and endcaps are placed only once the rows exist, so the floorplan sizes the core
+with their share of it and measures the utilization again after tapcell. With ``s_taps``
+that share (0.58% of the core) and ``A_macros`` = 6,962.2 um2,
+
+    A_core = (A_cells + A_macros) / (0.53 - s_taps)
+
+The height is rounded to a whole number of 2.16 um steps (eight rows), because a memory
+that is flush with the north edge must stand on the 0.048 um grid of macro placement, and
+45 x 0.048 um = 2.16 um. The width is then rounded to a whole site (0.054 um). For
+release 2.0's netlist (8,467.2 um2 of scan-mapped cells) this gives
+
+    A_core = (8,467.2 + 6,962.2) / (0.53 - 0.0058) = 29,434 um2
+    height = 2.16 x round(sqrt(29,434 / 1.5) / 2.16) = 2.16 x 65 = 140.40 um (520 rows)
+    width  = 0.054 x round(29,434 / 140.40 / 0.054) = 0.054 x 3,882 = 209.628 um
+
+a ratio of 1.49 and, with the 2.16 um margin, a die of 213.948 x 144.720 um (30,962.6
+um2). The floorplan places 5,858 taps and endcaps (170.8 um2), so the core starts at
+(8,466.3 + 170.8 + 6,962.2) / 29,431.8 = 53.00%, and at 53.23% with the 562 spare cells.
+The floorplan stops if the measured utilization is more than 0.05 points from 53%, and
+the sizing check holds the floorplan's database to the same figure, the ratio and the
+least height.
+
+Until release 2.0 the sizing report left the taps out, since it added up the netlist
+before tapcell ran, and releases 1.1 to 2.0 held release 1.0's outline (core 205.20 x
+138.24 um, die 29,869.2 um2) for the top's abstract. Counted with their taps, the
+releases start at:
+
+=========== ===================== ================= ============ ==================
+release     core (um)             cells, taps (um2) utilization  reported then
+=========== ===================== ================= ============ ==================
+1.0         205.20 x 138.24       8,066.2 + 169.4   53.58%       53.0%
+1.1, 1.2    205.20 x 138.24       8,218.8 + 169.4   54.11%       53.5%
+2.0         205.20 x 138.24       8,466.3 + 169.4   54.99%       54.4%
+2.1         209.628 x 140.40      8,466.3 + 170.8   53.00%       53.00%
+=========== ===================== ================= ============ ==================
+
+Release 1.2 is a metal-only change of release 1.1, so its cells and taps are 1.1's. The
+figures come from the sizing check on each release's floorplan, rebuilt from its commit
+by ``make release-1.0``, ``make release-1.2`` (which builds 1.1) and ``make release-2.0``.
+Spare cells, from release 1.1 on, are not counted.
 
 Arrangement
 ~~~~~~~~~~~
@@ -711,12 +744,30 @@ south  22    clk_dsp at the middle, tck_scan between the controllers, rst_dsp_n,
 Scan pins 0 to 5 lie east of clk_dsp, where their chains run, and pins 6 (clk_smp) and 7
 (clk_ring) west of it. VDD and VSS are on M9.
 
-From release 1.1 on, every signal pin keeps exactly the shape, layer and place that it has
-in release 1.0, so the top's abstract and the front end's pin order stay valid. The pins
-are written as fixed pins from release 1.0's finished layout, and the pin placer no longer
-runs. The floorplan stops if a clock pin lies more than 0.5 um from where its tree starts
-(the controllers' fences and the ring's multiplexer), and the floorplan check compares
-every placed pin with release 1.0's.
+Releases 1.1 to 2.0 keep every signal pin exactly where release 1.0 has it. From
+release 2.1 the outline is larger, so each pin keeps release 1.0's layer, shape and
+order along its edge and moves with what it serves, by whole tracks of its layer
+(0.096 um on M4 and M5):
+
+============================================ =========================================
+pins                                         move with
+============================================ =========================================
+clk_smp, rst_smp_n                           the south end of the west edge (none)
+tap and window strobe pins                   the middle of the west edge
+east edge                                    the middle of the east edge
+tck_scan                                     the midpoint of the two controllers
+clk_dsp and the other south pins             the middle of the south edge
+north edge                                   the ring's multiplexer
+============================================ =========================================
+
+For release 2.1 this moves the west and east groups 1.056 um north, the south pins
+2.208 um east, tck_scan 0.576 um (release 1.0's clk_dsp controller stood at the capture
+field's halo, so only the new core's extra half width moves it) and the north pins
+2.208 um east. The pins are written from
+release 1.0's finished layout, and the pin placer does not run. The floorplan stops if a
+clock pin lies more than 0.5 um from where its tree starts (the controllers' fences and
+the ring's multiplexer), and the floorplan check compares every pin's layer, shape and
+order with release 1.0's.
 
 Spare cells
 ~~~~~~~~~~~
