@@ -334,5 +334,28 @@ layout-moves: $(RELEASE_DIR)/def.pass $(RELEASED_DIR)/$(TOP).def scripts/layout_
 	python3 scripts/layout_moves.py $(RELEASE_DEF) $(RELEASED_DIR)/$(TOP).def \
 		--old-label "release 1.0" --new-label "this layout"
 
+# Hold-buffer cells of a finished layout by the stage that added them, the
+# mode that needs them and their path class. HOLD_DB names another finished
+# or ECO database; the cts and route databases beside it in its flow folder
+# tell the stages apart.
+HOLD_DB := $(RELEASED_DIR)/$(TOP).odb
+HOLD_FLOW = $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(abspath $(HOLD_DB))))))
+HOLD_DIR := $(BUILD)/hold_cells
+
+.PHONY: hold-cells
+hold-cells: private THREADS := 4
+hold-cells: $(HOLD_DB) scripts/hold_cells.tcl $(LIBS) $(FAST_LIBS)
+	@mkdir -p $(HOLD_DIR)
+	@for stage in cts route; do \
+		LAYOUT_DB=$(HOLD_FLOW)/$$stage/$(TOP).odb HOLD_LIST=$(HOLD_DIR)/$$stage.list \
+			$(LAYOUT) scripts/hold_cells.tcl > $(HOLD_DIR)/$$stage.log 2>&1 \
+			|| { tail -20 $(HOLD_DIR)/$$stage.log; exit 1; }; \
+	done
+	$(LAYOUT_ENV) LAYOUT_DB=$(HOLD_DB) SPEF=$(wildcard $(HOLD_DB:.odb=.spef)) OUT=$(HOLD_DIR) \
+		HOLD_STAGES="{tree repair} $(HOLD_DIR)/cts.list {route repair} $(HOLD_DIR)/route.list" HOLD_LAST_STAGE=ECO \
+		$(LAYOUT) scripts/hold_cells.tcl > $(HOLD_DIR)/hold_cells.log 2>&1 \
+		|| { tail -20 $(HOLD_DIR)/hold_cells.log; exit 1; }
+	@cat $(HOLD_DIR)/hold_cells.rpt
+
 clean:
 	rm -rf $(BUILD)
