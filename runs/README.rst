@@ -60,6 +60,12 @@ whole sign-off, cb1791d   sign-off  +38.8            0        +15.2     --      
 test port trees sized     finish    +35.0            0        +15.7     0        0     --
 whole sign-off, f0db4ca   sign-off  +39.7            0        +15.2     --       0     16,327
 release 2.0, 37f59b6     sign-off  +39.7            0        +15.2     --       0     16,327
+53% outline               placement +19.4            0        +19.2     0.095    --    16,179
+53% outline, LVT trees    cts       +22.1            0        +10.0     --       --    --
+SLVT trees                finish    +34.4            0        +15.6     0        0     16,499
+whole sign-off, 26edf1b   sign-off  +36.5            0        +15.1     --       0     16,499
+(faults error)
+whole sign-off, a6c9e11   sign-off  +36.5            0        +15.1     --       0     16,499
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -97,6 +103,9 @@ Records
   timing, the recorded run and the release run.
 * ``speed_grade.rst``: release 2.0, clk_dsp at 800 ps: release 1.2 measured at the new
   period, the RTL and layout changes that followed, the recorded run and the release run.
+* ``release_2_1.rst``: release 2.1, release 2.0's netlist in a core sized at 53% with its
+  taps: the sizing, the outline, the pins, the SLVT clock trees, the hold cells and the
+  sign-off runs.
 
 The row "whole sign-off, 9220ca6" is the whole sign-off run on the layout that
 ``make gds`` built from commit 9220ca6, with the memory grid, the ECO stage and the clock
@@ -141,3 +150,9 @@ which failed ``electrical`` on the scan enable's tree and ``faults`` on a rename
 layout with the test ports' trees sized in the ECO stage, its recorded whole sign-off
 run, which passed, and the release run from a clean checkout of commit 37f59b6, which
 rebuilt the same DEF and passed. The finish rows give the slack after the ECO stage.
+
+The rows after them are release 2.1 (``release_2_1.rst``): the first placement of release
+2.0's netlist in the 53% outline, its clock trees with release 2.0's LVT buffers (a probe
+that was not taken further), the whole flow with SLVT trees, and its two recorded whole
+sign-off runs on the same layout, the first of which ended in an error in ``faults``
+because the stale-view fault's patch no longer applied to the new abstract.
