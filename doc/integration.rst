@@ -46,8 +46,8 @@ clk_dsp tree. Shift needs a timer that passes the clock through such gates, as t
 layout tool (``tools/README.rst``) and the sign-off command do.
 
 Each timing model carries the block's clock insertion in its mode, which the top uses
-to balance the front end's clk_smp. The models of the release 2.0 layout, as the recorded
-run of commit f0db4ca wrote them, give these ranges, in ps from an ideal edge at the clock
+to balance the front end's clk_smp. The models of the release 2.1 layout, as the recorded
+run of commit a6c9e11 wrote them, give these ranges, in ps from an ideal edge at the clock
 pin, without derate (``make check-views`` prints them). The low end of each range is the
 clock controllers' own registers beside the pins, and the high end the latest register or
 memory of the tree.
@@ -55,18 +55,18 @@ memory of the tree.
 ========== ============== ============== ============== ==============
 model      clk_dsp        clk_smp        clk_ring       tck_scan
 ========== ============== ============== ============== ==============
-func SS    15.5 to 266.5  16.8 to 235.7  158.8 to 177.0 25.6 to 27.9
-func TT    12.0 to 197.8  13.0 to 177.5  117.1 to 131.2 19.5 to 21.4
-func FF    10.3 to 159.7  11.1 to 144.2  93.3 to 104.8  16.4 to 18.0
-shift SS   15.5 to 16.7   16.8 to 18.2   --             25.6 to 317.6
-shift FF   10.3 to 11.1   11.1 to 12.0   --             16.4 to 188.4
-capture SS 15.5 to 305.8  16.8 to 275.1  --             25.6 to 271.4
-capture FF 10.3 to 182.8  11.1 to 167.3  --             16.4 to 165.8
+func SS    13.6 to 220.0  15.4 to 221.9  135.5 to 147.4 23.1 to 25.0
+func TT    11.1 to 169.2  12.6 to 171.5  104.8 to 113.2 18.4 to 20.0
+func FF    9.9 to 142.2   11.2 to 144.3  88.1 to 94.4   16.1 to 17.6
+shift SS   13.6 to 14.6   15.4 to 16.4   --             23.1 to 270.6
+shift FF   9.9 to 10.4    11.2 to 11.9   --             16.1 to 172.4
+capture SS 13.6 to 260.4  15.4 to 261.0  --             23.1 to 229.8
+capture FF 9.9 to 165.8   11.2 to 167.4  --             16.1 to 152.4
 ========== ============== ============== ============== ==============
 
 In shift, tck_scan drives all three trees, and clk_dsp and clk_smp reach only their
 controllers. In capture, tck_scan drives the ring tree. The clock-tree report, which
-carries the 5% late derate, gives at most 347.0 ps of insertion (clk_dsp tree in shift
+carries the 5% late derate, gives at most 296.8 ps of insertion (clk_smp tree in shift
 at SS) against the specification's 350 ps. Setup and hold arcs already hold the block's 5% OCV
 derate, and the delay arcs (clock to output, clock insertion) are nominal, so the top's
 own derate applies to them as to any cell. Exceptions with ``-through`` or ``-to`` are
@@ -161,11 +161,11 @@ tck_scan     100 MHz     test controller   may be stopped in func
 
 The four clocks are asynchronous to each other, and no phase relation between them is
 assumed. Insertion inside the block is at most 350 ps from each clock pin in every mode,
-and the clock-tree report of the release 2.0 layout (recorded run of f0db4ca) gives at most
-347.0 ps (the clk_dsp tree in shift at SS). In capture each fast pulse is one high phase of its source clock,
+and the clock-tree report of the release 2.1 layout (recorded run of a6c9e11) gives at most
+296.8 ps (the clk_smp tree in shift at SS). In capture each fast pulse is one high phase of its source clock,
 so clk_dsp and clk_smp should reach the block with a duty cycle near 50%. With sources at
 exactly 50%, the narrowest phase at a register in the controller acceptance at 1.25 GHz
-was 48.13% (the low phase between two clk_dsp pulses at SS), so about three points of the
+was 47.76% in release 2.1 (the low phase between two clk_dsp pulses at SS), so about 2.8 points of the
 45% limit are left to the sources' duty cycle.
 
 rst_dsp_n, rst_smp_n and rst_ring_n are active low and may be asserted and released at
@@ -261,8 +261,8 @@ The test sequence at the ports is:
 scan_en is fixed by case analysis in every mode, so no timing path covers it, and its
 window is set at the pin. The test ports' budget of 2.5 ns counts from the mean arrival
 of tck_scan at the registers. By 350 ps after the pin, the specification's insertion
-limit, the edge has reached every register in every mode (at most 347.0 ps in the
-clock-tree report of the release 2.0 layout), and 2.5 ns after the pin is inside the
+limit, the edge has reached every register in every mode (at most 296.8 ps in the
+clock-tree report of the release 2.1 layout), and 2.5 ns after the pin is inside the
 budget at every corner. A change at 2.5 ns reaches every scan flop by 3.7 ns at SS and
 the controllers by 3.1 ns, before the falling edge of tck_scan at which the controllers
 sample it.

@@ -527,9 +527,9 @@ SINR division                                   sequential, non-restoring, one q
 =============================================== =================================================
 
 The macros' Liberty views are typical only, so every path through them carries a 10%
-derate, and figures that rest on them are estimates. Flops and clock buffers use LVT,
-critical cells may use SLVT up to the specification's 35% of all cells, and the rest is
-RVT.
+derate, and figures that rest on them are estimates. Flops use LVT, clock buffers SLVT
+from release 2.1 on (LVT before), critical cells may use SLVT up to the specification's
+35% of all cells, and the rest is RVT.
 
 Clock trees
 -----------
@@ -560,6 +560,13 @@ worst slew at a clk_dsp sink   33.8 ps         34.2 ps
 
 The spacing is worth about 2 ps of insertion and 1 ps of skew, at no cost in routing, so
 we keep it. The insertion limit leaves 14 ps either way.
+
+Buffers. From release 2.1 the trees are built of SLVT buffers (BUFx12f, BUFx8 and
+BUFx4f). Shift and capture pass the controller's clock gate and test mux above the trunk
+that all three modes share, so the margin under 350 ps is taken from that trunk. With
+LVT buffers release 2.0's clk_dsp tree reached 347.7 ps in shift; with SLVT buffers in
+release 2.1's outline the largest insertion is 296.8 ps (clk_smp tree in shift at SS),
+and the SLVT share of the final netlist goes from 6.0% to 8.1% (record *Release 2.1*).
 
 Leaves. A leaf buffer drives at most 24 sinks within 30 um. Bounded by the diameter
 alone, the clk_smp leaves of one placement took up to 37 sinks and the tree's latest sink
