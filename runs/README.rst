@@ -66,6 +66,7 @@ SLVT trees                finish    +34.4            0        +15.6     0       
 whole sign-off, 26edf1b   sign-off  +36.5            0        +15.1     --       0     16,499
 (faults error)
 whole sign-off, a6c9e11   sign-off  +36.5            0        +15.1     --       0     16,499
+release 2.1, d069c7b     sign-off  +36.5            0        +15.1     --       0     16,499
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -155,4 +156,6 @@ The rows after them are release 2.1 (``release_2_1.rst``): the first placement o
 2.0's netlist in the 53% outline, its clock trees with release 2.0's LVT buffers (a probe
 that was not taken further), the whole flow with SLVT trees, and its two recorded whole
 sign-off runs on the same layout, the first of which ended in an error in ``faults``
-because the stale-view fault's patch no longer applied to the new abstract.
+because the stale-view fault's patch no longer applied to the new abstract, and the
+release run from a clean checkout of commit d069c7b, which rebuilt the same DEF and
+passed.

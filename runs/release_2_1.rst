@@ -202,6 +202,27 @@ between the two clk_dsp pulses at a register), against 48.13% in release 2.0. Th
 simulator's timing checks gave 6 violations at SS, all on synchronizer first stages (one
 at a reset release, five in capture), and none at FF.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of commit d069c7b, which
+holds the record, in its own folder beside the project so that the lock was judged, with
+an empty build folder. It took 39 min 26 s. ``make release-2.0`` rebuilt commit 37f59b6
+in 7 min 20 s, its finished DEF equal to its digest, and the flow rebuilt the recorded
+run's finished DEF byte for byte (sha256 752b64c6...). The command gave::
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  frozen       2 of 2 items passed, 195 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 203 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS auklet_rlm: 32 passed; not applicable: antenna, levels
+
+and every own check passed after it.
+
+In this session ``make release-1.0`` and ``make release-1.2`` (which builds release 1.1
+from ae18506 first) also rebuilt their finished DEFs equal to their digests.
+
 What was not run
 ----------------
 

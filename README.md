@@ -5,17 +5,19 @@ measurement windows out of a terrestrial and a satellite cell group's four anten
 streams, removes the predicted Doppler, correlates each cell's pilot over 128 lags and
 reports SINR and timing error, while a loop keeps the windows on the satellite's
 drifting delay, and decides from each group's reference cell whether the link is in sync.
-It is one flat block, `auklet_rlm`, in ASAP7 with its datapath clock clk_dsp at 1.25 GHz
-(release 2.0, the speed grade of the modem's next chip), with about 56,000 standard cells,
-six lag lanes, 562 spare cells and 20 SRAM macros. Releases 1.0 to 1.2 ran clk_dsp at
-1.125 GHz in the same outline and pins.
+It is one flat block, `auklet_rlm`, in ASAP7 with its datapath clock clk_dsp at 1.25 GHz,
+with about 56,000 standard cells, six lag lanes, 562 spare cells and 20 SRAM macros.
+Release 2.1 is release 2.0's netlist in a core sized at the specification's 53% of cells,
+taps and macros (209.6 x 140.4 um), for a top that takes a new abstract; release 2.0 stays
+the drop-in for release 1.2's outline. Releases 1.0 to 1.2 ran clk_dsp at 1.125 GHz.
 
 ![Routed auklet_rlm](doc/auklet_rlm.png)
 
 The documents are in `doc/`: the specification with its floorplan and clocking
 (`plan.rst`), the ports, registers and arithmetic (`interface.rst`), the ports between
 units (`units.rst`), the design review, the integration notes and the generated west-edge
-pin order. Run records are in `runs/`; `runs/speed_grade.rst` is release 2.0's.
+pin order. Run records are in `runs/`; `runs/release_2_1.rst` is release 2.1's and
+`runs/speed_grade.rst` release 2.0's.
 
 ## Targets and results
 
@@ -25,50 +27,55 @@ pin order. Run records are in `runs/`; `runs/speed_grade.rst` is release 2.0's.
 | 1.1 | 1.125 GHz | ae18506 | `runs/release_1_1.rst` (release run from a clean checkout; recorded run of 93f59ec, same DEF) | SIGNOFF PASS, release mode |
 | 1.2 | 1.125 GHz | 6ca4b36 | `runs/release_1_2.rst` (release run from a clean checkout; recorded run of 1a1a00c, same DEF) | SIGNOFF PASS, release mode |
 | 2.0 | 1.25 GHz | 37f59b6 | `runs/speed_grade.rst` (release run from a clean checkout; recorded run of f0db4ca) | SIGNOFF PASS, release mode |
+| 2.1 | 1.25 GHz, core 209.628 x 140.400 um | d069c7b | `runs/release_2_1.rst` (release run from a clean checkout; recorded run of a6c9e11, same DEF) | SIGNOFF PASS, release mode |
+
+Release 2.1 places release 2.0's netlist (RTL frozen at ce8c737, the same synthesis) in a
+core sized from it at 53% of cells, taps and macros: 209.628 x 140.400 um, a die of
+213.948 x 144.720 um (30,962.6 um2), with every pin on its edge in release 1.0's order,
+moved with what it serves. Release 2.0's 54.4% had left out the taps; counted with them
+it started at 54.99% (review row A1). The clock trees are built of SLVT buffers, which
+takes the largest insertion from 347.7 to 296.8 ps (A5). `make signoff
+SIGNOFF_FLAGS=--record` on commit a6c9e11 gave **SIGNOFF PASS**, 31 checks passed,
+with goals (die area 30,962.6 um2 in the locked 30,850 to 31,100 um2) and the frozen
+check against release 2.0 rebuilt from its commit (byte for byte its DEF), keeping ports
+and pin order, and every own check passed on the same layout. `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit d069c7b, in its own folder beside
+the project so that the lock was judged (`lock` PASS), with an empty build folder, took
+39 min 26 s: release 2.0 rebuilt byte for byte its DEF in 7 min 20 s, the flow rebuilt the
+recorded run's finished DEF byte for byte, and it gave **SIGNOFF PASS** with 32 checks
+passed (antenna and levels not applicable) and the record of the run of a6c9e11 compared
+(18 of 18), and every own check passed.
 
 Release 2.0 runs clk_dsp at 800 ps with 24 ps of setup uncertainty, in release 1.2's
-ports, pins, pin order and outline. Release 1.2 timed at 800 ps missed by 47.4 ps on 596
-endpoints; the RTL was pipelined where those paths showed (the ephemeris and energy reads,
-the east inputs, the multipliers, squarer, SINR result, divider and loop filter) with no
-added cycle per cell, and the flow gained lane clock gates placed among their registers
-and larger cells on the test ports' trees (`runs/speed_grade.rst`). `make signoff
-SIGNOFF_FLAGS=--record` on commit f0db4ca gave **SIGNOFF PASS**, 31 checks passed
-(antenna and levels not applicable, record written), with the frozen check against
-release 1.2 (rebuilt from its commit, byte for byte its DEF) keeping ports, pins, pin
-order and outline, in func, shift and capture at SS 0.63 V 100 C, TT and FF with extracted
-parasitics and 5% OCV, and every own check passed on the same layout. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 37f59b6, in its own
-folder beside the project so that the lock was judged (`lock` PASS), with an empty build
-folder, took 45 min 37 s: release 1.2 rebuilt byte for byte its DEF in 8 min 39 s, the
-flow rebuilt the recorded run's finished DEF byte for byte, and it gave **SIGNOFF PASS**
-with 32 checks passed (antenna and levels not applicable) and the record of the run of
-f0db4ca compared (18 of 18), and every own check passed.
-Figures in the 2.0 column come from the recorded run unless the row names another source;
-the 1.2 column is release 1.2's release run. The memories have typical views only, so
-figures that rest on them (power, IR drop, paths through the macros) are estimates.
+ports, pins, pin order and outline, and was signed off in release mode on a clean checkout
+of 37f59b6 (`runs/speed_grade.rst`). Figures in the 2.1 column come from the recorded run
+of a6c9e11 unless the row names another source; the 2.0 column is release 2.0's
+release run. The memories have typical views only, so figures that rest on them (power, IR
+drop, paths through the macros) are estimates.
 
-| target | limit | release 2.0 | release 1.2 |
+| target | limit | release 2.1 | release 2.0 |
 |---|---|---|---|
-| clk_dsp | 1.25 GHz from 2.0 (800 ps, 24 ps setup uncertainty); 1.125 GHz before | 800 ps in func, shift and capture | 888.9 ps |
-| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 56,204 after synthesis at six lanes (+1,194, by unit in the record), 562 spare cells | 55,010 (RTL of 1.2), 552 spares |
+| clk_dsp | 1.25 GHz (800 ps, 24 ps setup uncertainty) | 800 ps in func, shift and capture | 800 ps |
+| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 56,204 after synthesis at six lanes (release 2.0's netlist), 562 spare cells | the same |
 | SRAM macros | 20 | 20 | 20 |
-| setup, all modes and corners | slack not negative | +39.7 ps worst (clk_dsp, SS), lane 4's carry-save rows into its pair sum | +38.5 ps at 888.9 ps; -47.4 ps timed at 800 ps |
-| hold, SS and FF, all modes | slack not negative | +15.2 ps worst (FF) | +15.2 ps |
-| uncertainty | 24 (clk_dsp), 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS | 27 ps for clk_dsp |
-| port budgets (tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns) | at mean clock arrival | sign-off `sdc`, `slack`, `clocks` PASS; east inputs +57.5 ps in func and +52.9 ps in capture at SS | PASS at 888.9 ps; east inputs -43.7 ps at 800 ps |
+| setup, all modes and corners | slack not negative; release 2.1 plans +25 ps | +36.5 ps worst (clk_dsp, SS) | +39.7 ps |
+| hold, SS and FF, all modes | slack not negative; release 2.1 plans +12 ps | +15.1 ps worst (FF) | +15.2 ps |
+| uncertainty | 24 (clk_dsp), 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS | the same |
+| port budgets (tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns) | at mean clock arrival | sign-off `sdc`, `slack`, `clocks` PASS | PASS |
 | window strobe latency | at most 4 clk_smp cycles | 3 cycles, asserted on every window in the testbench | 3 |
-| clock skew per domain | 80 ps | 31.0 ps worst (clk_dsp, SS), `scripts/clock_tree_report.tcl` | 38.5 ps |
-| insertion from the pin, controller included | 350 ps in every mode | 347.0 ps worst (clk_dsp tree, shift, SS) | 341.4 ps |
-| utilization at the start | 53% | 54.4% in the held outline, 54.6% with the spares, 58.2% at sign-off (open, below) | 53.5%, 53.8%, 56.4% |
-| core shape | near 3:2, long side east-west | 205.2 x 138.2 um, ratio 1.48; die 29,869 um2 (goal at most 29,870) | the same |
+| clock skew per domain | 80 ps | 28.3 ps worst (clk_dsp, SS), `make clock-report` | 31.0 ps |
+| insertion from the pin, controller included | 350 ps in every mode; release 2.1 plans 340 ps | 296.8 ps worst (clk_smp tree, shift, SS); clk_dsp 242.5 func, 284.9 capture, 296.6 shift | 347.7 ps (clk_dsp, shift) |
+| utilization at the start | 53% of cells, taps and macros | 53.00% (53.23% with the spares), sizing check in `make check-floorplan` | 54.99% counted with taps (54.4% reported without) |
+| core shape | near 3:2, long side east-west | 209.628 x 140.400 um, ratio 1.49; die 30,962.6 um2 (goal 30,850 to 31,100) | 205.2 x 138.2 um, die 29,869 um2 |
 | routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 | PASS |
-| SLVT share | at most 35% | 6.0% of the final netlist (`scripts/slvt_share.py`) | 8.7% |
-| hold cells | none specified | 2,755 added by the ECO stage, 4,156 hold-buffer cells in the final netlist | 2,822 (1.1's ECO), 4,206 |
-| static IR drop at SS | 3% per rail | 1.32% VDD (8.3 mV), 0.99% VSS (6.2 mV), estimate | 0.96%, 1.09% |
-| throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027, 18.1 us a cell at 1.25 GHz | 1,027, 20.1 us |
-| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 96 captures at SS and FF on the routed netlist with its SDF and clk_dsp at 800 ps, narrowest phase 48.13% (SS), with a tester's sequence: 4 timing-check violations at SS and 1 at FF, all on synchronizer first stages (`runs/speed_grade.rst`) | exact, narrowest 48.51% at 888.9 ps, 59 and 3 violations |
-| power, workload at SS | estimate only | 209.3 mW in all: 112.2 mW the memories by their typical Liberty, 68.0 mW the specification's IR allowance that sign-off adds on top, and 29.2 mW the standard cells (clock 6.3, sequential 13.0, combinational 9.8), `make power-split` | 199.1 mW (105.5, 68.0, 25.6) |
-| function checks | coverage, both mutant bars | 99.80% of lines and 99.67% of branches with unreachable lines left out by reason (99.33% and 99.14% counting them), mutants 27 of 30 and 19 of 20 | 99.38%, 98.87%, 29 of 30, 19 of 20 |
-| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS | SIGNOFF PASS |
+| SLVT share | at most 35% | 8.1% of the final netlist (`scripts/slvt_share.py`) | 6.0% |
+| hold cells | none specified | 5,263 in the final netlist (4,257 on HB cells), 2,652 of them from the ECO; largest class the scan links across clock leaves, 1,837 (`make hold-cells`) | 5,151 (4,155 on HB cells; 4,156 given before), 2,824 from the ECO, 2,117 across leaves |
+| static IR drop at SS | 3% per rail | 1.13% VDD (7.1 mV), 1.02% VSS (6.4 mV), estimate | 1.32% VDD, 0.99% VSS |
+| throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027, 18.1 us a cell at 1.25 GHz | 1,027 |
+| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 96 captures at SS and FF on the routed netlist with its SDF, narrowest phase 47.76% (SS, low between two clk_dsp pulses at a register); 6 timing-check violations at SS and 0 at FF (`make accept-clocks`) | exact, 48.13%, 4 and 1 violations |
+| power, workload at SS | estimate only | 210.5 mW in all (`make power-split`) | 209.3 mW |
+| function checks | coverage, both mutant bars | sign-off `coverage` and `mutants` PASS on the frozen RTL, as in 2.0: 99.80% of lines, 99.67% of branches with unreachable lines left out by reason, mutants 27 of 30 and 19 of 20 | the same |
+| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (recorded run of a6c9e11) | SIGNOFF PASS |
 
 ## Build and test
 
@@ -87,19 +94,18 @@ make accept-clocks # the clock controllers on the released netlist with its SDF 
                 # and its timing-check violations counted by cause
 make release-1.0 # release 1.0 rebuilt from commit 054010f
 make release-1.1 # release 1.1 rebuilt from commit ae18506
-make release-1.2 # release 1.2 rebuilt from commit 6ca4b36 (release 1.1 and its metal-only fix),
-                # the start of the frozen check
+make release-1.2 # release 1.2 rebuilt from commit 6ca4b36 (release 1.1 and its metal-only fix)
+make release-2.0 # release 2.0 rebuilt from commit 37f59b6, the start of the frozen check
 make layout-moves # where this layout places each unit's registers and the memories,
                 # against release 1.0
-make signoff    # the hand-off views, the rebuilt release 1.2, the whole sign-off run on the
+make signoff    # the hand-off views, the rebuilt release 2.0, the whole sign-off run on the
                 # released layout, then the project's own checks; SIGNOFF_FLAGS=--release
                 # for a release
 make doc/auklet_rlm.png doc/west_pins.rst  # the generated picture and pin order
 ```
 
 `signoff run signoff/auklet_rlm.toml -D layout=FOLDER` judges another finished layout,
-such as release 1.2 rebuilt (`build/release_1_2/src/build/flow/metal_fix`), which is how
-release 1.2 was timed at 800 ps. `runs/handoff_views.rst` records how the hand-off views
+such as release 2.0 rebuilt (`build/release_2_0/src/build/flow/finish`). `runs/handoff_views.rst` records how the hand-off views
 were built and checked. The top-level testbench's runs are selected by `+test=NAME`;
 `tb/README.rst` lists them, and `tests/faults/README.rst` the planted faults.
 
@@ -131,7 +137,7 @@ and the self-checking testbench (twelve runs; the 255-declaration sequence in `m
 check-count-hold`), constraints for three modes, the flow from RTL to GDS with eight scan
 chains, clock trees from the controllers, the M1-M9 power grid with a grid of its own over
 each memory, clock tree leaves bounded to 24 sinks and a timing ECO stage after routing,
-the hand-off views and their check, nine planted faults that sign-off sees caught, the
+the hand-off views and their check, ten planted faults that sign-off sees caught, the
 whole sign-off run and the project's own checks (clock-tree report, SLVT share, scan
 shift and four-state reset on the final netlist, clock-controller testbench on the RTL and
 on a synthesized netlist of the controllers, controller acceptance on the routed netlist
@@ -147,27 +153,31 @@ the test ports' trees are sized in the ECO stage; the specification restates the
 time and occasion budget at 1.25 GHz (S5); the review table has rows S1 to S5; the views
 and the integration notes are written for the new grade; and the findings of the review
 of 1.2 are answered (the lock judged in the release run, the metal-fix record's branch
-routing stated as not tried).
+routing stated as not tried). Release 2.1: the floorplan sizes the core at 53% with its
+taps and the sizing check holds it there (A1), release 2.0's netlist in the new outline
+with the pins moved along their edges in release 1.0's order (A2), release 2.0 rebuilt
+from its commit as the frozen check's start, SLVT clock trees with every insertion under
+340 ps (A5), the SINR noise sum's range in the specification with a full-scale case in the
+SINR unit bench, the model and a planted fault (A3), the test-setup step of the
+controllers' select registers in the specification (A4), and the equivalence proof of the
+placed netlist decided in CI (`tools/README.rst`).
 
 RTL freeze. Release 1.0's RTL was frozen at commit 4593b9e (54,190 cells after synthesis),
 release 1.1's at f830820 (55,232 cells, the link state per group) and release 1.2's at
 f61b73a (55,010 cells, OUT_OF_SYNC held at 255). Release 2.0 changes it for one reason: the
 1.25 GHz speed grade, clk_dsp at 800 ps, which release 1.2's RTL missed by 47.4 ps on 596
 endpoints (`runs/speed_grade.rst`). The RTL is frozen again at commit ce8c737: 56,204 cells
-and 14,574 um2 after synthesis at 800 ps, in release 1.0's outline and pins, which are
-held. A later RTL change needs a reason from a report, a review or a failing test.
+and 14,574 um2 after synthesis at 800 ps. Release 2.1 keeps it and its synthesis. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- The start utilization is 54.4% in the held outline (54.6% with the spares), against the
-  specification's 53% (review finding S4). Release 1.2 already started at 53.5%; the speed
-  grade adds 1,194 cells after synthesis, 936 of them in the correlator (343 pipeline
-  flops and their carry-save logic) and 523 from synthesizing release 1.2's RTL at the
-  shorter period alone (`runs/speed_grade.rst`, section The RTL).
-- The clk_dsp tree's insertion in shift at SS is 347.0 ps against 350 ps, a margin of
-  3.0 ps where release 1.2 kept 8.6 ps. Its latest register is a lane pipeline register
-  six buffer levels below the controller, and the lanes' registers spread over much of
-  the core's middle and the capture field.
+- The largest class of hold cells, 1,837 of 5,263 on scan links between flops of
+  different clock leaves, stays: the chains are stitched before the tree exists. A
+  restitch along the leaves after the tree, tried on release 2.0's databases outside the
+  flow, took the final count from 5,169 to 3,332, but its last version failed detailed
+  routing once, so it is not in the flow (`runs/release_2_1.rst`, section Hold cells).
+- The 660 hold cells between clock trees bind only in shift and were not removed.
 - Line coverage counts 99.80% with five unreachable items left out by reason, and 99.33%
   counting them, below release 1.2's 99.38%, because the new scenarios reach branches and
   not lines and the rebuilt result stage has one more unreachable default. Four mutants
