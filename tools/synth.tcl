@@ -12,8 +12,9 @@ foreach library $::env(SYNTH_LIBS) {
 # Flops without a scan twin and the weakest cells stay out, and so does the
 # full adder cell, whose sum output is too slow for the lane products.
 # Low-threshold cells serve only the flops and the clock cells that the RTL
-# places.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* *_ASAP7_75t_L}
+# places, and the SLVT sequential library only the memory clock gates.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* *_ASAP7_75t_L
+    DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
 unset_dont_use {DFFHQNx*_ASAP7_75t_L DFFLQNx*_ASAP7_75t_L}
 
 # Registers keep their names and values, so that equivalence and the RTL
