@@ -21,7 +21,7 @@ endif
 # Slow-corner libraries, unpacked into the build: low threshold for flops and
 # clock cells, regular and super-low threshold for logic.
 LIB_DIR := $(BUILD)/lib
-LIB_NAMES := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(group)_$(vt))) SEQ_LVT
+LIB_NAMES := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(group)_$(vt))) SEQ_LVT SEQ_SLVT
 LIB_SOURCES := $(foreach name,$(LIB_NAMES),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(name)_SS_*.lib*))
 LIBS := $(patsubst %.gz,%,$(addprefix $(LIB_DIR)/,$(notdir $(LIB_SOURCES))))
 MACROS := fakeregfile_128x64 fakeram_256x64 fakeram7_128x64

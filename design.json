@@ -19,6 +19,7 @@
     "rtl/lag_lane.v",
     "rtl/link_state.v",
     "rtl/loop_filter.v",
+    "rtl/memory_clock_gate.v",
     "rtl/nco.v",
     "rtl/peak_search.v",
     "rtl/placer.v",

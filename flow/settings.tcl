@@ -4,9 +4,11 @@
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set scan_cell SDFHx1_ASAP7_75t_L
-# Flops without a scan twin, the weakest cells, the slow full adder, and
-# low-threshold logic, which is kept for the clock tree.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* *_ASAP7_75t_L}
+# Flops without a scan twin, the weakest cells, the slow full adder,
+# low-threshold logic, which is kept for the clock tree, and the SLVT flops
+# and latches, whose library is read only for the memory clock gates.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* *_ASAP7_75t_L
+    DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
 set flops_kept {DFFHQNx*_ASAP7_75t_L DFFLQNx*_ASAP7_75t_L}
 set signal_layers M2-M7
 set clock_layers M5-M7
@@ -29,6 +31,10 @@ set widest_ratio 1.5
 # they serve from that release's outline.
 set released_pins flow/release_1_0_pins.tcl
 set released_core {205.2 138.24}
+# Release 2.2 is a drop-in for release 2.1's abstract, so its core stays
+# 3,882 sites by 520 rows. The sizing is still worked out and reported: 36
+# memory clock gates alone would widen it by three sites.
+set held_core {3882 520}
 set west_strip 25.0
 set channel_width 20.0
 set macro_halo 2.0

@@ -11,13 +11,28 @@ module ram_2clk_128x64 (
     output wire [63:0] rdata
 );
 
+    wire write_clock;
+    wire read_clock;
+
+    memory_clock_gate u_write_gate (
+        .clk    (wclk),
+        .enable (wen),
+        .gclk   (write_clock)
+    );
+
+    memory_clock_gate u_read_gate (
+        .clk    (rclk),
+        .enable (ren),
+        .gclk   (read_clock)
+    );
+
     fakeregfile_128x64 u_macro (
-        .wclk      (wclk),
+        .wclk      (write_clock),
         .wen_in    (wen),
         .waddr_in  (waddr),
         .wdata_in  (wdata),
         .wmask_in  (wmask),
-        .rclk      (rclk),
+        .rclk      (read_clock),
         .ren_in    (ren),
         .raddr_in  (raddr),
         .rdata_out (rdata)

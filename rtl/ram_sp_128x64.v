@@ -8,8 +8,16 @@ module ram_sp_128x64 (
     output wire [63:0] rdata
 );
 
+    wire gated_clock;
+
+    memory_clock_gate u_clock_gate (
+        .clk    (clk),
+        .enable (ce),
+        .gclk   (gated_clock)
+    );
+
     fakeram7_128x64 u_macro (
-        .clk     (clk),
+        .clk     (gated_clock),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),
