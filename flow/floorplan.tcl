@@ -51,6 +51,11 @@ set core_steps [expr {max($core_steps, int(ceil($least_core_height / $height_ste
 set core_rows [expr {$core_steps * $step_rows}]
 set core_height [expr {$core_rows * $row_height}]
 set core_sites [expr {round($sized_area / $core_height / $site_width)}]
+set sized_core [list $core_sites $core_rows]
+if {[info exists held_core]} {
+    lassign $held_core core_sites core_rows
+    set core_height [expr {$core_rows * $row_height}]
+}
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -278,9 +283,15 @@ puts $sizing [format "macros                        %10.1f um2" $macro_area]
 puts $sizing [format "core                          %10.3f x %.3f um, %d rows of %d sites, ratio %.3f" \
     $core_width $core_height $core_rows $core_sites [expr {$core_width / $core_height}]]
 puts $sizing [format "die                           %10.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+if {[info exists held_core]} {
+    puts $sizing [format "sized from the netlist        %10d rows of %d sites, held at %d rows of %d sites" \
+        [lindex $sized_core 1] [lindex $sized_core 0] $core_rows $core_sites]
+}
 puts $sizing [format "utilization                   %10.2f %% of cells, taps and macros" [expr {100 * $start_utilization}]]
 close $sizing
-if {abs($start_utilization - $utilization) > $utilization_tolerance} {
+# A held core cannot follow the netlist, so its start is left to the sizing
+# check.
+if {![info exists held_core] && abs($start_utilization - $utilization) > $utilization_tolerance} {
     error [format "the core starts at %.2f %% with its taps, not %.1f %%: the tap share of %.2f %% is off" \
         [expr {100 * $start_utilization}] [expr {100 * $utilization}] [expr {100 * $tap_share}]]
 }
