@@ -70,10 +70,26 @@ foreach pin {clk_dsp clk_smp tck_scan} {
 # clock trees
 # The lane clock gates get their trees first, so that the root trees see
 # the delay behind each gate and balance the gated registers with the rest.
+# A memory clock gate drives its macro's clock pin alone and gets no tree:
+# it stands at the pin, and the root trees count its delay as they balance
+# the pin with the registers. Built as a one-sink tree it got a buffer of
+# about 30 ps behind it.
 set gates {}
+set memory_gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clock_control.* [$inst getName]]} {
-        lappend gates [[[$inst findITerm GCLK] getNet] getName]
+        set net [[$inst findITerm GCLK] getNet]
+        set drives_memory 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set drives_memory 1
+            }
+        }
+        if {$drives_memory} {
+            lappend memory_gates [$net getName]
+        } else {
+            lappend gates [$net getName]
+        }
     }
 }
 
@@ -87,7 +103,7 @@ proc median {values} {
     set sorted [lsort -integer $values]
     lindex $sorted [expr {[llength $sorted] / 2}]
 }
-foreach name $gates {
+foreach name [concat $gates $memory_gates] {
     set xs {}
     set ys {}
     set net [$block findNet $name]
@@ -103,7 +119,7 @@ foreach name $gates {
     $gate setPlacementStatus PLACED
 }
 detailed_placement
-puts "clock gates moved to the median of their registers: [llength $gates]"
+puts "clock gates moved to the median of their registers: [llength $gates], memory clock gates to their pins: [llength $memory_gates]"
 set roots {}
 foreach name $clock_roots {
     lappend roots [[[[$block findInst $name] findITerm Y] getNet] getName]

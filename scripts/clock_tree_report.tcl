@@ -218,6 +218,81 @@ foreach mode $modes {
     }
 }
 
+# memory clock pins
+# Each memory clock pin's latency beside the registers that launch into the
+# memory on that pin and those that capture what it reads, on the same
+# tree, so that the gates' balance can be read pin by pin.
+set memory_ports {
+    fakeregfile_128x64 {wclk {wen_in waddr_in* wdata_in* wmask_in*} {} rclk {ren_in raddr_in*} {rdata_out*}}
+    fakeram_256x64     {clk {ce_in we_in addr_in* wd_in*} {rd_out*}}
+    fakeram7_128x64    {clk {ce_in we_in addr_in* wd_in*} {rd_out*}}
+}
+proc register_clock_pins {pins} {
+    set clock_pins {}
+    foreach pin $pins {
+        set inst [$::block findInst [string range [get_full_name $pin] 0 [string last / [get_full_name $pin]]-1]]
+        if {$inst ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            lappend clock_pins [get_full_name [get_pins [string map {\\ {}} [$inst getName]]/CLK]]
+        }
+    }
+    return [get_pins [lsort -unique $clock_pins]]
+}
+set memory_rows {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $memory_ports $master]} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {clock_pin inputs outputs} [dict get $memory_ports $master] {
+        set data_in [get_pins [lmap port $inputs { string cat $name/$port }]]
+        set launch [register_clock_pins [get_fanin -to $data_in -flat -startpoints_only]]
+        set capture {}
+        if {[llength $outputs]} {
+            set data_out [get_pins [lmap port $outputs { string cat $name/$port }]]
+            set capture [register_clock_pins [get_fanout -from $data_out -flat -endpoints_only]]
+        }
+        lappend memory_rows [list $name/$clock_pin $launch $capture]
+    }
+}
+proc spread {pins clock scene} {
+    set times {}
+    foreach pin $pins {
+        set time [arrival $pin $clock $scene]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        return [list none 0]
+    }
+    set times [lsort -real $times]
+    return [list [format "%.1f-%.1f" [lindex $times 0] [lindex $times end]] [llength $times]]
+}
+set memory_lines {}
+lappend memory_lines [format "%-8s %-6s %-46s %9s %15s %6s %15s %6s" mode corner "memory clock pin" "pin (ps)" \
+    "launch (ps)" flops "capture (ps)" flops]
+foreach mode $modes {
+    set_mode $mode
+    foreach corner [dict keys $corners] {
+        set scene ${mode}_$corner
+        foreach row $memory_rows {
+            lassign $row pin_name launch capture
+            set pin [get_pins $pin_name]
+            set time [arrival $pin * $scene]
+            if {$time eq ""} {
+                lappend memory_lines [format "%-8s %-6s %-46s %9s  FAIL (no clock arrival)" $mode $corner $pin_name -]
+                incr misses
+                continue
+            }
+            lassign [spread $launch * $scene] launch_range launch_count
+            lassign [spread $capture * $scene] capture_range capture_count
+            lappend memory_lines [format "%-8s %-6s %-46s %9.1f %15s %6d %15s %6d" $mode $corner $pin_name $time \
+                $launch_range $launch_count $capture_range $capture_count]
+        }
+    }
+}
+
 # worst slew at the sinks, the largest of every mode and corner
 set slews {}
 foreach {tree root clocks} $trees {
@@ -235,7 +310,8 @@ foreach {tree root clocks} $trees {
 }
 
 set text [join $lines \n]
-append text "\n\n[join $extremes \n]\n"
+append text "\n\n[join $memory_lines \n]\n"
+append text "\n[join $extremes \n]\n"
 append text "\n[join $slews \n]\n"
 append text "\n[expr {$routed ? "extracted" : "estimated"}] parasitics; limits $insertion_limit ps insertion, $skew_limit ps skew\n"
 append text [expr {$misses ? "clock trees: $misses misses\n" : "clock trees: PASS\n"}]
