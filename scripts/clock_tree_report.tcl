@@ -252,7 +252,12 @@ foreach inst [$block getInsts] {
             set data_out [get_pins [lmap port $outputs { string cat $name/$port }]]
             set capture [register_clock_pins [get_fanout -from $data_out -flat -endpoints_only]]
         }
-        lappend memory_rows [list $name/$clock_pin $launch $capture]
+        set gate_pin ""
+        set driver [[[$inst findITerm $clock_pin] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate_pin [get_pins [string map {\\ {}} [[$driver getInst] getName]]/CLK]
+        }
+        lappend memory_rows [list $name/$clock_pin $launch $capture $gate_pin]
     }
 }
 proc spread {pins clock scene} {
@@ -269,17 +274,29 @@ proc spread {pins clock scene} {
     set times [lsort -real $times]
     return [list [format "%.1f-%.1f" [lindex $times 0] [lindex $times end]] [llength $times]]
 }
+# the greatest rising slew at a pin in one scene
+proc rise_slew {pin scene} {
+    with_output_to_variable text { report_slews -scenes $scene -digits 1 $pin }
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v} $text match slew]} {
+        error "no rising slew in: $text"
+    }
+    return $slew
+}
 set memory_lines {}
-lappend memory_lines [format "%-8s %-6s %-46s %9s %15s %6s %15s %6s" mode corner "memory clock pin" "pin (ps)" \
-    "launch (ps)" flops "capture (ps)" flops]
+lappend memory_lines [format "%-8s %-6s %-46s %9s %9s %9s %15s %6s %15s %6s" mode corner "memory clock pin" "pin (ps)" \
+    "gate (ps)" "slew (ps)" "launch (ps)" flops "capture (ps)" flops]
 foreach mode $modes {
     set_mode $mode
     foreach corner [dict keys $corners] {
         set scene ${mode}_$corner
         foreach row $memory_rows {
-            lassign $row pin_name launch capture
+            lassign $row pin_name launch capture gate_pin
             set pin [get_pins $pin_name]
             set time [arrival $pin * $scene]
+            set gate_delay -
+            if {$gate_pin ne "" && $time ne ""} {
+                set gate_delay [format %.1f [expr {$time - [arrival $gate_pin * $scene]}]]
+            }
             if {$time eq ""} {
                 lappend memory_lines [format "%-8s %-6s %-46s %9s  FAIL (no clock arrival)" $mode $corner $pin_name -]
                 incr misses
@@ -287,8 +304,8 @@ foreach mode $modes {
             }
             lassign [spread $launch * $scene] launch_range launch_count
             lassign [spread $capture * $scene] capture_range capture_count
-            lappend memory_lines [format "%-8s %-6s %-46s %9.1f %15s %6d %15s %6d" $mode $corner $pin_name $time \
-                $launch_range $launch_count $capture_range $capture_count]
+            lappend memory_lines [format "%-8s %-6s %-46s %9.1f %9s %9.1f %15s %6d %15s %6d" $mode $corner $pin_name $time \
+                $gate_delay [rise_slew $pin $scene] $launch_range $launch_count $capture_range $capture_count]
         }
     }
 }
