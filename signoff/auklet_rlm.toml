@@ -122,14 +122,14 @@ from = ["*"]
 to = ["scan_out"]
 reason = "scan_out is sampled by the tester only in shift; in capture the chain ends are not observed"
 
-# Release 2.0, rebuilt from its commit by make release-2.0. Release 2.1 has
-# the same netlist in a larger core, so every cell may move; the figures
-# cells_added, cells_removed, cells_resized, cells_moved and nets_rerouted
-# record by how much.
+# Release 2.1, rebuilt from its commit by make release-2.1. Release 2.2 gates
+# the memory clocks and restitches the scan chains in release 2.1's outline, so
+# the cells move; the figures cells_added, cells_removed, cells_resized,
+# cells_moved and nets_rerouted record by how much.
 [frozen]
-start = "build/release_2_0/src/build/flow/finish/auklet_rlm.def"
-keep = ["ports", "pin_order"]
-reason = "release 2.1 is release 2.0 in an outline sized at 53% with its taps: the top takes a new abstract of another size, so pin shapes and the outline change, while the ports and the order of the pins along each edge stay release 2.0's"
+start = "build/release_2_1/src/build/flow/finish/auklet_rlm.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.2 is a drop-in for release 2.1's abstract: the ports, the pin shapes and layers, their order along each edge and the outline stay release 2.1's, while the netlist gains the memory clock gates and the layout is built again"
 
 # Hand-off views: the committed abstract and timing models must equal the
 # ones that make handoff writes from the finished layout.
