@@ -14,7 +14,27 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set misses 0
+set listed 0
+set listed_misses [dict create]
+set listing [open scripts/sizing_misses.txt]
+foreach line [split [read $listing] \n] {
+    if {$line eq "" || [string match #* $line]} {
+        continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 2 || [lindex $fields 1] eq ""} {
+        puts "ERROR: scripts/sizing_misses.txt: a listed miss needs its text, a tab and a reason: $line"
+        exit 1
+    }
+    dict set listed_misses {*}$fields
+}
+close $listing
 proc miss {text} {
+    if {[dict exists $::listed_misses $text]} {
+        puts "LISTED MISS  $text ([dict get $::listed_misses $text])"
+        incr ::listed
+        return
+    }
     puts "MISS  $text"
     incr ::misses
 }
@@ -69,7 +89,11 @@ if {$width / $height < 1.45 || $width / $height > 1.51} {
 }
 
 if {$misses} {
-    puts "sizing check: $misses misses"
+    puts "sizing check: $misses misses, $listed listed"
     exit 1
 }
-puts "sizing check: pass"
+if {$listed} {
+    puts "sizing check: pass, with $listed listed miss"
+} else {
+    puts "sizing check: pass"
+}
