@@ -357,5 +357,20 @@ hold-cells: $(HOLD_DB) scripts/hold_cells.tcl $(LIBS) $(FAST_LIBS)
 		|| { tail -20 $(HOLD_DIR)/hold_cells.log; exit 1; }
 	@cat $(HOLD_DIR)/hold_cells.rpt
 
+# Worst setup at SS and hold at FF of the paths into and out of the memories,
+# by group and mode, on the released layout or on MEMORY_PATHS_DB with the
+# SPEF beside it.
+MEMORY_PATHS_DB := $(RELEASED_DIR)/$(TOP).odb
+MEMORY_PATHS_REPORT := $(BUILD)/memory_paths/memory_paths.rpt
+
+.PHONY: memory-paths
+memory-paths: private THREADS := 4
+memory-paths: $(MEMORY_PATHS_DB) scripts/memory_paths.tcl $(LIBS) $(FAST_LIBS)
+	@mkdir -p $(dir $(MEMORY_PATHS_REPORT))
+	$(LAYOUT_ENV) LAYOUT_DB=$(MEMORY_PATHS_DB) SPEF=$(MEMORY_PATHS_DB:.odb=.spef) REPORT=$(MEMORY_PATHS_REPORT) \
+		$(LAYOUT) scripts/memory_paths.tcl > $(MEMORY_PATHS_REPORT:.rpt=.log) 2>&1 \
+		|| { tail -20 $(MEMORY_PATHS_REPORT:.rpt=.log); exit 1; }
+	@cat $(MEMORY_PATHS_REPORT)
+
 clean:
 	rm -rf $(BUILD)
