@@ -52,6 +52,9 @@ SIM_RTL = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 4 --build-threads 4
 SIM_RTL_PS = $(SIM_TOOL) sim --timescale 1ps/1ps --threads 4 --build-threads 4
 SIM_GATES = $(SIM_TOOL) sim -nospecify +define+NETLIST --threads 4 --build-threads 4
 
+# a run from a random two-state start of one module: $(call SIM_RANDOM_START,seed,module)
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2) --seed $(1)
+
 # gate-level runs with the layout's delays: $(call SIM_TIMED,min or max,instance,SDF file)
 SIM_TIMED = $(SIM_TOOL) sim --timescale 1ps/1fs --threads 4 --build-threads 4 -sdf $(1):$(2)=$(3)
 # The annotation summary of such a run must match every cell and resolve every net.
