@@ -166,7 +166,7 @@ define run_bench
 	echo "pass $(3)"
 endef
 
-.PHONY: check-count-hold model-test unit-tests clock-controller clock-controller-gates control-netlist check-xstate check-xstate-gates check-scan check-slvt check-final \
+.PHONY: check-count-hold check-memory-gates model-test unit-tests clock-controller clock-controller-gates control-netlist check-xstate check-xstate-gates check-scan check-slvt check-final \
 	bench-signoff
 
 model-test:
@@ -212,6 +212,17 @@ check-count-hold:
 	@mkdir -p $(CHECKS)
 	@$(call run_bench,$(SIM_RTL) $(RTL_FILES) $(SIM_MODELS) $(TB_FILES) --top auklet_rlm_tb \
 		+test=reset_min +count_hold +period_ns=0.8,$(CHECKS)/count_hold.log,OUT_OF_SYNC held at 255 in the top-level bench)
+
+# Pulses at each memory clock pin against its enable, in every run of the
+# top-level bench and in shift and capture from random starts
+MEMORY_GATE_SEEDS := 32
+MEMORY_GATE_FILES := $(RTL_FILES) $(SIM_MODELS) tb/memory_gate_monitor.sv
+
+check-memory-gates:
+	@mkdir -p $(CHECKS)/memory_gates
+	@python3 scripts/memory_gates.py --design design.json --seeds $(MEMORY_GATE_SEEDS) --logs $(CHECKS)/memory_gates \
+		--bench "$(SIM_RTL) $(MEMORY_GATE_FILES) $(TB_FILES) --top auklet_rlm_tb" \
+		--test "$(SIM_RTL) $(call SIM_RANDOM_START,{seed},auklet_rlm) $(MEMORY_GATE_FILES) tb/memory_gate_tb.sv --top memory_gate_tb"
 
 check-xstate:
 	@mkdir -p $(CHECKS)
@@ -301,7 +312,7 @@ bench-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # continuous integration
-TEST_STEPS := model-test unit-tests check-count-hold clock-controller clock-controller-gates check-xstate bench-signoff check-floorplan eqcheck early \
+TEST_STEPS := model-test unit-tests check-count-hold check-memory-gates clock-controller clock-controller-gates check-xstate bench-signoff check-floorplan eqcheck early \
 	check-xstate-gates check-scan check-slvt check-west-pins
 
 test: $(TEST_STEPS)
@@ -312,7 +323,7 @@ test: $(TEST_STEPS)
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
-SIGNOFF_OWN_CHECKS := check-count-hold check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
+SIGNOFF_OWN_CHECKS := check-count-hold check-memory-gates check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
 	check-views check-west-pins power-split
 
 signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) \

@@ -194,6 +194,12 @@ command = "make unit-tests"
 says = "FAIL sinr_unit_tb"
 
 [[fault]]
+name = "energy_gate_always_on"
+patch = "tests/faults/energy_gate_always_on.patch"
+command = "make check-memory-gates"
+says = "memory clock gates FAIL"
+
+[[fault]]
 name = "stale_view"
 patch = "tests/faults/stale_view.patch"
 fails = "rebuilt"
