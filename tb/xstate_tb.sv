@@ -189,6 +189,22 @@ module xstate_tb;
     always @(ring_root)
         check("the clk_ring root", $isunknown(ring_root), $sformatf("%b", ring_root), ring_root_bad);
 
+    // The report queue's ring has three slots behind a 2-bit slot number.
+    // Equivalence takes the x of a read of slot 3 as a don't-care, so once
+    // reset has acted no take from the ring may be unknown or reach slot 3.
+    // The netlist has no such names.
+    int slot_bad = 0;
+`ifndef NETLIST
+    always @(posedge dsp_root) begin
+        if (dsp_edges > 2 * SETTLE_EDGES && rpt_ready === 1'b1)
+            check("the report queue's take from its ring",
+                  dut.u_sequencer.u_reports.ring_used !== 1'b0
+                  && ($isunknown(dut.u_sequencer.u_reports.read_slot) || dut.u_sequencer.u_reports.read_slot === 2'd3),
+                  $sformatf("slot %0d with ring_used %b", dut.u_sequencer.u_reports.read_slot,
+                            dut.u_sequencer.u_reports.ring_used), slot_bad);
+    end
+`endif
+
     // verdict
     initial begin
         #(RESET_NS + RUN_NS);
@@ -203,6 +219,7 @@ module xstate_tb;
                      strobe_bad, eph_ready_bad, rpt_valid_bad, ring_valid_bad, scan_out_bad);
             $display("unknown clock roots: clk_dsp %0d, clk_smp %0d, clk_ring %0d",
                      dsp_root_bad, smp_root_bad, ring_root_bad);
+            $display("report ring takes unknown or of slot 3: %0d", slot_bad);
             $error("BENCH FAIL");
         end
         $finish;

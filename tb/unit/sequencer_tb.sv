@@ -717,6 +717,29 @@ module sequencer_tb;
     end
 
     // ------------------------------------------------------------------
+    // report queue: no take from its ring reads slot 3
+
+    // The ring has three slots behind a 2-bit slot number, so slot 3 holds no
+    // report. The equivalence job takes the x of that read as a don't-care,
+    // which holds only while no take reaches it. The head takes the ring's
+    // word in reset too, so the check does not wait for reset.
+    int ring_takes = 0;
+    int slot_reads [0:3] = '{0, 0, 0, 0};
+
+    always @(posedge clk) begin
+        if (rpt_ready === 1'b1 && dut.u_reports.ring_used === 1'b1) begin
+            ring_takes++;
+            if (!$isunknown(dut.u_reports.read_slot))
+                slot_reads[dut.u_reports.read_slot]++;
+            assert (dut.u_reports.read_slot === 2'd0 || dut.u_reports.read_slot === 2'd1
+                    || dut.u_reports.read_slot === 2'd2)
+            else
+                fail($sformatf("report queue: a take reads ring slot %0d with count %0d and write slot %0d",
+                               dut.u_reports.read_slot, dut.u_reports.count, dut.u_reports.write_slot));
+        end
+    end
+
+    // ------------------------------------------------------------------
     // prediction and release checker on clk_smp
 
     int predictions [0:1];
@@ -1530,6 +1553,10 @@ module sequencer_tb;
                  reports_seen, commands_taken, predictions[0], predictions[1], idle_cycles, starved_cycles);
         $display("%0d link evaluations, %0d of them counted twice, declarations %0d and %0d; status at most %0d cycles after the take",
                  link_evaluations, link_twice, link_count[0], link_count[1], link_latency_max);
+        $display("%0d takes from the report ring, slots 0 to 3 read %0d, %0d, %0d and %0d times", ring_takes,
+                 slot_reads[0], slot_reads[1], slot_reads[2], slot_reads[3]);
+        if (ring_takes == 0)
+            fail("no take from the report ring, so its slot check saw nothing");
         if (errors == 0)
             $display("PASS sequencer_tb");
         else
