@@ -148,6 +148,10 @@ Replica memories. Cell ``c`` lies in replica memory ``c / 4`` at addresses ``64 
 bits ``16 * (n mod 4) + 15`` down to ``16 * (n mod 4)``, as signed 8-bit I (high byte) and
 Q (low byte).
 
+The memories keep their contents through every reset, but not through a test session,
+whose shift cycles can write any word of them. After a test session software loads the
+ephemeris and replica memories again before it enables a cell, as after power-up.
+
 Reports
 -------
 

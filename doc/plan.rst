@@ -139,6 +139,48 @@ The correlator count holds the derotator (about 6,000) and 3,000 cells a lane.
 ``LAG_LANES`` is the only sizing parameter. It is 8 in the plan and may be set from 6 to
 12 after the first synthesis to come nearest 50,000 cells, with throughput in proportion.
 
+Memories
+--------
+
+The block holds 20 macros, each behind a wrapper of its own. The wrapper gates every
+clock pin of its macro with the enable that the macro takes on that pin in the same
+cycle, so a macro is clocked only in the cycles in which it is written or read.
+
+========= =========================================== ================== =============== ===== ======= ============ ======
+role      instances                                   macro              wrapper         pin   clock   gate         enable
+========= =========================================== ================== =============== ===== ======= ============ ======
+capture   ``u_capture_west``, ``u_capture_east``,     fakeregfile_128x64 ram_2clk_128x64 wclk  clk_smp u_write_gate wen
+          each ``u_ram[0]`` to ``u_ram[7]``                                              rclk  clk_dsp u_read_gate  ren
+replica   ``u_correlator.u_replica0``, ``u_replica1`` fakeram_256x64     ram_sp_256x64   clk   clk_dsp u_clock_gate ce
+ephemeris ``u_sequencer.u_ephemeris``                 fakeram_256x64     ram_sp_256x64   clk   clk_dsp u_clock_gate ce
+energy    ``u_sinr_unit.u_energy``                    fakeram7_128x64    ram_sp_128x64   clk   clk_dsp u_clock_gate ce
+========= =========================================== ================== =============== ===== ======= ============ ======
+
+That makes 36 gates, two on each capture macro and one on each single-port macro. We gate
+them because the memories' Liberty charges every edge at a clock pin, accessed or not,
+while a capture channel writes at most one of its eight macros in a clk_smp cycle, the
+window reader reads one of the sixteen in a clk_dsp cycle, the replica memories are read
+one cycle in four and the ephemeris memory a few times an occasion. A macro acts only on
+an edge at which its enable is high and otherwise keeps its contents and its read data,
+so a gate driven by that same enable takes away only edges on which the macro would do
+nothing, and the function is the same cycle for cycle as with the clocks ungated.
+
+Each gate is a ``memory_clock_gate``, a strong SLVT clock gate (ICGx5) placed at its
+macro's clock pin. The ICGx1 of the register gates cannot drive a macro clock pin: at
+25 fF it gives about 144 ps of delay and a 296 ps slew at SS, beyond the macro's 227 ps
+transition limit. The gate latches its enable while its clock is low, so the enable must
+meet the latch's setup ahead of the gate's clock, which is earlier than the macro pin by
+the gate's own delay.
+
+Unlike the register gates, the memory gates have their test enable tied low. In shift and
+capture a memory is therefore clocked only in a cycle in which its enable is high, that
+is, when the flops behind the enable hold 1. Section Scan gives what this does to the
+memory contents.
+
+``make check-memory-gates`` holds every gate to its macro's enable pin, one pulse in each
+cycle with the enable high and none with it low, in func, shift and capture
+(*Top-level testbench*, section Memory clock gates).
+
 Arithmetic
 ----------
 
@@ -917,3 +959,24 @@ chain ends on a synchronizer's first stage, and a synchronizer's first stage is 
 followed in its chain by its own second stage, so that the first stage feeds only the
 next one. Clock gates take scan_en on their test enable, so gated registers shift.
 scan_out is gated by test_mode in the RTL, so it is constant 0 in func.
+
+Memories in test. The macros are in no chain, and their clock gates keep the test enable
+low (section Memories). In shift every flop takes scan data, so a memory whose enable
+flops happen to hold 1 is written on that shift edge, at the address and with the data
+that the other flops give, and a capture acts on the memories as the loaded pattern
+gives. After a shift the contents of every memory are unknown. This was already so
+before the gates, because a macro writes on any edge with its enable high. The gates
+only take away the edges with the enable low. Patterns must take the read data of every
+macro as unknown.
+
+Nothing that a test relies on uses memory contents across a shift. The shift
+simulation compares chain data alone, and the controller acceptance only counts and
+measures pulses. The capture run of the top-level testbench does use the contents across
+its captures: it loads the replica and ephemeris memories in func, captures, and then
+processes an occasion with them. It gives no tck_scan edge to the fast trees, and the
+memory gate check shows every memory enable low in its capture cycles, so the contents
+stay. In use, the contents are lost across a test session with the rest of the
+functional state, and no reset clears them. Software therefore loads the ephemeris and
+replica memories again after a test session, as after power-up. The capture and energy
+memories need no load, because every window is written before its first read and
+antenna 0 of every cell writes each energy word before any is read.

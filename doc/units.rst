@@ -29,19 +29,26 @@ Inside a capture channel the macros are ``u_ram[0].u_wrapper.u_macro`` to
 macros ``2 * (s mod 4)`` (window words 0 to 127) and ``2 * (s mod 4) + 1`` (words 128 to
 255). Sample ``j`` of a window is word ``j / 2``, bits 31:0 for even ``j`` and 63:32 for odd.
 
+Every memory wrapper gates each clock pin of its macro with a ``memory_clock_gate`` of its
+own, whose enable is the macro's enable on that pin: ``u_write_gate`` on ``wclk`` by
+``wen`` and ``u_read_gate`` on ``rclk`` by ``ren`` in ``ram_2clk_128x64``, and
+``u_clock_gate`` on ``clk`` by ``ce`` in ``ram_sp_256x64`` (replica and ephemeris
+memories) and ``ram_sp_128x64`` (energy memory).
+
 Common primitives
 -----------------
 
-============== ====================================================================
-module         job
-============== ====================================================================
-sync_bit       two-flop synchronizer (parameter STAGES)
-reset_sync     turns an asynchronous active-low reset into a synchronous one in a clock
-handshake_tx   sender half: holds data, toggles ``req``, waits for the synchronized ``ack``
-handshake_rx   receiver half: synchronizes ``req``, captures the data, toggles ``ack``
-clock_gate     the kit's ICG cell: ``clk``, ``enable``, ``test_enable`` (``scan_en``), ``gclk``
-clock_mux      a static clock multiplexer from kit cells: ``clk0``, ``clk1``, ``select``, ``clk_out``
-============== ====================================================================
+================= ====================================================================
+module            job
+================= ====================================================================
+sync_bit          two-flop synchronizer (parameter STAGES)
+reset_sync        turns an asynchronous active-low reset into a synchronous one in a clock
+handshake_tx      sender half: holds data, toggles ``req``, waits for the synchronized ``ack``
+handshake_rx      receiver half: synchronizes ``req``, captures the data, toggles ``ack``
+clock_gate        the kit's ICG cell: ``clk``, ``enable``, ``test_enable`` (``scan_en``), ``gclk``
+memory_clock_gate strong SLVT ICG cell at a macro clock pin, test enable tied low: ``clk``, ``enable``, ``gclk``
+clock_mux         a static clock multiplexer from kit cells: ``clk0``, ``clk1``, ``select``, ``clk_out``
+================= ====================================================================
 
 A handshake half is cleared by its own domain's reset and by the other domain's reset
 synchronized into its own domain, so that a reset of either side leaves no transfer half
