@@ -333,10 +333,13 @@ signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/cl
 	exit $$status
 
 # The workload power of the last whole run by part: the memories' typical
-# Liberty, the specification's allowance for them, and the standard cells.
+# Liberty, the specification's allowance for them, and the standard cells;
+# then each memory's power beside its gates' enable duty in the same workload
+# (the memory gate check's run of the bench's first test).
 .PHONY: power-split
-power-split:
-	python3 scripts/power_split.py --report build/signoff/$(TOP)/report.json --def $(RELEASED_DIR)/$(TOP).def
+power-split: check-memory-gates
+	python3 scripts/power_split.py --report build/signoff/$(TOP)/report.json --def $(RELEASED_DIR)/$(TOP).def \
+		--instances build/signoff/$(TOP)/power/instances.tsv --duty $(CHECKS)/memory_gates/bench_0.log
 
 # Where the finished layout places each unit's registers and the memories,
 # against release 1.0 rebuilt from its commit.
