@@ -236,10 +236,14 @@ check-scan: $(CHECKS)/cells/flavours.v $(PLACE_DIR)/$(TOP).odb
 	SCAN_SIM="$(SIM_GATES) --top scan_shift_tb $(GATE_MODELS)" python3 scripts/scan_shift.py \
 		$(PLACE_DIR)/$(TOP).v --chains $(PLACE_DIR)/chains.rpt --log $(CHECKS)/scan_shift.log
 
+# The chains are stitched again along the clock tree, so the final netlist is
+# held to the tree stage's chain report.
 check-final: $(CHECKS)/cells/flavours.v $(RELEASED_DIR)/$(TOP).odb
 	@$(call run_bench,$(SIM_GATES) $(GATE_MODELS) $(RELEASED_DIR)/$(TOP).v tb/xstate_tb.sv --top xstate_tb,$(CHECKS)/xstate_final.log,four-state reset on the final netlist)
 	SCAN_SIM="$(SIM_GATES) --top scan_shift_tb $(GATE_MODELS)" python3 scripts/scan_shift.py \
-		$(RELEASED_DIR)/$(TOP).v --chains $(PLACE_DIR)/chains.rpt --log $(CHECKS)/scan_shift_final.log
+		$(RELEASED_DIR)/$(TOP).v --chains $(CTS_DIR)/chains.rpt --log $(CHECKS)/scan_shift_final.log
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RELEASED_DIR)/$(TOP).def \
+		openroad -exit -no_init -no_splash scripts/check_chains.tcl
 	python3 scripts/slvt_share.py $(RELEASED_DIR)/$(TOP).def
 
 check-slvt: $(PLACE_DIR)/$(TOP).odb

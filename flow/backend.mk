@@ -26,7 +26,7 @@ flow-gds: gds
 clock-report: $(CLOCK_REPORT_DIR)/clock_tree.rpt
 
 # clock trees
-$(BUILD)/cts.inputs: $(PLACE_DIR)/$(TOP).odb $(BACKEND_COMMON) flow/cts.tcl FORCE
+$(BUILD)/cts.inputs: $(PLACE_DIR)/$(TOP).odb $(BACKEND_COMMON) flow/cts.tcl flow/scan_restitch.tcl FORCE
 	$(call sum_inputs)
 
 $(CTS_DIR)/$(TOP).odb: $(BUILD)/cts.inputs

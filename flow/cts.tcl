@@ -162,6 +162,7 @@ foreach net [$block getNets] {
 puts "clock nets with the trunk rule: $trunks"
 
 read_constraints_with_tree
+source flow/scan_restitch.tcl
 estimate_parasitics -placement
 stage_report $out cts_before_repair
 

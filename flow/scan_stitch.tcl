@@ -83,6 +83,9 @@ foreach {clock count} $chain_counts {
         }
         puts $report [format "chain %d  %-8s  %5d flops  %s ... %s" $chain $clock [llength $flop_list] \
             [[lindex $flop_list 0] getName] [[lindex $flop_list end] getName]]
+        foreach flop $flop_list {
+            puts $report "    [$flop getName]"
+        }
         incr chained [llength $flop_list]
         incr chain
     }

@@ -17,6 +17,7 @@ INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w\[\]\.$]*)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*$", re.S)
 REPORT_LINE = re.compile(r"^chain\s+(\d+)\s+(\S+)\s+(\d+)\s+flops")
+REPORT_FLOP = re.compile(r"^\s+(\S+)$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "supply0", "supply1", "tri"}
 
 
@@ -159,16 +160,27 @@ def latency(netlist, flops):
 
 
 def read_report(path):
+    # A chain's line may be followed by its flops in shift order, one a line.
     lengths = {}
+    orders = {}
+    chain = None
     with open(path) as handle:
         for line in handle:
             if not line.strip():
                 continue
             match = REPORT_LINE.match(line)
-            if not match:
+            flop = REPORT_FLOP.match(line.rstrip("\n"))
+            if match:
+                chain = int(match.group(1))
+                lengths[chain] = int(match.group(3))
+            elif flop and chain is not None:
+                orders.setdefault(chain, []).append(flop.group(1).replace("\\", ""))
+            else:
                 raise ChainError(f"{path}: unparsed line: {line.strip()}")
-            lengths[int(match.group(1))] = int(match.group(3))
-    return lengths
+    for chain, flops in orders.items():
+        if len(flops) != lengths[chain]:
+            raise ChainError(f"{path}: chain {chain} counts {lengths[chain]} flops and lists {len(flops)}")
+    return lengths, orders
 
 
 def main():
@@ -192,7 +204,7 @@ def main():
     lengths = {}
     try:
         netlist = Netlist(args.netlist, args.top)
-        report = read_report(args.chains) if args.chains else None
+        report, orders = read_report(args.chains) if args.chains else (None, {})
     except (OSError, ChainError) as error:
         print(f"scan shift FAIL: {error}")
         return 1
@@ -209,6 +221,10 @@ def main():
         problems += [f"chain {chain} passes the spare flop {flop}" for flop in flops if flop in spares]
         if report is not None and report.get(chain) != len(flops):
             problems.append(f"chain {chain} has {len(flops)} flops, the stitch report {report.get(chain)}")
+        elif chain in orders and orders[chain] != flops:
+            position = next(index for index, (traced, listed) in enumerate(zip(flops, orders[chain])) if traced != listed)
+            problems.append(f"chain {chain} has {flops[position]} at position {position}, "
+                            f"the stitch report {orders[chain][position]}")
         plusargs += [f"+latency{chain}={latency(netlist, flops)}", f"+invert{chain}={(len(flops) + inversions) % 2}"]
     if report is not None and set(report) != set(range(CHAINS)):
         problems.append(f"the stitch report lists chains {sorted(report)}")
@@ -220,8 +236,21 @@ def main():
         print(f"scan shift FAIL: {len(problems)} chain faults in {args.netlist}")
         return 1
 
+    # The bench checks the SE pin of every chained flop at each shift edge, from
+    # a list that it includes.
+    include = os.path.splitext(args.log)[0] + "_include"
+    os.makedirs(include, exist_ok=True)
+    chained = sorted(name for name in netlist.masters if netlist.is_scan_flop(name) and name not in spares)
+    with open(os.path.join(include, "scan_enables.svh"), "w") as handle:
+        handle.write(f"// SE pins of the chained flops of {args.netlist}, written by scripts/scan_shift.py\n")
+        handle.write(f"localparam int ENABLE_PINS = {len(chained)};\n")
+        handle.write("always @(posedge tck_scan) begin\n    enable_edges++;\n")
+        for name in chained:
+            handle.write(f'    if (dut.\\{name} .SE !== 1\'b1) enable_miss("{name}");\n')
+        handle.write("end\n")
+
     # shift
-    run = shlex.split(command) + [args.netlist, args.bench] + plusargs
+    run = shlex.split(command) + [f"+incdir+{include}", args.netlist, args.bench] + plusargs
     try:
         with open(args.log, "w") as log:
             log.write(" ".join(run) + "\n")
@@ -238,7 +267,7 @@ def main():
     summary = f"{CHAINS} chains, {scan_flops} flops, {min(lengths.values())} to {max(lengths.values())} a chain"
     if status != 0 or not lines or lines[-1] != "BENCH PASS":
         for line in lines:
-            if line.startswith("chain ") and not line.endswith(" 0 wrong"):
+            if (line.startswith("chain ") and not line.endswith(" 0 wrong")) or line.startswith(("SE of", "scan enables")):
                 print(line)
         print(f"scan shift {summary}: FAIL (exit {status}), see {args.log}")
         return 1

@@ -107,6 +107,20 @@ module scan_shift_tb;
         .scan_out(scan_out)
     );
 
+    // scan enables
+    // Every chained flop must take SI at each tck_scan edge of the shift. The
+    // shift constraints rely on it where they drop the hold check of a D pin.
+    int enable_edges = 0;
+    int enable_misses = 0;
+
+    function automatic void enable_miss(string name);
+        enable_misses++;
+        if (enable_misses <= MAX_REPORTED)
+            $display("SE of %s is not 1 at the tck_scan edge at %0.1f ns", name, $realtime);
+    endfunction
+
+    `include "scan_enables.svh"
+
     // pattern sources, one 16-bit LFSR per chain
     logic [15:0] lfsr [CHAINS];
     bit sent [CHAINS][$];
@@ -170,10 +184,14 @@ module scan_shift_tb;
                 if (wrong[chain] != 0 || compared[chain] != COMPARED)
                     failed++;
             end
-            if (failed == 0) begin
-                $display("BENCH PASS");
-            end else begin
+            $display("scan enables: %0d SE pins over %0d tck_scan edges, %0d misses",
+                     ENABLE_PINS, enable_edges, enable_misses);
+            if (failed != 0) begin
                 $error("BENCH FAIL: %0d of %0d chains", failed, CHAINS);
+            end else if (enable_misses != 0 || enable_edges < cycles) begin
+                $error("BENCH FAIL: scan enables");
+            end else begin
+                $display("BENCH PASS");
             end
         end
         $finish;
