@@ -8,16 +8,29 @@ proc faster_period {first second} {
 # the acknowledge returns, so the data and both toggles only have to arrive
 # within the faster clock's period, whatever the phase of the two clocks.
 proc bound_handshake {sender_clock sender receiver_clock receiver} {
-    if {$sender_clock eq $receiver_clock} {
-        return
-    }
-    set period [faster_period $sender_clock $receiver_clock]
     set data_from [get_cells $sender.data\[*]
     set data_to [get_pins $receiver.data\[*/D]
     set request_from [get_cells $sender.req*]
     set request_to [get_pins $receiver.u_req_sync.stage\[0\]*/D]
     set acknowledge_from [get_cells $receiver.ack*]
     set acknowledge_to [get_pins $sender.u_ack_sync.stage\[0\]*/D]
+
+    # In shift both sides run on tck_scan. scan_en is held at 1 there, so
+    # every flop takes SI and no D pin below captures anything. The scan
+    # shift simulation checks the SE pin of every chained flop at each shift
+    # edge.
+    if {$sender_clock eq $receiver_clock} {
+        if {$::constraint_mode eq "shift"} {
+            # held data into the receiver's capture register, not captured in shift
+            set_false_path -hold -from $data_from -to $data_to
+            # request toggle into the receiver's synchronizer, not captured in shift
+            set_false_path -hold -from $request_from -to $request_to
+            # acknowledge toggle into the sender's synchronizer, not captured in shift
+            set_false_path -hold -from $acknowledge_from -to $acknowledge_to
+        }
+        return
+    }
+    set period [faster_period $sender_clock $receiver_clock]
 
     # held data into the receiver's capture register
     set_max_delay $period -ignore_clock_latency -from $data_from -to $data_to
