@@ -163,7 +163,7 @@ proc snap {value step} {
     expr {round($value / $step) * $step}
 }
 
-proc fence {name prefix left bottom width height} {
+proc fence {name pattern left bottom width height} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set left [snap $left 0.054]
@@ -176,27 +176,27 @@ proc fence {name prefix left bottom width height} {
     $region setRegionType EXCLUSIVE
     set members 0
     foreach inst [$block getInsts] {
-        if {[string match $prefix.* [$inst getName]]} {
+        if {[string match $pattern [$inst getName]]} {
             $region addInst $inst
             incr members
         }
     }
     if {$members == 0} {
-        error "no cells under $prefix"
+        error "no cells match $pattern"
     }
     return [expr {($left + $right) / 2}]
 }
 
-set smp_controller_x [fence smp_controller u_clock_control.u_smp_controller \
+set smp_controller_x [fence smp_controller u_clock_control.u_smp_controller.* \
     [expr {$field_left - $macro_halo - $controller_box}] $core_bottom $controller_box $controller_box]
 set middle [expr {$die_width / 2}]
 set dsp_left [expr {max($middle - $controller_box / 2, $field_right + $macro_halo)}]
-set dsp_controller_x [fence dsp_controller u_clock_control.u_dsp_controller \
+set dsp_controller_x [fence dsp_controller u_clock_control.u_dsp_controller.* \
     $dsp_left $core_bottom $controller_box $controller_box]
 set ring_left [expr {$replica_x + $replica_width + $macro_halo}]
 set ring_right [expr {$east_x - $macro_halo}]
 set ring_middle [expr {($ring_left + $ring_right) / 2}]
-fence ring_mux u_clock_control.u_ring_mux [expr {$ring_middle - 1.08}] [expr {$core_top - 1.08}] 2.16 1.08
+fence ring_mux u_clock_control.u_ring_mux.* [expr {$ring_middle - 1.08}] [expr {$core_top - 1.08}] 2.16 1.08
 
 # pins
 # Every signal pin keeps release 1.0's layer, shape and order along its
@@ -301,6 +301,28 @@ source flow/spares.tcl
 # The swap replaces instances, so the constraints that name them are dropped
 # for the rest of this session; placement reads the constraints again.
 source flow/scan_swap.tcl
+
+# write stage of each capture unit
+# A unit's write registers drive the write pins of its eight macros, which
+# all face the unit's own channel. Left to the placer, the east unit's
+# registers went into the west channel, so their nets crossed two macros on
+# M6 and came down onto the pin edge of macros 0, 2, 4 and 6 through the M5
+# track beside it, where two adjacent pins were left with M5 end-of-line
+# violations. The registers are fenced in the middle of their own channel,
+# after the swap, which makes the flops anew.
+foreach unit {u_capture_west u_capture_east} first_column {0 2} {
+    set stage_area 0.0
+    foreach inst [$block getInsts] {
+        if {[string match $unit.write_* [$inst getName]]} {
+            set master [$inst getMaster]
+            set stage_area [expr {$stage_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+    }
+    set stage_height [expr {$stage_area / $write_stage_density / $write_stage_width}]
+    set stage_left [expr {[lindex $column_x $first_column] + $capture_width + ($channel_width - $write_stage_width) / 2}]
+    set stage_bottom [expr {$core_bottom + 2 * $capture_height - $stage_height / 2}]
+    fence ${unit}_write $unit.write_* $stage_left $stage_bottom $write_stage_width $stage_height
+}
 source flow/pdn.tcl
 
 # macro halos

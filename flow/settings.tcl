@@ -42,6 +42,10 @@ set narrow_strip 14.0
 set field_to_replicas 12.0
 set east_to_macros 20.0
 set controller_box 6.48
+# Each capture unit's write registers stand in a box in the middle of its
+# own channel, filled to half.
+set write_stage_width 4.32
+set write_stage_density 0.5
 set tap_distance 25.0
 
 # spare cells
