@@ -402,6 +402,10 @@ request is held by the sender until the acknowledge returns, so its paths are bo
 ``set_max_delay -ignore_clock_latency`` of the faster clock's period, with
 ``set_false_path -hold``. The FULL message orders every write of a buffer before its
 first read, and the release orders every read before the next occasion's first write.
+In shift both sides of a handshake run on tck_scan, so the same paths lie inside one
+clock. scan_en is held at 1 there and every flop takes SI, so no handshake register
+captures anything on D, and the shift constraints drop these hold checks. The scan shift
+simulation checks that the SE pin of every chained flop is 1 at each shift edge.
 
 Resets
 ------
@@ -756,6 +760,13 @@ estimate). Any strip beside a macro that is narrower than 14 um, such as the 4 u
 the two column pairs, or the space above the columns where the core is less than 14 um
 taller, gets a hard placement blockage.
 
+Each capture unit's write registers (enables, address, data and mask, 111 flops) are
+fenced in a box in the middle of their own channel, 4.32 um wide and filled to half. The
+placer had put the east unit's write stage into the west channel, behind two macros, so
+its nets crossed the column pair on M6 and came down onto the pin edge of the east pair's west
+column. There two adjacent write pins both stepped from M6 through the one M5 track beside
+the edge, which left M5 end-of-line violations after detailed routing.
+
 Macros keep a 2 um halo and use orientations N and FN only. Their signal pins lie on the
 west edge of the LEF in M4, so N puts them west and FN east.
 
@@ -953,7 +964,13 @@ chains hold about 1,080 each and the clk_smp chain 1,100, which sets the shift a
 11 us a pattern at 100 MHz.
 
 Flops are swapped to SDFHx1 after floorplanning and stitched by location after the first
-global placement, by the project's own scripts. SDFHx1 has only QN, so every stage
+global placement, by the project's own scripts. Once the clock trees are built, the
+chains are stitched again along them: a depth-first walk of each tree puts neighbours on
+one leaf and consecutive leaves under one parent, with the chain count, lengths and scan
+ports unchanged. A link between two leaves loses a few picoseconds of hold to OCV on the
+part of the tree that its two flops do not share, and before the restitch such links
+took about 40% of the block's hold buffers. The tree stage's chain report lists every
+chain in shift order, and the final netlist is held to it. SDFHx1 has only QN, so every stage
 inverts, and the shift simulation checks each chain's parity as well as its length. No
 chain ends on a synchronizer's first stage, and a synchronizer's first stage is always
 followed in its chain by its own second stage, so that the first stage feeds only the

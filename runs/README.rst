@@ -67,6 +67,12 @@ whole sign-off, 26edf1b   sign-off  +36.5            0        +15.1     --      
 (faults error)
 whole sign-off, a6c9e11   sign-off  +36.5            0        +15.1     --       0     16,499
 release 2.1, d069c7b     sign-off  +36.5            0        +15.1     --       0     16,499
+memory gates             finish    +29.3            0        +15.5     0        0     16,481
+chains along the tree    finish    +33.7            0        +15.7     0        0     16,353
+shift handshake holds    finish    +39.1            0        +15.2     0        0     16,377
+write stage fenced       finish    +37.8            0        +15.9     0        0     16,363
+write stage fenced,      sign-off  +44.3            0        +15.2     --       --    --
+slack and electrical
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -159,3 +165,10 @@ sign-off runs on the same layout, the first of which ended in an error in ``faul
 because the stale-view fault's patch no longer applied to the new abstract, and the
 release run from a clean checkout of commit d069c7b, which rebuilt the same DEF and
 passed.
+
+The rows after them are release 2.2 (``scan_restitch.rst``): the netlist with the memory
+clock gates taken through the whole flow with the chains as placement stitched them, the
+chains stitched again along the clock trees, the handshake hold checks dropped in shift,
+and the capture units' write registers fenced in their own channels, the last also timed by
+sign-off's ``slack`` and ``electrical`` groups. The finish rows give the slack after the ECO
+stage.
