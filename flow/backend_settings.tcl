@@ -33,6 +33,7 @@ set hold_margin 10
 
 # routing
 set layer_adjustment 0.25
+set memory_pin_strip 0.4
 
 # ECO after routing
 # Hold is kept 15 ps clear at both corners, because flat timing at the chip

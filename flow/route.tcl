@@ -9,6 +9,53 @@ define_fast_scenes
 read_constraints_with_tree
 set_wire_rc -clock -layer $clock_wire_layer
 
+# memory pin edges
+# A memory has its signal pins on one edge in M4, 0.144 um apart. Where the
+# router dropped onto two neighbouring pins through M5 right at that edge,
+# the two M5 ends were left closer than the end-of-line rule, on the write
+# pins of a capture macro in two layouts. An M5 blockage along the pin edge
+# makes every pin leave on M4 first, so the vias up to M5 can be staggered.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m5 [[ord::get_db_tech] findLayer M5]
+set strip [expr {round($memory_pin_strip * $dbu)}]
+set edges 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set west 0
+    set east 0
+    set low [$box yMax]
+    set high [$box yMin]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin xMin] == [$box xMin]} {
+            incr west
+        } elseif {[$pin xMax] == [$box xMax]} {
+            incr east
+        } else {
+            error "[$inst getName]: pin [[$iterm getMTerm] getName] is on neither side edge"
+        }
+        set low [expr {min($low, [$pin yMin])}]
+        set high [expr {max($high, [$pin yMax])}]
+    }
+    if {$west && $east} {
+        error "[$inst getName] has signal pins on both side edges"
+    }
+    if {$west} {
+        odb::dbObstruction_create $block $m5 [expr {[$box xMin] - $strip}] $low [$box xMin] $high
+    } else {
+        odb::dbObstruction_create $block $m5 [$box xMax] $low [expr {[$box xMax] + $strip}] $high
+    }
+    incr edges
+}
+puts "M5 blockages along memory pin edges: $edges"
+
 # global route
 # Without -allow_congestion the router stops on overflow that it cannot
 # remove, so detailed routing starts only from a clean global route.
