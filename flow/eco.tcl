@@ -123,9 +123,15 @@ if {[llength $repairs] > 0} {
 # inverter's input against the cells' 320 ps, on the scan enable's tree that
 # placement built from estimates. Every inverter and buffer of these trees is
 # made two sizes larger.
+# The tree stage's repairs can also turn buffers of these trees into HB
+# delay cells, which see no timing there either: on one layout three
+# HB1xp67 drove 20 fF each, with 523 ps of slew at their loads. No mode
+# times a path from these ports, so an HB cell on them holds no hold margin,
+# and it becomes a BUFx4.
 set stronger {
     INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 INVx4 INVx6 INVx5 INVx8 INVx6 INVx8
     BUFx2 BUFx4 BUFx3 BUFx5 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx8
+    HB1xp67 BUFx4 HB2xp67 BUFx4 HB3xp67 BUFx4 HB4xp67 BUFx4
 }
 set upsized 0
 foreach port {scan_en test_mode} {
