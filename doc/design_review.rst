@@ -5,8 +5,9 @@ Each row is a fault found in the plan before design work, with a case that fails
 change that followed. Rows R1 to R15 were found in the first plan, R16 to R20 in the
 revised one, R21 to R27 in the plan of the link state of release 1.1, R28 in the
 change of release 1.2, S1 to S5 in the plan of the 1.25 GHz speed grade of release
-2.0, and the A rows in the plan of release 2.1, which places release 2.0's netlist in an
-outline sized at 53%. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
+2.0, the A rows in the plan of release 2.1, which places release 2.0's netlist in an
+outline sized at 53%, and the P rows in the plan of release 2.2, which gates the memory
+clocks and restitches the scan chains in release 2.1's outline. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
 interface*. Testbench runs are named by their ``+test=NAME`` selection. Every entry in
 the last column names a run or check that exists and passes, unless the entry says
 otherwise.
@@ -361,3 +362,48 @@ otherwise.
        each session. No bench checks the wrong order: the acceptance bench starts counting
        two shift periods after entry, and the controller bench enters test mode with
        scan_en high.
+   * - P1
+     - The register gates' wrapper is ICGx1 (LVT), and every ICG cell is barred from
+       resizing. Driving a 25 fF memory clock pin it gives about 144 ps and a 296 ps slew
+       at SS, beyond the macro's 227 ps limit, and a tree that balances the gate's input
+       rather than the pin puts the memory pins about 144 ps late.
+     - high
+     - Each memory clock pin has its own ``memory_clock_gate``, a strong SLVT gate
+       (ICGx5), placed at the pin. The gate gets no tree of its own and drives the pin
+       directly, and the root trees count its delay as they balance the pin with the
+       registers. On the release 2.2 layout the gate gives 45.2 to 52.1 ps and at most
+       47.7 ps of slew at SS, 25.5 to 30.1 ps and at most 26.4 ps at FF, and the memory
+       pins lie inside each tree's range. Specification, sections Memories and Clock
+       trees.
+     - ``make clock-report`` (memory clock pins beside their launching and capturing
+       registers, gate delay and slew, every mode and corner); record *Release 2.2*
+   * - P2
+     - The floorplan sizes the core from the netlist on every run, and 1.3 um2 more of
+       cells moves the width by a site. The 36 gates alone make 3,885 sites, so the frozen
+       outline check would fail and the abstract would no longer be a drop-in.
+     - high
+     - Release 2.2 holds release 2.1's core (3,882 sites by 520 rows) as a setting, and the
+       sizing check measures the start with the gates. The start is 53.06%, 0.01 point
+       over the check's band, because synthesis draws the rest of the netlist anew after
+       the change; this stays listed. Specification, section Core size.
+     - ``make check-floorplan`` (sizing check: listed miss at 53.06%, not a pass on the
+       band); sign-off ``frozen`` against release 2.1 rebuilt (ports, pins, pin order,
+       outline)
+   * - P3
+     - The plan's 3,600 hold cells assumed the restitch removes every cross-leaf cell and
+       nothing else moves; from release 2.1's classes the restitch gives about 3,700.
+     - medium
+     - Target 3,800. The chains are stitched again along the built trees, and the
+       handshake holds that shift never captures are dropped in the shift constraints,
+       with the scan shift simulation asserting scan_en on every chained flop at each
+       shift edge. The final netlist has 3,024 hold cells, none between clock trees.
+     - ``make hold-cells``; ``make check-final`` (scan shift against the tree stage's
+       chain report, chain rules on the final DEF); record *Release 2.2*
+   * - P4
+     - The plan claimed the pulse-count bench catches a mutant that forces a gate's
+       enable, but sign-off counts only the top's bench for mutants.
+     - low
+     - The claim is dropped. The pulse count is one of the project's own checks, and the
+       planted fault ``energy_gate_always_on`` must make it fail. No mutant of sign-off's
+       draw fell inside a memory gate, and the three on memory pins were caught.
+     - ``make check-memory-gates``; sign-off ``faults``

@@ -46,28 +46,28 @@ clk_dsp tree. Shift needs a timer that passes the clock through such gates, as t
 layout tool (``tools/README.rst``) and the sign-off command do.
 
 Each timing model carries the block's clock insertion in its mode, which the top uses
-to balance the front end's clk_smp. The models of the release 2.1 layout, as the recorded
-run of commit a6c9e11 wrote them, give these ranges, in ps from an ideal edge at the clock
-pin, without derate (``make check-views`` prints them). The low end of each range is the
-clock controllers' own registers beside the pins, and the high end the latest register or
-memory of the tree.
+to balance the front end's clk_smp. The models of the release 2.2 layout, as ``make
+views`` wrote them from the layout of commit 67266f0 (the recorded run's), give these
+ranges, in ps from an ideal edge at the clock pin, without derate (``make check-views``
+prints them). The low end of each range is the clock controllers' own registers beside
+the pins, and the high end the latest register or memory of the tree.
 
 ========== ============== ============== ============== ==============
 model      clk_dsp        clk_smp        clk_ring       tck_scan
 ========== ============== ============== ============== ==============
-func SS    13.6 to 220.0  15.4 to 221.9  135.5 to 147.4 23.1 to 25.0
-func TT    11.1 to 169.2  12.6 to 171.5  104.8 to 113.2 18.4 to 20.0
-func FF    9.9 to 142.2   11.2 to 144.3  88.1 to 94.4   16.1 to 17.6
-shift SS   13.6 to 14.6   15.4 to 16.4   --             23.1 to 270.6
-shift FF   9.9 to 10.4    11.2 to 11.9   --             16.1 to 172.4
-capture SS 13.6 to 260.4  15.4 to 261.0  --             23.1 to 229.8
-capture FF 9.9 to 165.8   11.2 to 167.4  --             16.1 to 152.4
+func SS    12.9 to 226.6  14.8 to 220.1  131.6 to 143.6 22.2 to 23.9
+func TT    10.4 to 174.0  12.1 to 170.2  100.1 to 111.2 17.6 to 19.0
+func FF    9.3 to 145.8   10.8 to 142.8  83.4 to 93.7   15.4 to 16.7
+shift SS   12.9 to 13.9   14.8 to 15.9   --             22.2 to 276.9
+shift FF   9.3 to 9.9     10.8 to 11.5   --             15.4 to 174.7
+capture SS 12.9 to 265.4  14.8 to 259.4  --             22.2 to 225.8
+capture FF 9.3 to 168.7   10.8 to 166.0  --             15.4 to 151.6
 ========== ============== ============== ============== ==============
 
 In shift, tck_scan drives all three trees, and clk_dsp and clk_smp reach only their
 controllers. In capture, tck_scan drives the ring tree. The clock-tree report, which
-carries the 5% late derate, gives at most 296.8 ps of insertion (clk_smp tree in shift
-at SS) against the specification's 350 ps. Setup and hold arcs already hold the block's 5% OCV
+carries the 5% late derate, gives at most 303.4 ps of insertion (clk_dsp tree in shift
+at SS, memory clock pins included) against the specification's 350 ps. Setup and hold arcs already hold the block's 5% OCV
 derate, and the delay arcs (clock to output, clock insertion) are nominal, so the top's
 own derate applies to them as to any cell. Exceptions with ``-through`` or ``-to`` are
 left out of the models, which gives the reset and scan ports arcs that the block's
@@ -131,6 +131,15 @@ each edge (so the front end's pin order stands), the supply pins' layer, and eve
 budget above (*Auklet-RLM specification*, sections Core size and Pins). Release 2.0 stays
 the drop-in for release 1.2's outline.
 
+Release 2.2 is a drop-in for release 2.1. Its abstract is byte for byte release 2.1's
+(outline, pins, pin order, supply pins and obstructions), and every port budget stands.
+The top takes three things from it: the timing models in ``views/``, whose insertion
+ranges are given above, the block's lower power for the chip's budget (section Power),
+and one rule for test. The memories' clocks are gated by their own enables, with the
+gates' test enable held low, so a shift can write any data into a memory, as it could
+before the gates; after a test session software loads the ephemeris and replica
+memories again, as after power-up (*Auklet-RLM specification*, section Memories).
+
 West-edge pin order. The front end sits across the die, and the top allows no retiming
 flop, so the front end's pins must follow the block's order. The order is written from
 the placed pins of each layout run by ``scripts/pin_order.py`` (``make doc/west_pins.rst``),
@@ -143,7 +152,8 @@ Releases 1.1 to 2.0 keep the ports, pin shapes, pin order and outline of release
 the top's floorplan and routing to the block stay valid. From release 1.1 on, sign-off's
 ``frozen`` check holds each finished layout to the release before it, rebuilt from its
 commit: release 1.0 for 1.1, release 1.2 for 2.0 (ports, pins, pin order and outline),
-and release 2.0 for 2.1 (ports and pin order).
+release 2.0 for 2.1 (ports and pin order), and release 2.1 for 2.2 (ports, pins, pin
+order and outline).
 
 Clocks and resets
 -----------------

@@ -11,7 +11,8 @@ windows follow a satellite's delay as it drifts.
 
 The block is one level, ``auklet_rlm``, in ASAP7. Release 2.0 runs clk_dsp at 1.25 GHz,
 the speed grade of the modem's next chip, and releases 1.0 to 1.2 ran it at 1.125 GHz in
-the same outline and pins. It holds about 50,000 standard cells and 20 SRAM macros. What is seen at its ports and registers is fixed by
+the same outline and pins. Release 2.1 moved to a core sized at 53%, and release 2.2 keeps
+that core and its pins and gates every memory clock by the memory's own enable. It holds about 50,000 standard cells and 20 SRAM macros. What is seen at its ports and registers is fixed by
 *Auklet-RLM interface*, and the ports between its units by *Auklet-RLM units*. This page
 explains how the block works and derives its sizes, budgets and floorplan.
 
@@ -646,8 +647,19 @@ registers, 100 um west of its root, and the clk_smp tree reaches their write clo
 capture macro takes both fast clocks, so the macros' clock pins are balanced with the
 registers of the same domain.
 
-Clock gates are the kit's ICG cells behind the ``clock_gate`` wrapper, with scan_en on
-the test enable.
+Register clock gates are the kit's ICG cells behind the ``clock_gate`` wrapper, with
+scan_en on the test enable. The memory clock gates (section Memories) have their test
+enable tied low.
+
+Memory clock pins. Each memory gate stands at its macro's clock pin and drives it
+directly, with no tree of its own. The root trees see the gate as a sink and count the
+time behind it, so they tap the gate earlier by its own delay and the macro pin lands
+among the registers of its domain. Built as a one-sink tree, each gate got a buffer of
+about 30 ps behind it. On the release 2.2 layout the gate's delay is 45.2 to 52.1 ps at
+SS and 25.5 to 30.1 ps at FF, the slew at a macro pin at most 47.7 ps against the macro's
+227 ps limit, and the largest insertion 303.4 ps with skew at most 27.5 ps, memory pins
+included. ``make clock-report`` lists each memory clock pin beside the registers that
+launch into it and capture from it, in every mode and corner (record *Release 2.2*).
 
 Floorplan
 ---------
@@ -707,9 +719,9 @@ release 2.0's netlist (8,467.2 um2 of scan-mapped cells) this gives
 a ratio of 1.49 and, with the 2.16 um margin, a die of 213.948 x 144.720 um (30,962.6
 um2). The floorplan places 5,858 taps and endcaps (170.8 um2), so the core starts at
 (8,466.3 + 170.8 + 6,962.2) / 29,431.8 = 53.00%, and at 53.23% with the 562 spare cells.
-The floorplan stops if the measured utilization is more than 0.05 points from 53%, and
-the sizing check holds the floorplan's database to the same figure, the ratio and the
-least height.
+A sized core stops the floorplan if the measured utilization is more than 0.05 points
+from 53%, and the sizing check holds the floorplan's database to the same figure, the
+ratio and the least height.
 
 Until release 2.0 the sizing report left the taps out, since it added up the netlist
 before tapcell ran, and releases 1.1 to 2.0 held release 1.0's outline (core 205.20 x
@@ -723,6 +735,24 @@ release     core (um)             cells, taps (um2) utilization  reported then
 1.1, 1.2    205.20 x 138.24       8,218.8 + 169.4   54.11%       53.5%
 2.0         205.20 x 138.24       8,466.3 + 169.4   54.99%       54.4%
 2.1         209.628 x 140.40      8,466.3 + 170.8   53.00%       53.00%
+=========== ===================== ================= ============ ==================
+
+Release 2.2 holds release 2.1's core, 3,882 sites by 520 rows, as a setting, so that
+release 2.1's abstract stays valid. The 36 memory clock gates add 11.5 um2, and synthesis
+draws the rest of the netlist anew after any change of the source, here 6.7 um2 more,
+so the start is
+
+    (8,484.6 + 170.8 + 6,962.2) / 29,431.8 = 53.06%
+
+0.06 points over 53% and 0.01 over the sizing check's band. Sized from its own netlist
+the core would be 3,887 sites wide. The sizing check lists this miss with its reason
+rather than passing it; three syntheses (plain, built like release 2.1's operators, and
+with the gate module kept) gave 53.06 to 53.07%.
+
+=========== ===================== ================= ============ ==================
+release     core (um)             cells, taps (um2) utilization  reported then
+=========== ===================== ================= ============ ==================
+2.2         209.628 x 140.40      8,484.6 + 170.8   53.06%       53.06% (listed)
 =========== ===================== ================= ============ ==================
 
 Release 1.2 is a metal-only change of release 1.1, so its cells and taps are 1.1's. The
@@ -766,6 +796,12 @@ placer had put the east unit's write stage into the west channel, behind two mac
 its nets crossed the column pair on M6 and came down onto the pin edge of the east pair's west
 column. There two adjacent write pins both stepped from M6 through the one M5 track beside
 the edge, which left M5 end-of-line violations after detailed routing.
+
+Routing keeps M5 off a 0.4 um strip along each memory's pin edge. The memories' signal
+pins are M4 stubs 0.144 um apart on one edge, and where the router dropped onto two
+neighbouring pins through the M5 track at that edge, their M5 ends came closer than the
+end-of-line rule. With the strip every pin leaves on M4 first, so the vias up to M5 can
+be staggered.
 
 Macros keep a 2 um halo and use orientations N and FN only. Their signal pins lie on the
 west edge of the LEF in M4, so N puts them west and FN east.
