@@ -73,6 +73,13 @@ shift handshake holds    finish    +39.1            0        +15.2     0        
 write stage fenced       finish    +37.8            0        +15.9     0        0     16,363
 write stage fenced,      sign-off  +44.3            0        +15.2     --       --    --
 slack and electrical
+memory gates unbuffered  route     --               --       --        0        3     --
+M5 off memory pin edges  finish    +36.6            0        +15.8     0        0     16,327
+whole sign-off, 67266f0  sign-off  +44.7            0        +15.1     --       0     16,327
+(electrical fails)
+test-port HB cells       sign-off  +44.8            0        +15.1     --       0     16,327
+swapped, bfc2236
+release 2.2, a852568     sign-off  RELEASE_ROW
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -113,6 +120,12 @@ Records
 * ``release_2_1.rst``: release 2.1, release 2.0's netlist in a core sized at 53% with its
   taps: the sizing, the outline, the pins, the SLVT clock trees, the hold cells and the
   sign-off runs.
+* ``scan_restitch.rst``: release 2.2's scan chains stitched again along the clock trees,
+  the handshake holds dropped in shift and the write stages fenced, with the hold cells by
+  class.
+* ``release_2_2.rst``: release 2.2, the memory clocks gated by their enables in release
+  2.1's outline: the reason, the gates and the trees, the held core, the memory paths, the
+  routing and electrical fixes, the hold cells, the power and the sign-off runs.
 
 The row "whole sign-off, 9220ca6" is the whole sign-off run on the layout that
 ``make gds`` built from commit 9220ca6, with the memory grid, the ECO stage and the clock
@@ -171,4 +184,9 @@ clock gates taken through the whole flow with the chains as placement stitched t
 chains stitched again along the clock trees, the handshake hold checks dropped in shift,
 and the capture units' write registers fenced in their own channels, the last also timed by
 sign-off's ``slack`` and ``electrical`` groups. The finish rows give the slack after the ECO
-stage.
+stage. The rows after them are the merged release 2.2 flow (``release_2_2.rst``): the memory
+gates without trees of their own, whose detailed routing left three M5 end-of-line
+violations at a capture macro's pin edge, the same with M5 kept off a strip along every
+memory pin edge, the first recorded whole sign-off run, which failed ``electrical`` on HB
+cells of the scan_en tree, the run after the ECO swapped them for buffers, and the release
+run from a clean checkout.
