@@ -79,7 +79,7 @@ whole sign-off, 67266f0  sign-off  +44.7            0        +15.1     --       
 (electrical fails)
 test-port HB cells       sign-off  +44.8            0        +15.1     --       0     16,327
 swapped, bfc2236
-release 2.2, a852568     sign-off  RELEASE_ROW
+release 2.2, a852568     sign-off  +44.8            0        +15.1     --       0     16,327
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.

@@ -221,6 +221,20 @@ SLVT 8.0%, and the controller acceptance: exact in 96 captures, narrowest phase 
 9 timing-check violations at SS and 7 at FF, all on synchronizer first stages but one
 handshake data register in a two-pulse capture at FF (release 2.1: 6 and 0).
 
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+a852568 placed beside the project, with an empty build folder, took 60 min 48 s. It built
+release 2.1 from d069c7b (9 min 55 s, its DEF equal to the released digest) and the flow's
+finished DEF byte for byte the recorded run's, and gave::
+
+   PASS  faults       11 of 11 items passed, 354 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS auklet_rlm: 32 passed; not applicable: antenna, levels
+
+Every own check passed in it. The floorplan and sizing checks are not among ``make
+signoff``'s own checks; ``make check-floorplan``, run by hand in the same folder afterwards,
+passed with the sizing check's listed miss. The Makefile now lists ``check-floorplan``
+among the own checks for the next run.
+
 What was not run
 ----------------
 

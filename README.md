@@ -7,16 +7,20 @@ reports SINR and timing error, while a loop keeps the windows on the satellite's
 drifting delay, and decides from each group's reference cell whether the link is in sync.
 It is one flat block, `auklet_rlm`, in ASAP7 with its datapath clock clk_dsp at 1.25 GHz,
 with about 56,000 standard cells, six lag lanes, 562 spare cells and 20 SRAM macros.
-Release 2.1 is release 2.0's netlist in a core sized at the specification's 53% of cells,
-taps and macros (209.6 x 140.4 um), for a top that takes a new abstract; release 2.0 stays
-the drop-in for release 1.2's outline. Releases 1.0 to 1.2 ran clk_dsp at 1.125 GHz.
+Release 2.2 is a drop-in for release 2.1's abstract (the same ports, pins, pin order and
+outline, 209.6 x 140.4 um) that gates every memory clock by the memory's own enable and
+stitches the scan chains along the clock tree, which halves the workload power and takes
+the hold cells from 5,263 to 3,017. Release 2.1 placed release 2.0's netlist in a core
+sized at the specification's 53%; release 2.0 stays the drop-in for release 1.2's outline.
+Releases 1.0 to 1.2 ran clk_dsp at 1.125 GHz.
 
 ![Routed auklet_rlm](doc/auklet_rlm.png)
 
 The documents are in `doc/`: the specification with its floorplan and clocking
 (`plan.rst`), the ports, registers and arithmetic (`interface.rst`), the ports between
 units (`units.rst`), the design review, the integration notes and the generated west-edge
-pin order. Run records are in `runs/`; `runs/release_2_1.rst` is release 2.1's and
+pin order. Run records are in `runs/`; `runs/release_2_2.rst` is release 2.2's (with
+`runs/scan_restitch.rst` for its chains), `runs/release_2_1.rst` release 2.1's and
 `runs/speed_grade.rst` release 2.0's.
 
 ## Targets and results
@@ -28,61 +32,64 @@ pin order. Run records are in `runs/`; `runs/release_2_1.rst` is release 2.1's a
 | 1.2 | 1.125 GHz | 6ca4b36 | `runs/release_1_2.rst` (release run from a clean checkout; recorded run of 1a1a00c, same DEF) | SIGNOFF PASS, release mode |
 | 2.0 | 1.25 GHz | 37f59b6 | `runs/speed_grade.rst` (release run from a clean checkout; recorded run of f0db4ca) | SIGNOFF PASS, release mode |
 | 2.1 | 1.25 GHz, core 209.628 x 140.400 um | d069c7b | `runs/release_2_1.rst` (release run from a clean checkout; recorded run of a6c9e11, same DEF) | SIGNOFF PASS, release mode |
+| 2.2 | 1.25 GHz, 2.1's core and pins | a852568 | `runs/release_2_2.rst` (release run from a clean checkout; recorded run of bfc2236, same DEF) | SIGNOFF PASS, release mode |
 
-Release 2.1 places release 2.0's netlist (RTL frozen at ce8c737, the same synthesis) in a
-core sized from it at 53% of cells, taps and macros: 209.628 x 140.400 um, a die of
-213.948 x 144.720 um (30,962.6 um2), with every pin on its edge in release 1.0's order,
-moved with what it serves. Release 2.0's 54.4% had left out the taps; counted with them
-it started at 54.99% (review row A1). The clock trees are built of SLVT buffers, which
-takes the largest insertion from 347.7 to 296.8 ps (A5). `make signoff
-SIGNOFF_FLAGS=--record` on commit a6c9e11 gave **SIGNOFF PASS**, 31 checks passed,
-with goals (die area 30,962.6 um2 in the locked 30,850 to 31,100 um2) and the frozen
-check against release 2.0 rebuilt from its commit (byte for byte its DEF), keeping ports
-and pin order, and every own check passed on the same layout. `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit d069c7b, in its own folder beside
-the project so that the lock was judged (`lock` PASS), with an empty build folder, took
-39 min 26 s: release 2.0 rebuilt byte for byte its DEF in 7 min 20 s, the flow rebuilt the
-recorded run's finished DEF byte for byte, and it gave **SIGNOFF PASS** with 32 checks
-passed (antenna and levels not applicable) and the record of the run of a6c9e11 compared
-(18 of 18), and every own check passed.
+Release 2.2 puts a strong SLVT clock gate (ICGx5) on each of the 36 memory clock pins,
+enabled by the macro's own write, read or chip enable (RTL frozen again at 4d21cc3), and
+keeps release 2.1's core (3,882 sites by 520 rows) as a setting. The gates drive their
+pins directly and the trees balance the pins with the registers (review row P1). After the
+tree is built the scan chains are stitched again along its leaves, the handshake hold
+checks that shift never captures are dropped in the shift constraints with the scan shift
+simulation asserting scan_en, and each capture unit's write stage is fenced in its own
+channel (P3). `make signoff SIGNOFF_FLAGS=--record` on commit bfc2236 gave **SIGNOFF
+PASS**, 31 checks passed, with goals, the frozen check against release 2.1 rebuilt from
+its commit (keeping ports, pins, pin order and outline) and every own check passed on the
+same layout. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
+a852568, in its own folder beside the project so that the lock was judged (`lock` PASS),
+with an empty build folder, took 60 min 48 s: release 2.1 rebuilt byte for byte its DEF in
+9 min 55 s, the flow rebuilt the recorded run's finished DEF byte for byte, and it gave
+**SIGNOFF PASS** with 32 checks passed (antenna and levels not applicable) and the record
+of the run of bfc2236 compared (18 of 18). Every own check passed in that run, and the
+floorplan and sizing checks (`make check-floorplan`, run by hand in the same folder after
+it) passed with the sizing check's one listed miss.
 
-Release 2.0 runs clk_dsp at 800 ps with 24 ps of setup uncertainty, in release 1.2's
-ports, pins, pin order and outline, and was signed off in release mode on a clean checkout
-of 37f59b6 (`runs/speed_grade.rst`). Figures in the 2.1 column come from the recorded run
-of a6c9e11 unless the row names another source; the 2.0 column is release 2.0's
-release run. The memories have typical views only, so figures that rest on them (power, IR
+Figures in the 2.2 column come from the recorded run of bfc2236 and the own checks on its
+layout unless the row names another source; the 2.1 column is release 2.1's recorded run
+of a6c9e11. The memories have typical views only, so figures that rest on them (power, IR
 drop, paths through the macros) are estimates.
 
-| target | limit | release 2.1 | release 2.0 |
+| target | limit | release 2.2 | release 2.1 |
 |---|---|---|---|
 | clk_dsp | 1.25 GHz (800 ps, 24 ps setup uncertainty) | 800 ps in func, shift and capture | 800 ps |
-| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 56,204 after synthesis at six lanes (release 2.0's netlist), 562 spare cells | the same |
-| SRAM macros | 20 | 20 | 20 |
-| setup, all modes and corners | slack not negative; release 2.1 plans +25 ps | +36.5 ps worst (clk_dsp, SS) | +39.7 ps |
-| hold, SS and FF, all modes | slack not negative; release 2.1 plans +12 ps | +15.1 ps worst (FF) | +15.2 ps |
+| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 56,464 after synthesis at six lanes (56,444 in sign-off's count), 36 of them memory clock gates; 564 spare cells | 56,204, 562 spare cells |
+| SRAM macros | 20 | 20, each clock pin gated by its enable | 20 |
+| setup, all modes and corners | slack not negative; +25 ps planned | +44.8 ps worst (clk_dsp, SS) | +36.5 ps |
+| hold, SS and FF, all modes | slack not negative; +12 ps planned | +15.1 ps worst (FF) | +15.1 ps |
 | uncertainty | 24 (clk_dsp), 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS | the same |
 | port budgets (tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns) | at mean clock arrival | sign-off `sdc`, `slack`, `clocks` PASS | PASS |
 | window strobe latency | at most 4 clk_smp cycles | 3 cycles, asserted on every window in the testbench | 3 |
-| clock skew per domain | 80 ps | 28.3 ps worst (clk_dsp, SS), `make clock-report` | 31.0 ps |
-| insertion from the pin, controller included | 350 ps in every mode; release 2.1 plans 340 ps | 296.8 ps worst (clk_smp tree, shift, SS); clk_dsp 242.5 func, 284.9 capture, 296.6 shift | 347.7 ps (clk_dsp, shift) |
-| utilization at the start | 53% of cells, taps and macros | 53.00% (53.23% with the spares), sizing check in `make check-floorplan` | 54.99% counted with taps (54.4% reported without) |
-| core shape | near 3:2, long side east-west | 209.628 x 140.400 um, ratio 1.49; die 30,962.6 um2 (goal 30,850 to 31,100) | 205.2 x 138.2 um, die 29,869 um2 |
+| clock skew per domain | 80 ps | 27.5 ps worst with the memory pins (clk_smp, SS), `make clock-report` | 28.3 ps |
+| insertion from the pin, controller included | 350 ps in every mode; 340 ps planned | 303.4 ps worst (clk_dsp tree, shift, SS); clk_dsp 249.4 func, 290.2 capture | 296.8 ps |
+| memory clock gates | drive a 25 fF pin within the macro's 227 ps | 45.2 to 52.1 ps and at most 47.7 ps slew at SS, 25.5 to 30.1 ps and 26.4 ps at FF (`make clock-report`) | no gates |
+| utilization at the start | 53% of cells, taps and macros | 53.06% in the held core, 0.01 point over the sizing check's band: a listed miss (`scripts/sizing_misses.txt`) | 53.00% |
+| core shape | near 3:2, long side east-west | release 2.1's: 209.628 x 140.400 um, ratio 1.49; die 30,962.6 um2 (goal 30,850 to 31,100) | the same |
 | routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 | PASS |
-| SLVT share | at most 35% | 8.1% of the final netlist (`scripts/slvt_share.py`) | 6.0% |
-| hold cells | none specified | 5,263 in the final netlist (4,257 on HB cells), 2,652 of them from the ECO; largest class the scan links across clock leaves, 1,837 (`make hold-cells`) | 5,151 (4,155 on HB cells; 4,156 given before), 2,824 from the ECO, 2,117 across leaves |
-| static IR drop at SS | 3% per rail | 1.13% VDD (7.1 mV), 1.02% VSS (6.4 mV), estimate | 1.32% VDD, 0.99% VSS |
+| SLVT share | at most 35% | 8.0% of the final netlist (`scripts/slvt_share.py`) | 8.1% |
+| hold cells | at most 3,800 planned | 3,017 in the final netlist (2,719 on HB cells), 2,026 of them from the ECO; largest class the links within one leaf, 1,693 (`make hold-cells`) | 5,263, largest class 1,837 across leaves |
+| static IR drop at SS | 3% per rail | 1.04% VDD (6.6 mV), 0.84% VSS (5.3 mV), estimate | 1.13%, 1.02% |
 | throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027, 18.1 us a cell at 1.25 GHz | 1,027 |
-| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 96 captures at SS and FF on the routed netlist with its SDF, narrowest phase 47.76% (SS, low between two clk_dsp pulses at a register); 6 timing-check violations at SS and 0 at FF (`make accept-clocks`) | exact, 48.13%, 4 and 1 violations |
-| power, workload at SS | estimate only | 210.5 mW in all (`make power-split`) | 209.3 mW |
-| function checks | coverage, both mutant bars | sign-off `coverage` and `mutants` PASS on the frozen RTL, as in 2.0: 99.80% of lines, 99.67% of branches with unreachable lines left out by reason, mutants 27 of 30 and 19 of 20 | the same |
-| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (recorded run of a6c9e11) | SIGNOFF PASS |
+| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 96 captures at SS and FF on the routed netlist with its SDF, narrowest phase 47.95%; 9 timing-check violations at SS and 7 at FF, on synchronizer first stages and one handshake data register in a capture (`make accept-clocks`) | exact, 47.76%, 6 and 0 |
+| power, workload at SS | at most 140 mW planned, memories' Liberty at most 30 mW | 103.7 mW in all: memories' Liberty 6.9 mW, allowance 68.0 mW, standard cells 28.8 mW (`make power-split`, estimate) | 210.5 mW, memories 112.2 mW |
+| function checks | coverage, both mutant bars | sign-off `coverage` and `mutants` PASS: 99.80% of lines, 99.67% of branches with unreachable lines left out by reason, mutants 26 of 30 and 19 of 20 | 99.80%, 99.67%, 27 of 30, 19 of 20 |
+| memory clock gates | a pulse in every enabled cycle and none otherwise | 36 of 36 gates in func, shift and capture (`make check-memory-gates`) | no gates |
+| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (recorded run of bfc2236; release run of a852568) | SIGNOFF PASS |
 
 ## Build and test
 
 Everything builds from a clean checkout with the tools below; results go to `build/`.
 
 ```
-make test       # what CI runs: model, unit and controller benches, sign-off's function groups,
+make test       # what CI runs: model, unit and controller benches, the memory gate check, sign-off's function groups,
                 # the flow through placement with its floorplan check, equivalence, early sign-off,
                 # four-state and scan-shift simulations, the SLVT share and the west-edge pin order
 make gds        # the released layout: the RTL through synthesis, floorplan, placement, clock
@@ -95,17 +102,22 @@ make accept-clocks # the clock controllers on the released netlist with its SDF 
 make release-1.0 # release 1.0 rebuilt from commit 054010f
 make release-1.1 # release 1.1 rebuilt from commit ae18506
 make release-1.2 # release 1.2 rebuilt from commit 6ca4b36 (release 1.1 and its metal-only fix)
-make release-2.0 # release 2.0 rebuilt from commit 37f59b6, the start of the frozen check
+make release-2.0 # release 2.0 rebuilt from commit 37f59b6
+make release-2.1 # release 2.1 rebuilt from commit d069c7b, the start of the frozen check
+make check-memory-gates # each memory clock gate against its macro's enable, in func, shift and capture
+make hold-cells # the final netlist's hold cells by stage, mode and path class
+make memory-paths # setup at SS and hold at FF of the paths into and out of the memories
+make power-split # the last whole run's power by part, and each memory's power beside its enable duty
 make layout-moves # where this layout places each unit's registers and the memories,
                 # against release 1.0
-make signoff    # the hand-off views, the rebuilt release 2.0, the whole sign-off run on the
+make signoff    # the hand-off views, the rebuilt release 2.1, the whole sign-off run on the
                 # released layout, then the project's own checks; SIGNOFF_FLAGS=--release
                 # for a release
 make doc/auklet_rlm.png doc/west_pins.rst  # the generated picture and pin order
 ```
 
 `signoff run signoff/auklet_rlm.toml -D layout=FOLDER` judges another finished layout,
-such as release 2.0 rebuilt (`build/release_2_0/src/build/flow/finish`). `runs/handoff_views.rst` records how the hand-off views
+such as release 2.1 rebuilt (`build/release_2_1/src/build/flow/finish`). `runs/handoff_views.rst` records how the hand-off views
 were built and checked. The top-level testbench's runs are selected by `+test=NAME`;
 `tb/README.rst` lists them, and `tests/faults/README.rst` the planted faults.
 
@@ -160,38 +172,56 @@ from its commit as the frozen check's start, SLVT clock trees with every inserti
 340 ps (A5), the SINR noise sum's range in the specification with a full-scale case in the
 SINR unit bench, the model and a planted fault (A3), the test-setup step of the
 controllers' select registers in the specification (A4), and the equivalence proof of the
-placed netlist decided in CI (`tools/README.rst`).
+placed netlist decided in CI (`tools/README.rst`). Release 2.2: the memory clock gates in the RTL with their own check
+in CI and among the own checks, seen to fail on a planted fault (P4); the gates driving
+their pins with the trees balancing them, and the memory pins in the clock-tree report
+(P1); release 2.1's core held as a setting (P2); the chains restitched along the tree as a
+flow stage, the handshake holds dropped in shift with the scan shift simulation's SE
+assertion, the capture write stages fenced and M5 kept off the memories' pin edges, with
+3,017 hold cells (P3); the paths into and out of the memories read before and after
+(`make memory-paths`); the power by part and by memory beside its enable duty; release 2.1
+rebuilt from its commit as the frozen check's start; the views written again, the abstract
+unchanged; and the report ring's slot 3 held by an assertion in the sequencer unit bench
+and the four-state bench, on which the equivalence job's don't-care rests.
 
 RTL freeze. Release 1.0's RTL was frozen at commit 4593b9e (54,190 cells after synthesis),
 release 1.1's at f830820 (55,232 cells, the link state per group) and release 1.2's at
 f61b73a (55,010 cells, OUT_OF_SYNC held at 255). Release 2.0 changes it for one reason: the
 1.25 GHz speed grade, clk_dsp at 800 ps, which release 1.2's RTL missed by 47.4 ps on 596
 endpoints (`runs/speed_grade.rst`). The RTL is frozen again at commit ce8c737: 56,204 cells
-and 14,574 um2 after synthesis at 800 ps. Release 2.1 keeps it and its synthesis. A later
-RTL change needs a reason from a report, a review or a failing test.
+and 14,574 um2 after synthesis at 800 ps. Release 2.1 keeps it and its synthesis. Release
+2.2 changes it for one reason, the memories' clock-pin power in release 2.1's sign-off
+power report (109.6 of 210.5 mW), and it is frozen again at commit 4d21cc3: 56,464 cells
+and 14,592 um2 after synthesis. A later RTL change needs a reason from a report, a review
+or a failing test.
 
 Open:
 
-- The largest class of hold cells, 1,837 of 5,263 on scan links between flops of
-  different clock leaves, stays: the chains are stitched before the tree exists. A
-  restitch along the leaves after the tree, tried on release 2.0's databases outside the
-  flow, took the final count from 5,169 to 3,332, but its last version failed detailed
-  routing once, so it is not in the flow (`runs/release_2_1.rst`, section Hold cells).
-- The 660 hold cells between clock trees bind only in shift and were not removed.
+- The start in the held core is 53.06%, 0.01 point over the sizing check's band of 0.05
+  points around 53%: the 36 gates add 11.5 um2 and synthesis draws the rest of the
+  netlist anew after any change of the source (+6.7 um2). Three syntheses gave 53.06 to
+  53.07%, so the miss is listed with its reason in `scripts/sizing_misses.txt`, and the
+  check reports it as listed instead of passing it (`runs/release_2_2.rst`).
 - Line coverage counts 99.80% with five unreachable items left out by reason, and 99.33%
   counting them, below release 1.2's 99.38%, because the new scenarios reach branches and
-  not lines and the rebuilt result stage has one more unreachable default. Four mutants
-  survive, two of them new: the NCO's frequency adder's carry from bit 0 into bit 33, which
-  needs 65,536 steps from a launch that no window reaches, and an energy read on antenna 0,
-  whose word is never used; no port can tell either apart (`tb/README.rst`, section
-  Surviving mutants).
+  not lines and the rebuilt result stage has one more unreachable default. Five mutants
+  survive (7, 8, 15 and 93 as before, each with its reason in `tb/README.rst`, section
+  Surviving mutants), and mutant 26 is new with release 2.2's draw: the test-clock input
+  of the clk_dsp controller's mode multiplexer inverted, which the top-level bench's
+  capture run cannot see and the controller testbench fails on.
 - The top-level bench's sequence that takes a count through 255 runs only with
   `+count_hold` (`make check-count-hold`, in CI and among the own checks), not in
   sign-off's runs, because it needs about 6.5 ms of simulated time.
 - The structure check flags nothing for the spare cells, and sign-off fails an `[[allow]]`
   entry that matches nothing, so the spares carry no `[[allow]]` entry with a reason; they
   are listed in `runs/spare_cells.rst` and the integration notes instead.
-- DRC ran on the sign-off command's samples of 63 of 315 windows, not on the whole die.
+- DRC ran on the sign-off command's samples of 66 of 330 windows, not on the whole die.
+- The memory gate check runs on the RTL; on a netlist the wrappers are flattened, so the
+  gates are not counted through the real scan chains.
+- The controller acceptance shows 9 timing-check violations at SS and 7 at FF (release
+  2.1: 6 and 0), on synchronizer first stages and, at FF, one handshake data register in
+  a two-pulse capture, where the specification leaves the side of capture open; the bench
+  itself passes.
 - In plain OpenSTA the shift constraints time neither the clk_dsp and clk_smp trees nor
   the tck_scan port budgets, because that timer passes no clock through a clock gate
   held open (`doc/integration.rst`, section Deliverables); the east inputs' shift slack is
