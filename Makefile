@@ -327,7 +327,7 @@ test: $(TEST_STEPS)
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
-SIGNOFF_OWN_CHECKS := check-count-hold check-memory-gates check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
+SIGNOFF_OWN_CHECKS := check-floorplan check-count-hold check-memory-gates check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
 	check-views check-west-pins power-split
 
 signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) \
