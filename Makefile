@@ -188,7 +188,7 @@ CONTROL_DIR := $(CHECKS)/clock_control
 
 clock-controller-gates: $(CHECKS)/cells/flavours.v $(LIBS)
 	@mkdir -p $(CONTROL_DIR)
-	printf 'create_clock -name %s -period %s [get_ports %s]\n' clk_dsp 800 clk_dsp clk_smp 1017.253 clk_smp \
+	printf 'create_clock -name %s -period %s [get_ports %s]\n' clk_dsp 714.3 clk_dsp clk_smp 1017.253 clk_smp \
 		clk_ring 5000 clk_ring tck_scan 10000 tck_scan > $(CONTROL_DIR)/clocks.sdc
 	$(MAKE) --no-print-directory SYNTH_DIR=$(CONTROL_DIR) TOP=clock_control RTL_FILES="$(CONTROL_FILES)" \
 		control-netlist
@@ -211,7 +211,7 @@ TB_FILES := tb/auklet_rlm_tb_pkg.sv tb/auklet_rlm_tb.sv
 check-count-hold:
 	@mkdir -p $(CHECKS)
 	@$(call run_bench,$(SIM_RTL) $(RTL_FILES) $(SIM_MODELS) $(TB_FILES) --top auklet_rlm_tb \
-		+test=reset_min +count_hold +period_ns=0.8,$(CHECKS)/count_hold.log,OUT_OF_SYNC held at 255 in the top-level bench)
+		+test=reset_min +count_hold +period_ns=0.7143,$(CHECKS)/count_hold.log,OUT_OF_SYNC held at 255 in the top-level bench)
 
 # Pulses at each memory clock pin against its enable, in every run of the
 # top-level bench and in shift and capture from random starts
@@ -322,7 +322,7 @@ TEST_STEPS := model-test unit-tests check-count-hold check-memory-gates clock-co
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
-# the hand-off views and the frozen check's start (release 2.1 rebuilt), the
+# the hand-off views and the frozen check's start (release 2.2 rebuilt), the
 # whole sign-off run on the finished layout, then the project's own checks
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
@@ -331,7 +331,7 @@ SIGNOFF_OWN_CHECKS := check-floorplan check-count-hold check-memory-gates check-
 	check-views check-west-pins power-split
 
 signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) \
-		$(RELEASE_DIR_2.1)/def.pass
+		$(RELEASE_DIR_2.2)/def.pass
 	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	exit $$status

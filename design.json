@@ -43,8 +43,8 @@
   "clocks": [
     {
       "port": "clk_dsp",
-      "period_ns": 0.8,
-      "target_ns": 0.8
+      "period_ns": 0.7143,
+      "target_ns": 0.7143
     },
     {
       "port": "clk_smp",

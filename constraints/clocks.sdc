@@ -2,9 +2,9 @@
 
 set_units -time ps -capacitance fF
 
-# clk_dsp, 1.25 GHz
-create_clock -name clk_dsp -period 800 [get_ports clk_dsp]
-set_clock_uncertainty -setup 24 [get_clocks clk_dsp]
+# clk_dsp, 1.4 GHz
+create_clock -name clk_dsp -period 714.3 [get_ports clk_dsp]
+set_clock_uncertainty -setup 21.4 [get_clocks clk_dsp]
 set_clock_uncertainty -hold 8 [get_clocks clk_dsp]
 
 # clk_smp, 983.04 MHz

@@ -31,10 +31,6 @@ set widest_ratio 1.5
 # they serve from that release's outline.
 set released_pins flow/release_1_0_pins.tcl
 set released_core {205.2 138.24}
-# Release 2.2 is a drop-in for release 2.1's abstract, so its core stays
-# 3,882 sites by 520 rows. The sizing is still worked out and reported: 36
-# memory clock gates alone would widen it by three sites.
-set held_core {3882 520}
 set west_strip 25.0
 set channel_width 20.0
 set macro_halo 2.0

@@ -53,8 +53,8 @@ uncertainty_ns = [0.008, 0.300]
 [[timing.clock]]
 name = ["clk_dsp"]
 modes = ["shift"]
-period_ns = 0.8
-uncertainty_ns = [0.008, 0.024]
+period_ns = 0.7143
+uncertainty_ns = [0.008, 0.0214]
 
 [[timing.clock]]
 name = ["clk_smp"]
@@ -122,14 +122,15 @@ from = ["*"]
 to = ["scan_out"]
 reason = "scan_out is sampled by the tester only in shift; in capture the chain ends are not observed"
 
-# Release 2.1, rebuilt from its commit by make release-2.1. Release 2.2 gates
-# the memory clocks and restitches the scan chains in release 2.1's outline, so
-# the cells move; the figures cells_added, cells_removed, cells_resized,
-# cells_moved and nets_rerouted record by how much.
+# Release 2.2, rebuilt from its commit by make release-2.2. Release 3.0 is
+# the 1.4 GHz speed grade in an outline sized again from its own netlist, so
+# the outline, the pin places and the cells change; the figures cells_added,
+# cells_removed, cells_resized, cells_moved and nets_rerouted record by how
+# much.
 [frozen]
-start = "build/release_2_1/src/build/flow/finish/auklet_rlm.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.2 is a drop-in for release 2.1's abstract: the ports, the pin shapes and layers, their order along each edge and the outline stay release 2.1's, while the netlist gains the memory clock gates and the layout is built again"
+start = "build/release_2_2/src/build/flow/finish/auklet_rlm.def"
+keep = ["ports", "pin_order"]
+reason = "release 3.0 keeps release 2.2's ports, their edges and their order along each edge for the top, while the outline is sized again at 53% from the pipelined netlist and every pin moves along its edge with it"
 
 # Hand-off views: the committed abstract and timing models must equal the
 # ones that make handoff writes from the finished layout.

@@ -3,7 +3,7 @@
 
 module clock_accept_tb;
 
-    localparam real DSP_PERIOD  = 800.0;
+    localparam real DSP_PERIOD  = 714.3;
     localparam real SMP_PERIOD  = 1017.253;
     localparam real RING_PERIOD = 5000.0;
     localparam real TCK_PERIOD  = 10000.0;
