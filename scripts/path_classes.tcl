@@ -1,5 +1,5 @@
 # Every failing setup endpoint of clk_dsp at SS in one mode, on a routed
-# layout with given parasitics
+# layout with given parasitics; SLACK_MAX (ps) takes the near misses too
 
 set platform $::env(PLATFORM_DIR)
 set lib_dir $::env(LIB_DIR)
@@ -32,9 +32,13 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # failing endpoints, one path each, worst first
+set slack_max 0
+if {[info exists ::env(SLACK_MAX)]} {
+    set slack_max $::env(SLACK_MAX)
+}
 set paths [find_timing_paths -path_group clk_dsp -path_delay max \
-    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max]
 puts "$mode: [llength $paths] failing clk_dsp endpoints"
 report_checks -path_group clk_dsp -path_delay max -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0 -format full -fields {input_pins fanout cap slew} -digits 1 \
+    -endpoint_path_count 1 -slack_max $slack_max -format full -fields {input_pins fanout cap slew} -digits 1 \
     > $out/paths_$mode.rpt
