@@ -51,6 +51,8 @@ SIM_TOOL := poppy
 SIM_RTL = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 4 --build-threads 4
 SIM_RTL_PS = $(SIM_TOOL) sim --timescale 1ps/1ps --threads 4 --build-threads 4
 SIM_GATES = $(SIM_TOOL) sim -nospecify +define+NETLIST --threads 4 --build-threads 4
+# the same on one thread, for runs side by side
+SIM_GATES_SINGLE = $(SIM_TOOL) sim -nospecify +define+NETLIST --threads 1 --build-threads 1
 
 # a run from a random two-state start of one module: $(call SIM_RANDOM_START,seed,module)
 SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2) --seed $(1)
