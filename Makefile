@@ -166,7 +166,7 @@ define run_bench
 	echo "pass $(3)"
 endef
 
-.PHONY: check-count-hold check-memory-gates model-test unit-tests clock-controller clock-controller-gates control-netlist check-xstate check-xstate-gates check-scan check-slvt check-final \
+.PHONY: check-count-hold check-memory-gates check-memory-gates-final model-test unit-tests clock-controller clock-controller-gates control-netlist check-xstate check-xstate-gates check-scan check-slvt check-final \
 	bench-signoff
 
 model-test:
@@ -223,6 +223,18 @@ check-memory-gates:
 	@python3 scripts/memory_gates.py --design design.json --seeds $(MEMORY_GATE_SEEDS) --logs $(CHECKS)/memory_gates \
 		--bench "$(SIM_RTL) $(MEMORY_GATE_FILES) $(TB_FILES) --top auklet_rlm_tb" \
 		--test "$(SIM_RTL) $(call SIM_RANDOM_START,{seed},auklet_rlm) $(MEMORY_GATE_FILES) tb/memory_gate_tb.sv --top memory_gate_tb"
+
+# The same monitors on the final netlist, zero-delay with the kit's cell
+# models, in func and capture: every run of the top-level bench, four side by
+# side on one thread each. MEMORY_GATE_FINAL_RUNS may pick runs by number.
+MEMORY_GATE_FINAL_RUNS :=
+MEMORY_GATE_FINAL_DIR = $(CHECKS)/memory_gates_final
+
+check-memory-gates-final: $(CHECKS)/cells/flavours.v
+	@mkdir -p $(MEMORY_GATE_FINAL_DIR)
+	@python3 scripts/memory_gates.py --design design.json --netlist $(RELEASED_DIR)/$(TOP).v --logs $(MEMORY_GATE_FINAL_DIR) \
+		--jobs 4 --timeout 3600 $(if $(MEMORY_GATE_FINAL_RUNS),--runs $(MEMORY_GATE_FINAL_RUNS)) \
+		--bench "$(SIM_GATES_SINGLE) $(GATE_MODELS) $(RELEASED_DIR)/$(TOP).v tb/memory_gate_monitor.sv $(TB_FILES) --top auklet_rlm_tb"
 
 check-xstate:
 	@mkdir -p $(CHECKS)

@@ -7,6 +7,8 @@ import re
 import shlex
 import subprocess
 import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 # The 36 memory clock gates, by their place in the RTL hierarchy
@@ -21,16 +23,72 @@ MAX_SHOWN = 30
 TIMEOUT_S = 600
 FIELDS = ("cycles", "enabled", "pulses", "idle_pulses", "missed", "unknown")
 
+# In a netlist the wrappers are flattened, but the gate cells and the macros
+# keep their hierarchical names: each gate's clock pin and its macro's clock
+# and enable pins, by the gate's last name
+MACRO_PINS = {"u_write_gate": ("wclk", "wen_in"), "u_read_gate": ("rclk", "ren_in"),
+              "u_clock_gate": ("clk", "ce_in")}
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", re.S)
+
 LINE = re.compile(r"^memory gate \S*?\bdut\.(\S+) (func|shift|capture|unknown) cycles (\d+) enabled (\d+) "
                   r"pulses (\d+) idle_pulses (\d+) missed (\d+) unknown (\d+) until ([0-9.]+)$")
 
 
-def run(name, command, log, problems):
+def macro_of(gate):
+    """The macro instance, clock pin and enable pin behind one gate."""
+    scope, _, last = gate.rpartition(".")
+    clock, enable = MACRO_PINS[last]
+    return f"{scope}.u_macro", clock, enable
+
+
+def read_instances(netlist, names):
+    """Cell name and pin connections of the named instances of a flat netlist."""
+    found = {}
+    for statement in netlist.read_text().split(";"):
+        match = INSTANCE.match(statement)
+        if not match:
+            continue
+        name = match.group(2).lstrip("\\")
+        if name in names:
+            found[name] = (match.group(1), dict(PIN.findall(match.group(3))))
+    return found
+
+
+def write_pin_monitors(netlist, output):
+    """Write a monitor of every gate's macro pins, bound into the netlist's top."""
+    wanted = {f"{gate}.u_cell" for gate in GATES} | {macro_of(gate)[0] for gate in GATES}
+    instances = read_instances(netlist, wanted)
+    problems = []
+    lines = [f"// Written by scripts/memory_gates.py from {netlist}", "module memory_gate_pins;", ""]
+    for number, gate in enumerate(GATES):
+        macro, clock, enable = macro_of(gate)
+        cell = instances.get(f"{gate}.u_cell")
+        if cell is None or not cell[0].startswith("ICG") or "CLK" not in cell[1]:
+            problems.append(f"no clock gate cell {gate}.u_cell in {netlist}")
+            continue
+        if macro not in instances or not {clock, enable} <= instances[macro][1].keys():
+            problems.append(f"no macro {macro} with pins {clock} and {enable} in {netlist}")
+            continue
+        lines += [f'    memory_gate_monitor #(.GATE("{gate}"), .LEVELS(2)) u_pins_{number} (',
+                  f"        .clock       (\\{gate}.u_cell .CLK),",
+                  f"        .enable      (\\{macro} .{enable}),",
+                  f"        .gated_clock (\\{macro} .{clock})",
+                  "    );", ""]
+    lines += ["endmodule", "", "bind auklet_rlm memory_gate_pins u_memory_gate_pins ();"]
+    output.write_text("\n".join(lines) + "\n")
+    return problems
+
+
+def run(name, command, log, timeout, problems):
     """Run one simulation and return its counts by gate and mode, or None."""
     try:
         with open(log, "w") as out:
-            status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=TIMEOUT_S).returncode
-    except (OSError, subprocess.TimeoutExpired) as error:
+            status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout).returncode
+    except subprocess.TimeoutExpired:
+        problems.append(f"{name}: no end within {timeout} s ({log})")
+        return None
+    except OSError as error:
         problems.append(f"{name}: {error}")
         return None
     text = log.read_text(errors="replace").splitlines()
@@ -67,34 +125,81 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--bench", required=True, help="simulator command of the top-level bench with the monitor")
-    parser.add_argument("--test", required=True, help="simulator command of memory_gate_tb, {seed} for the seed")
+    parser.add_argument("--test", help="simulator command of memory_gate_tb, {seed} for the seed")
     parser.add_argument("--seeds", type=int, default=32)
+    parser.add_argument("--netlist", type=Path, help="flat netlist in the bench command: its monitors are written "
+                        "from its names, and only the bench runs, in func and capture")
+    parser.add_argument("--runs", help="numbers of the bench's runs to make, such as 0,4,11 (default all)")
+    parser.add_argument("--jobs", type=int, default=1, help="simulations side by side")
+    parser.add_argument("--timeout", type=int, default=TIMEOUT_S, help="seconds for one simulation")
     parser.add_argument("--logs", required=True)
     args = parser.parse_args()
+    if args.netlist is None and args.test is None:
+        parser.error("the RTL check needs --test")
 
     design = json.loads(Path(args.design).read_text())
     period = design["clocks"][0]["period_ns"]
     logs = Path(args.logs)
     logs.mkdir(parents=True, exist_ok=True)
 
+    plusargs_list = design["bench"]["plusargs"]
+    chosen = range(len(plusargs_list))
+    if args.runs:
+        chosen = sorted({int(number) for number in args.runs.split(",")})
+        if chosen[0] < 0 or chosen[-1] >= len(plusargs_list):
+            print(f"memory clock gates FAIL: --runs {args.runs} outside the bench's {len(plusargs_list)} runs")
+            return 1
+
+    bench = shlex.split(args.bench)
+    seeds = args.seeds
+    modes = MODES
+    if args.netlist is not None:
+        pins = logs / "memory_gate_pins.sv"
+        problems = write_pin_monitors(args.netlist, pins) if args.netlist.is_file() else [f"no netlist {args.netlist}"]
+        if problems:
+            print("\n".join(problems))
+            print(f"memory clock gates FAIL: {len(problems)} problems")
+            return 1
+        bench.insert(bench.index("--top"), str(pins))
+        seeds = 0
+        modes = ("func", "capture")
+
     runs = []
-    for number, plusargs in enumerate(design["bench"]["plusargs"]):
-        command = shlex.split(args.bench) + shlex.split(plusargs) + [f"+period_ns={period}"]
+    for number in chosen:
+        plusargs = plusargs_list[number]
+        command = bench + shlex.split(plusargs) + [f"+period_ns={period}"]
         runs.append((plusargs, command, logs / f"bench_{number}.log"))
-    for seed in range(1, args.seeds + 1):
+    for seed in range(1, seeds + 1):
         for first in ("capture", "shift"):
             command = shlex.split(args.test.replace("{seed}", str(seed)))
             if first == "shift":
                 command.append("+shift_first")
             runs.append((f"random start {seed}, {first} first", command, logs / f"random_{seed}_{first}.log"))
 
+    found = [[] for _ in runs]
+    seconds = [0.0 for _ in runs]
+
+    def timed_run(index):
+        start = time.monotonic()
+        counts = run(*runs[index], args.timeout, found[index])
+        seconds[index] = time.monotonic() - start
+        return counts
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        counted = list(pool.map(timed_run, range(len(runs))))
+
     problems = []
     total = {(gate, mode): dict.fromkeys(FIELDS, 0) for gate in GATES for mode in ALL_MODES}
     unknown_until = dict.fromkeys(ALL_MODES, 0.0)
-    for name, command, log in runs:
-        counts = run(name, command, log, problems)
+    for (name, _, log), run_problems, counts, wall in zip(runs, found, counted, seconds):
+        if name.startswith("+"):
+            print(f"{'fail' if run_problems else 'pass'} {name} ({wall:.0f} s, {log.name})")
+        problems.extend(run_problems)
         if counts is None:
             continue
+        if name.startswith("+") and "+test=capture" not in name and any(counts[(gate, mode)]["cycles"]
+                                               for gate in GATES for mode in ("shift", "capture")):
+            problems.append(f"{name}: cycles out of func mode in a functional run")
         for key, values in counts.items():
             for field in FIELDS:
                 total[key][field] += values[field]
@@ -102,10 +207,10 @@ def main():
                 unknown_until[key[1]] = max(unknown_until[key[1]], values["until"])
 
     # per gate
-    print(f"{'gate':48} {'func':>15} {'shift':>15} {'capture':>15}   pulses / enabled cycles")
+    print(f"{'gate':48}" + "".join(f" {mode:>15}" for mode in modes) + "   pulses / enabled cycles")
     for gate in GATES:
-        cells = [f"{total[(gate, mode)]['pulses']}/{total[(gate, mode)]['enabled']}" for mode in MODES]
-        print(f"{gate:48} {cells[0]:>15} {cells[1]:>15} {cells[2]:>15}")
+        cells = [f"{total[(gate, mode)]['pulses']}/{total[(gate, mode)]['enabled']}" for mode in modes]
+        print(f"{gate:48}" + "".join(f" {cell:>15}" for cell in cells))
 
     # Gates that pulsed out of turn come first, then the runs that failed.
     wrong = []
@@ -116,9 +221,12 @@ def main():
     problems[:0] = wrong
 
     # per mode
-    print(f"memory clock gates: {len(GATES)} gates, {len(design['bench']['plusargs'])} runs of the top-level bench "
-          f"and {2 * args.seeds} from a random start")
+    source = f"the netlist {args.netlist}" if args.netlist is not None else "the RTL"
+    print(f"memory clock gates on {source}: {len(GATES)} gates, {len(chosen)} runs of the top-level bench "
+          f"and {2 * seeds} from a random start")
     for mode in ALL_MODES:
+        if mode not in modes + ("unknown",):
+            continue
         rows = [total[(gate, mode)] for gate in GATES]
         cycles = sum(row["cycles"] for row in rows)
         if mode == "unknown" and cycles == 0:
@@ -135,6 +243,12 @@ def main():
         print(line)
         if mode == "unknown":
             problems.append(f"{cycles} gate cycles with test_mode or scan_en unknown")
+            continue
+        # The capture run finds every enable low, so on a netlist capture
+        # shows only that no gate passes a pulse with its enable low.
+        if args.netlist is not None and mode == "capture":
+            never = [gate for gate, row in zip(GATES, rows) if row["cycles"] == 0]
+            problems.extend(f"{gate} has no capture cycle, so its gate is unchecked there" for gate in never)
             continue
         never = [gate for gate, row in zip(GATES, rows) if row["enabled"] == 0]
         for gate in never:

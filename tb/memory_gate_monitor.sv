@@ -2,7 +2,8 @@
 `timescale 1ns/1ps
 
 module memory_gate_monitor #(
-    parameter string GATE = "gate"
+    parameter string GATE = "gate",
+    parameter int LEVELS = 1
 ) (
     input wire clock,
     input wire enable,
@@ -29,15 +30,18 @@ module memory_gate_monitor #(
 
     string gate_name;
 
+    // The gate is named from the scope LEVELS above this instance.
     initial begin
         string scope;
-        int last_dot;
+        int cut;
         scope = $sformatf("%m");
-        last_dot = 0;
-        for (int i = 0; i < scope.len(); i++)
-            if (scope[i] == ".")
-                last_dot = i;
-        gate_name = {scope.substr(0, last_dot), GATE};
+        cut = scope.len();
+        for (int level = 0; level < LEVELS; level++) begin
+            cut = cut - 1;
+            while (cut > 0 && scope[cut] != ".")
+                cut = cut - 1;
+        end
+        gate_name = {scope.substr(0, cut), GATE};
     end
 
     // The mode comes from the block's own test ports, found upwards by module name.
@@ -51,9 +55,31 @@ module memory_gate_monitor #(
         return UNKNOWN;
     endfunction
 
+    // enable before the current time step
+    // In a zero-delay netlist the enable flop may switch a few delta cycles
+    // before the clock edge reaches the monitor, so the value is taken from
+    // the previous time step rather than at the edge.
+    logic enable_now = 1'bx;
+    logic enable_before = 1'bx;
+    realtime enable_changed_ns = -1.0;
+
+    always @(enable) begin
+        if ($realtime != enable_changed_ns) begin
+            enable_before = enable_now;
+            enable_changed_ns = $realtime;
+        end
+        enable_now = enable;
+    end
+
+    function automatic logic enable_at_edge();
+        if ($realtime == enable_changed_ns)
+            return enable_before;
+        return enable_now;
+    endfunction
+
     // The gate's latch closes at the rising edge of its clock, so the enable
-    // seen there decides the cycle. Its pulse ends with the clock's high phase,
-    // so the cycle is judged at the falling edge.
+    // held up to there decides the cycle. Its pulse ends with the clock's high
+    // phase, so the cycle is judged at the falling edge.
     logic cycle_open = 1'b0;
     logic cycle_enable;
     int cycle_mode;
@@ -63,7 +89,7 @@ module memory_gate_monitor #(
     always @(posedge clock) begin
         if (clock === 1'b1) begin
             cycle_open = 1'b1;
-            cycle_enable = enable;
+            cycle_enable = enable_at_edge();
             cycle_mode = mode_now();
         end
     end
@@ -121,7 +147,9 @@ module memory_gate_monitor #(
 endmodule
 
 // The enable and the clock are taken at the macro's own pins, so a gate fed
-// from another signal than the macro's enable shows as well.
+// from another signal than the macro's enable shows as well. A netlist has no
+// wrappers: scripts/memory_gates.py then writes the monitors from its names.
+`ifndef NETLIST
 bind ram_2clk_128x64 memory_gate_monitor #(.GATE("u_write_gate")) u_write_pulses (
     .clock       (wclk),
     .enable      (u_macro.wen_in),
@@ -145,3 +173,4 @@ bind ram_sp_128x64 memory_gate_monitor #(.GATE("u_clock_gate")) u_clock_pulses (
     .enable      (u_macro.ce_in),
     .gated_clock (u_macro.clk)
 );
+`endif
