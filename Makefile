@@ -340,7 +340,7 @@ test: $(TEST_STEPS)
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
 SIGNOFF_OWN_CHECKS := check-floorplan check-count-hold check-memory-gates check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
-	check-views check-west-pins power-split
+	check-memory-gates-final check-views check-west-pins power-split
 
 signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) \
 		$(RELEASE_DIR_2.2)/def.pass
