@@ -6,8 +6,9 @@ change that followed. Rows R1 to R15 were found in the first plan, R16 to R20 in
 revised one, R21 to R27 in the plan of the link state of release 1.1, R28 in the
 change of release 1.2, S1 to S5 in the plan of the 1.25 GHz speed grade of release
 2.0, the A rows in the plan of release 2.1, which places release 2.0's netlist in an
-outline sized at 53%, and the P rows in the plan of release 2.2, which gates the memory
-clocks and restitches the scan chains in release 2.1's outline. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
+outline sized at 53%, the P rows in the plan of release 2.2, which gates the memory
+clocks and restitches the scan chains in release 2.1's outline, and the G rows in the
+plan of release 3.0, the 1.4 GHz speed grade in an outline sized again at 53%. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
 interface*. Testbench runs are named by their ``+test=NAME`` selection. Every entry in
 the last column names a run or check that exists and passes, unless the entry says
 otherwise.
@@ -407,3 +408,43 @@ otherwise.
        planted fault ``energy_gate_always_on`` must make it fail. No mutant of sign-off's
        draw fell inside a memory gate, and the three on memory pins were caught.
      - ``make check-memory-gates``; sign-off ``faults``
+   * - G1
+     - The plan took the east inputs' margin from the memory path report's ephemeris group,
+       which holds the paths into the ephemeris macro, not the ports. Release 2.0's record
+       gives the east inputs +57.5 to +74.0 ps at 800 ps after their registers were put
+       behind the pins, and each loses 83.1 ps at 714.3 ps, so every east input would miss
+       by 9 to 30 ps, with the fix at the pins already spent.
+     - high
+     - The east ports are measured by port and mode before anything is changed, and the
+       levers left are physical (registers fenced at the pins, fewer loads behind each
+       pin, SLVT, a later clock leaf with hold padded at FF). Release 2.2's layout at
+       714.3 ps misses by up to 27.3 ps (``rpt_ready``, capture), as predicted. Laid out
+       again at 714.3 ps the east inputs keep +35.3 to +50.1 ps at SS and at least +14.8 ps
+       of hold at FF, so no lever beyond the new synthesis and repair is applied, and the
+       interface's eph_ready and rpt_valid behaviour is unchanged. Specification, section
+       Timing plan.
+     - ``scripts/east_ports.tcl`` on both layouts at SS and FF; sign-off ``slack`` and
+       ``clocks``; record *Release 3.0*, section East ports
+   * - G2
+     - The plan left room under the die goal for about 1,400 added flops at 0.37 um2 a
+       bare scan flop. Release 2.2's netlist sized at 53% already gives about 31,000 um2,
+       and release 2.0 paid about 0.73 um2 of cells for each flop it added, so 800 added
+       flops would give about 32,140 um2 and fail the locked goal.
+     - high
+     - The room is stated as about 700 um2 of cells under a goal of 32,400 um2, each RTL
+       change is charged at its synthesized area and the sized die is checked after it.
+       Release 3.0 adds no register: synthesis at 714.3 ps gives 285 more cells and
+       41.5 um2 more of scan-mapped cells than release 2.2, and a die of 31,079.8 um2.
+     - sign-off ``goals`` (die area); ``scripts/cells_by_unit.py`` against release 2.2's
+       netlist; record *Release 3.0*, section Synthesis
+   * - G3
+     - The plan sized the core with taps, spares and the memory gates. Spares are placed
+       after sizing and the specification's rule leaves them out, so 567 spares counted in
+       would give about 52.77% by the rule, outside the sizing check's band, and stop the
+       floorplan.
+     - medium
+     - The core is sized by the specification's rule (cells with every flop as its scan
+       flop and the memory gates, taps, macros), with the figure including spares given
+       beside it: 53.00%, and 53.2% with the spares. Specification, section Core size.
+     - ``make check-floorplan`` (sizing check, no listed miss); the floorplan's
+       ``sizing.rpt``

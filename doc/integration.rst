@@ -140,6 +140,34 @@ gates' test enable held low, so a shift can write any data into a memory, as it 
 before the gates; after a test session software loads the ephemeris and replica
 memories again, as after power-up (*Auklet-RLM specification*, section Memories).
 
+Release 3.0 is the 1.4 GHz speed grade of release 2.2, with the same function, ports,
+edges and pin order. Its outline is sized again at 53% from its own netlist, so the top
+takes a new abstract, and release 2.2 stays the drop-in for release 2.1's abstract. What
+changes for the top:
+
+======================== ============================== ==============================
+item                     release 2.2                    release 3.0
+======================== ============================== ==============================
+clk_dsp                  1.25 GHz (800 ps, 24 ps of     1.4 GHz (714.3 ps, 21.4 ps of
+                         setup uncertainty)             setup uncertainty)
+die                      213.948 x 144.720 um           214.758 x 144.720 um
+core                     209.628 x 140.400 um           210.438 x 140.400 um
+west pins                                               unchanged
+east pins                x = 213.906 um                 x = 214.716 um, same y
+south pins                                              0.432 um further east,
+                                                        tck_scan 0.192 um
+north pins               y = 144.678 um                 0.432 um further east
+timing models            at 800 ps                      at 714.3 ps, insertion ranges
+                                                        above
+======================== ============================== ==============================
+
+What does not change: the ports, the edge, layer and shape of every pin, their order along
+each edge (so the front end's pin order stands, and the west pins keep their places), the
+supply pins' layer, every port budget in picoseconds (the east edge keeps 400 ps in and
+356 ps out, which now leave 292.9 and 336.9 ps inside), and the function cycle for cycle.
+A host that sizes the occasion period takes the cell time at 1.4 GHz from *Auklet-RLM
+specification*, section Occasion and throughput budget (16.1 us a cell at six lanes).
+
 West-edge pin order. The front end sits across the die, and the top allows no retiming
 flop, so the front end's pins must follow the block's order. The order is written from
 the placed pins of each layout run by ``scripts/pin_order.py`` (``make doc/west_pins.rst``),
@@ -152,8 +180,8 @@ Releases 1.1 to 2.0 keep the ports, pin shapes, pin order and outline of release
 the top's floorplan and routing to the block stay valid. From release 1.1 on, sign-off's
 ``frozen`` check holds each finished layout to the release before it, rebuilt from its
 commit: release 1.0 for 1.1, release 1.2 for 2.0 (ports, pins, pin order and outline),
-release 2.0 for 2.1 (ports and pin order), and release 2.1 for 2.2 (ports, pins, pin
-order and outline).
+release 2.0 for 2.1 (ports and pin order), release 2.1 for 2.2 (ports, pins, pin
+order and outline), and release 2.2 for 3.0 (ports and pin order).
 
 Clocks and resets
 -----------------

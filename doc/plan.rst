@@ -9,10 +9,11 @@ pilot of every enabled cell over 128 lags, and reports each cell's SINR and timi
 The timing error of each group's reference cell is fed back to the window placer, so the
 windows follow a satellite's delay as it drifts.
 
-The block is one level, ``auklet_rlm``, in ASAP7. Release 2.0 runs clk_dsp at 1.25 GHz,
-the speed grade of the modem's next chip, and releases 1.0 to 1.2 ran it at 1.125 GHz in
-the same outline and pins. Release 2.1 moved to a core sized at 53%, and release 2.2 keeps
-that core and its pins and gates every memory clock by the memory's own enable. It holds about 50,000 standard cells and 20 SRAM macros. What is seen at its ports and registers is fixed by
+The block is one level, ``auklet_rlm``, in ASAP7. Release 3.0 runs clk_dsp at 1.4 GHz
+(714.3 ps) in an outline sized again at 53% from its own netlist, with the ports, edges and
+pin order of release 2.2. Releases 2.0 to 2.2 ran clk_dsp at 1.25 GHz and releases 1.0 to
+1.2 at 1.125 GHz. Release 2.1 moved to a core sized at 53%, and release 2.2 kept that core
+and its pins and gated every memory clock by the memory's own enable. It holds about 50,000 standard cells and 20 SRAM macros. What is seen at its ports and registers is fixed by
 *Auklet-RLM interface*, and the ports between its units by *Auklet-RLM units*. This page
 explains how the block works and derives its sizes, budgets and floorplan.
 
@@ -244,7 +245,7 @@ cycles, and the first pass of each antenna first loads the lane delay line, whic
 
     cycles per cell = 4 x 256 x ceil(128 / LAG_LANES) + 4 x LAG_LANES
 
-At 8 lanes that is 4 x 256 x 16 + 32 = 16,416 cycles, 13.1 us at 1.25 GHz.
+At 8 lanes that is 4 x 256 x 16 + 32 = 16,416 cycles, 11.7 us at 1.4 GHz.
 
 The limit is set per pass, because the cell time scales with the pass count. The
 workload run reports ``cell_cycles``, the average clk_dsp cycles per processed cell in
@@ -272,15 +273,16 @@ Where ``LAG_LANES`` does not divide 128, the lanes of the last pass that fall be
 Occasions. For every occasion of a group to be measured, the group's window must be full
 and its cells processed before the next boundary, together with any work of the other
 group queued ahead of it. The block has six lanes, so a cell may take 22 x 1,050 = 23,100
-cycles, 18.5 us at 1.25 GHz. The workload run measures 22,593 cycles a cell, 18.1 us,
-where the same cell took 20.1 us at release 1.2's 1.125 GHz. All eight cells then take at
-most 184,800 cycles, 147.8 us or 1,136 samples. The window is full
+cycles, 16.5 us at 1.4 GHz. The workload run measures 22,593 cycles a cell, 16.1 us,
+where the same cell took 18.1 us at 1.25 GHz and 20.1 us at 1.125 GHz. All eight cells
+then take at most 184,800 cycles, 132.0 us or 1,014 samples. The window is full
 ``max(floor(D) - 64, 0) + 512`` samples after the boundary. So, in samples,
 
-    PERIOD > max(floor(D) - 64, 0) + 512 + 1,136 + a few samples for the handshakes
+    PERIOD > max(floor(D) - 64, 0) + 512 + 1,014 + a few samples for the handshakes
 
-With a prediction near the boundary (``D`` around 64) that is about 1,650 samples, or
-215 us, where 1.125 GHz needed about 1,780 samples (232 us) for the same eight cells.
+With a prediction near the boundary (``D`` around 64) that is about 1,530 samples, or
+199 us, where 1.25 GHz needed about 1,650 samples (215 us) and 1.125 GHz about 1,780
+samples (232 us) for the same eight cells.
 *Auklet-RLM interface* allows periods from 1,024 samples, so a shorter period
 is legal, and then some occasions are missed or skipped as its section Window placement
 describes. The host places ``REF`` so that ``D`` stays small, and reloads each ephemeris
@@ -309,13 +311,17 @@ squarer, SINR result and divider
 The first two rows cancel within a cell: the workload run gives 22,593 cycles a cell at
 six lanes, as release 1.2's RTL did, 1,027 cycles a pass against the bound of 1,050.
 
+Release 3.0 runs the same RTL at 714.3 ps, so no latency changes in cycles. Release 2.2's
+layout timed at 714.3 ps missed by up to 38.3 ps, but synthesis, placement and repair at
+the new period close it with margin (record *Release 3.0*), so no pipeline stage is added.
+
 Clocks and modes
 ----------------
 
 ========= ======== ============ ============== ===========================================
 clock     port     period       uncertainty    registers
 ========= ======== ============ ============== ===========================================
-clk_dsp   clk_dsp  800 ps       24 ps          sequencer, correlator, SINR unit, reader,
+clk_dsp   clk_dsp  714.3 ps     21.4 ps        sequencer, correlator, SINR unit, reader,
                                                capture read ports
 clk_smp   clk_smp  1017.253 ps  30 ps          placer, capture channel write side,
                                                capture write ports
@@ -360,7 +366,14 @@ controllers on the routed netlist*).
 Both gates open and close only while their own clock is low, and their enables are never
 high together, so every pulse is a whole high phase of its source clock. The controller
 simulation checks exactly the programmed pulse count at full rate and no pulse shorter
-than 45% of its period at either switch.
+than 45% of its period at either switch, 321.4 ps for clk_dsp at 714.3 ps. On release
+3.0's routed netlist with its delays the narrowest phase is 47.39% of its period.
+
+Capture and crossings. In capture the two fast clocks release their pulses at unrelated
+times, so a register that receives a clock crossing (a synchronizer's first stage or a
+handshake's data register on the receiving side) can capture while its source changes.
+Its captured value is unknown, and test patterns must mask these registers as
+*Auklet-RLM integration notes*, section Test, lists them.
 
 Test setup. The controllers' select registers have no reset. Each takes the inverse of
 scan_en at every falling edge of tck_scan, so it holds 1 (capture) or 0 (shift). Before
@@ -503,9 +516,9 @@ ports                              period   outside     uncertainty  budget   af
 ================================== ======== =========== ============ ======== ==============
 fe_valid, fe_stream, fe_data in    1017.3   661         30           326      310
 win_strobe out                     1017.3   661         30           326      310
-eph_valid, eph_first, eph_data,    800      400         24           376      358
+eph_valid, eph_first, eph_data,    714.3    400         21.4         292.9    279
 rpt_ready in
-eph_ready, rpt_valid, rpt_data out 800      356         24           420      400
+eph_ready, rpt_valid, rpt_data out 714.3    356         21.4         336.9    321
 ring_in_*, ring_out_*              5000     2500        150          2350     2238
 scan_in, scan_en, scan_out         10000    2500        300          7200     6857
 ================================== ======== =========== ============ ======== ==============
@@ -526,20 +539,25 @@ specification's four.
 One-cycle loops. Two loops must close in one cycle, because drift is integrated every
 cycle. The placer's delay accumulator is a 53-bit add with a load multiplexer in clk_smp
 (987 ps after uncertainty). The NCO's phase (32 bits) and frequency (48 bits)
-accumulators close in clk_dsp (776 ps), with the save and reload multiplexer for the pass
+accumulators close in clk_dsp (692.9 ps), with the save and reload multiplexer for the pass
 restart inside the loop. Both adds are written as Kogge-Stone prefix adders of five and
 six levels, so the loops do not rest on how synthesis builds a wide add. A 53-bit prefix
 adder takes about 250 ps at SS (estimate), so both loops have room. The lanes' 34-bit
 accumulators are loops too, but the pair sum that feeds them is registered first, so only
 the add and the clear at a pass's first step stay in the loop.
 
-East inputs. At 800 ps the east inputs have 376 ps from the mean clock arrival, where
-1.125 GHz left 462 ps, so they are a class of their own. In release 1.2's layout timed at
+East inputs. At 714.3 ps the east inputs have 292.9 ps from the mean clock arrival, where
+800 ps left 376 ps and 1.125 GHz 462 ps, so they are a class of their own. In release 1.2's layout timed at
 800 ps, ``eph_valid`` into the loader's queue registers and ``rpt_ready`` into the report
 queue missed by up to 44 ps with about 355 ps of data and nine cells, all of it fan-out
 and select logic. The first register behind each east input therefore takes the pin
 through as few cells as the queue allows, as *Auklet-RLM units*, section sequencer,
-describes.
+describes. Release 2.2's layout timed at 714.3 ps misses there by up to 27.3 ps, mostly on
+two hold buffers in front of the ``rpt_ready`` fan-out and a capturing clock leaf about
+27 ps ahead of the mean arrival. Laid out again at 714.3 ps the east inputs keep +35.3 ps
+or more at SS and +14.8 ps of hold at FF, so the registers are not clocked apart from the
+mean: a later leaf would need hold padding at FF that costs more setup at SS than it gives
+(record *Release 3.0*, section East ports).
 
 Long paths. Every other path is pipelined so that placed timing at SS, with scan flops,
 clock gates, OCV and uncertainty, is within about 5% of the period before routing.
@@ -660,6 +678,8 @@ SS and 25.5 to 30.1 ps at FF, the slew at a macro pin at most 47.7 ps against th
 227 ps limit, and the largest insertion 303.4 ps with skew at most 27.5 ps, memory pins
 included. ``make clock-report`` lists each memory clock pin beside the registers that
 launch into it and capture from it, in every mode and corner (record *Release 2.2*).
+In release 3.0's outline the same trees give a largest insertion of 311.3 ps (clk_dsp tree
+in shift at SS) and skew of at most 30.9 ps, memory pins included (record *Release 3.0*).
 
 Floorplan
 ---------
@@ -753,6 +773,26 @@ with the gate module kept) gave 53.06 to 53.07%.
 release     core (um)             cells, taps (um2) utilization  reported then
 =========== ===================== ================= ============ ==================
 2.2         209.628 x 140.40      8,484.6 + 170.8   53.06%       53.06% (listed)
+=========== ===================== ================= ============ ==================
+
+Release 3.0 is sized again from its own netlist by the same rule, because the 1.4 GHz
+grade gives the top a new abstract anyway. Synthesis at 714.3 ps gives 8,526.1 um2 of
+scan-mapped cells (56,729 cells, 9,672 flops), 41.5 um2 more than release 2.2 with the
+same registers, so
+
+    A_core = (8,526.1 + 6,962.2) / (0.53 - 0.0058) = 29,546 um2
+    height = 2.16 x round(sqrt(29,546 / 1.5) / 2.16) = 2.16 x 65 = 140.40 um (520 rows)
+    width  = 0.054 x round(29,546 / 140.40 / 0.054) = 0.054 x 3,897 = 210.438 um
+
+a ratio of 1.50 and a die of 214.758 x 144.720 um (31,079.8 um2), inside the goal of
+30,850 to 32,400 um2. The core starts at 53.00% and at 53.2% with the 567 spare cells.
+The height, and with it every west pin's place, is release 2.2's, and the core is 0.810 um
+wider, so the pins of the north and south edges and the east edge move with it.
+
+=========== ===================== ================= ============ ==================
+release     core (um)             cells, taps (um2) utilization  reported then
+=========== ===================== ================= ============ ==================
+3.0         210.438 x 140.40      8,526.1 + 170.8   53.00%       53.00%
 =========== ===================== ================= ============ ==================
 
 Release 1.2 is a metal-only change of release 1.1, so its cells and taps are 1.1's. The

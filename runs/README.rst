@@ -80,6 +80,13 @@ whole sign-off, 67266f0  sign-off  +44.7            0        +15.1     --       
 test-port HB cells       sign-off  +44.8            0        +15.1     --       0     16,327
 swapped, bfc2236
 release 2.2, a852568     sign-off  +44.8            0        +15.1     --       0     16,327
+2.2 rebuilt at 714.3 ps  sign-off  -38.3            -5,503   +15.1     --       0     16,327
+2.2's RTL at 714.3 ps,   placement +18.1            0        +26.3     --       --    16,001
+core sized at 53%
+2.2's RTL at 714.3 ps    cts       +0.1             0        +10.2     --       --    16,215
+2.2's RTL at 714.3 ps    route     +19.2            0        +11.7     0        0     16,219
+2.2's RTL at 714.3 ps    finish    +31.6            0        +15.7     0        0     16,349
+whole sign-off, bbf0915  sign-off  +34.1            0        +15.0     --       0     16,349
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -190,3 +197,9 @@ violations at a capture macro's pin edge, the same with M5 kept off a strip alon
 memory pin edge, the first recorded whole sign-off run, which failed ``electrical`` on HB
 cells of the scan_en tree, the run after the ECO swapped them for buffers, and the release
 run from a clean checkout.
+
+The last rows are release 3.0 (``release_3_0.rst``): release 2.2 rebuilt and timed by
+sign-off at 714.3 ps, then release 2.2's RTL taken through the whole flow at 714.3 ps in a
+core sized again at 53% from its netlist, stage by stage, and its recorded whole sign-off
+run. The global route leaves 22 gcell edges over their adjusted capacity, all with free
+tracks, as release 2.2's left 21, so the overflow column reads 0.
