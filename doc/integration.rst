@@ -46,8 +46,8 @@ clk_dsp tree. Shift needs a timer that passes the clock through such gates, as t
 layout tool (``tools/README.rst``) and the sign-off command do.
 
 Each timing model carries the block's clock insertion in its mode, which the top uses
-to balance the front end's clk_smp. The models of the release 2.2 layout, as ``make
-views`` wrote them from the layout of commit 67266f0 (the recorded run's), give these
+to balance the front end's clk_smp. The models of the release 3.0 layout, as ``make
+views`` wrote them from the layout of commit bbf0915 (the recorded run's), give these
 ranges, in ps from an ideal edge at the clock pin, without derate (``make check-views``
 prints them). The low end of each range is the clock controllers' own registers beside
 the pins, and the high end the latest register or memory of the tree.
@@ -55,18 +55,18 @@ the pins, and the high end the latest register or memory of the tree.
 ========== ============== ============== ============== ==============
 model      clk_dsp        clk_smp        clk_ring       tck_scan
 ========== ============== ============== ============== ==============
-func SS    12.9 to 226.6  14.8 to 220.1  131.6 to 143.6 22.2 to 23.9
-func TT    10.4 to 174.0  12.1 to 170.2  100.1 to 111.2 17.6 to 19.0
-func FF    9.3 to 145.8   10.8 to 142.8  83.4 to 93.7   15.4 to 16.7
-shift SS   12.9 to 13.9   14.8 to 15.9   --             22.2 to 276.9
-shift FF   9.3 to 9.9     10.8 to 11.5   --             15.4 to 174.7
-capture SS 12.9 to 265.4  14.8 to 259.4  --             22.2 to 225.8
-capture FF 9.3 to 168.7   10.8 to 166.0  --             15.4 to 151.6
+func SS    12.6 to 233.1  14.3 to 217.4  132.6 to 146.9 22.4 to 24.5
+func TT    10.1 to 177.3  11.6 to 167.0  101.6 to 114.6 17.8 to 19.5
+func FF    8.9 to 148.0   10.4 to 139.2  84.7 to 96.6   15.5 to 17.1
+shift SS   12.6 to 13.6   14.3 to 15.3   --             22.4 to 284.4
+shift FF   8.9 to 9.7     10.4 to 11.0   --             15.5 to 177.5
+capture SS 12.6 to 273.0  14.3 to 256.6  --             22.4 to 229.6
+capture FF 8.9 to 171.5   10.4 to 162.4  --             15.5 to 154.8
 ========== ============== ============== ============== ==============
 
 In shift, tck_scan drives all three trees, and clk_dsp and clk_smp reach only their
 controllers. In capture, tck_scan drives the ring tree. The clock-tree report, which
-carries the 5% late derate, gives at most 303.4 ps of insertion (clk_dsp tree in shift
+carries the 5% late derate, gives at most 311.3 ps of insertion (clk_dsp tree in shift
 at SS, memory clock pins included) against the specification's 350 ps. Setup and hold arcs already hold the block's 5% OCV
 derate, and the delay arcs (clock to output, clock insertion) are nominal, so the top's
 own derate applies to them as to any cell. Exceptions with ``-through`` or ``-to`` are
@@ -189,8 +189,9 @@ Clocks and resets
 ============ =========== ================= ============================================
 clock        frequency   source            notes
 ============ =========== ================= ============================================
-clk_dsp      1.25 GHz    modem PLL         800 ps from release 2.0; releases 1.0
-                                           to 1.2 ran at 1.125 GHz
+clk_dsp      1.4 GHz     modem PLL         714.3 ps from release 3.0; releases 2.0
+                                           to 2.2 ran at 1.25 GHz, 1.0 to 1.2 at
+                                           1.125 GHz
 clk_smp      983.04 MHz  front end         balanced at the front end to the block's
                                            mean insertion, in every mode
 clk_ring     200 MHz     ring              must run while any reset is low
@@ -199,11 +200,11 @@ tck_scan     100 MHz     test controller   may be stopped in func
 
 The four clocks are asynchronous to each other, and no phase relation between them is
 assumed. Insertion inside the block is at most 350 ps from each clock pin in every mode,
-and the clock-tree report of the release 2.1 layout (recorded run of a6c9e11) gives at most
-296.8 ps (the clk_smp tree in shift at SS). In capture each fast pulse is one high phase of its source clock,
+and the clock-tree report of the release 3.0 layout (recorded run of bbf0915) gives at most
+311.3 ps (the clk_dsp tree in shift at SS). In capture each fast pulse is one high phase of its source clock,
 so clk_dsp and clk_smp should reach the block with a duty cycle near 50%. With sources at
-exactly 50%, the narrowest phase at a register in the controller acceptance at 1.25 GHz
-was 47.76% in release 2.1 (the low phase between two clk_dsp pulses at SS), so about 2.8 points of the
+exactly 50%, the narrowest phase at a register in the controller acceptance at 1.4 GHz
+is 47.39% in release 3.0 (47.76% at 1.25 GHz in release 2.1), so about 2.4 points of the
 45% limit are left to the sources' duty cycle.
 
 rst_dsp_n, rst_smp_n and rst_ring_n are active low and may be asserted and released at
@@ -238,12 +239,12 @@ which run the full height of the block. The top connects to every one of them. M
 no obstruction over the block, so the top's straps can land on the pins, and the top must
 keep its own signals off M9 there.
 
-The block's static IR drop, counted from ideal supplies at its M9 pins, is 1.26% (8.0 mV)
-on VDD and 0.94% (5.9 mV) on VSS at SS (0.63 V, 100 C), against the specification's 3%
-per rail. It rests on 198.9 mW of the workload run at SS, with the memories at what their
-typical Liberty views and the specification's 3 mW per capture macro and 5 mW per
-single-port macro give, so it is an estimate. These figures come from the sign-off run on
-the layout of commit 9220ca6. The drop in the top's grid up to the M9 pins adds to the
+The block's static IR drop, counted from ideal supplies at its M9 pins, is 1.25% (7.9 mV)
+on VDD and 0.89% (5.6 mV) on VSS at SS (0.63 V, 100 C), against the specification's 3%
+per rail. It rests on 109.2 mW of the workload run at SS with clk_dsp at 1.4 GHz, with the
+memories at what their typical Liberty views and the specification's 3 mW per capture
+macro and 5 mW per single-port macro give, so it is an estimate. These figures come from
+the recorded sign-off run of release 3.0 on commit bbf0915. The drop in the top's grid up to the M9 pins adds to the
 block's, and must come out of the top's own share of the chip's budget.
 
 Test
@@ -299,8 +300,8 @@ The test sequence at the ports is:
 scan_en is fixed by case analysis in every mode, so no timing path covers it, and its
 window is set at the pin. The test ports' budget of 2.5 ns counts from the mean arrival
 of tck_scan at the registers. By 350 ps after the pin, the specification's insertion
-limit, the edge has reached every register in every mode (at most 296.8 ps in the
-clock-tree report of the release 2.1 layout), and 2.5 ns after the pin is inside the
+limit, the edge has reached every register in every mode (at most 311.3 ps in the
+clock-tree report of the release 3.0 layout), and 2.5 ns after the pin is inside the
 budget at every corner. A change at 2.5 ns reaches every scan flop by 3.7 ns at SS and
 the controllers by 3.1 ns, before the falling edge of tck_scan at which the controllers
 sample it.
