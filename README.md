@@ -5,21 +5,22 @@ measurement windows out of a terrestrial and a satellite cell group's four anten
 streams, removes the predicted Doppler, correlates each cell's pilot over 128 lags and
 reports SINR and timing error, while a loop keeps the windows on the satellite's
 drifting delay, and decides from each group's reference cell whether the link is in sync.
-It is one flat block, `auklet_rlm`, in ASAP7 with its datapath clock clk_dsp at 1.25 GHz,
-with about 56,000 standard cells, six lag lanes, 562 spare cells and 20 SRAM macros.
-Release 2.2 is a drop-in for release 2.1's abstract (the same ports, pins, pin order and
-outline, 209.6 x 140.4 um) that gates every memory clock by the memory's own enable and
-stitches the scan chains along the clock tree, which halves the workload power and takes
-the hold cells from 5,263 to 3,017. Release 2.1 placed release 2.0's netlist in a core
-sized at the specification's 53%; release 2.0 stays the drop-in for release 1.2's outline.
-Releases 1.0 to 1.2 ran clk_dsp at 1.125 GHz.
+It is one flat block, `auklet_rlm`, in ASAP7 with its datapath clock clk_dsp at 1.4 GHz,
+with about 56,700 standard cells, six lag lanes, 567 spare cells and 20 SRAM macros.
+Release 3.0 is the 1.4 GHz speed grade of release 2.2: the same function, ports, pin
+edges and pin order, with the memory clock gates and the scan chains along the clock
+tree, in an outline sized again at the specification's 53% from its own netlist
+(210.4 x 140.4 um core), so the top takes a new abstract. Release 2.2 stays the drop-in
+for release 2.1's abstract, and release 2.0 for release 1.2's outline. Releases 2.0 to
+2.2 ran clk_dsp at 1.25 GHz and releases 1.0 to 1.2 at 1.125 GHz.
 
 ![Routed auklet_rlm](doc/auklet_rlm.png)
 
 The documents are in `doc/`: the specification with its floorplan and clocking
 (`plan.rst`), the ports, registers and arithmetic (`interface.rst`), the ports between
 units (`units.rst`), the design review, the integration notes and the generated west-edge
-pin order. Run records are in `runs/`; `runs/release_2_2.rst` is release 2.2's (with
+pin order. Run records are in `runs/`; `runs/release_3_0.rst` is release 3.0's,
+`runs/release_2_2.rst` release 2.2's (with
 `runs/scan_restitch.rst` for its chains), `runs/release_2_1.rst` release 2.1's and
 `runs/speed_grade.rst` release 2.0's.
 
@@ -33,56 +34,49 @@ pin order. Run records are in `runs/`; `runs/release_2_2.rst` is release 2.2's (
 | 2.0 | 1.25 GHz | 37f59b6 | `runs/speed_grade.rst` (release run from a clean checkout; recorded run of f0db4ca) | SIGNOFF PASS, release mode |
 | 2.1 | 1.25 GHz, core 209.628 x 140.400 um | d069c7b | `runs/release_2_1.rst` (release run from a clean checkout; recorded run of a6c9e11, same DEF) | SIGNOFF PASS, release mode |
 | 2.2 | 1.25 GHz, 2.1's core and pins | a852568 | `runs/release_2_2.rst` (release run from a clean checkout; recorded run of bfc2236, same DEF) | SIGNOFF PASS, release mode |
+| 3.0 | 1.4 GHz, core 210.438 x 140.400 um | bbf0915 | `runs/release_3_0.rst` (recorded run; no release run from a clean checkout yet; recorded run of bbf0915) | SIGNOFF PASS, recorded run |
 
-Release 2.2 puts a strong SLVT clock gate (ICGx5) on each of the 36 memory clock pins,
-enabled by the macro's own write, read or chip enable (RTL frozen again at 4d21cc3), and
-keeps release 2.1's core (3,882 sites by 520 rows) as a setting. The gates drive their
-pins directly and the trees balance the pins with the registers (review row P1). After the
-tree is built the scan chains are stitched again along its leaves, the handshake hold
-checks that shift never captures are dropped in the shift constraints with the scan shift
-simulation asserting scan_en, and each capture unit's write stage is fenced in its own
-channel (P3). `make signoff SIGNOFF_FLAGS=--record` on commit bfc2236 gave **SIGNOFF
-PASS**, 31 checks passed, with goals, the frozen check against release 2.1 rebuilt from
-its commit (keeping ports, pins, pin order and outline) and every own check passed on the
-same layout. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
-a852568, in its own folder beside the project so that the lock was judged (`lock` PASS),
-with an empty build folder, took 60 min 48 s: release 2.1 rebuilt byte for byte its DEF in
-9 min 55 s, the flow rebuilt the recorded run's finished DEF byte for byte, and it gave
-**SIGNOFF PASS** with 32 checks passed (antenna and levels not applicable) and the record
-of the run of bfc2236 compared (18 of 18). Every own check passed in that run, and the
-floorplan and sizing checks (`make check-floorplan`, run by hand in the same folder after
-it) passed with the sizing check's one listed miss.
+Release 3.0 runs release 2.2's RTL (frozen at 4d21cc3) at 714.3 ps with 21.4 ps of setup
+uncertainty. Release 2.2's own layout timed at the new period missed by 38.3 ps on 367
+endpoints, each the logic of one pipeline stage sized for 800 ps, and the east inputs by
+up to 27.3 ps (review row G1). Synthesis, placement and repair at the new period closed
+every class with margin (placement +18.1 ps, sign-off +34.1 ps), so no pipeline stage was
+added and the function, latency and mutant draw stay release 2.2's. The core is sized
+from the netlist at 53.00% (review rows G2 and G3), die 31,079.8 um2 against the goal of
+30,850 to 32,400 um2. `make signoff SIGNOFF_FLAGS=--record` on commit bbf0915 gave
+**SIGNOFF PASS**, 31 checks passed, with goals, the frozen check against release 2.2
+rebuilt from its commit (ports and pin order kept) and every own check passed on the same
+layout. No release run from a clean checkout has been made yet.
 
-Figures in the 2.2 column come from the recorded run of bfc2236 and the own checks on its
-layout unless the row names another source; the 2.1 column is release 2.1's recorded run
-of a6c9e11. The memories have typical views only, so figures that rest on them (power, IR
+Figures in the 3.0 column come from the recorded run of bbf0915 and the own checks on its
+layout unless the row names another source; the 2.2 column is release 2.2's recorded run
+of bfc2236. The memories have typical views only, so figures that rest on them (power, IR
 drop, paths through the macros) are estimates.
 
-| target | limit | release 2.2 | release 2.1 |
+| target | limit | release 3.0 | release 2.2 |
 |---|---|---|---|
-| clk_dsp | 1.25 GHz (800 ps, 24 ps setup uncertainty) | 800 ps in func, shift and capture | 800 ps |
-| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 56,464 after synthesis at six lanes (56,444 in sign-off's count), 36 of them memory clock gates; 564 spare cells | 56,204, 562 spare cells |
+| clk_dsp | 1.4 GHz (714.3 ps, 21.4 ps setup uncertainty) | 714.3 ps in func, shift and capture | 800 ps (1.25 GHz) |
+| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 56,749 after synthesis at six lanes (56,729 in sign-off's count), the same 9,672 registers; 567 spare cells | 56,464, 564 spare cells |
 | SRAM macros | 20 | 20, each clock pin gated by its enable | 20 |
-| setup, all modes and corners | slack not negative; +25 ps planned | +44.8 ps worst (clk_dsp, SS) | +36.5 ps |
-| hold, SS and FF, all modes | slack not negative; +12 ps planned | +15.1 ps worst (FF) | +15.1 ps |
-| uncertainty | 24 (clk_dsp), 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS | the same |
-| port budgets (tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns) | at mean clock arrival | sign-off `sdc`, `slack`, `clocks` PASS | PASS |
+| setup, all modes and corners | slack not negative; +20 ps planned | +34.1 ps worst (clk_dsp, capture, SS, eph_data into the loader) | +44.8 ps at 800 ps |
+| hold, SS and FF, all modes | slack not negative; +12 ps planned | +15.0 ps worst (FF) | +15.1 ps |
+| uncertainty | 21.4 (clk_dsp), 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS | 24 ps on clk_dsp |
+| port budgets (tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns) | at mean clock arrival | sign-off `sdc`, `slack`, `clocks` PASS; east inputs +35.3 ps or more at SS, hold +14.8 ps or more at FF (`scripts/east_ports.tcl`) | PASS at 800 ps; -27.3 ps at 714.3 ps |
 | window strobe latency | at most 4 clk_smp cycles | 3 cycles, asserted on every window in the testbench | 3 |
-| clock skew per domain | 80 ps | 27.5 ps worst with the memory pins (clk_smp, SS), `make clock-report` | 28.3 ps |
-| insertion from the pin, controller included | 350 ps in every mode; 340 ps planned | 303.4 ps worst (clk_dsp tree, shift, SS); clk_dsp 249.4 func, 290.2 capture | 296.8 ps |
-| memory clock gates | drive a 25 fF pin within the macro's 227 ps | 45.2 to 52.1 ps and at most 47.7 ps slew at SS, 25.5 to 30.1 ps and 26.4 ps at FF (`make clock-report`) | no gates |
-| utilization at the start | 53% of cells, taps and macros | 53.06% in the held core, 0.01 point over the sizing check's band: a listed miss (`scripts/sizing_misses.txt`) | 53.00% |
-| core shape | near 3:2, long side east-west | release 2.1's: 209.628 x 140.400 um, ratio 1.49; die 30,962.6 um2 (goal 30,850 to 31,100) | the same |
+| clock skew per domain | 80 ps | 30.9 ps worst with the memory pins (clk_smp, SS), `make clock-report` | 27.5 ps |
+| insertion from the pin, controller included | 350 ps in every mode; 340 ps planned | 311.3 ps worst (clk_dsp tree, shift, SS); clk_dsp 256.2 func, 298.2 capture | 303.4 ps |
+| utilization at the start | 53% of cells, taps and macros | 53.00%, 53.23% with spares; sizing check passes with no listed miss | 53.06% in the held core (listed) |
+| core shape | near 3:2, long side east-west | 210.438 x 140.400 um, ratio 1.50; die 31,079.8 um2 (goal 30,850 to 32,400) | 209.628 x 140.400 um, 30,962.6 um2 |
 | routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 | PASS |
-| SLVT share | at most 35% | 8.0% of the final netlist (`scripts/slvt_share.py`) | 8.1% |
-| hold cells | at most 3,800 planned | 3,017 in the final netlist (2,719 on HB cells), 2,026 of them from the ECO; largest class the links within one leaf, 1,693 (`make hold-cells`) | 5,263, largest class 1,837 across leaves |
-| static IR drop at SS | 3% per rail | 1.04% VDD (6.6 mV), 0.84% VSS (5.3 mV), estimate | 1.13%, 1.02% |
-| throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027, 18.1 us a cell at 1.25 GHz | 1,027 |
-| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 96 captures at SS and FF on the routed netlist with its SDF, narrowest phase 47.95%; 9 timing-check violations at SS and 7 at FF, on synchronizer first stages and one handshake data register in a capture (`make accept-clocks`) | exact, 47.76%, 6 and 0 |
-| power, workload at SS | at most 140 mW planned, memories' Liberty at most 30 mW | 103.7 mW in all: memories' Liberty 6.9 mW, allowance 68.0 mW, standard cells 28.8 mW (`make power-split`, estimate) | 210.5 mW, memories 112.2 mW |
-| function checks | coverage, both mutant bars | sign-off `coverage` and `mutants` PASS: 99.80% of lines, 99.67% of branches with unreachable lines left out by reason, mutants 26 of 30 and 19 of 20 | 99.80%, 99.67%, 27 of 30, 19 of 20 |
-| memory clock gates | a pulse in every enabled cycle and none otherwise | 36 of 36 gates in func, shift and capture (`make check-memory-gates`) | no gates |
-| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (recorded run of bfc2236; release run of a852568) | SIGNOFF PASS |
+| SLVT share | at most 35% | 16.5% of the final netlist (`scripts/slvt_share.py`) | 8.0% |
+| hold cells | at most 3,800 planned | 2,693 in the final netlist (2,479 on HB cells), 1,916 of them from the ECO; largest class the links within one leaf, 1,551 (`make hold-cells`) | 3,017, largest class 1,693 |
+| static IR drop at SS | 3% per rail | 1.25% VDD (7.9 mV), 0.89% VSS (5.6 mV), estimate | 1.04%, 0.84% |
+| throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027, 16.1 us a cell at 1.4 GHz | 1,027, 18.1 us |
+| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 48 captures at each of SS and FF on the routed netlist with its SDF, narrowest phase 47.39%; 4 timing-check violations at SS and 5 at FF, on synchronizer first stages, one at the unknown start and one memory gate pulse cut as test_mode rises (`make accept-clocks`) | exact at 800 ps, 47.95%, 9 and 7 |
+| power, workload at SS | at most 125 mW planned | 109.2 mW in all: memories' Liberty 7.4 mW, allowance 68.0 mW, standard cells 33.7 mW (`make power-split`, estimate) | 103.7 mW |
+| function checks | coverage, both mutant bars | sign-off `coverage` and `mutants` PASS: 99.80% of lines, 99.46% of branches with unreachable lines left out by reason, mutants 26 of 30 and 19 of 20 | 99.80%, 99.67%, 26 of 30, 19 of 20 |
+| memory clock gates | a pulse in every enabled cycle and none otherwise | 36 of 36 gates in func, shift and capture on the RTL (`make check-memory-gates`), and in func and capture on the final netlist (`make check-memory-gates-final`) | RTL only |
+| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (recorded run of bbf0915; no release run yet) | SIGNOFF PASS |
 
 ## Build and test
 
@@ -103,21 +97,23 @@ make release-1.0 # release 1.0 rebuilt from commit 054010f
 make release-1.1 # release 1.1 rebuilt from commit ae18506
 make release-1.2 # release 1.2 rebuilt from commit 6ca4b36 (release 1.1 and its metal-only fix)
 make release-2.0 # release 2.0 rebuilt from commit 37f59b6
-make release-2.1 # release 2.1 rebuilt from commit d069c7b, the start of the frozen check
+make release-2.1 # release 2.1 rebuilt from commit d069c7b
+make release-2.2 # release 2.2 rebuilt from commit a852568, the start of the frozen check
 make check-memory-gates # each memory clock gate against its macro's enable, in func, shift and capture
+make check-memory-gates-final # the same on the final netlist, in func and capture
 make hold-cells # the final netlist's hold cells by stage, mode and path class
 make memory-paths # setup at SS and hold at FF of the paths into and out of the memories
 make power-split # the last whole run's power by part, and each memory's power beside its enable duty
 make layout-moves # where this layout places each unit's registers and the memories,
                 # against release 1.0
-make signoff    # the hand-off views, the rebuilt release 2.1, the whole sign-off run on the
+make signoff    # the hand-off views, the rebuilt release 2.2, the whole sign-off run on the
                 # released layout, then the project's own checks; SIGNOFF_FLAGS=--release
                 # for a release
 make doc/auklet_rlm.png doc/west_pins.rst  # the generated picture and pin order
 ```
 
 `signoff run signoff/auklet_rlm.toml -D layout=FOLDER` judges another finished layout,
-such as release 2.1 rebuilt (`build/release_2_1/src/build/flow/finish`). `runs/handoff_views.rst` records how the hand-off views
+such as release 2.2 rebuilt (`build/release_2_2/src/build/flow/finish`). `runs/handoff_views.rst` records how the hand-off views
 were built and checked. The top-level testbench's runs are selected by `+test=NAME`;
 `tb/README.rst` lists them, and `tests/faults/README.rst` the planted faults.
 
@@ -183,6 +179,16 @@ assertion, the capture write stages fenced and M5 kept off the memories' pin edg
 rebuilt from its commit as the frozen check's start; the views written again, the abstract
 unchanged; and the report ring's slot 3 held by an assertion in the sequencer unit bench
 and the four-state bench, on which the equivalence job's don't-care rests.
+Release 3.0: clk_dsp at 714.3 ps with 21.4 ps of uncertainty in the constraints and the
+configuration, so the locked bench and the workload's throughput run at 1.4 GHz; release
+2.2's layout measured at the new period by unit, class, register group and east port
+(G1), and closed by synthesis, placement and repair at that period with no RTL change
+(the area charged by unit against release 2.2, G2); the core sized again at 53% from the
+netlist with no listed miss (G3); release 2.2 rebuilt from its commit as the frozen
+check's start (`make release-2.2`); the memory gate check on the final netlist in func
+and capture, among the own checks; the controller benches and the acceptance at 1.4 GHz;
+the views, the integration notes, the specification's cell time and budgets, and the
+worst paths written again for the new grade.
 
 RTL freeze. Release 1.0's RTL was frozen at commit 4593b9e (54,190 cells after synthesis),
 release 1.1's at f830820 (55,232 cells, the link state per group) and release 1.2's at
@@ -192,23 +198,20 @@ endpoints (`runs/speed_grade.rst`). The RTL is frozen again at commit ce8c737: 5
 and 14,574 um2 after synthesis at 800 ps. Release 2.1 keeps it and its synthesis. Release
 2.2 changes it for one reason, the memories' clock-pin power in release 2.1's sign-off
 power report (109.6 of 210.5 mW), and it is frozen again at commit 4d21cc3: 56,464 cells
-and 14,592 um2 after synthesis. A later RTL change needs a reason from a report, a review
-or a failing test.
+and 14,592 um2 after synthesis. Release 3.0 keeps it: release 2.2's layout missed 714.3 ps
+by 38.3 ps, but synthesis and layout at the new period close it with +34.1 ps, so no path
+gives a reason to change the RTL, which stays frozen at 4d21cc3 (56,749 cells and
+14,632.9 um2 after synthesis at 714.3 ps). A later RTL change needs a reason from a
+report, a review or a failing test.
 
 Open:
 
-- The start in the held core is 53.06%, 0.01 point over the sizing check's band of 0.05
-  points around 53%: the 36 gates add 11.5 um2 and synthesis draws the rest of the
-  netlist anew after any change of the source (+6.7 um2). Three syntheses gave 53.06 to
-  53.07%, so the miss is listed with its reason in `scripts/sizing_misses.txt`, and the
-  check reports it as listed instead of passing it (`runs/release_2_2.rst`).
-- Line coverage counts 99.80% with five unreachable items left out by reason, and 99.33%
-  counting them, below release 1.2's 99.38%, because the new scenarios reach branches and
-  not lines and the rebuilt result stage has one more unreachable default. Five mutants
-  survive (7, 8, 15 and 93 as before, each with its reason in `tb/README.rst`, section
-  Surviving mutants), and mutant 26 is new with release 2.2's draw: the test-clock input
-  of the clk_dsp controller's mode multiplexer inverted, which the top-level bench's
-  capture run cannot see and the controller testbench fails on.
+- Line coverage counts 99.80% with unreachable items left out by reason. Five mutants
+  survive in release 3.0's run as in release 2.2's (7, 8, 15 and 93, each with its
+  reason in `tb/README.rst`, section Surviving mutants, and 26, the test-clock input of
+  the clk_dsp controller's mode multiplexer inverted, which the locked bench's capture
+  run cannot see and the controller testbench fails on). The mutants bar of 26 of 30 is
+  met with no survivor to spare. The bench's next revision, with a capture check that sees each controller's test clock, is not in the project yet.
 - The top-level bench's sequence that takes a count through 255 runs only with
   `+count_hold` (`make check-count-hold`, in CI and among the own checks), not in
   sign-off's runs, because it needs about 6.5 ms of simulated time.
@@ -216,12 +219,16 @@ Open:
   entry that matches nothing, so the spares carry no `[[allow]]` entry with a reason; they
   are listed in `runs/spare_cells.rst` and the integration notes instead.
 - DRC ran on the sign-off command's samples of 66 of 330 windows, not on the whole die.
-- The memory gate check runs on the RTL; on a netlist the wrappers are flattened, so the
-  gates are not counted through the real scan chains.
-- The controller acceptance shows 9 timing-check violations at SS and 7 at FF (release
-  2.1: 6 and 0), on synchronizer first stages and, at FF, one handshake data register in
-  a two-pulse capture, where the specification leaves the side of capture open; the bench
-  itself passes.
+- The memory gate check runs on the final netlist in func and capture only; shift is
+  checked on the RTL alone, since no run of the top-level bench shifts, and the netlist's
+  capture run finds every enable low, so enabled capture cycles are checked on the RTL.
+- The controller acceptance shows 4 timing-check violations at SS and 5 at FF (release
+  2.2 at 800 ps: 9 and 7), on synchronizer first stages, one at the unknown start before
+  any reset and one pulse width at a memory gate as test_mode rises; the bench itself
+  passes. The handshake data registers that can capture an unknown value in a two-pulse
+  capture are listed in the integration notes for masking.
+- The plan's pipeline stages and east-port levers for 1.4 GHz were not built, because
+  no path needed them (`runs/release_3_0.rst`); their area and timing are unmeasured.
 - In plain OpenSTA the shift constraints time neither the clk_dsp and clk_smp trees nor
   the tck_scan port budgets, because that timer passes no clock through a clock gate
   held open (`doc/integration.rst`, section Deliverables); the east inputs' shift slack is
