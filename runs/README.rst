@@ -87,6 +87,7 @@ core sized at 53%
 2.2's RTL at 714.3 ps    route     +19.2            0        +11.7     0        0     16,219
 2.2's RTL at 714.3 ps    finish    +31.6            0        +15.7     0        0     16,349
 whole sign-off, bbf0915  sign-off  +34.1            0        +15.0     --       0     16,349
+release 3.0, 5116cd0     sign-off  +34.1            0        +15.0     --       0     16,349
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -201,5 +202,5 @@ run from a clean checkout.
 The last rows are release 3.0 (``release_3_0.rst``): release 2.2 rebuilt and timed by
 sign-off at 714.3 ps, then release 2.2's RTL taken through the whole flow at 714.3 ps in a
 core sized again at 53% from its netlist, stage by stage, and its recorded whole sign-off
-run. The global route leaves 22 gcell edges over their adjusted capacity, all with free
+run and the release run from a clean checkout. The global route leaves 22 gcell edges over their adjusted capacity, all with free
 tracks, as release 2.2's left 21, so the overflow column reads 0.

@@ -353,6 +353,21 @@ pulse-width checks on the clk_dsp registers as test_mode fell to return to func,
 resets held low as the sequence requires; that cut, too, is the one the integration notes
 describe, and the resets clear what it leaves.
 
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+5116cd0 placed beside the project, with an empty build folder, took 41 min 51 s. It built
+release 2.2 from a852568 (5 min 15 s, its DEF equal to the released digest) and the flow's
+finished DEF byte for byte the recorded run's, and gave::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  frozen       2 of 2 items passed, 160 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 246 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS auklet_rlm: 32 passed; not applicable: antenna, levels
+
+Every own check passed in it, the sizing check with no listed miss, the memory gate check
+on the final netlist and the controller acceptance at 1.4 GHz among them.
+
 What was not run
 ----------------
 

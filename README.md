@@ -34,7 +34,7 @@ pin order. Run records are in `runs/`; `runs/release_3_0.rst` is release 3.0's,
 | 2.0 | 1.25 GHz | 37f59b6 | `runs/speed_grade.rst` (release run from a clean checkout; recorded run of f0db4ca) | SIGNOFF PASS, release mode |
 | 2.1 | 1.25 GHz, core 209.628 x 140.400 um | d069c7b | `runs/release_2_1.rst` (release run from a clean checkout; recorded run of a6c9e11, same DEF) | SIGNOFF PASS, release mode |
 | 2.2 | 1.25 GHz, 2.1's core and pins | a852568 | `runs/release_2_2.rst` (release run from a clean checkout; recorded run of bfc2236, same DEF) | SIGNOFF PASS, release mode |
-| 3.0 | 1.4 GHz, core 210.438 x 140.400 um | bbf0915 | `runs/release_3_0.rst` (recorded run; no release run from a clean checkout yet; recorded run of bbf0915) | SIGNOFF PASS, recorded run |
+| 3.0 | 1.4 GHz, core 210.438 x 140.400 um | 5116cd0 | `runs/release_3_0.rst` (release run from a clean checkout; recorded run of bbf0915, same DEF) | SIGNOFF PASS, release mode |
 
 Release 3.0 runs release 2.2's RTL (frozen at 4d21cc3) at 714.3 ps with 21.4 ps of setup
 uncertainty. Release 2.2's own layout timed at the new period missed by 38.3 ps on 367
@@ -46,7 +46,14 @@ from the netlist at 53.00% (review rows G2 and G3), die 31,079.8 um2 against the
 30,850 to 32,400 um2. `make signoff SIGNOFF_FLAGS=--record` on commit bbf0915 gave
 **SIGNOFF PASS**, 31 checks passed, with goals, the frozen check against release 2.2
 rebuilt from its commit (ports and pin order kept) and every own check passed on the same
-layout. No release run from a clean checkout has been made yet.
+layout. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 5116cd0, in its own
+folder beside the project so that the lock was judged (`lock` PASS), with an empty build
+folder, took 41 min 51 s: release 2.2 rebuilt byte for byte its DEF in 5 min 15 s, the
+flow rebuilt the recorded run's finished DEF byte for byte, and it gave **SIGNOFF PASS**
+with 32 checks passed (antenna and levels not applicable), the record of the run of
+bbf0915 compared (18 of 18), and every own check passed, the sizing check with no listed
+miss, the memory gate check on the final netlist and the controller acceptance at 1.4 GHz
+among them.
 
 Figures in the 3.0 column come from the recorded run of bbf0915 and the own checks on its
 layout unless the row names another source; the 2.2 column is release 2.2's recorded run
@@ -76,7 +83,7 @@ drop, paths through the macros) are estimates.
 | power, workload at SS | at most 125 mW planned | 109.2 mW in all: memories' Liberty 7.4 mW, allowance 68.0 mW, standard cells 33.7 mW (`make power-split`, estimate) | 103.7 mW |
 | function checks | coverage, both mutant bars | sign-off `coverage` and `mutants` PASS: 99.80% of lines, 99.46% of branches with unreachable lines left out by reason, mutants 26 of 30 and 19 of 20 | 99.80%, 99.67%, 26 of 30, 19 of 20 |
 | memory clock gates | a pulse in every enabled cycle and none otherwise | 36 of 36 gates in func, shift and capture on the RTL (`make check-memory-gates`), and in func and capture on the final netlist (`make check-memory-gates-final`) | RTL only |
-| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (recorded run of bbf0915; no release run yet) | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (recorded run of bbf0915; release run of 5116cd0) | SIGNOFF PASS |
 
 ## Build and test
 
@@ -211,7 +218,10 @@ Open:
   reason in `tb/README.rst`, section Surviving mutants, and 26, the test-clock input of
   the clk_dsp controller's mode multiplexer inverted, which the locked bench's capture
   run cannot see and the controller testbench fails on). The mutants bar of 26 of 30 is
-  met with no survivor to spare. The bench's next revision, with a capture check that sees each controller's test clock, is not in the project yet.
+  met with no survivor to spare. The bench's next revision in `tb/next`, which the lock is to be renewed from for the next
+  release, catches 26 in its capture run (27 of 30 on a scratch copy that names it, every
+  run passing at 714.3 ps); 7, 8, 15 and 93 survive it too (`tb/README.rst`, section
+  Next revision). This release is judged with the locked bench.
 - The top-level bench's sequence that takes a count through 255 runs only with
   `+count_hold` (`make check-count-hold`, in CI and among the own checks), not in
   sign-off's runs, because it needs about 6.5 ms of simulated time.
