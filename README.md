@@ -218,10 +218,7 @@ Open:
   reason in `tb/README.rst`, section Surviving mutants, and 26, the test-clock input of
   the clk_dsp controller's mode multiplexer inverted, which the locked bench's capture
   run cannot see and the controller testbench fails on). The mutants bar of 26 of 30 is
-  met with no survivor to spare. The bench's next revision in `tb/next`, which the lock is to be renewed from for the next
-  release, catches 26 in its capture run (27 of 30 on a scratch copy that names it, every
-  run passing at 714.3 ps); 7, 8, 15 and 93 survive it too (`tb/README.rst`, section
-  Next revision). This release is judged with the locked bench.
+  met with no survivor to spare. The bench locked for release 3.1 catches 26 in its capture run (27 of 30 on a scratch copy, every run passing at 714.3 ps); 7, 8, 15 and 93 survive it too (`tb/README.rst`, section Test clocks at the ports). Release 3.0 was judged with release 3.0's bench.
 - The top-level bench's sequence that takes a count through 255 runs only with
   `+count_hold` (`make check-count-hold`, in CI and among the own checks), not in
   sign-off's runs, because it needs about 6.5 ms of simulated time.
