@@ -334,7 +334,7 @@ TEST_STEPS := model-test unit-tests check-count-hold check-memory-gates clock-co
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
-# the hand-off views and the frozen check's start (release 2.2 rebuilt), the
+# the hand-off views and the frozen check's start (release 3.0 rebuilt), the
 # whole sign-off run on the finished layout, then the project's own checks
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
@@ -343,7 +343,7 @@ SIGNOFF_OWN_CHECKS := check-floorplan check-count-hold check-memory-gates check-
 	check-memory-gates-final check-views check-west-pins power-split
 
 signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) \
-		$(RELEASE_DIR_2.2)/def.pass
+		$(RELEASE_DIR_3.0)/def.pass
 	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	exit $$status

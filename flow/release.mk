@@ -2,8 +2,9 @@
 # release 1.1's frozen check, release 1.1, whose finished layout is the start
 # of release 1.2's metal-only fix, release 1.2, the start of release 2.0's
 # frozen check, release 2.0, the start of release 2.1's frozen check,
-# release 2.1, the start of release 2.2's frozen check, and release 2.2, the
-# start of this release's frozen check.
+# release 2.1, the start of release 2.2's frozen check, release 2.2, the
+# start of release 3.0's frozen check, and release 3.0, the start of this
+# release's frozen check.
 
 # Tags do not travel with the delivered repository, so each release is named
 # by its commit. $(call release_rules,VERSION,COMMIT,FOLDER) defines for a
@@ -71,6 +72,7 @@ $(eval $(call release_rules,1.2,6ca4b36,flow/metal_fix))
 $(eval $(call release_rules,2.0,37f59b6,flow/finish))
 $(eval $(call release_rules,2.1,d069c7b,flow/finish))
 $(eval $(call release_rules,2.2,a852568,flow/finish))
+$(eval $(call release_rules,3.0,5116cd0,flow/finish))
 
 # release 1.0, the start of layout-moves
 RELEASE_DIR := $(RELEASE_DIR_1.0)

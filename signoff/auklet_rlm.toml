@@ -122,15 +122,12 @@ from = ["*"]
 to = ["scan_out"]
 reason = "scan_out is sampled by the tester only in shift; in capture the chain ends are not observed"
 
-# Release 2.2, rebuilt from its commit by make release-2.2. Release 3.0 is
-# the 1.4 GHz speed grade in an outline sized again from its own netlist, so
-# the outline, the pin places and the cells change; the figures cells_added,
-# cells_removed, cells_resized, cells_moved and nets_rerouted record by how
-# much.
+# Release 3.0, rebuilt from its commit by make release-3.0. Release 3.1
+# ships that block unchanged, so nothing of its layout may differ.
 [frozen]
-start = "build/release_2_2/src/build/flow/finish/auklet_rlm.def"
-keep = ["ports", "pin_order"]
-reason = "release 3.0 keeps release 2.2's ports, their edges and their order along each edge for the top, while the outline is sized again at 53% from the pipelined netlist and every pin moves along its edge with it"
+start = "build/release_3_0/src/build/flow/finish/auklet_rlm.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "release 3.1 reads release 3.0's block from its views into a trial top and changes nothing of the block's netlist or layout"
 
 # Hand-off views: the committed abstract and timing models must equal the
 # ones that make handoff writes from the finished layout.
