@@ -1,0 +1,1 @@
+# The top's bench, coverage and mutants
