@@ -258,6 +258,20 @@ check-final: $(CHECKS)/cells/flavours.v $(RELEASED_DIR)/$(TOP).odb
 		openroad -exit -no_init -no_splash scripts/check_chains.tcl
 	python3 scripts/slvt_share.py $(RELEASED_DIR)/$(TOP).def
 
+# Release 3.1 ships release 3.0's block unchanged: the finished DEF must be
+# byte for byte the one whose digest release 3.0 recorded. UNCHANGED_DEF can
+# name another DEF, to see the check fail.
+UNCHANGED_DEF := $(RELEASED_DIR)/$(TOP).def
+
+.PHONY: check-block-unchanged
+check-block-unchanged: $(UNCHANGED_DEF) signoff/release_3_0.sha256
+	@released=$$(awk '!/^#/ && NF == 2 { print $$1 }' signoff/release_3_0.sha256); \
+	built=$$(sha256sum $(UNCHANGED_DEF) | cut -d' ' -f1); \
+	test -n "$$released" || { echo "block unchanged FAIL: no digest in signoff/release_3_0.sha256"; exit 1; }; \
+	test "$$built" = "$$released" \
+		&& echo "block unchanged PASS: $(UNCHANGED_DEF) is release 3.0's finished DEF ($$built)" \
+		|| { echo "block unchanged FAIL: $(UNCHANGED_DEF) has $$built, release 3.0 $$released"; exit 1; }
+
 check-slvt: $(PLACE_DIR)/$(TOP).odb
 	python3 scripts/slvt_share.py $(PLACE_DIR)/$(TOP).def
 
@@ -339,7 +353,7 @@ test: $(TEST_STEPS)
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
-SIGNOFF_OWN_CHECKS := check-floorplan check-count-hold check-memory-gates check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
+SIGNOFF_OWN_CHECKS := check-block-unchanged check-floorplan check-count-hold check-memory-gates check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
 	check-memory-gates-final check-views check-west-pins power-split
 
 signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) \
