@@ -59,11 +59,11 @@ foreach target $tree_clocks {
         continue
     }
     # scan pipeline into the first flop of a chain, idle in this mode
-    set_max_delay $test_period -ignore_clock_latency -from [get_clocks tck_scan] -through [get_pins u_rlm/scan_in[*]] -to [get_clocks $target]
+    set_max_delay $test_period -ignore_clock_latency -through [get_pins u_rlm/scan_in[*]] -to [get_clocks $target]
     # no hold check on a path that carries no data
-    set_false_path -hold -from [get_clocks tck_scan] -through [get_pins u_rlm/scan_in[*]] -to [get_clocks $target]
+    set_false_path -hold -through [get_pins u_rlm/scan_in[*]] -to [get_clocks $target]
     # last flop of a chain into the scan pipeline, also idle in this mode
-    set_max_delay $test_period -ignore_clock_latency -from [get_clocks $target] -through [get_pins u_rlm/scan_out[*]] -to [get_clocks tck_scan]
+    set_max_delay $test_period -ignore_clock_latency -from [get_pins u_rlm/$target] -through [get_pins u_rlm/scan_out[*]]
     # no hold check on a path that carries no data
-    set_false_path -hold -from [get_clocks $target] -through [get_pins u_rlm/scan_out[*]] -to [get_clocks tck_scan]
+    set_false_path -hold -from [get_pins u_rlm/$target] -through [get_pins u_rlm/scan_out[*]]
 }
