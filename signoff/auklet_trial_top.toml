@@ -1,4 +1,4 @@
-include = ["signoff/auklet_trial_top.limits.toml", "signoff/trial_top_function.toml"]
+include = ["signoff/auklet_trial_top.limits.toml", "signoff/trial_top_function.toml", "signoff/trial_top_timing.toml"]
 design = "designs/auklet_trial_top.json"
 
 [vars]
@@ -9,18 +9,10 @@ synth = "build/trial_top/flow/synth/auklet_trial_top.v"
 def = "$layout/auklet_trial_top.def"
 gds = "$layout/auklet_trial_top.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/trial_top/func.sdc"]
+# The modes, their corners and the block's timing models by mode are in the
+# timing part.
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/trial_top/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/trial_top/capture.sdc"]
-
+# The memories inside the block
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
@@ -32,9 +24,3 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
-
-[[macro]]
-name = "auklet_rlm"
-lef = "views/auklet_rlm.lef"
-gds = "build/handoff/auklet_rlm.gds"
-lib = { slow = "views/auklet_rlm_func_ss.lib", typical = "views/auklet_rlm_func_tt.lib", fast = "views/auklet_rlm_func_ff.lib" }
