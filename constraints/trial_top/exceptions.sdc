@@ -53,7 +53,8 @@ if {$constraint_mode ne "func"} {
 # The chains shift on tck_scan alone. Where a tree of the block carries
 # another clock, scan_en is low and the scan pins carry no data, so the block
 # bounds them by a tck_scan period with the latency ignored. The models give
-# the pins plain arcs to that clock instead.
+# the pins plain arcs to that clock instead. A chain's last flop is named by
+# the block's clock pin of its tree, since the model launches scan_out there.
 foreach target $tree_clocks {
     if {$target eq "tck_scan"} {
         continue
