@@ -98,6 +98,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=tap +cases=first_window+sample_crossing+timing_zero+long_delay",
+      "+test=tap +cases=loop_tracking +seed=3",
+      "+test=east +cases=cell_offsets+full_scale",
+      "+test=east +cases=timing_zero +seed=2",
+      "+test=ring",
+      "+test=scan",
+      "+test=capture",
       "+test=workload"
     ]
   },
