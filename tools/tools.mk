@@ -66,3 +66,12 @@ SIM_SDF_APPLIED = grep -qE '^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found,
 # violations that the run's summary gives, which the report must hold.
 SIM_TIMING_REPORT = -tchk_report $(1)
 SIM_TIMING_COUNT = sed -n 's/^\[tchk\] timing checks .*: \([0-9][0-9]*\) violation(s) on [0-9][0-9]* instance(s)$$/\1/p'
+
+# synthesis of the trial top: its own RTL and the controller modules that the
+# neighbours reuse, with the block as a cell of its timing model, read last
+SYNTHESIZE_TRIAL_TOP = SYNTH_TOP=$(TRIAL_TOP) SYNTH_OUT=$(TRIAL_SYNTH_DIR) SYNTH_THREADS=$(TRIAL_THREADS) \
+	SYNTH_SDC=$(TRIAL_SDC_DIR)/func.sdc SYNTH_LIBS="$(TRIAL_LIBS) $(TRIAL_BLOCK_LIB)" SYNTH_FILES="$(TRIAL_RTL_FILES)" \
+	$(SYNTH_TOOL) tools/synth.tcl
+
+# layout of the trial top, at its own thread count
+LAYOUT_TRIAL_TOP = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(TRIAL_THREADS)
