@@ -237,9 +237,7 @@ module auklet_trial_top_tb;
     int dsp_low = 0;
     int dsp_high = 0;
     int smp_low = 0;
-    int smp_high = 0;
     int ring_low = 0;
-    int ring_high = 0;
     bit dsp_reset_acted = 1'b0;
     bit smp_reset_acted = 1'b0;
     bit ring_reset_acted = 1'b0;
@@ -257,12 +255,12 @@ module auklet_trial_top_tb;
     end
 
     // From the sixth edge after the pin falls to the third after it rises the domain is surely in reset.
+    // At a falling edge the outputs are the ones that the next rising edge transfers, so they are judged
+    // by that edge.
     function automatic bit dsp_in_reset();
-        return dsp_low >= RESET_SETTLE || (rst_dsp_n === 1'b1 && dsp_high < RELEASE_EDGE);
-    endfunction
-
-    function automatic bit smp_in_reset();
-        return smp_low >= RESET_SETTLE || (rst_smp_n === 1'b1 && smp_high < RELEASE_EDGE);
+        if (rst_dsp_n !== 1'b1)
+            return dsp_low + 1 >= RESET_SETTLE;
+        return dsp_high + 1 < RELEASE_EDGE;
     endfunction
 
     // A pin that rises in the same picosecond as its clock would leave the first edge out of reset in doubt,
@@ -316,8 +314,11 @@ module auklet_trial_top_tb;
             fail($sformatf("ring output changed to %b/%h while its clock is low, test_mode %b", ring_out_valid,
                            ring_out_data, test_mode));
 
+    // scan_out may also follow test_mode at once, as the block's own gates do
+    real mode_change_ns = -1.0;
+
     always @(scan_out)
-        if (tck_rise_ns > 0.0 && tck_scan !== 1'b1)
+        if (tck_rise_ns > 0.0 && tck_scan !== 1'b1 && $realtime != mode_change_ns)
             fail($sformatf("scan_out changed to %h while tck_scan is low", scan_out));
 
     // ------------------------------------------------------------------
@@ -506,13 +507,10 @@ module auklet_trial_top_tb;
         opened = 2'b00;
         if (rst_smp_n !== 1'b1) begin
             smp_low = smp_low + 1;
-            smp_high = 0;
             count_next[0] = 0;
             count_next[1] = 0;
-        end else begin
+        end else
             smp_low = 0;
-            smp_high = smp_high + 1;
-        end
         if (smp_low >= RESET_SETTLE)
             smp_reset_acted = 1'b1;
         smp_func_edges = smp_func_edges + 1;
@@ -638,14 +636,12 @@ module auklet_trial_top_tb;
         if (rst_ring_n !== 1'b1) begin
             ring_live = 0;
             ring_low = ring_low + 1;
-            ring_high = 0;
             if (ring_low == 1)
                 for (int address = 0; address < 256; address++)
                     mirror[address] = reg_reset(address[7:0]);
         end else begin
             ring_live = ring_live + 1;
             ring_low = 0;
-            ring_high = ring_high + 1;
         end
         if (ring_low >= RESET_SETTLE)
             ring_reset_acted = 1'b1;
@@ -802,9 +798,14 @@ module auklet_trial_top_tb;
             #(0.01);
     endtask
 
+    task automatic drive_test_mode(bit value);
+        mode_change_ns = $realtime;
+        test_mode = value;
+    endtask
+
     task automatic set_test_mode(bit value);
         wait_clocks_low();
-        test_mode = value;
+        drive_test_mode(value);
     endtask
 
     task automatic tck_start();
@@ -1319,7 +1320,7 @@ module auklet_trial_top_tb;
         pulse_watch = 1'b1;
         front_beat = 1'b0;
         wait_clocks_low();
-        test_mode = 1'b1;
+        drive_test_mode(1'b1);
         ready_for_capture(ready);
         fe_valid = beat;
         fe_stream = 3'd0;
@@ -1342,7 +1343,7 @@ module auklet_trial_top_tb;
     task automatic leave_capture();
         tck_stop();
         wait_clocks_low();
-        test_mode = 1'b0;
+        drive_test_mode(1'b0);
         tap_alternate = 1'b0;
         fe_valid = 1'b0;
         fe_stream = 3'd0;
