@@ -1,0 +1,108 @@
+# Trial top: the block as a hardened macro among its neighbours' registers,
+# from RTL to a routed, filled layout and a GDS merged with the block's
+
+TRIAL_TOP := auklet_trial_top
+TRIAL_BUILD := build/trial_top/flow
+TRIAL_THREADS := 4
+TRIAL_SDC_DIR := constraints/trial_top
+TRIAL_MODES := func shift capture
+
+# The top's RTL and the block's clocking modules that the neighbours reuse.
+# The block itself is not synthesized: its timing model stands for it.
+TRIAL_RTL_FILES := rtl/sync_bit.v rtl/reset_sync.v rtl/clock_gate.v rtl/clock_mux.v rtl/clock_controller.v \
+	$(sort $(wildcard rtl/trial_top/*.v))
+TRIAL_SDC := $(foreach mode,$(TRIAL_MODES),$(TRIAL_SDC_DIR)/$(mode).sdc)
+
+# block views
+TRIAL_BLOCK_LEF := views/auklet_rlm.lef
+TRIAL_BLOCK_LIB := views/auklet_rlm_func_ss.lib
+TRIAL_BLOCK_LIBS := $(foreach mode,$(TRIAL_MODES),$(foreach corner,ss ff,views/auklet_rlm_$(mode)_$(corner).lib))
+TRIAL_BLOCK_GDS := $(HANDOFF_DIR)/auklet_rlm.gds
+
+# the kit's slow and fast libraries, unpacked into the top's build
+TRIAL_LIB_DIR := $(TRIAL_BUILD)/lib
+TRIAL_LIBS := $(patsubst %.gz,%,$(addprefix $(TRIAL_LIB_DIR)/,$(notdir $(LIB_SOURCES))))
+TRIAL_FAST_LIBS := $(patsubst %.gz,%,$(addprefix $(TRIAL_LIB_DIR)/,$(notdir $(FAST_LIB_SOURCES))))
+
+$(TRIAL_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(TRIAL_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+TRIAL_SYNTH_DIR := $(TRIAL_BUILD)/synth
+TRIAL_STAGES := floorplan place cts route finish
+
+.PHONY: trial-synth trial-floorplan trial-place trial-cts trial-route trial-finish trial-gds trial-picture
+
+trial-synth: $(TRIAL_SYNTH_DIR)/$(TRIAL_TOP).v
+$(foreach stage,$(TRIAL_STAGES),$(eval trial-$(stage): $(TRIAL_BUILD)/$(stage)/$(TRIAL_TOP).odb))
+trial-gds: $(TRIAL_BUILD)/finish/$(TRIAL_TOP).gds
+trial-picture: doc/$(TRIAL_TOP).png
+
+# Each stage is redone when the content of its inputs changes, as the
+# block's are, with the top's thread count in the sums.
+define trial_sum_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(TRIAL_THREADS) $(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(TRIAL_BUILD)/synth.inputs: $(TRIAL_RTL_FILES) $(TRIAL_SDC_DIR)/func.sdc tools/synth.tcl tools/tools.mk $(TRIAL_LIBS) \
+		$(TRIAL_BLOCK_LIB) FORCE
+	$(call trial_sum_inputs,$(TRIAL_TOP) $(TRIAL_RTL_FILES))
+
+$(TRIAL_SYNTH_DIR)/$(TRIAL_TOP).v: $(TRIAL_BUILD)/synth.inputs
+	rm -rf $(TRIAL_SYNTH_DIR) && mkdir -p $(TRIAL_SYNTH_DIR)
+	$(SYNTHESIZE_TRIAL_TOP) > $(TRIAL_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(TRIAL_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(TRIAL_SYNTH_DIR)/synth.log
+
+# layout stages
+# A stage runs in functional mode first, then repairs and reports capture
+# and shift on its database, each in a session of its own.
+TRIAL_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(TRIAL_LIB_DIR) SDC_DIR=$(TRIAL_SDC_DIR) BLOCK_VIEWS=views TOP=$(TRIAL_TOP)
+TRIAL_FLOW_COMMON := flow/trial_top/setup.tcl flow/trial_top/settings.tcl flow/trial_top/backend.tcl flow/trial_top/modes.tcl \
+	$(TRIAL_SDC_DIR)/clocks.sdc $(TRIAL_SDC_DIR)/ports.sdc $(TRIAL_SDC_DIR)/exceptions.sdc $(TRIAL_SDC) \
+	$(TRIAL_LIBS) $(TRIAL_FAST_LIBS) $(TRIAL_BLOCK_LEF) $(TRIAL_BLOCK_LIBS)
+
+# $(call trial_stage,stage,script,database in,modes): the stage's script in
+# functional mode, then the other modes on its database, by default capture
+# and shift
+define trial_stage
+	rm -rf $(TRIAL_BUILD)/$(1) && mkdir -p $(TRIAL_BUILD)/$(1)
+	$(TRIAL_LAYOUT_ENV) MODE=func $(3) OUT=$(TRIAL_BUILD)/$(1) \
+		$(LAYOUT_TRIAL_TOP) $(2) > $(TRIAL_BUILD)/$(1)/$(1).log 2>&1 \
+		|| { tail -20 $(TRIAL_BUILD)/$(1)/$(1).log; exit 1; }
+	for mode in $(if $(4),$(4),capture shift); do \
+		$(TRIAL_LAYOUT_ENV) MODE=$$mode STAGE=$(1) LAYOUT_DB=$(TRIAL_BUILD)/$(1)/$(TRIAL_TOP).odb OUT=$(TRIAL_BUILD)/$(1) \
+			$(LAYOUT_TRIAL_TOP) flow/trial_top/modes.tcl > $(TRIAL_BUILD)/$(1)/$(1)_$$mode.log 2>&1 \
+			|| { tail -20 $(TRIAL_BUILD)/$(1)/$(1)_$$mode.log; exit 1; }; \
+	done
+endef
+
+# floorplan, pins, fences and power grid
+$(TRIAL_BUILD)/floorplan.inputs: $(TRIAL_SYNTH_DIR)/$(TRIAL_TOP).v $(TRIAL_FLOW_COMMON) flow/trial_top/floorplan.tcl \
+		flow/trial_top/pdn.tcl FORCE
+	$(call trial_sum_inputs)
+
+$(TRIAL_BUILD)/floorplan/$(TRIAL_TOP).odb: $(TRIAL_BUILD)/floorplan.inputs
+	$(call trial_stage,floorplan,flow/trial_top/floorplan.tcl,NETLIST=$(TRIAL_SYNTH_DIR)/$(TRIAL_TOP).v)
+
+# placement
+$(TRIAL_BUILD)/place.inputs: $(TRIAL_BUILD)/floorplan/$(TRIAL_TOP).odb $(TRIAL_FLOW_COMMON) flow/trial_top/place.tcl FORCE
+	$(call trial_sum_inputs)
+
+$(TRIAL_BUILD)/place/$(TRIAL_TOP).odb: $(TRIAL_BUILD)/place.inputs
+	$(call trial_stage,place,flow/trial_top/place.tcl,LAYOUT_DB=$(TRIAL_BUILD)/floorplan/$(TRIAL_TOP).odb)
+	cat $(TRIAL_BUILD)/place/timing_place_*.rpt
+
+# clock trees, balance to the block by mode, and repair
+$(TRIAL_BUILD)/cts.inputs: $(TRIAL_BUILD)/place/$(TRIAL_TOP).odb $(TRIAL_FLOW_COMMON) flow/trial_top/cts.tcl FORCE
+	$(call trial_sum_inputs)
+
+$(TRIAL_BUILD)/cts/$(TRIAL_TOP).odb: $(TRIAL_BUILD)/cts.inputs
+	$(call trial_stage,cts,flow/trial_top/cts.tcl,LAYOUT_DB=$(TRIAL_BUILD)/place/$(TRIAL_TOP).odb,shift capture func)
+	cat $(TRIAL_BUILD)/cts/balance_*.rpt $(TRIAL_BUILD)/cts/timing_cts_*.rpt
