@@ -105,6 +105,7 @@
       "+test=ring",
       "+test=scan",
       "+test=capture",
+      "+test=port_rules",
       "+test=workload"
     ]
   },

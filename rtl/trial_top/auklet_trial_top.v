@@ -119,6 +119,7 @@ module auklet_trial_top (
 
     scan_pipeline u_scan (
         .tck_scan     (tck_scan),
+        .test_mode    (test_mode),
         .pin_scan_in  (scan_in),
         .pin_scan_out (scan_out),
         .scan_in      (chain_in),

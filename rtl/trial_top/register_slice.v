@@ -1,6 +1,7 @@
 // Full-rate valid/ready register slice with two entries. The ready toward the
-// sender is the spare entry's empty flag, a register, so no combinational path
-// passes through the slice in either direction.
+// sender is the spare entry's empty flag, a register, held low by the reset
+// register, so no combinational path passes through the slice in either
+// direction and nothing is taken while the slice is in reset.
 module register_slice #(
     parameter WIDTH = 64
 ) (
@@ -19,7 +20,7 @@ module register_slice #(
     reg             spare_valid;
     reg [WIDTH-1:0] spare_data;
 
-    wire take      = in_valid && !spare_valid;
+    wire take      = in_valid && in_ready;
     wire main_free = !main_valid || out_ready;
 
     always @(posedge clk) begin
@@ -45,7 +46,7 @@ module register_slice #(
         end
     end
 
-    assign in_ready  = !spare_valid;
+    assign in_ready  = rst_n && !spare_valid;
     assign out_valid = main_valid;
     assign out_data  = main_data;
 
