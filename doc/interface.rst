@@ -175,9 +175,12 @@ Groups are served in the order in which their window-full messages reach clk_dsp
 first when both arrive in one cycle). Missed reports of one group keep their occasion order, but
 their order against the other group's reports is free. A stall that outlasts about 255
 boundaries of one group, or a ``REF_HI`` write while cells are enabled, can lose missed
-reports. While ``rpt_ready`` is low the datapath stops after its current
-antenna, the group's buffers stay in use, and later occasions of that group are missed
-and reported as such once reports flow again. A report already on offer stays on offer
+reports. While ``rpt_ready`` is low, reports collect in the report queue.
+A cell is started only while the queue has a free entry for every cell in flight, so once
+the queue is full the datapath stops after its current antenna, the group's buffers stay
+in use, and later occasions of that group are missed and reported as such once reports
+flow again. Up to four reports can therefore come out after ``rpt_ready`` falls, more at
+a top with register slices in front of the port. A report already on offer stays on offer
 through any reset but ``rst_dsp_n``.
 
 Link state
