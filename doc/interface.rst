@@ -179,8 +179,8 @@ reports. While ``rpt_ready`` is low, reports collect in the report queue.
 A cell is started only while the queue has a free entry for every cell in flight, so once
 the queue is full the datapath stops after its current antenna, the group's buffers stay
 in use, and later occasions of that group are missed and reported as such once reports
-flow again. Up to four reports can therefore come out after ``rpt_ready`` falls, more at
-a top with register slices in front of the port. A report already on offer stays on offer
+flow again. Up to four reports can therefore still be made after ``rpt_ready`` falls, and
+they wait in the queue. A report already on offer stays on offer
 through any reset but ``rst_dsp_n``.
 
 Link state
