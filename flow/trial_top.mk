@@ -68,16 +68,16 @@ TRIAL_FLOW_COMMON := flow/trial_top/setup.tcl flow/trial_top/settings.tcl flow/t
 	$(TRIAL_SDC_DIR)/clocks.sdc $(TRIAL_SDC_DIR)/ports.sdc $(TRIAL_SDC_DIR)/exceptions.sdc $(TRIAL_SDC) \
 	$(TRIAL_LIBS) $(TRIAL_FAST_LIBS) $(TRIAL_BLOCK_LEF) $(TRIAL_BLOCK_LIBS)
 
-# $(call trial_stage,stage,script,database in,modes): the stage's script in
-# functional mode, then the other modes on its database, by default capture
-# and shift
+# $(call trial_stage,stage,script,database in,modes,mode step): the stage's
+# script in functional mode, then the other modes on its database, by
+# default capture and shift, each with the stage's step of modes.tcl
 define trial_stage
 	rm -rf $(TRIAL_BUILD)/$(1) && mkdir -p $(TRIAL_BUILD)/$(1)
 	$(TRIAL_LAYOUT_ENV) MODE=func $(3) OUT=$(TRIAL_BUILD)/$(1) \
 		$(LAYOUT_TRIAL_TOP) $(2) > $(TRIAL_BUILD)/$(1)/$(1).log 2>&1 \
 		|| { tail -20 $(TRIAL_BUILD)/$(1)/$(1).log; exit 1; }
 	for mode in $(if $(4),$(4),capture shift); do \
-		$(TRIAL_LAYOUT_ENV) MODE=$$mode STAGE=$(1) LAYOUT_DB=$(TRIAL_BUILD)/$(1)/$(TRIAL_TOP).odb OUT=$(TRIAL_BUILD)/$(1) \
+		$(TRIAL_LAYOUT_ENV) MODE=$$mode STAGE=$(if $(5),$(5),$(1)) LAYOUT_DB=$(TRIAL_BUILD)/$(1)/$(TRIAL_TOP).odb OUT=$(TRIAL_BUILD)/$(1) \
 			$(LAYOUT_TRIAL_TOP) flow/trial_top/modes.tcl > $(TRIAL_BUILD)/$(1)/$(1)_$$mode.log 2>&1 \
 			|| { tail -20 $(TRIAL_BUILD)/$(1)/$(1)_$$mode.log; exit 1; }; \
 	done
@@ -106,3 +106,58 @@ $(TRIAL_BUILD)/cts.inputs: $(TRIAL_BUILD)/place/$(TRIAL_TOP).odb $(TRIAL_FLOW_CO
 $(TRIAL_BUILD)/cts/$(TRIAL_TOP).odb: $(TRIAL_BUILD)/cts.inputs
 	$(call trial_stage,cts,flow/trial_top/cts.tcl,LAYOUT_DB=$(TRIAL_BUILD)/place/$(TRIAL_TOP).odb,shift capture func)
 	cat $(TRIAL_BUILD)/cts/balance_*.rpt $(TRIAL_BUILD)/cts/timing_cts_*.rpt
+
+# global routing and repair in every mode, then detailed routing and the
+# extracted timing of every mode
+$(TRIAL_BUILD)/route.inputs: $(TRIAL_BUILD)/cts/$(TRIAL_TOP).odb $(TRIAL_FLOW_COMMON) flow/trial_top/route_global.tcl \
+		flow/trial_top/route_detail.tcl FORCE
+	$(call trial_sum_inputs)
+
+$(TRIAL_BUILD)/route/$(TRIAL_TOP).odb: $(TRIAL_BUILD)/route.inputs
+	$(call trial_stage,route,flow/trial_top/route_global.tcl,LAYOUT_DB=$(TRIAL_BUILD)/cts/$(TRIAL_TOP).odb,capture shift,global_route)
+	cp $(TRIAL_BUILD)/route/$(TRIAL_TOP).odb $(TRIAL_BUILD)/route/$(TRIAL_TOP)_global_route.odb
+	$(TRIAL_LAYOUT_ENV) MODE=func LAYOUT_DB=$(TRIAL_BUILD)/route/$(TRIAL_TOP)_global_route.odb OUT=$(TRIAL_BUILD)/route \
+		$(LAYOUT_TRIAL_TOP) flow/trial_top/route_detail.tcl > $(TRIAL_BUILD)/route/route_detail.log 2>&1 \
+		|| { tail -20 $(TRIAL_BUILD)/route/route_detail.log; exit 1; }
+	for mode in capture shift; do \
+		$(TRIAL_LAYOUT_ENV) MODE=$$mode STAGE=route LAYOUT_DB=$(TRIAL_BUILD)/route/$(TRIAL_TOP).odb OUT=$(TRIAL_BUILD)/route \
+			$(LAYOUT_TRIAL_TOP) flow/trial_top/modes.tcl > $(TRIAL_BUILD)/route/route_$$mode.log 2>&1 \
+			|| { tail -20 $(TRIAL_BUILD)/route/route_$$mode.log; exit 1; }; \
+	done
+	grep -h "router violations" $(TRIAL_BUILD)/route/route_detail.log
+	cat $(TRIAL_BUILD)/route/timing_route_*.rpt
+
+# fill, final checks, the views for sign-off and the timing of every mode
+$(TRIAL_BUILD)/finish.inputs: $(TRIAL_BUILD)/route/$(TRIAL_TOP).odb $(TRIAL_FLOW_COMMON) flow/trial_top/finish.tcl FORCE
+	$(call trial_sum_inputs)
+
+$(TRIAL_BUILD)/finish/$(TRIAL_TOP).odb: $(TRIAL_BUILD)/finish.inputs
+	$(call trial_stage,finish,flow/trial_top/finish.tcl,LAYOUT_DB=$(TRIAL_BUILD)/route/$(TRIAL_TOP).odb)
+	cat $(TRIAL_BUILD)/finish/timing_finish_*.rpt
+
+# The GDS: the finished DEF with the kit's cells and the block's GDS. The
+# block's memories have no layout in the kit and stay empty cells inside it.
+TRIAL_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(TRIAL_BLOCK_LEF))
+TRIAL_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TRIAL_BUILD)/gds.inputs: $(TRIAL_BUILD)/finish/$(TRIAL_TOP).odb flow/trial_top/merge_gds.py $(TRIAL_GDS_LEFS) $(TRIAL_CELL_GDS) \
+		$(TRIAL_BLOCK_GDS) FORCE
+	$(call trial_sum_inputs)
+
+$(TRIAL_BUILD)/finish/$(TRIAL_TOP).gds: $(TRIAL_BUILD)/gds.inputs
+	rm -f $@
+	klayout -zz -r flow/trial_top/merge_gds.py -rd design=$(TRIAL_BUILD)/finish/$(TRIAL_TOP).def -rd top=$(TRIAL_TOP) \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TRIAL_GDS_LEFS)" -rd cells="$(TRIAL_CELL_GDS)" \
+		-rd block=$(TRIAL_BLOCK_GDS) -rd block_cell=auklet_rlm -rd empty='fake.*' -rd output=$@ \
+		> $(TRIAL_BUILD)/finish/gds.log 2>&1 || { tail -20 $(TRIAL_BUILD)/finish/gds.log; exit 1; }
+	tail -4 $(TRIAL_BUILD)/finish/gds.log
+
+# The layout picture beside the block's. The viewer leaves out cells under a
+# few pixels, so it is drawn finely and then reduced.
+doc/$(TRIAL_TOP).png: $(TRIAL_BUILD)/finish/$(TRIAL_TOP).odb flow/trial_top/picture.tcl
+	rm -f $(TRIAL_BUILD)/finish/full.png
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEF=$(TRIAL_BLOCK_LEF) DEF=$(TRIAL_BUILD)/finish/$(TRIAL_TOP).def \
+		IMAGE=$(TRIAL_BUILD)/finish/full.png openroad -exit -no_init -no_splash flow/trial_top/picture.tcl \
+		> $(TRIAL_BUILD)/finish/picture.log 2>&1 || { tail -20 $(TRIAL_BUILD)/finish/picture.log; exit 1; }
+	convert $(TRIAL_BUILD)/finish/full.png -resize 50% -colors 32 $@

@@ -125,7 +125,7 @@ detailed_placement
 
 # balance to the block, functional mode
 read_constraints_with_tree
-set balance [open $out/balance_func.rpt w]
+set balance [open $out/balance_tree.rpt w]
 foreach neighbour {front_end host ring} {
     puts $balance [balance $neighbour [balance_loads $neighbour]]
 }

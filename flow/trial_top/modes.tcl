@@ -56,22 +56,27 @@ switch $stage {
         repair_timing -setup -setup_margin $setup_margin
         repair_timing -hold -hold_margin $hold_margin
     }
-    route {
+    route - finish {
         read_spef $out/$top.spef
     }
     default {
         error "no stage $stage"
     }
 }
-if {$stage ne "route"} {
+if {$stage ni {route finish}} {
     global_connect
     detailed_placement
     check_placement -verbose
     check_fences
-    estimate_parasitics -placement
+    if {$stage eq "global_route"} {
+        global_route -congestion_report_file $out/congestion_${mode}_repaired.rpt
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
 }
 stage_report $out $stage $corners
-if {$stage ne "route"} {
+if {$stage ni {route finish}} {
     write_db $out/$top.odb
     write_def $out/$top.def
 }

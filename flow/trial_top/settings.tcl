@@ -85,6 +85,15 @@ set hold_margin 10
 # routing
 set layer_adjustment 0.25
 
+# Decap cells fill the empty rows before detailed routing, widest first, and
+# fillers the gaps between them.
+set decap_cells {}
+foreach size {10 6 4 2 1} {
+    foreach flavor {R L SL} {
+        lappend decap_cells DECAPx${size}_ASAP7_75t_$flavor
+    }
+}
+
 # finish
 set filler_cells {}
 foreach flavor {R L SL} {

@@ -1,0 +1,34 @@
+# Trial top global routing and repair on the global routes, in functional mode
+
+source flow/trial_top/setup.tcl
+source flow/trial_top/backend.tcl
+set out $::env(OUT)
+set top $::env(TOP)
+
+define_fast_scene
+read_constraints_with_tree
+set_wire_rc -clock -layer $clock_wire_layer
+
+# global route
+# Without -allow_congestion the router stops on overflow that it cannot
+# remove, so detailed routing starts only from a clean global route.
+set_global_routing_layer_adjustment * $layer_adjustment
+global_route -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_report $out global_route {ss ff}
+
+# repair on the global routes
+repair_design
+unset_dont_use $hold_cells
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+detailed_placement
+check_placement -verbose
+check_fences
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
+estimate_parasitics -global_routing
+stage_report $out global_route_repaired {ss ff}
+write_db $out/$top.odb
+write_def $out/$top.def
