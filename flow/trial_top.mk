@@ -161,3 +161,27 @@ doc/$(TRIAL_TOP).png: $(TRIAL_BUILD)/finish/$(TRIAL_TOP).odb flow/trial_top/pict
 		IMAGE=$(TRIAL_BUILD)/finish/full.png openroad -exit -no_init -no_splash flow/trial_top/picture.tcl \
 		> $(TRIAL_BUILD)/finish/picture.log 2>&1 || { tail -20 $(TRIAL_BUILD)/finish/picture.log; exit 1; }
 	convert $(TRIAL_BUILD)/finish/full.png -resize 50% -colors 32 $@
+
+# Bump feed and the top's IR run. The pitch is derived in the generated
+# sources' header and measured by the run; the block's power is that of its
+# recorded sign-off run.
+TRIAL_BUMP_PITCH := 72
+TRIAL_BLOCK_MW := $(shell awk -F, '$$1 == "auklet_rlm" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
+TRIAL_IR_DIR := $(TRIAL_BUILD)/ir
+
+.PHONY: trial-power
+trial-power: $(TRIAL_IR_DIR)/ir.rpt
+
+signoff/trial_top_power.toml $(TRIAL_IR_DIR)/VDD.vsrc $(TRIAL_IR_DIR)/VSS.vsrc &: $(TRIAL_BUILD)/finish/$(TRIAL_TOP).odb \
+		scripts/trial_top_bumps.py $(TRIAL_BLOCK_LEF) runs/signoff.csv
+	@test -n "$(TRIAL_BLOCK_MW)" || { echo "FAIL no power_mw of auklet_rlm in runs/signoff.csv"; exit 1; }
+	@mkdir -p $(TRIAL_IR_DIR)
+	python3 scripts/trial_top_bumps.py $(TRIAL_BUILD)/finish/$(TRIAL_TOP).def --block-lef $(TRIAL_BLOCK_LEF) \
+		--pitch $(TRIAL_BUMP_PITCH) --block-mw $(TRIAL_BLOCK_MW) --toml signoff/trial_top_power.toml \
+		--vsrc "$(TRIAL_IR_DIR)/{net}.vsrc"
+
+$(TRIAL_IR_DIR)/ir.rpt: $(TRIAL_IR_DIR)/VDD.vsrc $(TRIAL_IR_DIR)/VSS.vsrc flow/trial_top/ir.tcl $(TRIAL_FLOW_COMMON)
+	$(TRIAL_LAYOUT_ENV) MODE=func LAYOUT_DB=$(TRIAL_BUILD)/finish/$(TRIAL_TOP).odb SPEF=$(TRIAL_BUILD)/finish/$(TRIAL_TOP).spef \
+		BLOCK_MW=$(TRIAL_BLOCK_MW) VSRC="$(TRIAL_IR_DIR)/{net}.vsrc" OUT=$(TRIAL_IR_DIR) \
+		$(LAYOUT_TRIAL_TOP) flow/trial_top/ir.tcl > $(TRIAL_IR_DIR)/ir.log 2>&1 || { tail -20 $(TRIAL_IR_DIR)/ir.log; exit 1; }
+	cat $@

@@ -37,8 +37,10 @@ if {$empty > 0.01} {
 }
 
 # final checks
+# The top has no supply terminal of its own; its bumps are sign-off's
+# sources, so the grid is checked for connection alone.
 foreach net {VDD VSS} {
-    check_power_grid -net $net
+    check_power_grid -net $net -dont_require_terminals
 }
 set antenna_violations [check_antennas -report_file $out/antenna.rpt]
 if {$antenna_violations > 0} {

@@ -262,8 +262,10 @@ fence scan u_scan.* [expr {$south_middle - $scan_fence_width / 2}] $core_bottom 
 
 source flow/trial_top/pdn.tcl
 
+# The top has no supply terminal of its own; its bumps are sign-off's
+# sources, so the grid is checked for connection alone.
 foreach net {VDD VSS} {
-    check_power_grid -net $net -floorplanning
+    check_power_grid -net $net -floorplanning -dont_require_terminals
 }
 
 write_db $out/$::env(TOP).odb

@@ -27,7 +27,9 @@ set first_pin [expr {($rlm_origin_x + [tcl::mathfunc::min {*}$pin_centres]) / do
 set m9_pitch [dict get $m9_strap pitch]
 dict set m9_strap offset [expr {fmod($first_pin - $core_left, $m9_pitch)}]
 
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# The top has no supply pins: it is fed from bumps on its M9 straps, which
+# sign-off takes as its power sources.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 foreach layer {M5 M6 M7 M8 M9} {
