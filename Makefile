@@ -145,6 +145,11 @@ include flow/handoff.mk
 # releases 1.0, 1.1 and 1.2 rebuilt from their commits
 include flow/release.mk
 
+# the trial top, which reads the block from its views, and the flat timing
+# of both levels
+include flow/trial_top.mk
+include flow/flat_timing.mk
+
 # the README's picture, of the finished layout
 doc/$(TOP).png: $(RELEASED_DIR)/$(TOP).odb flow/picture.tcl
 	rm -f $(RELEASED_DIR)/full.png
