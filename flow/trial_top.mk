@@ -114,15 +114,15 @@ $(TRIAL_BUILD)/route.inputs: $(TRIAL_BUILD)/cts/$(TRIAL_TOP).odb $(TRIAL_FLOW_CO
 	$(call trial_sum_inputs)
 
 $(TRIAL_BUILD)/route/$(TRIAL_TOP).odb: $(TRIAL_BUILD)/route.inputs
-	$(call trial_stage,route,flow/trial_top/route_global.tcl,LAYOUT_DB=$(TRIAL_BUILD)/cts/$(TRIAL_TOP).odb,capture shift,global_route)
+	$(call trial_stage,route,flow/trial_top/route_global.tcl,LAYOUT_DB=$(TRIAL_BUILD)/cts/$(TRIAL_TOP).odb,shift capture,global_route)
 	cp $(TRIAL_BUILD)/route/$(TRIAL_TOP).odb $(TRIAL_BUILD)/route/$(TRIAL_TOP)_global_route.odb
 	$(TRIAL_LAYOUT_ENV) MODE=func LAYOUT_DB=$(TRIAL_BUILD)/route/$(TRIAL_TOP)_global_route.odb OUT=$(TRIAL_BUILD)/route \
 		$(LAYOUT_TRIAL_TOP) flow/trial_top/route_detail.tcl > $(TRIAL_BUILD)/route/route_detail.log 2>&1 \
 		|| { tail -20 $(TRIAL_BUILD)/route/route_detail.log; exit 1; }
 	for mode in capture shift; do \
 		$(TRIAL_LAYOUT_ENV) MODE=$$mode STAGE=route LAYOUT_DB=$(TRIAL_BUILD)/route/$(TRIAL_TOP).odb OUT=$(TRIAL_BUILD)/route \
-			$(LAYOUT_TRIAL_TOP) flow/trial_top/modes.tcl > $(TRIAL_BUILD)/route/route_$$mode.log 2>&1 \
-			|| { tail -20 $(TRIAL_BUILD)/route/route_$$mode.log; exit 1; }; \
+			$(LAYOUT_TRIAL_TOP) flow/trial_top/modes.tcl > $(TRIAL_BUILD)/route/route_detail_$$mode.log 2>&1 \
+			|| { tail -20 $(TRIAL_BUILD)/route/route_detail_$$mode.log; exit 1; }; \
 	done
 	grep -h "router violations" $(TRIAL_BUILD)/route/route_detail.log
 	cat $(TRIAL_BUILD)/route/timing_route_*.rpt
@@ -184,4 +184,24 @@ $(TRIAL_IR_DIR)/ir.rpt: $(TRIAL_IR_DIR)/VDD.vsrc $(TRIAL_IR_DIR)/VSS.vsrc flow/t
 	$(TRIAL_LAYOUT_ENV) MODE=func LAYOUT_DB=$(TRIAL_BUILD)/finish/$(TRIAL_TOP).odb SPEF=$(TRIAL_BUILD)/finish/$(TRIAL_TOP).spef \
 		BLOCK_MW=$(TRIAL_BLOCK_MW) VSRC="$(TRIAL_IR_DIR)/{net}.vsrc" OUT=$(TRIAL_IR_DIR) \
 		$(LAYOUT_TRIAL_TOP) flow/trial_top/ir.tcl > $(TRIAL_IR_DIR)/ir.log 2>&1 || { tail -20 $(TRIAL_IR_DIR)/ir.log; exit 1; }
+	cat $@
+
+# Clock balance of the finished layout by mode and corner: each neighbour's
+# register arrivals against the block's mean arrival, in ps from the top's
+# clock pins with the late derate
+TRIAL_CLOCK_DIR := $(TRIAL_BUILD)/clocks
+
+.PHONY: trial-clocks
+trial-clocks: $(TRIAL_CLOCK_DIR)/clock_balance.rpt
+
+$(TRIAL_CLOCK_DIR)/clock_balance.rpt: $(TRIAL_BUILD)/finish/$(TRIAL_TOP).odb flow/trial_top/clock_report.tcl $(TRIAL_FLOW_COMMON)
+	@mkdir -p $(@D)
+	@for mode in $(TRIAL_MODES); do for corner in ss ff; do \
+		$(TRIAL_LAYOUT_ENV) MODE=$$mode CORNER=$$corner LAYOUT_DB=$(TRIAL_BUILD)/finish/$(TRIAL_TOP).odb \
+			SPEF=$(TRIAL_BUILD)/finish/$(TRIAL_TOP).spef OUT=$(@D) \
+			$(LAYOUT_TRIAL_TOP) flow/trial_top/clock_report.tcl > $(@D)/clocks_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(@D)/clocks_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	{ printf '%-8s %-3s %-10s %-9s %5s %8s %8s %8s %8s %8s %8s %7s\n' mode corner neighbour "block pin" regs min mean max skew \
+		"pin" "block" "offset"; cat $(foreach mode,$(TRIAL_MODES),$(foreach corner,ss ff,$(@D)/clocks_$(mode)_$(corner).rpt)); } > $@
 	cat $@

@@ -115,6 +115,44 @@ proc mean_arrival {pins} {
     expr {$total / [llength $pins]}
 }
 
+# Parasitics for the balance: from placement at the tree, from the global
+# routes after them.
+set balance_estimate -placement
+
+# The same on the global routes, where the trees come out faster than the
+# placement estimate had them (by up to 70 ps on the tck_scan trunks): cells
+# are added as above while the mean is early, and the neighbour's own delay
+# cells of the mode are taken out, one at a time, while it is late.
+proc rebalance {neighbour loads} {
+    set pins [neighbour_clock_pins $neighbour]
+    estimate_parasitics {*}$::balance_estimate
+    set target [block_mean_arrival $neighbour ss]
+    set start [mean_arrival $pins]
+    set removed 0
+    set mean $start
+    while {$mean - $target > $::balance_step / 2} {
+        set cells {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match balance_${neighbour}_${::mode}* [$inst getName]]} {
+                lappend cells [$inst getName]
+            }
+        }
+        if {![llength $cells]} {
+            break
+        }
+        remove_buffers [lindex [lsort $cells] end]
+        incr removed
+        estimate_parasitics {*}$::balance_estimate
+        set mean [mean_arrival $pins]
+    }
+    if {$removed} {
+        puts [format "balance %-9s %-7s target %6.1f ps, mean %6.1f ps before, %6.1f ps after %d cells taken out" \
+            $neighbour $::mode $target $start $mean $removed]
+        return [list $neighbour $::mode $target $start $mean -$removed]
+    }
+    balance $neighbour $loads
+}
+
 # place of a pin, given by name, in um
 proc pin_location {name} {
     set block [ord::get_db_block]
@@ -133,7 +171,7 @@ proc balance {neighbour loads} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set pins [neighbour_clock_pins $neighbour]
-    estimate_parasitics -placement
+    estimate_parasitics {*}$::balance_estimate
     set target [block_mean_arrival $neighbour ss]
     set mean [mean_arrival $pins]
     set start $mean
@@ -150,7 +188,7 @@ proc balance {neighbour loads} {
             -location [list $x $y] -buffer_name $name -net_name $name]
         set loads [list [get_full_name $buffer]/A]
         incr added
-        estimate_parasitics -placement
+        estimate_parasitics {*}$::balance_estimate
         set previous $mean
         set mean [mean_arrival $pins]
         set step [expr {$mean - $previous}]

@@ -52,6 +52,19 @@ switch $stage {
         set_global_routing_layer_adjustment * $layer_adjustment
         global_route -congestion_report_file $out/congestion_$mode.rpt
         estimate_parasitics -global_routing
+        # The shift mode's branches are balanced again on the global routes.
+        set balance_estimate -global_routing
+        set balance [open $out/balance_$mode.rpt w]
+        foreach neighbour {front_end host ring scan} {
+            if {$mode ne "shift" && $neighbour eq "scan"} {
+                continue
+            }
+            unset_dont_use $balance_cell
+            puts $balance [expr {$mode eq "shift" ? [rebalance $neighbour [balance_loads $neighbour]] : [balance $neighbour {}]}]
+            set_dont_use $balance_cell
+        }
+        close $balance
+        estimate_parasitics -global_routing
         unset_dont_use $hold_cells
         repair_timing -setup -setup_margin $setup_margin
         repair_timing -hold -hold_margin $hold_margin

@@ -17,6 +17,16 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 stage_report $out global_route {ss ff}
 
+# balance to the block again, on the global routes
+set balance_estimate -global_routing
+unset_dont_use $balance_cell
+set balance [open $out/balance_func.rpt w]
+foreach neighbour {front_end host ring} {
+    puts $balance [rebalance $neighbour [balance_loads $neighbour]]
+}
+close $balance
+set_dont_use $balance_cell
+
 # repair on the global routes
 repair_design
 unset_dont_use $hold_cells

@@ -25,9 +25,13 @@ if {$mode ni $modes} {
     error "no mode $mode"
 }
 
-# slow corner: the kit's cells, then the block's model
-set libraries [lsort [glob $lib_dir/asap7sc7p5t_*_SS_*.lib]]
-lappend libraries $views/${block_master}_${mode}_ss.lib
+# The flow's sessions time the slow corner first and add the fast one; a
+# report may take the fast corner alone.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+
+# the kit's cells, then the block's model
+set libraries [lsort [glob $lib_dir/asap7sc7p5t_*_[string toupper $corner]_*.lib]]
+lappend libraries $views/${block_master}_${mode}_$corner.lib
 foreach library $libraries {
     read_liberty $library
 }
@@ -47,7 +51,7 @@ puts -nonewline $messages
 if {[string match *WARNING* $messages]} {
     error "$sdc_dir/$mode.sdc names objects that are not in the design"
 }
-define_scene ${mode}_ss -mode $mode -liberty $libraries
+define_scene ${mode}_$corner -mode $mode -liberty $libraries
 set_mode $mode
 
 # The mode must stay fully constrained: no unclocked register, port without
