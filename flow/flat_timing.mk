@@ -32,7 +32,7 @@ define flat_session
 	MODE=$(1) CORNER=$(2) VIEW=$(3) CORNER_LIBS="$(call flat_corner_libs,$(2))" MEMORY_LIBS="$(MACRO_LIBS)" \
 		BLOCK_LIB=$(4) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_top_spef,$(1),$(2)) \
 		FLAT_SPEF=$(call flat_joined_spef,$(1),$(2)) BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) \
-		BLOCK_SPEF=$(call flat_block_spef,$(2)) TOP_SDC_ROOT=$(6) OUT=$(5) \
+		BLOCK_SPEF=$(call flat_block_spef,$(2)) REFERENCES=$(dir $(5))$(1)_$(2)_model.tsv TOP_SDC_ROOT=$(6) OUT=$(5) \
 		$(LAYOUT) scripts/flat_timing.tcl > $(5:.tsv=.log) 2>&1 || { tail -20 $(5:.tsv=.log); exit 1; }
 endef
 
@@ -47,7 +47,7 @@ $(FLAT_DIR)/spef/$(1)_$(2).spef: $(filter-out none,$(call flat_top_spef,$(1),$(2
 $(FLAT_TABLES)/$(1)_$(2)_$(3).tsv: private THREADS := 4
 $(FLAT_TABLES)/$(1)_$(2)_$(3).tsv: $(FLAT_TOP_NETLIST) $(filter-out none,$(call flat_top_spef,$(1),$(2))) \
 		$(if $(filter flat,$(3)),$(FLAT_BLOCK_NETLIST) $(call flat_block_spef,$(2)) \
-		$(filter-out none,$(call flat_joined_spef,$(1),$(2))),$(call flat_model,$(1),$(2))) \
+		$(filter-out none,$(call flat_joined_spef,$(1),$(2))) $(FLAT_TABLES)/$(1)_$(2)_model.tsv,$(call flat_model,$(1),$(2))) \
 		$(wildcard constraints/trial_top/*.sdc constraints/*.sdc) $(call flat_corner_libs,$(2)) scripts/flat_timing.tcl
 	$$(call flat_session,$(1),$(2),$(3),$(call flat_model,$(1),$(2)),$$@,.)
 endef
@@ -81,8 +81,8 @@ check-flat-timing-faults: $(FLAT_TABLES)/func_SS_flat.tsv $(FLAT_TABLES)/func_SS
 		> $(FLAT_FAULTS)/no_reset/constraints/trial_top/exceptions.sdc
 	{ echo "the block's reset bounds left out of the top's constraints"; \
 		echo "expect: func SS: rst_"; } > $(FLAT_FAULTS)/no_reset/fault.txt
-	$(call flat_session,func,SS,flat,-,$(FLAT_FAULTS)/no_reset/func_SS_flat.tsv,$(FLAT_FAULTS)/no_reset)
 	$(call flat_session,func,SS,model,$(call flat_model,func,SS),$(FLAT_FAULTS)/no_reset/func_SS_model.tsv,$(FLAT_FAULTS)/no_reset)
+	$(call flat_session,func,SS,flat,-,$(FLAT_FAULTS)/no_reset/func_SS_flat.tsv,$(FLAT_FAULTS)/no_reset)
 	python3 scripts/flat_timing.py --tables $(FLAT_TABLES) --modes func --corners SS > $(FLAT_FAULTS)/clean.txt || true
 	@misses=0; for fault in faster_arc no_reset; do \
 		python3 scripts/flat_timing.py --tables $(FLAT_FAULTS)/$$fault --modes func --corners SS \

@@ -54,6 +54,7 @@ class Session:
         self.worst = {}
         self.violations = {}
         self.parasitics = {}
+        self.references = {}
         self.sinks = []
         self.header = None
         for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -63,6 +64,8 @@ class Session:
                 self.header = tuple(fields[1:4])
             elif kind == "parasitics":
                 self.parasitics[fields[1]] = fields[2]
+            elif kind == "reference" and len(fields) == 3:
+                self.references[fields[1]] = fields[2]
             elif kind == "worst":
                 self.worst[fields[1]] = (slack(fields[2]), fields[3:])
             elif kind == "violations":

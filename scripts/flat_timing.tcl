@@ -46,9 +46,56 @@ set ::clock_tree_built 1
 
 # The top's constraints, as sign-off reads them. TOP_SDC_ROOT may name a copy
 # of the project that holds other ones.
+# The top's port budgets count from the register nearest the mean clock
+# arrival. Flat, the block's registers would count in that mean, where
+# sign-off sees a macro, so the model view writes the reference register of
+# each clock into its table, and the flat view takes them from it
+# (REFERENCES) in place of the helper's choice.
+proc take_references {table} {
+    set chosen {}
+    set file [open $table]
+    while {[gets $file line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "reference"} {
+            dict set chosen [lindex $fields 1] [lindex $fields 2]
+        }
+    }
+    close $file
+    return $chosen
+}
+
+set references {}
+proc at_reference {clock} {
+    if {$::view eq "model"} {
+        set words [helper_at_mean_arrival $clock]
+        set at [lsearch -exact $words -reference_pin]
+        if {$at >= 0} {
+            dict set ::references $clock [get_full_name [lindex $words $at+1]]
+        }
+        return $words
+    }
+    if {![dict exists $::references $clock]} {
+        return [list -clock $clock]
+    }
+    list -clock $clock -reference_pin [get_pins [dict get $::references $clock]]
+}
+
+if {$view eq "flat"} {
+    set references [take_references $::env(REFERENCES)]
+}
+rename ::source ::source_file
+proc ::source {args} {
+    uplevel 1 [list ::source_file {*}$args]
+    if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+        rename ::at_mean_arrival ::helper_at_mean_arrival
+        interp alias {} ::at_mean_arrival {} ::at_reference
+    }
+}
 cd $::env(TOP_SDC_ROOT)
 read_sdc constraints/trial_top/$mode.sdc
 cd $root
+rename ::source {}
+rename ::source_file ::source
 
 # The block's own constraints under u_rlm
 # The block's mode file is read with u_rlm as the current instance, so its
@@ -186,6 +233,11 @@ proc row {args} {
 row session $mode $corner $view
 foreach {level spef} $annotated {
     row parasitics $level $spef
+}
+if {$view eq "model"} {
+    dict for {clock pin} $references {
+        row reference $clock $pin
+    }
 }
 
 # Worst slack of each check. Pulse widths are not judged here.
