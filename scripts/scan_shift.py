@@ -148,13 +148,16 @@ def trace(netlist, chain):
             raise ChainError(f"chain {chain}: {flop} has no QN connection")
 
 
-def latency(netlist, flops):
+def latency(netlist, flops, stages=0):
     # A bit is driven three quarters into a tck_scan cycle, each flop takes it
     # at the next edge of its own kind, and scan_out is read a quarter into a
-    # cycle. Falling-edge flops (SDFL) can take two stages in one cycle.
+    # cycle. Falling-edge flops (SDFL) can take two stages in one cycle. A
+    # top's stages take the rising edge.
+    offsets = [0.0] * stages
+    offsets += [0.0 if netlist.masters[flop].startswith("SDFH") else 0.5 for flop in flops]
+    offsets += [0.0] * stages
     time = 0.75
-    for flop in flops:
-        offset = 0.0 if netlist.masters[flop].startswith("SDFH") else 0.5
+    for offset in offsets:
         time = math.floor(time - offset) + 1 + offset
     return math.floor(time - 0.25) + 1
 
@@ -191,6 +194,10 @@ def main():
     parser.add_argument("--bench", default="tb/scan_shift_tb.sv")
     parser.add_argument("--log", required=True, help="simulation log to write")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
+    parser.add_argument("--within", help="netlist of a top that holds the block; the shift runs through the top's ports")
+    parser.add_argument("--instance", default="u_rlm", help="the block's instance in the top")
+    parser.add_argument("--stages", type=int, default=0,
+                        help="registers on tck_scan that the top adds to every chain, each way")
     args = parser.parse_args()
 
     command = os.environ.get("SCAN_SIM", "")
@@ -205,6 +212,10 @@ def main():
     try:
         netlist = Netlist(args.netlist, args.top)
         report, orders = read_report(args.chains) if args.chains else (None, {})
+        if args.within:
+            with open(args.within) as handle:
+                if not re.search(r"^\s*%s\s+%s\s*\(" % (re.escape(args.top), re.escape(args.instance)), handle.read(), re.M):
+                    raise ChainError(f"{args.within} has no instance {args.instance} of {args.top}")
     except (OSError, ChainError) as error:
         print(f"scan shift FAIL: {error}")
         return 1
@@ -225,7 +236,9 @@ def main():
             position = next(index for index, (traced, listed) in enumerate(zip(flops, orders[chain])) if traced != listed)
             problems.append(f"chain {chain} has {flops[position]} at position {position}, "
                             f"the stitch report {orders[chain][position]}")
-        plusargs += [f"+latency{chain}={latency(netlist, flops)}", f"+invert{chain}={(len(flops) + inversions) % 2}"]
+        # The top's stages keep the polarity, as its RTL does.
+        plusargs += [f"+latency{chain}={latency(netlist, flops, args.stages)}",
+                     f"+invert{chain}={(len(flops) + inversions) % 2}"]
     if report is not None and set(report) != set(range(CHAINS)):
         problems.append(f"the stitch report lists chains {sorted(report)}")
     if sum(lengths.values()) != scan_flops and len(lengths) == CHAINS:
@@ -241,16 +254,18 @@ def main():
     include = os.path.splitext(args.log)[0] + "_include"
     os.makedirs(include, exist_ok=True)
     chained = sorted(name for name in netlist.masters if netlist.is_scan_flop(name) and name not in spares)
+    scope = f"dut.{args.instance}" if args.within else "dut"
     with open(os.path.join(include, "scan_enables.svh"), "w") as handle:
         handle.write(f"// SE pins of the chained flops of {args.netlist}, written by scripts/scan_shift.py\n")
         handle.write(f"localparam int ENABLE_PINS = {len(chained)};\n")
         handle.write("always @(posedge tck_scan) begin\n    enable_edges++;\n")
         for name in chained:
-            handle.write(f'    if (dut.\\{name} .SE !== 1\'b1) enable_miss("{name}");\n')
+            handle.write(f'    if ({scope}.\\{name} .SE !== 1\'b1) enable_miss("{name}");\n')
         handle.write("end\n")
 
     # shift
-    run = shlex.split(command) + [f"+incdir+{include}", args.netlist, args.bench] + plusargs
+    run = shlex.split(command) + [f"+incdir+{include}", args.netlist] + ([args.within] if args.within else [])
+    run += [args.bench] + plusargs
     try:
         with open(args.log, "w") as log:
             log.write(" ".join(run) + "\n")
@@ -265,6 +280,8 @@ def main():
     with open(args.log) as log:
         lines = [line.rstrip() for line in log if line.strip()]
     summary = f"{CHAINS} chains, {scan_flops} flops, {min(lengths.values())} to {max(lengths.values())} a chain"
+    if args.within:
+        summary += f", {2 * args.stages} stages more in {args.within}"
     if status != 0 or not lines or lines[-1] != "BENCH PASS":
         for line in lines:
             if (line.startswith("chain ") and not line.endswith(" 0 wrong")) or line.startswith(("SE of", "scan enables")):
