@@ -143,9 +143,14 @@ shift FF     scan       tck_scan  205.5-206.0  205.8   199.3       +6.5
 All figures are in ps. Arrivals count from the top's clock pins with the late derate. The block's clock pins
 see 24.2 to 42.4 ps at SS through their root buffers, so its latest sink comes at most
 342 ps after the top's pin (tck_scan in shift). Every neighbour is within 16 ps of the
-block's mean at SS and 13 ps at FF, and its own registers spread by at most 8 ps. The
-flat skew with the neighbours counted is for the flat timing across the hierarchy to
-measure.
+block's mean at SS and 13 ps at FF, and its own registers spread by at most 8 ps.
+
+The flat timing across the hierarchy (commit 58b1e37) on this layout reads the block's
+registers themselves. Its tree means lie within 2 ps of the targets that the models gave
+(func at SS: clk_dsp 264.7 against 264.5 ps, clk_smp 261.9 against 263.8, clk_ring 178.0
+against 177.0; shift at SS: 326.5, 308.4 and 282.3 against 326.6, 309.9 and 281.0), and
+each domain with its neighbour spreads by at most 38.1 ps (clk_dsp in capture at SS)
+against the specification's 80 ps.
 
 Timing by stage
 ---------------
