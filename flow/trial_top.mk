@@ -65,7 +65,7 @@ $(TRIAL_SYNTH_DIR)/$(TRIAL_TOP).v: $(TRIAL_BUILD)/synth.inputs
 # and shift on its database, each in a session of its own.
 TRIAL_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(TRIAL_LIB_DIR) SDC_DIR=$(TRIAL_SDC_DIR) BLOCK_VIEWS=views TOP=$(TRIAL_TOP)
 TRIAL_FLOW_COMMON := flow/trial_top/setup.tcl flow/trial_top/settings.tcl flow/trial_top/backend.tcl flow/trial_top/modes.tcl \
-	$(TRIAL_SDC_DIR)/clocks.sdc $(TRIAL_SDC_DIR)/ports.sdc $(TRIAL_SDC_DIR)/exceptions.sdc $(TRIAL_SDC) \
+	$(sort $(wildcard $(TRIAL_SDC_DIR)/*.sdc) $(TRIAL_SDC)) \
 	$(TRIAL_LIBS) $(TRIAL_FAST_LIBS) $(TRIAL_BLOCK_LEF) $(TRIAL_BLOCK_LIBS)
 
 # $(call trial_stage,stage,script,database in,modes,mode step): the stage's
