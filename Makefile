@@ -149,6 +149,7 @@ include flow/release.mk
 # of both levels
 include flow/trial_top.mk
 include flow/flat_timing.mk
+include flow/trial_checks.mk
 
 # the README's picture, of the finished layout
 doc/$(TOP).png: $(RELEASED_DIR)/$(TOP).odb flow/picture.tcl
@@ -353,18 +354,22 @@ TEST_STEPS := model-test unit-tests check-count-hold check-memory-gates clock-co
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
-# the hand-off views and the frozen check's start (release 3.0 rebuilt), the
-# whole sign-off run on the finished layout, then the project's own checks
+# The block's sign-off with its hand-off views and the frozen check's start
+# (release 3.0 rebuilt), then the trial top's, which reads the block's views
+# and its run (the check levels), then the project's own checks at both
+# levels, flat timing across them among these.
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
 SIGNOFF_OWN_CHECKS := check-block-unchanged check-floorplan check-count-hold check-memory-gates check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
 	check-memory-gates-final check-views check-west-pins power-split
+TRIAL_OWN_CHECKS := check-trial-scan check-trial-xstate check-trial-faults check-flat-timing check-flat-timing-faults
 
 signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) \
-		$(RELEASE_DIR_3.0)/def.pass
+		$(RELEASE_DIR_3.0)/def.pass $(TRIAL_SYNTH_DIR)/$(TRIAL_TOP).v $(TRIAL_BUILD)/finish/$(TRIAL_TOP).gds
 	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
+	signoff run signoff/$(TRIAL_TOP).toml --out build/signoff/$(TRIAL_TOP) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) $(TRIAL_OWN_CHECKS) || status=1; \
 	exit $$status
 
 # The workload power of the last whole run by part: the memories' typical

@@ -1,4 +1,5 @@
-include = ["signoff/auklet_trial_top.limits.toml", "signoff/trial_top_function.toml", "signoff/trial_top_timing.toml"]
+include = ["signoff/auklet_trial_top.limits.toml", "signoff/trial_top_function.toml", "signoff/trial_top_timing.toml",
+    "signoff/trial_top_power.toml"]
 design = "designs/auklet_trial_top.json"
 
 [vars]
