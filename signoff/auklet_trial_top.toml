@@ -1,6 +1,11 @@
 include = ["signoff/auklet_trial_top.limits.toml", "signoff/trial_top_function.toml", "signoff/trial_top_timing.toml",
-    "signoff/trial_top_power.toml"]
+    "signoff/trial_top_power.toml", "signoff/trial_top_crossings.toml"]
 design = "designs/auklet_trial_top.json"
+
+# Planned size of the top's own logic: the neighbours' 349 registers, their
+# clock controllers and the ring mux, at about three cells a register. The
+# block counts as one cell of its model.
+cells = 1000
 
 [vars]
 layout = "build/trial_top/flow/finish"
