@@ -22,15 +22,24 @@ HANDOFF_ENV = TOP=$(TOP) LAYOUT_DB=$(RELEASED_DIR)/$(TOP).odb SPEF=$(HANDOFF_DIR
 handoff: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS))
 
-# copies of the finished layout and parasitics
-# The kit has one set of extraction rules, so the one SPEF serves every corner.
+# copy of the finished layout
 $(HANDOFF_DIR)/$(TOP).gds: $(RELEASED_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).spef: $(RELEASED_DIR)/$(TOP).odb
-	@mkdir -p $(@D)
-	cp $(RELEASED_DIR)/$(TOP).spef $@
+# parasitics
+# The models and the delivered SPEF take the wires as the block's sign-off
+# extracts them, by OpenROAD from the finished DEF. The layout tool's own
+# extraction, which the flow times with, gives 9% more capacitance (71.7
+# against 65.6 pF on release 3.0's layout). Models written from it slowed the
+# long hold-buffered port paths, so that the trial top read hold at the ring
+# pins up to 13.2 ps better from them than flat. The kit has one set of
+# extraction rules, so the one SPEF serves every corner.
+$(HANDOFF_DIR)/$(TOP).spef: $(RELEASED_DIR)/$(TOP).odb flow/handoff/parasitics.tcl $(HANDOFF_SCRIPTS) $(GDS_LEFS)
+	@mkdir -p $(HANDOFF_WORK)
+	TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RELEASED_DIR)/$(TOP).def LEFS="$(GDS_LEFS)" LIBS="$(LIBS)" OUT=$@ \
+		openroad -exit -no_init -no_splash -threads $(THREADS) flow/handoff/parasitics.tcl \
+		> $(HANDOFF_WORK)/parasitics.log 2>&1 || { tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1; }
 
 # abstract and netlists
 $(HANDOFF_DIR)/$(TOP).lef: $(RELEASED_DIR)/$(TOP).odb flow/handoff/abstract.tcl $(HANDOFF_SCRIPTS)
