@@ -28,8 +28,9 @@ LEF abstract             ``auklet_rlm.lef``: outline, signal pins on M4 (west, e
                          top routes them as clocks.
 netlists                 ``auklet_rlm.v`` for timing, without fillers, taps and decaps, and
                          ``auklet_rlm_supply.v`` for LVS, with every cell and its VDD and VSS pins
-SPEF                     ``auklet_rlm.spef``. The kit has one set of extraction rules, so the one
-                         file serves every corner.
+SPEF                     ``auklet_rlm.spef``, extracted from the finished DEF as the block's
+                         sign-off extracts it. The kit has one set of extraction rules, so the
+                         one file serves every corner.
 SDC                      ``auklet_rlm_func.sdc``, ``_shift.sdc`` and ``_capture.sdc``, which read
                          with the netlist, Liberty and SPEF alone
 Liberty                  ``auklet_rlm_MODE_CORNER.lib``: func at SS, TT and FF, shift and capture at
@@ -46,22 +47,22 @@ clk_dsp tree. Shift needs a timer that passes the clock through such gates, as t
 layout tool (``tools/README.rst``) and the sign-off command do.
 
 Each timing model carries the block's clock insertion in its mode, which the top uses
-to balance the front end's clk_smp. The models of the release 3.0 layout, as ``make
-views`` wrote them from the layout of commit bbf0915 (the recorded run's), give these
-ranges, in ps from an ideal edge at the clock pin, without derate (``make check-views``
-prints them). The low end of each range is the clock controllers' own registers beside
+to balance the front end's clk_smp. The models of the release 3.0 layout (commit
+bbf0915, the recorded run's), as ``make views`` writes them from the sign-off's
+parasitics since release 3.1, give these ranges, in ps from an ideal edge at the clock
+pin, without derate (``make check-views`` prints them). The low end of each range is the clock controllers' own registers beside
 the pins, and the high end the latest register or memory of the tree.
 
 ========== ============== ============== ============== ==============
 model      clk_dsp        clk_smp        clk_ring       tck_scan
 ========== ============== ============== ============== ==============
-func SS    12.6 to 233.1  14.3 to 217.4  132.6 to 146.9 22.4 to 24.5
-func TT    10.1 to 177.3  11.6 to 167.0  101.6 to 114.6 17.8 to 19.5
-func FF    8.9 to 148.0   10.4 to 139.2  84.7 to 96.6   15.5 to 17.1
-shift SS   12.6 to 13.6   14.3 to 15.3   --             22.4 to 284.4
-shift FF   8.9 to 9.7     10.4 to 11.0   --             15.5 to 177.5
-capture SS 12.6 to 273.0  14.3 to 256.6  --             22.4 to 229.6
-capture FF 8.9 to 171.5   10.4 to 162.4  --             15.5 to 154.8
+func SS    12.6 to 233.0  14.2 to 215.9  133.4 to 147.8 22.5 to 24.8
+func TT    10.1 to 177.9  11.6 to 166.1  102.2 to 115.4 17.8 to 19.8
+func FF    8.9 to 149.2   10.3 to 138.7  85.3 to 97.3   15.6 to 17.4
+shift SS   12.6 to 13.6   14.2 to 15.2   --             22.5 to 284.4
+shift FF   8.9 to 9.6     10.3 to 11.0   --             15.6 to 178.8
+capture SS 12.6 to 272.7  14.2 to 255.0  --             22.5 to 231.1
+capture FF 8.9 to 172.6   10.3 to 161.8  --             15.6 to 156.2
 ========== ============== ============== ============== ==============
 
 In shift, tck_scan drives all three trees, and clk_dsp and clk_smp reach only their
@@ -73,6 +74,17 @@ own derate applies to them as to any cell. Exceptions with ``-through`` or ``-to
 left out of the models, which gives the reset and scan ports arcs that the block's
 constraints exclude. Views that rest on the SRAM macros' typical-only models are
 estimates, and the timing through the macros carries a 10% derate.
+
+Release 3.1 delivers new timing models and a new SPEF of the same layout. Up to release
+3.0 the hand-off copied the layout tool's own extraction, which gives the block 9% more
+capacitance than the sign-off's (71.7 against 65.6 pF). Models written from it slowed
+the block's long hold-buffered port paths, and the trial top read hold at ring_in_data,
+ring_in_valid, ring_out_valid and win_strobe[1] up to 13.2 ps better from them than in
+flat timing. The models are now written from the parasitics that sign-off extracts, and
+lie at most 3.2 ps above the flat hold slack at any pin in every mode and corner. A top
+that was timed with the release 3.0 models sees hold through the block's pins up to
+13.1 ps tighter and setup up to 25.9 ps looser (ring pins at SS), and insertion within
+1.6 ps of the old ranges.
 
 Speed grade. Release 2.0 is a drop-in for release 1.2 at the top. The top keeps the
 abstract (byte for byte release 1.1's, and release 1.2's in another order), the pin
