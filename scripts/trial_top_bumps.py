@@ -3,10 +3,11 @@
 
 Each bump is a square pad over the M9 straps. A pad of one net covers two
 adjacent straps of that net, so the pads of each net stand in columns 21.6 um
-apart, over every pair of straps, and in rows PITCH apart; the other net's
-rows sit half a pitch between them. Over the block the straps are the
-block's own M9 pins. Every strap that a pad covers is fed at points under
-the pad.
+apart, over every pair of straps, and in rows PITCH apart. Over the block the
+straps are the block's own M9 pins. Sign-off's drop analysis draws each of
+the block's pins' current at the pin's middle, so one row of each net stands
+beside that middle, the VDD row just south of it and the VSS row just north,
+1 um apart. Every strap that a pad covers is fed at points under the pad.
 """
 
 import argparse
@@ -78,13 +79,14 @@ def main():
     origin = [int(placed.group(1)) / units, int(placed.group(2)) / units]
     wires = straps(arguments.def_path)
     pins = block_pins(arguments.block_lef, origin)
-    # The VDD rows stand half a pitch either side of the block's middle and
-    # the VSS rows on it, so each pin's two ends see the same length.
+    # One row of each net beside the middle of the block's pins, where the
+    # drop analysis draws the block's current: VDD's pads end 1 um south of
+    # it and VSS's 1 um north.
     middle = (min(y1 for _, y1, _, _ in pins["VDD"]) + max(y2 for _, _, y2, _ in pins["VDD"])) / 2
-    anchor = middle - arguments.pitch / 2
+    beside = {"VDD": middle - arguments.pad / 2 - 1, "VSS": middle + arguments.pad / 2 + 1}
 
     sources = {}
-    for index, net in enumerate(("VDD", "VSS")):
+    for net in ("VDD", "VSS"):
         shapes = wires.get(net, []) + pins[net]
         if not wires.get(net):
             sys.exit(f"no {STRAP_LAYER} straps of {net} in {arguments.def_path}")
@@ -93,7 +95,7 @@ def main():
         pad_columns = [(columns[i] + columns[i + 1]) / 2 for i in range(0, len(columns) - 1, 2)]
         if len(columns) % 2:
             pad_columns.append(columns[-1])
-        first = anchor + index * arguments.pitch / 2
+        first = beside[net]
         while first - arguments.pitch >= 0:
             first -= arguments.pitch
         rows = []
@@ -128,6 +130,9 @@ def main():
     allowed = arguments.limit_pct / 100 * arguments.volts
     fed = arguments.pad * 0.75 if arguments.points > 1 else 0.0
     span = (8 * allowed / (per_um * ohm_per_um)) ** 0.5
+    # drawn at the pin's middle: the nearest point under the row beside it
+    nearest = 1 + arguments.pad / 2 - (arguments.pad / 2 * 0.75 if arguments.points > 1 else 0.0)
+    lumped = strap_current * ohm_per_um * nearest
     end = (2 * allowed / (per_um * ohm_per_um)) ** 0.5
     bound = span + fed
     header = (
@@ -135,14 +140,17 @@ def main():
         f"# from the finished DEF: sign-off's power sources on the top's M9 straps, over the\n"
         f"# block on its own M9 pins. Pads of {arguments.pad:g} um each cover two straps of one net, so\n"
         f"# each net's pads stand in columns 21.6 um apart and rows {arguments.pitch:g} um apart, the\n"
-        f"# other net's rows half a row between; {arguments.points} points on each strap under a pad.\n"
+        f"# rows of both nets beside the middle of the block's pins, VDD's 1 um south of it and\n"
+        f"# VSS's 1 um north; {arguments.points} points on each strap under a pad.\n"
         f"# Pitch: the block draws {arguments.block_mw:g} mW, {1000 * strap_current:.2f} mA on each of its\n"
         f"# {pin_count} straps of a net, {1000 * per_um:.4f} mA/um over {pin_length:.1f} um; a {pin_width:g} um\n"
         f"# strap at {arguments.sheet:g} ohm/sq has {ohm_per_um:.3f} ohm/um. Fed at both ends of a span L,\n"
         f"# it drops j r L^2 / 8, so {arguments.limit_pct:g}% of {arguments.volts:g} V ({1000 * allowed:.2f} mV) allows\n"
         f"# L = {span:.1f} um between pads, and with about {fed:.0f} um fed under each pad a row\n"
         f"# pitch of at most {bound:.1f} um. A strap's end beyond the last pad is fed from one\n"
-        f"# side and drops j r L^2 / 2, so it may reach {end:.1f} um past the pad's points. The\n"
+        f"# side and drops j r L^2 / 2, so it may reach {end:.1f} um past the pad's points.\n"
+        f"# Sign-off's analysis draws each pin's current at its middle instead, which the row\n"
+        f"# beside it feeds from {nearest:.0f} um away: {1000 * strap_current:.2f} mA over {nearest:.0f} um drops {1000 * lumped:.2f} mV. The\n"
         f"# IR run of the finished layout measures the pitch taken (record Trial top layout,\n"
         f"# section Power grid).\n"
     )

@@ -50,9 +50,9 @@ pdngen
 
 # landing on the block's pins
 # The grid builder stops the top's M9 straps 2 um short of each end of the
-# block's pins. Each gap is closed by an M9 piece in line with the strap,
-# so the straps and the pins form one net. Over the block the top draws
-# nothing else.
+# block's pins. Each strap is carried on over the whole pin, in the pin's
+# own shape, so the straps and the pins form one net and the bumps over the
+# block stand on wires of the top. Over the block the top draws nothing else.
 set landings 0
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -90,10 +90,9 @@ foreach net_name {VDD VSS} {
             if {$below eq "" || $above eq ""} {
                 error "$net_name pin of the block at x [expr {$x1 / double($dbu)}] um has no strap of the top at both ends"
             }
-            odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M9] $x1 [expr {$below - 100}] $x2 [expr {$y1 + 100}] STRIPE
-            odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M9] $x1 [expr {$y2 - 100}] $x2 [expr {$above + 100}] STRIPE
-            incr landings 2
+            odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M9] $x1 [expr {$below - 100}] $x2 [expr {$above + 100}] STRIPE
+            incr landings
         }
     }
 }
-puts "M9 landings on the block's pins: $landings"
+puts "M9 straps carried over the block's pins: $landings"
