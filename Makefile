@@ -347,9 +347,18 @@ doc/west_pins.rst: $(PLACE_DIR)/$(TOP).odb scripts/pin_order.py
 bench-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# the trial top's bench, coverage and mutants, and its placed layout's
+# constraints and taps
+.PHONY: trial-bench-signoff trial-early
+trial-bench-signoff:
+	signoff run signoff/$(TRIAL_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/trial_bench
+
+trial-early: $(TRIAL_BUILD)/place/$(TRIAL_TOP).odb
+	signoff run signoff/$(TRIAL_TOP).toml --early $(TRIAL_BUILD)/place/$(TRIAL_TOP).def
+
 # continuous integration
 TEST_STEPS := model-test unit-tests check-count-hold check-memory-gates clock-controller clock-controller-gates check-xstate bench-signoff check-floorplan eqcheck early \
-	check-xstate-gates check-scan check-slvt check-west-pins
+	check-xstate-gates check-scan check-slvt check-west-pins trial-bench-signoff trial-early
 
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
