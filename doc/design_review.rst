@@ -7,8 +7,9 @@ revised one, R21 to R27 in the plan of the link state of release 1.1, R28 in the
 change of release 1.2, S1 to S5 in the plan of the 1.25 GHz speed grade of release
 2.0, the A rows in the plan of release 2.1, which places release 2.0's netlist in an
 outline sized at 53%, the P rows in the plan of release 2.2, which gates the memory
-clocks and restitches the scan chains in release 2.1's outline, and the G rows in the
-plan of release 3.0, the 1.4 GHz speed grade in an outline sized again at 53%. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
+clocks and restitches the scan chains in release 2.1's outline, the G rows in the
+plan of release 3.0, the 1.4 GHz speed grade in an outline sized again at 53%, and the T
+rows in the plan of release 3.1, which reads release 3.0's block into a trial top. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
 interface*. Testbench runs are named by their ``+test=NAME`` selection. Every entry in
 the last column names a run or check that exists and passes, unless the entry says
 otherwise.
@@ -448,3 +449,77 @@ otherwise.
        beside it: 53.00%, and 53.2% with the spares. Specification, section Core size.
      - ``make check-floorplan`` (sizing check, no listed miss); the floorplan's
        ``sizing.rpt``
+   * - T1
+     - The first draft ran the neighbour registers on the free-running clocks in every mode.
+       In shift the block times fe\_, win\_, eph\_ and rpt\_ on tck_scan, and ring\_ in
+       shift and capture. rpt_valid leaves the block about 439 ps after tck_scan at SS in
+       the shift model, and a host register on clk_dsp sees a 0.2 ps window
+       (14 x 714.3 = 10,000.2 ps), about -280 ps. Clock groups instead fail the
+       constrained check, and the block's case analysis stops clk_ring in the test
+       modes, which leaves a ring neighbour unclocked.
+     - high
+     - Each neighbour is clocked as the block's port registers are, in every mode: the
+       front end and the host through their own instances of the block's clock controller
+       design, the ring through a test_mode multiplexer to tck_scan, the scan pipeline on
+       tck_scan. Every path between a neighbour and the block is a path of one clock.
+       Integration notes, section At a top.
+     - sign-off of the trial top (``slack``, ``constrained``, ``crossings``);
+       ``make check-flat-timing``; the top's bench, ``+test=capture`` and ``+test=scan``
+   * - T2
+     - The draft fed the block's M9 straps (20 a net, 1.6 um, the full 140 um height, M1 to
+       M8 obstructed) only from the top's M8 beyond the block's edges. 173 mA a rail at SS
+       over 20 straps of about 1.8 ohm end to end drops about 39 mV (6.2%) fed from both
+       ends. The top's 1.5% was also an unlocked share on top of the block's locked 3%.
+     - high
+     - The top is fed from bumps, as sign-off's power sources on M9 over the block as well
+       as beside it, at a pitch sized by an IR run of the top, and the 3% is split and both
+       halves locked: 1.5% in the block (1.25% measured), 1.5% in the top's grid. Fed only
+       beside the block the trial's IR run read 7.56%. The rows stand 72 um apart, with one
+       row of each net beside the middle of the block's pins, where sign-off's analysis
+       draws the block's current.
+     - sign-off ``ir`` of the trial top and of the block; ``make trial-power``; record
+       *Release 3.1*, section Power grid
+   * - T3
+     - Sign-off gives a macro one Liberty a corner, so every mode of the top would be timed
+       with one model. The capture model's hold arcs are 25 to 42 ps larger than func's
+       (eph_valid 148.8 against 106.9 ps at SS), and the shift model relates the tap and
+       east arcs to tck_scan where func uses the fast clocks.
+     - medium
+     - Each mode has corners of its own whose names select the block's model of that mode
+       (func SS, FF and TT, shift_SS and shift_FF, capture_SS and capture_FF). Sign-off's
+       timing sessions read that mode's model. Its crossing check still reads the block's
+       pins by the functional model in shift, so the shift paths at the block's ports are
+       listed as crossings of scheme other with that reason, and the flat timing times
+       them as tck_scan paths.
+     - sign-off ``slack``, ``corners`` and ``crossings`` of the trial top; ``make
+       check-flat-timing``
+   * - T4
+     - The models leave out the block's ``-to`` and ``-through`` exceptions, so the reset
+       and test ports carry plain arcs with the tree's insertion credited (rst_dsp_n: setup
+       -127.4 ps, hold 186.1 ps at func SS). A flat run with the block's own bounds, which
+       ignore latency, comes out more than 127 ps below the model on every reset path, so a
+       5 ps optimism bar fails with nothing wrong; the models' setup arcs there are
+       optimistic and their hold arcs fail at a top that does not state the exceptions
+       again. Plain OpenSTA also leaves the fast trees unclocked in shift.
+     - medium
+     - The 5 ps bar applies to the clocked port groups, the exception-bounded ports are held
+       to the block's bounds with latency ignored on both sides, and a port path that the
+       model times and the flat run does not fails. Shift is timed flat in the layout tool,
+       which passes the held gates. The integration notes list the exceptions that a top
+       must state again. The flat timing also found the models' hold up to 13.2 ps above
+       flat at the ring pins, because the hand-off copied the layout tool's heavier
+       extraction; the models are now written from sign-off's parasitics.
+     - ``make check-flat-timing``; ``make check-flat-timing-faults`` (a model arc 10 ps
+       faster, the reset bounds dropped); ``make check-views``
+   * - T5
+     - With no register of its own on tck_scan, the top's 25% budgets on scan_in count from
+       the bare pin with a minimum of 0, while the models' scan_in hold arcs are 91 to
+       156 ps at SS (insertion inside the block): scan_in misses hold by about 170 ps at SS
+       and 130 ps at FF.
+     - medium
+     - scan_in and scan_out pass one register on tck_scan at the top each way, a scan
+       pipeline, so the budgets count from the top's own registers. The chains are one bit
+       longer each way at the top, and the output register is gated by test_mode.
+     - ``make check-trial-scan`` (each chain its block length plus two);
+       ``make check-trial-xstate``; the top's bench, ``+test=scan`` and
+       ``+test=port_rules``; sign-off ``slack`` of the trial top

@@ -252,12 +252,14 @@ no obstruction over the block, so the top's straps can land on the pins, and the
 keep its own signals off M9 there.
 
 The block's static IR drop, counted from ideal supplies at its M9 pins, is 1.25% (7.9 mV)
-on VDD and 0.89% (5.6 mV) on VSS at SS (0.63 V, 100 C), against the specification's 3%
-per rail. It rests on 109.2 mW of the workload run at SS with clk_dsp at 1.4 GHz, with the
+on VDD and 0.89% (5.6 mV) on VSS at SS (0.63 V, 100 C). The specification's 3% per rail is
+shared between the levels, because their drops add: at most 1.5% in the block from its M9
+pins, and at most 1.5% in the top's grid up to them. It rests on 109.2 mW of the workload run at SS with clk_dsp at 1.4 GHz, with the
 memories at what their typical Liberty views and the specification's 3 mW per capture
 macro and 5 mW per single-port macro give, so it is an estimate. These figures come from
 the recorded sign-off run of release 3.0 on commit bbf0915. The drop in the top's grid up to the M9 pins adds to the
-block's, and must come out of the top's own share of the chip's budget.
+block's and must stay within the top's 1.5%. Section At a top gives a bump feed that
+meets it.
 
 Test
 ----
@@ -340,6 +342,82 @@ and on the release 2.0 layout at 1.25 GHz none either: 4 violations at SS and 1 
 on synchronizer first stages.
 What remains are synchronizer first stages and the handshake data above (record *Clock
 controllers on the routed netlist*, section A tester's sequence).
+
+At a top
+--------
+
+Release 3.1 put the block, from these views alone, into a small trial top,
+``auklet_trial_top``, and signed that top off at its own level. The top holds the
+registers that the block's neighbours would have at its ports: the front end's last
+registers at the west edge, the modem bus's register slices at the east edge, one ring
+register each way at the north edge and a scan pipeline at the south edge. This section
+lists what the trial showed a top must do. The figures come from the trial's runs named
+in the run record *Release 3.1*.
+
+Every neighbour register at a port must be clocked as the block's port registers are,
+in every mode. The block times its west and east ports on tck_scan in shift and its ring
+ports on tck_scan in both test modes, so a neighbour on a free-running clock sees a
+crossing there. In the trial the front end and the host each take their clock through
+their own instance of the block's clock controller design (``clock_controller``, with the
+top's test_mode, scan_en and test_pulses), and the ring registers through a test_mode
+multiplexer to tck_scan, as the block's ring tree does. Every path between a neighbour
+and the block is then a path of one clock.
+
+============ ================== ================== ==================
+neighbour    func               shift              capture
+============ ================== ================== ==================
+front end    clk_smp            tck_scan           clk_smp pulses
+host         clk_dsp            tck_scan           clk_dsp pulses
+ring         clk_ring           tck_scan           tck_scan
+scan         tck_scan           tck_scan           tck_scan
+============ ================== ================== ==================
+
+The neighbours' trees must be balanced to the block's mean register arrival of the same
+mode, which the models' insertion gives. In the trial each top clock pin drives the
+block's clock pin through one BUFx12f, and every neighbour came within 16 ps of the
+block's mean at SS and 13 ps at FF. Flat, with the neighbours counted, each domain's
+registers spread by at most 38.1 ps in every mode, against the specification's 80 ps.
+
+The scan ports need a register of the top each way. From the bare pin, the top's own
+port budget on scan_in counts from 0 while the models' scan_in hold arcs are 91 to
+156 ps at SS, so scan_in misses hold by about 170 ps. With one register on tck_scan at
+the top between each pin and the block, each chain is one bit longer each way, and a
+test program must shift two more cycles (1,518 to 450 in the trial, from the block's
+1,516 to 448). The register out of the chain must be gated by test_mode, or scan_out
+keeps the last shifted bits in func once tck_scan stops.
+
+The models leave out the block's exceptions that end inside it, so the top must state
+them again through the block's pins, each with the block's bound and the latency
+ignored:
+
+====================================== ======================== ======================================
+from, through                          modes                    bound
+====================================== ======================== ======================================
+rst_*, through u_rlm/rst_*             every mode               set_max_delay of the faster period of
+                                                                clk_dsp and the tree's clock; no hold
+test_pulses, through u_rlm/test_pulses shift, capture           set_max_delay 10 ns to clk_dsp and
+                                                                clk_smp; no hold
+through u_rlm/scan_in[*]               where a tree carries a   set_max_delay 10 ns to that clock; no
+                                       fast clock               hold
+from u_rlm/CLOCK, through              where a tree carries a   set_max_delay 10 ns; no hold
+u_rlm/scan_out[*]                      fast clock
+====================================== ======================== ======================================
+
+Without them the reset pins carry plain arcs with the tree's insertion credited, and a
+top misses hold on them by about 200 ps at SS (the trial's flat timing with the reset
+bounds left out read rst_dsp_n at -206.6 ps by the model). The models' setup arcs there
+are 130 to 240 ps optimistic against the bounds. A reset synchronizer of the top on the
+host's clock gets the same bound.
+
+The top must be fed from bumps over the block as well as beside it. Over the block the
+top has only M9, so its straps there are the block's 20 VDD and 20 VSS pins, and fed only
+from the top's grid at the block's north and south edges they drop about 7.6% under the
+block's current. In the trial 16 um pads each cover two straps of one net, in columns
+21.6 um apart and rows 72 um apart for each net, with one row of each net beside the
+middle of the block's pins (VDD's pads end 1 um south of it and VSS's 1 um north), and
+the top's M9 straps run on over the whole length of each pin. Sign-off's drop analysis
+draws each pin's current at the pin's middle, which these rows feed from 3 um away. The
+top's drop was 0.75% on VDD and 0.84% on VSS, against the top's 1.5%.
 
 Spare cells
 -----------
