@@ -15,3 +15,16 @@ auklet_rlm,setup_slack_ns,0.034108
 auklet_rlm,synth_cells,56729
 auklet_rlm,timed_endpoints,66017
 auklet_rlm,wire_length_um,425061
+auklet_trial_top,cell_area_um2,230.466
+auklet_trial_top,core_area_um2,67930.2
+auklet_trial_top,die_area_um2,70331.1
+auklet_trial_top,excepted_endpoints,108
+auklet_trial_top,exceptions,26
+auklet_trial_top,hold_slack_ns,0.010089
+auklet_trial_top,max_delays_ns,10.7143
+auklet_trial_top,period_ns,0.7143
+auklet_trial_top,power_mw,109.934
+auklet_trial_top,setup_slack_ns,0.092856
+auklet_trial_top,synth_cells,1126
+auklet_trial_top,timed_endpoints,1643
+auklet_trial_top,wire_length_um,32252.2
