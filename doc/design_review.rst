@@ -478,7 +478,8 @@ otherwise.
        row of each net beside the middle of the block's pins, where sign-off's analysis
        draws the block's current.
      - sign-off ``ir`` of the trial top and of the block; ``make trial-power``; record
-       *Release 3.1*, section Power grid
+       *Release 3.1*, section Floorplan and
+       power grid
    * - T3
      - Sign-off gives a macro one Liberty a corner, so every mode of the top would be timed
        with one model. The capture model's hold arcs are 25 to 42 ps larger than func's

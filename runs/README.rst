@@ -88,6 +88,9 @@ core sized at 53%
 2.2's RTL at 714.3 ps    finish    +31.6            0        +15.7     0        0     16,349
 whole sign-off, bbf0915  sign-off  +34.1            0        +15.0     --       0     16,349
 release 3.0, 5116cd0     sign-off  +34.1            0        +15.0     --       0     16,349
+3.0 rebuilt (5116cd0)    finish    +34.1            0        +15.0     --       0     16,349
+whole sign-off, c6fea89  sign-off  +34.1            0        +15.0     --       0     16,349
+whole sign-off, f22fd2b  sign-off  +34.1            0        +15.0     --       0     16,349
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -204,3 +207,23 @@ sign-off at 714.3 ps, then release 2.2's RTL taken through the whole flow at 714
 core sized again at 53% from its netlist, stage by stage, and its recorded whole sign-off
 run and the release run from a clean checkout. The global route leaves 22 gcell edges over their adjusted capacity, all with free
 tracks, as release 2.2's left 21, so the overflow column reads 0.
+
+Release 3.1 (``release_3_1.rst``) ships release 3.0's layout: release 3.0 rebuilt from its
+commit gives the same DEF, and the block's sign-off ran twice with the renewed bench, the
+second time with the views written again from sign-off's parasitics. The trial top's runs
+are in a table of their own. Its slack is timed with the block's models, setup at SS
+over the modes and hold at FF, and area is its own cells' without the block.
+
+========================= ========= ========== ======== ========= ======== ===== ===========
+run                       stage     setup (ps) TNS (ps) hold (ps) overflow DRC   area (um2)
+========================= ========= ========== ======== ========= ======== ===== ===========
+top placed, ideal clocks  placement +191.1     0        --        --       --    --
+top clock tree            cts       +89.6      0        +10.3     --       --    --
+top global route          route     +41.1      0        +10.7     0        --    --
+top finished              finish    +64.1      0        +10.3     0        0     229.3
+top whole sign-off        sign-off  +92.9      0        +10.1     --       0     230.5
+(f22fd2b)
+========================= ========= ========== ======== ========= ======== ===== ===========
+
+The first four rows are from the layout record (commit a4870db, release 3.0's views); the
+sign-off row is the recorded run of the final layout, with the rebuilt views.

@@ -228,3 +228,12 @@ Open
 The offsets are all early by 5 to 16 ps, because the routed trees are faster again than
 the global routes had them. The flat skew across both levels, the DRC and LVS of the
 merged GDS and the sign-off IR drop with the bump sources were not run here.
+
+Later changes
+-------------
+
+After this record the hand-off's timing models were written again from sign-off's
+parasitics, and the bump rows were moved so that a row of each net stands beside the
+middle of the block's pins, where sign-off's drop analysis draws the block's current, with
+the top's M9 straps carried over the whole of each pin. The final layout's clock balance,
+drop and sign-off are in *Release 3.1*.

@@ -7,19 +7,27 @@ reports SINR and timing error, while a loop keeps the windows on the satellite's
 drifting delay, and decides from each group's reference cell whether the link is in sync.
 It is one flat block, `auklet_rlm`, in ASAP7 with its datapath clock clk_dsp at 1.4 GHz,
 with about 56,700 standard cells, six lag lanes, 567 spare cells and 20 SRAM macros.
-Release 3.0 is the 1.4 GHz speed grade of release 2.2: the same function, ports, pin
-edges and pin order, with the memory clock gates and the scan chains along the clock
-tree, in an outline sized again at the specification's 53% from its own netlist
-(210.4 x 140.4 um core), so the top takes a new abstract. Release 2.2 stays the drop-in
-for release 2.1's abstract, and release 2.0 for release 1.2's outline. Releases 2.0 to
-2.2 ran clk_dsp at 1.25 GHz and releases 1.0 to 1.2 at 1.125 GHz.
+Release 3.1 ships release 3.0's block unchanged, byte for byte its finished DEF, and
+proves the hand-off at a trial top, `auklet_trial_top`: the block read from its views
+alone among the registers of its neighbours, signed off at its own level, and timed flat
+across both levels. What the trial found wrong was fixed at its cause: the timing models
+and the SPEF are now written from the parasitics that sign-off extracts, and the
+integration notes say what a top must do. Release 3.0 is the 1.4 GHz speed grade of
+release 2.2: the same function, ports, pin edges and pin order, with the memory clock
+gates and the scan chains along the clock tree, in an outline sized again at the
+specification's 53% from its own netlist (210.4 x 140.4 um core). Release 2.2 stays the
+drop-in for release 2.1's abstract, and release 2.0 for release 1.2's outline. Releases
+2.0 to 2.2 ran clk_dsp at 1.25 GHz and releases 1.0 to 1.2 at 1.125 GHz.
 
 ![Routed auklet_rlm](doc/auklet_rlm.png)
+
+![The trial top, with the block at the east edge](doc/auklet_trial_top.png)
 
 The documents are in `doc/`: the specification with its floorplan and clocking
 (`plan.rst`), the ports, registers and arithmetic (`interface.rst`), the ports between
 units (`units.rst`), the design review, the integration notes and the generated west-edge
-pin order. Run records are in `runs/`; `runs/release_3_0.rst` is release 3.0's,
+pin order. Run records are in `runs/`; `runs/release_3_1.rst` is release 3.1's (with
+`runs/trial_top_layout.rst` for the top's layout), `runs/release_3_0.rst` release 3.0's,
 `runs/release_2_2.rst` release 2.2's (with
 `runs/scan_restitch.rst` for its chains), `runs/release_2_1.rst` release 2.1's and
 `runs/speed_grade.rst` release 2.0's.
@@ -35,55 +43,58 @@ pin order. Run records are in `runs/`; `runs/release_3_0.rst` is release 3.0's,
 | 2.1 | 1.25 GHz, core 209.628 x 140.400 um | d069c7b | `runs/release_2_1.rst` (release run from a clean checkout; recorded run of a6c9e11, same DEF) | SIGNOFF PASS, release mode |
 | 2.2 | 1.25 GHz, 2.1's core and pins | a852568 | `runs/release_2_2.rst` (release run from a clean checkout; recorded run of bfc2236, same DEF) | SIGNOFF PASS, release mode |
 | 3.0 | 1.4 GHz, core 210.438 x 140.400 um | 5116cd0 | `runs/release_3_0.rst` (release run from a clean checkout; recorded run of bbf0915, same DEF) | SIGNOFF PASS, release mode |
+| 3.1 | 1.4 GHz, release 3.0's layout, with a trial top | RELEASE_COMMIT | `runs/release_3_1.rst` (release run from a clean checkout; block runs of c6fea89 and f22fd2b, the top's recorded run of f22fd2b's layout) | RELEASE_VERDICT |
 
-Release 3.0 runs release 2.2's RTL (frozen at 4d21cc3) at 714.3 ps with 21.4 ps of setup
-uncertainty. Release 2.2's own layout timed at the new period missed by 38.3 ps on 367
-endpoints, each the logic of one pipeline stage sized for 800 ps, and the east inputs by
-up to 27.3 ps (review row G1). Synthesis, placement and repair at the new period closed
-every class with margin (placement +18.1 ps, sign-off +34.1 ps), so no pipeline stage was
-added and the function, latency and mutant draw stay release 2.2's. The core is sized
-from the netlist at 53.00% (review rows G2 and G3), die 31,079.8 um2 against the goal of
-30,850 to 32,400 um2. `make signoff SIGNOFF_FLAGS=--record` on commit bbf0915 gave
-**SIGNOFF PASS**, 31 checks passed, with goals, the frozen check against release 2.2
-rebuilt from its commit (ports and pin order kept) and every own check passed on the same
-layout. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 5116cd0, in its own
-folder beside the project so that the lock was judged (`lock` PASS), with an empty build
-folder, took 41 min 51 s: release 2.2 rebuilt byte for byte its DEF in 5 min 15 s, the
-flow rebuilt the recorded run's finished DEF byte for byte, and it gave **SIGNOFF PASS**
-with 32 checks passed (antenna and levels not applicable), the record of the run of
-bbf0915 compared (18 of 18), and every own check passed, the sizing check with no listed
-miss, the memory gate check on the final netlist and the controller acceptance at 1.4 GHz
-among them.
+Release 3.1 keeps release 3.0's RTL, netlist and layout: `make gds` gives the recorded
+run's finished DEF byte for byte, and `make release-3.0` rebuilds commit 5116cd0 to the
+same digest as the frozen check's start. The lock renews the top-level bench from release
+3.0's next revision, which catches the clk_dsp controller's inverted test clock (mutants
+27 of 30), and shares the specification's 3% of IR drop between the levels, 1.5% each.
+The block's sign-off gave **SIGNOFF PASS**, 32 passed, on the working tree of commit
+f22fd2b. The trial top (`rtl/trial_top`, `designs/auklet_trial_top.json`,
+`signoff/auklet_trial_top.toml`) holds the front end's last registers and the host's
+register slices, each clocked through its own instance of the block's clock controller,
+one ring register each way behind a test_mode clock mux, and a scan pipeline register on
+tck_scan each way (review rows T1 and T5). Its own bench, constraints by mode, floorplan,
+bump feed, clock balance, layout and GDS merged with the block's are new, and its
+recorded sign-off run gave **SIGNOFF PASS**, 28 passed, with `levels` passing on the
+block's run of the same GDS and RTL and each mode timed with the block's model of that
+mode (T3). The flat timing across both levels (T4) passes in every mode at SS and FF
+after the hand-off's parasitics were taken from sign-off's extraction; before, the models
+read hold up to 13.2 ps better than flat at the ring pins. The top's drop is 0.75% on
+VDD and 0.84% on VSS from bumps over the block (T2). RELEASE_RUN_SENTENCE
 
-Figures in the 3.0 column come from the recorded run of bbf0915 and the own checks on its
-layout unless the row names another source; the 2.2 column is release 2.2's recorded run
-of bfc2236. The memories have typical views only, so figures that rest on them (power, IR
-drop, paths through the macros) are estimates.
+Figures in the block columns come from the block's sign-off run of f22fd2b's tree (release
+3.1) and the recorded run of bbf0915 (release 3.0), and the own checks on their layout,
+which is the same; the trial top's from its recorded run of f22fd2b's layout and the own
+checks on it. The memories have typical views only, so figures that rest on them (power,
+IR drop, paths through the macros) are estimates.
 
-| target | limit | release 3.0 | release 2.2 |
-|---|---|---|---|
-| clk_dsp | 1.4 GHz (714.3 ps, 21.4 ps setup uncertainty) | 714.3 ps in func, shift and capture | 800 ps (1.25 GHz) |
-| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 56,749 after synthesis at six lanes (56,729 in sign-off's count), the same 9,672 registers; 567 spare cells | 56,464, 564 spare cells |
-| SRAM macros | 20 | 20, each clock pin gated by its enable | 20 |
-| setup, all modes and corners | slack not negative; +20 ps planned | +34.1 ps worst (clk_dsp, capture, SS, eph_data into the loader) | +44.8 ps at 800 ps |
-| hold, SS and FF, all modes | slack not negative; +12 ps planned | +15.0 ps worst (FF) | +15.1 ps |
-| uncertainty | 21.4 (clk_dsp), 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS | 24 ps on clk_dsp |
-| port budgets (tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns) | at mean clock arrival | sign-off `sdc`, `slack`, `clocks` PASS; east inputs +35.3 ps or more at SS, hold +14.8 ps or more at FF (`scripts/east_ports.tcl`) | PASS at 800 ps; -27.3 ps at 714.3 ps |
-| window strobe latency | at most 4 clk_smp cycles | 3 cycles, asserted on every window in the testbench | 3 |
-| clock skew per domain | 80 ps | 30.9 ps worst with the memory pins (clk_smp, SS), `make clock-report` | 27.5 ps |
-| insertion from the pin, controller included | 350 ps in every mode; 340 ps planned | 311.3 ps worst (clk_dsp tree, shift, SS); clk_dsp 256.2 func, 298.2 capture | 303.4 ps |
-| utilization at the start | 53% of cells, taps and macros | 53.00%, 53.23% with spares; sizing check passes with no listed miss | 53.06% in the held core (listed) |
-| core shape | near 3:2, long side east-west | 210.438 x 140.400 um, ratio 1.50; die 31,079.8 um2 (goal 30,850 to 32,400) | 209.628 x 140.400 um, 30,962.6 um2 |
-| routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 | PASS |
-| SLVT share | at most 35% | 16.5% of the final netlist (`scripts/slvt_share.py`) | 8.0% |
-| hold cells | at most 3,800 planned | 2,693 in the final netlist (2,479 on HB cells), 1,916 of them from the ECO; largest class the links within one leaf, 1,551 (`make hold-cells`) | 3,017, largest class 1,693 |
-| static IR drop at SS | 3% per rail | 1.25% VDD (7.9 mV), 0.89% VSS (5.6 mV), estimate | 1.04%, 0.84% |
-| throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027, 16.1 us a cell at 1.4 GHz | 1,027, 18.1 us |
-| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 48 captures at each of SS and FF on the routed netlist with its SDF, narrowest phase 47.39%; 4 timing-check violations at SS and 5 at FF, on synchronizer first stages, one at the unknown start and one memory gate pulse cut as test_mode rises (`make accept-clocks`) | exact at 800 ps, 47.95%, 9 and 7 |
-| power, workload at SS | at most 125 mW planned | 109.2 mW in all: memories' Liberty 7.4 mW, allowance 68.0 mW, standard cells 33.7 mW (`make power-split`, estimate) | 103.7 mW |
-| function checks | coverage, both mutant bars | sign-off `coverage` and `mutants` PASS: 99.80% of lines, 99.46% of branches with unreachable lines left out by reason, mutants 26 of 30 and 19 of 20 | 99.80%, 99.67%, 26 of 30, 19 of 20 |
-| memory clock gates | a pulse in every enabled cycle and none otherwise | 36 of 36 gates in func, shift and capture on the RTL (`make check-memory-gates`), and in func and capture on the final netlist (`make check-memory-gates-final`) | RTL only |
-| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (recorded run of bbf0915; release run of 5116cd0) | SIGNOFF PASS |
+| target | limit | block, release 3.1 | block, release 3.0 | trial top, release 3.1 |
+|---|---|---|---|---|
+| clk_dsp | 1.4 GHz (714.3 ps, 21.4 ps setup uncertainty) | 714.3 ps in func, shift and capture | 714.3 ps | 714.3 ps, each mode with the block's model of that mode |
+| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 56,749 after synthesis at six lanes (56,729 in sign-off's count), 9,672 registers, 567 spare cells | the same | 1,126 after synthesis (planned 1,000), 349 registers; 1,887 placed with 295 hold cells |
+| SRAM macros | 20 | 20, each clock pin gated by its enable | 20 | 20, in the block |
+| setup, all modes and corners | slack not negative; +20 ps planned | +34.1 ps worst (clk_dsp, capture, SS) | +34.1 ps | +92.9 ps by the models; flat +36.2 ps, inside the block (`make check-flat-timing`) |
+| hold, SS and FF, all modes | slack not negative; +12 ps planned | +15.0 ps worst (FF) | +15.0 ps | +10.1 ps; flat +7.6 ps (shift FF, the east slice) |
+| uncertainty | 21.4 (clk_dsp), 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS | the same | the block's, in the top's constraints; `sdc` PASS |
+| port budgets | block: tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns; top: 25% of the period | sign-off `sdc`, `slack`, `clocks` PASS | PASS | PASS from the neighbours' registers; the block's reset, test_pulses and scan bounds stated again (T4) |
+| models against flat timing | model slack at most 5 ps above flat on fe_, win_, eph_, rpt_, ring_ | hold at most 1.9 ps above flat, setup at most 8.6 ps below | up to 13.2 ps above flat (ring_ hold, shift SS) | -- |
+| window strobe latency | at most 4 clk_smp cycles | 3 cycles, asserted on every window in the testbench | 3 | 5 at the top's pins (one register each way), asserted on every window |
+| clock skew per domain | 80 ps | 30.9 ps worst with the memory pins (clk_smp, SS), `make clock-report` | 30.9 ps | 32.4 ps flat with the neighbours (clk_dsp, capture, SS) |
+| insertion from the pin, controller included | 350 ps in every mode | 311.3 ps worst (clk_dsp tree, shift, SS) | 311.3 ps | 341.1 ps from the top's pins to the block's registers, one BUFx12f included; neighbours within 17.4 ps of the block's mean |
+| utilization at the start | 53% of cells, taps and macros | 53.00%, 53.23% with spares | 53.00% | 46.3% with the block |
+| core shape | near 3:2, long side east-west | 210.438 x 140.400 um, die 31,079.8 um2 (goal 30,850 to 32,400) | the same | die 370.008 x 190.080 um (70,331.1 um2), block fixed R0 30.3 um from the east edge |
+| routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 | PASS | PASS, 0 router violations |
+| SLVT share | at most 35% | 16.5% of the final netlist | 16.5% | -- |
+| hold cells | at most 3,800 planned | 2,693 in the final netlist | 2,693 | 295 in the final netlist |
+| static IR drop at SS | 3% per rail, 1.5% in the block and 1.5% in the top from 3.1 | 1.25% VDD (7.9 mV), 0.89% VSS (5.6 mV), estimate | the same, against 3% | 0.75% VDD (4.7 mV), 0.84% VSS (5.3 mV) from bumps 72 um apart, estimate |
+| throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027 | 1,027 | -- |
+| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 48 captures at SS and FF on the routed netlist with its SDF, narrowest phase 47.39% (`make accept-clocks`) | the same | the neighbours' controllers are of the block's design; the top's capture run counts their pulses |
+| power, workload at SS | at most 125 mW planned | 109.2 mW (`make power-split`, estimate) | 109.2 mW | 109.9 mW with the block |
+| function checks | coverage, both mutant bars | 99.80% of lines, 99.46% of branches, mutants 27 of 30 and 19 of 20 | 99.80%, 99.46%, 26 of 30, 19 of 20 | 100% of lines and branches of its own modules, mutants 29 of 30 and 20 of 20 |
+| scan chains | every chain shifts | 8 chains, 448 to 1,516 flops | the same | each chain its block length plus two at the top's pins (`make check-trial-scan`) |
+| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (f22fd2b's tree) | SIGNOFF PASS | SIGNOFF PASS (recorded run), `levels` PASS |
 
 ## Build and test
 
@@ -92,7 +103,8 @@ Everything builds from a clean checkout with the tools below; results go to `bui
 ```
 make test       # what CI runs: model, unit and controller benches, the memory gate check, sign-off's function groups,
                 # the flow through placement with its floorplan check, equivalence, early sign-off,
-                # four-state and scan-shift simulations, the SLVT share and the west-edge pin order
+                # four-state and scan-shift simulations, the SLVT share and the west-edge pin order,
+                # and the trial top's function groups and early sign-off on its placed layout
 make gds        # the released layout: the RTL through synthesis, floorplan, placement, clock
                 # tree, routing, ECO and finish, and the GDS (build/flow/finish/)
 make handoff    # the hand-off views of the released layout, in build/handoff/
@@ -105,7 +117,16 @@ make release-1.1 # release 1.1 rebuilt from commit ae18506
 make release-1.2 # release 1.2 rebuilt from commit 6ca4b36 (release 1.1 and its metal-only fix)
 make release-2.0 # release 2.0 rebuilt from commit 37f59b6
 make release-2.1 # release 2.1 rebuilt from commit d069c7b
-make release-2.2 # release 2.2 rebuilt from commit a852568, the start of the frozen check
+make release-2.2 # release 2.2 rebuilt from commit a852568
+make release-3.0 # release 3.0 rebuilt from commit 5116cd0, the start of the frozen check
+make check-block-unchanged # the finished DEF against release 3.0's digest
+make trial-gds  # the trial top: synthesis with the block as its model, floorplan, bump feed,
+                # placement, clock trees, routing, fill, and the GDS merged with the block's
+                # (build/trial_top/flow/); trial-synth, trial-place and the other stages alone
+make trial-power trial-clocks # the top's own IR run and its clock balance by mode
+make check-flat-timing # both levels' final netlists timed flat against the block's models,
+                # every mode at SS and FF; check-flat-timing-faults, its failing inputs
+make check-trial-scan check-trial-xstate # scan shift and four-state reset at the top
 make check-memory-gates # each memory clock gate against its macro's enable, in func, shift and capture
 make check-memory-gates-final # the same on the final netlist, in func and capture
 make hold-cells # the final netlist's hold cells by stage, mode and path class
@@ -113,16 +134,17 @@ make memory-paths # setup at SS and hold at FF of the paths into and out of the 
 make power-split # the last whole run's power by part, and each memory's power beside its enable duty
 make layout-moves # where this layout places each unit's registers and the memories,
                 # against release 1.0
-make signoff    # the hand-off views, the rebuilt release 2.2, the whole sign-off run on the
-                # released layout, then the project's own checks; SIGNOFF_FLAGS=--release
-                # for a release
-make doc/auklet_rlm.png doc/west_pins.rst  # the generated picture and pin order
+make signoff    # the hand-off views, the rebuilt release 3.0, the block's whole sign-off run,
+                # then the trial top's, then the project's own checks at both levels;
+                # SIGNOFF_FLAGS=--release for a release
+make doc/auklet_rlm.png doc/west_pins.rst trial-picture  # the generated pictures and pin order
 ```
 
 `signoff run signoff/auklet_rlm.toml -D layout=FOLDER` judges another finished layout,
-such as release 2.2 rebuilt (`build/release_2_2/src/build/flow/finish`). `runs/handoff_views.rst` records how the hand-off views
+such as release 3.0 rebuilt (`build/release_3_0/src/build/flow/finish`). `runs/handoff_views.rst` records how the hand-off views
 were built and checked. The top-level testbench's runs are selected by `+test=NAME`;
-`tb/README.rst` lists them, and `tests/faults/README.rst` the planted faults.
+`tb/README.rst` lists them, `tb/trial_top/README.rst` the trial top's, and
+`tests/faults/README.rst` the planted faults.
 
 ## Tools
 
@@ -139,11 +161,11 @@ were built and checked. The top-level testbench's runs are selected by `+test=NA
 
 `make handoff` writes the views from the released layout into `build/handoff/`: the GDS,
 the LEF abstract, the routed netlist and a second one with supply pins for LVS, the SPEF
-(one RC set serves every corner), an SDC for each mode that reads without any file
+(extracted as sign-off extracts it; one RC set serves every corner), an SDC for each mode that reads without any file
 outside the hand-off, timing models (func at SS, TT and FF, shift and capture at SS and
 FF) and the west-edge pin order. The abstract and the models are committed in `views/`,
 and sign-off compares them with the ones just built. `doc/integration.rst` describes
-each view and how the top reads it.
+each view, how the top reads it, and what the trial top showed a top must do.
 
 ## Status
 
@@ -196,6 +218,17 @@ check's start (`make release-2.2`); the memory gate check on the final netlist i
 and capture, among the own checks; the controller benches and the acceptance at 1.4 GHz;
 the views, the integration notes, the specification's cell time and budgets, and the
 worst paths written again for the new grade.
+Release 3.1: the lock renewed (the bench's next revision, the IR limit shared 1.5% and
+1.5% between the levels, the trial top's limits); release 3.0 rebuilt from its commit as
+the frozen check's start and the finished DEF held to its digest; the block's sign-off
+run again with the renewed bench; the trial top with its RTL, bench, constraints by mode,
+corners that bind the block's model of each mode, floorplan, bump feed, clock balance,
+layout and merged GDS, signed off with `levels`; the flat timing across both levels with
+its failing inputs; the top's scan shift and four-state checks; the hand-off's
+parasitics and timing models written from sign-off's extraction, which the flat timing
+showed the layout tool's overstates by 9%; the interface specification's stall rule at
+rpt_ready corrected; the integration notes' section on what a top must do; and review
+rows T1 to T5, each with its run or test.
 
 RTL freeze. Release 1.0's RTL was frozen at commit 4593b9e (54,190 cells after synthesis),
 release 1.1's at f830820 (55,232 cells, the link state per group) and release 1.2's at
@@ -213,19 +246,30 @@ report, a review or a failing test.
 
 Open:
 
-- Line coverage counts 99.80% with unreachable items left out by reason. Five mutants
-  survive in release 3.0's run as in release 2.2's (7, 8, 15 and 93, each with its
-  reason in `tb/README.rst`, section Surviving mutants, and 26, the test-clock input of
-  the clk_dsp controller's mode multiplexer inverted, which the locked bench's capture
-  run cannot see and the controller testbench fails on). The mutants bar of 26 of 30 is
-  met with no survivor to spare. The bench locked for release 3.1 catches 26 in its capture run (27 of 30 on a scratch copy, every run passing at 714.3 ps); 7, 8, 15 and 93 survive it too (`tb/README.rst`, section Test clocks at the ports). Release 3.0 was judged with release 3.0's bench.
+- Line coverage counts 99.80% with unreachable items left out by reason. Four mutants
+  survive the locked bench in release 3.1's block run (7, 8, 15 and 93, each with its
+  reason in `tb/README.rst`, section Surviving mutants); mutant 26, which survived
+  release 3.0's bench, is caught. At the top mutant 22 survives, the east slice's spare
+  load enable stuck at 1, which the block's one-cycle eph_ready stalls never reach
+  (`tb/trial_top/README.rst`).
+- Sign-off's frozen check refuses a start DEF equal to the finished one, so it compares
+  release 3.0's rebuilt netlist (ports, netlist, clock tree and logic), and the
+  placement and wiring rest on `make check-block-unchanged`.
+- Sign-off's crossing check reads the block's pins at the top by its functional model
+  in every mode, so the shift paths at the block's ports are listed as crossings of
+  scheme other with that reason and are not verified by it; the flat timing times them
+  as tck_scan paths.
+- The trial top's pins for clk_smp, rst_smp_n, clk_ring and rst_ring_n stand on the edges
+  of the block's own pins (west and north), not on the south edge, so that each clock
+  pin reaches the block's through one buffer without going round the block.
 - The top-level bench's sequence that takes a count through 255 runs only with
   `+count_hold` (`make check-count-hold`, in CI and among the own checks), not in
   sign-off's runs, because it needs about 6.5 ms of simulated time.
 - The structure check flags nothing for the spare cells, and sign-off fails an `[[allow]]`
   entry that matches nothing, so the spares carry no `[[allow]]` entry with a reason; they
   are listed in `runs/spare_cells.rst` and the integration notes instead.
-- DRC ran on the sign-off command's samples of 66 of 330 windows, not on the whole die.
+- DRC ran on the sign-off command's samples of the windows, 66 of 330 for the block and
+  152 of 760 for the trial top, not on the whole die.
 - The memory gate check runs on the final netlist in func and capture only; shift is
   checked on the RTL alone, since no run of the top-level bench shifts, and the netlist's
   capture run finds every enable low, so enabled capture cycles are checked on the RTL.
@@ -240,5 +284,5 @@ Open:
   the tck_scan port budgets, because that timer passes no clock through a clock gate
   held open (`doc/integration.rst`, section Deliverables); the east inputs' shift slack is
   therefore sign-off's alone.
-- No top has read the views yet: the LEF abstract has not been routed against and the
-  LVS netlist has not been through LVS at a top.
+- Only the trial top has read the views. Its LVS and DRC ran on the merged GDS; the
+  block's LVS netlist (`auklet_rlm_supply.v`) was not read there.
