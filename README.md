@@ -43,7 +43,7 @@ pin order. Run records are in `runs/`; `runs/release_3_1.rst` is release 3.1's (
 | 2.1 | 1.25 GHz, core 209.628 x 140.400 um | d069c7b | `runs/release_2_1.rst` (release run from a clean checkout; recorded run of a6c9e11, same DEF) | SIGNOFF PASS, release mode |
 | 2.2 | 1.25 GHz, 2.1's core and pins | a852568 | `runs/release_2_2.rst` (release run from a clean checkout; recorded run of bfc2236, same DEF) | SIGNOFF PASS, release mode |
 | 3.0 | 1.4 GHz, core 210.438 x 140.400 um | 5116cd0 | `runs/release_3_0.rst` (release run from a clean checkout; recorded run of bbf0915, same DEF) | SIGNOFF PASS, release mode |
-| 3.1 | 1.4 GHz, release 3.0's layout, with a trial top | RELEASE_COMMIT | `runs/release_3_1.rst` (release run from a clean checkout; block runs of c6fea89 and f22fd2b, the top's recorded run of f22fd2b's layout) | RELEASE_VERDICT |
+| 3.1 | 1.4 GHz, release 3.0's layout, with a trial top | 4416bc2 | `runs/release_3_1.rst` (block runs of c6fea89 and f22fd2b, the top's recorded run of f22fd2b's layout; the release run from a clean checkout of 6f601b2 was not finished when this was written) | SIGNOFF PASS at both levels in the working runs; release mode not yet judged |
 
 Release 3.1 keeps release 3.0's RTL, netlist and layout: `make gds` gives the recorded
 run's finished DEF byte for byte, and `make release-3.0` rebuilds commit 5116cd0 to the
@@ -62,7 +62,7 @@ block's run of the same GDS and RTL and each mode timed with the block's model o
 mode (T3). The flat timing across both levels (T4) passes in every mode at SS and FF
 after the hand-off's parasitics were taken from sign-off's extraction; before, the models
 read hold up to 13.2 ps better than flat at the ring pins. The top's drop is 0.75% on
-VDD and 0.84% on VSS from bumps over the block (T2). RELEASE_RUN_SENTENCE
+VDD and 0.84% on VSS from bumps over the block (T2).
 
 Figures in the block columns come from the block's sign-off run of f22fd2b's tree (release
 3.1) and the recorded run of bbf0915 (release 3.0), and the own checks on their layout,
