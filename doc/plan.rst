@@ -11,7 +11,8 @@ windows follow a satellite's delay as it drifts.
 
 The block is one level, ``auklet_rlm``, in ASAP7. Release 3.0 runs clk_dsp at 1.4 GHz
 (714.3 ps) in an outline sized again at 53% from its own netlist, with the ports, edges and
-pin order of release 2.2. Releases 2.0 to 2.2 ran clk_dsp at 1.25 GHz and releases 1.0 to
+pin order of release 2.2, and release 3.1 ships that layout unchanged, proven at a trial
+top (*Auklet-RLM integration notes*, section At a top). Releases 2.0 to 2.2 ran clk_dsp at 1.25 GHz and releases 1.0 to
 1.2 at 1.125 GHz. Release 2.1 moved to a core sized at 53%, and release 2.2 kept that core
 and its pins and gated every memory clock by the memory's own enable. It holds about 50,000 standard cells and 20 SRAM macros. What is seen at its ports and registers is fixed by
 *Auklet-RLM interface*, and the ports between its units by *Auklet-RLM units*. This page
@@ -981,9 +982,11 @@ M5 over memories   0.12       1.08       vertical, across the M4 bars
 M7 over memories   0.544      4.32       vertical, ties M6 to M8 over the memories
 ================== ========== ========== =============================================
 
-The limit is the specification's 3% per rail at SS (0.63 V, 100 C), 18.9 mV on VDD and
-18.9 mV on VSS, counted from the M9 pins. The chip's own drop to those pins adds to it
-and comes out of the chip's share.
+The specification's 3% per rail at SS (0.63 V, 100 C) is shared between the levels,
+because their drops add. From release 3.1 the block takes 1.5%, 9.45 mV on each rail
+counted from its M9 pins, and the top's grid up to the pins takes the other 1.5%.
+Releases 1.0 to 3.0 were held to the whole 3% (18.9 mV). The block's drop of release 3.0's
+layout is 1.25% on VDD and 0.89% on VSS.
 
 Currents. Each capture macro is counted at 3 mW and each single-port macro at 5 mW, so
 the macros draw 16 x 3 + 4 x 5 = 68 mW. The standard cells are estimated at 20 mW:
