@@ -22,9 +22,9 @@ endef
 
 check-trial-scan:
 	$(call trial_check_inputs,$(TRIAL_CHECK_NETLIST) $(TRIAL_CHECK_BLOCK_NETLIST) $(TRIAL_CHECK_CHAINS),trial top scan shift)
-	SCAN_SIM="$(SIM_GATES) --top scan_shift_top_tb $(GATE_MODELS)" python3 scripts/scan_shift.py \
+	SCAN_SIM="$(SIM_GATES) +define+TRIAL_TOP --top scan_shift_tb $(GATE_MODELS)" python3 scripts/scan_shift.py \
 		$(TRIAL_CHECK_BLOCK_NETLIST) --chains $(TRIAL_CHECK_CHAINS) --within $(TRIAL_CHECK_NETLIST) --instance u_rlm \
-		--stages $(TRIAL_SCAN_STAGES) --bench tb/trial_top/scan_shift_top_tb.sv --log $(TRIAL_CHECKS)/scan_shift.log
+		--stages $(TRIAL_SCAN_STAGES) --bench tb/scan_shift_tb.sv --log $(TRIAL_CHECKS)/scan_shift.log
 
 check-trial-xstate:
 	$(call trial_check_inputs,$(TRIAL_CHECK_NETLIST) $(TRIAL_CHECK_BLOCK_NETLIST),trial top four-state reset)

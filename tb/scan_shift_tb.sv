@@ -10,7 +10,8 @@ module scan_shift_tb;
     localparam int MAX_REPORTED = 5;
 
     // The first bits may meet a controller that has not yet turned to
-    // tck_scan, which it does on the first falling edge, so we skip them.
+    // tck_scan, which it does on the first falling edge, and at a top a scan
+    // pipeline starts unknown, so we skip them.
     localparam int SKIPPED = 4;
 
     // expected latency in tck_scan cycles and polarity, from the chain trace
@@ -77,7 +78,12 @@ module scan_shift_tb;
     wire [7:0] ring_out_data;
     wire [7:0] scan_out;
 
+    // the block alone, or the trial top around it (+define+TRIAL_TOP)
+`ifdef TRIAL_TOP
+    auklet_trial_top dut (
+`else
     auklet_rlm dut (
+`endif
         .clk_smp(clk_smp),
         .rst_smp_n(rst_smp_n),
         .fe_valid(fe_valid),
