@@ -91,6 +91,7 @@ release 3.0, 5116cd0     sign-off  +34.1            0        +15.0     --       
 3.0 rebuilt (5116cd0)    finish    +34.1            0        +15.0     --       0     16,349
 whole sign-off, c6fea89  sign-off  +34.1            0        +15.0     --       0     16,349
 whole sign-off, f22fd2b  sign-off  +34.1            0        +15.0     --       0     16,349
+release 3.1, 6f601b2     sign-off  +34.1            0        +15.0     --       0     16,349
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -223,6 +224,7 @@ top global route          route     +41.1      0        +10.7     0        --   
 top finished              finish    +64.1      0        +10.3     0        0     229.3
 top whole sign-off        sign-off  +92.9      0        +10.1     --       0     230.5
 (f22fd2b)
+release 3.1, 6f601b2      sign-off  +92.9      0        +10.1     --       0     230.5
 ========================= ========= ========== ======== ========= ======== ===== ===========
 
 The first four rows are from the layout record (commit a4870db, release 3.0's views); the

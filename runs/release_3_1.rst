@@ -242,6 +242,24 @@ The own checks at the top passed: the scan shift through every chain at the top'
 (each chain its block length plus two, 1,518 to 450 cycles), the four-state reset of
 both netlists together, and the flat timing with its failing inputs.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit 6f601b2 in its
+own folder beside the project, so that the lock was judged, with an empty build folder,
+in 72 min 34 s. Release 3.0 was rebuilt from its commit to its digest in 8 min 18 s. The
+flow rebuilt the block's finished DEF byte for byte (a0567836...) and the top's DEF equal
+to the recorded run's (88409dcb...)::
+
+    SIGNOFF PASS auklet_rlm: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS auklet_trial_top: 29 passed; not applicable: frozen, antenna, rebuilt, goals, faults
+    block unchanged PASS: build/flow/finish/auklet_rlm.def is release 3.0's finished DEF
+    flat timing across the hierarchy PASS
+    flat timing faults PASS
+
+The block's run had lock, goals, frozen (0 changes) and record (18 of 18), the top's
+lock, levels and record (15 of 15), and every own check of both levels passed.
+
 What was not run
 ----------------
 

@@ -43,7 +43,7 @@ pin order. Run records are in `runs/`; `runs/release_3_1.rst` is release 3.1's (
 | 2.1 | 1.25 GHz, core 209.628 x 140.400 um | d069c7b | `runs/release_2_1.rst` (release run from a clean checkout; recorded run of a6c9e11, same DEF) | SIGNOFF PASS, release mode |
 | 2.2 | 1.25 GHz, 2.1's core and pins | a852568 | `runs/release_2_2.rst` (release run from a clean checkout; recorded run of bfc2236, same DEF) | SIGNOFF PASS, release mode |
 | 3.0 | 1.4 GHz, core 210.438 x 140.400 um | 5116cd0 | `runs/release_3_0.rst` (release run from a clean checkout; recorded run of bbf0915, same DEF) | SIGNOFF PASS, release mode |
-| 3.1 | 1.4 GHz, release 3.0's layout, with a trial top | 4416bc2 | `runs/release_3_1.rst` (block runs of c6fea89 and f22fd2b, the top's recorded run of f22fd2b's layout; the release run from a clean checkout of 6f601b2 was not finished when this was written) | SIGNOFF PASS at both levels in the working runs; release mode not yet judged |
+| 3.1 | 1.4 GHz, release 3.0's layout, with a trial top | 6f601b2 | `runs/release_3_1.rst` (release run from a clean checkout; block run of f22fd2b's tree and the top's recorded run, same DEFs) | SIGNOFF PASS, release mode, at both levels |
 
 Release 3.1 keeps release 3.0's RTL, netlist and layout: `make gds` gives the recorded
 run's finished DEF byte for byte, and `make release-3.0` rebuilds commit 5116cd0 to the
@@ -62,12 +62,22 @@ block's run of the same GDS and RTL and each mode timed with the block's model o
 mode (T3). The flat timing across both levels (T4) passes in every mode at SS and FF
 after the hand-off's parasitics were taken from sign-off's extraction; before, the models
 read hold up to 13.2 ps better than flat at the ring pins. The top's drop is 0.75% on
-VDD and 0.84% on VSS from bumps over the block (T2).
+VDD and 0.84% on VSS from bumps over the block (T2). `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of commit 6f601b2, in its own folder beside the project so that the
+lock was judged, with an empty build folder, took 72 min 34 s. Release 3.0 rebuilt to its
+digest in 8 min 18 s, the flow rebuilt the block's finished DEF byte for byte and the
+top's as recorded, and it gave **SIGNOFF PASS** at both levels: the block with 32 passed
+(lock, goals, frozen against release 3.0 rebuilt with 0 changes, record 18 of 18), the
+top with 29 passed (lock, levels, record 15 of 15), and every own check passed at both
+levels, the flat timing and its failing inputs among them. The later commits change
+documents and merge the top's scan shift bench into the block's (its checks passed on
+both levels after the change), and CI on a clean clone of 95d5012 passed 17 steps in
+13 min.
 
 Figures in the block columns come from the block's sign-off run of f22fd2b's tree (release
-3.1) and the recorded run of bbf0915 (release 3.0), and the own checks on their layout,
-which is the same; the trial top's from its recorded run of f22fd2b's layout and the own
-checks on it. The memories have typical views only, so figures that rest on them (power,
+3.1, the same in the release run of 6f601b2) and the recorded run of bbf0915 (release
+3.0), and the own checks on their layout, which is the same; the trial top's from its
+recorded run of f22fd2b's layout (the release run's equal it) and the own checks on it. The memories have typical views only, so figures that rest on them (power,
 IR drop, paths through the macros) are estimates.
 
 | target | limit | block, release 3.1 | block, release 3.0 | trial top, release 3.1 |
@@ -94,7 +104,7 @@ IR drop, paths through the macros) are estimates.
 | power, workload at SS | at most 125 mW planned | 109.2 mW (`make power-split`, estimate) | 109.2 mW | 109.9 mW with the block |
 | function checks | coverage, both mutant bars | 99.80% of lines, 99.46% of branches, mutants 27 of 30 and 19 of 20 | 99.80%, 99.46%, 26 of 30, 19 of 20 | 100% of lines and branches of its own modules, mutants 29 of 30 and 20 of 20 |
 | scan chains | every chain shifts | 8 chains, 448 to 1,516 flops | the same | each chain its block length plus two at the top's pins (`make check-trial-scan`) |
-| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (f22fd2b's tree) | SIGNOFF PASS | SIGNOFF PASS (recorded run), `levels` PASS |
+| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (f22fd2b's tree; release run of 6f601b2) | SIGNOFF PASS | SIGNOFF PASS (recorded run; release run of 6f601b2), `levels` PASS |
 
 ## Build and test
 
