@@ -6,7 +6,7 @@ EQUIV_TOOL := eqcheck
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TOOL) --version)
 
 # synthesis: tools/synth.tcl reads its inputs from the environment
-SYNTHESIZE = SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+SYNTHESIZE = SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_SDC=constraints/func.sdc SYNTH_LIBS="$(LIBS) $(MACRO_LIBS)" SYNTH_FILES="$(RTL_FILES)" \
 	$(SYNTH_TOOL) tools/synth.tcl
 
@@ -15,7 +15,7 @@ LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 
 # equivalence of the placed netlist with the RTL, in functional mode: scan_en
 # and test_mode held at 0, and the scan outputs taken off both sides
-EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(LIBS) $(MACRO_LIBS),--lib $(lib)) \
+EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(LIBS) $(MACRO_LIBS),--lib $(lib)) $(foreach define,$(RTL_DEFINES),-D $(define)) \
 	--remove-port scan_out --threads $(THREADS)
 EQUIV_CHECK = $(EQUIV_TOOL) --config
 
@@ -48,8 +48,9 @@ export EQUIV_JOB
 
 # simulation: RTL and gate-level runs of the project's own testbenches
 SIM_TOOL := poppy
-SIM_RTL = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 4 --build-threads 4
-SIM_RTL_PS = $(SIM_TOOL) sim --timescale 1ps/1ps --threads 4 --build-threads 4
+SIM_DEFINES = $(foreach define,$(RTL_DEFINES),+define+$(define))
+SIM_RTL = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 4 --build-threads 4 $(SIM_DEFINES)
+SIM_RTL_PS = $(SIM_TOOL) sim --timescale 1ps/1ps --threads 4 --build-threads 4 $(SIM_DEFINES)
 SIM_GATES = $(SIM_TOOL) sim -nospecify +define+NETLIST --threads 4 --build-threads 4
 # the same on one thread, for runs side by side
 SIM_GATES_SINGLE = $(SIM_TOOL) sim -nospecify +define+NETLIST --threads 1 --build-threads 1
