@@ -2,8 +2,16 @@
 // sequencer for a terrestrial and a satellite cell group. Data flows west to
 // east: the tap fills capture buffers in clk_smp, the datapath reads them in
 // clk_dsp and reports on the east port, and the register ring configures both.
+
+// The lane count is the block's one sizing parameter. The twelve-lane
+// derivative sets AUKLET_LAG_LANES at its own level, so that its top keeps
+// this module's name and ports and needs no parameter override.
+`ifndef AUKLET_LAG_LANES
+`define AUKLET_LAG_LANES 6
+`endif
+
 module auklet_rlm #(
-    parameter LAG_LANES = 6
+    parameter LAG_LANES = `AUKLET_LAG_LANES
 ) (
     // front-end tap and window strobes
     input  wire        clk_smp,
