@@ -1,7 +1,13 @@
 # Auklet-RLM: synthesis, floorplan and placement of the block
 
 TOP := auklet_rlm
+# The level that make builds: the six-lane block by default. The twelve-lane
+# derivative's targets in flow/l12.mk set these on make's command line.
+LEVEL := auklet_rlm
 BUILD := build/flow
+DESIGN_FILE := design.json
+RTL_DEFINES :=
+FLOW_SETTINGS :=
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -11,9 +17,9 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# RTL from design.json, else every file in rtl/
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# RTL from the design file, else every file in rtl/
+ifneq ($(wildcard $(DESIGN_FILE)),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 else
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 endif
@@ -58,7 +64,7 @@ $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 
 # synthesis
 $(BUILD)/synth.inputs: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(LIBS) FORCE
-	$(call sum_inputs,$(TOP) $(RTL_FILES))
+	$(call sum_inputs,$(TOP) $(RTL_FILES)$(if $(RTL_DEFINES), $(RTL_DEFINES)))
 
 $(SYNTH_DIR)/$(TOP).v: $(BUILD)/synth.inputs
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
@@ -66,10 +72,10 @@ $(SYNTH_DIR)/$(TOP).v: $(BUILD)/synth.inputs
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
 
 # layout stages
-LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) TOP=$(TOP)
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(LIBS)
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) TOP=$(TOP) $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS))
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc) $(LIBS)
 
-$(BUILD)/floorplan.inputs: $(SYNTH_DIR)/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/release_1_0_pins.tcl flow/spares.tcl \
+$(BUILD)/floorplan.inputs: $(SYNTH_DIR)/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/lane_field.tcl flow/release_1_0_pins.tcl flow/spares.tcl \
 		flow/pdn.tcl flow/scan_swap.tcl FORCE
 	$(call sum_inputs)
 
@@ -98,13 +104,13 @@ $(PLACE_DIR)/$(TOP).odb: $(BUILD)/place.inputs
 
 # checks of the placed design
 check-floorplan: $(PLACE_DIR)/$(TOP).odb
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOORPLAN_DIR)/$(TOP).def \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOORPLAN_DIR)/$(TOP).def $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS)) \
 		openroad -exit -no_init -no_splash scripts/check_sizing.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DIR)/$(TOP).def \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DIR)/$(TOP).def $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS)) \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 early: $(PLACE_DIR)/$(TOP).odb
-	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def
+	signoff run signoff/$(LEVEL).toml --early $(PLACE_DIR)/$(TOP).def
 
 picture: $(PLACE_DIR)/$(TOP).png
 
@@ -124,7 +130,7 @@ $(PLACE_DIR)/$(TOP).png: $(BUILD)/picture.inputs
 eqcheck: $(EQUIV_DIR)/pass
 
 $(BUILD)/equivalence.inputs: $(PLACE_DIR)/$(TOP).odb $(RTL_FILES) tools/tools.mk FORCE
-	$(call sum_inputs,$(RTL_FILES))
+	$(call sum_inputs,$(RTL_FILES)$(if $(RTL_DEFINES), $(RTL_DEFINES)))
 
 $(EQUIV_DIR)/pass: $(BUILD)/equivalence.inputs
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
@@ -144,6 +150,9 @@ include flow/handoff.mk
 
 # releases 1.0, 1.1 and 1.2 rebuilt from their commits
 include flow/release.mk
+
+# the twelve-lane derivative
+include flow/l12.mk
 
 # the trial top, which reads the block from its views, and the flat timing
 # of both levels
@@ -226,7 +235,7 @@ MEMORY_GATE_FILES := $(RTL_FILES) $(SIM_MODELS) tb/memory_gate_monitor.sv
 
 check-memory-gates:
 	@mkdir -p $(CHECKS)/memory_gates
-	@python3 scripts/memory_gates.py --design design.json --seeds $(MEMORY_GATE_SEEDS) --logs $(CHECKS)/memory_gates \
+	@python3 scripts/memory_gates.py --design $(DESIGN_FILE) --seeds $(MEMORY_GATE_SEEDS) --logs $(CHECKS)/memory_gates \
 		--bench "$(SIM_RTL) $(MEMORY_GATE_FILES) $(TB_FILES) --top auklet_rlm_tb" \
 		--test "$(SIM_RTL) $(call SIM_RANDOM_START,{seed},auklet_rlm) $(MEMORY_GATE_FILES) tb/memory_gate_tb.sv --top memory_gate_tb"
 
@@ -238,7 +247,7 @@ MEMORY_GATE_FINAL_DIR = $(CHECKS)/memory_gates_final
 
 check-memory-gates-final: $(CHECKS)/cells/flavours.v
 	@mkdir -p $(MEMORY_GATE_FINAL_DIR)
-	@python3 scripts/memory_gates.py --design design.json --netlist $(RELEASED_DIR)/$(TOP).v --logs $(MEMORY_GATE_FINAL_DIR) \
+	@python3 scripts/memory_gates.py --design $(DESIGN_FILE) --netlist $(RELEASED_DIR)/$(TOP).v --logs $(MEMORY_GATE_FINAL_DIR) \
 		--jobs 4 --timeout 3600 $(if $(MEMORY_GATE_FINAL_RUNS),--runs $(MEMORY_GATE_FINAL_RUNS)) \
 		--bench "$(SIM_GATES_SINGLE) $(GATE_MODELS) $(RELEASED_DIR)/$(TOP).v tb/memory_gate_monitor.sv $(TB_FILES) --top auklet_rlm_tb"
 
@@ -344,8 +353,9 @@ doc/west_pins.rst: $(PLACE_DIR)/$(TOP).odb scripts/pin_order.py
 	python3 scripts/pin_order.py $(PLACE_DIR)/$(TOP).def --output $@
 
 # sign-off groups that need only the sources: bench, coverage and mutants
+BENCH_SIGNOFF_DIR := build/signoff/bench
 bench-signoff:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BENCH_SIGNOFF_DIR)
 
 # the trial top's bench, coverage and mutants, and its placed layout's
 # constraints and taps

@@ -191,6 +191,13 @@ set smp_controller_x [fence smp_controller u_clock_control.u_smp_controller.* \
     [expr {$field_left - $macro_halo - $controller_box}] $core_bottom $controller_box $controller_box]
 set middle [expr {$die_width / 2}]
 set dsp_left [expr {max($middle - $controller_box / 2, $field_right + $macro_halo)}]
+# In a wider core the middle falls on the replica column, so the controller
+# stays in the gap west of it, as near the tck_scan pin as in the block.
+set dsp_shift 0.0
+if {$dsp_left + $controller_box > $replica_x} {
+    set dsp_shift [expr {$replica_x - $macro_halo - $controller_box - $dsp_left}]
+    set dsp_left [expr {$dsp_left + $dsp_shift}]
+}
 set dsp_controller_x [fence dsp_controller u_clock_control.u_dsp_controller.* \
     $dsp_left $core_bottom $controller_box $controller_box]
 set ring_left [expr {$replica_x + $replica_width + $macro_halo}]
@@ -203,8 +210,9 @@ fence ring_mux u_clock_control.u_ring_mux.* [expr {$ring_middle - 1.08}] [expr {
 # edge, and no pin is left to the pin placer. A pin moves from release 1.0's
 # place with what it serves, by whole tracks of its layer: clk_smp and
 # rst_smp_n stay at the south end of the west edge, tck_scan stays midway
-# between the controllers, the north pins move with the ring's mux, and the
-# rest keep their offset from the middle of their edge.
+# between the controllers, clk_dsp goes with its controller where that leaves
+# the middle, the north pins move with the ring's mux, and the rest keep
+# their offset from the middle of their edge.
 lassign $released_core released_width released_height
 set released_middle [expr {$released_width / 2 + $core_margin}]
 set released_dsp_left [expr {max($released_middle - $controller_box / 2, $field_right + $macro_halo)}]
@@ -231,6 +239,9 @@ foreach line [split [read $released] \n] {
         set y [expr {$y + round([dict get $moves middle_y] / $pitch) * $pitch}]
     } elseif {$y < $height} {
         set move [dict get $moves [expr {$name eq "tck_scan" ? "controllers" : "middle_x"}]]
+        if {$name eq "clk_dsp"} {
+            set move [expr {$move + $dsp_shift}]
+        }
         set x [expr {$x + round($move / $pitch) * $pitch}]
     } else {
         set y [expr {$y + $die_height - $released_die_height}]
@@ -249,7 +260,7 @@ foreach bterm [$block getBTerms] {
 # controllers' fences and the ring mux.
 set clock_pins [list \
     clk_smp 0 [expr {$core_bottom + 1.0}] \
-    clk_dsp $middle 0 \
+    clk_dsp [expr {$middle + $dsp_shift}] 0 \
     tck_scan [expr {($smp_controller_x + $dsp_controller_x) / 2}] 0 \
     clk_ring $ring_middle $die_height]
 foreach {pin x y} $clock_pins {
@@ -296,6 +307,12 @@ if {![info exists held_core] && abs($start_utilization - $utilization) > $utiliz
         [expr {100 * $start_utilization}] [expr {100 * $utilization}] [expr {100 * $tap_share}]]
 }
 
+# lane field of a level with two stacks of lanes
+if {[info exists lane_stacks]} {
+    set lane_field_step boxes
+    source flow/lane_field.tcl
+}
+
 source flow/spares.tcl
 
 # The swap replaces instances, so the constraints that name them are dropped
@@ -322,6 +339,10 @@ foreach unit {u_capture_west u_capture_east} first_column {0 2} {
     set stage_left [expr {[lindex $column_x $first_column] + $capture_width + ($channel_width - $write_stage_width) / 2}]
     set stage_bottom [expr {$core_bottom + 2 * $capture_height - $stage_height / 2}]
     fence ${unit}_write $unit.write_* $stage_left $stage_bottom $write_stage_width $stage_height
+}
+if {[info exists lane_stacks]} {
+    set lane_field_step members
+    source flow/lane_field.tcl
 }
 source flow/pdn.tcl
 

@@ -92,3 +92,8 @@ set max_fanout 24
 
 # scan
 set chain_counts {clk_dsp 6 clk_smp 1 clk_ring 1}
+
+# a level's own settings, such as the twelve-lane derivative's
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -1,0 +1,17 @@
+# The twelve-lane derivative: the block's flow and checks at LAG_LANES 12,
+# in a build folder of its own. Each l12-NAME target is the block's target
+# NAME for the derivative.
+
+L12 := auklet_rlm_l12
+L12_BUILD := build/l12
+L12_MAKE = $(MAKE) --no-print-directory LEVEL=$(L12) BUILD=$(L12_BUILD)/flow CHECKS=$(L12_BUILD)/checks \
+	DESIGN_FILE=designs/$(L12).json RTL_DEFINES=AUKLET_LAG_LANES=12 FLOW_SETTINGS=flow/l12/settings.tcl \
+	BENCH_SIGNOFF_DIR=$(L12_BUILD)/signoff_bench
+
+L12_TARGETS := synth floorplan place check-floorplan eqcheck early picture cts route eco finish gds clock-report \
+	check-slvt check-scan check-xstate check-xstate-gates check-final check-memory-gates check-memory-gates-final \
+	accept-clocks bench-signoff hold-cells memory-paths
+
+.PHONY: $(addprefix l12-,$(L12_TARGETS))
+$(addprefix l12-,$(L12_TARGETS)): l12-%:
+	$(L12_MAKE) $*
