@@ -18,17 +18,25 @@ proc is_register {inst} {
     expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]}
 }
 
+# The data inputs of a cell. Clock pins are left out, or the cone would
+# climb the clock net into the controllers.
+proc data_inputs {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {CLK clk rclk wclk}} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
 # Logic cells in the input cones of the given registers, up to other
-# registers, ports and tie cells.
+# registers, ports, tie cells and cells that another fence holds.
 proc input_cone {registers} {
     set cone [dict create]
     set queue {}
     foreach inst $registers {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend queue [$iterm getNet]
-            }
-        }
+        lappend queue {*}[data_inputs $inst]
     }
     for {set next 0} {$next < [llength $queue]} {incr next} {
         set driver [[lindex $queue $next] getFirstOutput]
@@ -36,15 +44,12 @@ proc input_cone {registers} {
             continue
         }
         set inst [$driver getInst]
-        if {[dict exists $cone $inst] || [is_register $inst] || [string match TIE* [[$inst getMaster] getName]]} {
+        if {[dict exists $cone $inst] || [is_register $inst] || [string match TIE* [[$inst getMaster] getName]]
+            || [$inst getRegion] ne "NULL"} {
             continue
         }
         dict set cone $inst 1
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend queue [$iterm getNet]
-            }
-        }
+        lappend queue {*}[data_inputs $inst]
     }
     dict keys $cone
 }

@@ -257,8 +257,28 @@ if {$placed_pins == 0 || $placed_pins != $signal_pins} {
 
 set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
-lassign [[$block findBTerm clk_dsp] getFirstPinLocation] ok x y
-if {abs($x - $die_middle_x) > 5 * $dbu} { miss "clk_dsp is [um [expr {$x - $die_middle_x}]] um from the middle of the south edge" }
+# clk_dsp enters beside its controller, which stands at the south edge's
+# middle unless the replica column lies there.
+set dsp_region [$block findRegion dsp_controller]
+if {$dsp_region eq "NULL"} {
+    miss "the dsp controller has no fence"
+} else {
+    set box [lindex [$dsp_region getBoundaries] 0]
+    set dsp_middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lassign [[$block findBTerm clk_dsp] getFirstPinLocation] ok x y
+    if {abs($x - $dsp_middle_x) > 5 * $dbu} { miss "clk_dsp is [um [expr {$x - $dsp_middle_x}]] um from its controller's middle" }
+    set middle_taken 0
+    foreach inst [$block getInsts] {
+        set inst_box [$inst getBBox]
+        if {[[$inst getMaster] isBlock] && [$inst_box yMin] < [$box yMax]
+            && [$inst_box xMin] <= $die_middle_x && $die_middle_x <= [$inst_box xMax]} {
+            set middle_taken 1
+        }
+    }
+    if {abs($dsp_middle_x - $die_middle_x) > 5 * $dbu && !$middle_taken} {
+        miss "the dsp controller is [um [expr {$dsp_middle_x - $die_middle_x}]] um from the middle of the south edge"
+    }
+}
 foreach bterm [$block getBTerms] {
     if {[string match {fe_*} [$bterm getName]] || [string match {win_*} [$bterm getName]]} {
         lassign [$bterm getFirstPinLocation] ok x y
