@@ -16,7 +16,8 @@ top (*Auklet-RLM integration notes*, section At a top). Releases 2.0 to 2.2 ran 
 1.2 at 1.125 GHz. Release 2.1 moved to a core sized at 53%, and release 2.2 kept that core
 and its pins and gated every memory clock by the memory's own enable. It holds about 50,000 standard cells and 20 SRAM macros. What is seen at its ports and registers is fixed by
 *Auklet-RLM interface*, and the ports between its units by *Auklet-RLM units*. This page
-explains how the block works and derives its sizes, budgets and floorplan.
+explains how the block works and derives its sizes, budgets and floorplan. Section
+Twelve-lane derivative does the same for release 4.0's derivative with twelve lag lanes.
 
 Operation
 ---------
@@ -1076,3 +1077,252 @@ functional state, and no reset clears them. Software therefore loads the ephemer
 replica memories again after a test session, as after power-up. The capture and energy
 memories need no load, because every window is written before its first read and
 antenna 0 of every cell writes each energy word before any is read.
+
+Twelve-lane derivative
+----------------------
+
+The modem's satellite-heavy variant monitors cells at twice the rate, so release 4.0 adds
+a derivative with twelve lag lanes. It is the same RTL with the define
+``AUKLET_LAG_LANES`` at 12, which sets ``LAG_LANES``. The top module keeps the name
+``auklet_rlm`` and its ports. The derivative's design file, ``designs/auklet_rlm_l12.json``,
+sets the define, so the top-level testbench judges it unchanged, with no parameter
+override (its workload run takes ``+lag_lanes=12``), and the six-lane block keeps the
+default of 6. The derivative has the block's function, ports, clocks, modes, port budgets,
+pin edges and west pin order. Its netlist, outline, floorplan, power grid, clock trees,
+layout, sign-off and views are its own, and make's ``l12-`` targets run the block's flow
+and checks for it (``make l12-floorplan``, for example). Both configurations are named
+``auklet_rlm``, so a top holds one of them (*Auklet-RLM integration notes*, section
+Twelve-lane derivative).
+
+The figures below come from the first synthesis at 12 lanes (commit 0ac77c0,
+``make l12-synth``) and from the floorplan, placement and first full pass of commit 04291b7.
+
+Throughput
+~~~~~~~~~~
+
+Each antenna takes ceil(128 / 12) = 11 passes. The last pass covers lags 120 to 131, and
+its lanes for lags 128 to 131 are kept out of the energy writes and the peak search. The
+twelve-lane row of the table in section Occasion and throughput budget gives the limits,
+1,050 cycles a pass, 11 passes and 11,550 cycles a cell, against 11,312 for the passes and
+the preload alone.
+
+The workload run of the top-level testbench on the RTL measures 11,358 clk_dsp cycles a
+cell, or 11,358 / 11 = 1,032.5 a pass. At 1.4 GHz that is 8.1 us a cell, against 16.1 us
+(22,593 cycles) for the six-lane block. The run is
+``signoff run signoff/auklet_rlm_l12.toml --only lock,design,bench,goals`` at commit
+0ac77c0, with 18 of 18 bench items and 3 of 3 goals passing.
+
+Eight cells then take at most 8 x 11,550 = 92,400 cycles, 66.0 us or 507 samples, so
+by the rule of section Occasion and throughput budget
+
+    PERIOD > max(floor(D) - 64, 0) + 512 + 507 + a few samples for the handshakes
+
+With ``D`` near 64 that is about 1,020 samples (133 us), close to the shortest period that
+*Auklet-RLM interface* allows.
+
+Size
+~~~~
+
+We estimated the derivative from the block's 56,749 cells and about 2,900 cells for each
+added lane, 56,749 + 6 x 2,900 = about 74,000 cells. A lane was costed as release 1.0's
+lane (2,660 cells, 308 flops and about 390 um2 of scan-mapped cells) with the 57 flops of
+release 2.0's carry-save stage, at the 0.73 um2 of cells that release 2.0 paid for each
+added flop. That gives 365 flops and about 390 + 57 x 0.73 = 430 um2 a lane, and about
+8,526 + 6 x 430 = 11,100 um2 of scan-mapped cells. Of a lane's 365 flops, 285 are in the
+lane itself and 80 in the correlator beside it: its 17-bit I and Q taps of the sample line
+and of the shadow (68 flops) and its half of the 24-bit replica copy that it shares with its
+pair (12 flops).
+
+=============================== ============== ================ ==================
+figure                          six lanes      estimate         first synthesis
+=============================== ============== ================ ==================
+cells                           56,749         about 74,000     73,952
+registers                       9,672          about 11,860     11,862
+scan-mapped cells (um2)         8,526.1        about 11,100     11,103.7
+scan-mapped cells a lane (um2)                 about 430        429.6
+=============================== ============== ================ ==================
+
+The 2,190 added registers are 6 x 365, all of them in the correlator. Synthesis reports
+17,051.3 um2 with the memories, against the block's 14,632.9 um2. By unit, in synthesized
+standard-cell area with the memories left out
+(``python3 scripts/cells_by_unit.py`` with ``--split u_correlator`` against the six-lane
+netlist):
+
+============================================ ============ =================
+unit                                         cells added  area added (um2)
+============================================ ============ =================
+lanes 6 to 11                                +15,616      +2,175.1
+lanes 0 to 5                                 +181         +6.8
+correlator's own (sample line, shadow,       +1,116       +199.5
+replica copies)
+derotator                                    +116         +10.2
+correlator in all                            +17,028      +2,391.8
+SINR unit                                    +78          +22.6
+sequencer                                    +88          +6.9
+others, each within 3.3 um2                  +9           -2.7
+all                                          +17,203      +2,418.3
+============================================ ============ =================
+
+Each of the twelve lanes has 2,567 to 2,668 cells and 357 to 366 um2 synthesized. The scan
+swap of the 2,190 added flops adds about 160 um2 more (0.073 um2 each), so the scan-mapped
+cells come to 11,103.7 um2, (11,103.7 - 8,526.1) / 6 = 429.6 um2 a lane. The estimates of
+74,000 cells and 11,100 um2 stand, and nothing sized from them needs correcting.
+
+Outline
+~~~~~~~
+
+The core is sized by the rule of section Core size. The derivative's wider core places
+6,379 taps and endcaps (186.0 um2), 0.54% of it against the block's 0.58%, and its
+settings take that share:
+
+    A_core = (11,103.7 + 6,962.2) / (0.53 - 0.0054) = 34,437 um2
+    height = 2.16 x round(sqrt(34,437 / 1.5) / 2.16) = 2.16 x 70 = 151.20 um (560 rows)
+    width  = 0.054 x round(34,437 / 151.20 / 0.054) = 0.054 x 4,218 = 227.772 um
+
+The core is 34,439.1 um2 with a ratio of 1.506, and with the 2.16 um margin the die is
+232.092 x 155.520 um (36,094.9 um2), where we had planned about 34,500 and 36,200 um2.
+The core starts at (11,103.7 + 186.0 + 6,962.2) / 34,439.1 = 53.00% of cells, taps and
+macros, and at 53.3% with the 736 spare cells (96.1 um2). These are the figures of the
+floorplan's sizing report (``make l12-floorplan``), and the sizing check
+(``make l12-check-floorplan``) passes with no listed miss.
+
+=================== ===================== =====================
+figure              block (release 3.0)   derivative
+=================== ===================== =====================
+core (um)           210.438 x 140.400     227.772 x 151.200
+rows, sites         520, 3,897            560, 4,218
+die (um)            214.758 x 144.720     232.092 x 155.520
+die area (um2)      31,079.8              36,094.9
+taps (um2)          170.8 (0.58%)         186.0 (0.54%)
+utilization         53.00%                53.00%
+with spares         53.2% (567 cells)     53.3% (736 cells)
+=================== ===================== =====================
+
+Arrangement
+~~~~~~~~~~~
+
+The derivative keeps the block's order from west to east, with the lane field redesigned
+for twelve lanes rather than scaled. The placer strip and the capture field with its
+channels come first, as in the block. The derotator and window reader follow just east of
+the field, and the dsp controller stands in the gap west of the replica column. The two
+replica macros stand flush south and north on the lane field's west side
+(x = 112.590 um), the lane field fills x = 131.328 to 188.676 um, and the east strip holds
+the SINR unit and the sequencer with the energy and ephemeris memories at x = 193.212 um,
+flush south and north.
+
+At this width the die's middle falls on the replica column, so the dsp controller cannot
+stand there. It stays in the gap west of the column, about 44 um from tck_scan as in the
+block, and clk_dsp moves with it to 8.7 um west of the south edge's middle
+(x = 107.340 um). The floorplan check holds clk_dsp to its controller and lets it leave
+the middle only where a memory stands there.
+
+Lane field. The lanes stand in pairs, each pair in a fence of its own, in two stacks of
+three. The west stack runs from south to north (lanes 0-1, 2-3, 4-5) and the east stack
+back from north to south (6-7, 8-9, 10-11). The sample line shifts from lane 11 down to
+lane 0, so each of its steps goes from one fence to its neighbour. Each pair's fence holds
+its two lanes, their taps of the sample line and of the shadow, and the replica copy that
+feeds them, with the logic in their input cones that no other fence reaches. The cone is
+followed through data pins only, because through the copies' clock pins it reaches the
+dsp controller. The cells that several copies reach are the replica word's sample select
+and Booth recoding, and they stand with the replica word register in a 3.24 um column
+between the stacks at the field's middle height, where the longest wire to a copy is about
+what it is at six lanes.
+
+Each fence takes a third of the core's height in whole rows, 50.22 um, and is wide
+enough for the largest pair at a density of 0.62, which gives 27.054 um. The two north
+pairs stop 1.35 um below the core's top edge, under the ring's multiplexer. The field is
+then 2 x 27.054 + 3.24 = 57.348 um wide. The floorplan's lane field report
+(``make l12-floorplan``) gives:
+
+============ ====== ========== ======= ======================================
+group        cells  area (um2) density box (um)
+============ ====== ========== ======= ======================================
+lanes 0, 1   5,560  840.6      0.62    131.328, 2.160 to 158.382, 52.380
+lanes 2, 3   5,557  840.5      0.62    131.328, 52.380 to 158.382, 102.600
+lanes 4, 5   5,486  836.6      0.63    131.328, 102.600 to 158.382, 152.010
+lanes 6, 7   5,502  840.1      0.63    161.622, 102.600 to 188.676, 152.010
+lanes 8, 9   5,501  842.1      0.62    161.622, 52.380 to 188.676, 102.600
+lanes 10, 11 5,535  841.2      0.62    161.622, 2.160 to 188.676, 52.380
+replica word 135    32.3       0.62    158.382, 69.660 to 161.622, 85.860
+============ ====== ========== ======= ======================================
+
+The area counts every flop as its scan flop. The lanes' results run east to the SINR unit,
+2 x 34 x 12 = 816 bits a pass, the west stack's over the east stack.
+
+Placed timing
+~~~~~~~~~~~~~
+
+As for the block, placed timing at SS with scan flops, clock gates, OCV of 5% and the
+uncertainty, with ideal clocks, must come within 5% of 714.3 ps, so the worst slack must
+not fall below -35.7 ps (``make l12-place``). We placed the derivative four ways:
+
+=============================================== ============ ============
+placement                                       WNS (ps)     TNS (ps)
+=============================================== ============ ============
+no lane fences                                  +13.4        0.0
+pair fences without the sample taps             -2.9         -3.1
+pair fences with the sample taps                -6.3         -6.3
+the same, cone through data pins only (04291b7) -24.2        -85.3
+=============================================== ============ ============
+
+Without fences the placer met setup but spread lanes 4 to 7 over the capture field's north
+strip, up to 150 um from the SINR unit. With the sample taps fenced the cone also took the
+dsp controller's test and mode multiplexers into the replica word's column, 55 um from
+their gate. The clock report showed about 100 ps more on the test modes' dsp tree
+(404.5 ps in shift at SS), and commit 04291b7 fixed the cone walk. Every placement is
+within the target.
+
+The failing paths lie inside the lanes. They run from a tap of the sample line through the
+Booth select into the carry-save rows, about 15 logic levels, for example
+``u_correlator.line_q[47]`` to ``u_correlator.g_lane[2].u_lane.partial_i_carry[18]``
+(-24.2 ps) and ``u_correlator.line_i[49]`` to ``g_lane[2].u_lane.partial_q_sum[19]``
+(-9.4 ps). The one other failing path is the east input ``rpt_ready`` into the report
+queue's count (-11.6 ps). Neither the replica broadcast nor the lanes' result bus fails,
+although we had expected them to. The first full pass met setup, so no RTL change was
+needed.
+
+First full pass
+~~~~~~~~~~~~~~~
+
+The first full pass (``make l12-gds`` at commit 04291b7) built the trees, restitched the
+chains, routed and wrote the GDS. Its final timing report and clock-tree report give:
+
+=============================== ============================== ======================
+figure                          first full pass                plan
+=============================== ============================== ======================
+setup                           +27.1 ps (capture SS, clk_dsp) at least +20 ps
+setup in func                   +31.6 ps (SS, clk_dsp)
+hold                            +14.3 ps (shift FF, tck_scan)  at least +12 ps
+router violations               0
+insertion                       at most 327.1 ps (shift SS,    at most 340 ps
+                                dsp tree)                      (limit 350 ps)
+skew                            at most 28.9 ps                at most 80 ps
+dsp tree in func at SS          243.7 to 270.3 ps
+clk_dsp sinks                   9,906 (block 7,716)
+=============================== ============================== ======================
+
+Scan
+~~~~
+
+The eight chains are restitched along the trees as in the block. All 2,190 added flops are
+lane flops on clk_dsp, so each of the six clk_dsp chains grows by 365, to 1,647 or 1,648
+flops (1,282 or 1,283 in the block), and becomes the longest. The clk_smp chain keeps its
+1,516 flops and the ring chain its 448, as ``make l12-check-floorplan`` reports them on the
+placed layout. A load thus takes 1,648 shift cycles where the block takes 1,516, and
+*Auklet-RLM integration notes*, section Twelve-lane derivative, gives the length at a top.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+We estimate the workload's power at about 120 mW at SS. That is release 3.0's 109.2 mW with
+the lane datapath's share about doubled and the memories' 68 mW unchanged. The drop is held
+to the block's share of 1.5% per rail, counted from the M9 pins. The grid is laid out again
+on the wider core by the block's grid script, with the block's strap pitch and the
+memories' own grids. The power and the drop on each rail that the derivative's first
+sign-off run measures are given in that run's record.
+
+Cells
+~~~~~
+
+At most 35% of the cells may be SLVT, and the hold cells are counted by class as in
+release 3.0 (``make l12-hold-cells``).
