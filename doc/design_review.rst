@@ -9,10 +9,11 @@ change of release 1.2, S1 to S5 in the plan of the 1.25 GHz speed grade of relea
 outline sized at 53%, the P rows in the plan of release 2.2, which gates the memory
 clocks and restitches the scan chains in release 2.1's outline, the G rows in the
 plan of release 3.0, the 1.4 GHz speed grade in an outline sized again at 53%, and the T
-rows in the plan of release 3.1, which reads release 3.0's block into a trial top. The fixes are part of *Auklet-RLM specification* and *Auklet-RLM
-interface*. Testbench runs are named by their ``+test=NAME`` selection. Every entry in
-the last column names a run or check that exists and passes, unless the entry says
-otherwise.
+rows in the plan of release 3.1, which reads release 3.0's block into a trial top. The L
+rows, in the section Twelve-lane derivative below, come from the plan of release 4.0. The
+fixes are part of *Auklet-RLM specification* and *Auklet-RLM interface*. Testbench runs
+are named by their ``+test=NAME`` selection. Every entry in the last column names a run or
+check that exists and passes, unless the entry says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -524,3 +525,76 @@ otherwise.
      - ``make check-trial-scan`` (each chain its block length plus two);
        ``make check-trial-xstate``; the top's bench, ``+test=scan`` and
        ``+test=port_rules``; sign-off ``slack`` of the trial top
+
+Twelve-lane derivative
+----------------------
+
+The plan of release 4.0, the same RTL at twelve lag lanes, was read against the
+requirements, the derivative's limits, the specification, the RTL of the correlator, the
+lanes and the SINR unit, and the run records. Each finding was checked against the RTL and
+the commit history before the plan was changed. The fixes are part of *Auklet-RLM
+specification*, section Twelve-lane derivative, and *Auklet-RLM integration notes*, section
+Twelve-lane derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - The first draft costed a lane at release 1.0's 2,660 cells, 308 flops and about
+       390 um2. Release 2.0 put the lane products in carry-save form with a resolve stage,
+       57 flops a lane, so a lane now carries about 365 flops. Six more lanes add about
+       2,190 flops and bring the scan-mapped cells to about 11,100 um2, which sizes a core
+       of about 34,500 um2 (151.2 x 228 um) and a die of about 36,200 um2, not 35,700.
+     - medium
+     - The estimate is about 2,900 cells and 430 um2 a lane, 74,000 cells and 11,100 um2 in
+       all, and a die of about 36,200 um2, with the cell ceiling at twice 74,000. The first
+       synthesis at 12 lanes gives 73,952 cells, 11,862 registers (2,190 more) and
+       11,103.7 um2 of scan-mapped cells, 429.6 um2 a lane, so the estimate stands. Sized
+       from it the core is 227.772 x 151.200 um at 53.00% and the die 36,094.9 um2.
+       Specification, section Twelve-lane derivative.
+     - the first synthesis at 12 lanes (``make l12-synth`` at commit 0ac77c0), charged by
+       unit against the six-lane netlist with ``scripts/cells_by_unit.py``;
+       ``make l12-check-floorplan`` (sizing check, no listed miss)
+   * - L2
+     - The draft spread the added flops over the eight chains, about 230 each. Every added
+       flop is a lane flop on clk_dsp and no chain crosses a domain, so the six clk_dsp
+       chains grow by about 365 flops each to about 1,650 and become the longest, while the
+       clk_smp chain (1,516) and the ring chain (448) keep their lengths. A tester that
+       takes the shift length from the draft shifts too few cycles.
+     - medium
+     - Six clk_dsp chains of about 1,650 flops and the other two unchanged, with the new
+       shift length in the derivative's integration notes. The placed derivative has
+       chains 0 to 5 of 1,647 or 1,648 flops, chain 6 of 1,516 and chain 7 of 448, so a
+       load takes 1,648 shift cycles, 1,650 behind a top's scan pipeline. Integration
+       notes, section Twelve-lane derivative.
+     - ``make l12-check-floorplan`` on the placed derivative (1,647 or 1,648 flops in
+       each of chains 0 to 5, 1,516 and 448); the scan shift simulation through every
+       chain of the derivative (``make l12-check-scan``), not run yet
+
+The review also worked these through and found them sound:
+
+* 11 passes an antenna, with lags 128 to 131 of the last pass kept out of the energy
+  writes and the peak search.
+* The SINR unit's schedule at twelve lanes, with 24 slots a pass, the energy memory's
+  read-to-write distance of 3 cycles and no overlap from one pass to the next.
+* Six replica copies, one for each lane pair, and the 816-bit result bus.
+* 1,032.5 cycles a pass and 8.1 us a cell, within the limits of 1,050 cycles a pass,
+  11 passes and 11,550 cycles a cell.
+* The reference model and the top-level testbench, neither of which depends on the lane
+  count.
+* Room for a lane field about twice as wide, about 57.6 um between the replica column
+  and the east memories.
+* tck_scan within about 44 um of each clock controller.
+* Insertion about 9 ps longer from the wider core, perhaps one buffer level more for
+  28% more clk_dsp sinks, near the planned 340 ps.
+* About 10% more strap drop, which stays under 1.5%, and a power of about 120 mW.
+* Sign-off reports kept apart for the two levels, so the trial top's levels check still
+  reads the six-lane block's run.
+* The lane count switched in the RTL, which cannot cost the six-lane block its coverage
+  or mutant bars.
