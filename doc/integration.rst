@@ -501,3 +501,32 @@ x7y5    7: flop, 2 INVx2, AOI22x1, XOR2x1, BUFx4, BUFx2
 The other 44 clusters are as release 1.1 placed them. A later fix in this corner should
 take its NAND2 and NOR2 gates from the neighbouring clusters x4y5, x5y4 or x7y4, one tile further away.
 ``spares_used.rpt`` of the fix stage lists every cluster's free gates by kind.
+
+Twelve-lane derivative
+----------------------
+
+Release 4.0 adds a derivative of the block with twelve lag lanes for the modem's
+satellite-heavy variant. It takes a cell in 11,358 clk_dsp cycles, 8.1 us at 1.4 GHz
+against the block's 16.1 us, and a host that sizes the occasion period takes the figures
+from *Auklet-RLM specification*, section Twelve-lane derivative.
+
+The derivative's top module has the block's name, ``auklet_rlm``, and its ports, so a top
+holds one of the two configurations, never both. The derivative's views will be in a
+folder of their own, written by the same hand-off scripts from its finished layout. They
+are not made yet and follow at the derivative's closure, with its insertion ranges and its
+IR drop.
+
+The derivative's die is 232.092 x 155.520 um, against the block's 214.758 x 144.720 um, so
+the top takes its own abstract. The west-edge pin order is written again for the longer
+west edge, in the same order. On the layout of the first full pass (commit 04291b7) the
+tap and strobe pins stand 5.424 um further north than the block's, and clk_smp and
+rst_smp_n keep their places at the south end.
+
+The six clk_dsp chains hold 1,647 or 1,648 flops, the clk_smp chain 1,516 and the ring
+chain 448, so a load takes 1,648 shift cycles where the block takes 1,516, and 1,650 behind
+a top's scan pipeline register each way (section At a top).
+
+Everything else on this page holds for the derivative as for the block: the ports and
+their edges, the port budgets, the clocks and resets, the test sequence and the registers
+that patterns mask, the exceptions that a top states again, and the bump feed over the
+block.
