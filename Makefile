@@ -110,7 +110,7 @@ check-floorplan: $(PLACE_DIR)/$(TOP).odb
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 early: $(PLACE_DIR)/$(TOP).odb
-	signoff run signoff/$(LEVEL).toml --early $(PLACE_DIR)/$(TOP).def
+	signoff run signoff/$(LEVEL).toml --early $(PLACE_DIR)/$(TOP).def --out build/signoff/$(LEVEL)_early
 
 picture: $(PLACE_DIR)/$(TOP).png
 
@@ -161,7 +161,10 @@ include flow/flat_timing.mk
 include flow/trial_checks.mk
 
 # the README's picture, of the finished layout
-doc/$(TOP).png: $(RELEASED_DIR)/$(TOP).odb flow/picture.tcl
+.PHONY: doc-picture
+doc-picture: doc/$(LEVEL).png
+
+doc/$(LEVEL).png: $(RELEASED_DIR)/$(TOP).odb flow/picture.tcl
 	rm -f $(RELEASED_DIR)/full.png
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RELEASED_DIR)/$(TOP).def IMAGE=$(RELEASED_DIR)/full.png \
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(RELEASED_DIR)/picture.log 2>&1
@@ -368,15 +371,16 @@ trial-early: $(TRIAL_BUILD)/place/$(TRIAL_TOP).odb
 
 # continuous integration
 TEST_STEPS := model-test unit-tests check-count-hold check-memory-gates clock-controller clock-controller-gates check-xstate bench-signoff check-floorplan eqcheck early \
-	check-xstate-gates check-scan check-slvt check-west-pins trial-bench-signoff trial-early
+	check-xstate-gates check-scan check-slvt check-west-pins trial-bench-signoff trial-early l12-bench l12-check-floorplan l12-eqcheck l12-early
 
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
 # The block's sign-off with its hand-off views and the frozen check's start
 # (release 3.0 rebuilt), then the trial top's, which reads the block's views
-# and its run (the check levels), then the project's own checks at both
-# levels, flat timing across them among these.
+# and its run (the check levels), then the twelve-lane derivative's, then the
+# project's own checks at each level, flat timing across the top and the
+# block among these.
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
@@ -385,10 +389,12 @@ SIGNOFF_OWN_CHECKS := check-block-unchanged check-floorplan check-count-hold che
 TRIAL_OWN_CHECKS := check-trial-scan check-trial-xstate check-trial-faults check-flat-timing check-flat-timing-faults
 
 signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) \
-		$(RELEASE_DIR_3.0)/def.pass $(TRIAL_SYNTH_DIR)/$(TRIAL_TOP).v $(TRIAL_BUILD)/finish/$(TRIAL_TOP).gds
+		$(RELEASE_DIR_3.0)/def.pass $(TRIAL_SYNTH_DIR)/$(TRIAL_TOP).v $(TRIAL_BUILD)/finish/$(TRIAL_TOP).gds l12-layout
 	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=$$?; \
 	signoff run signoff/$(TRIAL_TOP).toml --out build/signoff/$(TRIAL_TOP) $(SIGNOFF_FLAGS) || status=$$?; \
+	signoff run signoff/$(L12).toml --out build/signoff/$(L12) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) $(TRIAL_OWN_CHECKS) || status=1; \
+	$(L12_MAKE) -k $(L12_OWN_CHECKS) || status=1; \
 	exit $$status
 
 # The workload power of the last whole run by part: the memories' typical
