@@ -575,7 +575,9 @@ Twelve-lane derivative.
        notes, section Twelve-lane derivative.
      - ``make l12-check-floorplan`` on the placed derivative (1,647 or 1,648 flops in
        each of chains 0 to 5, 1,516 and 448); the scan shift simulation through every
-       chain of the derivative (``make l12-check-scan``), not run yet
+       chain of the derivative's final netlist (``make l12-check-final``, layout of commit
+       04291b7), which shifts 256 bits through each chain with 0 wrong at latencies of
+       1,647 or 1,648, 1,516 and 448 cycles
 
 The review also worked these through and found them sound:
 

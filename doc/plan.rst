@@ -1318,8 +1318,9 @@ We estimate the workload's power at about 120 mW at SS. That is release 3.0's 10
 the lane datapath's share about doubled and the memories' 68 mW unchanged. The drop is held
 to the block's share of 1.5% per rail, counted from the M9 pins. The grid is laid out again
 on the wider core by the block's grid script, with the block's strap pitch and the
-memories' own grids. The power and the drop on each rail that the derivative's first
-sign-off run measures are given in that run's record.
+memories' own grids. The derivative's first whole sign-off run (layout of commit 04291b7)
+read 123.0 mW on the workload at SS, and a drop of 1.23% on VDD (7.7 mV) and 0.95% on VSS
+(6.0 mV) from the M9 pins. Both are estimates, since the memories have typical views only.
 
 Cells
 ~~~~~

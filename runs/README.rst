@@ -50,22 +50,22 @@ release 1.1, ae18506     sign-off  +37.4            0        +15.2     --       
 metal fix on 1.1         finish    +35.1            0        +15.8     --       0     16,004
 whole sign-off, 1a1a00c  sign-off  +38.5            0        +15.2     --       0     16,004
 release 1.2, 6ca4b36     sign-off  +38.5            0        +15.2     --       0     16,004
-1.2 rebuilt at 800 ps     sign-off  -47.4            -12,912  +15.2     --       0     16,004
-1.2's RTL at 800 ps       finish    +17.9            0        +15.5     0        0     --
-all but east inputs       sign-off  +30.8            0        +15.1     --       0     16,502
+1.2 rebuilt at 800 ps    sign-off  -47.4            -12,912  +15.2     --       0     16,004
+1.2's RTL at 800 ps      finish    +17.9            0        +15.5     0        0     --
+all but east inputs      sign-off  +30.8            0        +15.1     --       0     16,502
 (e95ef00)
-pipelined RTL (ce8c737)   finish    +35.5            0        +15.7     0        0     --
-gates at their registers  finish    +34.6            0        +15.7     0        0     16,478
-whole sign-off, cb1791d   sign-off  +38.8            0        +15.2     --       0     16,308
-test port trees sized     finish    +35.0            0        +15.7     0        0     --
-whole sign-off, f0db4ca   sign-off  +39.7            0        +15.2     --       0     16,327
+pipelined RTL (ce8c737)  finish    +35.5            0        +15.7     0        0     --
+gates at their registers finish    +34.6            0        +15.7     0        0     16,478
+whole sign-off, cb1791d  sign-off  +38.8            0        +15.2     --       0     16,308
+test port trees sized    finish    +35.0            0        +15.7     0        0     --
+whole sign-off, f0db4ca  sign-off  +39.7            0        +15.2     --       0     16,327
 release 2.0, 37f59b6     sign-off  +39.7            0        +15.2     --       0     16,327
-53% outline               placement +19.4            0        +19.2     0.095    --    16,179
-53% outline, LVT trees    cts       +22.1            0        +10.0     --       --    --
-SLVT trees                finish    +34.4            0        +15.6     0        0     16,499
-whole sign-off, 26edf1b   sign-off  +36.5            0        +15.1     --       0     16,499
+53% outline              placement +19.4            0        +19.2     0.095    --    16,179
+53% outline, LVT trees   cts       +22.1            0        +10.0     --       --    --
+SLVT trees               finish    +34.4            0        +15.6     0        0     16,499
+whole sign-off, 26edf1b  sign-off  +36.5            0        +15.1     --       0     16,499
 (faults error)
-whole sign-off, a6c9e11   sign-off  +36.5            0        +15.1     --       0     16,499
+whole sign-off, a6c9e11  sign-off  +36.5            0        +15.1     --       0     16,499
 release 2.1, d069c7b     sign-off  +36.5            0        +15.1     --       0     16,499
 memory gates             finish    +29.3            0        +15.5     0        0     16,481
 chains along the tree    finish    +33.7            0        +15.7     0        0     16,353
@@ -138,6 +138,13 @@ Records
 * ``release_2_2.rst``: release 2.2, the memory clocks gated by their enables in release
   2.1's outline: the reason, the gates and the trees, the held core, the memory paths, the
   routing and electrical fixes, the hold cells, the power and the sign-off runs.
+* ``release_3_0.rst``: release 3.0, clk_dsp at 714.3 ps in a core sized again at 53%.
+* ``release_3_1.rst`` and ``trial_top_layout.rst``: release 3.1, release 3.0's block read
+  from its views into a trial top, and the top's layout.
+* ``l12_function.rst``: coverage and mutants of the twelve-lane derivative with the locked
+  bench.
+* ``l12_first_pass.rst``: the twelve-lane derivative's first synthesis, floorplan,
+  placements, first full pass and first whole sign-off run.
 
 The row "whole sign-off, 9220ca6" is the whole sign-off run on the layout that
 ``make gds`` built from commit 9220ca6, with the memory grid, the ECO stage and the clock
@@ -215,17 +222,35 @@ second time with the views written again from sign-off's parasitics. The trial t
 are in a table of their own. Its slack is timed with the block's models, setup at SS
 over the modes and hold at FF, and area is its own cells' without the block.
 
-========================= ========= ========== ======== ========= ======== ===== ===========
-run                       stage     setup (ps) TNS (ps) hold (ps) overflow DRC   area (um2)
-========================= ========= ========== ======== ========= ======== ===== ===========
-top placed, ideal clocks  placement +191.1     0        --        --       --    --
-top clock tree            cts       +89.6      0        +10.3     --       --    --
-top global route          route     +41.1      0        +10.7     0        --    --
-top finished              finish    +64.1      0        +10.3     0        0     229.3
-top whole sign-off        sign-off  +92.9      0        +10.1     --       0     230.5
+======================== ========= ========== ======== ========= ======== ===== ===========
+run                      stage     setup (ps) TNS (ps) hold (ps) overflow DRC   area (um2)
+======================== ========= ========== ======== ========= ======== ===== ===========
+top placed, ideal clocks placement +191.1     0        --        --       --    --
+top clock tree           cts       +89.6      0        +10.3     --       --    --
+top global route         route     +41.1      0        +10.7     0        --    --
+top finished             finish    +64.1      0        +10.3     0        0     229.3
+top whole sign-off       sign-off  +92.9      0        +10.1     --       0     230.5
 (f22fd2b)
-release 3.1, 6f601b2      sign-off  +92.9      0        +10.1     --       0     230.5
-========================= ========= ========== ======== ========= ======== ===== ===========
+release 3.1, 6f601b2     sign-off  +92.9      0        +10.1     --       0     230.5
+======================== ========= ========== ======== ========= ======== ===== ===========
 
 The first four rows are from the layout record (commit a4870db, release 3.0's views); the
 sign-off row is the recorded run of the final layout, with the rebuilt views.
+
+The twelve-lane derivative's runs (``l12_first_pass.rst``) are in a table of their own,
+built by make's ``l12-`` targets. Placement rows are timed with ideal clocks at SS, later
+rows at SS for setup and at SS and FF for hold. Area is the flow's design area of cells and
+memories, and sign-off's cell area for the sign-off row.
+
+=============================== ========= ================ ======== ========= ======== ===== ===========
+run                             stage     clk_dsp WNS (ps) TNS (ps) hold (ps) overflow DRC   area (um2)
+=============================== ========= ================ ======== ========= ======== ===== ===========
+no lane fences                  placement +13.4            0        +20.0     --       --    --
+pair fences, taps outside       placement -2.9             -3.1     +20.7     --       --    18,789
+pair fences with the taps       placement -6.3             -6.3     +20.7     --       --    --
+fences on data pins (04291b7)   placement -24.2            -85.3    +19.9     --       --    18,777
+04291b7 clock tree              cts       +1.3             0        +10.0     --       --    18,958
+04291b7 route                   route     +23.4            0        +7.1      0        0     19,012
+04291b7 ECO and finish          finish    +27.1            0        +14.3     --       0     19,173
+04291b7 whole sign-off          sign-off  +32.6            0        +13.8     --       0     12,024
+=============================== ========= ================ ======== ========= ======== ===== ===========
