@@ -19,7 +19,16 @@ specification's 53% from its own netlist (210.4 x 140.4 um core). Release 2.2 st
 drop-in for release 2.1's abstract, and release 2.0 for release 1.2's outline. Releases
 2.0 to 2.2 ran clk_dsp at 1.25 GHz and releases 1.0 to 1.2 at 1.125 GHz.
 
+Release 4.0 is under way and not signed off: the twelve-lane derivative `auklet_rlm_l12`
+for the modem's satellite-heavy variant, the same RTL with the define `AUKLET_LAG_LANES`
+at 12 (11 passes an antenna, 11,358 cycles a cell, 8.1 us at 1.4 GHz), with its own
+netlist, outline, lane field in two stacks, grid, trees and layout. Its RTL is frozen and
+it has had its first full pass and its first whole sign-off run, which left one slew pin
+and the missing run-table row open (below). Release 3.1 stays the signed-off product.
+
 ![Routed auklet_rlm](doc/auklet_rlm.png)
+
+![The twelve-lane derivative's first pass, finished layout](doc/auklet_rlm_l12.png)
 
 ![The trial top, with the block at the east edge](doc/auklet_trial_top.png)
 
@@ -30,7 +39,8 @@ pin order. Run records are in `runs/`; `runs/release_3_1.rst` is release 3.1's (
 `runs/trial_top_layout.rst` for the top's layout), `runs/release_3_0.rst` release 3.0's,
 `runs/release_2_2.rst` release 2.2's (with
 `runs/scan_restitch.rst` for its chains), `runs/release_2_1.rst` release 2.1's and
-`runs/speed_grade.rst` release 2.0's.
+`runs/speed_grade.rst` release 2.0's, and `runs/l12_first_pass.rst` and
+`runs/l12_function.rst` the twelve-lane derivative's first pass.
 
 ## Targets and results
 
@@ -44,6 +54,32 @@ pin order. Run records are in `runs/`; `runs/release_3_1.rst` is release 3.1's (
 | 2.2 | 1.25 GHz, 2.1's core and pins | a852568 | `runs/release_2_2.rst` (release run from a clean checkout; recorded run of bfc2236, same DEF) | SIGNOFF PASS, release mode |
 | 3.0 | 1.4 GHz, core 210.438 x 140.400 um | 5116cd0 | `runs/release_3_0.rst` (release run from a clean checkout; recorded run of bbf0915, same DEF) | SIGNOFF PASS, release mode |
 | 3.1 | 1.4 GHz, release 3.0's layout, with a trial top | 6f601b2 | `runs/release_3_1.rst` (release run from a clean checkout; block run of f22fd2b's tree and the top's recorded run, same DEFs) | SIGNOFF PASS, release mode, at both levels |
+| 4.0, first part | 1.4 GHz, twelve-lane derivative | 04291b7 | `runs/l12_first_pass.rst` (first whole sign-off run of the derivative) | not signed off: SIGNOFF FAIL, 28 passed, `electrical` (1 slew pin) and `record` open |
+
+Release 4.0, first part. The derivative's lock, configuration (`signoff/auklet_rlm_l12.toml`)
+and design file (`designs/auklet_rlm_l12.json`) are committed, and the lane count is a
+define of the design file, so the locked bench runs unchanged with `+lag_lanes=12`:
+lock, design, bench and the three throughput goals pass (11,358 cycles a cell, 11 passes,
+1,032.5 a pass, at commit 0ac77c0). The first synthesis gave 73,952 cells against the
+plan's 74,000 (review row L1), and the floorplan sizes the core at 53% by the
+specification's rule. The lanes stand in two stacks of three pair fences, each pair with
+its sample taps and replica copy, and the replica word and recoding between the stacks
+(`flow/lane_field.tcl`). Placed timing at SS with scan flops, clock gates, OCV and
+uncertainty is -24.2 ps against the -35.7 ps that 5% of 714.3 ps allows; the failing
+paths lie inside the lanes and at one east input. The first full pass on the layout of
+commit 04291b7 met setup by +27.1 ps with 0 router violations, and its first whole
+sign-off run gave SIGNOFF FAIL with 28 passed: `electrical` fails on one hold cell at a
+replica memory's address pin (357.5 ps of slew at SS against 320 ps) and `record` on the
+derivative's missing row in `runs/signoff.csv`; both are listed in `tb/pending`. Every
+own check passed on that layout (the table below). The six-lane block's finished DEF is
+still release 3.0's (`make check-block-unchanged`), and the trial top's finished DEF is
+release 3.1's (88409dcb).
+
+RTL freeze of the derivative. Its RTL is frozen at commit 0ac77c0, the block's RTL with
+the lane define, and no report has called for a change since: 73,952 cells and 17,051.3
+um2 after synthesis at 12 lanes, a core of 227.772 x 151.200 um (34,439.1 um2) and a die
+of 232.092 x 155.520 um (36,094.9 um2) from the floorplan of commit 04291b7. The die goal
+is to be locked from these.
 
 Release 3.1 keeps release 3.0's RTL, netlist and layout: `make gds` gives the recorded
 run's finished DEF byte for byte, and `make release-3.0` rebuilds commit 5116cd0 to the
@@ -77,34 +113,36 @@ both levels after the change), and CI on a clean clone of 95d5012 passed 17 step
 Figures in the block columns come from the block's sign-off run of f22fd2b's tree (release
 3.1, the same in the release run of 6f601b2) and the recorded run of bbf0915 (release
 3.0), and the own checks on their layout, which is the same; the trial top's from its
-recorded run of f22fd2b's layout (the release run's equal it) and the own checks on it. The memories have typical views only, so figures that rest on them (power,
+recorded run of f22fd2b's layout (the release run's equal it) and the own checks on it.
+The derivative's come from its first whole sign-off run and the own checks on the layout
+of commit 04291b7. The memories have typical views only, so figures that rest on them (power,
 IR drop, paths through the macros) are estimates.
 
-| target | limit | block, release 3.1 | block, release 3.0 | trial top, release 3.1 |
-|---|---|---|---|---|
-| clk_dsp | 1.4 GHz (714.3 ps, 21.4 ps setup uncertainty) | 714.3 ps in func, shift and capture | 714.3 ps | 714.3 ps, each mode with the block's model of that mode |
-| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 56,749 after synthesis at six lanes (56,729 in sign-off's count), 9,672 registers, 567 spare cells | the same | 1,126 after synthesis (planned 1,000), 349 registers; 1,887 placed with 295 hold cells |
-| SRAM macros | 20 | 20, each clock pin gated by its enable | 20 | 20, in the block |
-| setup, all modes and corners | slack not negative; +20 ps planned | +34.1 ps worst (clk_dsp, capture, SS) | +34.1 ps | +92.9 ps by the models; flat +36.2 ps, inside the block (`make check-flat-timing`) |
-| hold, SS and FF, all modes | slack not negative; +12 ps planned | +15.0 ps worst (FF) | +15.0 ps | +10.1 ps; flat +7.6 ps (shift FF, the east slice) |
-| uncertainty | 21.4 (clk_dsp), 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS | the same | the block's, in the top's constraints; `sdc` PASS |
-| port budgets | block: tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns; top: 25% of the period | sign-off `sdc`, `slack`, `clocks` PASS | PASS | PASS from the neighbours' registers; the block's reset, test_pulses and scan bounds stated again (T4) |
-| models against flat timing | model slack at most 5 ps above flat on fe_, win_, eph_, rpt_, ring_ | hold at most 1.9 ps above flat, setup at most 8.6 ps below | up to 13.2 ps above flat (ring_ hold, shift SS) | -- |
-| window strobe latency | at most 4 clk_smp cycles | 3 cycles, asserted on every window in the testbench | 3 | 5 at the top's pins (one register each way), asserted on every window |
-| clock skew per domain | 80 ps | 30.9 ps worst with the memory pins (clk_smp, SS), `make clock-report` | 30.9 ps | 32.4 ps flat with the neighbours (clk_dsp, capture, SS) |
-| insertion from the pin, controller included | 350 ps in every mode | 311.3 ps worst (clk_dsp tree, shift, SS) | 311.3 ps | 341.1 ps from the top's pins to the block's registers, one BUFx12f included; neighbours within 17.4 ps of the block's mean |
-| utilization at the start | 53% of cells, taps and macros | 53.00%, 53.23% with spares | 53.00% | 46.3% with the block |
-| core shape | near 3:2, long side east-west | 210.438 x 140.400 um, die 31,079.8 um2 (goal 30,850 to 32,400) | the same | die 370.008 x 190.080 um (70,331.1 um2), block fixed R0 30.3 um from the east edge |
-| routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 | PASS | PASS, 0 router violations |
-| SLVT share | at most 35% | 16.5% of the final netlist | 16.5% | -- |
-| hold cells | at most 3,800 planned | 2,693 in the final netlist | 2,693 | 295 in the final netlist |
-| static IR drop at SS | 3% per rail, 1.5% in the block and 1.5% in the top from 3.1 | 1.25% VDD (7.9 mV), 0.89% VSS (5.6 mV), estimate | the same, against 3% | 0.75% VDD (4.7 mV), 0.84% VSS (5.3 mV) from bumps 72 um apart, estimate |
-| throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027 | 1,027 | -- |
-| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 48 captures at SS and FF on the routed netlist with its SDF, narrowest phase 47.39% (`make accept-clocks`) | the same | the neighbours' controllers are of the block's design; the top's capture run counts their pulses |
-| power, workload at SS | at most 125 mW planned | 109.2 mW (`make power-split`, estimate) | 109.2 mW | 109.9 mW with the block |
-| function checks | coverage, both mutant bars | 99.80% of lines, 99.46% of branches, mutants 27 of 30 and 19 of 20 | 99.80%, 99.46%, 26 of 30, 19 of 20 | 100% of lines and branches of its own modules, mutants 29 of 30 and 20 of 20 |
-| scan chains | every chain shifts | 8 chains, 448 to 1,516 flops | the same | each chain its block length plus two at the top's pins (`make check-trial-scan`) |
-| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (f22fd2b's tree; release run of 6f601b2) | SIGNOFF PASS | SIGNOFF PASS (recorded run; release run of 6f601b2), `levels` PASS |
+| target | limit | block, release 3.1 | block, release 3.0 | trial top, release 3.1 | derivative, first pass (04291b7) |
+|---|---|---|---|---|---|
+| clk_dsp | 1.4 GHz (714.3 ps, 21.4 ps setup uncertainty) | 714.3 ps in func, shift and capture | 714.3 ps | 714.3 ps, each mode with the block's model of that mode | 714.3 ps in func, shift and capture |
+| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 56,749 after synthesis at six lanes (56,729 in sign-off's count), 9,672 registers, 567 spare cells | the same | 1,126 after synthesis (planned 1,000), 349 registers; 1,887 placed with 295 hold cells | 73,952 after synthesis at twelve lanes, 11,862 registers, 736 spare cells |
+| SRAM macros | 20 | 20, each clock pin gated by its enable | 20 | 20, in the block | 20 |
+| setup, all modes and corners | slack not negative; +20 ps planned | +34.1 ps worst (clk_dsp, capture, SS) | +34.1 ps | +92.9 ps by the models; flat +36.2 ps, inside the block (`make check-flat-timing`) | +32.6 ps worst (sign-off `slack` PASS) |
+| hold, SS and FF, all modes | slack not negative; +12 ps planned | +15.0 ps worst (FF) | +15.0 ps | +10.1 ps; flat +7.6 ps (shift FF, the east slice) | +13.8 ps worst |
+| uncertainty | 21.4 (clk_dsp), 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS | the same | the block's, in the top's constraints; `sdc` PASS | the block's constraints; `sdc` PASS |
+| port budgets | block: tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns; top: 25% of the period | sign-off `sdc`, `slack`, `clocks` PASS | PASS | PASS from the neighbours' registers; the block's reset, test_pulses and scan bounds stated again (T4) | sign-off `sdc`, `slack`, `clocks` PASS |
+| models against flat timing | model slack at most 5 ps above flat on fe_, win_, eph_, rpt_, ring_ | hold at most 1.9 ps above flat, setup at most 8.6 ps below | up to 13.2 ps above flat (ring_ hold, shift SS) | -- | not made yet (views at closure) |
+| window strobe latency | at most 4 clk_smp cycles | 3 cycles, asserted on every window in the testbench | 3 | 5 at the top's pins (one register each way), asserted on every window | 3 cycles, asserted in the testbench |
+| clock skew per domain | 80 ps | 30.9 ps worst with the memory pins (clk_smp, SS), `make clock-report` | 30.9 ps | 32.4 ps flat with the neighbours (clk_dsp, capture, SS) | 28.9 ps worst with the memory pins (clk_smp, SS), `make l12-clock-report` |
+| insertion from the pin, controller included | 350 ps in every mode | 311.3 ps worst (clk_dsp tree, shift, SS) | 311.3 ps | 341.1 ps from the top's pins to the block's registers, one BUFx12f included; neighbours within 17.4 ps of the block's mean | 327.1 ps worst (clk_dsp tree, shift, SS) |
+| utilization at the start | 53% of cells, taps and macros | 53.00%, 53.23% with spares | 53.00% | 46.3% with the block | 53.00%, 53.3% with spares |
+| core shape | near 3:2, long side east-west | 210.438 x 140.400 um, die 31,079.8 um2 (goal 30,850 to 32,400) | the same | die 370.008 x 190.080 um (70,331.1 um2), block fixed R0 30.3 um from the east edge | 227.772 x 151.200 um, die 232.092 x 155.520 um (36,094.9 um2), no die goal locked yet |
+| routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 | PASS | PASS, 0 router violations | sign-off `routing` PASS |
+| SLVT share | at most 35% | 16.5% of the final netlist | 16.5% | -- | 22.2% of the final netlist |
+| hold cells | at most 3,800 planned | 2,693 in the final netlist | 2,693 | 295 in the final netlist | 3,057 in the final netlist, 63.8% between scan neighbours on one leaf (`make l12-hold-cells`) |
+| static IR drop at SS | 3% per rail, 1.5% in the block and 1.5% in the top from 3.1 | 1.25% VDD (7.9 mV), 0.89% VSS (5.6 mV), estimate | the same, against 3% | 0.75% VDD (4.7 mV), 0.84% VSS (5.3 mV) from bumps 72 um apart, estimate | 1.23% VDD (7.7 mV), 0.95% VSS (6.0 mV) against 1.5%, estimate |
+| throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027 | 1,027 | -- | 11,358 / 11 = 1,032.5 (limits 1,050, 11 passes, 11,550 cycles) |
+| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 48 captures at SS and FF on the routed netlist with its SDF, narrowest phase 47.39% (`make accept-clocks`) | the same | the neighbours' controllers are of the block's design; the top's capture run counts their pulses | exact in 48 captures at SS and FF, narrowest phase 47.53% (`make l12-accept-clocks`) |
+| power, workload at SS | at most 125 mW planned | 109.2 mW (`make power-split`, estimate) | 109.2 mW | 109.9 mW with the block | 123.0 mW (sign-off `power`, estimate; about 120 planned) |
+| function checks | coverage, both mutant bars | 99.80% of lines, 99.46% of branches, mutants 27 of 30 and 19 of 20 | 99.80%, 99.46%, 26 of 30, 19 of 20 | 100% of lines and branches of its own modules, mutants 29 of 30 and 20 of 20 | 99.80% of lines, 99.46% of branches, mutants 27 of 30 and 19 of 20 |
+| scan chains | every chain shifts | 8 chains, 448 to 1,516 flops | the same | each chain its block length plus two at the top's pins (`make check-trial-scan`) | 8 chains, 448 to 1,648 flops, each shifts on the final netlist |
+| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (f22fd2b's tree; release run of 6f601b2) | SIGNOFF PASS | SIGNOFF PASS (recorded run; release run of 6f601b2), `levels` PASS | SIGNOFF FAIL, 28 passed; `electrical` (1 slew pin) and `record` open |
 
 ## Build and test
 
@@ -114,7 +152,10 @@ Everything builds from a clean checkout with the tools below; results go to `bui
 make test       # what CI runs: model, unit and controller benches, the memory gate check, sign-off's function groups,
                 # the flow through placement with its floorplan check, equivalence, early sign-off,
                 # four-state and scan-shift simulations, the SLVT share and the west-edge pin order,
-                # and the trial top's function groups and early sign-off on its placed layout
+                # the trial top's function groups and early sign-off on its placed layout, and
+                # the derivative's lock, design and bench, its flow through placement with the
+                # floorplan check, equivalence and early sign-off; the derivative's coverage
+                # and mutants run in make signoff
 make gds        # the released layout: the RTL through synthesis, floorplan, placement, clock
                 # tree, routing, ECO and finish, and the GDS (build/flow/finish/)
 make handoff    # the hand-off views of the released layout, in build/handoff/
@@ -144,10 +185,17 @@ make memory-paths # setup at SS and hold at FF of the paths into and out of the 
 make power-split # the last whole run's power by part, and each memory's power beside its enable duty
 make layout-moves # where this layout places each unit's registers and the memories,
                 # against release 1.0
+make l12-gds    # the twelve-lane derivative: the block's flow at AUKLET_LAG_LANES 12 in
+                # build/l12/flow/; l12-synth, l12-floorplan, l12-place, l12-cts, l12-route,
+                # l12-eco and l12-finish alone
+make l12-check-floorplan l12-clock-report l12-check-final l12-check-xstate-gates \
+     l12-check-memory-gates l12-check-memory-gates-final l12-accept-clocks l12-hold-cells
+                # the derivative's own checks, each the block's target of the same name
+make l12-bench l12-eqcheck l12-early # its lock, design and bench, equivalence, early sign-off
 make signoff    # the hand-off views, the rebuilt release 3.0, the block's whole sign-off run,
-                # then the trial top's, then the project's own checks at both levels;
-                # SIGNOFF_FLAGS=--release for a release
-make doc/auklet_rlm.png doc/west_pins.rst trial-picture  # the generated pictures and pin order
+                # then the trial top's, then the derivative's, then the project's own checks
+                # at each level; SIGNOFF_FLAGS=--release for a release
+make doc/auklet_rlm.png doc/west_pins.rst trial-picture l12-doc-picture  # the generated pictures and pin order
 ```
 
 `signoff run signoff/auklet_rlm.toml -D layout=FOLDER` judges another finished layout,
@@ -254,8 +302,26 @@ gives a reason to change the RTL, which stays frozen at 4d21cc3 (56,749 cells an
 14,632.9 um2 after synthesis at 714.3 ps). A later RTL change needs a reason from a
 report, a review or a failing test.
 
+Release 4.0, first part (the twelve-lane derivative): the lock and the derivative's
+configuration and design file, with the lane count as a define of the design file; the
+specification's section on the derivative (throughput, size, outline, lane field, placed
+timing, first full pass, chains, power and IR) and review rows L1 and L2 with their runs;
+the first synthesis charged by unit against the six-lane netlist; the outline sized at 53%
+with its own tap share and held by the sizing check; the lane fences and the dsp
+controller's place in the wider core; placed timing within 5% of 714.3 ps; the first full
+pass to the GDS with the trees under 340 ps; the first whole sign-off run in every mode,
+with its failures by class; the own checks on the derivative's layout; coverage and
+mutants at 12 lanes with no new survivor; the integration notes on the two configurations
+and the new shift length; and the RTL freeze at 0ac77c0.
+
 Open:
 
+- The derivative is not signed off. Its first whole sign-off run fails `electrical` on
+  one hold cell at the north replica memory's `addr_in[0]` (357.5 ps of slew at SS
+  against 320 ps; the ECO repairs design rules ahead of hold and its own extraction
+  counted the miss afterwards) and `record`, since the derivative has no row in
+  `runs/signoff.csv` yet. Both are listed in `tb/pending`. Its closure, hand-off views,
+  flat timing at a top and die goal follow.
 - Line coverage counts 99.80% with unreachable items left out by reason. Four mutants
   survive the locked bench in release 3.1's block run (7, 8, 15 and 93, each with its
   reason in `tb/README.rst`, section Surviving mutants); mutant 26, which survived
