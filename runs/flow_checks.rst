@@ -29,3 +29,13 @@ the macro placement, which refused the overlap first, so that test has not yet
 been seen to fail. An unconnected supply that the grid step itself accepts
 would be stopped by ``check_power_grid``, which has not been seen to fail
 either.
+
+The twelve-lane derivative moves the dsp controller west of the replica column, and the
+check now holds clk_dsp to its controller's middle. On a copy of the derivative's placed
+DEF (commit 04291b7) with clk_dsp moved to the south edge's middle it fails::
+
+   MISS  clk_dsp is 8.748 um from its controller's middle
+   floorplan check: 1 misses
+
+The second part of that rule, a controller off the edge's middle where no memory stands
+there, has not been seen to fail.
