@@ -112,6 +112,14 @@ if {[llength $repairs] > 0} {
         unset_dont_use $hold_cells
         repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
         set_dont_use $hold_cells
+        # A hold cell is a weak driver, and one left far from a memory pin can
+        # break the slew limit that the design repair above met. Where the
+        # settings ask for it, the new wires are estimated from their global
+        # routes and the design rules repaired once more.
+        if {[info exists eco_design_after_hold] && $eco_design_after_hold} {
+            estimate_parasitics -global_routing
+            repair_design -case_ports -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+        }
     }
     global_connect
 }
