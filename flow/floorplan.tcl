@@ -163,7 +163,8 @@ proc snap {value step} {
     expr {round($value / $step) * $step}
 }
 
-proc fence {name pattern left bottom width height} {
+# An exclusive region on the site grid; gives its left, bottom, right and top.
+proc fence_box {name left bottom width height} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set left [snap $left 0.054]
@@ -174,6 +175,13 @@ proc fence {name pattern left bottom width height} {
     odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
         [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
     $region setRegionType EXCLUSIVE
+    list $left $bottom $right $top
+}
+
+proc fence {name pattern left bottom width height} {
+    set block [ord::get_db_block]
+    lassign [fence_box $name $left $bottom $width $height] left bottom right top
+    set region [$block findRegion $name]
     set members 0
     foreach inst [$block getInsts] {
         if {[string match $pattern [$inst getName]]} {

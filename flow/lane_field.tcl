@@ -54,20 +54,6 @@ proc input_cone {registers} {
     dict keys $cone
 }
 
-proc fence_box {name left bottom width height} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set left [snap $left 0.054]
-    set bottom [snap $bottom 0.27]
-    set right [snap [expr {$left + $width}] 0.054]
-    set top [snap [expr {$bottom + $height}] 0.27]
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
-    $region setRegionType EXCLUSIVE
-    format "%.3f %.3f %.3f %.3f" $left $bottom $right $top
-}
-
 # The groups as a dict: pair number, or word, to its cells.
 proc lane_groups {lanes} {
     set block [ord::get_db_block]
@@ -168,13 +154,13 @@ if {$lane_field_step eq "boxes"} {
         set left [expr {$stack == 0 ? $field_west : $field_middle + $word_column}]
         set bottom [expr {$core_bottom + $row * $pair_height}]
         set height [expr {$row == $pair_rows - 1 ? $core_top - 1.35 - $bottom : $pair_height}]
-        set box [fence_box lane_pair_$pair $left $bottom $pair_width $height]
+        set box [format "%.3f %.3f %.3f %.3f" {*}[fence_box lane_pair_$pair $left $bottom $pair_width $height]]
         set area [scan_area [dict get $groups $pair]]
         puts $report [format "%-14s %8d %10.1f %8.2f  %s" lanes_[expr {2 * $pair}]_[expr {2 * $pair + 1}] \
             [llength [dict get $groups $pair]] $area [expr {$area / ($pair_width * $height)}] $box]
     }
     set word_bottom [expr {($core_bottom + $core_top - $word_height) / 2}]
-    set box [fence_box replica_word $field_middle $word_bottom $word_column $word_height]
+    set box [format "%.3f %.3f %.3f %.3f" {*}[fence_box replica_word $field_middle $word_bottom $word_column $word_height]]
     puts $report [format "%-14s %8d %10.1f %8.2f  %s" replica_word [llength [dict get $groups word]] $word_area \
         [expr {$word_area / ($word_column * $word_height)}] $box]
     close $report
