@@ -1301,6 +1301,12 @@ dsp tree in func at SS          243.7 to 270.3 ps
 clk_dsp sinks                   9,906 (block 7,716)
 =============================== ============================== ======================
 
+Its first whole sign-off run failed on one hold cell that the ECO had left on a replica
+memory's address pin, at 357.5 ps of slew at SS against the cells' 320 ps. The ECO
+repairs design rules before hold, so the derivative's ECO repairs them once more after
+its hold cells. The recorded run on that layout (commit 9ec6652) passes in every mode with
+setup +32.3 ps and hold +13.8 ps.
+
 Scan
 ~~~~
 

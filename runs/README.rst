@@ -253,4 +253,6 @@ fences on data pins (04291b7)   placement -24.2            -85.3    +19.9     --
 04291b7 route                   route     +23.4            0        +7.1      0        0     19,012
 04291b7 ECO and finish          finish    +27.1            0        +14.3     --       0     19,173
 04291b7 whole sign-off          sign-off  +32.6            0        +13.8     --       0     12,024
+9ec6652 ECO and finish          finish    +26.8            0        +14.4     --       0     19,173
+9ec6652 recorded sign-off       sign-off  +32.3            0        +13.8     --       0     12,024
 =============================== ========= ================ ======== ========= ======== ===== ===========

@@ -148,10 +148,40 @@ planted faults, placement, grid, routing, DRC on sampled windows (0 judged marke
 and IR at 1.23% on VDD and 0.95% on VSS against 1.5%. Power on the workload is 123.0 mW.
 IR and power are estimates, because the memories have typical views only.
 
+The slew fix and the recorded run
+---------------------------------
+
+Commit 9ec6652 has the derivative's ECO estimate the hold cells' new wires from their
+global routes and repair design rules once more after the hold repair
+(``eco_design_after_hold`` in ``flow/l12/settings.tcl``; the block's ECO is unchanged and
+its finished DEF is still release 3.0's). Three buffers took the place of three hold
+cells, the ECO's own count of slew misses fell from 2 to 0, and sign-off's ``electrical``
+group alone then passed, failing only on the pending row that no longer had anything
+under it. With the row removed, the whole run on that layout, with ``--record``, 26 min::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   figures: ... die_area_um2=36095 core_area_um2=34439 cell_area_um2=12024 power_mw=122.97
+            setup_slack_ns=0.032345 hold_slack_ns=0.013842 timed_endpoints=79121 ...
+   SIGNOFF PASS auklet_rlm_l12: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, record
+
+================== ================ ================
+figure             first run        recorded run
+================== ================ ================
+verdict            FAIL, 28 passed  PASS, 29 passed
+slew misses at SS  1 pin, 357.5 ps  0
+setup              +32.6 ps         +32.3 ps
+hold               +13.8 ps         +13.8 ps
+IR, VDD and VSS    1.23%, 0.95%     1.23%, 0.95%
+power              123.0 mW         123.0 mW
+================== ================ ================
+
 Own checks
 ----------
 
-Run with make's ``l12-`` targets on the same layout:
+Run with make's ``l12-`` targets on the layout of the first run; the checks that read the
+layout were run again on that of 9ec6652, with the results given where they differ:
 
 ============================= ======================================================
 check                         result
@@ -160,9 +190,11 @@ sizing and floorplan          pass, no listed miss
 clock report                  pass, insertion at most 327.1 ps, skew at most 28.9 ps
 four-state reset              pass on the RTL, the synthesized, placed and final netlists
 scan shift, final netlist     8 chains, 256 bits each, 0 wrong, 0 scan enable misses
-SLVT share                    22.2% of 83,135 cells
+SLVT share                    22.2% of 83,135 cells (22.3% on 9ec6652's layout)
 memory clock gates            pass on the RTL (32 seeds) and on the final netlist (36 gates)
 controller acceptance         exact pulse counts at SS and FF, narrowest phase 47.53%
+hold cells                    3,057 in the final netlist, 63.8% between scan neighbours
+                              on one leaf
 equivalence, placed netlist   equivalent
 early sign-off, placed DEF    5 passed
 ============================= ======================================================

@@ -19,12 +19,13 @@ specification's 53% from its own netlist (210.4 x 140.4 um core). Release 2.2 st
 drop-in for release 2.1's abstract, and release 2.0 for release 1.2's outline. Releases
 2.0 to 2.2 ran clk_dsp at 1.25 GHz and releases 1.0 to 1.2 at 1.125 GHz.
 
-Release 4.0 is under way and not signed off: the twelve-lane derivative `auklet_rlm_l12`
+Release 4.0 is under way and not released: the twelve-lane derivative `auklet_rlm_l12`
 for the modem's satellite-heavy variant, the same RTL with the define `AUKLET_LAG_LANES`
 at 12 (11 passes an antenna, 11,358 cycles a cell, 8.1 us at 1.4 GHz), with its own
-netlist, outline, lane field in two stacks, grid, trees and layout. Its RTL is frozen and
-it has had its first full pass and its first whole sign-off run, which left one slew pin
-and the missing run-table row open (below). Release 3.1 stays the signed-off product.
+netlist, outline, lane field in two stacks, grid, trees and layout. Its RTL is frozen.
+Its first whole sign-off run failed on one slew pin and the missing run-table row; after
+an ECO fix its recorded run gave SIGNOFF PASS in every mode. Its die goal, hand-off views
+and release run follow, so release 3.1 stays the released product.
 
 ![Routed auklet_rlm](doc/auklet_rlm.png)
 
@@ -54,7 +55,7 @@ pin order. Run records are in `runs/`; `runs/release_3_1.rst` is release 3.1's (
 | 2.2 | 1.25 GHz, 2.1's core and pins | a852568 | `runs/release_2_2.rst` (release run from a clean checkout; recorded run of bfc2236, same DEF) | SIGNOFF PASS, release mode |
 | 3.0 | 1.4 GHz, core 210.438 x 140.400 um | 5116cd0 | `runs/release_3_0.rst` (release run from a clean checkout; recorded run of bbf0915, same DEF) | SIGNOFF PASS, release mode |
 | 3.1 | 1.4 GHz, release 3.0's layout, with a trial top | 6f601b2 | `runs/release_3_1.rst` (release run from a clean checkout; block run of f22fd2b's tree and the top's recorded run, same DEFs) | SIGNOFF PASS, release mode, at both levels |
-| 4.0, first part | 1.4 GHz, twelve-lane derivative | 04291b7 | `runs/l12_first_pass.rst` (first whole sign-off run of the derivative) | not signed off: SIGNOFF FAIL, 28 passed, `electrical` (1 slew pin) and `record` open |
+| 4.0, first part | 1.4 GHz, twelve-lane derivative | 9ec6652 | `runs/l12_first_pass.rst` (first whole sign-off run of 04291b7, then the recorded run of 9ec6652) | SIGNOFF PASS in the recorded run (not a release run; no die goal or views yet) |
 
 Release 4.0, first part. The derivative's lock, configuration (`signoff/auklet_rlm_l12.toml`)
 and design file (`designs/auklet_rlm_l12.json`) are committed, and the lane count is a
@@ -68,10 +69,12 @@ its sample taps and replica copy, and the replica word and recoding between the 
 uncertainty is -24.2 ps against the -35.7 ps that 5% of 714.3 ps allows; the failing
 paths lie inside the lanes and at one east input. The first full pass on the layout of
 commit 04291b7 met setup by +27.1 ps with 0 router violations, and its first whole
-sign-off run gave SIGNOFF FAIL with 28 passed: `electrical` fails on one hold cell at a
+sign-off run gave SIGNOFF FAIL with 28 passed: `electrical` failed on one hold cell at a
 replica memory's address pin (357.5 ps of slew at SS against 320 ps) and `record` on the
-derivative's missing row in `runs/signoff.csv`; both are listed in `tb/pending`. Every
-own check passed on that layout (the table below). The six-lane block's finished DEF is
+derivative's missing row in `runs/signoff.csv`. The derivative's ECO now repairs design
+rules once more after its hold cells (commit 9ec6652, switched on for the derivative
+alone), and the recorded run on that layout gave **SIGNOFF PASS**, 29 passed, in every
+mode. Every own check passed on both layouts (the table below). The six-lane block's finished DEF is
 still release 3.0's (`make check-block-unchanged`), and the trial top's finished DEF is
 release 3.1's (88409dcb).
 
@@ -114,16 +117,16 @@ Figures in the block columns come from the block's sign-off run of f22fd2b's tre
 3.1, the same in the release run of 6f601b2) and the recorded run of bbf0915 (release
 3.0), and the own checks on their layout, which is the same; the trial top's from its
 recorded run of f22fd2b's layout (the release run's equal it) and the own checks on it.
-The derivative's come from its first whole sign-off run and the own checks on the layout
-of commit 04291b7. The memories have typical views only, so figures that rest on them (power,
+The derivative's come from its recorded sign-off run and the own checks on the layout of
+commit 9ec6652. The memories have typical views only, so figures that rest on them (power,
 IR drop, paths through the macros) are estimates.
 
-| target | limit | block, release 3.1 | block, release 3.0 | trial top, release 3.1 | derivative, first pass (04291b7) |
+| target | limit | block, release 3.1 | block, release 3.0 | trial top, release 3.1 | derivative, first part (9ec6652) |
 |---|---|---|---|---|---|
 | clk_dsp | 1.4 GHz (714.3 ps, 21.4 ps setup uncertainty) | 714.3 ps in func, shift and capture | 714.3 ps | 714.3 ps, each mode with the block's model of that mode | 714.3 ps in func, shift and capture |
 | standard cells | about 50,000, `LAG_LANES` 6 to 12 | 56,749 after synthesis at six lanes (56,729 in sign-off's count), 9,672 registers, 567 spare cells | the same | 1,126 after synthesis (planned 1,000), 349 registers; 1,887 placed with 295 hold cells | 73,952 after synthesis at twelve lanes, 11,862 registers, 736 spare cells |
 | SRAM macros | 20 | 20, each clock pin gated by its enable | 20 | 20, in the block | 20 |
-| setup, all modes and corners | slack not negative; +20 ps planned | +34.1 ps worst (clk_dsp, capture, SS) | +34.1 ps | +92.9 ps by the models; flat +36.2 ps, inside the block (`make check-flat-timing`) | +32.6 ps worst (sign-off `slack` PASS) |
+| setup, all modes and corners | slack not negative; +20 ps planned | +34.1 ps worst (clk_dsp, capture, SS) | +34.1 ps | +92.9 ps by the models; flat +36.2 ps, inside the block (`make check-flat-timing`) | +32.3 ps worst (sign-off `slack` PASS) |
 | hold, SS and FF, all modes | slack not negative; +12 ps planned | +15.0 ps worst (FF) | +15.0 ps | +10.1 ps; flat +7.6 ps (shift FF, the east slice) | +13.8 ps worst |
 | uncertainty | 21.4 (clk_dsp), 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS | the same | the block's, in the top's constraints; `sdc` PASS | the block's constraints; `sdc` PASS |
 | port budgets | block: tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns; top: 25% of the period | sign-off `sdc`, `slack`, `clocks` PASS | PASS | PASS from the neighbours' registers; the block's reset, test_pulses and scan bounds stated again (T4) | sign-off `sdc`, `slack`, `clocks` PASS |
@@ -134,7 +137,7 @@ IR drop, paths through the macros) are estimates.
 | utilization at the start | 53% of cells, taps and macros | 53.00%, 53.23% with spares | 53.00% | 46.3% with the block | 53.00%, 53.3% with spares |
 | core shape | near 3:2, long side east-west | 210.438 x 140.400 um, die 31,079.8 um2 (goal 30,850 to 32,400) | the same | die 370.008 x 190.080 um (70,331.1 um2), block fixed R0 30.3 um from the east edge | 227.772 x 151.200 um, die 232.092 x 155.520 um (36,094.9 um2), no die goal locked yet |
 | routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 | PASS | PASS, 0 router violations | sign-off `routing` PASS |
-| SLVT share | at most 35% | 16.5% of the final netlist | 16.5% | -- | 22.2% of the final netlist |
+| SLVT share | at most 35% | 16.5% of the final netlist | 16.5% | -- | 22.3% of the final netlist |
 | hold cells | at most 3,800 planned | 2,693 in the final netlist | 2,693 | 295 in the final netlist | 3,057 in the final netlist, 63.8% between scan neighbours on one leaf (`make l12-hold-cells`) |
 | static IR drop at SS | 3% per rail, 1.5% in the block and 1.5% in the top from 3.1 | 1.25% VDD (7.9 mV), 0.89% VSS (5.6 mV), estimate | the same, against 3% | 0.75% VDD (4.7 mV), 0.84% VSS (5.3 mV) from bumps 72 um apart, estimate | 1.23% VDD (7.7 mV), 0.95% VSS (6.0 mV) against 1.5%, estimate |
 | throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027 | 1,027 | -- | 11,358 / 11 = 1,032.5 (limits 1,050, 11 passes, 11,550 cycles) |
@@ -142,7 +145,7 @@ IR drop, paths through the macros) are estimates.
 | power, workload at SS | at most 125 mW planned | 109.2 mW (`make power-split`, estimate) | 109.2 mW | 109.9 mW with the block | 123.0 mW (sign-off `power`, estimate; about 120 planned) |
 | function checks | coverage, both mutant bars | 99.80% of lines, 99.46% of branches, mutants 27 of 30 and 19 of 20 | 99.80%, 99.46%, 26 of 30, 19 of 20 | 100% of lines and branches of its own modules, mutants 29 of 30 and 20 of 20 | 99.80% of lines, 99.46% of branches, mutants 27 of 30 and 19 of 20 |
 | scan chains | every chain shifts | 8 chains, 448 to 1,516 flops | the same | each chain its block length plus two at the top's pins (`make check-trial-scan`) | 8 chains, 448 to 1,648 flops, each shifts on the final netlist |
-| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (f22fd2b's tree; release run of 6f601b2) | SIGNOFF PASS | SIGNOFF PASS (recorded run; release run of 6f601b2), `levels` PASS | SIGNOFF FAIL, 28 passed; `electrical` (1 slew pin) and `record` open |
+| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (f22fd2b's tree; release run of 6f601b2) | SIGNOFF PASS | SIGNOFF PASS (recorded run; release run of 6f601b2), `levels` PASS | SIGNOFF PASS, 29 passed (recorded run); the first run of 04291b7 failed `electrical` on 1 slew pin and `record` |
 
 ## Build and test
 
@@ -310,18 +313,18 @@ the first synthesis charged by unit against the six-lane netlist; the outline si
 with its own tap share and held by the sizing check; the lane fences and the dsp
 controller's place in the wider core; placed timing within 5% of 714.3 ps; the first full
 pass to the GDS with the trees under 340 ps; the first whole sign-off run in every mode,
-with its failures by class; the own checks on the derivative's layout; coverage and
+with its failures by class; the ECO's design repair after the hold cells and the recorded
+run that passes; the own checks on the derivative's layout; coverage and
 mutants at 12 lanes with no new survivor; the integration notes on the two configurations
 and the new shift length; and the RTL freeze at 0ac77c0.
 
 Open:
 
-- The derivative is not signed off. Its first whole sign-off run fails `electrical` on
-  one hold cell at the north replica memory's `addr_in[0]` (357.5 ps of slew at SS
-  against 320 ps; the ECO repairs design rules ahead of hold and its own extraction
-  counted the miss afterwards) and `record`, since the derivative has no row in
-  `runs/signoff.csv` yet. Both are listed in `tb/pending`. Its closure, hand-off views,
-  flat timing at a top and die goal follow.
+- The derivative is not released. Its recorded run passes, but its die goal is not
+  locked yet, its hand-off views and its flat timing at a top are not made, and no
+  release run from a clean checkout has judged it. The free placement without lane
+  fences (+13.4 ps) beat the fenced one at placement (-24.2 ps); the fences were kept for
+  the result bus's length, and both passed the placed target.
 - Line coverage counts 99.80% with unreachable items left out by reason. Four mutants
   survive the locked bench in release 3.1's block run (7, 8, 15 and 93, each with its
   reason in `tb/README.rst`, section Surviving mutants); mutant 26, which survived
