@@ -75,8 +75,9 @@ derivative's missing row in `runs/signoff.csv`. The derivative's ECO now repairs
 rules once more after its hold cells (commit 9ec6652, switched on for the derivative
 alone), and the recorded run on that layout gave **SIGNOFF PASS**, 29 passed, in every
 mode. Every own check passed on both layouts (the table below). The six-lane block's finished DEF is
-still release 3.0's (`make check-block-unchanged`), and the trial top's finished DEF is
-release 3.1's (88409dcb).
+still release 3.0's (`make check-block-unchanged`), the block's whole sign-off run on this
+tree gave SIGNOFF PASS with 32 passed, and the trial top's finished DEF is release 3.1's
+(88409dcb). CI on a clean clone of 7fd6045 passed 21 steps in 15 min 38 s.
 
 RTL freeze of the derivative. Its RTL is frozen at commit 0ac77c0, the block's RTL with
 the lane define, and no report has called for a change since: 73,952 cells and 17,051.3
