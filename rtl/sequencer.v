@@ -201,17 +201,18 @@ module sequencer #(
     endgenerate
 
     // Event intake. NEED only names the wanted occasion; FULL and MISSED also
-    // wait in a holding register for the occasion queue, group 0 first.
+    // wait in a holding register for the occasion queue.
     reg  [1:0]  want_valid;
     reg  [7:0]  want_occasion [0:1];
     reg  [1:0]  sent;
     reg  [1:0]  predict_stale;
     reg  [1:0]  hold_valid;
     reg  [33:0] hold_word [0:1];
+    wire [1:0]  reportable;
 
     wire        queue_push;
     wire        queue_merge;
-    wire        queue_push_group = !hold_valid[0];
+    wire        queue_push_group;
     reg  [2:0]  queue_count;
 
     // Occasion queue: group, missed, occasion, then the window offset of a
@@ -219,37 +220,60 @@ module sequencer #(
     // occasions in bits 7:0. While a group waits for its reports every
     // boundary is missed, so a MISSED that follows the group's youngest
     // waiting MISSED adds to its count. It becomes the run's last occasion, so
-    // the run takes its skip flag. Each group then needs at most two entries,
-    // one occasion and one run of missed ones.
+    // the run takes its skip flag. A new time base restarts the numbering and
+    // so starts a new run.
     reg  [33:0] queued [0:3];
     wire        queue_pop;
     wire [33:0] queue_entry = {queue_push_group, hold_word[queue_push_group][33], hold_word[queue_push_group][31:0]};
     wire [2:0]  queue_slot  = queue_pop ? queue_count - 3'd1 : queue_count;
     wire [3:0]  entry_valid = {queue_count > 3'd3, queue_count > 3'd2, queue_count > 3'd1, queue_count != 3'd0};
     wire [3:0]  entry_group;
-    wire [3:0]  entry_follows;
     wire [3:0]  merge_hit;
+    wire [1:0]  hold_moves;
     wire [33:0] entry_merged [0:3];
-    wire        merge_skipped = hold_word[queue_push_group][23];
+
+    // merge of each group's holding register into its youngest entry
+    wire [3:0]  merge_group_hit [0:1];
+    wire [3:0]  entry_follows [0:1];
+    wire [8:0]  merged_count [0:1][0:3];
 
     genvar entry;
+    genvar hold_group;
     generate
         for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
-            assign entry_group[entry]   = queued[entry][33];
-            assign entry_follows[entry] = queued[entry][32] && hold_word[queue_push_group][33]
-                                       && (queued[entry][31:24] + queued[entry][7:0] == hold_word[queue_push_group][31:24])
-                                       && (queued[entry][7:0] != 8'hFF);
-            assign entry_merged[entry]  = {queued[entry][33:24], merge_skipped, queued[entry][22:8], queued[entry][7:0] + 8'd1};
+            assign entry_group[entry] = queued[entry][33];
+        end
+
+        for (hold_group = 0; hold_group < 2; hold_group = hold_group + 1) begin : g_hold
+            wire [3:0] entry_mine = entry_valid & (hold_group ? entry_group : ~entry_group);
+            wire [3:0] entry_youngest = entry_mine & ~{1'b0, |entry_mine[3], |entry_mine[3:2], |entry_mine[3:1]};
+
+            for (entry = 0; entry < 4; entry = entry + 1) begin : g_follow
+                assign merged_count[hold_group][entry]  = {1'b0, queued[entry][7:0]} + {1'b0, hold_word[hold_group][7:0]};
+                assign entry_follows[hold_group][entry] = queued[entry][32] && hold_word[hold_group][33]
+                                                       && (queued[entry][31:24] + queued[entry][7:0] == hold_word[hold_group][31:24])
+                                                       && !merged_count[hold_group][entry][8];
+            end
+
+            // the youngest entry cannot take a merge in the cycle in which it leaves
+            assign merge_group_hit[hold_group] = entry_youngest & entry_follows[hold_group] & {3'b111, !queue_pop};
+            assign hold_moves[hold_group]      = hold_valid[hold_group]
+                                              && (merge_group_hit[hold_group] != 4'd0 || queue_count != 3'd4);
+        end
+
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_merged
+            assign entry_merged[entry] = {queued[entry][33:24], hold_word[queue_push_group][23], queued[entry][22:8],
+                                          merged_count[queue_push_group][entry][7:0]};
         end
     endgenerate
 
-    // the group's youngest entry, unless it leaves in this cycle
-    wire [3:0] entry_mine = entry_valid & (queue_push_group ? entry_group : ~entry_group);
-    wire [3:0] entry_youngest = entry_mine & ~{1'b0, |entry_mine[3], |entry_mine[3:2], |entry_mine[3:1]};
-
-    assign merge_hit   = entry_youngest & entry_follows & {3'b111, !queue_pop};
-    assign queue_merge = (hold_valid != 2'd0) && (merge_hit != 4'd0);
-    assign queue_push  = (hold_valid != 2'd0) && !queue_merge && (queue_count != 3'd4);
+    // Group 0 goes first, so that window-full messages of one cycle keep
+    // their order. A holding register that can neither merge nor find a free
+    // entry lets the other group's through.
+    assign queue_push_group = !hold_moves[0];
+    assign merge_hit   = merge_group_hit[queue_push_group];
+    assign queue_merge = hold_valid[queue_push_group] && (merge_hit != 4'd0);
+    assign queue_push  = hold_valid[queue_push_group] && !queue_merge && (queue_count != 3'd4);
 
     integer entry_number;
 
@@ -290,24 +314,17 @@ module sequencer #(
         .count     (report_count)
     );
 
-    // Reports of each group queued and not yet taken at the port, and the
-    // count of reports sent. The take is registered first to keep rpt_ready,
-    // which arrives late, off the counts.
-    reg  [2:0]  unreported0;
-    reg  [2:0]  unreported1;
-    reg  [1:0]  report_taken;
+    // Count of reports sent. The take is registered first to keep rpt_ready,
+    // which arrives late, off the count.
+    reg         report_taken;
 
     always @(posedge dsp_clk) begin
         if (!dsp_rst_n) begin
-            report_taken <= 2'b00;
-            unreported0  <= 3'd0;
-            unreported1  <= 3'd0;
+            report_taken <= 1'b0;
             reports_sent <= 16'd0;
         end else begin
-            report_taken <= {rpt_valid && rpt_ready && rpt_data[63], rpt_valid && rpt_ready && !rpt_data[63]};
-            unreported0  <= unreported0 + {2'd0, report_push && !report_word[63]} - {2'd0, report_taken[0]};
-            unreported1  <= unreported1 + {2'd0, report_push && report_word[63]} - {2'd0, report_taken[1]};
-            if (report_taken != 2'b00)
+            report_taken <= rpt_valid && rpt_ready;
+            if (report_taken)
                 reports_sent <= reports_sent + 16'd1;
         end
     end
@@ -406,7 +423,10 @@ module sequencer #(
     assign report_push = staged || missed_push;
     assign report_word = staged ? staged_word : {group, cells_first, occasion, 1'b1, 51'd0};
 
+    // A missed occasion is reported only where its prediction could have been
+    // made, judged with the configuration held when the message is taken.
     wire [7:0] group_cells = cfg_cell_en & (queued[0][33] ? cfg_cell_group : ~cfg_cell_group);
+    wire [7:0] pop_cells   = (queued[0][32] && !reportable[queued[0][33]]) ? 8'd0 : group_cells;
 
     always @(posedge dsp_clk) begin
         if (!work_rst_n) begin
@@ -482,8 +502,8 @@ module sequencer #(
             group       <= queued[0][33];
             occasion    <= queued[0][31:24];
             offset      <= queued[0][23:0];
-            cells       <= group_cells;
-            run_cells   <= group_cells;
+            cells       <= pop_cells;
+            run_cells   <= pop_cells;
             ref_cell    <= queued[0][33] ? cfg_ref_cell1 : cfg_ref_cell0;
             loop_enable <= cfg_loop_en;
             loop_kp     <= cfg_kp;
@@ -617,14 +637,14 @@ module sequencer #(
     assign group_ref[1] = cfg_ref_cell1;
 
     // A group's prediction waits until every FULL and MISSED it sent before
-    // has been reported, that is until its last report has left the port.
+    // has had its reports written into the report queue; the space rule
+    // alone stops the datapath once that queue is full.
     wire [1:0] outstanding;
-    wire [1:0] reportable;
 
     assign outstanding[0] = hold_valid[0] || (entry_valid & ~entry_group) != 4'd0
-                         || (state != IDLE && !group) || unreported0 != 3'd0;
+                         || (state != IDLE && !group);
     assign outstanding[1] = hold_valid[1] || (entry_valid & entry_group) != 4'd0
-                         || (state != IDLE && group) || unreported1 != 3'd0;
+                         || (state != IDLE && group);
 
     generate
         for (channel = 0; channel < 2; channel = channel + 1) begin : g_ready
@@ -687,6 +707,18 @@ module sequencer #(
 
     // event intake
     integer group_number;
+    wire [1:0] hold_joins;
+
+    generate
+        for (channel = 0; channel < 2; channel = channel + 1) begin : g_join
+            wire hold_stays = hold_valid[channel]
+                           && !((queue_push || queue_merge) && queue_push_group == channel);
+            assign hold_joins[channel] = hold_stays && hold_word[channel][33]
+                                      && (hold_word[channel][31:24] + hold_word[channel][7:0]
+                                          == event_word[34*channel+24 +: 8])
+                                      && (hold_word[channel][7:0] != 8'hFF);
+        end
+    endgenerate
 
     always @(posedge dsp_clk) begin
         if (!work_rst_n) begin
@@ -724,16 +756,20 @@ module sequencer #(
                             hold_valid[group_number]    <= 1'b1;
                             hold_word[group_number]     <= event_word[34*group_number +: 34];
                         end
-                        // A missed occasion is reported only where its prediction could have been made
+                        // A MISSED that follows the one still held adds to its
+                        // count, so a held message is never overwritten.
                         KIND_MISSED: begin
                             want_valid[group_number]    <= 1'b1;
                             want_occasion[group_number] <= event_word[34*group_number+24 +: 8] + 8'd1;
                             sent[group_number]          <= 1'b0;
                             predict_stale[group_number] <= 1'b1;
-                            if (reportable[group_number]) begin
-                                hold_valid[group_number] <= 1'b1;
-                                hold_word[group_number]  <= {KIND_MISSED, event_word[34*group_number+24 +: 8],
-                                                             event_word[34*group_number+23], 15'd0, 8'd1};
+                            hold_valid[group_number]    <= 1'b1;
+                            if (hold_joins[group_number]) begin
+                                hold_word[group_number][23]  <= event_word[34*group_number+23];
+                                hold_word[group_number][7:0] <= hold_word[group_number][7:0] + 8'd1;
+                            end else begin
+                                hold_word[group_number] <= {KIND_MISSED, event_word[34*group_number+24 +: 8],
+                                                            event_word[34*group_number+23], 15'd0, 8'd1};
                             end
                         end
                         default: begin

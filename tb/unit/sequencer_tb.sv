@@ -356,7 +356,7 @@ module sequencer_tb;
     occasion_t occasions [$];
     logic [63:0] measured [logic [15:0]];
     logic [7:0]  wanted [0:1];
-    logic [7:0]  wanted_earlier [0:1];
+    logic [7:0]  wanted_earlier [0:1][$];
     bit [1:0]    wanted_valid = 2'b00;
 
     // loop filter step of the reference cell, applied when its release comes back
@@ -502,7 +502,7 @@ module sequencer_tb;
         end
         o = new_occasion(group, occasion, 0, 0);
         occasions.push_back(o);
-        wanted_earlier[group] = wanted[group];
+        wanted_earlier[group].push_back(wanted[group]);
         wanted[group] = occasion + 1;
         wanted_valid[group] = 1'b1;
     endtask
@@ -529,7 +529,7 @@ module sequencer_tb;
     // skipped: the placer also passed the next boundary, bit 23 of the offset
     task automatic missed(int group, logic [7:0] occasion, bit skipped = 0);
         occasions.push_back(new_occasion(group, occasion, 1, skipped));
-        wanted_earlier[group] = wanted[group];
+        wanted_earlier[group].push_back(wanted[group]);
         wanted[group] = occasion + 1;
         wanted_valid[group] = 1'b1;
         send_event(group, KIND_MISSED, occasion, {skipped, 23'd0});
@@ -539,14 +539,14 @@ module sequencer_tb;
     task automatic missed_unreported(int group, logic [7:0] occasion);
         if (wrong == "silent")
             occasions.push_back(new_occasion(group, occasion, 1, 0));
-        wanted_earlier[group] = wanted[group];
+        wanted_earlier[group].push_back(wanted[group]);
         wanted[group] = occasion + 1;
         wanted_valid[group] = 1'b1;
         send_event(group, KIND_MISSED, occasion, 24'd0);
     endtask
 
     task automatic need(int group, logic [7:0] occasion);
-        wanted_earlier[group] = wanted[group];
+        wanted_earlier[group].push_back(wanted[group]);
         wanted[group] = occasion;
         wanted_valid[group] = 1'b1;
         send_event(group, KIND_NEED, occasion, 24'd0);
@@ -675,8 +675,47 @@ module sequencer_tb;
     longint link_taken_cycle = 0;
     int     link_taken_group = 0;
 
+    // With groups_free set, a report answers the oldest occasion of its own
+    // group, as the order of missed reports between the groups is free. A
+    // report of a later occasion of the group means that the ones it passes
+    // were lost, so each of those fails once and is dropped.
+    bit    groups_free = 0;
+    string groups_case = "";
+
+    task automatic group_entry(logic [63:0] report, output int entry);
+        int first;
+        int match;
+        first = -1;
+        match = -1;
+        foreach (occasions[n])
+            if (occasions[n].group == report[63]) begin
+                if (first < 0)
+                    first = n;
+                if (match < 0 && occasions[n].occasion == report[59:52] && occasions[n].missed == report[51])
+                    match = n;
+            end
+        entry = first;
+        if (match <= first)
+            return;
+        for (int n = first; n < match; n++)
+            if (occasions[n].group == report[63])
+                fail($sformatf("%s: group %0d occasion %0d%s lost, no report for cells %b before the report of occasion %0d",
+                               groups_case, occasions[n].group, occasions[n].occasion,
+                               occasions[n].missed ? " (missed)" : "", occasions[n].cells, report[59:52]));
+        for (int n = match - 1; n >= first; n--)
+            if (occasions[n].group == report[63]) begin
+                occasions.delete(n);
+                match--;
+            end
+        entry = match;
+    endtask
+
+    // missed reports taken at the port, cells by group and occasion
+    logic [7:0] missed_cells [0:511] = '{default: 8'd0};
+
     always @(posedge clk) begin
         occasion_t   o;
+        int          entry;
         int          cell_number;
         logic [63:0] expected;
         if (!dsp_rst_n)
@@ -684,10 +723,15 @@ module sequencer_tb;
         if (rpt_valid && rpt_ready) begin
             reports_seen++;
             reports_since_reset++;
-            if (occasions.size() == 0) begin
+            if (rpt_data[51])
+                missed_cells[{rpt_data[63], rpt_data[59:52]}][rpt_data[62:60]] = 1'b1;
+            entry = 0;
+            if (groups_free && occasions.size() != 0)
+                group_entry(rpt_data, entry);
+            if (occasions.size() == 0 || entry < 0) begin
                 fail($sformatf("unexpected report %h", rpt_data));
             end else begin
-                o = occasions[0];
+                o = occasions[entry];
                 cell_number = 0;
                 while (!o.cells[cell_number])
                     cell_number++;
@@ -709,9 +753,9 @@ module sequencer_tb;
                 end
                 o.cells[cell_number] = 1'b0;
                 if (o.cells == 0)
-                    void'(occasions.pop_front());
+                    occasions.delete(entry);
                 else
-                    occasions[0] = o;
+                    occasions[entry] = o;
             end
         end
     end
@@ -784,11 +828,16 @@ module sequencer_tb;
                 predicted_word[group] = pred_word[group];
                 if (wrong == "prediction" && group == 0 && predictions[0] == 1)
                     delay = delay + 1;
-                // one for the occasion wanted before may still be on its way
+                // A prediction read before later missed messages came in may still
+                // be on its way, for an occasion wanted earlier; the placer drops
+                // it. Predictions are read in order, so the occasions wanted
+                // before this one can no longer come.
                 if (!wanted_valid[group] || (pred_word[group][92:85] !== wanted[group]
-                                             && pred_word[group][92:85] !== wanted_earlier[group]))
+                                             && !(pred_word[group][92:85] inside {wanted_earlier[group]})))
                     fail($sformatf("group %0d prediction for occasion %0d, wanted %0d", group,
                                    pred_word[group][92:85], wanted[group]));
+                while (wanted_earlier[group].size() != 0 && wanted_earlier[group][0] !== pred_word[group][92:85])
+                    void'(wanted_earlier[group].pop_front());
                 if (pred_word[group][84:32] !== delay || pred_word[group][31:0] !== rate)
                     fail($sformatf("group %0d prediction delay %h rate %h, expected %h %h", group,
                                    pred_word[group][84:32], pred_word[group][31:0], delay, rate));
@@ -1043,6 +1092,323 @@ module sequencer_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // messages that wait while the datapath is busy or reports are held
+
+    // the sequencer has acknowledged the group's last message
+    task automatic wait_arrival(int group);
+        @(posedge smp_clk);
+        while (!evt_idle[group])
+            @(posedge smp_clk);
+    endtask
+
+    // A prediction for this occasion. One for an occasion wanted before may
+    // still come first, so the count alone does not tell.
+    task automatic wait_prediction_of(int group, logic [7:0] occasion, int limit);
+        int count;
+        int waited;
+        count = predictions[group];
+        waited = 0;
+        while ((predictions[group] == count || predicted_word[group][92:85] !== occasion) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (predictions[group] == count || predicted_word[group][92:85] !== occasion)
+            fail($sformatf("group %0d: no prediction for occasion %0d", group, occasion));
+    endtask
+
+    // Every occasion still expected was lost. Each one fails, and the lists
+    // are cleared so that later tests start clean.
+    task automatic expect_all_reported(string name);
+        foreach (occasions[n])
+            fail($sformatf("%s: group %0d occasion %0d%s lost, no report for cells %b", name, occasions[n].group,
+                           occasions[n].occasion, occasions[n].missed ? " (missed)" : "", occasions[n].cells));
+        occasions.delete();
+        if (expected_commands.size() != 0)
+            fail($sformatf("%s: %0d commands never given", name, expected_commands.size()));
+        expected_commands.delete();
+    endtask
+
+    // A MISSED whose reports follow the configuration that holds when the
+    // sequencer takes it, which the caller gives, since the message may wait
+    // in the sequencer across a change of CELL_EN.
+    task automatic missed_as_taken(occasion_t taken, logic [7:0] occasion);
+        occasion_t o;
+        o = taken;
+        o.occasion = occasion;
+        if (o.cells != 0)
+            occasions.push_back(o);
+        wanted_earlier[o.group].push_back(wanted[o.group]);
+        wanted[o.group] = occasion + 1;
+        wanted_valid[o.group] = 1'b1;
+        send_event(o.group, KIND_MISSED, occasion, 24'd0);
+    endtask
+
+    // Occasions 40 to 42 of group 0, its reference cell alone, with rpt_ready
+    // low. A report waiting in the report queue must not hold back the next
+    // prediction, so each occasion is measured while the queue still has
+    // room. The stand-in sends a MISSED where the prediction has not come
+    // within 2,000 cycles, as the placer would at the next boundary.
+    task automatic predict_behind_queued_reports();
+        int    earlier;
+        int    waited;
+        string unpredicted;
+        cfg_cell_en = 8'b0000_0010;
+        need(0, 8'd40);
+        wait_prediction_of(0, 8'd40, 400);
+        rpt_ready <= 1'b0;
+        unpredicted = "";
+        earlier = predictions[0];
+        full(0, 8'd40, 24'h00_0000);
+
+        for (int k = 41; k < 43; k++) begin
+            waited = 0;
+            while (predictions[0] == earlier && waited < 2000) begin
+                @(posedge clk);
+                waited++;
+            end
+            if (predictions[0] == earlier) begin
+                unpredicted = {unpredicted, $sformatf(" %0d", k)};
+                missed(0, k[7:0]);
+            end else begin
+                earlier = predictions[0];
+                full(0, k[7:0], 24'h00_0000);
+            end
+        end
+
+        waited = 0;
+        while (dut.report_count != 3'd3 && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (unpredicted != "")
+            fail($sformatf("group 0: no prediction for occasions%s while its reports waited in the report queue with room for them, so they were missed",
+                           unpredicted));
+        if (dut.report_count != 3'd3)
+            fail($sformatf("report queue holds %0d reports of occasions 40 to 42 with rpt_ready low, expected 3", dut.report_count));
+        rpt_ready <= 1'b1;
+        wait_until_idle(4000);
+        expect_all_reported("reports queued");
+        cfg_cell_en = 8'b0000_1111;
+    endtask
+
+    // A MISSED of group 1 arrives while occasion 50 or 52 runs, and CELL_EN
+    // changes before the sequencer takes the message. Its reports follow the
+    // configuration at the take, both for the cells and for the reference.
+    task automatic missed_taken_configuration();
+        cfg_cell_en = 8'b0110_0000;
+        need(1, 8'd50);
+        wait_prediction_of(1, 8'd50, 400);
+
+        // reference cell disabled after the arrival
+        full(1, 8'd50, 24'h00_0000);
+        missed_cells[{1'b1, 8'd51}] = 8'd0;
+        missed_unreported(1, 8'd51);
+        wait_arrival(1);
+        if (dut.state == 0)
+            fail("group 1 occasion 51: the MISSED was taken before CELL_EN changed, so the test shows nothing");
+        cfg_cell_en = 8'b0100_0000;
+        wait_until_idle(8000);
+        if (missed_cells[{1'b1, 8'd51}] != 8'd0)
+            fail($sformatf("group 1 occasion 51: missed reports for cells %b, although reference cell 5 was disabled when the sequencer took the message",
+                           missed_cells[{1'b1, 8'd51}]));
+        expect_all_reported("reference disabled before the take");
+
+        // reference cell enabled after the arrival, with another set of cells
+        cfg_cell_en = 8'b0110_0000;
+        wait_prediction_of(1, 8'd52, 400);
+        full(1, 8'd52, 24'h00_0000);
+        while (dut.state == 0)
+            @(posedge clk);
+        cfg_cell_en = 8'b0100_0000;
+        missed_cells[{1'b1, 8'd53}] = 8'd0;
+        wanted_earlier[1].push_back(wanted[1]);
+        wanted[1] = 8'd54;
+        wanted_valid[1] = 1'b1;
+        send_event(1, KIND_MISSED, 8'd53, 24'd0);
+        wait_arrival(1);
+        if (dut.state == 0)
+            fail("group 1 occasion 53: the MISSED was taken before CELL_EN changed, so the test shows nothing");
+        cfg_cell_en = 8'b1010_0000;
+        occasions.push_back(new_occasion(1, 8'd53, 1, 0));
+        wait_until_idle(8000);
+        if (missed_cells[{1'b1, 8'd53}] !== 8'b1010_0000)
+            fail($sformatf("group 1 occasion 53: missed reports for cells %b, expected %b, the cells enabled with reference cell 5 when the sequencer took the message",
+                           missed_cells[{1'b1, 8'd53}], 8'b1010_0000));
+        expect_all_reported("reference enabled before the take");
+        cfg_cell_en = 8'b0000_1111;
+    endtask
+
+    // One group's messages of the case below: a FULL or nothing at
+    // boundary 0, missed occasions 18 and 19, then occasions 0 onwards of
+    // the new time base
+    task automatic boundaries_of(occasion_t taken, longint start, int lag, bit full_first, int count);
+        for (int boundary = 0; boundary < count; boundary++) begin
+            while (cycle < start + 1250 * boundary + lag)
+                @(posedge clk);
+            if (boundary == 0) begin
+                if (full_first) begin
+                    expect_full(taken.group, 8'd17, 24'h00_0000);
+                    if (occasions[$].cells == 0)
+                        void'(occasions.pop_back());
+                    send_event(taken.group, KIND_FULL, 8'd17, 24'h00_0000);
+                end
+            end else begin
+                missed_as_taken(taken, 8'(boundary < 3 ? 17 + boundary : boundary - 3));
+            end
+        end
+    endtask
+
+    // Missed occasions of a new time base while both groups have work
+    // waiting. Group 1's occasion runs for about 13 boundaries (1,092
+    // samples, 1,250 cycles each), so group 0's FULL and both groups' runs
+    // of missed occasions wait behind it. At boundary 2.5 the time base is
+    // changed the documented way, with every cell disabled around it, and
+    // both groups number their occasions from 0 again. Every occasion must be
+    // reported once, in order within each group.
+    task automatic new_time_base_behind(logic [7:0] enabled, logic [7:0] grouping, logic [2:0] reference0,
+                                        logic [2:0] reference1, string name);
+        occasion_t taken [0:1];
+        longint    start;
+        cfg_cell_en = enabled;
+        cfg_cell_group = grouping;
+        cfg_ref_cell0 = reference0;
+        cfg_ref_cell1 = reference1;
+        taken[0] = new_occasion(0, 8'd0, 1, 0);
+        taken[1] = new_occasion(1, 8'd0, 1, 0);
+        repeat (400) @(posedge clk);
+        groups_free = 1;
+        groups_case = name;
+        run_cycles = 1000;
+        start = cycle;
+        full(1, 8'd17, 24'h00_0000);
+
+        fork
+            boundaries_of(taken[1], start, 0, 0, 21);
+            boundaries_of(taken[0], start, 200, 1, 21);
+            begin
+                while (cycle < start + 3125)
+                    @(posedge clk);
+                if (dut.state == 0)
+                    fail($sformatf("%s: the datapath was idle at the new time base, so nothing waited", name));
+                cfg_cell_en = 8'd0;
+                repeat (250) @(posedge clk);
+                cfg_cell_en = enabled;
+            end
+        join
+
+        wait_until_idle(20000);
+        expect_all_reported(name);
+        groups_free = 0;
+        run_cycles = 60;
+        cfg_cell_group = 8'hF0;
+        cfg_ref_cell0 = 3'd1;
+        cfg_ref_cell1 = 3'd5;
+        cfg_cell_en = 8'b0000_1111;
+    endtask
+
+    // The queue as above, full, while each group's MISSED comes every few
+    // cycles: group 0's new occasions 0 to 15 and group 1's 1 to 16.
+    task automatic missed_flood();
+        occasion_t taken [0:1];
+        cfg_cell_en = 8'b1111_0010;
+        taken[0] = new_occasion(0, 8'd0, 1, 0);
+        taken[1] = new_occasion(1, 8'd0, 1, 0);
+        repeat (400) @(posedge clk);
+        groups_free = 1;
+        groups_case = "flood";
+        run_cycles = 600;
+        full(1, 8'd30, 24'h00_0000);
+        repeat (200) @(posedge clk);
+        full(0, 8'd30, 24'h00_0000);
+        for (int k = 31; k < 33; k++) begin
+            missed_as_taken(taken[1], k[7:0]);
+            missed_as_taken(taken[0], k[7:0]);
+        end
+        wait_arrival(0);
+        wait_arrival(1);
+        if (dut.state == 0)
+            fail("flood: the datapath was idle at the new time base, so nothing waited");
+        cfg_cell_en = 8'd0;
+        repeat (250) @(posedge clk);
+        cfg_cell_en = 8'b1111_0010;
+        missed_as_taken(taken[1], 8'd0);
+
+        fork
+            for (int k = 0; k < 16; k++) begin
+                missed_as_taken(taken[0], k[7:0]);
+                repeat (k % 3) @(posedge smp_clk);
+            end
+            for (int k = 1; k < 17; k++) begin
+                missed_as_taken(taken[1], k[7:0]);
+                repeat ((k + 1) % 3) @(posedge smp_clk);
+            end
+        join
+        if (dut.state == 0)
+            $display("flood: the datapath finished group 1's occasion before the last message");
+
+        wait_until_idle(20000);
+        expect_all_reported("flood");
+        groups_free = 0;
+        run_cycles = 60;
+        cfg_cell_en = 8'b0000_1111;
+    endtask
+
+    // Four new time bases during one occasion of group 1, each followed by
+    // missed occasions 0 to 2 of both groups. The numbering restarts each
+    // time, so no run joins the one before, and eleven runs and FULLs wait
+    // together. CELL_EN is cleared around each change while the datapath is
+    // busy, so no message is taken meanwhile.
+    task automatic time_base_restarts();
+        occasion_t taken [0:1];
+        int        bases;
+        cfg_cell_en = 8'b1111_0010;
+        taken[0] = new_occasion(0, 8'd0, 1, 0);
+        taken[1] = new_occasion(1, 8'd0, 1, 0);
+        repeat (400) @(posedge clk);
+        groups_free = 1;
+        groups_case = "four time bases";
+        run_cycles = 600;
+        full(1, 8'd60, 24'h00_0000);
+        repeat (200) @(posedge clk);
+        full(0, 8'd60, 24'h00_0000);
+        missed_as_taken(taken[1], 8'd61);
+        missed_as_taken(taken[0], 8'd61);
+        wait_arrival(0);
+        wait_arrival(1);
+        bases = 0;
+
+        fork
+            for (int base = 1; base <= 4; base++) begin
+                repeat (1400) @(posedge clk);
+                if (dut.state == 0)
+                    fail($sformatf("four time bases: the datapath was idle at time base %0d, so nothing waited", base));
+                cfg_cell_en = 8'd0;
+                repeat (250) @(posedge clk);
+                cfg_cell_en = 8'b1111_0010;
+                bases = base;
+            end
+            for (int base = 1; base <= 4; base++) begin
+                while (bases < base)
+                    @(posedge clk);
+                for (int k = 0; k < 3; k++)
+                    missed_as_taken(taken[0], k[7:0]);
+            end
+            for (int base = 1; base <= 4; base++) begin
+                while (bases < base)
+                    @(posedge clk);
+                for (int k = 0; k < 3; k++)
+                    missed_as_taken(taken[1], k[7:0]);
+            end
+        join
+
+        wait_until_idle(20000);
+        expect_all_reported("four time bases");
+        groups_free = 0;
+        run_cycles = 60;
+        cfg_cell_en = 8'b0000_1111;
+    endtask
+
+    // ------------------------------------------------------------------
     // scenario
 
     initial begin
@@ -1255,8 +1621,8 @@ module sequencer_tb;
         if (status_dsp[15:0] != reports_since_reset)
             fail($sformatf("report counter %0d, expected %0d", status_dsp[15:0], reports_since_reset));
 
-        // The next prediction waits until the occasion's last report has been
-        // taken at the port, not only queued: two of three taken is not enough.
+        // The next prediction waits only until the occasion's last report has
+        // been written into the report queue, not until it has been taken.
         cfg_cell_en = 8'b1110_0111;
         rpt_ready <= 1'b0;
         earlier = predictions[0];
@@ -1270,16 +1636,16 @@ module sequencer_tb;
             rpt_ready <= 1'b0;
         end
         repeat (300) @(posedge clk);
-        if (predictions[0] != earlier || wrong == "held")
-            fail($sformatf("group 0: %0d predictions with one report of the occasion still queued", predictions[0] - earlier));
+        if (predictions[0] != earlier + 1 || wrong == "held")
+            fail($sformatf("group 0: %0d predictions with the occasion's reports written and one still queued, expected 1",
+                           predictions[0] - earlier));
         rpt_ready <= 1'b1;
         wait_until_idle(2000);
-        wait_prediction(0, earlier + 1, 400);
         cfg_cell_en = 8'b1110_1111;
 
         // A MISSED gives reports only where the reference cell is enabled and
-        // valid when it arrives: cell 5 of group 1 is not valid after the
-        // reset, and then it is disabled
+        // valid when the sequencer takes it: cell 5 of group 1 is not valid
+        // after the reset, and then it is disabled
         missed_unreported(1, 8'd12);
         repeat (300) @(posedge clk);
         load_ephemeris(160 + 26, 2);
@@ -1545,6 +1911,18 @@ module sequencer_tb;
         full(0, 8'd26, 24'h00_0000);
         wait_until_idle(40000);
         check_memories("writes of the word being read");
+
+        // occasions measured while reports wait, and missed messages that wait
+        predict_behind_queued_reports();
+        missed_taken_configuration();
+        new_time_base_behind(8'b1111_0010, 8'hF0, 3'd1, 3'd5, "new time base");
+        new_time_base_behind(8'b1000_1111, 8'hDF, 3'd7, 3'd0, "new time base, group 0 without cells");
+        missed_flood();
+        // Four time bases while one occasion is processed leave eleven
+        // messages waiting, more than the occasion queue and the holding
+        // registers keep, so this case runs on its own (+time_bases).
+        if ($test$plusargs("time_bases"))
+            time_base_restarts();
 
         repeat (50) @(posedge clk);
         if (occasions.size() != 0 || expected_commands.size() != 0)
