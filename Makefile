@@ -385,7 +385,7 @@ test: $(TEST_STEPS)
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
 SIGNOFF_OWN_CHECKS := check-block-unchanged check-floorplan check-count-hold check-memory-gates check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
-	check-memory-gates-final check-views check-west-pins power-split
+	check-memory-gates-final check-views check-west-pins power-split check-scan-enable
 TRIAL_OWN_CHECKS := check-trial-scan check-trial-xstate check-trial-faults check-flat-timing check-flat-timing-faults
 
 signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) \
@@ -450,6 +450,25 @@ memory-paths: $(MEMORY_PATHS_DB) scripts/memory_paths.tcl $(LIBS) $(FAST_LIBS)
 		$(LAYOUT) scripts/memory_paths.tcl > $(MEMORY_PATHS_REPORT:.rpt=.log) 2>&1 \
 		|| { tail -20 $(MEMORY_PATHS_REPORT:.rpt=.log); exit 1; }
 	@cat $(MEMORY_PATHS_REPORT)
+
+# scan_en from its pin to every scan enable, clock-gate test enable and clock
+# controller, against the tck_scan edge or first capture pulse that uses it,
+# on the finished layout or on SCAN_ENABLE_DB. SCAN_EN_OUTSIDE moves the
+# change later, to see the check fail.
+SCAN_ENABLE_DB := $(RELEASED_DIR)/$(TOP).odb
+SCAN_ENABLE_SPEF = $(SCAN_ENABLE_DB:.odb=.spef)
+SCAN_ENABLE_DIR := $(CHECKS)/scan_enable
+SCAN_EN_OUTSIDE :=
+
+.PHONY: check-scan-enable
+check-scan-enable: private THREADS := 4
+check-scan-enable: $(SCAN_ENABLE_DB) scripts/scan_enable.tcl $(LIBS) $(FAST_LIBS)
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	$(LAYOUT_ENV) LAYOUT_DB=$(SCAN_ENABLE_DB) SPEF=$(SCAN_ENABLE_SPEF) REPORT=$(SCAN_ENABLE_DIR)/scan_enable.rpt \
+		SCAN_EN_OUTSIDE=$(SCAN_EN_OUTSIDE) $(LAYOUT) scripts/scan_enable.tcl > $(SCAN_ENABLE_DIR)/scan_enable.log 2>&1 \
+		|| { grep -vE '^(read |\[INFO|\[WARNING)' $(SCAN_ENABLE_DIR)/scan_enable.log | tail -40; exit 1; }
+	@cat $(SCAN_ENABLE_DIR)/scan_enable.rpt
+	@tail -1 $(SCAN_ENABLE_DIR)/scan_enable.log
 
 clean:
 	rm -rf $(BUILD)

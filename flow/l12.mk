@@ -23,7 +23,7 @@ l12-layout:
 
 # the project's own checks on the derivative, run by make signoff
 L12_OWN_CHECKS := check-floorplan check-xstate check-xstate-gates check-final check-memory-gates check-memory-gates-final \
-	accept-clocks clock-report
+	accept-clocks clock-report check-scan-enable
 
 # sign-off groups that need only the sources, for continuous integration;
 # coverage and mutants at 12 lanes run in make signoff
