@@ -465,12 +465,14 @@ def loop_tracking():
     return case
 
 
-def missed_run(early=2, lead=2168):
+def missed_run(early=2, lead=3561, period=5350):
     # Group 0's second missed boundary must reach the sequencer in the very cycle in
     # which it takes group 1's occasion from the head of its queue, so that the missed
     # occasion joins its run as the queue moves up. The idle cycles early and lead
     # (clk_smp) set that cycle for the RTL as it is and for this scenario's place in
-    # its bench run, and a change of either can move it.
+    # its bench run, and a change of either can move it. The period brings boundary 1
+    # about 7,000 clk_smp cycles after group 0's windows fill, before its cell can be
+    # done at any lane count, so the boundary surely finds no prediction.
     case = Case("missed_run", 110, "a missed occasion joining its run as the queue moves up")
     for cell, delay, doppler in [(0, 300.4, 0.012), (4, 260.7, -0.027), (6, 310.2, 0.044)]:
         case.cell(cell)
@@ -480,7 +482,7 @@ def missed_run(early=2, lead=2168):
 
     # N_OUT 15 keeps group 0 in sync through its two missed reports.
     case.ready(0)
-    case.configure(ring_setup([0, 4, 6], period=7000) + [(0x0C, 0x001F)])
+    case.configure(ring_setup([0, 4, 6], period=period) + [(0x0C, 0x001F)])
     case.idle(early)
     case.occasion(0, 0)
     case.occasion(1, 0)

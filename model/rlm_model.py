@@ -2,9 +2,9 @@
 
 The functions below follow the datapath arithmetic of the interface page on Python
 integers. Run replays a testbench script: it places windows cycle by cycle, measures each
-group of full windows and lists the reports in port order. It has no clk_dsp timing, so it
-refuses a script whose outcome would depend on it. The link state of each group follows
-from those reports.
+group of full windows and lists the reports in port order. It has no clk_dsp clock, only
+bounds of the datapath's time, so it refuses a script whose outcome would depend on the
+time between them. The link state of each group follows from those reports.
 """
 
 import collections
@@ -17,6 +17,19 @@ ANTENNAS = 4
 CELLS = 8
 MAX_SHIFT = 129
 SETTLE_CYCLES = 1000
+REPORT_QUEUE = 4
+
+# A measured cell's time in the datapath, in clk_smp cycles, over the lane counts that the
+# plan allows (6 to 12) and the clk_dsp periods that the testbenches apply (714.3 to
+# 888.9 ps). Twelve lanes take 11 passes of 1,024 clk_dsp cycles and a preload of 48, at
+# least 7,943 clk_smp cycles at 714.3 ps. Six lanes take 22 passes of at most 1,050 cycles,
+# the specification's limit, at most 20,185 clk_smp cycles at 888.9 ps.
+CELL_CYCLES_MIN = 7900
+CELL_CYCLES_MAX = 20200
+
+# Handshakes and sequencer steps around each occasion, a missed one included, until the
+# next prediction is at the placer
+OCCASION_SLACK = 200
 
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
@@ -311,7 +324,6 @@ class Group:
         self.rate_correction = 0
         self.link = LINK_RESET
         self.latest_end = 0
-        self.latest_blocked = False
 
 
 class Run:
@@ -328,7 +340,9 @@ class Run:
         self.epoch = 0
         self.settled_cycles = 0
         self.ready = True
+        self.ready_fell_at = 0
         self.reports_taken = 0
+        self.work = []
         self.reports = []
         self.openings = []
         self.cells_measured = 0
@@ -423,13 +437,15 @@ class Run:
             raise ScenarioError("waiting for %d reports, only %d will come" % (count, len(self.reports)))
         self._unknown_length()
         self.reports_taken = max(self.reports_taken, count)
+        # Every report taken means the sequencer has nothing left to do.
+        if self.reports_taken == len(self.reports):
+            self.work = []
 
     def set_ready(self, level):
         self._unknown_length()
+        if self.ready and not level:
+            self.ready_fell_at = len(self.reports)
         self.ready = bool(level)
-        if self.ready:
-            for group in self.groups:
-                group.latest_blocked = False
 
     # tap
 
@@ -492,12 +508,14 @@ class Run:
             self.missed(group, occasion)
             return
         if group.latest_end > self.reports_taken:
-            if group.latest_blocked:
-                self.log.append("group %d occasion %d missed: reports held" % (group.index, occasion))
+            unwritten = self.reports_unwritten(group)
+            if unwritten:
+                self.log.append("group %d occasion %d missed: %s" % (group.index, occasion, unwritten))
                 self.missed(group, occasion)
                 return
-            raise ScenarioError("group %d boundary %d: prediction may or may not have arrived"
-                                % (group.index, occasion))
+            if not self.reports_written(group):
+                raise ScenarioError("group %d boundary %d: prediction may or may not have arrived"
+                                    % (group.index, occasion))
 
         address = 32 * reference + 2 * (occasion % 16)
         delay = self.ephemeris[address] & MASK32
@@ -508,6 +526,20 @@ class Run:
         group.boundary_cycle = self.cycle
         group.boundary_epoch = self.epoch
         group.state = "seeking"
+
+    # The prediction waits until the group's reports are written into the report queue.
+
+    def reports_unwritten(self, group):
+        last = [item for item in self.work if item["group"] == group.index][-1]
+        if last["epoch"] == self.epoch and self.cycle < last["end_min"]:
+            return "reports not yet written"
+        if not self.ready and last["end"] - max(self.ready_fell_at, self.reports_taken) > REPORT_QUEUE:
+            return "report queue full"
+        return None
+
+    def reports_written(self, group):
+        last = [item for item in self.work if item["group"] == group.index][-1]
+        return self.cycle >= last["end_max"] and last["end"] - self.reports_taken <= REPORT_QUEUE
 
     def seek(self, group):
         if self.epoch != group.boundary_epoch:
@@ -534,7 +566,18 @@ class Run:
             self.link_trace.append((group.index, group.link))
         self.reports.extend(reports)
         group.latest_end = len(self.reports)
-        group.latest_blocked = not self.ready
+
+        # Bounds of the time at which the sequencer has written these reports. The lower one
+        # holds only while no command of unknown length has passed.
+        cells = sum((report >> 48) & 1 for report in reports)
+        start_min = start_max = self.cycle
+        if self.work:
+            start_max = max(start_max, self.work[-1]["end_max"])
+            if self.work[-1]["epoch"] == self.epoch:
+                start_min = max(start_min, self.work[-1]["end_min"])
+        self.work.append({"group": group.index, "epoch": self.epoch, "end": len(self.reports),
+                          "end_min": start_min + cells * CELL_CYCLES_MIN,
+                          "end_max": start_max + cells * CELL_CYCLES_MAX + OCCASION_SLACK})
 
     def missed(self, group, occasion, skipped=False):
         # Without a valid reference cell the prediction could not have been made, so nothing is reported.
