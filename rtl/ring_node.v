@@ -3,7 +3,9 @@
 // and 3, and a complete write frame updates the register as its last byte
 // passes. The configuration reaches clk_dsp and clk_smp as held copies behind
 // toggle handshakes and is sent again after every write and every reset of a
-// receiving domain. Status returns the same way.
+// receiving domain. A ring reset clears the handshakes but keeps the copies,
+// which take the reset values when they are sent after the release. Status
+// returns the same way.
 module ring_node (
     input  wire        ring_clk,
     input  wire        ring_rst_n,
@@ -170,7 +172,7 @@ module ring_node (
     );
 
     // Each configuration crosses as its difference from the reset values, so a
-    // receiving copy cleared by its handshake reset shows the reset configuration.
+    // copy cleared by its own domain's reset shows the reset configuration.
     localparam [88:0] DSP_DEFAULT = {8'h00, 8'hF0, 3'd0, 3'd4, 4'd0, 6'd0, 1'b0, 16'h0000,
                                      16'h0000, 16'h0000, 4'd1, 4'd1};
 
@@ -224,6 +226,7 @@ module ring_node (
     ) u_dsp_config_rx (
         .clk        (dsp_clk),
         .rst_n      (dsp_link_rst_n),
+        .data_rst_n (dsp_rst_n),
         .req_async  (dsp_req),
         .data_async (dsp_held),
         .valid      (),
@@ -275,6 +278,7 @@ module ring_node (
     ) u_smp_config_rx (
         .clk        (smp_clk),
         .rst_n      (smp_link_rst_n),
+        .data_rst_n (smp_rst_n),
         .req_async  (smp_req),
         .data_async (smp_held),
         .valid      (smp_received),
@@ -282,25 +286,10 @@ module ring_node (
         .ack        (smp_ack)
     );
 
+    // After a ring reset the placer ends its time base only when the reset
+    // values arrive with their update.
     assign {cfg_ref, cfg_period, cfg_ref_epoch, cfg_ref_written} = smp_copy;
-
-    // A ring reset clears the clk_smp copy at once. One update pulse in the
-    // next cycle shows the cleared copy, so the placer ends its time base
-    // there rather than running on with a zero period until the resend.
-    reg smp_ring_live;
-    reg smp_ring_cleared;
-
-    always @(posedge smp_clk) begin
-        if (!smp_rst_n) begin
-            smp_ring_live    <= 1'b0;
-            smp_ring_cleared <= 1'b0;
-        end else begin
-            smp_ring_live    <= smp_ring_rst_n;
-            smp_ring_cleared <= smp_ring_live && !smp_ring_rst_n;
-        end
-    end
-
-    assign cfg_smp_update = smp_received || smp_ring_cleared;
+    assign cfg_smp_update = smp_received;
 
     // status from clk_smp, resent whenever the previous copy has been taken
     wire        smp_status_req;
@@ -325,6 +314,7 @@ module ring_node (
     ) u_smp_status_rx (
         .clk        (ring_clk),
         .rst_n      (ring_smp_link_rst_n),
+        .data_rst_n (ring_smp_link_rst_n),
         .req_async  (smp_status_req),
         .data_async (smp_status_held),
         .valid      (),
@@ -355,6 +345,7 @@ module ring_node (
     ) u_dsp_status_rx (
         .clk        (ring_clk),
         .rst_n      (ring_dsp_link_rst_n),
+        .data_rst_n (ring_dsp_link_rst_n),
         .req_async  (dsp_status_req),
         .data_async (dsp_status_held),
         .valid      (),

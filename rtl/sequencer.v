@@ -165,6 +165,7 @@ module sequencer #(
             ) u_event (
                 .clk        (dsp_clk),
                 .rst_n      (work_rst_n),
+                .data_rst_n (work_rst_n),
                 .req_async  (evt_req[channel]),
                 .data_async (evt_data[34*channel +: 34]),
                 .valid      (event_valid[channel]),

@@ -151,6 +151,7 @@ module window_control (
     ) u_prediction_rx (
         .clk        (clk),
         .rst_n      (session_n),
+        .data_rst_n (session_n),
         .req_async  (pred_req),
         .data_async (pred_data),
         .valid      (prediction_valid),
@@ -163,6 +164,7 @@ module window_control (
     ) u_release_rx (
         .clk        (clk),
         .rst_n      (session_n),
+        .data_rst_n (session_n),
         .req_async  (rel_req),
         .data_async (rel_data),
         .valid      (release_valid),

@@ -198,6 +198,7 @@ module placer_tb;
         ) u_message_rx (
             .clk        (dsp_clk),
             .rst_n      (sequencer_rst_n),
+            .data_rst_n (sequencer_rst_n),
             .req_async  (evt_req[g]),
             .data_async (evt_data[34*g +: 34]),
             .valid      (message_valid[g]),

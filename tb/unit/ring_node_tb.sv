@@ -332,6 +332,63 @@ module ring_node_tb;
         end
     endtask
 
+    // copies expected through a ring reset: the one held before it, or the
+    // one of a write whose transfer the reset may or may not have cut off
+    reg [88:0] dsp_before;
+    reg [88:0] dsp_written;
+    reg [60:0] smp_before;
+    reg [60:0] smp_written;
+    reg        kept_watch = 1'b0;
+    reg        dsp_kept_failed = 1'b0;
+    reg        smp_kept_failed = 1'b0;
+
+    function automatic [88:0] dsp_seen;
+        dsp_seen = {cfg_cell_en, cfg_cell_group, cfg_ref_cell0, cfg_ref_cell1, cfg_kp, cfg_ki, cfg_loop_en, cfg_thresh,
+                    cfg_q_out, cfg_q_in, cfg_n_out, cfg_n_in};
+    endfunction
+
+    function automatic [60:0] smp_seen;
+        smp_seen = {cfg_ref, cfg_period, cfg_ref_epoch, cfg_ref_written};
+    endfunction
+
+    function automatic [88:0] dsp_model;
+        dsp_model = {model[1][7:0], model[2][7:0], model[3][2:0], model[3][6:4], model[4][3:0], model[4][9:4], model[4][15], model[5],
+                     model[10], model[11], model[12][3:0], model[12][7:4]};
+    endfunction
+
+    function automatic [60:0] smp_model;
+        smp_model = {model[7], model[6], model[9][7:0], model[8], model_epoch, model_ref_written};
+    endfunction
+
+    // one error for each reset at most
+    always @(posedge dsp_clk) begin
+        if (kept_watch && !dsp_kept_failed && dsp_seen() !== dsp_before && dsp_seen() !== dsp_written) begin
+            dsp_kept_failed = 1'b1;
+            errors = errors + 1;
+            $display("ERROR %0t: dsp configuration %h in a ring reset, expected %h or %h", $time, dsp_seen(), dsp_before, dsp_written);
+        end
+    end
+
+    always @(posedge smp_clk) begin
+        if (kept_watch && !smp_kept_failed && smp_seen() !== smp_before && smp_seen() !== smp_written) begin
+            smp_kept_failed = 1'b1;
+            errors = errors + 1;
+            $display("ERROR %0t: smp configuration %h in a ring reset, expected %h or %h", $time, smp_seen(), smp_before, smp_written);
+        end
+    end
+
+    task automatic watch_kept;
+        begin
+            dsp_before = dsp_model();
+            smp_before = smp_model();
+            dsp_written = dsp_before;
+            smp_written = smp_before;
+            dsp_kept_failed = 1'b0;
+            smp_kept_failed = 1'b0;
+            kept_watch = 1'b1;
+        end
+    endtask
+
     task automatic read_all;
         integer a;
         begin
@@ -422,6 +479,7 @@ module ring_node_tb;
     integer n;
     integer updates_before;
     integer dsp_updates_before;
+    integer taken_in_reset = 0;
 
     initial begin
         model_reset;
@@ -614,17 +672,20 @@ module ring_node_tb;
         check_dsp(1'b0, "after dsp and smp reset");
         check_smp(1'b0, "after dsp and smp reset");
 
-        // ring reset restores the defaults everywhere, REF_HI count included
+        // A ring reset returns the registers to their reset values, REF_HI
+        // count included. Both copies keep the configuration until the reset
+        // values are sent after the release.
         write_random;
+        wait_ns(300);
+        watch_kept;
         rst_ring_n = 1'b0;
         for (n = 0; n < 24; n = n + 1)
             send_byte(1'b1, $urandom);
         send_byte(1'b0, 8'h00);
         wait_ns(30);
-        check_dsp(1'b1, "in ring reset");
-        check_smp(1'b1, "in ring reset");
         rst_ring_n = 1'b1;
         @(posedge ring_rst_n);
+        kept_watch = 1'b0;
         #100;
         ring_in_valid = 1'b1;
         ring_in_data = 8'h2A;
@@ -640,20 +701,20 @@ module ring_node_tb;
         wait_ns(300);
         check_smp(1'b0, "after REF_HI write");
 
-        // rst_ring_n alone, with both copies away from the reset values. The
-        // clk_smp copy is shown cleared in an update during the reset.
+        // rst_ring_n alone, with both copies away from the reset values: no
+        // update in either domain during the reset
         write_random;
         write_register(8'h07, 16'h1234);
         wait_ns(300);
         check_dsp(1'b0, "before a ring reset");
         check_smp(1'b0, "before a ring reset");
+        watch_kept;
         updates_before = smp_updates;
+        dsp_updates_before = dsp_updates;
         rst_ring_n = 1'b0;
         wait_ns(100);
-        check_dsp(1'b1, "in ring reset");
-        check_smp(1'b1, "in ring reset");
-        if (smp_updates != updates_before + 1 || smp_update_written !== 1'b0)
-            fail("no single clk_smp update with the copy cleared by the ring reset");
+        if (smp_updates != updates_before || dsp_updates != dsp_updates_before)
+            fail("configuration update during the ring reset");
 
         // Released a quarter period after an edge, the node leaves reset on
         // the fourth edge: bytes on edges 1 to 3 are not forwarded, and a read
@@ -662,6 +723,12 @@ module ring_node_tb;
         #1250;
         rst_ring_n = 1'b1;
         release_edge = 0;
+        fork
+            begin
+                @(posedge ring_rst_n);
+                kept_watch = 1'b0;
+            end
+        join_none
         updates_before = smp_updates;
         dsp_updates_before = dsp_updates;
         ring_in_valid = 1'b1;
@@ -686,10 +753,50 @@ module ring_node_tb;
         wait_ns(300);
         check_dsp(1'b1, "after a ring reset alone");
         check_smp(1'b1, "after a ring reset alone");
-        if (dsp_updates == dsp_updates_before)
-            fail("no clk_dsp configuration transfer after the ring reset");
-        if (smp_updates == updates_before || smp_update_written !== 1'b0)
-            fail("no clk_smp configuration transfer of the reset values after the ring reset");
+        if (dsp_updates != dsp_updates_before + 1)
+            fail("not one clk_dsp configuration transfer after the ring reset");
+        if (smp_updates != updates_before + 1 || smp_update_written !== 1'b0)
+            fail("not one clk_smp configuration transfer of the reset values after the ring reset");
+
+        // A ring reset in each cycle of a configuration transfer, 1 ns apart
+        // from the last byte of a write frame until the write has long been
+        // taken, once for each domain: until the release each copy shows the
+        // configuration before the write or after it, and then the reset values.
+        for (n = 0; n < 96; n = n + 1) begin
+            write_register(8'h07, 16'h0101 * n);
+            write_register(8'h01, 16'h00F0 ^ n);
+            write_register(8'h08, 16'h3000 + n);
+            wait_ns(300);
+            watch_kept;
+            if (n % 2 == 0) begin
+                frame(2'd0, 6'h2A, 8'h01, 16'h000F ^ n, 4);
+                dsp_written[88:81] = 8'h0F ^ n;
+            end else begin
+                frame(2'd0, 6'h2A, 8'h06, 16'hA000 + n, 4);
+                smp_written[44:29] = 16'hA000 + n;
+            end
+            @(posedge ring_clk);
+            #100;
+            ring_in_valid = 1'b0;
+            wait_ns(n / 2);
+            rst_ring_n = 1'b0;
+            wait_ns(100);
+            updates_before = smp_updates;
+            dsp_updates_before = dsp_updates;
+            rst_ring_n = 1'b1;
+            @(posedge ring_rst_n);
+            kept_watch = 1'b0;
+            if (n % 2 == 0 ? dsp_seen() === dsp_written : smp_seen() === smp_written)
+                taken_in_reset = taken_in_reset + 1;
+            wait_ns(300);
+            check_dsp(1'b1, "after a ring reset in a transfer");
+            check_smp(1'b1, "after a ring reset in a transfer");
+            if (dsp_updates != dsp_updates_before + 1 || smp_updates != updates_before + 1)
+                fail("not one transfer in each domain after a ring reset in a transfer");
+        end
+        $display("ring resets in a transfer: %0d of 96 with the write taken before the release", taken_in_reset);
+        if (taken_in_reset == 0 || taken_in_reset == 96)
+            fail("ring resets in a transfer all on one side of the write");
 
         // all three together, then random traffic
         rst_dsp_n = 1'b0;

@@ -173,6 +173,7 @@ module sequencer_tb;
             ) u_prediction (
                 .clk        (smp_clk),
                 .rst_n      (placer_link_rst_n),
+                .data_rst_n (placer_link_rst_n),
                 .req_async  (pred_req[channel]),
                 .data_async (pred_data[93*channel +: 93]),
                 .valid      (pred_got[channel]),
@@ -185,6 +186,7 @@ module sequencer_tb;
             ) u_release (
                 .clk        (smp_clk),
                 .rst_n      (placer_link_rst_n),
+                .data_rst_n (placer_link_rst_n),
                 .req_async  (rel_req[channel]),
                 .data_async (rel_data[8*channel +: 8]),
                 .valid      (rel_got[channel]),
