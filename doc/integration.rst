@@ -222,7 +222,7 @@ is 47.39% in release 3.0 (47.76% at 1.25 GHz in release 2.1), so about 2.4 point
 rst_dsp_n, rst_smp_n and rst_ring_n are active low and may be asserted and released at
 any time, alone or together, with no relation to any clock. Each must stay low for at
 least 100 ns, and clk_dsp, clk_smp and clk_ring must run throughout, because the block
-resets synchronously. The 100 ns holds for clk_ring at 39 MHz or faster. Each domain
+resets synchronously. The 100 ns holds for clk_ring at 39.2 MHz or faster. Each domain
 leaves reset three or four of its own cycles after its pin rises, because the reset
 passes a three-stage synchronizer, and its ports take no transfer until then. The front
 end should therefore start the tap no earlier than four clk_smp cycles after rst_smp_n
@@ -329,11 +329,34 @@ their synchronizers, three or four cycles, the handshakes between clk_dsp and cl
 still hold the scan state and can load data that is changing. The resets then clear
 those registers too.
 
-In two-pulse captures the clk_dsp and clk_smp pulses have no fixed phase, so data that
-crosses between the two domains through a handshake can be captured on either side of
-its receiving register's pulse. The pattern generator must mask the receiving data
-registers of the handshakes between clk_dsp and clk_smp (``u_placer.u_group*.u_prediction_rx``
-and ``u_release_rx``, ``u_sequencer.g_channel[*].u_event``) in two-pulse captures.
+In a capture the clk_dsp and clk_smp pulses have no fixed phase to each other, and the
+ring domain captures on tck_scan, to which the fast pulses have no fixed phase either.
+Every register that receives a crossing between clk_dsp, clk_smp and the ring domain can
+therefore capture its input while it changes, with one pulse as with two, and its
+captured value is unknown. These registers belong to the handshakes below, and the
+pattern generator must mask them in every capture. In each handshake they are the
+receiving half's data register (``data``), the first stage of its request synchronizer
+(``u_req_sync.stage[0]``) and the first stage of the sending half's acknowledge
+synchronizer (``u_ack_sync.stage[0]``). A ``*`` stands for the group or channel number,
+so the first row's acknowledge stages are ``u_placer.u_group0.u_event_tx.u_ack_sync.stage[0]``
+and ``u_placer.u_group1.u_event_tx.u_ack_sync.stage[0]``.
+
+===================================== ========================================= ================
+receiving half                        sending half                              from, to
+===================================== ========================================= ================
+``u_sequencer.g_channel[*].u_event``  ``u_placer.u_group*.u_event_tx``          clk_smp, clk_dsp
+``u_placer.u_group*.u_prediction_rx`` ``u_sequencer.g_channel[*].u_prediction`` clk_dsp, clk_smp
+``u_placer.u_group*.u_release_rx``    ``u_sequencer.g_channel[*].u_release``    clk_dsp, clk_smp
+``u_ring_node.u_dsp_config_rx``       ``u_ring_node.u_dsp_config_tx``           ring, clk_dsp
+``u_ring_node.u_smp_config_rx``       ``u_ring_node.u_smp_config_tx``           ring, clk_smp
+``u_ring_node.u_dsp_status_rx``       ``u_ring_node.u_dsp_status_tx``           clk_dsp, ring
+``u_ring_node.u_smp_status_rx``       ``u_ring_node.u_smp_status_tx``           clk_smp, ring
+===================================== ========================================= ================
+
+That is 492 data registers and 20 synchronizer stages. The reset synchronizers in
+``u_clock_control`` need no mask, because their first stages take the reset pins, which
+are held high in capture. The clock controllers' own synchronizers (``u_select_sync``) are
+part of the clock control and are not scan flops.
 
 The controller acceptance on the routed netlist drives this sequence, with one and with
 two pulses, and takes every change of scan_en in the window of steps 4 and 5. On the

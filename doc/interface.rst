@@ -41,8 +41,9 @@ scan_out            out    8     tck_scan   chain outputs, 0 while test_mode is 
 =================== ====== ===== ========== ================================================
 
 A beat, a report or an east-port word is transferred in a cycle in which both valid and
-ready are high. Every output comes from a register. While a domain is in reset its port
-transfers nothing: tap beats are dropped and ``win_strobe`` stays low; ``eph_ready`` and
+ready are high. A report on offer keeps ``rpt_valid`` high and ``rpt_data`` unchanged until
+it is taken, except at ``rst_dsp_n``. Every output comes from a register. While a domain is
+in reset its port transfers nothing: tap beats are dropped and ``win_strobe`` stays low; ``eph_ready`` and
 ``rpt_valid`` stay low; the ring node drives ``ring_out_valid`` low.
 
 Front-end tap
@@ -64,18 +65,23 @@ antenna 0 beat.
 
 Occasions. The ring configuration gives the reference sample ``REF`` of occasion 0 and
 the occasion period ``PERIOD`` in samples (at least 1,024). Occasion ``k`` has its
-boundary at sample ``REF + k * PERIOD`` (modulo 2^32); a group reaches the boundary at the
-antenna 0 beat whose count lies at or past it, that is, when ``count - boundary`` modulo 2^32
-is below 2^31. Occasion numbers are 8 bits and wrap; the ephemeris uses their low four
+boundary at sample ``REF + k * PERIOD`` (modulo 2^32) while ``PERIOD`` is unchanged; a
+group reaches the boundary at the antenna 0 beat whose count lies at or past it, that is,
+when ``count - boundary`` modulo 2^32 is below 2^31. Occasion numbers are 8 bits and wrap; the ephemeris uses their low four
 bits. After ``rst_smp_n`` the time base is invalid, and the block places no window until the
 ring writes ``REF_HI`` again after the reset has ended (a resent configuration, or a write
 made while clk_smp was in reset, does not count). A new ``REF_HI`` restarts the numbering
-at occasion 0. Boundaries that have already passed when the time base becomes valid are
+at occasion 0. At a ``REF_HI`` write, an occasion whose window is filling keeps its number
+and ends by the rules of section Window placement, with the new time base's boundaries as
+the next ones, and one whose boundary has passed but whose window has not opened yet is
+missed. Boundaries that have already passed when the time base becomes valid are
 skipped without reports, one for each clk_smp cycle, so the first occasion is the first
 boundary still ahead. Beats that arrive during the skip are counted, and the boundaries
-that they reach are skipped too until the skip has caught up. ``REF_LO`` and ``PERIOD`` are used as they stand, so software changes
-the time base only while no cell is enabled; otherwise the occasion in progress ends as its
-windows allow. ``PERIOD`` below 1,024 is not allowed, and every occasion is measured only
+that they reach are skipped too until the skip has caught up. A ``REF_LO`` write takes
+effect at the next ``REF_HI`` write. Each boundary lies ``PERIOD`` samples after the one
+before, with ``PERIOD`` as it stands when that one passes. Software changes the time base
+only while no cell is enabled; otherwise the occasion in progress ends as its windows allow.
+``PERIOD`` below 1,024 is not allowed, and every occasion is measured only
 when ``PERIOD`` exceeds ``max(floor(D) - 64, 0) + 512`` samples plus the processing time of
 the group's cells.
 
@@ -102,10 +108,10 @@ are full. The placer then asks for the next occasion; in the last case the bound
 ended the occasion has just passed too, so occasion k + 1 is skipped without a report and
 the placer asks for k + 2. A missed occasion gives one report
 with the missed bit for each enabled cell of the group, provided that the group's reference
-cell is enabled and its ephemeris valid when the sequencer takes the missed message;
-otherwise (the prediction could not have been made) it gives no report. The enabled cells
-are those of the configuration held when the message is taken, and a missed report has
-bits 50 and 49 clear.
+cell is enabled and its ephemeris valid when the sequencer takes the missed message from
+its queue to report it; otherwise (the prediction could not have been made) it gives no
+report. The enabled cells are those of the configuration held at that moment, and a
+missed report has bits 50 and 49 clear.
 
 East port
 ---------
@@ -174,14 +180,14 @@ bits   field
 Groups are served in the order in which their window-full messages reach clk_dsp (group 0
 first when both arrive in one cycle). Missed reports of one group keep their occasion order, but
 their order against the other group's reports is free. A stall that outlasts about 255
-boundaries of one group, or a ``REF_HI`` write while cells are enabled, can lose missed
-reports. While ``rpt_ready`` is low, reports collect in the report queue.
+boundaries of one group, a ``REF_HI`` write while cells are enabled, or a second ``REF_HI``
+write before the missed occasions from before the first have been reported, can lose
+missed reports. While ``rpt_ready`` is low, reports collect in the report queue.
 A cell is started only while the queue has a free entry for every cell in flight, so once
 the queue is full the datapath stops after its current antenna, the group's buffers stay
 in use, and later occasions of that group are missed and reported as such once reports
 flow again. Up to four reports can therefore still be made after ``rpt_ready`` falls, and
-they wait in the queue. A report already on offer stays on offer
-through any reset but ``rst_dsp_n``.
+they wait in the queue.
 
 Link state
 ----------
@@ -225,9 +231,9 @@ The evaluation is made when the sequencer writes the report into the block's rep
 queue, which holds four reports. It uses the reference cell, thresholds and counts of the
 configuration that the sequencer took when it started the occasion. Missed occasions of a
 group that wait together while reports are stalled are started, reported and evaluated as
-one run, with the configuration taken when the first of them is started. ``STATUS`` and
-``OUT_OF_SYNC`` show an evaluation at the latest 100 ns after its report has been taken at
-the port, and may show it up to four reports earlier. A read that meets an evaluation
+one run, with the configuration taken when the first of them is started. With clk_ring at
+200 MHz, ``STATUS`` and ``OUT_OF_SYNC`` show an evaluation at the latest 100 ns after its
+report has been taken at the port, and may show it up to four reports earlier. A read that meets an evaluation
 within that time may return the value from before or after it. The cases that a user will
 meet are these.
 
@@ -252,9 +258,9 @@ meet are these.
   reports again.
 * With ``Q_IN`` below ``Q_OUT``, a SINR below ``Q_OUT`` is out-of-sync even where it is at
   or above ``Q_IN``, and no evaluation is neither.
-* While ``rpt_ready`` is low, later occasions of a group are missed and reported as such
-  once reports flow again (section Reports), so each of them is an out-of-sync
-  evaluation, and a stall of ``N_OUT`` occasions or more declares the group out of sync.
+* Once a stall has filled the report queue, later occasions of a group are missed and
+  reported as such once reports flow again (section Reports), so each of them is an
+  out-of-sync evaluation, and ``N_OUT`` such occasions declare the group out of sync.
   A stall of more than about 255 boundaries can lose missed reports (section Reports).
   The lost ones always come after the first 255 missed occasions of the stall, which are
   reported and evaluated, so the group has been declared out of sync before any is lost.
@@ -277,7 +283,8 @@ fraction bits), where ``offset`` is the group's window offset, and is kept as a 
 Q16.16 value modulo 2^32. The cell's expected lag is ``64 + offset + delta - shift``,
 evaluated exactly; the out-of-range flag is set when its integer part is below 0 or above
 127. The words of each cell are read when that cell is processed, so an ephemeris write
-after the prediction changes that cell's delta.
+after the prediction changes that cell's delta. The reference cell's delay is read once,
+when the sequencer starts the occasion.
 
 Derotation. For antenna ``a`` the correlator reads window samples ``x[m] =
 window[shift + m]`` for ``m = 0, 1, ...``. The NCO state at ``m = 0`` is phase 0 and
@@ -322,8 +329,8 @@ Prediction. For occasion ``k`` of group ``g`` with reference cell ``r``: ``D = d
 ``R = delay_rate[r][k] + Cr`` (32 bits, wrapping). The sequencer sends it when the group's
 reference cell is enabled and its ephemeris is valid, the placer has asked for occasion k,
 and every window-full or missed message of that group that arrived before the request has
-been reported. The placer takes it only if boundary k has not passed. Software writes all
-16 occasions of a reference cell before it enables the cell, because the memories are not
+written its reports into the report queue. The placer takes it only if boundary k has not
+passed. Software writes all 16 occasions of a reference cell before it enables the cell, because the memories are not
 cleared and a cell counts as valid after its first word 0.
 
 Register ring
@@ -363,7 +370,7 @@ address  name        access reset    fields
 0x0A     Q_OUT       RW     0x0000   out-of-sync threshold, SINR Q8.8
 0x0B     Q_IN        RW     0x0000   in-sync threshold, SINR Q8.8
 0x0C     SYNC_COUNT  RW     0x0011   bits 3:0 N_OUT, bits 7:4 N_IN; 0 acts as 1
-0x10     STATUS      RO     0x0000   bit 0 time base valid, bits 2:1 windows open, bits 4:3 buffers in use, bit 5 datapath busy, bits 7:6 group out of sync
+0x10     STATUS      RO     0x0000   bit 0 time base valid, bits 2:1 windows open, bits 4:3 buffers in use (from a full window until its release), bit 5 datapath busy, bits 7:6 group out of sync
 0x11     COUNT0_LO   RO     0x0000   group 0 sample count bits 15:0; the read holds bits 31:16 for COUNT0_HI
 0x12     COUNT0_HI   RO     0x0000   bits 31:16 held by the last COUNT0_LO read
 0x13     REPORTS     RO     0x0000   reports sent, modulo 2^16
@@ -373,8 +380,9 @@ address  name        access reset    fields
 Unlisted addresses and unused bits read 0, and writes to them are ignored. Registers 0x01 to 0x05 and 0x0A to 0x0C act
 in clk_dsp and 0x06 to 0x09 in clk_smp, and a write is sent only to the domain that uses it. The ring node sends the whole configuration to a domain after
 each write, after that domain leaves reset, and after its own reset (the reset values). A write made while a transfer is in flight
-is sent in the next transfer, so the domain sees the last value written. Status values are
-at most 100 ns old, and a read within 100 ns of a change may return the old or the new value.
+is sent in the next transfer, so the domain sees the last value written. With clk_ring at
+200 MHz, a write acts in its domain within 100 ns of its last byte, and status values are at
+most 100 ns old. A read within 100 ns of a change may return the old or the new value.
 
 Resets
 ------
@@ -398,5 +406,6 @@ of one domain alone does this:
 * ``rst_ring_n``: the configuration returns to its reset values, so no cell is enabled.
   The datapath finishes the occasion it is processing with the configuration it holds,
   and then the new configuration arrives. The sequencer takes the configuration at the start
-  of each occasion, so a change never splits one.
+  of each occasion, so a change never splits one. The time base ends when the reset
+  configuration reaches clk_smp, and no window is placed until ``REF_HI`` is written again.
 

@@ -479,25 +479,25 @@ touches before either half samples the other again. Take a handshake between dom
 
 The handshake synchronizers are cleared by the same reset, so a transfer in flight does
 not have to finish during the reset. The round trip of a handshake (about ``3 T_X +
-3 T_Y``, 18 ns between clk_ring and clk_dsp) therefore adds nothing to the length. It
+3 T_Y``, 17 ns between clk_ring and clk_dsp) therefore adds nothing to the length. It
 only delays the configuration that the ring node sends after the release.
 
 ========== ===================== =========== =============================================
 reset      handshakes it clears  worst pair  minimum length
 ========== ===================== =========== =============================================
-rst_dsp_n  ring and dsp, smp     X ring,     4 x 5 - 3 x 0.889 + 0.1 = 17.4 ns
+rst_dsp_n  ring and dsp, smp     X ring,     4 x 5 - 3 x 0.714 + 0.1 = 18.0 ns
            and dsp               Y dsp
 rst_smp_n  ring and smp, smp     X ring,     4 x 5 - 3 x 1.017 + 0.1 = 17.0 ns
            and dsp               Y smp
-rst_ring_n ring and dsp, ring    X ring,     4 x 5 - 3 x 0.889 + 0.1 = 17.4 ns
+rst_ring_n ring and dsp, ring    X ring,     4 x 5 - 3 x 0.714 + 0.1 = 18.0 ns
            and smp               Y dsp
 ========== ===================== =========== =============================================
 
 Every domain also needs at least one cycle of reset, ``L > T_X + t_flop``, which is
-5.1 ns for clk_ring and is covered above. The logic thus needs 17.4 ns, and the 100 ns of
-the specification leaves a factor of 5.7. Put the other way, 100 ns holds as long as
-clk_ring runs at 39 MHz or faster (``T_ring`` at most (100 - 0.1 + 3 x 0.889) / 4 =
-25.6 ns). The reset tests use 100 ns.
+5.1 ns for clk_ring and is covered above. The logic thus needs 18.0 ns, and the 100 ns of
+the specification leaves a factor of 5.6. Put the other way, 100 ns holds as long as
+clk_ring runs at 39.2 MHz or faster (``T_ring`` at most (100 - 0.1 + 3 x 0.714) / 4 =
+25.5 ns). The reset tests use 100 ns.
 
 These figures hold in func. In shift every tree runs on tck_scan, and the same formula
 gives 4 x 10 - 3 x 10 + 0.1 = 10.1 ns. In capture the fast trees get only one or two

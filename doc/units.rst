@@ -107,7 +107,7 @@ cfg_ref             32    smp   REF_HI, REF_LO
 cfg_period          24    smp   PERIOD
 cfg_ref_written     1     smp   REF_HI was written since the ring node's reset
 cfg_ref_epoch       4     smp   counts REF_HI writes, wrapping
-cfg_smp_update      1     smp   one cycle when the smp copy has just been loaded or cleared by a ring reset
+cfg_smp_update      1     smp   one cycle when the smp copy has just been loaded
 =================== ===== ===== =================================================
 
 Status inputs: ``status_smp`` (35 bits, smp: bit 34 time base valid, bits 33:32 windows

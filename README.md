@@ -356,8 +356,9 @@ Open:
 - The controller acceptance shows 4 timing-check violations at SS and 5 at FF (release
   2.2 at 800 ps: 9 and 7), on synchronizer first stages, one at the unknown start before
   any reset and one pulse width at a memory gate as test_mode rises; the bench itself
-  passes. The handshake data registers that can capture an unknown value in a two-pulse
-  capture are listed in the integration notes for masking.
+  passes. Every register that receives a crossing between clk_dsp, clk_smp and the ring
+  domain, and so can capture an unknown value in any capture, is listed in the integration
+  notes for masking.
 - The plan's pipeline stages and east-port levers for 1.4 GHz were not built, because
   no path needed them (`runs/release_3_0.rst`); their area and timing are unmeasured.
 - In plain OpenSTA the shift constraints time neither the clk_dsp and clk_smp trees nor
