@@ -184,6 +184,8 @@ define run_bench
 	echo "pass $(3)"
 endef
 
+
+.PHONY: check-sequencer-time-bases
 .PHONY: check-count-hold check-memory-gates check-memory-gates-final model-test unit-tests clock-controller clock-controller-gates control-netlist check-xstate check-xstate-gates check-scan check-slvt check-final \
 	bench-signoff
 
@@ -194,6 +196,13 @@ unit-tests:
 	@mkdir -p $(CHECKS)/unit
 	@$(foreach bench,$(UNIT_BENCHES),$(call run_bench,$(SIM_RTL) $(RTL_FILES) $(SIM_MODELS) tb/unit/$(bench).sv --top $(bench),$(CHECKS)/unit/$(bench).log,$(bench)) ;)
 	@$(foreach lanes,6 12,$(foreach bench,correlator_tb sinr_unit_tb,$(call run_bench,$(SIM_RTL) -G LAG_LANES=$(lanes) $(RTL_FILES) $(SIM_MODELS) tb/unit/$(bench).sv --top $(bench),$(CHECKS)/unit/$(bench)_$(lanes).log,$(bench) at $(lanes) lanes) ;))
+
+# The sequencer's unit bench with four time bases during one occasion,
+# which leave eleven missed messages waiting where the sequencer keeps six.
+# The lost occasions make it fail; it is a listed miss and stays out of CI.
+check-sequencer-time-bases:
+	@mkdir -p $(CHECKS)/unit
+	@$(call run_bench,$(SIM_RTL) $(RTL_FILES) $(SIM_MODELS) tb/unit/sequencer_tb.sv --top sequencer_tb +time_bases,$(CHECKS)/unit/sequencer_tb_time_bases.log,sequencer_tb with four time bases in one occasion)
 
 clock-controller:
 	@mkdir -p $(CHECKS)
@@ -276,9 +285,10 @@ check-final: $(CHECKS)/cells/flavours.v $(RELEASED_DIR)/$(TOP).odb
 		openroad -exit -no_init -no_splash scripts/check_chains.tcl
 	python3 scripts/slvt_share.py $(RELEASED_DIR)/$(TOP).def
 
-# Release 3.1 ships release 3.0's block unchanged: the finished DEF must be
-# byte for byte the one whose digest release 3.0 recorded. UNCHANGED_DEF can
-# name another DEF, to see the check fail.
+# Release 3.1 shipped release 3.0's block unchanged: at its commits the
+# finished DEF is byte for byte the one whose digest release 3.0 recorded.
+# The repaired RTL gives a new layout, so this check is no longer run by make
+# signoff. UNCHANGED_DEF can name another DEF, to see the check fail.
 UNCHANGED_DEF := $(RELEASED_DIR)/$(TOP).def
 
 .PHONY: check-block-unchanged
@@ -376,20 +386,19 @@ TEST_STEPS := model-test unit-tests check-count-hold check-memory-gates clock-co
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
-# The block's sign-off with its hand-off views and the frozen check's start
-# (release 3.0 rebuilt), then the trial top's, which reads the block's views
-# and its run (the check levels), then the twelve-lane derivative's, then the
-# project's own checks at each level, flat timing across the top and the
-# block among these.
+# The block's sign-off with its hand-off views, then the trial top's, which
+# reads the block's views and its run (the check levels), then the twelve-lane
+# derivative's, then the project's own checks at each level, flat timing
+# across the top and the block among these.
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
-SIGNOFF_OWN_CHECKS := check-block-unchanged check-floorplan check-count-hold check-memory-gates check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
-	check-memory-gates-final check-views check-west-pins power-split check-scan-enable
+SIGNOFF_OWN_CHECKS := check-floorplan check-count-hold check-memory-gates check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
+	check-memory-gates-final check-views check-west-pins power-split check-scan-enable check-sequencer-time-bases
 TRIAL_OWN_CHECKS := check-trial-scan check-trial-xstate check-trial-faults check-flat-timing check-flat-timing-faults
 
 signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) \
-		$(RELEASE_DIR_3.0)/def.pass $(TRIAL_SYNTH_DIR)/$(TRIAL_TOP).v $(TRIAL_BUILD)/finish/$(TRIAL_TOP).gds l12-layout
+		$(TRIAL_SYNTH_DIR)/$(TRIAL_TOP).v $(TRIAL_BUILD)/finish/$(TRIAL_TOP).gds l12-layout
 	status=0; signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=$$?; \
 	signoff run signoff/$(TRIAL_TOP).toml --out build/signoff/$(TRIAL_TOP) $(SIGNOFF_FLAGS) || status=$$?; \
 	signoff run signoff/$(L12).toml --out build/signoff/$(L12) $(SIGNOFF_FLAGS) || status=$$?; \

@@ -122,18 +122,6 @@ from = ["*"]
 to = ["scan_out"]
 reason = "scan_out is sampled by the tester only in shift; in capture the chain ends are not observed"
 
-# Release 3.0, rebuilt from its commit by make release-3.0. Release 3.1
-# ships that block unchanged. Sign-off refuses a start DEF that equals the
-# finished one ("frozen.start is the final layout itself"), and the two are
-# byte for byte the same, so the start is release 3.0's finished netlist and
-# the check compares ports, netlist, clock tree and logic. The layout's
-# identity is held by make check-block-unchanged, which compares the finished
-# DEF's digest with release 3.0's.
-[frozen]
-start = "build/release_3_0/src/build/flow/finish/auklet_rlm.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "release 3.1 reads release 3.0's block from its views into a trial top and changes nothing of the block's netlist or layout"
-
 # Hand-off views: the committed abstract and timing models must equal the
 # ones that make handoff writes from the finished layout.
 
