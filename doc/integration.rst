@@ -281,8 +281,9 @@ scan_out must take each chain's parity into account. The SRAM macros are not in 
 chains.
 
 test_mode and scan_en must be low before clk_dsp and clk_smp start at power-up. scan_en
-reaches the scan flops through a buffer tree up to 1.2 ns after its pin at SS, and a flop
-whose scan enable changes at its first clock edges can take either input.
+reaches the scan flops through a buffer tree up to 1.36 ns after its pin at SS on the
+release 3.2 layout, as ``make check-scan-enable`` measures it, and a flop whose scan enable
+changes at its first clock edges can take either input.
 
 The test sequence at the ports is:
 
@@ -311,14 +312,21 @@ The test sequence at the ports is:
    rst_ring_n. At least 10 ns later, lower test_mode, and keep the resets low for at
    least 100 ns after that, with every clock running.
 
-scan_en is fixed by case analysis in every mode, so no timing path covers it, and its
-window is set at the pin. The test ports' budget of 2.5 ns counts from the mean arrival
-of tck_scan at the registers. By 350 ps after the pin, the specification's insertion
-limit, the edge has reached every register in every mode (at most 311.3 ps in the
-clock-tree report of the release 3.0 layout), and 2.5 ns after the pin is inside the
-budget at every corner. A change at 2.5 ns reaches every scan flop by 3.7 ns at SS and
-the controllers by 3.1 ns, before the falling edge of tck_scan at which the controllers
-sample it.
+scan_en is fixed by case analysis in every mode, so sign-off times no path from it.
+``make check-scan-enable`` times it on the finished layout with the shift constraints and
+scan_en free, from a change 2.5 ns after the mean arrival of tck_scan at the registers,
+which is later than 2.5 ns after the pin. It fails when a pin that takes scan_en misses
+the edge that uses the change, or when a scan flop or clock gate is off the scan_en tree.
+The controllers' selects must have the change by the falling edge of tck_scan, their gates
+and every scan flop and clock gate by the next rising edge, and the scan flops and clock
+gates of clk_dsp and clk_smp also by the first capture pulse, which comes at least three
+fast cycles after that falling edge. By 350 ps after the pin, the specification's
+insertion limit, the edge has reached every register in every mode (at most 318.9 ps in
+the clock-tree report of the release 3.2 layout), so a change from 0.35 ns after the pin is
+not taken by that edge. On the release 3.2 layout at SS, with the change 2.81 ns after the
+pin, scan_en reaches the controllers' selects by 2.89 ns, their gates by 3.98 ns and every
+scan flop by 4.17 ns, and the first clk_dsp pulse, the closest deadline, is 2.59 ns later
+still.
 
 test_mode switches the static multiplexers at the tree roots, which is not glitch-free
 while clk_dsp and clk_smp run, so a fast pulse can be cut at either change. The fast

@@ -531,6 +531,19 @@ divides by 1.05 for the late derate on the path. The derate on the clock paths o
 port register and of the mean-arrival reference costs 10% of their unshared part only,
 a few picoseconds where the port registers sit on short branches near the mean.
 
+scan_en is held by case analysis in every mode, so sign-off times no path from it, and
+``make check-scan-enable`` applies its row on the finished layout instead, at SS with OCV
+and with the change 2.5 ns after the mean arrival of tck_scan. The row's 6,857 ps run to
+the next rising edge of tck_scan, which takes the change at the scan flops and clock gates
+of every domain in shift and of the ring domain in capture. Two deadlines come earlier,
+and the check holds to them as well. The controllers' selects take scan_en at the falling
+edge of tck_scan, which leaves 5,000 - 2,500 - 300 = 2,200 ps (2,095 ps after OCV). In a
+capture the first fast pulse comes at least three fast cycles after that falling edge, so
+the scan flops and clock gates of clk_dsp have 5,000 + 3 x 714.3 - 2,500 - 300 - 21.4 =
+4,321.5 ps (4,116 ps after OCV), and those of clk_smp 5,221.8 ps (4,973 ps). On the
+release 3.2 layout the scan_en tree takes at most 1,362 ps at SS, and the closest deadline,
+the first clk_dsp pulse, is met by 2,595 ps.
+
 The tap input registers therefore sit within a few micrometres of the west edge, behind
 one buffer at most, and the window strobe registers drive their pins directly. Because
 input minimum delays are 0, a tap register clocked later than the mean needs hold delay
