@@ -47,28 +47,30 @@ clk_dsp tree. Shift needs a timer that passes the clock through such gates, as t
 layout tool (``tools/README.rst``) and the sign-off command do.
 
 Each timing model carries the block's clock insertion in its mode, which the top uses
-to balance the front end's clk_smp. The models of the release 3.0 layout (commit
-bbf0915, the recorded run's), as ``make views`` writes them from the sign-off's
-parasitics since release 3.1, give these ranges, in ps from an ideal edge at the clock
-pin, without derate (``make check-views`` prints them). The low end of each range is the clock controllers' own registers beside
-the pins, and the high end the latest register or memory of the tree.
+to balance the front end's clk_smp. The models of the release 3.2 layout, which the
+recorded run of release 3.2 signs off, are written by ``make views`` from the sign-off's
+parasitics, as since release 3.1, and give these ranges in ps from an ideal edge at the
+clock pin, without derate (``make check-views`` prints them). The low end of each range
+is the clock controllers' own registers beside the pins, and the high end the latest
+register or memory of the tree.
 
 ========== ============== ============== ============== ==============
 model      clk_dsp        clk_smp        clk_ring       tck_scan
 ========== ============== ============== ============== ==============
-func SS    12.6 to 233.0  14.2 to 215.9  133.4 to 147.8 22.5 to 24.8
-func TT    10.1 to 177.9  11.6 to 166.1  102.2 to 115.4 17.8 to 19.8
-func FF    8.9 to 149.2   10.3 to 138.7  85.3 to 97.3   15.6 to 17.4
-shift SS   12.6 to 13.6   14.2 to 15.2   --             22.5 to 284.4
-shift FF   8.9 to 9.6     10.3 to 11.0   --             15.6 to 178.8
-capture SS 12.6 to 272.7  14.2 to 255.0  --             22.5 to 231.1
-capture FF 8.9 to 172.6   10.3 to 161.8  --             15.6 to 156.2
+func SS    13.0 to 237.4  15.0 to 229.1  135.9 to 155.0 23.1 to 26.4
+func TT    10.5 to 181.7  12.2 to 178.6  105.2 to 119.6 18.4 to 21.4
+func FF    9.4 to 151.9   10.9 to 151.2  88.6 to 99.4   16.1 to 19.1
+shift SS   13.0 to 14.1   15.0 to 16.0   --             23.1 to 290.3
+shift FF   9.4 to 10.1    10.9 to 11.6   --             16.1 to 182.2
+capture SS 13.0 to 277.7  15.0 to 268.1  --             23.1 to 237.9
+capture FF 9.4 to 175.5   10.9 to 174.2  --             16.1 to 158.1
 ========== ============== ============== ============== ==============
 
 In shift, tck_scan drives all three trees, and clk_dsp and clk_smp reach only their
-controllers. In capture, tck_scan drives the ring tree. The clock-tree report, which
-carries the 5% late derate, gives at most 311.3 ps of insertion (clk_dsp tree in shift
-at SS, memory clock pins included) against the specification's 350 ps. Setup and hold arcs already hold the block's 5% OCV
+controllers. In capture, tck_scan drives the ring tree. The clock-tree report of the
+release 3.2 layout, which carries the 5% late derate, gives at most 318.9 ps of insertion
+(clk_dsp tree in shift at SS, memory clock pins included) against the specification's
+350 ps. Setup and hold arcs already hold the block's 5% OCV
 derate, and the delay arcs (clock to output, clock insertion) are nominal, so the top's
 own derate applies to them as to any cell. Exceptions with ``-through`` or ``-to`` are
 left out of the models, which gives the reset and scan ports arcs that the block's
@@ -85,6 +87,35 @@ lie at most 3.2 ps above the flat hold slack at any pin in every mode and corner
 that was timed with the release 3.0 models sees hold through the block's pins up to
 13.1 ps tighter and setup up to 25.9 ps looser (ring pins at SS), and insertion within
 1.6 ps of the old ranges.
+
+Release 3.2 lays the block out again after repairs in its sequencer and ring node. Its
+abstract is byte for byte release 3.1's (outline, pins and pin order), the SPEF keeps its
+format, and every port budget stands, so the top's floorplan and routing to the block stay
+valid. The netlists, SPEF, SDC files and timing models are written again from the new
+layout, and a top must be timed again with them. Against the release 3.1 models every
+insertion range above moves later, by 0.4 to 3.3 ps at its low end and 0.5 to 13.2 ps at
+its high end, the most on clk_smp. The port arcs change by the amounts below (new less
+old, in ps, over every mode and corner, at zero input transition and 5 fF as
+``make check-views`` reads them). A larger setup or hold arc takes that much slack from
+the top's path into the pin, and a later clock to output moves slack from setup to hold on
+the path out of it.
+
+================================ ================ ============== ===============
+ports                            setup            hold           clock to output
+================================ ================ ============== ===============
+fe_valid, fe_stream, fe_data     -7.1 to +32.0    -26.9 to +9.0
+win_strobe                                                       -28.0 to +6.1
+eph_valid, eph_first, eph_data   -33.2 to +10.5   -16.2 to +34.3
+eph_ready                                                        +0.6 to +2.0
+rpt_ready                        -9.5 to -5.9     -2.8 to +0.4
+rpt_valid, rpt_data                                              -23.7 to +16.8
+ring_in_valid, ring_in_data      -427.5 to +132.9 -61.5 to +63.6
+ring_out_valid, ring_out_data                                    -61.3 to +36.8
+rst_dsp_n, rst_smp_n, rst_ring_n -23.6 to +4.5    -2.4 to +12.9
+test_pulses                      +6.7 to +15.2    -7.1 to -1.2
+scan_in                          -26.6 to +40.3   -30.9 to +32.8
+scan_out                                                         -50.5 to +106.5
+================================ ================ ============== ===============
 
 Speed grade. Release 2.0 is a drop-in for release 1.2 at the top. The top keeps the
 abstract (byte for byte release 1.1's, and release 1.2's in another order), the pin
@@ -212,12 +243,12 @@ tck_scan     100 MHz     test controller   may be stopped in func
 
 The four clocks are asynchronous to each other, and no phase relation between them is
 assumed. Insertion inside the block is at most 350 ps from each clock pin in every mode,
-and the clock-tree report of the release 3.0 layout (recorded run of bbf0915) gives at most
-311.3 ps (the clk_dsp tree in shift at SS). In capture each fast pulse is one high phase of its source clock,
+and the clock-tree report of the release 3.2 layout gives at most 318.9 ps (the clk_dsp
+tree in shift at SS). In capture each fast pulse is one high phase of its source clock,
 so clk_dsp and clk_smp should reach the block with a duty cycle near 50%. With sources at
 exactly 50%, the narrowest phase at a register in the controller acceptance at 1.4 GHz
-is 47.39% in release 3.0 (47.76% at 1.25 GHz in release 2.1), so about 2.4 points of the
-45% limit are left to the sources' duty cycle.
+is 47.58% on the release 3.2 layout (47.76% at 1.25 GHz in release 2.1), so about 2.6
+points of the 45% limit are left to the sources' duty cycle.
 
 rst_dsp_n, rst_smp_n and rst_ring_n are active low and may be asserted and released at
 any time, alone or together, with no relation to any clock. Each must stay low for at
@@ -251,13 +282,13 @@ which run the full height of the block. The top connects to every one of them. M
 no obstruction over the block, so the top's straps can land on the pins, and the top must
 keep its own signals off M9 there.
 
-The block's static IR drop, counted from ideal supplies at its M9 pins, is 1.25% (7.9 mV)
-on VDD and 0.89% (5.6 mV) on VSS at SS (0.63 V, 100 C). The specification's 3% per rail is
+The block's static IR drop, counted from ideal supplies at its M9 pins, is 1.23% (7.7 mV)
+on VDD and 0.94% (5.9 mV) on VSS at SS (0.63 V, 100 C). The specification's 3% per rail is
 shared between the levels, because their drops add: at most 1.5% in the block from its M9
-pins, and at most 1.5% in the top's grid up to them. It rests on 109.2 mW of the workload run at SS with clk_dsp at 1.4 GHz, with the
+pins, and at most 1.5% in the top's grid up to them. It rests on 108.3 mW of the workload run at SS with clk_dsp at 1.4 GHz, with the
 memories at what their typical Liberty views and the specification's 3 mW per capture
 macro and 5 mW per single-port macro give, so it is an estimate. These figures come from
-the recorded sign-off run of release 3.0 on commit bbf0915. The drop in the top's grid up to the M9 pins adds to the
+the recorded run of release 3.2. The drop in the top's grid up to the M9 pins adds to the
 block's and must stay within the top's 1.5%. Section At a top gives a bump feed that
 meets it.
 

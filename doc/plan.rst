@@ -368,8 +368,8 @@ controllers on the routed netlist*).
 Both gates open and close only while their own clock is low, and their enables are never
 high together, so every pulse is a whole high phase of its source clock. The controller
 simulation checks exactly the programmed pulse count at full rate and no pulse shorter
-than 45% of its period at either switch, 321.4 ps for clk_dsp at 714.3 ps. On release
-3.0's routed netlist with its delays the narrowest phase is 47.39% of its period.
+than 45% of its period at either switch, 321.4 ps for clk_dsp at 714.3 ps. On the release
+3.2 routed netlist with its delays the narrowest phase is 47.58% of its period.
 
 Capture and crossings. In capture the two fast clocks release their pulses at unrelated
 times, so a register that receives a clock crossing (a synchronizer's first stage or a
@@ -693,8 +693,8 @@ SS and 25.5 to 30.1 ps at FF, the slew at a macro pin at most 47.7 ps against th
 227 ps limit, and the largest insertion 303.4 ps with skew at most 27.5 ps, memory pins
 included. ``make clock-report`` lists each memory clock pin beside the registers that
 launch into it and capture from it, in every mode and corner (record *Release 2.2*).
-In release 3.0's outline the same trees give a largest insertion of 311.3 ps (clk_dsp tree
-in shift at SS) and skew of at most 30.9 ps, memory pins included (record *Release 3.0*).
+On the release 3.2 layout the same trees give a largest insertion of 318.9 ps (clk_dsp tree
+in shift at SS) and skew of at most 34.7 ps (clk_smp tree at SS), memory pins included.
 
 Floorplan
 ---------
@@ -999,8 +999,8 @@ M7 over memories   0.544      4.32       vertical, ties M6 to M8 over the memori
 The specification's 3% per rail at SS (0.63 V, 100 C) is shared between the levels,
 because their drops add. From release 3.1 the block takes 1.5%, 9.45 mV on each rail
 counted from its M9 pins, and the top's grid up to the pins takes the other 1.5%.
-Releases 1.0 to 3.0 were held to the whole 3% (18.9 mV). The block's drop of release 3.0's
-layout is 1.25% on VDD and 0.89% on VSS.
+Releases 1.0 to 3.0 were held to the whole 3% (18.9 mV). The block's drop on the release
+3.2 layout is 1.23% on VDD and 0.94% on VSS (the recorded run of release 3.2).
 
 Currents. Each capture macro is counted at 3 mW and each single-port macro at 5 mW, so
 the macros draw 16 x 3 + 4 x 5 = 68 mW. The standard cells are estimated at 20 mW:
