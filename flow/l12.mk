@@ -10,7 +10,7 @@ L12_MAKE = $(MAKE) --no-print-directory LEVEL=$(L12) BUILD=$(L12_BUILD)/flow CHE
 
 L12_TARGETS := synth floorplan place check-floorplan eqcheck early picture cts route eco finish gds clock-report \
 	check-slvt check-scan check-xstate check-xstate-gates check-final check-memory-gates check-memory-gates-final \
-	accept-clocks bench-signoff hold-cells memory-paths doc-picture
+	accept-clocks bench-signoff hold-cells memory-paths doc-picture check-scan-enable
 
 .PHONY: $(addprefix l12-,$(L12_TARGETS))
 $(addprefix l12-,$(L12_TARGETS)): l12-%:
