@@ -134,7 +134,9 @@ fails = "bench:run/test=capture"
 [[fault]]
 name = "late_window_strobe"
 patch = "tests/faults/late_window_strobe.patch"
-fails = "bench:run/test=cases,cases=long_delay+full_scale+sample_crossing+missed_run+read_order"
+# At 12 lanes the run of these cases fails without the fault too (tb/pending),
+# so the workload run, which the late strobe also fails, is the item named.
+fails = "bench:run/test=workload,lag_lanes=12"
 
 [[fault]]
 name = "equal_window_compare"
