@@ -92,6 +92,8 @@ release 3.0, 5116cd0     sign-off  +34.1            0        +15.0     --       
 whole sign-off, c6fea89  sign-off  +34.1            0        +15.0     --       0     16,349
 whole sign-off, f22fd2b  sign-off  +34.1            0        +15.0     --       0     16,349
 release 3.1, 6f601b2     sign-off  +34.1            0        +15.0     --       0     16,349
+repaired RTL (a3ae700)   finish    +27.7            0        +14.6     0        0     --
+whole sign-off, 97c238a  sign-off  +34.5            0        +14.9     --       0     16,204
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -145,6 +147,9 @@ Records
   bench.
 * ``l12_first_pass.rst``: the twelve-lane derivative's first synthesis, floorplan,
   placements, first full pass and first whole sign-off run.
+* ``release_3_2.rst``: release 3.2, four faults of the sequencer and ring node mended and
+  the scan_en budget checked, with the block, the trial top and the derivative laid out
+  again and signed off.
 
 The row "whole sign-off, 9220ca6" is the whole sign-off run on the layout that
 ``make gds`` built from commit 9220ca6, with the memory grid, the ECO stage and the clock
@@ -214,7 +219,9 @@ The last rows are release 3.0 (``release_3_0.rst``): release 2.2 rebuilt and tim
 sign-off at 714.3 ps, then release 2.2's RTL taken through the whole flow at 714.3 ps in a
 core sized again at 53% from its netlist, stage by stage, and its recorded whole sign-off
 run and the release run from a clean checkout. The global route leaves 22 gcell edges over their adjusted capacity, all with free
-tracks, as release 2.2's left 21, so the overflow column reads 0.
+tracks, as release 2.2's left 21, so the overflow column reads 0. The two rows after
+release 3.1's are release 3.2 (``release_3_2.rst``): the repaired RTL taken through the
+whole flow in release 3.0's outline, and its recorded whole sign-off run.
 
 Release 3.1 (``release_3_1.rst``) ships release 3.0's layout: release 3.0 rebuilt from its
 commit gives the same DEF, and the block's sign-off ran twice with the renewed bench, the
@@ -232,10 +239,14 @@ top finished             finish    +64.1      0        +10.3     0        0     
 top whole sign-off       sign-off  +92.9      0        +10.1     --       0     230.5
 (f22fd2b)
 release 3.1, 6f601b2     sign-off  +92.9      0        +10.1     --       0     230.5
+top on 3.2 views         finish    +36.5      0        +9.8      0        0     --
+top whole sign-off       sign-off  +42.3      0        +9.7      --       0     231.2
+(97c238a)
 ======================== ========= ========== ======== ========= ======== ===== ===========
 
 The first four rows are from the layout record (commit a4870db, release 3.0's views); the
-sign-off row is the recorded run of the final layout, with the rebuilt views.
+sign-off row is the recorded run of the final layout, with the rebuilt views. The last two
+rows are release 3.2's layout of the top on the new block views (``release_3_2.rst``).
 
 The twelve-lane derivative's runs (``l12_first_pass.rst``) are in a table of their own,
 built by make's ``l12-`` targets. Placement rows are timed with ideal clocks at SS, later

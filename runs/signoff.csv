@@ -17,20 +17,20 @@ auklet_rlm,timed_endpoints,65963
 auklet_rlm,wire_length_um,424842
 auklet_rlm_l12,bench_cell_cycles,11358
 auklet_rlm_l12,bench_lag_passes,11
-auklet_rlm_l12,cell_area_um2,12024.5
-auklet_rlm_l12,core_area_um2,34439.1
+auklet_rlm_l12,cell_area_um2,12057.3
+auklet_rlm_l12,core_area_um2,34406.5
 auklet_rlm_l12,cycles_per_lag_pass,1032.55
-auklet_rlm_l12,die_area_um2,36094.9
+auklet_rlm_l12,die_area_um2,36061.4
 auklet_rlm_l12,excepted_endpoints,2666
 auklet_rlm_l12,exceptions,84
-auklet_rlm_l12,hold_slack_ns,0.013842
+auklet_rlm_l12,hold_slack_ns,0.009531
 auklet_rlm_l12,max_delays_ns,11.7316
 auklet_rlm_l12,period_ns,0.7143
-auklet_rlm_l12,power_mw,122.973
-auklet_rlm_l12,setup_slack_ns,0.032345
-auklet_rlm_l12,synth_cells,73932
-auklet_rlm_l12,timed_endpoints,79121
-auklet_rlm_l12,wire_length_um,527823
+auklet_rlm_l12,power_mw,123.607
+auklet_rlm_l12,setup_slack_ns,0.032107
+auklet_rlm_l12,synth_cells,73912
+auklet_rlm_l12,timed_endpoints,79067
+auklet_rlm_l12,wire_length_um,531592
 auklet_trial_top,cell_area_um2,231.224
 auklet_trial_top,core_area_um2,67930.2
 auklet_trial_top,die_area_um2,70331.1

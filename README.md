@@ -6,9 +6,17 @@ streams, removes the predicted Doppler, correlates each cell's pilot over 128 la
 reports SINR and timing error, while a loop keeps the windows on the satellite's
 drifting delay, and decides from each group's reference cell whether the link is in sync.
 It is one flat block, `auklet_rlm`, in ASAP7 with its datapath clock clk_dsp at 1.4 GHz,
-with about 56,700 standard cells, six lag lanes, 567 spare cells and 20 SRAM macros.
-Release 3.1 ships release 3.0's block unchanged, byte for byte its finished DEF, and
-proves the hand-off at a trial top, `auklet_trial_top`: the block read from its views
+with about 56,600 standard cells, six lag lanes, 567 spare cells and 20 SRAM macros.
+Release 3.2 mends four faults of the RTL: a report stall that cost the next occasion with
+the report queue far from full, a ring reset that dropped the occasion whose window was
+filling, a missed report whose reference check and cells were judged at two moments, and
+missed occasions of a new time base lost while both groups had work waiting. It also
+applies the specification's scan_en budget, which nothing checked, by `make
+check-scan-enable`. The block was laid out again from synthesis in release 3.0's outline,
+pins and pin order, so its abstract is unchanged and its netlist, SPEF and timing models
+are new, and the trial top and the twelve-lane derivative were laid out again with it.
+Release 3.1 shipped release 3.0's block unchanged, byte for byte its finished DEF, and
+proved the hand-off at a trial top, `auklet_trial_top`: the block read from its views
 alone among the registers of its neighbours, signed off at its own level, and timed flat
 across both levels. What the trial found wrong was fixed at its cause: the timing models
 and the SPEF are now written from the parasitics that sign-off extracts, and the
@@ -22,10 +30,8 @@ drop-in for release 2.1's abstract, and release 2.0 for release 1.2's outline. R
 Release 4.0 is under way and not released: the twelve-lane derivative `auklet_rlm_l12`
 for the modem's satellite-heavy variant, the same RTL with the define `AUKLET_LAG_LANES`
 at 12 (11 passes an antenna, 11,358 cycles a cell, 8.1 us at 1.4 GHz), with its own
-netlist, outline, lane field in two stacks, grid, trees and layout. Its RTL is frozen.
-Its first whole sign-off run failed on one slew pin and the missing run-table row; after
-an ECO fix its recorded run gave SIGNOFF PASS in every mode. Its die goal, hand-off views
-and release run follow, so release 3.1 stays the released product.
+netlist, outline, lane field in two stacks, grid, trees and layout. Its RTL takes
+release 3.2's repair. Its die goal, hand-off views and release run follow.
 
 ![Routed auklet_rlm](doc/auklet_rlm.png)
 
@@ -36,7 +42,8 @@ and release run follow, so release 3.1 stays the released product.
 The documents are in `doc/`: the specification with its floorplan and clocking
 (`plan.rst`), the ports, registers and arithmetic (`interface.rst`), the ports between
 units (`units.rst`), the design review, the integration notes and the generated west-edge
-pin order. Run records are in `runs/`; `runs/release_3_1.rst` is release 3.1's (with
+pin order. Run records are in `runs/`; `runs/release_3_2.rst` is release 3.2's,
+`runs/release_3_1.rst` release 3.1's (with
 `runs/trial_top_layout.rst` for the top's layout), `runs/release_3_0.rst` release 3.0's,
 `runs/release_2_2.rst` release 2.2's (with
 `runs/scan_restitch.rst` for its chains), `runs/release_2_1.rst` release 2.1's and
@@ -56,6 +63,26 @@ pin order. Run records are in `runs/`; `runs/release_3_1.rst` is release 3.1's (
 | 3.0 | 1.4 GHz, core 210.438 x 140.400 um | 5116cd0 | `runs/release_3_0.rst` (release run from a clean checkout; recorded run of bbf0915, same DEF) | SIGNOFF PASS, release mode |
 | 3.1 | 1.4 GHz, release 3.0's layout, with a trial top | 6f601b2 | `runs/release_3_1.rst` (release run from a clean checkout; block run of f22fd2b's tree and the top's recorded run, same DEFs) | SIGNOFF PASS, release mode, at both levels |
 | 4.0, first part | 1.4 GHz, twelve-lane derivative | 9ec6652 | `runs/l12_first_pass.rst` (first whole sign-off run of 04291b7, then the recorded run of 9ec6652) | SIGNOFF PASS in the recorded run (not a release run; no die goal or views yet) |
+| 3.2 | 1.4 GHz, release 3.0's outline and pins, repaired RTL | a3ae700 (layout), 97c238a (runs) | `runs/release_3_2.rst` (recorded runs of block, trial top and derivative; no release run) | block and trial top SIGNOFF PASS; derivative OPEN on listed items |
+
+Release 3.2. The sequencer's prediction now waits only for the group's reports to be
+written into the report queue, a missed message's reference check and cells are both
+judged when the sequencer takes it from its queue, a held missed message takes the next
+one that follows it into its count, and group 1's holding register is queued while
+group 0's can not move; `handshake_rx` has a data reset of its own, so the ring reset
+keeps the configuration copies until the reset values arrive. Each fault has a unit-bench
+test that fails before its mend (`runs/release_3_2.rst`), the reference model and the
+top-level bench hold the new prediction rule, and the documents were corrected where a
+reader had to guess. Synthesis gives 56,586 cells, the block's recorded sign-off run on
+the layout of commit a3ae700 gave **SIGNOFF PASS** with 30 passed (setup +34.5 ps, hold
++14.9 ps, 108.3 mW), the trial top's on the new views **SIGNOFF PASS** with 28 passed and
+the flat timing passing in every mode, and every own check of both levels passed but the
+listed one below. The derivative's recorded run passed timing, power, IR, DRC and LVS
+(setup +32.1 ps, hold +9.5 ps), but the locked case `missed_run`, made under the old
+prediction rule, fails at 12 lanes: the repaired sequencer places an occasion that the
+case expects missed. Its bench and gate-level runs, coverage, mutants and one planted fault
+are listed in `tb/pending` with that reason, so its verdict is OPEN. No release run from a
+clean checkout was made.
 
 Release 4.0, first part. The derivative's lock, configuration (`signoff/auklet_rlm_l12.toml`)
 and design file (`designs/auklet_rlm_l12.json`) are committed, and the lane count is a
@@ -74,16 +101,14 @@ replica memory's address pin (357.5 ps of slew at SS against 320 ps) and `record
 derivative's missing row in `runs/signoff.csv`. The derivative's ECO now repairs design
 rules once more after its hold cells (commit 9ec6652, switched on for the derivative
 alone), and the recorded run on that layout gave **SIGNOFF PASS**, 29 passed, in every
-mode. Every own check passed on both layouts (the table below). The six-lane block's finished DEF is
-still release 3.0's (`make check-block-unchanged`), the block's whole sign-off run on this
-tree gave SIGNOFF PASS with 32 passed, and the trial top's finished DEF is release 3.1's
-(88409dcb). CI on a clean clone of 7fd6045 passed 21 steps in 15 min 38 s.
+mode. Every own check passed on both layouts. At that commit the six-lane block's
+finished DEF was still release 3.0's (`make check-block-unchanged`).
 
-RTL freeze of the derivative. Its RTL is frozen at commit 0ac77c0, the block's RTL with
-the lane define, and no report has called for a change since: 73,952 cells and 17,051.3
-um2 after synthesis at 12 lanes, a core of 227.772 x 151.200 um (34,439.1 um2) and a die
-of 232.092 x 155.520 um (36,094.9 um2) from the floorplan of commit 04291b7. The die goal
-is to be locked from these.
+RTL freeze of the derivative. Its RTL was frozen at commit 0ac77c0, the block's RTL with
+the lane define, and changed only by release 3.2's repair: 73,932 cells and 17,034.6 um2
+after synthesis at 12 lanes, a core of 227.556 x 151.200 um and a die of 231.876 x 155.520
+um (36,061.4 um2) from the floorplan of the release 3.2 layout. The die goal is to be
+locked from these.
 
 Release 3.1 keeps release 3.0's RTL, netlist and layout: `make gds` gives the recorded
 run's finished DEF byte for byte, and `make release-3.0` rebuilds commit 5116cd0 to the
@@ -114,39 +139,37 @@ documents and merge the top's scan shift bench into the block's (its checks pass
 both levels after the change), and CI on a clean clone of 95d5012 passed 17 steps in
 13 min.
 
-Figures in the block columns come from the block's sign-off run of f22fd2b's tree (release
-3.1, the same in the release run of 6f601b2) and the recorded run of bbf0915 (release
-3.0), and the own checks on their layout, which is the same; the trial top's from its
-recorded run of f22fd2b's layout (the release run's equal it) and the own checks on it.
-The derivative's come from its recorded sign-off run and the own checks on the layout of
-commit 9ec6652. The memories have typical views only, so figures that rest on them (power,
+Figures in the release 3.2 columns come from the recorded sign-off runs of the working
+tree at commit 97c238a (the layouts that `make gds`, `make trial-gds` and `make l12-gds`
+built from commit a3ae700's inputs) and the own checks on those layouts; those of
+releases 3.0 and 3.1 from their release runs (`runs/release_3_1.rst`). The memories have typical views only, so figures that rest on them (power,
 IR drop, paths through the macros) are estimates.
 
-| target | limit | block, release 3.1 | block, release 3.0 | trial top, release 3.1 | derivative, first part (9ec6652) |
+| target | limit | block, release 3.2 | block, releases 3.0 and 3.1 | trial top, release 3.2 | derivative, release 3.2 layout |
 |---|---|---|---|---|---|
 | clk_dsp | 1.4 GHz (714.3 ps, 21.4 ps setup uncertainty) | 714.3 ps in func, shift and capture | 714.3 ps | 714.3 ps, each mode with the block's model of that mode | 714.3 ps in func, shift and capture |
-| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 56,749 after synthesis at six lanes (56,729 in sign-off's count), 9,672 registers, 567 spare cells | the same | 1,126 after synthesis (planned 1,000), 349 registers; 1,887 placed with 295 hold cells | 73,952 after synthesis at twelve lanes, 11,862 registers, 736 spare cells |
+| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 56,586 after synthesis at six lanes (56,566 in sign-off's count), 9,663 registers, 567 spare cells | 56,749, 9,672 registers | 1,125 after synthesis (planned 1,000), 349 registers; 1,932 placed with 451 hold cells | 73,932 after synthesis at twelve lanes (73,912 in sign-off's count), 11,853 registers, 736 spare cells |
 | SRAM macros | 20 | 20, each clock pin gated by its enable | 20 | 20, in the block | 20 |
-| setup, all modes and corners | slack not negative; +20 ps planned | +34.1 ps worst (clk_dsp, capture, SS) | +34.1 ps | +92.9 ps by the models; flat +36.2 ps, inside the block (`make check-flat-timing`) | +32.3 ps worst (sign-off `slack` PASS) |
-| hold, SS and FF, all modes | slack not negative; +12 ps planned | +15.0 ps worst (FF) | +15.0 ps | +10.1 ps; flat +7.6 ps (shift FF, the east slice) | +13.8 ps worst |
+| setup, all modes and corners | slack not negative; +20 ps planned | +34.5 ps worst (clk_dsp, capture, SS) | +34.1 ps | +42.3 ps by the models; flat +38.8 ps, inside the block (`make check-flat-timing`) | +32.1 ps worst (sign-off `slack` PASS) |
+| hold, SS and FF, all modes | slack not negative; +12 ps planned | +14.9 ps worst (FF) | +15.0 ps | +9.7 ps; flat +9.5 ps (shift FF, the east slice) | +9.5 ps worst, under the plan's +12 ps |
 | uncertainty | 21.4 (clk_dsp), 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS | the same | the block's, in the top's constraints; `sdc` PASS | the block's constraints; `sdc` PASS |
-| port budgets | block: tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns; top: 25% of the period | sign-off `sdc`, `slack`, `clocks` PASS | PASS | PASS from the neighbours' registers; the block's reset, test_pulses and scan bounds stated again (T4) | sign-off `sdc`, `slack`, `clocks` PASS |
-| models against flat timing | model slack at most 5 ps above flat on fe_, win_, eph_, rpt_, ring_ | hold at most 1.9 ps above flat, setup at most 8.6 ps below | up to 13.2 ps above flat (ring_ hold, shift SS) | -- | not made yet (views at closure) |
+| port budgets | block: tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns, test ports 7.2 ns; top: 25% of the period | sign-off `sdc`, `slack`, `clocks` PASS; scan_en by `make check-scan-enable`, closest deadline met by 2,594.9 ps | PASS; scan_en not checked | PASS from the neighbours' registers; the block's reset, test_pulses and scan bounds stated again (T4) | sign-off `sdc`, `slack`, `clocks` PASS; `check-scan-enable` PASS |
+| models against flat timing | model slack at most 5 ps above flat on fe_, win_, eph_, rpt_, ring_ | hold at most 1.9 ps above flat, setup at most 0.3 ps below | release 3.1: hold at most 1.9 ps above flat | -- | not made (no views) |
 | window strobe latency | at most 4 clk_smp cycles | 3 cycles, asserted on every window in the testbench | 3 | 5 at the top's pins (one register each way), asserted on every window | 3 cycles, asserted in the testbench |
-| clock skew per domain | 80 ps | 30.9 ps worst with the memory pins (clk_smp, SS), `make clock-report` | 30.9 ps | 32.4 ps flat with the neighbours (clk_dsp, capture, SS) | 28.9 ps worst with the memory pins (clk_smp, SS), `make l12-clock-report` |
-| insertion from the pin, controller included | 350 ps in every mode | 311.3 ps worst (clk_dsp tree, shift, SS) | 311.3 ps | 341.1 ps from the top's pins to the block's registers, one BUFx12f included; neighbours within 17.4 ps of the block's mean | 327.1 ps worst (clk_dsp tree, shift, SS) |
+| clock skew per domain | 80 ps | 34.7 ps worst with the memory pins (clk_smp, SS), `make clock-report` | 30.9 ps | 38.5 ps flat with the neighbours (tck_scan on the dsp tree, shift, SS) | 37.3 ps worst with the memory pins, `make l12-clock-report` |
+| insertion from the pin, controller included | 350 ps in every mode | 318.9 ps worst (clk_dsp tree, shift, SS) | 311.3 ps | 348.1 ps from the top's pins to the block's registers (dsp tree, shift, SS), one BUFx12f included | 336.4 ps worst |
 | utilization at the start | 53% of cells, taps and macros | 53.00%, 53.23% with spares | 53.00% | 46.3% with the block | 53.00%, 53.3% with spares |
-| core shape | near 3:2, long side east-west | 210.438 x 140.400 um, die 31,079.8 um2 (goal 30,850 to 32,400) | the same | die 370.008 x 190.080 um (70,331.1 um2), block fixed R0 30.3 um from the east edge | 227.772 x 151.200 um, die 232.092 x 155.520 um (36,094.9 um2), no die goal locked yet |
+| core shape | near 3:2, long side east-west | 210.438 x 140.400 um, die 31,079.8 um2 (goal 30,850 to 32,400) | the same | die 370.008 x 190.080 um (70,331.1 um2), block fixed R0 30.3 um from the east edge | 227.556 x 151.200 um, die 231.876 x 155.520 um (36,061.4 um2), no die goal locked yet |
 | routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 | PASS | PASS, 0 router violations | sign-off `routing` PASS |
-| SLVT share | at most 35% | 16.5% of the final netlist | 16.5% | -- | 22.3% of the final netlist |
-| hold cells | at most 3,800 planned | 2,693 in the final netlist | 2,693 | 295 in the final netlist | 3,057 in the final netlist, 63.8% between scan neighbours on one leaf (`make l12-hold-cells`) |
-| static IR drop at SS | 3% per rail, 1.5% in the block and 1.5% in the top from 3.1 | 1.25% VDD (7.9 mV), 0.89% VSS (5.6 mV), estimate | the same, against 3% | 0.75% VDD (4.7 mV), 0.84% VSS (5.3 mV) from bumps 72 um apart, estimate | 1.23% VDD (7.7 mV), 0.95% VSS (6.0 mV) against 1.5%, estimate |
+| SLVT share | at most 35% | 15.3% of the final netlist | 16.5% | -- | 23.4% of the final netlist |
+| hold cells | at most 3,800 planned | 2,808 in the final netlist (`make hold-cells`) | 2,693 | 451 in the final netlist | 3,676 in the final netlist (`make l12-hold-cells`) |
+| static IR drop at SS | 3% per rail, 1.5% in the block and 1.5% in the top from 3.1 | 1.23% VDD (7.7 mV), 0.94% VSS (5.9 mV), estimate | 1.25% VDD, 0.89% VSS | 0.83% worst rail (5.2 mV) from bumps 72 um apart, estimate | 1.18% worst rail (7.4 mV) against 1.5%, estimate |
 | throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027 | 1,027 | -- | 11,358 / 11 = 1,032.5 (limits 1,050, 11 passes, 11,550 cycles) |
-| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 48 captures at SS and FF on the routed netlist with its SDF, narrowest phase 47.39% (`make accept-clocks`) | the same | the neighbours' controllers are of the block's design; the top's capture run counts their pulses | exact in 48 captures at SS and FF, narrowest phase 47.53% (`make l12-accept-clocks`) |
-| power, workload at SS | at most 125 mW planned | 109.2 mW (`make power-split`, estimate) | 109.2 mW | 109.9 mW with the block | 123.0 mW (sign-off `power`, estimate; about 120 planned) |
-| function checks | coverage, both mutant bars | 99.80% of lines, 99.46% of branches, mutants 27 of 30 and 19 of 20 | 99.80%, 99.46%, 26 of 30, 19 of 20 | 100% of lines and branches of its own modules, mutants 29 of 30 and 20 of 20 | 99.80% of lines, 99.46% of branches, mutants 27 of 30 and 19 of 20 |
-| scan chains | every chain shifts | 8 chains, 448 to 1,516 flops | the same | each chain its block length plus two at the top's pins (`make check-trial-scan`) | 8 chains, 448 to 1,648 flops, each shifts on the final netlist |
-| sign-off | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS (f22fd2b's tree; release run of 6f601b2) | SIGNOFF PASS | SIGNOFF PASS (recorded run; release run of 6f601b2), `levels` PASS | SIGNOFF PASS, 29 passed (recorded run); the first run of 04291b7 failed `electrical` on 1 slew pin and `record` |
+| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 48 captures at SS and FF on the routed netlist with its SDF, narrowest phase 47.58% (`make accept-clocks`) | 47.39% | the neighbours' controllers are of the block's design; the top's capture run counts their pulses | exact in 48 captures at SS and FF, narrowest phase 47.22% (`make l12-accept-clocks`) |
+| power, workload at SS | at most 125 mW planned | 108.3 mW (sign-off `power`, estimate) | 109.2 mW | 109.1 mW with the block | 123.6 mW (sign-off `power`, estimate; about 120 planned) |
+| function checks | coverage, both mutant bars | 99.59% of lines, 99.35% of branches, mutants 27 of 30 and 19 of 20 | 99.80%, 99.46%, 27 of 30, 19 of 20 | 100% of lines and branches of its own modules, mutants 29 of 30 and 20 of 20 | not judged: the locked case `missed_run` fails at 12 lanes (`tb/pending`) |
+| scan chains | every chain shifts | 8 chains, 448 to 1,514 flops | 448 to 1,516 | each chain its block length plus two at the top's pins (`make check-trial-scan`) | 8 chains, 448 to 1,647 flops, each shifts on the final netlist |
+| sign-off | SIGNOFF PASS in func, shift and capture | **SIGNOFF PASS**, 30 passed (recorded run of 97c238a's tree) | SIGNOFF PASS (release runs of 5116cd0 and 6f601b2) | **SIGNOFF PASS**, 28 passed (recorded run of 97c238a's tree), `levels` PASS | SIGNOFF OPEN: 24 passed, bench and gate-level runs open on the locked `missed_run`, coverage, mutants and one planted fault open for the same reason |
 
 ## Build and test
 
@@ -173,8 +196,13 @@ make release-1.2 # release 1.2 rebuilt from commit 6ca4b36 (release 1.1 and its 
 make release-2.0 # release 2.0 rebuilt from commit 37f59b6
 make release-2.1 # release 2.1 rebuilt from commit d069c7b
 make release-2.2 # release 2.2 rebuilt from commit a852568
-make release-3.0 # release 3.0 rebuilt from commit 5116cd0, the start of the frozen check
-make check-block-unchanged # the finished DEF against release 3.0's digest
+make release-3.0 # release 3.0 rebuilt from commit 5116cd0, the start of release 3.1's frozen check
+make check-block-unchanged # the finished DEF against release 3.0's digest; passes at release 3.1's
+                # commits (last run at 31d7bdd), not on release 3.2's layout
+make check-scan-enable # scan_en from its pin to every scan enable, clock-gate test enable
+                # and controller of the finished layout, against the edge that uses it
+make check-sequencer-time-bases # the sequencer's unit bench with four time bases in one
+                # occasion, a listed miss
 make trial-gds  # the trial top: synthesis with the block as its model, floorplan, bump feed,
                 # placement, clock trees, routing, fill, and the GDS merged with the block's
                 # (build/trial_top/flow/); trial-synth, trial-place and the other stages alone
@@ -196,7 +224,7 @@ make l12-check-floorplan l12-clock-report l12-check-final l12-check-xstate-gates
      l12-check-memory-gates l12-check-memory-gates-final l12-accept-clocks l12-hold-cells
                 # the derivative's own checks, each the block's target of the same name
 make l12-bench l12-eqcheck l12-early # its lock, design and bench, equivalence, early sign-off
-make signoff    # the hand-off views, the rebuilt release 3.0, the block's whole sign-off run,
+make signoff    # the hand-off views, the block's whole sign-off run,
                 # then the trial top's, then the derivative's, then the project's own checks
                 # at each level; SIGNOFF_FLAGS=--release for a release
 make doc/auklet_rlm.png doc/west_pins.rst trial-picture l12-doc-picture  # the generated pictures and pin order
@@ -303,7 +331,9 @@ power report (109.6 of 210.5 mW), and it is frozen again at commit 4d21cc3: 56,4
 and 14,592 um2 after synthesis. Release 3.0 keeps it: release 2.2's layout missed 714.3 ps
 by 38.3 ps, but synthesis and layout at the new period close it with +34.1 ps, so no path
 gives a reason to change the RTL, which stays frozen at 4d21cc3 (56,749 cells and
-14,632.9 um2 after synthesis at 714.3 ps). A later RTL change needs a reason from a
+14,632.9 um2 after synthesis at 714.3 ps). Release 3.2 changes it for the reasons of four
+reported faults, each with a failing test, and it is frozen again at commit a3ae700:
+56,586 cells and 14,633.7 um2 after synthesis. A later RTL change needs a reason from a
 report, a review or a failing test.
 
 Release 4.0, first part (the twelve-lane derivative): the lock and the derivative's
@@ -319,22 +349,51 @@ run that passes; the own checks on the derivative's layout; coverage and
 mutants at 12 lanes with no new survivor; the integration notes on the two configurations
 and the new shift length; and the RTL freeze at 0ac77c0.
 
+Release 3.2: the prediction that waits for the group's reports to be written, not taken;
+the ring reset that keeps the configuration copies; a missed message judged once, when it
+is taken; no held message overwritten and neither group's blocked by the other's; a test
+for each in the unit benches that fails before its mend; the reference model and the
+top-level bench on the new prediction rule; the scan_en budget held by `make
+check-scan-enable` on the block's and the derivative's layouts, seen to fail on a late
+change and on a cut tree; the block, the trial top and the derivative laid out again and
+signed off, with the views, the integration notes' figures and the port arcs that changed
+for a top; and the documents corrected where a reader had to guess (a report on offer,
+the time base's writes, the moment of the missed-report check, the stall rule, the
+prediction, the reference delay's read, STATUS bits 4:3, the 100 ns figures at clk_ring
+200 MHz, the ring reset's end of the time base, the reset lengths at 0.714 ns, the capture
+mask list and the trial top's slices in reset).
+
 Open:
 
-- The derivative is not released. Its recorded run passes, but its die goal is not
-  locked yet, its hand-off views and its flat timing at a top are not made, and no
+- The derivative is not released. Its recorded run is OPEN on the listed items below, its
+  die goal is not locked yet, its hand-off views and its flat timing at a top are not made, and no
   release run from a clean checkout has judged it. The free placement without lane
   fences (+13.4 ps) beat the fenced one at placement (-24.2 ps); the fences were kept for
   the result bus's length, and both passed the placed target.
-- Line coverage counts 99.80% with unreachable items left out by reason. Four mutants
-  survive the locked bench in release 3.1's block run (7, 8, 15 and 93, each with its
-  reason in `tb/README.rst`, section Surviving mutants); mutant 26, which survived
-  release 3.0's bench, is caught. At the top mutant 22 survives, the east slice's spare
+- Line coverage counts 99.59% with unreachable items left out by reason; the locked bench
+  reaches neither a held missed message joined by the next nor the queue's merge in the
+  cycle of a pop, which the sequencer's unit bench covers. Four mutants survive the locked
+  bench in release 3.2's block run (7, 8, 15 and 94, the last numbered 93 in earlier draws,
+  each with its reason in `tb/README.rst`, section Surviving mutants). At the top mutant 22 survives, the east slice's spare
   load enable stuck at 1, which the block's one-cycle eph_ready stalls never reach
   (`tb/trial_top/README.rst`).
-- Sign-off's frozen check refuses a start DEF equal to the finished one, so it compares
-  release 3.0's rebuilt netlist (ports, netlist, clock tree and logic), and the
-  placement and wiring rest on `make check-block-unchanged`.
+- Four time bases within one occasion leave eleven missed messages waiting where the
+  sequencer keeps six, and occasions of the later time bases are lost: `make
+  check-sequencer-time-bases` fails (23 lost), listed in `tb/pending`, and the interface's
+  section Reports names the case (a second `REF_HI` write before the missed occasions from
+  before the first have been reported).
+- The space rule lets a cell stop after its first antenna with one free report entry, so
+  at most three reports are made after `rpt_ready` falls where the interface's section
+  Reports says four. This was found while the prediction rule was mended and is not
+  changed in release 3.2.
+- The locked case `missed_run` was made under the old prediction rule; the derivative
+  places its occasion 1, which the case expects missed, so the derivative's bench and
+  gate-level runs of that case, its coverage, mutants, the planted fault that only that
+  run catches and its memory gate checks (which run every bench run) are listed in
+  `tb/pending`. The reference model's regenerated case passes at 6 and 12 lanes.
+- The derivative's hold slack is +9.5 ps, under the plan's +12 ps, and the trial top's
+  insertion from its pins reaches 348.1 ps of the 350 ps limit (shift, SS).
+- No release run from a clean checkout judged release 3.2.
 - Sign-off's crossing check reads the block's pins at the top by its functional model
   in every mode, so the shift paths at the block's ports are listed as crossings of
   scheme other with that reason and are not verified by it; the flat timing times them
@@ -348,15 +407,14 @@ Open:
 - The structure check flags nothing for the spare cells, and sign-off fails an `[[allow]]`
   entry that matches nothing, so the spares carry no `[[allow]]` entry with a reason; they
   are listed in `runs/spare_cells.rst` and the integration notes instead.
-- DRC ran on the sign-off command's samples of the windows, 66 of 330 for the block and
-  152 of 760 for the trial top, not on the whole die.
+- DRC ran on the sign-off command's samples of the windows, 66 of 330 for the block,
+  152 of 760 for the trial top and 77 of 384 for the derivative, not on the whole die.
 - The memory gate check runs on the final netlist in func and capture only; shift is
   checked on the RTL alone, since no run of the top-level bench shifts, and the netlist's
   capture run finds every enable low, so enabled capture cycles are checked on the RTL.
-- The controller acceptance shows 4 timing-check violations at SS and 5 at FF (release
-  2.2 at 800 ps: 9 and 7), on synchronizer first stages, one at the unknown start before
-  any reset and one pulse width at a memory gate as test_mode rises; the bench itself
-  passes. Every register that receives a crossing between clk_dsp, clk_smp and the ring
+- The controller acceptance on release 3.2's layout shows 6 timing-check violations at
+  SS and 4 at FF, on synchronizer first stages in capture and, at FF, one at the unknown
+  start before any reset; the bench itself passes. Every register that receives a crossing between clk_dsp, clk_smp and the ring
   domain, and so can capture an unknown value in any capture, is listed in the integration
   notes for masking.
 - The plan's pipeline stages and east-port levers for 1.4 GHz were not built, because
