@@ -164,12 +164,13 @@ The planted fault ``late_window_strobe`` also fails the workload run, which the
 derivative's configuration now names for it; ``equal_window_compare`` is caught only by
 the failing run. Coverage, mutants and that fault are listed in ``tb/pending`` beside the
 bench and gate-level rows, and ``--only lock,bench,coverage,mutants,faults`` then gave
-OPEN on those four groups, with late_window_strobe caught by the workload run (4 of 5 faults passed, the fifth listed). The memory gate checks on the RTL and the final netlist run every bench
-run and fail on the same one, with no wrong pulse reported; they are listed too. Every
-other own check passed: floorplan and sizing, four-state reset on four netlists, the scan
-shift through 8 chains of 448 to 1,647 flops, the clock-tree report (insertion at most
-336.4 ps, skew 37.3 ps), the acceptance at SS and FF (48 captures each, exact, narrowest
-phase 47.22%), 3,676 hold cells, SLVT 23.4% and the scan enable budget.
+OPEN on those four groups, with late_window_strobe caught by the workload run (4 of 5
+faults passed, the fifth listed). The memory gate checks on the RTL and the final netlist
+run every bench run and fail on the same one, with no wrong pulse reported; they are
+listed too. Every other own check passed: floorplan and sizing, four-state reset on four
+netlists, the scan shift through 8 chains of 448 to 1,647 flops, the clock-tree report
+(insertion at most 336.4 ps, skew 37.3 ps), the acceptance at SS and FF (48 captures each,
+exact, narrowest phase 47.22%), 3,676 hold cells, SLVT 23.4% and the scan enable budget.
 
 CI
 --
@@ -177,10 +178,26 @@ CI
 ``.ci/run`` on a clean clone of commit d48362e with an empty HOME passed 21 steps in
 16 min 7 s, the derivative's bench step OPEN on its listed run.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit f43b70d, in its own
+folder beside the project so that the lock was judged, with an empty build folder, took
+90 min 16 s. The flow rebuilt the block's, the trial top's and the derivative's finished
+DEFs byte for byte (d158c1f6..., e895dfd7... and 8609c0be...)::
+
+    SIGNOFF PASS auklet_rlm: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS auklet_trial_top: 29 passed; not applicable: frozen, antenna, rebuilt, goals, faults
+    SIGNOFF FAIL auklet_rlm_l12 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, faults
+
+The block's record check passed 18 of 18 and the top's 15 of 15. The derivative's failures
+are its listed items, which the release bars do not allow. Every own check passed but the
+three listed ones: ``check-sequencer-time-bases`` and the derivative's memory gate checks
+on the RTL and the final netlist.
+
 Not run
 -------
 
-The release run from a clean checkout was not made. DRC is sampled. The space rule lets
-a cell stop after its first antenna with one free entry, so at most three reports are
-made after ``rpt_ready`` falls where the interface says four; this was found by the
-bench work for the first fault and is not changed here.
+DRC is sampled. The space rule lets a cell stop after its first antenna with one free
+entry, so at most three reports are made after ``rpt_ready`` falls where the interface
+says four; this was found by the bench work for the first fault and is not changed here.

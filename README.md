@@ -63,7 +63,7 @@ pin order. Run records are in `runs/`; `runs/release_3_2.rst` is release 3.2's,
 | 3.0 | 1.4 GHz, core 210.438 x 140.400 um | 5116cd0 | `runs/release_3_0.rst` (release run from a clean checkout; recorded run of bbf0915, same DEF) | SIGNOFF PASS, release mode |
 | 3.1 | 1.4 GHz, release 3.0's layout, with a trial top | 6f601b2 | `runs/release_3_1.rst` (release run from a clean checkout; block run of f22fd2b's tree and the top's recorded run, same DEFs) | SIGNOFF PASS, release mode, at both levels |
 | 4.0, first part | 1.4 GHz, twelve-lane derivative | 9ec6652 | `runs/l12_first_pass.rst` (first whole sign-off run of 04291b7, then the recorded run of 9ec6652) | SIGNOFF PASS in the recorded run (not a release run; no die goal or views yet) |
-| 3.2 | 1.4 GHz, release 3.0's outline and pins, repaired RTL | a3ae700 (layout), 97c238a (runs) | `runs/release_3_2.rst` (recorded runs of block, trial top and derivative; no release run) | block and trial top SIGNOFF PASS; derivative OPEN on listed items |
+| 3.2 | 1.4 GHz, release 3.0's outline and pins, repaired RTL | f43b70d | `runs/release_3_2.rst` (release run from a clean checkout; recorded runs of 97c238a's tree, same DEFs) | SIGNOFF PASS, release mode, block and trial top; the derivative is not released (OPEN on listed items) |
 
 Release 3.2. The sequencer's prediction now waits only for the group's reports to be
 written into the report queue, a missed message's reference check and cells are both
@@ -81,8 +81,15 @@ listed one below. The derivative's recorded run passed timing, power, IR, DRC an
 (setup +32.1 ps, hold +9.5 ps), but the locked case `missed_run`, made under the old
 prediction rule, fails at 12 lanes: the repaired sequencer places an occasion that the
 case expects missed. Its bench and gate-level runs, coverage, mutants and one planted fault
-are listed in `tb/pending` with that reason, so its verdict is OPEN. No release run from a
-clean checkout was made.
+are listed in `tb/pending` with that reason, so its verdict is OPEN. `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit f43b70d, beside the project so that
+the lock was judged, with an empty build folder, took 90 min 16 s. The flow rebuilt all
+three finished DEFs byte for byte (block d158c1f6..., trial top e895dfd7..., derivative
+8609c0be...), and it gave **SIGNOFF PASS** in release mode for the block (31 passed, record
+18 of 18) and the trial top (29 passed, record 15 of 15). The derivative failed the
+release bars on its listed items alone (25 passed), and every own check passed but the
+three listed ones (`check-sequencer-time-bases` and the derivative's two memory gate
+checks).
 
 Release 4.0, first part. The derivative's lock, configuration (`signoff/auklet_rlm_l12.toml`)
 and design file (`designs/auklet_rlm_l12.json`) are committed, and the lane count is a
@@ -169,7 +176,7 @@ IR drop, paths through the macros) are estimates.
 | power, workload at SS | at most 125 mW planned | 108.3 mW (sign-off `power`, estimate) | 109.2 mW | 109.1 mW with the block | 123.6 mW (sign-off `power`, estimate; about 120 planned) |
 | function checks | coverage, both mutant bars | 99.59% of lines, 99.35% of branches, mutants 27 of 30 and 19 of 20 | 99.80%, 99.46%, 27 of 30, 19 of 20 | 100% of lines and branches of its own modules, mutants 29 of 30 and 20 of 20 | not judged: the locked case `missed_run` fails at 12 lanes (`tb/pending`) |
 | scan chains | every chain shifts | 8 chains, 448 to 1,514 flops | 448 to 1,516 | each chain its block length plus two at the top's pins (`make check-trial-scan`) | 8 chains, 448 to 1,647 flops, each shifts on the final netlist |
-| sign-off | SIGNOFF PASS in func, shift and capture | **SIGNOFF PASS**, 30 passed (recorded run of 97c238a's tree) | SIGNOFF PASS (release runs of 5116cd0 and 6f601b2) | **SIGNOFF PASS**, 28 passed (recorded run of 97c238a's tree), `levels` PASS | SIGNOFF OPEN: 24 passed, bench and gate-level runs open on the locked `missed_run`, coverage, mutants and one planted fault open for the same reason |
+| sign-off | SIGNOFF PASS in func, shift and capture | **SIGNOFF PASS**, 30 passed (recorded run of 97c238a's tree); release run of f43b70d, 31 passed | SIGNOFF PASS (release runs of 5116cd0 and 6f601b2) | **SIGNOFF PASS**, 28 passed (recorded run of 97c238a's tree), `levels` PASS; release run of f43b70d, 29 passed | SIGNOFF OPEN: 24 passed, bench and gate-level runs open on the locked `missed_run`, coverage, mutants and one planted fault open for the same reason |
 
 ## Build and test
 
@@ -393,7 +400,6 @@ Open:
   `tb/pending`. The reference model's regenerated case passes at 6 and 12 lanes.
 - The derivative's hold slack is +9.5 ps, under the plan's +12 ps, and the trial top's
   insertion from its pins reaches 348.1 ps of the 350 ps limit (shift, SS).
-- No release run from a clean checkout judged release 3.2.
 - Sign-off's crossing check reads the block's pins at the top by its functional model
   in every mode, so the shift paths at the block's ports are listed as crossings of
   scheme other with that reason and are not verified by it; the flat timing times them
