@@ -176,7 +176,8 @@ CI
 --
 
 ``.ci/run`` on a clean clone of commit d48362e with an empty HOME passed 21 steps in
-16 min 7 s, the derivative's bench step OPEN on its listed run.
+16 min 7 s, the derivative's bench step OPEN on its listed run, and on a clean clone of
+67f9584, after the release run, 21 steps in 12 min 36 s.
 
 Release run
 -----------

@@ -89,7 +89,8 @@ three finished DEFs byte for byte (block d158c1f6..., trial top e895dfd7..., der
 18 of 18) and the trial top (29 passed, record 15 of 15). The derivative failed the
 release bars on its listed items alone (25 passed), and every own check passed but the
 three listed ones (`check-sequencer-time-bases` and the derivative's two memory gate
-checks).
+checks). CI on a clean clone of 67f9584 (the later commits change documents only) passed
+21 steps in 12 min 36 s.
 
 Release 4.0, first part. The derivative's lock, configuration (`signoff/auklet_rlm_l12.toml`)
 and design file (`designs/auklet_rlm_l12.json`) are committed, and the lane count is a
