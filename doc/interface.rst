@@ -244,8 +244,9 @@ meet are these.
   in the queue are delivered, and their evaluations stand. After ``rst_ring_n`` the
   thresholds and counts return to their reset values (0x0000, 0x0000, 1 and 1), which take
   effect from the next occasion that the sequencer starts once the configuration has
-  arrived. Within 100 ns after any reset ends, a read of ``STATUS`` or ``OUT_OF_SYNC`` may
-  return the value from before the reset, 0, or the current value.
+  arrived. With clk_ring at 200 MHz, within 100 ns after any reset ends, a read of
+  ``STATUS`` or ``OUT_OF_SYNC`` may return the value from before the reset, 0, or the
+  current value.
 * A threshold or count written while a group is in a run takes effect from the next
   occasion that the sequencer starts. The runs are not cleared, so a group whose
   out-of-sync run is 5 when ``N_OUT`` is lowered to 3 is declared out of sync at its next
