@@ -517,15 +517,6 @@ class HeldReports(unittest.TestCase):
                               "four missed reports fit in the queue"])
 
 
-# Committed scenarios that the model no longer writes as they are, with the reason. The
-# testbenches still play the committed files, so each one stays a known miss until its
-# files are written again.
-STALE_CASES = {
-    "missed_run": "its period of 7,000 samples lets group 0's cell finish before boundary 1 at 12 lanes, "
-                  "so that boundary may find the report written; the model now uses 5,350 samples",
-}
-
-
 class Cases(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
@@ -545,17 +536,9 @@ class Cases(unittest.TestCase):
         return mismatch, errors
 
     def test_committed_cases_are_current(self):
-        self.assertEqual(sorted(set(STALE_CASES) - set(self.names)), [])
         for name in self.names:
             mismatch, errors = self.compare(name)
-            if name in STALE_CASES:
-                self.assertNotEqual((mismatch, errors), ([], []), "%s is no longer stale" % name)
-            else:
-                self.assertEqual((name, mismatch, errors), (name, [], []))
-
-    @unittest.expectedFailure
-    def test_committed_missed_run_is_current(self):
-        self.assertEqual(self.compare("missed_run"), ([], []), STALE_CASES["missed_run"])
+            self.assertEqual((name, mismatch, errors), (name, [], []))
 
 
 if __name__ == "__main__":
