@@ -384,11 +384,13 @@ module sequencer #(
     reg         staged;
     reg  [63:0] staged_word;
 
-    // Space rule: every cell in flight, and the one a command would add to,
-    // must find a free report slot, so a command stops while reports back up.
+    // Space rule: every cell in flight, and the one an antenna 0 command
+    // would add, must find a free report slot, so a command stops while
+    // reports back up. From antenna 1 on the current cell is in flight.
     wire [2:0] report_free  = 3'd4 - report_count;
     wire [2:0] reserved     = {1'b0, flight_count} + {2'd0, staged};
-    wire       space_issue  = (report_free > reserved) && (antenna != 2'd0 || flight_count != 2'd2);
+    wire       space_issue  = (antenna == 2'd0) ? (report_free > reserved) && (flight_count != 2'd2)
+                                                : (report_free >= reserved);
     wire       command_sent = cmd_valid && cmd_ready;
 
     assign cmd_valid        = (state == ISSUE) && space_issue;

@@ -1193,6 +1193,51 @@ module sequencer_tb;
         cfg_cell_en = 8'b0000_1111;
     endtask
 
+    // Occasions 44 to 47 of group 0, its reference cell alone, with rpt_ready
+    // low. Up to four reports are made after rpt_ready falls, so the fourth
+    // occasion's cell must run to its end and fill the report queue.
+    task automatic stall_fills_report_queue();
+        int    earlier;
+        int    waited;
+        string unpredicted;
+        cfg_cell_en = 8'b0000_0010;
+        need(0, 8'd44);
+        wait_prediction_of(0, 8'd44, 400);
+        rpt_ready <= 1'b0;
+        unpredicted = "";
+        earlier = predictions[0];
+        full(0, 8'd44, 24'h00_0000);
+
+        for (int k = 45; k < 48; k++) begin
+            waited = 0;
+            while (predictions[0] == earlier && waited < 2000) begin
+                @(posedge clk);
+                waited++;
+            end
+            if (predictions[0] == earlier) begin
+                unpredicted = {unpredicted, $sformatf(" %0d", k)};
+                missed(0, k[7:0]);
+            end else begin
+                earlier = predictions[0];
+                full(0, k[7:0], 24'h00_0000);
+            end
+        end
+
+        waited = 0;
+        while (dut.report_count != 3'd4 && waited < 20 * run_cycles) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (unpredicted != "")
+            fail($sformatf("group 0: no prediction for occasions%s while the report queue had room", unpredicted));
+        if (dut.report_count != 3'd4)
+            fail($sformatf("report queue holds %0d reports of occasions 44 to 47 with rpt_ready low, expected 4", dut.report_count));
+        rpt_ready <= 1'b1;
+        wait_until_idle(4000);
+        expect_all_reported("report queue filled");
+        cfg_cell_en = 8'b0000_1111;
+    endtask
+
     // A MISSED of group 1 arrives while occasion 50 or 52 runs, and CELL_EN
     // changes before the sequencer takes the message. Its reports follow the
     // configuration at the take, both for the cells and for the reference.
@@ -1916,6 +1961,7 @@ module sequencer_tb;
 
         // occasions measured while reports wait, and missed messages that wait
         predict_behind_queued_reports();
+        stall_fills_report_queue();
         missed_taken_configuration();
         new_time_base_behind(8'b1111_0010, 8'hF0, 3'd1, 3'd5, "new time base");
         new_time_base_behind(8'b1000_1111, 8'hDF, 3'd7, 3'd0, "new time base, group 0 without cells");
