@@ -179,10 +179,13 @@ bits   field
 
 Groups are served in the order in which their window-full messages reach clk_dsp (group 0
 first when both arrive in one cycle). Missed reports of one group keep their occasion order, but
-their order against the other group's reports is free. A stall that outlasts about 255
-boundaries of one group, a ``REF_HI`` write while cells are enabled, or a second ``REF_HI``
-write before the missed occasions from before the first have been reported, can lose
-missed reports. While ``rpt_ready`` is low, reports collect in the report queue.
+their order against the other group's reports is free. Missed occasions that wait are
+kept as runs of up to 255 consecutive occasions, and each group can keep at least seven
+runs and window-full messages besides those in the sequencer's queue. A stall that outlasts
+about 1,500 boundaries of one group, a ``REF_HI`` write while cells are enabled, or a sixth
+``REF_HI`` write before the missed occasions from before the first have been reported can
+therefore lose missed reports. While ``rpt_ready`` is low, reports collect in the report
+queue.
 A cell is started only while the queue has a free entry for every cell in flight, so once
 the queue is full the datapath stops after its current antenna, the group's buffers stay
 in use, and later occasions of that group are missed and reported as such once reports
@@ -262,7 +265,7 @@ meet are these.
 * Once a stall has filled the report queue, later occasions of a group are missed and
   reported as such once reports flow again (section Reports), so each of them is an
   out-of-sync evaluation, and ``N_OUT`` such occasions declare the group out of sync.
-  A stall of more than about 255 boundaries can lose missed reports (section Reports).
+  A stall of more than about 1,500 boundaries can lose missed reports (section Reports).
   The lost ones always come after the first 255 missed occasions of the stall, which are
   reported and evaluated, so the group has been declared out of sync before any is lost.
   The lost occasions are not evaluated. Because the runs hold at 15 and the group is

@@ -146,11 +146,18 @@ evt_ack      2     acknowledge toggles from the sequencer
 
 Kinds: 0 NEED (the placer wants a prediction for this occasion), 1 FULL (the group's four
 windows of this occasion are full, offset is the window offset; it now wants the next
-occasion), 2 MISSED (this occasion was missed; it now wants the next). A MISSED has offset
-bit 23 set when its window was still waiting to open or still filling as the next boundary
-passed, so that the next occasion is skipped without a message of its own, and all other
-offset bits clear. A FULL or MISSED is never lost; a NEED may be replaced by a later NEED
-before it is sent.
+occasion), 2 MISSED (this occasion was missed; it now wants the next). A MISSED reports a
+run of consecutive occasions from the one it names, and offset bits 7:0 give their number
+(1 to 255). Bit 23 is set when the last one's window was still waiting to open or still
+filling as the next boundary passed, so that the next occasion is skipped without a
+message of its own. All other offset bits are clear.
+
+The sequencer takes a FULL or MISSED only once its group's holding queue (four entries)
+has room for it or the MISSED joins the run at the queue's tail. Until then the message
+stays in the receiver, and the next one waits in the placer's sender. While the sender
+waits, a MISSED that follows the run in the placer's slot joins it. Any other message
+replaces the one in the slot, which can happen only in the loss cases of *Auklet-RLM
+interface*, section Reports. A NEED may be replaced by a later NEED before it is sent.
 
 Messages from the sequencer: ``pred_req`` (2), ``pred_data`` (186: 93 bits per group,
 occasion 92:85, delay 84:32, rate 31:0), ``pred_ack`` (2); ``rel_req`` (2), ``rel_data``

@@ -229,6 +229,7 @@ module ring_node (
         .data_rst_n (dsp_rst_n),
         .req_async  (dsp_req),
         .data_async (dsp_held),
+        .take       (1'b1),
         .valid      (),
         .data       (dsp_copy),
         .ack        (dsp_ack)
@@ -281,6 +282,7 @@ module ring_node (
         .data_rst_n (smp_rst_n),
         .req_async  (smp_req),
         .data_async (smp_held),
+        .take       (1'b1),
         .valid      (smp_received),
         .data       (smp_copy),
         .ack        (smp_ack)
@@ -317,6 +319,7 @@ module ring_node (
         .data_rst_n (ring_smp_link_rst_n),
         .req_async  (smp_status_req),
         .data_async (smp_status_held),
+        .take       (1'b1),
         .valid      (),
         .data       (smp_status_copy),
         .ack        (smp_status_ack)
@@ -348,6 +351,7 @@ module ring_node (
         .data_rst_n (ring_dsp_link_rst_n),
         .req_async  (dsp_status_req),
         .data_async (dsp_status_held),
+        .take       (1'b1),
         .valid      (),
         .data       (dsp_status_copy),
         .ack        (dsp_status_ack)

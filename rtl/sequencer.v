@@ -150,6 +150,7 @@ module sequencer #(
     // placer channels
     wire [1:0]  event_valid;
     wire [67:0] event_word;
+    wire [1:0]  event_take;
     wire [1:0]  predict_send;
     wire [92:0] predict_word;
     wire [1:0]  predict_idle;
@@ -168,6 +169,7 @@ module sequencer #(
                 .data_rst_n (work_rst_n),
                 .req_async  (evt_req[channel]),
                 .data_async (evt_data[34*channel +: 34]),
+                .take       (event_take[channel]),
                 .valid      (event_valid[channel]),
                 .data       (event_word[34*channel +: 34]),
                 .ack        (evt_ack[channel])
@@ -201,14 +203,19 @@ module sequencer #(
         end
     endgenerate
 
-    // Event intake. NEED only names the wanted occasion; FULL and MISSED also
-    // wait in a holding register for the occasion queue.
+    // Event intake. NEED only names the wanted occasion. FULL and MISSED also
+    // wait in the group's holding queue of four for the occasion queue, and a
+    // message that finds no place is left in its receiver, which holds the
+    // placer's sender until it is taken. A MISSED carries the number of
+    // occasions of its run in bits 7:0.
     reg  [1:0]  want_valid;
     reg  [7:0]  want_occasion [0:1];
     reg  [1:0]  sent;
     reg  [1:0]  predict_stale;
-    reg  [1:0]  hold_valid;
-    reg  [33:0] hold_word [0:1];
+    reg  [33:0] holding [0:7];
+    reg  [2:0]  hold_count [0:1];
+    wire [1:0]  hold_valid;
+    wire [33:0] hold_word [0:1];
     wire [1:0]  reportable;
 
     wire        queue_push;
@@ -233,7 +240,7 @@ module sequencer #(
     wire [1:0]  hold_moves;
     wire [33:0] entry_merged [0:3];
 
-    // merge of each group's holding register into its youngest entry
+    // merge of the head of each group's holding queue into its youngest entry
     wire [3:0]  merge_group_hit [0:1];
     wire [3:0]  entry_follows [0:1];
     wire [8:0]  merged_count [0:1][0:3];
@@ -257,7 +264,8 @@ module sequencer #(
             end
 
             // the youngest entry cannot take a merge in the cycle in which it leaves
-            assign merge_group_hit[hold_group] = entry_youngest & entry_follows[hold_group] & {3'b111, !queue_pop};
+            assign merge_group_hit[hold_group] = entry_youngest & entry_follows[hold_group] & {3'b111, !queue_pop}
+                                               & {4{hold_valid[hold_group]}};
             assign hold_moves[hold_group]      = hold_valid[hold_group]
                                               && (merge_group_hit[hold_group] != 4'd0 || queue_count != 3'd4);
         end
@@ -269,8 +277,8 @@ module sequencer #(
     endgenerate
 
     // Group 0 goes first, so that window-full messages of one cycle keep
-    // their order. A holding register that can neither merge nor find a free
-    // entry lets the other group's through.
+    // their order. A holding queue whose head can neither merge nor find a
+    // free entry lets the other group's through.
     assign queue_push_group = !hold_moves[0];
     assign merge_hit   = merge_group_hit[queue_push_group];
     assign queue_merge = hold_valid[queue_push_group] && (merge_hit != 4'd0);
@@ -710,25 +718,70 @@ module sequencer #(
 
     // event intake
     integer group_number;
-    wire [1:0] hold_joins;
+    integer slot;
+    wire [1:0]  hold_moved;
+    wire [1:0]  hold_joins;
+    wire [1:0]  hold_push;
+    wire [2:0]  hold_left [0:1];
+    wire [33:0] hold_new [0:1];
+    wire [33:0] hold_joined [0:1];
 
     generate
-        for (channel = 0; channel < 2; channel = channel + 1) begin : g_join
-            wire hold_stays = hold_valid[channel]
-                           && !((queue_push || queue_merge) && queue_push_group == channel);
-            assign hold_joins[channel] = hold_stays && hold_word[channel][33]
-                                      && (hold_word[channel][31:24] + hold_word[channel][7:0]
-                                          == event_word[34*channel+24 +: 8])
-                                      && (hold_word[channel][7:0] != 8'hFF);
+        for (channel = 0; channel < 2; channel = channel + 1) begin : g_intake
+            wire [33:0] message = event_word[34*channel +: 34];
+            wire        message_full   = (message[33:32] == KIND_FULL);
+            wire        message_missed = (message[33:32] == KIND_MISSED);
+            wire [1:0]  tail_slot = hold_count[channel][1:0] - 2'd1;
+            wire [33:0] tail = holding[4*channel + tail_slot];
+            wire [8:0]  joined_count = {1'b0, tail[7:0]} + {1'b0, message[7:0]};
+
+            assign hold_valid[channel] = (hold_count[channel] != 3'd0);
+            assign hold_word[channel]  = holding[4*channel];
+            assign hold_moved[channel] = (queue_push || queue_merge) && queue_push_group == channel;
+            assign hold_left[channel]  = hold_count[channel] - {2'd0, hold_moved[channel]};
+
+            // A MISSED that follows the youngest waiting one adds to its
+            // count, but not to an entry that leaves in this cycle.
+            assign hold_joins[channel] = event_valid[channel] && message_missed && (hold_left[channel] != 3'd0)
+                                      && tail[33] && (tail[31:24] + tail[7:0] == message[31:24]) && !joined_count[8];
+            assign event_take[channel] = event_valid[channel]
+                                      && (!(message_full || message_missed) || hold_joins[channel]
+                                          || hold_left[channel] != 3'd4);
+            assign hold_push[channel]  = event_take[channel] && (message_full || message_missed) && !hold_joins[channel];
+            assign hold_new[channel]   = message_full ? message
+                                       : {KIND_MISSED, message[31:24], message[23], 15'd0, message[7:0]};
+            assign hold_joined[channel] = {tail[33:24], message[23], tail[22:8], joined_count[7:0]};
         end
     endgenerate
+
+    always @(posedge dsp_clk) begin
+        if (!work_rst_n) begin
+            hold_count[0] <= 3'd0;
+            hold_count[1] <= 3'd0;
+        end else begin
+            for (group_number = 0; group_number < 2; group_number = group_number + 1)
+                hold_count[group_number] <= hold_left[group_number] + {2'd0, hold_push[group_number]};
+        end
+    end
+
+    always @(posedge dsp_clk) begin
+        for (group_number = 0; group_number < 2; group_number = group_number + 1) begin
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                if (hold_push[group_number] && hold_left[group_number] == slot)
+                    holding[4*group_number + slot] <= hold_new[group_number];
+                else if (hold_joins[group_number] && hold_left[group_number] == slot + 1)
+                    holding[4*group_number + slot] <= hold_joined[group_number];
+                else if (hold_moved[group_number] && slot < 3)
+                    holding[4*group_number + slot] <= holding[4*group_number + slot + 1];
+            end
+        end
+    end
 
     always @(posedge dsp_clk) begin
         if (!work_rst_n) begin
             want_valid    <= 2'd0;
             sent          <= 2'd0;
             predict_stale <= 2'd0;
-            hold_valid    <= 2'd0;
         end else begin
             // A prediction counts as sent unless an event or a load came
             // while it was read; events of the same cycle win.
@@ -737,46 +790,22 @@ module sequencer #(
             if (predict_start)
                 predict_stale[predict_choice] <= 1'b0;
             for (group_number = 0; group_number < 2; group_number = group_number + 1) begin
-                if ((queue_push || queue_merge) && queue_push_group == group_number)
-                    hold_valid[group_number] <= 1'b0;
                 if (ephemeris_loaded) begin
                     sent[group_number]          <= 1'b0;
                     predict_stale[group_number] <= 1'b1;
                 end
-                if (event_valid[group_number]) begin
+                if (event_take[group_number]) begin
+                    want_valid[group_number]    <= 1'b1;
+                    sent[group_number]          <= 1'b0;
+                    predict_stale[group_number] <= 1'b1;
                     case (event_word[34*group_number+32 +: 2])
-                        KIND_NEED: begin
-                            want_valid[group_number]    <= 1'b1;
+                        KIND_FULL:
+                            want_occasion[group_number] <= event_word[34*group_number+24 +: 8] + 8'd1;
+                        KIND_MISSED:
+                            want_occasion[group_number] <= event_word[34*group_number+24 +: 8]
+                                                         + event_word[34*group_number +: 8];
+                        default:
                             want_occasion[group_number] <= event_word[34*group_number+24 +: 8];
-                            sent[group_number]          <= 1'b0;
-                            predict_stale[group_number] <= 1'b1;
-                        end
-                        KIND_FULL: begin
-                            want_valid[group_number]    <= 1'b1;
-                            want_occasion[group_number] <= event_word[34*group_number+24 +: 8] + 8'd1;
-                            sent[group_number]          <= 1'b0;
-                            predict_stale[group_number] <= 1'b1;
-                            hold_valid[group_number]    <= 1'b1;
-                            hold_word[group_number]     <= event_word[34*group_number +: 34];
-                        end
-                        // A MISSED that follows the one still held adds to its
-                        // count, so a held message is never overwritten.
-                        KIND_MISSED: begin
-                            want_valid[group_number]    <= 1'b1;
-                            want_occasion[group_number] <= event_word[34*group_number+24 +: 8] + 8'd1;
-                            sent[group_number]          <= 1'b0;
-                            predict_stale[group_number] <= 1'b1;
-                            hold_valid[group_number]    <= 1'b1;
-                            if (hold_joins[group_number]) begin
-                                hold_word[group_number][23]  <= event_word[34*group_number+23];
-                                hold_word[group_number][7:0] <= hold_word[group_number][7:0] + 8'd1;
-                            end else begin
-                                hold_word[group_number] <= {KIND_MISSED, event_word[34*group_number+24 +: 8],
-                                                            event_word[34*group_number+23], 15'd0, 8'd1};
-                            end
-                        end
-                        default: begin
-                        end
                     endcase
                 end
             end

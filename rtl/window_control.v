@@ -2,9 +2,8 @@
 // register, where its sample number, the occasion boundary and the delay load
 // are decided; stage 2 compares the sample with the delay as it stands in that
 // cycle and gives the strobe; stage 3 decides the sample write. Messages to the
-// sequencer wait in one slot in front of the sender, which is enough because
-// events come at most once per boundary and once per window, and boundaries
-// are at least 1,024 samples apart.
+// sequencer wait in one slot in front of the sender. While the sequencer holds
+// the sender, a missed occasion that follows the waiting MISSED joins its run.
 module window_control (
     input  wire        clk,
     input  wire        rst_n,
@@ -154,6 +153,7 @@ module window_control (
         .data_rst_n (session_n),
         .req_async  (pred_req),
         .data_async (pred_data),
+        .take       (1'b1),
         .valid      (prediction_valid),
         .data       (prediction),
         .ack        (pred_ack)
@@ -167,6 +167,7 @@ module window_control (
         .data_rst_n (session_n),
         .req_async  (rel_req),
         .data_async (rel_data),
+        .take       (1'b1),
         .valid      (release_valid),
         .data       (release_occasion),
         .ack        (rel_ack)
@@ -293,7 +294,8 @@ module window_control (
 
     // Message slot. Bit 23 of a MISSED's offset marks an occasion still armed
     // or filling when the next boundary was reached, whose occasion is then
-    // skipped; a cut time base leaves it clear.
+    // skipped; a cut time base leaves it clear. Bits 7:0 count the occasions
+    // of the run, of which the skip flag belongs to the last.
     reg         event_pending;
     reg  [1:0]  event_kind;
     reg  [7:0]  event_occasion;
@@ -306,6 +308,13 @@ module window_control (
     wire send = event_pending | need;
     wire sent = send & sender_idle;
     wire [33:0] message = event_pending ? {event_kind, event_occasion, event_offset} : {KIND_NEED, occasion_next, 24'd0};
+
+    // join of a missed occasion to the run still waiting in the slot
+    wire [7:0] missed_occasion = (abort | missed_armed) ? occasion_current : occasion_next;
+    wire       missed_skip = (abort | missed_armed) & (abort | reached);
+    wire       joins = ~full & (abort | missed_armed | missed_waiting) & event_pending & ~sent
+                     & (event_kind == KIND_MISSED) & (event_occasion + event_offset[7:0] == missed_occasion)
+                     & (event_offset[7:0] != 8'hFF);
 
     always @(posedge clk) begin
         if (!session_n) begin
@@ -322,14 +331,13 @@ module window_control (
             event_kind     <= KIND_FULL;
             event_occasion <= occasion_current;
             event_offset   <= offset;
-        end else if (abort | missed_armed) begin
+        end else if (joins) begin
+            event_offset[23]  <= missed_skip;
+            event_offset[7:0] <= event_offset[7:0] + 8'd1;
+        end else if (abort | missed_armed | missed_waiting) begin
             event_kind     <= KIND_MISSED;
-            event_occasion <= occasion_current;
-            event_offset   <= {abort | reached, 23'd0};
-        end else if (missed_waiting) begin
-            event_kind     <= KIND_MISSED;
-            event_occasion <= occasion_next;
-            event_offset   <= 24'd0;
+            event_occasion <= missed_occasion;
+            event_offset   <= {missed_skip, 15'd0, 8'd1};
         end
     end
 
@@ -346,7 +354,8 @@ module window_control (
 
     always @(posedge clk) begin
         if (sent)
-            asked_occasion <= event_pending ? event_occasion + 8'd1 : occasion_next;
+            asked_occasion <= !event_pending ? occasion_next
+                            : event_occasion + ((event_kind == KIND_MISSED) ? event_offset[7:0] : 8'd1);
     end
 
     handshake_tx #(

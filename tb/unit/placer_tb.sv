@@ -191,6 +191,7 @@ module placer_tb;
     wire  [1:0]       rel_idle;
     wire  [1:0]       message_valid;
     wire  [1:0][33:0] message_data;
+    bit   [1:0]       message_take = 2'b11;
 
     for (genvar g = 0; g < 2; g++) begin : sequencer_side
         handshake_rx #(
@@ -201,6 +202,7 @@ module placer_tb;
             .data_rst_n (sequencer_rst_n),
             .req_async  (evt_req[g]),
             .data_async (evt_data[34*g +: 34]),
+            .take       (message_take[g]),
             .valid      (message_valid[g]),
             .data       (message_data[g]),
             .ack        (evt_ack[g])
@@ -238,7 +240,7 @@ module placer_tb;
 
     always @(posedge dsp_clk) begin
         for (int g = 0; g < 2; g++) begin
-            if (message_valid[g])
+            if (message_valid[g] && message_take[g])
                 messages.push_back({g[0], message_data[g]});
         end
     end
@@ -689,7 +691,7 @@ module placer_tb;
               $sformatf("group %0d offset %h, expected %h", g, offset, model_offset[g][23:0]));
     endtask
 
-    // bit 23 of a MISSED's offset marks the next occasion as skipped
+    // bit 23 of a MISSED's offset marks the next occasion as skipped, bits 7:0 count its run
     task automatic expect_missed(input int g, input int occasion, input string name);
         bit [23:0] offset;
         bit        skip;
@@ -698,7 +700,7 @@ module placer_tb;
         model_missed[g] = 1'b0;
         model_skip[g] = 1'b0;
         expect_message(g, KIND_MISSED, occasion, name, offset);
-        check(offset == {skip, 23'd0}, "skip", $sformatf("group %0d MISSED offset %h, expected %h", g, offset, {skip, 23'd0}));
+        check(offset == {skip, 15'd0, 8'd1}, "skip", $sformatf("group %0d MISSED offset %h, expected %h", g, offset, {skip, 15'd0, 8'd1}));
         $display("group %0d missed occasion %0d, next occasion %s", g, occasion & 255, skip ? "skipped" : "asked for");
     endtask
 
@@ -724,6 +726,8 @@ module placer_tb;
     end
 
     int unsigned last_sample;
+    int          run_next;
+    int          run_end;
 
     initial begin
         void'($value$plusargs("fault=%s", fault));
@@ -915,6 +919,30 @@ module placer_tb;
         expect_full(0, "skip");
         read_window(0);
         release_buffers(0, 5);
+
+        // The sequencer holds group 0's sender while six boundaries pass
+        // without a prediction. The first two MISSEDs wait in the handshake,
+        // and the later ones join the run that waits in the slot, so the
+        // messages cover every occasion once.
+        $display("phase: Missed occasions join the waiting run while the sequencer holds the sender (smp cycle %0d)", smp_cycle);
+        run_next = model_occasion_next[0];
+        run_end = run_next + 6;
+        message_take[0] = 1'b0;
+        drive_samples(model_boundary[0] + 5 * 1024 + 10 - model_next[0], 1, 0);
+        check(model_occasion_next[0] == run_end, "model", "the model passed a different number of boundaries");
+        model_missed[0] = 1'b0;
+        model_skip[0] = 1'b0;
+        repeat (20) @(posedge dsp_clk);
+        message_take[0] = 1'b1;
+        while (run_next < run_end && errors == 0) begin
+            bit [23:0] offset;
+            expect_message(0, KIND_MISSED, run_next, "join", offset);
+            check(offset[23:8] == 16'd0 && offset[7:0] != 8'd0, "join",
+                  $sformatf("group 0 MISSED of occasion %0d with offset %h", run_next, offset));
+            $display("group 0 missed occasions %0d to %0d in one message", run_next, run_next + offset[7:0] - 1);
+            run_next = run_next + offset[7:0];
+        end
+        check(run_next == run_end, "join", $sformatf("the messages covered occasions up to %0d, expected %0d", run_next - 1, run_end - 1));
 
         expect_silence(0, "silence");
         expect_silence(1, "silence");

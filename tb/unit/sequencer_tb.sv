@@ -176,6 +176,7 @@ module sequencer_tb;
                 .data_rst_n (placer_link_rst_n),
                 .req_async  (pred_req[channel]),
                 .data_async (pred_data[93*channel +: 93]),
+                .take       (1'b1),
                 .valid      (pred_got[channel]),
                 .data       (pred_word[channel]),
                 .ack        (pred_ack[channel])
@@ -189,6 +190,7 @@ module sequencer_tb;
                 .data_rst_n (placer_link_rst_n),
                 .req_async  (rel_req[channel]),
                 .data_async (rel_data[8*channel +: 8]),
+                .take       (1'b1),
                 .valid      (rel_got[channel]),
                 .data       (rel_word[channel]),
                 .ack        (rel_ack[channel])
@@ -534,7 +536,7 @@ module sequencer_tb;
         wanted_earlier[group].push_back(wanted[group]);
         wanted[group] = occasion + 1;
         wanted_valid[group] = 1'b1;
-        send_event(group, KIND_MISSED, occasion, {skipped, 23'd0});
+        send_event(group, KIND_MISSED, occasion, {skipped, 15'd0, 8'd1});
     endtask
 
     // the reference cell is disabled or not valid, so no report follows
@@ -544,7 +546,7 @@ module sequencer_tb;
         wanted_earlier[group].push_back(wanted[group]);
         wanted[group] = occasion + 1;
         wanted_valid[group] = 1'b1;
-        send_event(group, KIND_MISSED, occasion, 24'd0);
+        send_event(group, KIND_MISSED, occasion, 24'd1);
     endtask
 
     task automatic need(int group, logic [7:0] occasion);
@@ -1142,7 +1144,7 @@ module sequencer_tb;
         wanted_earlier[o.group].push_back(wanted[o.group]);
         wanted[o.group] = occasion + 1;
         wanted_valid[o.group] = 1'b1;
-        send_event(o.group, KIND_MISSED, occasion, 24'd0);
+        send_event(o.group, KIND_MISSED, occasion, 24'd1);
     endtask
 
     // Occasions 40 to 42 of group 0, its reference cell alone, with rpt_ready
@@ -1271,7 +1273,7 @@ module sequencer_tb;
         wanted_earlier[1].push_back(wanted[1]);
         wanted[1] = 8'd54;
         wanted_valid[1] = 1'b1;
-        send_event(1, KIND_MISSED, 8'd53, 24'd0);
+        send_event(1, KIND_MISSED, 8'd53, 24'd1);
         wait_arrival(1);
         if (dut.state == 0)
             fail("group 1 occasion 53: the MISSED was taken before CELL_EN changed, so the test shows nothing");
@@ -1403,8 +1405,9 @@ module sequencer_tb;
     // Four new time bases during one occasion of group 1, each followed by
     // missed occasions 0 to 2 of both groups. The numbering restarts each
     // time, so no run joins the one before, and eleven runs and FULLs wait
-    // together. CELL_EN is cleared around each change while the datapath is
-    // busy, so no message is taken meanwhile.
+    // together, more than the occasion queue holds, so the rest wait in the
+    // groups' holding queues. CELL_EN is cleared around each change while the
+    // datapath is busy, so no message is taken meanwhile.
     task automatic time_base_restarts();
         occasion_t taken [0:1];
         int        bases;
@@ -1966,11 +1969,7 @@ module sequencer_tb;
         new_time_base_behind(8'b1111_0010, 8'hF0, 3'd1, 3'd5, "new time base");
         new_time_base_behind(8'b1000_1111, 8'hDF, 3'd7, 3'd0, "new time base, group 0 without cells");
         missed_flood();
-        // Four time bases while one occasion is processed leave eleven
-        // messages waiting, more than the occasion queue and the holding
-        // registers keep, so this case runs on its own (+time_bases).
-        if ($test$plusargs("time_bases"))
-            time_base_restarts();
+        time_base_restarts();
 
         repeat (50) @(posedge clk);
         if (occasions.size() != 0 || expected_commands.size() != 0)
