@@ -238,6 +238,7 @@ module sequencer #(
     wire [3:0]  entry_group;
     wire [3:0]  merge_hit;
     wire [1:0]  hold_moves;
+    wire [1:0]  hold_joins;
     wire [33:0] entry_merged [0:3];
 
     // merge of the head of each group's holding queue into its youngest entry
@@ -267,6 +268,7 @@ module sequencer #(
             assign merge_group_hit[hold_group] = entry_youngest & entry_follows[hold_group] & {3'b111, !queue_pop}
                                                & {4{hold_valid[hold_group]}};
             assign hold_moves[hold_group]      = hold_valid[hold_group]
+                                              && !(hold_count[hold_group] == 3'd1 && hold_joins[hold_group])
                                               && (merge_group_hit[hold_group] != 4'd0 || queue_count != 3'd4);
         end
 
@@ -720,11 +722,18 @@ module sequencer #(
     integer group_number;
     integer slot;
     wire [1:0]  hold_moved;
-    wire [1:0]  hold_joins;
     wire [1:0]  hold_push;
     wire [2:0]  hold_left [0:1];
     wire [33:0] hold_new [0:1];
     wire [33:0] hold_joined [0:1];
+
+    // The tail's run is kept beside the holding queue: whether it is a
+    // MISSED, the occasion that would follow it and the room left in its
+    // count. A join then needs no read of the queue, and neither it nor the
+    // take waits for the head's move in the same cycle.
+    reg  [1:0]  tail_missed;
+    reg  [7:0]  tail_next [0:1];
+    reg  [7:0]  tail_room [0:1];
 
     generate
         for (channel = 0; channel < 2; channel = channel + 1) begin : g_intake
@@ -733,24 +742,24 @@ module sequencer #(
             wire        message_missed = (message[33:32] == KIND_MISSED);
             wire [1:0]  tail_slot = hold_count[channel][1:0] - 2'd1;
             wire [33:0] tail = holding[4*channel + tail_slot];
-            wire [8:0]  joined_count = {1'b0, tail[7:0]} + {1'b0, message[7:0]};
 
             assign hold_valid[channel] = (hold_count[channel] != 3'd0);
             assign hold_word[channel]  = holding[4*channel];
             assign hold_moved[channel] = (queue_push || queue_merge) && queue_push_group == channel;
             assign hold_left[channel]  = hold_count[channel] - {2'd0, hold_moved[channel]};
 
-            // A MISSED that follows the youngest waiting one adds to its
-            // count, but not to an entry that leaves in this cycle.
-            assign hold_joins[channel] = event_valid[channel] && message_missed && (hold_left[channel] != 3'd0)
-                                      && tail[33] && (tail[31:24] + tail[7:0] == message[31:24]) && !joined_count[8];
+            // A MISSED that follows the run at the tail adds to its count. A
+            // tail that is also the head then stays for that cycle.
+            assign hold_joins[channel] = event_valid[channel] && message_missed && hold_valid[channel]
+                                      && tail_missed[channel] && (tail_next[channel] == message[31:24])
+                                      && (message[7:0] <= tail_room[channel]);
             assign event_take[channel] = event_valid[channel]
                                       && (!(message_full || message_missed) || hold_joins[channel]
-                                          || hold_left[channel] != 3'd4);
+                                          || hold_count[channel] != 3'd4);
             assign hold_push[channel]  = event_take[channel] && (message_full || message_missed) && !hold_joins[channel];
             assign hold_new[channel]   = message_full ? message
                                        : {KIND_MISSED, message[31:24], message[23], 15'd0, message[7:0]};
-            assign hold_joined[channel] = {tail[33:24], message[23], tail[22:8], joined_count[7:0]};
+            assign hold_joined[channel] = {tail[33:24], message[23], tail[22:8], tail[7:0] + message[7:0]};
         end
     endgenerate
 
@@ -773,6 +782,14 @@ module sequencer #(
                     holding[4*group_number + slot] <= hold_joined[group_number];
                 else if (hold_moved[group_number] && slot < 3)
                     holding[4*group_number + slot] <= holding[4*group_number + slot + 1];
+            end
+            if (hold_push[group_number] || hold_joins[group_number])
+                tail_next[group_number] <= event_word[34*group_number+24 +: 8] + event_word[34*group_number +: 8];
+            if (hold_push[group_number]) begin
+                tail_missed[group_number] <= (event_word[34*group_number+32 +: 2] == KIND_MISSED);
+                tail_room[group_number]   <= ~event_word[34*group_number +: 8];
+            end else if (hold_joins[group_number]) begin
+                tail_room[group_number]   <= tail_room[group_number] - event_word[34*group_number +: 8];
             end
         end
     end
