@@ -185,7 +185,7 @@ define run_bench
 endef
 
 
-.PHONY: check-count-hold check-memory-gates check-memory-gates-final model-test unit-tests clock-controller clock-controller-gates control-netlist check-xstate check-xstate-gates check-scan check-slvt check-final \
+.PHONY: check-time-bases check-time-bases-eight check-count-hold check-memory-gates check-memory-gates-final model-test unit-tests clock-controller clock-controller-gates control-netlist check-xstate check-xstate-gates check-scan check-slvt check-final \
 	bench-signoff
 
 model-test:
@@ -226,6 +226,20 @@ $(CHECKS)/cells/flavours.v: scripts/cell_models.py
 # time, so it runs here on the RTL and stays out of sign-off's runs, which
 # repeat every run on two netlists.
 TB_FILES := tb/auklet_rlm_tb_pkg.sv tb/auklet_rlm_tb.sv
+
+# New time bases written while both groups' messages wait behind a long
+# occasion: every boundary must be reported once, in order. Four and five
+# time bases must pass, and the interface allows a loss from the sixth on.
+# Eight lose a run, a listed miss (tb/pending).
+check-time-bases:
+	@mkdir -p $(CHECKS)
+	@$(foreach bases,4 5,$(call run_bench,$(SIM_RTL) $(RTL_FILES) $(SIM_MODELS) tb/time_base_tb.sv --top time_base_tb \
+		+bases=$(bases),$(CHECKS)/time_bases_$(bases).log,$(bases) time bases while messages wait) ;)
+
+check-time-bases-eight:
+	@mkdir -p $(CHECKS)
+	@$(call run_bench,$(SIM_RTL) $(RTL_FILES) $(SIM_MODELS) tb/time_base_tb.sv --top time_base_tb \
+		+bases=8,$(CHECKS)/time_bases_8.log,8 time bases while messages wait)
 
 check-count-hold:
 	@mkdir -p $(CHECKS)
@@ -372,7 +386,7 @@ trial-early: $(TRIAL_BUILD)/place/$(TRIAL_TOP).odb
 	signoff run signoff/$(TRIAL_TOP).toml --early $(TRIAL_BUILD)/place/$(TRIAL_TOP).def
 
 # continuous integration
-TEST_STEPS := model-test unit-tests check-count-hold check-memory-gates clock-controller clock-controller-gates check-xstate bench-signoff check-floorplan eqcheck early \
+TEST_STEPS := model-test unit-tests check-time-bases l12-check-time-bases check-count-hold check-memory-gates clock-controller clock-controller-gates check-xstate bench-signoff check-floorplan eqcheck early \
 	check-xstate-gates check-scan check-slvt check-west-pins trial-bench-signoff trial-early l12-bench l12-check-floorplan l12-eqcheck l12-early
 
 test: $(TEST_STEPS)
@@ -386,7 +400,7 @@ test: $(TEST_STEPS)
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
 SIGNOFF_OWN_CHECKS := check-floorplan check-count-hold check-memory-gates check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
-	check-memory-gates-final check-views check-west-pins power-split check-scan-enable
+	check-memory-gates-final check-views check-west-pins power-split check-scan-enable check-time-bases check-time-bases-eight
 TRIAL_OWN_CHECKS := check-trial-scan check-trial-xstate check-trial-faults check-flat-timing check-flat-timing-faults
 
 signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) \
