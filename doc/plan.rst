@@ -950,9 +950,9 @@ clusters, so each has 11 or 12, and the clusters with the most free row length i
 tile get the twelfth. A cluster takes the kinds in the order of the table, so every
 cluster has one of each kind before any kind comes twice.
 
-Places. The core is divided into a grid of tiles at most 27 um on a side (8 x 6 tiles of
-25.65 x 23.04 um), and each tile that holds free row sites gets one cluster, at the free
-site nearest the tile's centre. Free sites leave out the macros and their halos, the
+Places. The core is divided into a grid of tiles at most 26 um on a side (9 x 6 tiles of
+23.72 x 23.40 um on release 3.3's core), and each tile that holds free row sites gets one
+cluster, at the free site nearest the tile's centre. Free sites leave out the macros and their halos, the
 blocked strip above the capture field, the controllers' fences and the taps. A tile over
 the capture field therefore puts its cluster into a channel or beside the field, which
 gives 48 clusters. Every row site must lie within 20 um, in a straight line, of a

@@ -54,7 +54,7 @@ set tap_distance 25.0
 # grid's tiles are at most 27 um on a side, and a cluster stands in each tile
 # that holds rows, so that no row site lies farther than 20 um from one.
 set spare_share 0.01
-set spare_pitch 27.0
+set spare_pitch 26.0
 set spare_reach 20.0
 set spare_tie {tie TIELOx1_ASAP7_75t_R}
 set spare_tie_loads 24
