@@ -15,8 +15,10 @@ set modes {func shift capture}
 # floorplan
 # The die is whole sites and rows inside the core margin. The block's origin
 # is a multiple of 0.576 um, the common step of the M3 to M7 tracks, so
-# that its pins sit on the top's tracks.
-set die_size {370.0 190.0}
+# that its pins sit on the top's tracks. The width keeps the front end 100 um
+# west of the block and the host's 30 um east of it; release 3.3's block is
+# 2.754 um wider than release 3.2's, and the die 3 um wider with it.
+set die_size {373.0 190.0}
 set core_margin 2.16
 set block_east_gap 30.0
 set track_step 0.576
