@@ -45,8 +45,12 @@ if {$placed_utilization > $utilization + 0.10} {
 if {$placed_height < $least_core_height} {
     miss "core height $placed_height um is under $least_core_height um"
 }
-if {$placed_width < $placed_height || $placed_width / $placed_height > $widest_ratio + 0.01} {
-    miss "core ratio [expr {$placed_width / $placed_height}] is outside 1 to $widest_ratio"
+# A height rounded to the nearest step can leave the ratio over 3:2 by up to
+# the square of half a step over the height, 1.5% at 140 um.
+set ratio_bound [expr {$widest_ratio * (($placed_height + $height_step / 2.0) / $placed_height) ** 2}]
+if {$placed_width < $placed_height || $placed_width / $placed_height > $ratio_bound} {
+    miss [format "core ratio %.4f is outside 1 to %.4f, %s with the height rounded to a step of %s um" \
+        [expr {$placed_width / $placed_height}] $ratio_bound $widest_ratio $height_step]
 }
 
 # outline: a die of the core and its margin

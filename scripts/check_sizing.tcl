@@ -1,6 +1,6 @@
 # Holds the floorplan's outline to the specification's sizing: 53% of the
-# core in cells, taps and macros, near 3:2 and at least as tall as the
-# capture columns
+# core in cells, taps and macros, the height step nearest 3:2 and at least
+# as tall as the capture columns
 
 source flow/settings.tcl
 set platform $::env(PLATFORM_DIR)
@@ -84,8 +84,13 @@ if {abs($start_utilization - 0.53) > 0.0005} {
 if {$height < 136.4} {
     miss "the core is $height um tall, less than the capture columns' 136.4 um"
 }
-if {$width / $height < 1.45 || $width / $height > 1.51} {
-    miss [format "the core's ratio %.3f is not near 3:2 with the long side east-west" [expr {$width / $height}]]
+# The height is the whole number of 2.16 um steps nearest the 3:2 height of
+# the core's area, or the capture columns' height where that is taller, so
+# the ratio is as near 3:2 as the steps allow (about 1.48 to 1.52 at 140 um).
+set steps [expr {max(round(sqrt($core_area / 1.5) / 2.16), int(ceil(136.4 / 2.16)))}]
+if {abs($height - $steps * 2.16) > 0.001 || $width < $height} {
+    miss [format "the core is %.3f x %.3f um (ratio %.3f), not %.2f um tall, the 2.16 um step nearest 3:2, with the long side east-west" \
+        $width $height [expr {$width / $height}] [expr {$steps * 2.16}]]
 }
 
 if {$misses} {
