@@ -117,6 +117,54 @@ scan_in                          -26.6 to +40.3   -30.9 to +32.8
 scan_out                                                         -50.5 to +106.5
 ================================ ================ ============== ===============
 
+Release 3.3 lays the block out again after a second repair of its sequencer, which adds a
+holding queue of four messages for each group. Its netlist sizes a core 2.754 um wider by
+the 53% rule (*Auklet-RLM specification*, section Core size), so the top takes a new
+abstract, and the netlists, SPEF, SDC files and timing models are written again from the
+new layout. What changes for the top:
+
+======================== ============================== ==============================
+item                     releases 3.0 to 3.2            release 3.3
+======================== ============================== ==============================
+die                      214.758 x 144.720 um           217.512 x 144.720 um
+core                     210.438 x 140.400 um           213.192 x 140.400 um
+west pins                                               unchanged (the generated pin
+                                                        order is the same)
+east pins                x = 214.716 um                 x = 217.470 um, same y
+south pins                                              1.344 um further east,
+                                                        tck_scan 0.672 um
+north pins               y = 144.678 um                 1.344 um further east
+timing models            release 3.2's layout           release 3.3's layout, insertion
+                                                        ranges above
+======================== ============================== ==============================
+
+The port arcs change by the amounts below against release 3.2's models (new less old, in
+ps, over every mode and corner, at zero input transition and 5 fF as ``make check-views``
+reads them). The ring inputs' setup arcs move the most, and the block's sign-off holds
+every port budget with the new layout.
+
+================================ ================ ============== ===============
+ports                            setup            hold           clock to output
+================================ ================ ============== ===============
+fe_valid, fe_stream, fe_data     -47.6 to +65.2   -53.1 to +40.2
+win_strobe                                                       +9.6 to +42.1
+eph_valid, eph_first, eph_data   -3.2 to +31.1    -33.8 to +6.5
+eph_ready                                                        -6.3 to -3.5
+rpt_ready                        +7.2 to +10.3    -10.8 to -2.2
+rpt_valid, rpt_data                                              -33.5 to +11.9
+ring_in_valid, ring_in_data      -295.2 to +265.2 -80.6 to +32.2
+ring_out_valid, ring_out_data                                    +0.5 to +30.3
+rst_dsp_n, rst_smp_n, rst_ring_n -17.0 to +39.2   -62.9 to -4.7
+test_pulses                      -12.8 to -5.7    +3.6 to +8.8
+scan_in                          -35.9 to +69.1   -52.7 to +33.2
+scan_out                                                         -50.4 to +186.7
+================================ ================ ============== ===============
+
+What does not change: the ports, the layer and shape of every pin, their order along each
+edge, every port budget, and the function at the ports but for the two repairs that
+*Auklet-RLM interface*, section Reports, now states (the fourth report after rpt_ready
+falls, and missed occasions of new time bases that wait).
+
 Speed grade. Release 2.0 is a drop-in for release 1.2 at the top. The top keeps the
 abstract (byte for byte release 1.1's, and release 1.2's in another order), the pin
 order, the outline, the power pins and every port budget, which count from the mean clock
@@ -578,8 +626,8 @@ folder of their own, written by the same hand-off scripts from its finished layo
 are not made yet and follow at the derivative's closure, with its insertion ranges and its
 IR drop.
 
-The derivative's die is 232.092 x 155.520 um, against the block's 214.758 x 144.720 um, so
-the top takes its own abstract. The west-edge pin order is written again for the longer
+The derivative's die is 231.282 x 157.680 um on release 3.3's layout, against the block's
+217.512 x 144.720 um, so the top takes its own abstract. The west-edge pin order is written again for the longer
 west edge, in the same order. On the layout of the first full pass (commit 04291b7) the
 tap and strobe pins stand 5.424 um further north than the block's, and clk_smp and
 rst_smp_n keep their places at the south end.

@@ -810,6 +810,24 @@ release     core (um)             cells, taps (um2) utilization  reported then
 3.0         210.438 x 140.40      8,526.1 + 170.8   53.00%       53.00%
 =========== ===================== ================= ============ ==================
 
+Release 3.2's repair kept release 3.0's outline, because its netlist sized the same core.
+Release 3.3 adds a holding queue of four messages for each group to the sequencer, and
+synthesis gives 8,727.3 um2 of scan-mapped cells (57,535 cells, 9,899 flops), so
+
+    A_core = (8,727.3 + 6,962.2) / (0.53 - 0.0058) = 29,930 um2
+    height = 2.16 x round(sqrt(29,930 / 1.5) / 2.16) = 2.16 x 65 = 140.40 um (520 rows)
+    width  = 0.054 x round(29,930 / 140.40 / 0.054) = 0.054 x 3,948 = 213.192 um
+
+a ratio of 1.52 and a die of 217.512 x 144.720 um (31,478.3 um2), inside the goal. The core
+starts at 52.99% and at 53.2% with the 575 spare cells. The height and the west pins are
+release 3.0's, and the core is 2.754 um wider, so the top takes a new abstract.
+
+=========== ===================== ================= ============ ==================
+release     core (um)             cells, taps (um2) utilization  reported then
+=========== ===================== ================= ============ ==================
+3.3         213.192 x 140.40      8,727.3 + 170.8   52.99%       52.99%
+=========== ===================== ================= ============ ==================
+
 Release 1.2 is a metal-only change of release 1.1, so its cells and taps are 1.1's. The
 figures come from the sizing check on each release's floorplan, rebuilt from its commit
 by ``make release-1.0``, ``make release-1.2`` (which builds 1.1) and ``make release-2.0``.
@@ -946,9 +964,11 @@ The count is 1% of the synthesized netlist's standard cells, so it follows the n
 release 1.0's netlist of 54,190 cells it gave 542 spare cells and 66.1 um2. Release 1.1,
 whose floorplan holds 55,212 cells, carries 552 (504 gates and 48 tie cells) of
 66.8 um2. The cells are dealt evenly to the
-clusters, so each has 11 or 12, and the clusters with the most free row length in their
-tile get the twelfth. A cluster takes the kinds in the order of the table, so every
-cluster has one of each kind before any kind comes twice.
+clusters, and the clusters with the most free row length in their tile get the one left
+over. A cluster takes the kinds in the order of the table, so every cluster has one of
+each kind before any kind comes twice. Release 3.3's 57,535 cells give 575 spare cells
+(71.6 um2) in 54 clusters of 10 or 11, so every cluster has the first nine kinds and a
+second INVx2, 35 of them a second NAND2x1, and none a BUFx2.
 
 Places. The core is divided into a grid of tiles at most 26 um on a side (9 x 6 tiles of
 23.72 x 23.40 um on release 3.3's core), and each tile that holds free row sites gets one
@@ -1185,30 +1205,32 @@ Outline
 ~~~~~~~
 
 The core is sized by the rule of section Core size. The derivative's wider core places
-6,379 taps and endcaps (186.0 um2), 0.54% of it against the block's 0.58%, and its
-settings take that share:
+6,431 taps and endcaps (187.5 um2), 0.54% of it against the block's 0.58%, and its
+settings take that share. With release 3.3's sequencer the netlist has 74,887 cells and
+11,297.5 um2 of scan-mapped cells:
 
-    A_core = (11,103.7 + 6,962.2) / (0.53 - 0.0054) = 34,437 um2
-    height = 2.16 x round(sqrt(34,437 / 1.5) / 2.16) = 2.16 x 70 = 151.20 um (560 rows)
-    width  = 0.054 x round(34,437 / 151.20 / 0.054) = 0.054 x 4,218 = 227.772 um
+    A_core = (11,297.5 + 6,962.2) / (0.53 - 0.0054) = 34,807 um2
+    height = 2.16 x round(sqrt(34,807 / 1.5) / 2.16) = 2.16 x 71 = 153.36 um (568 rows)
+    width  = 0.054 x round(34,807 / 153.36 / 0.054) = 0.054 x 4,203 = 226.962 um
 
-The core is 34,439.1 um2 with a ratio of 1.506, and with the 2.16 um margin the die is
-232.092 x 155.520 um (36,094.9 um2), where we had planned about 34,500 and 36,200 um2.
-The core starts at (11,103.7 + 186.0 + 6,962.2) / 34,439.1 = 53.00% of cells, taps and
-macros, and at 53.3% with the 736 spare cells (96.1 um2). These are the figures of the
-floorplan's sizing report (``make l12-floorplan``), and the sizing check
-(``make l12-check-floorplan``) passes with no listed miss.
+The core is 34,806.9 um2 with a ratio of 1.480, and with the 2.16 um margin the die is
+231.282 x 157.680 um (36,468.5 um2), 0.7% over the 36,200 um2 that we had planned at most.
+The holding queues lifted the 3:2 height past the point where it rounds
+to 71 steps rather than 70. The core starts at (11,297.5 + 187.5 + 6,962.2) / 34,806.9 =
+53.00% of cells, taps and macros, and at 53.3% with the 749 spare cells (97.8 um2). These
+are the figures of the floorplan's sizing report (``make l12-floorplan``), and the sizing
+check (``make l12-check-floorplan``) passes with no listed miss.
 
 =================== ===================== =====================
-figure              block (release 3.0)   derivative
+figure              block (release 3.3)   derivative
 =================== ===================== =====================
-core (um)           210.438 x 140.400     227.772 x 151.200
-rows, sites         520, 3,897            560, 4,218
-die (um)            214.758 x 144.720     232.092 x 155.520
-die area (um2)      31,079.8              36,094.9
-taps (um2)          170.8 (0.58%)         186.0 (0.54%)
-utilization         53.00%                53.00%
-with spares         53.2% (567 cells)     53.3% (736 cells)
+core (um)           213.192 x 140.400     226.962 x 153.360
+rows, sites         520, 3,948            568, 4,203
+die (um)            217.512 x 144.720     231.282 x 157.680
+die area (um2)      31,478.3              36,468.5
+taps (um2)          170.8 (0.57%)         187.5 (0.54%)
+utilization         52.99%                53.00%
+with spares         53.2% (575 cells)     53.3% (749 cells)
 =================== ===================== =====================
 
 Arrangement
