@@ -1147,24 +1147,24 @@ module sequencer_tb;
         send_event(o.group, KIND_MISSED, occasion, 24'd1);
     endtask
 
-    // Occasions 40 to 42 of group 0, its reference cell alone, with rpt_ready
-    // low. A report waiting in the report queue must not hold back the next
-    // prediction, so each occasion is measured while the queue still has
-    // room. The stand-in sends a MISSED where the prediction has not come
-    // within 2,000 cycles, as the placer would at the next boundary.
-    task automatic predict_behind_queued_reports();
+    // Occasions first to first + count - 1 of group 0, its reference cell
+    // alone, with rpt_ready low from the first. Each must be measured and its
+    // report written while the report queue has room for it. The stand-in
+    // sends a MISSED where the prediction has not come within 2,000 cycles, as
+    // the placer would at the next boundary.
+    task automatic measured_while_held(logic [7:0] first, int count, string name);
         int    earlier;
         int    waited;
         string unpredicted;
         cfg_cell_en = 8'b0000_0010;
-        need(0, 8'd40);
-        wait_prediction_of(0, 8'd40, 400);
+        need(0, first);
+        wait_prediction_of(0, first, 400);
         rpt_ready <= 1'b0;
         unpredicted = "";
         earlier = predictions[0];
-        full(0, 8'd40, 24'h00_0000);
+        full(0, first, 24'h00_0000);
 
-        for (int k = 41; k < 43; k++) begin
+        for (int k = first + 1; k < first + count; k++) begin
             waited = 0;
             while (predictions[0] == earlier && waited < 2000) begin
                 @(posedge clk);
@@ -1180,63 +1180,19 @@ module sequencer_tb;
         end
 
         waited = 0;
-        while (dut.report_count != 3'd3 && waited < 2000) begin
+        while (dut.report_count != count && waited < 4000) begin
             @(posedge clk);
             waited++;
         end
         if (unpredicted != "")
-            fail($sformatf("group 0: no prediction for occasions%s while its reports waited in the report queue with room for them, so they were missed",
-                           unpredicted));
-        if (dut.report_count != 3'd3)
-            fail($sformatf("report queue holds %0d reports of occasions 40 to 42 with rpt_ready low, expected 3", dut.report_count));
+            fail($sformatf("%s: no prediction for occasions%s while the report queue had room for their reports, so they were missed",
+                           name, unpredicted));
+        if (dut.report_count != count)
+            fail($sformatf("%s: report queue holds %0d reports of occasions %0d to %0d with rpt_ready low, expected %0d",
+                           name, dut.report_count, first, first + count - 1, count));
         rpt_ready <= 1'b1;
         wait_until_idle(4000);
-        expect_all_reported("reports queued");
-        cfg_cell_en = 8'b0000_1111;
-    endtask
-
-    // Occasions 44 to 47 of group 0, its reference cell alone, with rpt_ready
-    // low. Up to four reports are made after rpt_ready falls, so the fourth
-    // occasion's cell must run to its end and fill the report queue.
-    task automatic stall_fills_report_queue();
-        int    earlier;
-        int    waited;
-        string unpredicted;
-        cfg_cell_en = 8'b0000_0010;
-        need(0, 8'd44);
-        wait_prediction_of(0, 8'd44, 400);
-        rpt_ready <= 1'b0;
-        unpredicted = "";
-        earlier = predictions[0];
-        full(0, 8'd44, 24'h00_0000);
-
-        for (int k = 45; k < 48; k++) begin
-            waited = 0;
-            while (predictions[0] == earlier && waited < 2000) begin
-                @(posedge clk);
-                waited++;
-            end
-            if (predictions[0] == earlier) begin
-                unpredicted = {unpredicted, $sformatf(" %0d", k)};
-                missed(0, k[7:0]);
-            end else begin
-                earlier = predictions[0];
-                full(0, k[7:0], 24'h00_0000);
-            end
-        end
-
-        waited = 0;
-        while (dut.report_count != 3'd4 && waited < 20 * run_cycles) begin
-            @(posedge clk);
-            waited++;
-        end
-        if (unpredicted != "")
-            fail($sformatf("group 0: no prediction for occasions%s while the report queue had room", unpredicted));
-        if (dut.report_count != 3'd4)
-            fail($sformatf("report queue holds %0d reports of occasions 44 to 47 with rpt_ready low, expected 4", dut.report_count));
-        rpt_ready <= 1'b1;
-        wait_until_idle(4000);
-        expect_all_reported("report queue filled");
+        expect_all_reported(name);
         cfg_cell_en = 8'b0000_1111;
     endtask
 
@@ -1963,8 +1919,11 @@ module sequencer_tb;
         check_memories("writes of the word being read");
 
         // occasions measured while reports wait, and missed messages that wait
-        predict_behind_queued_reports();
-        stall_fills_report_queue();
+        // A report waiting in the queue must not hold back the next prediction
+        measured_while_held(8'd40, 3, "reports queued");
+        // Up to four reports are made after rpt_ready falls, so the fourth
+        // occasion's cell must run to its end and fill the report queue
+        measured_while_held(8'd44, 4, "report queue filled");
         missed_taken_configuration();
         new_time_base_behind(8'b1111_0010, 8'hF0, 3'd1, 3'd5, "new time base");
         new_time_base_behind(8'b1000_1111, 8'hDF, 3'd7, 3'd0, "new time base, group 0 without cells");
