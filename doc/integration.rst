@@ -47,8 +47,8 @@ clk_dsp tree. Shift needs a timer that passes the clock through such gates, as t
 layout tool (``tools/README.rst``) and the sign-off command do.
 
 Each timing model carries the block's clock insertion in its mode, which the top uses
-to balance the front end's clk_smp. The models of the release 3.2 layout, which the
-recorded run of release 3.2 signs off, are written by ``make views`` from the sign-off's
+to balance the front end's clk_smp. The models of the release 3.3 layout, which the
+recorded run of release 3.3 signs off, are written by ``make views`` from the sign-off's
 parasitics, as since release 3.1, and give these ranges in ps from an ideal edge at the
 clock pin, without derate (``make check-views`` prints them). The low end of each range
 is the clock controllers' own registers beside the pins, and the high end the latest
@@ -57,18 +57,18 @@ register or memory of the tree.
 ========== ============== ============== ============== ==============
 model      clk_dsp        clk_smp        clk_ring       tck_scan
 ========== ============== ============== ============== ==============
-func SS    13.0 to 237.4  15.0 to 229.1  135.9 to 155.0 23.1 to 26.4
-func TT    10.5 to 181.7  12.2 to 178.6  105.2 to 119.6 18.4 to 21.4
-func FF    9.4 to 151.9   10.9 to 151.2  88.6 to 99.4   16.1 to 19.1
-shift SS   13.0 to 14.1   15.0 to 16.0   --             23.1 to 290.3
-shift FF   9.4 to 10.1    10.9 to 11.6   --             16.1 to 182.2
-capture SS 13.0 to 277.7  15.0 to 268.1  --             23.1 to 237.9
-capture FF 9.4 to 175.5   10.9 to 174.2  --             16.1 to 158.1
+func SS    13.0 to 229.9  15.1 to 220.8  132.5 to 146.9 24.1 to 27.8
+func TT    10.5 to 178.8  12.3 to 171.6  103.0 to 114.3 19.1 to 22.5
+func FF    9.4 to 151.3   11.0 to 144.6  87.1 to 96.4   16.7 to 20.0
+shift SS   13.0 to 14.1   15.1 to 16.1   --             24.1 to 282.0
+shift FF   9.4 to 10.2    11.0 to 11.6   --             16.7 to 181.3
+capture SS 13.0 to 268.4  15.1 to 260.0  --             24.1 to 232.5
+capture FF 9.4 to 174.1   11.0 to 167.7  --             16.7 to 156.8
 ========== ============== ============== ============== ==============
 
 In shift, tck_scan drives all three trees, and clk_dsp and clk_smp reach only their
 controllers. In capture, tck_scan drives the ring tree. The clock-tree report of the
-release 3.2 layout, which carries the 5% late derate, gives at most 318.9 ps of insertion
+release 3.3 layout, which carries the 5% late derate, gives at most 309.3 ps of insertion
 (clk_dsp tree in shift at SS, memory clock pins included) against the specification's
 350 ps. Setup and hold arcs already hold the block's 5% OCV
 derate, and the delay arcs (clock to output, clock insertion) are nominal, so the top's
@@ -291,11 +291,11 @@ tck_scan     100 MHz     test controller   may be stopped in func
 
 The four clocks are asynchronous to each other, and no phase relation between them is
 assumed. Insertion inside the block is at most 350 ps from each clock pin in every mode,
-and the clock-tree report of the release 3.2 layout gives at most 318.9 ps (the clk_dsp
+and the clock-tree report of the release 3.3 layout gives at most 309.3 ps (the clk_dsp
 tree in shift at SS). In capture each fast pulse is one high phase of its source clock,
 so clk_dsp and clk_smp should reach the block with a duty cycle near 50%. With sources at
 exactly 50%, the narrowest phase at a register in the controller acceptance at 1.4 GHz
-is 47.58% on the release 3.2 layout (47.76% at 1.25 GHz in release 2.1), so about 2.6
+is 47.59% on the release 3.3 layout (47.76% at 1.25 GHz in release 2.1), so about 2.6
 points of the 45% limit are left to the sources' duty cycle.
 
 rst_dsp_n, rst_smp_n and rst_ring_n are active low and may be asserted and released at
@@ -330,13 +330,13 @@ which run the full height of the block. The top connects to every one of them. M
 no obstruction over the block, so the top's straps can land on the pins, and the top must
 keep its own signals off M9 there.
 
-The block's static IR drop, counted from ideal supplies at its M9 pins, is 1.23% (7.7 mV)
-on VDD and 0.94% (5.9 mV) on VSS at SS (0.63 V, 100 C). The specification's 3% per rail is
+The block's static IR drop, counted from ideal supplies at its M9 pins, is 0.85% (5.35 mV)
+on VDD and 0.84% (5.27 mV) on VSS at SS (0.63 V, 100 C). The specification's 3% per rail is
 shared between the levels, because their drops add: at most 1.5% in the block from its M9
-pins, and at most 1.5% in the top's grid up to them. It rests on 108.3 mW of the workload run at SS with clk_dsp at 1.4 GHz, with the
+pins, and at most 1.5% in the top's grid up to them. It rests on 109.5 mW of the workload run at SS with clk_dsp at 1.4 GHz, with the
 memories at what their typical Liberty views and the specification's 3 mW per capture
 macro and 5 mW per single-port macro give, so it is an estimate. These figures come from
-the recorded run of release 3.2. The drop in the top's grid up to the M9 pins adds to the
+the recorded run of release 3.3. The drop in the top's grid up to the M9 pins adds to the
 block's and must stay within the top's 1.5%. Section At a top gives a bump feed that
 meets it.
 
@@ -360,8 +360,8 @@ scan_out must take each chain's parity into account. The SRAM macros are not in 
 chains.
 
 test_mode and scan_en must be low before clk_dsp and clk_smp start at power-up. scan_en
-reaches the scan flops through a buffer tree up to 1.36 ns after its pin at SS on the
-release 3.2 layout, as ``make check-scan-enable`` measures it, and a flop whose scan enable
+reaches the scan flops through a buffer tree up to 0.86 ns after its pin at SS on the
+release 3.3 layout, as ``make check-scan-enable`` measures it, and a flop whose scan enable
 changes at its first clock edges can take either input.
 
 The test sequence at the ports is:
@@ -400,12 +400,12 @@ The controllers' selects must have the change by the falling edge of tck_scan, t
 and every scan flop and clock gate by the next rising edge, and the scan flops and clock
 gates of clk_dsp and clk_smp also by the first capture pulse, which comes at least three
 fast cycles after that falling edge. By 350 ps after the pin, the specification's
-insertion limit, the edge has reached every register in every mode (at most 318.9 ps in
-the clock-tree report of the release 3.2 layout), so a change from 0.35 ns after the pin is
-not taken by that edge. On the release 3.2 layout at SS, with the change 2.81 ns after the
-pin, scan_en reaches the controllers' selects by 2.89 ns, their gates by 3.98 ns and every
-scan flop by 4.17 ns, and the first clk_dsp pulse, the closest deadline, is 2.59 ns later
-still.
+insertion limit, the edge has reached every register in every mode (at most 309.3 ps in
+the clock-tree report of the release 3.3 layout), so a change from 0.35 ns after the pin is
+not taken by that edge. On the release 3.3 layout at SS, with the change 2.80 ns after the
+pin, scan_en reaches the controllers' selects by 2.98 ns, their gates by 3.22 ns and every
+scan flop by 3.66 ns. The controllers' selects, due at the falling tck_scan edge, keep
+1.75 ns, and the first clk_dsp pulse 3.11 ns.
 
 test_mode switches the static multiplexers at the tree roots, which is not glitch-free
 while clk_dsp and clk_smp run, so a fast pulse can be cut at either change. The fast

@@ -369,7 +369,7 @@ Both gates open and close only while their own clock is low, and their enables a
 high together, so every pulse is a whole high phase of its source clock. The controller
 simulation checks exactly the programmed pulse count at full rate and no pulse shorter
 than 45% of its period at either switch, 321.4 ps for clk_dsp at 714.3 ps. On the release
-3.2 routed netlist with its delays the narrowest phase is 47.58% of its period.
+3.3 routed netlist with its delays the narrowest phase is 47.59% of its period.
 
 Capture and crossings. In capture the two fast clocks release their pulses at unrelated
 times, so a register that receives a clock crossing (a synchronizer's first stage or a
@@ -541,8 +541,8 @@ edge of tck_scan, which leaves 5,000 - 2,500 - 300 = 2,200 ps (2,095 ps after OC
 capture the first fast pulse comes at least three fast cycles after that falling edge, so
 the scan flops and clock gates of clk_dsp have 5,000 + 3 x 714.3 - 2,500 - 300 - 21.4 =
 4,321.5 ps (4,116 ps after OCV), and those of clk_smp 5,221.8 ps (4,973 ps). On the
-release 3.2 layout the scan_en tree takes at most 1,362 ps at SS, and the closest deadline,
-the first clk_dsp pulse, is met by 2,595 ps.
+release 3.3 layout the scan_en tree takes at most 862.6 ps at SS, and the first clk_dsp
+pulse is met by 3,106 ps.
 
 The tap input registers therefore sit within a few micrometres of the west edge, behind
 one buffer at most, and the window strobe registers drive their pins directly. Because
@@ -693,8 +693,8 @@ SS and 25.5 to 30.1 ps at FF, the slew at a macro pin at most 47.7 ps against th
 227 ps limit, and the largest insertion 303.4 ps with skew at most 27.5 ps, memory pins
 included. ``make clock-report`` lists each memory clock pin beside the registers that
 launch into it and capture from it, in every mode and corner (record *Release 2.2*).
-On the release 3.2 layout the same trees give a largest insertion of 318.9 ps (clk_dsp tree
-in shift at SS) and skew of at most 34.7 ps (clk_smp tree at SS), memory pins included.
+On the release 3.3 layout the same trees give a largest insertion of 309.3 ps (clk_dsp tree
+in shift at SS) and skew of at most 30.5 ps (clk_dsp tree at SS), memory pins included.
 
 Floorplan
 ---------
@@ -1020,7 +1020,7 @@ The specification's 3% per rail at SS (0.63 V, 100 C) is shared between the leve
 because their drops add. From release 3.1 the block takes 1.5%, 9.45 mV on each rail
 counted from its M9 pins, and the top's grid up to the pins takes the other 1.5%.
 Releases 1.0 to 3.0 were held to the whole 3% (18.9 mV). The block's drop on the release
-3.2 layout is 1.23% on VDD and 0.94% on VSS (the recorded run of release 3.2).
+3.3 layout is 0.85% on VDD and 0.84% on VSS (the recorded run of release 3.3).
 
 Currents. Each capture macro is counted at 3 mW and each single-port macro at 5 mW, so
 the macros draw 16 x 3 + 4 x 5 = 68 mW. The standard cells are estimated at 20 mW:
@@ -1361,7 +1361,8 @@ to the block's share of 1.5% per rail, counted from the M9 pins. The grid is lai
 on the wider core by the block's grid script, with the block's strap pitch and the
 memories' own grids. The derivative's first whole sign-off run (layout of commit 04291b7)
 read 123.0 mW on the workload at SS, and a drop of 1.23% on VDD (7.7 mV) and 0.95% on VSS
-(6.0 mV) from the M9 pins. Both are estimates, since the memories have typical views only.
+(6.0 mV) from the M9 pins, and its recorded run on release 3.3's layout 122.8 mW, 0.73%
+on VDD and 0.79% on VSS. All are estimates, since the memories have typical views only.
 
 Cells
 ~~~~~

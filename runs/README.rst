@@ -94,6 +94,8 @@ whole sign-off, f22fd2b  sign-off  +34.1            0        +15.0     --       
 release 3.1, 6f601b2     sign-off  +34.1            0        +15.0     --       0     16,349
 repaired RTL (a3ae700)   finish    +27.7            0        +14.6     0        0     --
 whole sign-off, 97c238a  sign-off  +34.5            0        +14.9     --       0     16,204
+holding queues (4685c26) finish    +34.8            0        +15.9     0        0     --
+whole sign-off, cb600e3  sign-off  +36.8            0        +15.3     --       0     16,426
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -150,6 +152,9 @@ Records
 * ``release_3_2.rst``: release 3.2, four faults of the sequencer and ring node mended and
   the scan_en budget checked, with the block, the trial top and the derivative laid out
   again and signed off.
+* ``release_3_3.rst``: release 3.3, two faults of the sequencer's report path mended, the
+  locked ``missed_run`` case taken, and the block in a wider core, the trial top and the
+  derivative laid out again and signed off.
 
 The row "whole sign-off, 9220ca6" is the whole sign-off run on the layout that
 ``make gds`` built from commit 9220ca6, with the memory grid, the ECO stage and the clock
@@ -221,7 +226,9 @@ core sized again at 53% from its netlist, stage by stage, and its recorded whole
 run and the release run from a clean checkout. The global route leaves 22 gcell edges over their adjusted capacity, all with free
 tracks, as release 2.2's left 21, so the overflow column reads 0. The two rows after
 release 3.1's are release 3.2 (``release_3_2.rst``): the repaired RTL taken through the
-whole flow in release 3.0's outline, and its recorded whole sign-off run.
+whole flow in release 3.0's outline, and its recorded whole sign-off run. The last two are
+release 3.3 (``release_3_3.rst``): the sequencer's holding queues taken through the whole
+flow in a core sized again at 53%, and its recorded whole sign-off run.
 
 Release 3.1 (``release_3_1.rst``) ships release 3.0's layout: release 3.0 rebuilt from its
 commit gives the same DEF, and the block's sign-off ran twice with the renewed bench, the
@@ -242,11 +249,15 @@ release 3.1, 6f601b2     sign-off  +92.9      0        +10.1     --       0     
 top on 3.2 views         finish    +36.5      0        +9.8      0        0     --
 top whole sign-off       sign-off  +42.3      0        +9.7      --       0     231.2
 (97c238a)
+top on 3.3 views         finish    +55.8      0        +8.2      0        0     --
+top whole sign-off       sign-off  +56.7      0        +6.7      --       0     247.2
+(cb600e3)
 ======================== ========= ========== ======== ========= ======== ===== ===========
 
 The first four rows are from the layout record (commit a4870db, release 3.0's views); the
 sign-off row is the recorded run of the final layout, with the rebuilt views. The last two
-rows are release 3.2's layout of the top on the new block views (``release_3_2.rst``).
+rows are release 3.2's layout of the top on the new block views (``release_3_2.rst``), and the
+two after them release 3.3's, on a die 3 um wider (``release_3_3.rst``).
 
 The twelve-lane derivative's runs (``l12_first_pass.rst``) are in a table of their own,
 built by make's ``l12-`` targets. Placement rows are timed with ideal clocks at SS, later
@@ -266,4 +277,6 @@ fences on data pins (04291b7)   placement -24.2            -85.3    +19.9     --
 04291b7 whole sign-off          sign-off  +32.6            0        +13.8     --       0     12,024
 9ec6652 ECO and finish          finish    +26.8            0        +14.4     --       0     19,173
 9ec6652 recorded sign-off       sign-off  +32.3            0        +13.8     --       0     12,024
+4685c26 ECO and finish          finish    +27.5            0        +12.1     --       0     --
+5a03a88 recorded sign-off       sign-off  +28.5            0        +8.7      --       0     12,339
 =============================== ========= ================ ======== ========= ======== ===== ===========

@@ -6,15 +6,19 @@ streams, removes the predicted Doppler, correlates each cell's pilot over 128 la
 reports SINR and timing error, while a loop keeps the windows on the satellite's
 drifting delay, and decides from each group's reference cell whether the link is in sync.
 It is one flat block, `auklet_rlm`, in ASAP7 with its datapath clock clk_dsp at 1.4 GHz,
-with about 56,600 standard cells, six lag lanes, 567 spare cells and 20 SRAM macros.
-Release 3.2 mends four faults of the RTL: a report stall that cost the next occasion with
+with about 57,500 standard cells, six lag lanes, 575 spare cells and 20 SRAM macros.
+Release 3.3 mends two faults left in the sequencer's report path: missed occasions lost
+when two or more new time bases fell within one occasion, and a datapath that stopped with
+one report entry free, so that a stall cost an occasion after three reports instead of
+four. The mend adds a holding queue of four messages for each group, so the core is sized
+again at the specification's 53% and is 2.754 um wider (213.192 x 140.400 um), the top
+takes a new abstract with the west pins unchanged, and the trial top and the twelve-lane
+derivative were laid out again with it. Release 3.2 mended four faults of the RTL: a report stall that cost the next occasion with
 the report queue far from full, a ring reset that dropped the occasion whose window was
 filling, a missed report whose reference check and cells were judged at two moments, and
 missed occasions of a new time base lost while both groups had work waiting. It also
-applies the specification's scan_en budget, which nothing checked, by `make
-check-scan-enable`. The block was laid out again from synthesis in release 3.0's outline,
-pins and pin order, so its abstract is unchanged and its netlist, SPEF and timing models
-are new, and the trial top and the twelve-lane derivative were laid out again with it.
+applied the specification's scan_en budget, which nothing checked, by `make
+check-scan-enable`, and kept release 3.0's outline, pins and pin order.
 Release 3.1 shipped release 3.0's block unchanged, byte for byte its finished DEF, and
 proved the hand-off at a trial top, `auklet_trial_top`: the block read from its views
 alone among the registers of its neighbours, signed off at its own level, and timed flat
@@ -31,7 +35,8 @@ Release 4.0 is under way and not released: the twelve-lane derivative `auklet_rl
 for the modem's satellite-heavy variant, the same RTL with the define `AUKLET_LAG_LANES`
 at 12 (11 passes an antenna, 11,358 cycles a cell, 8.1 us at 1.4 GHz), with its own
 netlist, outline, lane field in two stacks, grid, trees and layout. Its RTL takes
-release 3.2's repair. Its die goal, hand-off views and release run follow.
+release 3.3's repair, and its recorded sign-off run passes. Its die goal, hand-off views
+and release run follow.
 
 ![Routed auklet_rlm](doc/auklet_rlm.png)
 
@@ -42,7 +47,8 @@ release 3.2's repair. Its die goal, hand-off views and release run follow.
 The documents are in `doc/`: the specification with its floorplan and clocking
 (`plan.rst`), the ports, registers and arithmetic (`interface.rst`), the ports between
 units (`units.rst`), the design review, the integration notes and the generated west-edge
-pin order. Run records are in `runs/`; `runs/release_3_2.rst` is release 3.2's,
+pin order. Run records are in `runs/`; `runs/release_3_3.rst` is release 3.3's,
+`runs/release_3_2.rst` release 3.2's,
 `runs/release_3_1.rst` release 3.1's (with
 `runs/trial_top_layout.rst` for the top's layout), `runs/release_3_0.rst` release 3.0's,
 `runs/release_2_2.rst` release 2.2's (with
@@ -64,6 +70,30 @@ pin order. Run records are in `runs/`; `runs/release_3_2.rst` is release 3.2's,
 | 3.1 | 1.4 GHz, release 3.0's layout, with a trial top | 6f601b2 | `runs/release_3_1.rst` (release run from a clean checkout; block run of f22fd2b's tree and the top's recorded run, same DEFs) | SIGNOFF PASS, release mode, at both levels |
 | 4.0, first part | 1.4 GHz, twelve-lane derivative | 9ec6652 | `runs/l12_first_pass.rst` (first whole sign-off run of 04291b7, then the recorded run of 9ec6652) | SIGNOFF PASS in the recorded run (not a release run; no die goal or views yet) |
 | 3.2 | 1.4 GHz, release 3.0's outline and pins, repaired RTL | f43b70d | `runs/release_3_2.rst` (release run from a clean checkout; recorded runs of 97c238a's tree, same DEFs) | SIGNOFF PASS, release mode, block and trial top; the derivative is not released (OPEN on listed items) |
+| 3.3 | 1.4 GHz, core 213.192 x 140.400 um, repaired report path | cb600e3 | `runs/release_3_3.rst` (recorded runs of cb600e3's tree, the derivative's of 5a03a88) | SIGNOFF PASS in the recorded runs of the block, the trial top and the derivative |
+
+Release 3.3. The sequencer takes a window-full or missed message only once it has a place
+for it, each group keeps four in a holding queue whose tail takes the next missed occasion
+into its run, and the placer's message slot does the same while its sender waits, so the
+missed occasions of new time bases wait instead of being replaced. The space rule lets
+antennas 1 to 3 use the last free report entry, so four reports are made after `rpt_ready`
+falls. Each mend has a test that fails on release 3.2's RTL: the new top-level bench
+`tb/time_base_tb.sv` (`make check-time-bases`, four and five time bases at 6 and 12 lanes),
+the placer bench's join phase and the sequencer bench's `report queue filled` case, and the
+sequencer bench's `time_base_restarts` now passes. No finite store holds the runs of any
+number of time bases, because the tap and the ring have no ready. Each group keeps seven
+runs or window-full messages besides the occasion queue, five `REF_HI` writes in one wait
+lose nothing, and eight lose a run (`make check-time-bases-eight`, listed in `tb/pending`),
+as the interface's section Reports states. The locked case `missed_run` now holds the
+reference model's files, and the derivative passes it. Synthesis gives 57,535 cells, and
+the 53% rule sizes a core of 213.192 x 140.400 um, so the spare grid takes tiles of at
+most 26 um, the sizing and floorplan checks follow the specification's rounded height, the
+trial top's die is 3 um wider, and the top takes a new abstract (integration notes,
+section Deliverables). The recorded runs gave **SIGNOFF PASS** for the block (30 passed,
+setup +36.8 ps, hold +15.3 ps, 109.5 mW), the trial top (28 passed, `levels` PASS, the flat
+timing passing in every mode) and, for the first time without a listed item, the
+derivative (29 passed, setup +28.5 ps, hold +8.7 ps, faults 5 of 5). Every own check of
+the three levels passed but the listed `check-time-bases-eight` at 6 and 12 lanes.
 
 Release 3.2. The sequencer's prediction now waits only for the group's reports to be
 written into the report queue, a missed message's reference check and cells are both
@@ -147,37 +177,39 @@ documents and merge the top's scan shift bench into the block's (its checks pass
 both levels after the change), and CI on a clean clone of 95d5012 passed 17 steps in
 13 min.
 
-Figures in the release 3.2 columns come from the recorded sign-off runs of the working
-tree at commit 97c238a (the layouts that `make gds`, `make trial-gds` and `make l12-gds`
-built from commit a3ae700's inputs) and the own checks on those layouts; those of
-releases 3.0 and 3.1 from their release runs (`runs/release_3_1.rst`). The memories have typical views only, so figures that rest on them (power,
-IR drop, paths through the macros) are estimates.
+Figures in the release 3.3 columns come from the recorded sign-off runs of the working
+tree at commit cb600e3 for the block and the trial top and at commit 5a03a88 for the
+derivative (the layouts that `make gds`, `make trial-gds` and `make l12-gds` built from the
+inputs of commits 4685c26 and 48d647e, which the later commits do not change) and the own
+checks on those layouts; those of release 3.2 from its recorded runs
+(`runs/release_3_2.rst`). The memories have typical views only, so figures that rest on
+them (power, IR drop, paths through the macros) are estimates.
 
-| target | limit | block, release 3.2 | block, releases 3.0 and 3.1 | trial top, release 3.2 | derivative, release 3.2 layout |
+| target | limit | block, release 3.3 | block, release 3.2 | trial top, release 3.3 | derivative, release 3.3 layout |
 |---|---|---|---|---|---|
 | clk_dsp | 1.4 GHz (714.3 ps, 21.4 ps setup uncertainty) | 714.3 ps in func, shift and capture | 714.3 ps | 714.3 ps, each mode with the block's model of that mode | 714.3 ps in func, shift and capture |
-| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 56,586 after synthesis at six lanes (56,566 in sign-off's count), 9,663 registers, 567 spare cells | 56,749, 9,672 registers | 1,125 after synthesis (planned 1,000), 349 registers; 1,932 placed with 451 hold cells | 73,932 after synthesis at twelve lanes (73,912 in sign-off's count), 11,853 registers, 736 spare cells |
+| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 57,535 after synthesis at six lanes, 9,899 registers, 575 spare cells | 56,586, 9,663 registers, 567 spare cells | 1,126 after synthesis (planned 1,000), 349 registers; 2,109 placed with 467 hold cells (HB cells of the finished DEF) | 74,887 after synthesis at twelve lanes, 12,089 registers, 749 spare cells |
 | SRAM macros | 20 | 20, each clock pin gated by its enable | 20 | 20, in the block | 20 |
-| setup, all modes and corners | slack not negative; +20 ps planned | +34.5 ps worst (clk_dsp, capture, SS) | +34.1 ps | +42.3 ps by the models; flat +38.8 ps, inside the block (`make check-flat-timing`) | +32.1 ps worst (sign-off `slack` PASS) |
-| hold, SS and FF, all modes | slack not negative; +12 ps planned | +14.9 ps worst (FF) | +15.0 ps | +9.7 ps; flat +9.5 ps (shift FF, the east slice) | +9.5 ps worst, under the plan's +12 ps |
+| setup, all modes and corners | slack not negative; +20 ps planned | +36.8 ps worst (clk_dsp, capture, SS) | +34.5 ps | +56.7 ps by the models; flat +38.8 ps, inside the block (`make check-flat-timing`) | +28.5 ps worst (capture, SS) |
+| hold, SS and FF, all modes | slack not negative; +12 ps planned | +15.3 ps worst (FF) | +14.9 ps | +6.7 ps by the models, flat +7.1 ps (shift FF, the east slice), under the plan's +12 ps | +8.7 ps worst (shift, FF), under the plan's +12 ps |
 | uncertainty | 21.4 (clk_dsp), 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS | the same | the block's, in the top's constraints; `sdc` PASS | the block's constraints; `sdc` PASS |
-| port budgets | block: tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns, test ports 7.2 ns; top: 25% of the period | sign-off `sdc`, `slack`, `clocks` PASS; scan_en by `make check-scan-enable`, closest deadline met by 2,594.9 ps | PASS; scan_en not checked | PASS from the neighbours' registers; the block's reset, test_pulses and scan bounds stated again (T4) | sign-off `sdc`, `slack`, `clocks` PASS; `check-scan-enable` PASS |
-| models against flat timing | model slack at most 5 ps above flat on fe_, win_, eph_, rpt_, ring_ | hold at most 1.9 ps above flat, setup at most 0.3 ps below | release 3.1: hold at most 1.9 ps above flat | -- | not made (no views) |
+| port budgets | block: tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns, test ports 7.2 ns; top: 25% of the period | sign-off `sdc`, `slack`, `clocks` PASS; scan_en by `make check-scan-enable`, tree at most 862.6 ps, first clk_dsp pulse met by 3,106.3 ps | PASS; scan_en tree 1,362 ps, first clk_dsp pulse met by 2,594.9 ps | PASS from the neighbours' registers; the block's reset, test_pulses and scan bounds stated again (T4) | sign-off `sdc`, `slack`, `clocks` PASS; `check-scan-enable` PASS |
+| models against flat timing | model slack at most 5 ps above flat on fe_, win_, eph_, rpt_, ring_ | hold at most 0.3 ps above flat, setup at most 0.4 ps above | release 3.2: hold at most 1.9 ps above flat | -- | not made (no views) |
 | window strobe latency | at most 4 clk_smp cycles | 3 cycles, asserted on every window in the testbench | 3 | 5 at the top's pins (one register each way), asserted on every window | 3 cycles, asserted in the testbench |
-| clock skew per domain | 80 ps | 34.7 ps worst with the memory pins (clk_smp, SS), `make clock-report` | 30.9 ps | 38.5 ps flat with the neighbours (tck_scan on the dsp tree, shift, SS) | 37.3 ps worst with the memory pins, `make l12-clock-report` |
-| insertion from the pin, controller included | 350 ps in every mode | 318.9 ps worst (clk_dsp tree, shift, SS) | 311.3 ps | 348.1 ps from the top's pins to the block's registers (dsp tree, shift, SS), one BUFx12f included | 336.4 ps worst |
-| utilization at the start | 53% of cells, taps and macros | 53.00%, 53.23% with spares | 53.00% | 46.3% with the block | 53.00%, 53.3% with spares |
-| core shape | near 3:2, long side east-west | 210.438 x 140.400 um, die 31,079.8 um2 (goal 30,850 to 32,400) | the same | die 370.008 x 190.080 um (70,331.1 um2), block fixed R0 30.3 um from the east edge | 227.556 x 151.200 um, die 231.876 x 155.520 um (36,061.4 um2), no die goal locked yet |
+| clock skew per domain | 80 ps | 30.5 ps worst with the memory pins (clk_dsp, SS), `make clock-report` | 34.7 ps | 35.4 ps flat with the neighbours (tck_scan on the smp tree, shift, SS) | 36.9 ps worst with the memory pins, `make l12-clock-report` |
+| insertion from the pin, controller included | 350 ps in every mode | 309.3 ps worst (clk_dsp tree, shift, SS) | 318.9 ps | 339.9 ps from the top's pins to the block's registers (dsp tree, shift, SS), one BUFx12f included | 338.1 ps worst |
+| utilization at the start | 53% of cells, taps and macros | 52.99%, 53.2% with spares | 53.00% | 46.3% with the block | 53.00%, 53.3% with spares |
+| core shape | near 3:2, long side east-west | 213.192 x 140.400 um (ratio 1.518, the nearest 2.16 um height step), die 31,478.3 um2 (goal 30,850 to 32,400) | 210.438 x 140.400 um, die 31,079.8 um2 | die 372.978 x 190.080 um (70,895.7 um2), block fixed R0 30.5 um from the east edge | 226.962 x 153.360 um, die 231.282 x 157.680 um (36,468.5 um2), no die goal locked yet |
 | routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 | PASS | PASS, 0 router violations | sign-off `routing` PASS |
-| SLVT share | at most 35% | 15.3% of the final netlist | 16.5% | -- | 23.4% of the final netlist |
-| hold cells | at most 3,800 planned | 2,808 in the final netlist (`make hold-cells`) | 2,693 | 451 in the final netlist | 3,676 in the final netlist (`make l12-hold-cells`) |
-| static IR drop at SS | 3% per rail, 1.5% in the block and 1.5% in the top from 3.1 | 1.23% VDD (7.7 mV), 0.94% VSS (5.9 mV), estimate | 1.25% VDD, 0.89% VSS | 0.83% worst rail (5.2 mV) from bumps 72 um apart, estimate | 1.18% worst rail (7.4 mV) against 1.5%, estimate |
+| SLVT share | at most 35% | 17.9% of the final netlist | 15.3% | -- | 21.8% of the final netlist |
+| hold cells | at most 3,800 planned | 2,795 in the final netlist (`make hold-cells`) | 2,808 | 467 HB cells in the finished DEF | 3,838 in the final netlist (`make l12-hold-cells`), over the plan's 3,800 |
+| static IR drop at SS | 3% per rail, 1.5% in the block and 1.5% in the top from 3.1 | 0.85% VDD (5.35 mV), 0.84% VSS (5.27 mV), estimate | 1.23% VDD, 0.94% VSS | 0.84% worst rail (5.3 mV) from bumps 72 um apart, estimate | 0.79% worst rail (5.0 mV) against 1.5%, estimate |
 | throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027 | 1,027 | -- | 11,358 / 11 = 1,032.5 (limits 1,050, 11 passes, 11,550 cycles) |
-| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 48 captures at SS and FF on the routed netlist with its SDF, narrowest phase 47.58% (`make accept-clocks`) | 47.39% | the neighbours' controllers are of the block's design; the top's capture run counts their pulses | exact in 48 captures at SS and FF, narrowest phase 47.22% (`make l12-accept-clocks`) |
-| power, workload at SS | at most 125 mW planned | 108.3 mW (sign-off `power`, estimate) | 109.2 mW | 109.1 mW with the block | 123.6 mW (sign-off `power`, estimate; about 120 planned) |
-| function checks | coverage, both mutant bars | 99.59% of lines, 99.35% of branches, mutants 27 of 30 and 19 of 20 | 99.80%, 99.46%, 27 of 30, 19 of 20 | 100% of lines and branches of its own modules, mutants 29 of 30 and 20 of 20 | not judged: the locked case `missed_run` fails at 12 lanes (`tb/pending`) |
-| scan chains | every chain shifts | 8 chains, 448 to 1,514 flops | 448 to 1,516 | each chain its block length plus two at the top's pins (`make check-trial-scan`) | 8 chains, 448 to 1,647 flops, each shifts on the final netlist |
-| sign-off | SIGNOFF PASS in func, shift and capture | **SIGNOFF PASS**, 30 passed (recorded run of 97c238a's tree); release run of f43b70d, 31 passed | SIGNOFF PASS (release runs of 5116cd0 and 6f601b2) | **SIGNOFF PASS**, 28 passed (recorded run of 97c238a's tree), `levels` PASS; release run of f43b70d, 29 passed | SIGNOFF OPEN: 24 passed, bench and gate-level runs open on the locked `missed_run`, coverage, mutants and one planted fault open for the same reason |
+| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 48 captures at SS and FF on the routed netlist with its SDF, narrowest phase 47.59% (`make accept-clocks`) | 47.58% | the neighbours' controllers are of the block's design; the top's capture run counts their pulses | exact in 48 captures at SS and FF, narrowest phase 47.48% (`make l12-accept-clocks`) |
+| power, workload at SS | at most 125 mW planned | 109.5 mW (sign-off `power`, estimate) | 108.3 mW | 110.3 mW with the block | 122.8 mW (sign-off `power`, estimate; about 120 planned) |
+| function checks | coverage, both mutant bars | 99.40% of lines, 99.25% of branches, mutants 27 of 30 (one more proved equivalent) and 18 of 20 | 99.59%, 99.35%, 27 of 30, 19 of 20 | 100% of lines and branches of its own modules, mutants 29 of 30 and 20 of 20 | 99.40% of lines, 99.25% of branches at 12 lanes, mutants 27 of 30 and 18 of 20 |
+| scan chains | every chain shifts | 8 chains, 448 to 1,514 flops | 448 to 1,514 | each chain its block length plus two at the top's pins (`make check-trial-scan`) | 8 chains, 448 to 1,686 flops, each shifts on the final netlist |
+| sign-off | SIGNOFF PASS in func, shift and capture | **SIGNOFF PASS**, 30 passed (recorded run of cb600e3's tree) | SIGNOFF PASS (recorded run of 97c238a's tree; release run of f43b70d) | **SIGNOFF PASS**, 28 passed (recorded run of cb600e3's tree), `levels` PASS | **SIGNOFF PASS**, 29 passed (recorded run of 5a03a88's tree), faults 5 of 5 |
 
 ## Build and test
 
@@ -209,8 +241,9 @@ make check-block-unchanged # the finished DEF against release 3.0's digest; pass
                 # commits (last run at 31d7bdd), not on release 3.2's layout
 make check-scan-enable # scan_en from its pin to every scan enable, clock-gate test enable
                 # and controller of the finished layout, against the edge that uses it
-make check-sequencer-time-bases # the sequencer's unit bench with four time bases in one
-                # occasion, a listed miss
+make check-time-bases # the top-level time-base bench: four and five new time bases while
+                # messages wait (l12-check-time-bases at 12 lanes); check-time-bases-eight,
+                # eight of them, a listed miss
 make trial-gds  # the trial top: synthesis with the block as its model, floorplan, bump feed,
                 # placement, clock trees, routing, fill, and the GDS merged with the block's
                 # (build/trial_top/flow/); trial-synth, trial-place and the other stages alone
@@ -341,8 +374,10 @@ by 38.3 ps, but synthesis and layout at the new period close it with +34.1 ps, s
 gives a reason to change the RTL, which stays frozen at 4d21cc3 (56,749 cells and
 14,632.9 um2 after synthesis at 714.3 ps). Release 3.2 changes it for the reasons of four
 reported faults, each with a failing test, and it is frozen again at commit a3ae700:
-56,586 cells and 14,633.7 um2 after synthesis. A later RTL change needs a reason from a
-report, a review or a failing test.
+56,586 cells and 14,633.7 um2 after synthesis. Release 3.3 changes it for the two faults
+of the sequencer's report path that a report gave, each with a failing test, and it is
+frozen again at commit 7a57c26: 57,535 cells after synthesis. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 Release 4.0, first part (the twelve-lane derivative): the lock and the derivative's
 configuration and design file, with the lane count as a define of the design file; the
@@ -371,36 +406,48 @@ prediction, the reference delay's read, STATUS bits 4:3, the 100 ns figures at c
 200 MHz, the ring reset's end of the time base, the reset lengths at 0.714 ns, the capture
 mask list and the trial top's slices in reset).
 
+Release 3.3: the sequencer's message intake that takes a message only once it has a place,
+a holding queue of four for each group with its tail's run kept beside it, the placer's
+slot that joins missed occasions while its sender waits, and the space rule that lets the
+fourth report be made; a failing-before test for each (the top-level time-base bench at 6
+and 12 lanes, the placer bench's join phase, the sequencer bench's `report queue filled`, and
+`time_base_restarts` now passing in the unit bench); the locked `missed_run` case and the
+derivative's rows that it caused removed; the core sized again at 53% with the spare grid
+and the sizing and floorplan checks held to the specification's rounded height (each seen
+to fail on a core held at 64 steps); the trial top's die for the wider block; the block,
+the trial top and the derivative laid out again and signed off, with the views, the
+integration notes' abstract, insertion and port-arc changes, and the planted stale view
+written against the new abstract.
+
 Open:
 
-- The derivative is not released. Its recorded run is OPEN on the listed items below, its
-  die goal is not locked yet, its hand-off views and its flat timing at a top are not made, and no
-  release run from a clean checkout has judged it. The free placement without lane
+- The derivative is not released. Its recorded run passes, but its die goal is not locked
+  yet, and its hand-off views and its flat timing at a top are not made. The free placement without lane
   fences (+13.4 ps) beat the fenced one at placement (-24.2 ps); the fences were kept for
   the result bus's length, and both passed the placed target.
-- Line coverage counts 99.59% with unreachable items left out by reason; the locked bench
-  reaches neither a held missed message joined by the next nor the queue's merge in the
-  cycle of a pop, which the sequencer's unit bench covers. Four mutants survive the locked
-  bench in release 3.2's block run (7, 8, 15 and 94, the last numbered 93 in earlier draws,
-  each with its reason in `tb/README.rst`, section Surviving mutants). At the top mutant 22 survives, the east slice's spare
+- Line coverage counts 99.40% with unreachable items left out by reason; the locked bench
+  reaches neither a held missed message joined by the next, nor the queue's merge in the
+  cycle of a pop, nor a message that waits for a place, which the unit benches and
+  `tb/time_base_tb.sv` cover. Five mutants survive the locked bench in release 3.3's block
+  run (7, 8, 15, 93 and 95, each with its reason in `tb/README.rst`, section Surviving
+  mutants). Mutant 93 holds the placer's join at 0, which only a waiting sender reaches;
+  the placer bench's join phase catches it. At the top mutant 22 survives, the east slice's spare
   load enable stuck at 1, which the block's one-cycle eph_ready stalls never reach
   (`tb/trial_top/README.rst`).
-- Four time bases within one occasion leave eleven missed messages waiting where the
-  sequencer keeps six, and occasions of the later time bases are lost: `make
-  check-sequencer-time-bases` fails (23 lost), listed in `tb/pending`, and the interface's
-  section Reports names the case (a second `REF_HI` write before the missed occasions from
-  before the first have been reported).
-- The space rule lets a cell stop after its first antenna with one free report entry, so
-  at most three reports are made after `rpt_ready` falls where the interface's section
-  Reports says four. This was found while the prediction rule was mended and is not
-  changed in release 3.2.
-- The locked case `missed_run` was made under the old prediction rule; the derivative
-  places its occasion 1, which the case expects missed, so the derivative's bench and
-  gate-level runs of that case, its coverage, mutants, the planted fault that only that
-  run catches and its memory gate checks (which run every bench run) are listed in
-  `tb/pending`. The reference model's regenerated case passes at 6 and 12 lanes.
-- The derivative's hold slack is +9.5 ps, under the plan's +12 ps, and the trial top's
-  insertion from its pins reaches 348.1 ps of the 350 ps limit (shift, SS).
+- Missed reports of any number of `REF_HI` writes in one wait cannot all be kept: the tap
+  and the ring have no ready, so each new time base's occasions need a run of their own for
+  as long as the group waits, and each group keeps seven runs or window-full messages
+  besides the occasion queue. Five writes in one wait lose nothing, six passed in
+  `tb/time_base_tb.sv`, and eight lose one of group 1's runs at 6 and 12 lanes (`make
+  check-time-bases-eight` and `l12-check-time-bases-eight`, listed in `tb/pending`). The
+  interface's section Reports names the case (a sixth `REF_HI` write before the missed
+  occasions from before the first have been reported), where a report asked for no loss
+  at any number of writes; that request cannot be met by a finite store.
+- The derivative's hold slack is +8.7 ps and the trial top's +6.7 ps by the models (+7.1
+  ps flat), under the plan's +12 ps, and the derivative's final netlist has 3,838 hold
+  cells against the plan's 3,800. The derivative's die of 36,468.5 um2 lies 0.7% over the
+  36,200 um2 that the plan gave at most. The trial top's insertion from its pins reaches
+  339.9 ps of the 350 ps limit (shift, SS).
 - Sign-off's crossing check reads the block's pins at the top by its functional model
   in every mode, so the shift paths at the block's ports are listed as crossings of
   scheme other with that reason and are not verified by it; the flat timing times them
@@ -419,9 +466,8 @@ Open:
 - The memory gate check runs on the final netlist in func and capture only; shift is
   checked on the RTL alone, since no run of the top-level bench shifts, and the netlist's
   capture run finds every enable low, so enabled capture cycles are checked on the RTL.
-- The controller acceptance on release 3.2's layout shows 6 timing-check violations at
-  SS and 4 at FF, on synchronizer first stages in capture and, at FF, one at the unknown
-  start before any reset; the bench itself passes. Every register that receives a crossing between clk_dsp, clk_smp and the ring
+- The controller acceptance on release 3.3's layout shows 3 timing-check violations at
+  SS and 1 at FF, all on synchronizer first stages in capture; the bench itself passes. Every register that receives a crossing between clk_dsp, clk_smp and the ring
   domain, and so can capture an unknown value in any capture, is listed in the integration
   notes for masking.
 - The plan's pipeline stages and east-port levers for 1.4 GHz were not built, because
