@@ -194,6 +194,22 @@ The block's planted faults after the new patch::
     PASS  faults       11 of 11 items passed, 258 s
       stale_view pass caught by rebuilt:views/auklet_rlm.lef: differs from build/handoff/auklet_rlm.lef
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 01144be, in its own
+folder beside the project so that the lock was judged, with an empty build folder, took
+97 min 13 s. The flow rebuilt the block's, the trial top's and the derivative's finished
+DEFs byte for byte (1386f5d3..., 1cfadc7d... and 895d4e77...)::
+
+    SIGNOFF PASS auklet_rlm: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS auklet_trial_top: 29 passed; not applicable: frozen, antenna, rebuilt, goals, faults
+    SIGNOFF PASS auklet_rlm_l12: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The record checks passed 18 of 18, 15 of 15 and 18 of 18. Every own check passed but the
+listed ``check-time-bases-eight`` at 6 and 12 lanes, so the command exited with 2 on that
+run alone.
+
 CI
 --
 

@@ -70,7 +70,7 @@ pin order. Run records are in `runs/`; `runs/release_3_3.rst` is release 3.3's,
 | 3.1 | 1.4 GHz, release 3.0's layout, with a trial top | 6f601b2 | `runs/release_3_1.rst` (release run from a clean checkout; block run of f22fd2b's tree and the top's recorded run, same DEFs) | SIGNOFF PASS, release mode, at both levels |
 | 4.0, first part | 1.4 GHz, twelve-lane derivative | 9ec6652 | `runs/l12_first_pass.rst` (first whole sign-off run of 04291b7, then the recorded run of 9ec6652) | SIGNOFF PASS in the recorded run (not a release run; no die goal or views yet) |
 | 3.2 | 1.4 GHz, release 3.0's outline and pins, repaired RTL | f43b70d | `runs/release_3_2.rst` (release run from a clean checkout; recorded runs of 97c238a's tree, same DEFs) | SIGNOFF PASS, release mode, block and trial top; the derivative is not released (OPEN on listed items) |
-| 3.3 | 1.4 GHz, core 213.192 x 140.400 um, repaired report path | cb600e3 | `runs/release_3_3.rst` (recorded runs of cb600e3's tree, the derivative's of 5a03a88) | SIGNOFF PASS in the recorded runs of the block, the trial top and the derivative |
+| 3.3 | 1.4 GHz, core 213.192 x 140.400 um, repaired report path | 01144be | `runs/release_3_3.rst` (release run from a clean checkout; recorded runs of cb600e3's tree and the derivative's of 5a03a88, same DEFs) | SIGNOFF PASS, release mode, block, trial top and derivative; the derivative is not released (no die goal or views) |
 
 Release 3.3. The sequencer takes a window-full or missed message only once it has a place
 for it, each group keeps four in a holding queue whose tail takes the next missed occasion
@@ -93,7 +93,15 @@ section Deliverables). The recorded runs gave **SIGNOFF PASS** for the block (30
 setup +36.8 ps, hold +15.3 ps, 109.5 mW), the trial top (28 passed, `levels` PASS, the flat
 timing passing in every mode) and, for the first time without a listed item, the
 derivative (29 passed, setup +28.5 ps, hold +8.7 ps, faults 5 of 5). Every own check of
-the three levels passed but the listed `check-time-bases-eight` at 6 and 12 lanes.
+the three levels passed but the listed `check-time-bases-eight` at 6 and 12 lanes. `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 01144be, beside the project
+so that the lock was judged, with an empty build folder, took 97 min 13 s. The flow
+rebuilt all three finished DEFs byte for byte (block 1386f5d3..., trial top 1cfadc7d...,
+derivative 895d4e77...), and it gave **SIGNOFF PASS** in release mode at all three levels:
+the block with 31 passed (record 18 of 18), the trial top with 29 (record 15 of 15) and
+the derivative with 30 (record 18 of 18). Every own check passed but the listed
+`check-time-bases-eight` at both lane counts. CI on a clean clone of cb600e3 passed 23
+steps in 13 min 19 s.
 
 Release 3.2. The sequencer's prediction now waits only for the group's reports to be
 written into the report queue, a missed message's reference check and cells are both
@@ -238,7 +246,7 @@ make release-2.1 # release 2.1 rebuilt from commit d069c7b
 make release-2.2 # release 2.2 rebuilt from commit a852568
 make release-3.0 # release 3.0 rebuilt from commit 5116cd0, the start of release 3.1's frozen check
 make check-block-unchanged # the finished DEF against release 3.0's digest; passes at release 3.1's
-                # commits (last run at 31d7bdd), not on release 3.2's layout
+                # commits (last run at 31d7bdd), not on the layouts of release 3.2 and later
 make check-scan-enable # scan_en from its pin to every scan enable, clock-gate test enable
                 # and controller of the finished layout, against the edge that uses it
 make check-time-bases # the top-level time-base bench: four and five new time bases while
@@ -421,8 +429,9 @@ written against the new abstract.
 
 Open:
 
-- The derivative is not released. Its recorded run passes, but its die goal is not locked
-  yet, and its hand-off views and its flat timing at a top are not made. The free placement without lane
+- The derivative is not released. Its recorded run and the release run of 01144be pass,
+  but its die goal is not locked yet, and its hand-off views and its flat timing at a top
+  are not made. The free placement without lane
   fences (+13.4 ps) beat the fenced one at placement (-24.2 ps); the fences were kept for
   the result bus's length, and both passed the placed target.
 - Line coverage counts 99.40% with unreachable items left out by reason; the locked bench
