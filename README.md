@@ -13,8 +13,8 @@ one report entry free, so that a stall cost an occasion after three reports inst
 four. The mend adds a holding queue of four messages for each group, so the core is sized
 again at the specification's 53% and is 2.754 um wider (213.192 x 140.400 um), the top
 takes a new abstract with the west pins unchanged, and the trial top and the twelve-lane
-derivative were laid out again with it. Release 3.2 mended four faults of the RTL: a report stall that cost the next occasion with
-the report queue far from full, a ring reset that dropped the occasion whose window was
+derivative were laid out again with it. Release 3.2 mended four faults of the RTL: a
+report stall that cost the next occasion with the report queue far from full, a ring reset that dropped the occasion whose window was
 filling, a missed report whose reference check and cells were judged at two moments, and
 missed occasions of a new time base lost while both groups had work waiting. It also
 applied the specification's scan_en budget, which nothing checked, by `make
@@ -35,8 +35,8 @@ Release 4.0 is under way and not released: the twelve-lane derivative `auklet_rl
 for the modem's satellite-heavy variant, the same RTL with the define `AUKLET_LAG_LANES`
 at 12 (11 passes an antenna, 11,358 cycles a cell, 8.1 us at 1.4 GHz), with its own
 netlist, outline, lane field in two stacks, grid, trees and layout. Its RTL takes
-release 3.3's repair, and its recorded sign-off run passes. Its die goal, hand-off views
-and release run follow.
+release 3.3's repair, and its recorded sign-off run and release 3.3's release run pass.
+Its die goal and hand-off views follow.
 
 ![Routed auklet_rlm](doc/auklet_rlm.png)
 
