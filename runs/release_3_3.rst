@@ -214,7 +214,8 @@ CI
 --
 
 ``.ci/run`` on a clean clone of commit cb600e3 with an empty HOME passed 23 steps in
-13 min 19 s, among them ``check-time-bases`` and ``l12-check-time-bases``.
+13 min 19 s, among them ``check-time-bases`` and ``l12-check-time-bases``, and on a clean
+clone of 2a603ac, after the release run, 23 steps in 14 min 19 s.
 
 Not run
 -------

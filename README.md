@@ -101,7 +101,8 @@ derivative 895d4e77...), and it gave **SIGNOFF PASS** in release mode at all thr
 the block with 31 passed (record 18 of 18), the trial top with 29 (record 15 of 15) and
 the derivative with 30 (record 18 of 18). Every own check passed but the listed
 `check-time-bases-eight` at both lane counts. CI on a clean clone of cb600e3 passed 23
-steps in 13 min 19 s.
+steps in 13 min 19 s, and on a clean clone of 2a603ac, after the release run, 23 steps in
+14 min 19 s (the later commits change documents only).
 
 Release 3.2. The sequencer's prediction now waits only for the group's reports to be
 written into the report queue, a missed message's reference check and cells are both
