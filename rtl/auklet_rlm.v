@@ -156,7 +156,7 @@ module auklet_rlm #(
     wire         cap_whalf;
     wire [31:0]  cap_wdata;
     wire [1:0]   evt_req;
-    wire [67:0]  evt_data;
+    wire [91:0]  evt_data;
     wire [1:0]   evt_ack;
     wire [1:0]   pred_req;
     wire [185:0] pred_data;

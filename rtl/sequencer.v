@@ -35,7 +35,7 @@ module sequencer #(
     output wire [34:0]  status_dsp,
 
     input  wire [1:0]   evt_req,
-    input  wire [67:0]  evt_data,
+    input  wire [91:0]  evt_data,
     output wire [1:0]   evt_ack,
     output wire [1:0]   pred_req,
     output wire [185:0] pred_data,
@@ -149,7 +149,7 @@ module sequencer #(
 
     // placer channels
     wire [1:0]  event_valid;
-    wire [67:0] event_word;
+    wire [91:0] event_word;
     wire [1:0]  event_take;
     wire [1:0]  predict_send;
     wire [92:0] predict_word;
@@ -162,16 +162,16 @@ module sequencer #(
     generate
         for (channel = 0; channel < 2; channel = channel + 1) begin : g_channel
             handshake_rx #(
-                .WIDTH (34)
+                .WIDTH (46)
             ) u_event (
                 .clk        (dsp_clk),
                 .rst_n      (work_rst_n),
                 .data_rst_n (work_rst_n),
                 .req_async  (evt_req[channel]),
-                .data_async (evt_data[34*channel +: 34]),
+                .data_async (evt_data[46*channel +: 46]),
                 .take       (event_take[channel]),
                 .valid      (event_valid[channel]),
-                .data       (event_word[34*channel +: 34]),
+                .data       (event_word[46*channel +: 46]),
                 .ack        (evt_ack[channel])
             );
 
@@ -207,15 +207,17 @@ module sequencer #(
     // wait in the group's holding queue of four for the occasion queue, and a
     // message that finds no place is left in its receiver, which holds the
     // placer's sender until it is taken. A MISSED carries the number of
-    // occasions of its run in bits 7:0.
+    // occasions of its run in bits 7:0, and in bits 45:34 the number of new
+    // time bases after the run: all but the last missed only occasion 0, and
+    // the last missed occasions 0 up to the count in bits 15:8, less one.
     reg  [1:0]  want_valid;
     reg  [7:0]  want_occasion [0:1];
     reg  [1:0]  sent;
     reg  [1:0]  predict_stale;
-    reg  [33:0] holding [0:7];
+    reg  [45:0] holding [0:7];
     reg  [2:0]  hold_count [0:1];
     wire [1:0]  hold_valid;
-    wire [33:0] hold_word [0:1];
+    wire [45:0] hold_word [0:1];
     wire [1:0]  reportable;
 
     wire        queue_push;
@@ -223,23 +225,25 @@ module sequencer #(
     wire        queue_push_group;
     reg  [2:0]  queue_count;
 
-    // Occasion queue: group, missed, occasion, then the window offset of a
-    // FULL, or for a MISSED the skip flag in bit 23 and the number of
-    // occasions in bits 7:0. While a group waits for its reports every
-    // boundary is missed, so a MISSED that follows the group's youngest
-    // waiting MISSED adds to its count. It becomes the run's last occasion, so
-    // the run takes its skip flag. A new time base restarts the numbering and
-    // so starts a new run.
-    reg  [33:0] queued [0:3];
+    // Occasion queue: a MISSED's new time bases, group, missed, occasion,
+    // then the window offset of a FULL, or for a MISSED the skip flag in bit
+    // 23, the last time base's count in bits 15:8 and the run's count in bits
+    // 7:0. While a group waits for its reports every boundary is missed, so a
+    // MISSED that follows the run of the group's youngest waiting MISSED adds
+    // to it, where that one has no new time bases and no skip flag. The
+    // joined message's last occasion is the entry's last, so the entry takes
+    // its skip flag and its new time bases.
+    reg  [45:0] queued [0:3];
     wire        queue_pop;
-    wire [33:0] queue_entry = {queue_push_group, hold_word[queue_push_group][33], hold_word[queue_push_group][31:0]};
+    wire [45:0] queue_entry = {hold_word[queue_push_group][45:34], queue_push_group, hold_word[queue_push_group][33],
+                               hold_word[queue_push_group][31:0]};
     wire [2:0]  queue_slot  = queue_pop ? queue_count - 3'd1 : queue_count;
     wire [3:0]  entry_valid = {queue_count > 3'd3, queue_count > 3'd2, queue_count > 3'd1, queue_count != 3'd0};
     wire [3:0]  entry_group;
     wire [3:0]  merge_hit;
     wire [1:0]  hold_moves;
     wire [1:0]  hold_joins;
-    wire [33:0] entry_merged [0:3];
+    wire [45:0] entry_merged [0:3];
 
     // merge of the head of each group's holding queue into its youngest entry
     wire [3:0]  merge_group_hit [0:1];
@@ -260,6 +264,7 @@ module sequencer #(
             for (entry = 0; entry < 4; entry = entry + 1) begin : g_follow
                 assign merged_count[hold_group][entry]  = {1'b0, queued[entry][7:0]} + {1'b0, hold_word[hold_group][7:0]};
                 assign entry_follows[hold_group][entry] = queued[entry][32] && hold_word[hold_group][33]
+                                                       && (queued[entry][45:34] == 12'd0) && !queued[entry][23]
                                                        && (queued[entry][31:24] + queued[entry][7:0] == hold_word[hold_group][31:24])
                                                        && !merged_count[hold_group][entry][8];
             end
@@ -273,8 +278,9 @@ module sequencer #(
         end
 
         for (entry = 0; entry < 4; entry = entry + 1) begin : g_merged
-            assign entry_merged[entry] = {queued[entry][33:24], hold_word[queue_push_group][23], queued[entry][22:8],
-                                          merged_count[queue_push_group][entry][7:0]};
+            assign entry_merged[entry] = {hold_word[queue_push_group][45:34], queued[entry][33:24],
+                                          hold_word[queue_push_group][23], queued[entry][22:16],
+                                          hold_word[queue_push_group][15:8], merged_count[queue_push_group][entry][7:0]};
         end
     endgenerate
 
@@ -361,6 +367,7 @@ module sequencer #(
     reg         group;
     reg  [7:0]  occasion;
     reg  [23:0] offset;
+    reg  [11:0] restarts;
     reg  [7:0]  cells;
     reg  [7:0]  run_cells;
     reg  [2:0]  ref_cell;
@@ -424,9 +431,11 @@ module sequencer #(
     wire drained     = (flight_count == 2'd0) && !staged;
     wire loop_update = (state == DRAIN) && drained && loop_enable && ref_measured
                     && !ref_out_of_range && (ref_sinr >= loop_thresh);
-    // a run of missed occasions reports every cell of one occasion, then the next
+    // A MISSED reports every cell of one occasion, then the next: the run,
+    // then occasion 0 of each new time base but the last, then the last one's
+    // occasions from 0 on.
     wire missed_push = (state == MISSED) && (cells != 8'd0) && (report_count != 3'd4);
-    wire missed_last = (offset[7:0] == 8'd1);
+    wire missed_last = (offset[7:0] == 8'd1) && (restarts == 12'd0);
     wire missed_step = (state == MISSED) && (cells == 8'd0) && !missed_last;
 
     assign queue_pop     = (state == IDLE) && (queue_count != 3'd0);
@@ -515,6 +524,7 @@ module sequencer #(
             group       <= queued[0][33];
             occasion    <= queued[0][31:24];
             offset      <= queued[0][23:0];
+            restarts    <= queued[0][45:34];
             cells       <= pop_cells;
             run_cells   <= pop_cells;
             ref_cell    <= queued[0][33] ? cfg_ref_cell1 : cfg_ref_cell0;
@@ -535,12 +545,19 @@ module sequencer #(
         end
         if (missed_push)
             cells <= cells_rest;
-        // A run's count is at least 2 when it steps, so the decrement never
-        // borrows from bit 8 and stays off the skip flag in bit 23.
+        // The count is at least 2 when the run steps on, so the decrement
+        // never borrows. At the run's end the next time base starts at
+        // occasion 0, with a count of 1, or of the tail count for the last.
         if (missed_step) begin
-            occasion     <= occasion + 8'd1;
-            offset[7:0]  <= offset[7:0] - 8'd1;
-            cells        <= run_cells;
+            cells <= run_cells;
+            if (offset[7:0] != 8'd1) begin
+                occasion    <= occasion + 8'd1;
+                offset[7:0] <= offset[7:0] - 8'd1;
+            end else begin
+                occasion    <= 8'd0;
+                offset[7:0] <= (restarts == 12'd1) ? offset[15:8] : 8'd1;
+                restarts    <= restarts - 12'd1;
+            end
         end
         // Word 0's delay goes into delta as read, and the reference is taken
         // off as WORD1_READ is granted. The memory's read then only reaches a
@@ -724,42 +741,54 @@ module sequencer #(
     wire [1:0]  hold_moved;
     wire [1:0]  hold_push;
     wire [2:0]  hold_left [0:1];
-    wire [33:0] hold_new [0:1];
-    wire [33:0] hold_joined [0:1];
+    wire [45:0] hold_new [0:1];
+    wire [45:0] hold_joined [0:1];
+    wire [7:0]  message_after [0:1];
+    wire [1:0]  message_open;
 
     // The tail's run is kept beside the holding queue: whether it is a
-    // MISSED, the occasion that would follow it and the room left in its
+    // MISSED that a later one can follow (no new time bases and no skip
+    // flag), the occasion that would follow it and the room left in its
     // count. A join then needs no read of the queue, and neither it nor the
     // take waits for the head's move in the same cycle.
-    reg  [1:0]  tail_missed;
+    reg  [1:0]  tail_open;
     reg  [7:0]  tail_next [0:1];
     reg  [7:0]  tail_room [0:1];
 
     generate
         for (channel = 0; channel < 2; channel = channel + 1) begin : g_intake
-            wire [33:0] message = event_word[34*channel +: 34];
+            wire [45:0] message = event_word[46*channel +: 46];
             wire        message_full   = (message[33:32] == KIND_FULL);
             wire        message_missed = (message[33:32] == KIND_MISSED);
+            wire        message_restarted = (message[45:34] != 12'd0);
             wire [1:0]  tail_slot = hold_count[channel][1:0] - 2'd1;
-            wire [33:0] tail = holding[4*channel + tail_slot];
+            wire [45:0] tail = holding[4*channel + tail_slot];
+
+            // the occasion after the message's last one, and whether a later
+            // MISSED may join it
+            assign message_after[channel] = message_restarted ? message[15:8] : message[31:24] + message[7:0];
+            assign message_open[channel]   = message_missed && !message_restarted && !message[23];
 
             assign hold_valid[channel] = (hold_count[channel] != 3'd0);
             assign hold_word[channel]  = holding[4*channel];
             assign hold_moved[channel] = (queue_push || queue_merge) && queue_push_group == channel;
             assign hold_left[channel]  = hold_count[channel] - {2'd0, hold_moved[channel]};
 
-            // A MISSED that follows the run at the tail adds to its count. A
-            // tail that is also the head then stays for that cycle.
+            // A MISSED that follows the run at the tail adds to its count and
+            // brings its own new time bases and skip flag. A tail that is also
+            // the head then stays for that cycle.
             assign hold_joins[channel] = event_valid[channel] && message_missed && hold_valid[channel]
-                                      && tail_missed[channel] && (tail_next[channel] == message[31:24])
+                                      && tail_open[channel] && (tail_next[channel] == message[31:24])
                                       && (message[7:0] <= tail_room[channel]);
             assign event_take[channel] = event_valid[channel]
                                       && (!(message_full || message_missed) || hold_joins[channel]
                                           || hold_count[channel] != 3'd4);
             assign hold_push[channel]  = event_take[channel] && (message_full || message_missed) && !hold_joins[channel];
             assign hold_new[channel]   = message_full ? message
-                                       : {KIND_MISSED, message[31:24], message[23], 15'd0, message[7:0]};
-            assign hold_joined[channel] = {tail[33:24], message[23], tail[22:8], tail[7:0] + message[7:0]};
+                                       : {message[45:34], KIND_MISSED, message[31:24], message[23], 7'd0,
+                                          message[15:8], message[7:0]};
+            assign hold_joined[channel] = {message[45:34], tail[33:24], message[23], tail[22:16], message[15:8],
+                                           tail[7:0] + message[7:0]};
         end
     endgenerate
 
@@ -783,14 +812,14 @@ module sequencer #(
                 else if (hold_moved[group_number] && slot < 3)
                     holding[4*group_number + slot] <= holding[4*group_number + slot + 1];
             end
-            if (hold_push[group_number] || hold_joins[group_number])
-                tail_next[group_number] <= event_word[34*group_number+24 +: 8] + event_word[34*group_number +: 8];
-            if (hold_push[group_number]) begin
-                tail_missed[group_number] <= (event_word[34*group_number+32 +: 2] == KIND_MISSED);
-                tail_room[group_number]   <= ~event_word[34*group_number +: 8];
-            end else if (hold_joins[group_number]) begin
-                tail_room[group_number]   <= tail_room[group_number] - event_word[34*group_number +: 8];
+            if (hold_push[group_number] || hold_joins[group_number]) begin
+                tail_next[group_number] <= message_after[group_number];
+                tail_open[group_number] <= message_open[group_number];
             end
+            if (hold_push[group_number])
+                tail_room[group_number] <= ~event_word[46*group_number +: 8];
+            else if (hold_joins[group_number])
+                tail_room[group_number] <= tail_room[group_number] - event_word[46*group_number +: 8];
         end
     end
 
@@ -815,14 +844,13 @@ module sequencer #(
                     want_valid[group_number]    <= 1'b1;
                     sent[group_number]          <= 1'b0;
                     predict_stale[group_number] <= 1'b1;
-                    case (event_word[34*group_number+32 +: 2])
+                    case (event_word[46*group_number+32 +: 2])
                         KIND_FULL:
-                            want_occasion[group_number] <= event_word[34*group_number+24 +: 8] + 8'd1;
+                            want_occasion[group_number] <= event_word[46*group_number+24 +: 8] + 8'd1;
                         KIND_MISSED:
-                            want_occasion[group_number] <= event_word[34*group_number+24 +: 8]
-                                                         + event_word[34*group_number +: 8];
+                            want_occasion[group_number] <= message_after[group_number];
                         default:
-                            want_occasion[group_number] <= event_word[34*group_number+24 +: 8];
+                            want_occasion[group_number] <= event_word[46*group_number+24 +: 8];
                     endcase
                 end
             end

@@ -3,7 +3,8 @@
 // are decided; stage 2 compares the sample with the delay as it stands in that
 // cycle and gives the strobe; stage 3 decides the sample write. Messages to the
 // sequencer wait in one slot in front of the sender. While the sequencer holds
-// the sender, a missed occasion that follows the waiting MISSED joins its run.
+// the sender, a missed occasion joins the waiting MISSED where it follows its
+// run, or where it is occasion 0 of a new time base.
 module window_control (
     input  wire        clk,
     input  wire        rst_n,
@@ -22,7 +23,7 @@ module window_control (
     output reg         busy,
     output reg  [31:0] sample_count,
     output wire        evt_req,
-    output wire [33:0] evt_data,
+    output wire [45:0] evt_data,
     input  wire        evt_ack,
     input  wire        pred_req,
     input  wire [92:0] pred_data,
@@ -292,14 +293,20 @@ module window_control (
     wire        offset_inside = (&offset_whole[22:7]) | ~(|offset_whole[22:7]);
     wire [23:0] offset = offset_inside ? {offset_whole[7:0], offset_fraction} : 24'h800000;
 
-    // Message slot. Bit 23 of a MISSED's offset marks an occasion still armed
-    // or filling when the next boundary was reached, whose occasion is then
-    // skipped; a cut time base leaves it clear. Bits 7:0 count the occasions
-    // of the run, of which the skip flag belongs to the last.
+    // Message slot. A MISSED stands for a run of occasions from its occasion
+    // on, whose count is in bits 7:0 of its offset. Bits 45:34 count the new
+    // time bases that follow the run while the message waits: each of them
+    // but the last missed only its occasion 0, and the last missed occasions
+    // 0 up to its tail count, in offset bits 15:8, less one. Bit 23 marks an
+    // occasion still armed or filling when the next boundary was reached,
+    // whose occasion is then skipped; it belongs to the message's last
+    // occasion, so a message that has it takes no more. A cut time base
+    // leaves it clear.
     reg         event_pending;
     reg  [1:0]  event_kind;
     reg  [7:0]  event_occasion;
     reg  [23:0] event_offset;
+    reg  [11:0] event_restarts;
     reg         asked;
     reg  [7:0]  asked_occasion;
     wire        sender_idle;
@@ -307,14 +314,28 @@ module window_control (
     wire need = waiting & ~held & ~catching_up & ~(asked & (asked_occasion == occasion_next));
     wire send = event_pending | need;
     wire sent = send & sender_idle;
-    wire [33:0] message = event_pending ? {event_kind, event_occasion, event_offset} : {KIND_NEED, occasion_next, 24'd0};
+    wire [45:0] message = event_pending ? {event_restarts, event_kind, event_occasion, event_offset}
+                                        : {12'd0, KIND_NEED, occasion_next, 24'd0};
 
-    // join of a missed occasion to the run still waiting in the slot
+    // the occasion after the waiting MISSED's last one
+    wire        event_restarted = |event_restarts;
+    wire [7:0]  event_after = event_restarted ? event_offset[15:8] : event_occasion + event_offset[7:0];
+
+    // Joins of a missed occasion to the MISSED still waiting in the slot: it
+    // follows the run or the last time base's occasions, or it is occasion 0
+    // of a new time base after a run or after a time base that missed only
+    // its occasion 0.
     wire [7:0] missed_occasion = (abort | missed_armed) ? occasion_current : occasion_next;
     wire       missed_skip = (abort | missed_armed) & (abort | reached);
-    wire       joins = ~full & (abort | missed_armed | missed_waiting) & event_pending & ~sent
-                     & (event_kind == KIND_MISSED) & (event_occasion + event_offset[7:0] == missed_occasion)
-                     & (event_offset[7:0] != 8'hFF);
+    wire       missed_new = ~full & (abort | missed_armed | missed_waiting);
+    wire       joinable = event_pending & ~sent & (event_kind == KIND_MISSED) & ~event_offset[23];
+    wire       joins_run = joinable & ~event_restarted & (event_after == missed_occasion)
+                         & (event_offset[7:0] != 8'hFF);
+    wire       joins_tail = joinable & event_restarted & (event_after == missed_occasion)
+                          & (event_offset[15:8] != 8'hFF);
+    wire       joins_restart = joinable & ~joins_run & (missed_occasion == 8'd0) & ~missed_skip
+                             & (~event_restarted | (event_offset[15:8] == 8'd1)) & (event_restarts != 12'hFFF);
+    wire       joins = missed_new & (joins_run | joins_tail | joins_restart);
 
     always @(posedge clk) begin
         if (!session_n) begin
@@ -331,13 +352,22 @@ module window_control (
             event_kind     <= KIND_FULL;
             event_occasion <= occasion_current;
             event_offset   <= offset;
+            event_restarts <= 12'd0;
         end else if (joins) begin
-            event_offset[23]  <= missed_skip;
-            event_offset[7:0] <= event_offset[7:0] + 8'd1;
+            event_offset[23] <= missed_skip;
+            if (joins_run)
+                event_offset[7:0] <= event_offset[7:0] + 8'd1;
+            if (joins_tail)
+                event_offset[15:8] <= event_offset[15:8] + 8'd1;
+            if (joins_restart) begin
+                event_offset[15:8] <= 8'd1;
+                event_restarts     <= event_restarts + 12'd1;
+            end
         end else if (abort | missed_armed | missed_waiting) begin
             event_kind     <= KIND_MISSED;
             event_occasion <= missed_occasion;
             event_offset   <= {missed_skip, 15'd0, 8'd1};
+            event_restarts <= 12'd0;
         end
     end
 
@@ -355,11 +385,11 @@ module window_control (
     always @(posedge clk) begin
         if (sent)
             asked_occasion <= !event_pending ? occasion_next
-                            : event_occasion + ((event_kind == KIND_MISSED) ? event_offset[7:0] : 8'd1);
+                            : (event_kind == KIND_MISSED) ? event_after : event_occasion + 8'd1;
     end
 
     handshake_tx #(
-        .WIDTH (34)
+        .WIDTH (46)
     ) u_event_tx (
         .clk       (clk),
         .rst_n     (session_n),

@@ -2,17 +2,28 @@
 // auklet_rlm. The tap runs at full rate on both groups, and group 1's seven
 // cells keep the datapath busy for about 113 us per occasion, so group 0's
 // window-full message and both groups' missed occasions wait behind it. Then
-// software writes +bases= new time bases (default 4) 3.2 us apart, the
-// documented way. Each time base's occasion 0 passes before the next write.
-// Every boundary must give its reference cell one report, in order, however
-// the occasions are numbered. At 12 lanes the occasion takes about 57 us.
+// software writes +bases= new time bases (default 4), the documented way,
+// each with REF +lead= samples (default 300) ahead of the larger sample
+// count. They start +spacing= ns apart (default 3,400), the first +start= ns
+// (default 1,000) after group 0's buffers are full. Each time base's
+// occasion 0 passes before the next write. With +fastest, new time bases
+// follow each other as fast as the ring carries the documented writes, each
+// as soon as the one before has passed its boundary 0, until group 1's last
+// cell starts; +minimal then writes only REF_LO and REF_HI, with the cells
+// disabled before the first and enabled after the last. Every boundary must
+// give its reference cell one report, in order, however the occasions are
+// numbered. At 12 lanes the occasion takes about 57 us.
 `timescale 1ns/1ps
 
 module time_base_tb;
 
     localparam logic [5:0] NODE = 6'h2A;
     localparam int PERIOD = 1092;
-    localparam int LEAD = 300;
+    int lead = 300;
+    int spacing = 3400;
+    int start = 1000;
+    bit fastest = 1'b0;
+    bit minimal = 1'b0;
 
     // clocks
     logic clk_dsp = 1'b0;
@@ -162,17 +173,19 @@ module time_base_tb;
         end
     end
 
-    // A new time base LEAD samples ahead of both groups' counts. The model
+    // A new time base lead samples ahead of both groups' counts. The model
     // switches at the REF_HI write, which the block takes about 100 ns
     // later, so no boundary may lie that close.
-    task automatic new_time_base(bit disable_cells);
+    task automatic new_time_base(bit disable_cells, bit enable_cells = 1'b1, bit write_period = 1'b1);
         int unsigned reference;
         if (disable_cells)
             ring_write(8'h01, 16'h0000);
-        reference = ((sample_count[0] > sample_count[1]) ? sample_count[0] : sample_count[1]) + LEAD;
+        reference = ((sample_count[0] > sample_count[1]) ? sample_count[0] : sample_count[1]) + lead;
         ring_write(8'h06, reference[15:0]);
-        ring_write(8'h08, 16'(PERIOD));
-        ring_write(8'h09, 16'h0000);
+        if (write_period) begin
+            ring_write(8'h08, 16'(PERIOD));
+            ring_write(8'h09, 16'h0000);
+        end
         for (int g = 0; g < 2; g++) begin
             if (timebase[g] && int'(boundary[g] - sample_count[g]) < 60)
                 fail($sformatf("group %0d: a boundary lies within 60 samples of the REF_HI write", g));
@@ -183,6 +196,11 @@ module time_base_tb;
             occasion_next[g] = 0;
             timebase[g] = 1'b1;
         end
+        if (enable_cells)
+            enable_all();
+    endtask
+
+    task automatic enable_all();
         ring_write(8'h02, 16'h00EF);
         ring_write(8'h03, 16'h0004);
         ring_write(8'h01, 16'h00FF);
@@ -212,6 +230,11 @@ module time_base_tb;
 
     initial begin
         void'($value$plusargs("bases=%d", bases));
+        void'($value$plusargs("lead=%d", lead));
+        void'($value$plusargs("spacing=%d", spacing));
+        void'($value$plusargs("start=%d", start));
+        minimal = $test$plusargs("minimal");
+        fastest = $test$plusargs("fastest") || minimal;
         for (int g = 0; g < 2; g++) begin
             sample_count[g] = 0;
             timebase[g] = 1'b0;
@@ -237,14 +260,35 @@ module time_base_tb;
         // that a new time base could end.
         wait (dut.u_placer.u_group0.busy);
         $display("group 0's buffers full at %0.1f us", $realtime / 1000.0);
-        #1000;
-        for (int base = 1; base <= bases; base++) begin
-            new_time_base(1'b1);
-            $display("time base %0d written at %0.1f us, counts %0d and %0d", base, $realtime / 1000.0,
+        #(start);
+        if (fastest) begin
+            // The last cell is left out, so that no missed occasion is taken
+            // while the writes have disabled the cells.
+            bases = 0;
+            if (minimal)
+                ring_write(8'h01, 16'h0000);
+            while (dut.u_sequencer.state != 0 && dut.u_sequencer.group == 1'b1 && dut.u_sequencer.current_cell != 3'd7) begin
+                new_time_base(!minimal, !minimal, !minimal);
+                bases++;
+                wait (occasion_next[0] != 0 && occasion_next[1] != 0);
+            end
+            if (minimal)
+                enable_all();
+            $display("%0d time bases written by %0.1f us, counts %0d and %0d", bases, $realtime / 1000.0,
                      sample_count[0], sample_count[1]);
-            #3200;
-            if (dut.u_sequencer.state == 0 || dut.u_sequencer.group != 1'b1 || !dut.u_placer.u_group0.busy)
-                fail($sformatf("group 1's occasion or group 0's wait had ended after time base %0d", base));
+            if (!dut.u_placer.u_group0.busy)
+                fail("group 0's wait had ended during the time bases");
+        end else begin
+            for (int base = 1; base <= bases; base++) begin
+                realtime begun;
+                begun = $realtime;
+                $display("time base %0d written from %0.1f us, counts %0d and %0d", base, begun / 1000.0,
+                         sample_count[0], sample_count[1]);
+                new_time_base(1'b1);
+                #(begun + spacing - $realtime);
+                if (dut.u_sequencer.state == 0 || dut.u_sequencer.group != 1'b1 || !dut.u_placer.u_group0.busy)
+                    fail($sformatf("group 1's occasion or group 0's wait had ended after time base %0d", base));
+            end
         end
 
         // run on until the last time base has been reported for a while,

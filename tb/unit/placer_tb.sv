@@ -77,7 +77,7 @@ module placer_tb;
     wire         cap_whalf;
     wire [31:0]  cap_wdata;
     wire [1:0]   evt_req;
-    wire [67:0]  evt_data;
+    wire [91:0]  evt_data;
     wire [1:0]   evt_ack;
     wire [1:0]   pred_req;
     wire [185:0] pred_data;
@@ -190,18 +190,18 @@ module placer_tb;
     logic [1:0][7:0]  rel_word;
     wire  [1:0]       rel_idle;
     wire  [1:0]       message_valid;
-    wire  [1:0][33:0] message_data;
+    wire  [1:0][45:0] message_data;
     bit   [1:0]       message_take = 2'b11;
 
     for (genvar g = 0; g < 2; g++) begin : sequencer_side
         handshake_rx #(
-            .WIDTH (34)
+            .WIDTH (46)
         ) u_message_rx (
             .clk        (dsp_clk),
             .rst_n      (sequencer_rst_n),
             .data_rst_n (sequencer_rst_n),
             .req_async  (evt_req[g]),
-            .data_async (evt_data[34*g +: 34]),
+            .data_async (evt_data[46*g +: 46]),
             .take       (message_take[g]),
             .valid      (message_valid[g]),
             .data       (message_data[g]),
@@ -235,8 +235,8 @@ module placer_tb;
         );
     end
 
-    // Received messages, bit 34 is the group
-    bit [34:0] messages[$];
+    // Received messages, bit 46 is the group
+    bit [46:0] messages[$];
 
     always @(posedge dsp_clk) begin
         for (int g = 0; g < 2; g++) begin
@@ -245,17 +245,19 @@ module placer_tb;
         end
     end
 
+    bit [11:0] last_restarts;
+
     task automatic expect_message(input int g, input int kind, input int occasion, input string name,
                                   output bit [23:0] offset);
         int found;
         int waited;
-        bit [34:0] m;
+        bit [46:0] m;
         found = -1;
         waited = 0;
         offset = 24'd0;
         while (found < 0 && waited < 400) begin
             foreach (messages[i]) begin
-                if (found < 0 && messages[i][34] == g[0])
+                if (found < 0 && messages[i][46] == g[0])
                     found = i;
             end
             if (found < 0) begin
@@ -269,6 +271,9 @@ module placer_tb;
             m = messages[found];
             messages.delete(found);
             offset = m[23:0];
+            last_restarts = m[45:34];
+            check(m[45:34] == 12'd0 || m[33:32] == KIND_MISSED, name,
+                  $sformatf("group %0d sent kind %0d with new time bases %0d", g, m[33:32], m[45:34]));
             check(m[33:32] == kind[1:0] && m[31:24] == occasion[7:0], name,
                   $sformatf("group %0d sent kind %0d occasion %0d, expected kind %0d occasion %0d",
                             g, m[33:32], m[31:24], kind, occasion & 255));
@@ -283,11 +288,11 @@ module placer_tb;
     task automatic expect_silence(input int g, input string name);
         repeat (40) @(posedge dsp_clk);
         foreach (messages[i]) begin
-            if (messages[i][34] == g[0])
+            if (messages[i][46] == g[0])
                 check(0, name, $sformatf("group %0d sent kind %0d occasion %0d unexpectedly", g, messages[i][33:32], messages[i][31:24]));
         end
         for (int i = messages.size() - 1; i >= 0; i--) begin
-            if (messages[i][34] == g[0])
+            if (messages[i][46] == g[0])
                 messages.delete(i);
         end
     endtask
@@ -937,12 +942,61 @@ module placer_tb;
         while (run_next < run_end && errors == 0) begin
             bit [23:0] offset;
             expect_message(0, KIND_MISSED, run_next, "join", offset);
-            check(offset[23:8] == 16'd0 && offset[7:0] != 8'd0, "join",
+            check(offset[23:8] == 16'd0 && offset[7:0] != 8'd0 && last_restarts == 12'd0, "join",
                   $sformatf("group 0 MISSED of occasion %0d with offset %h", run_next, offset));
             $display("group 0 missed occasions %0d to %0d in one message", run_next, run_next + offset[7:0] - 1);
             run_next = run_next + offset[7:0];
         end
         check(run_next == run_end, "join", $sformatf("the messages covered occasions up to %0d, expected %0d", run_next - 1, run_end - 1));
+
+        // Six new time bases while the sequencer holds group 0's sender: the
+        // first five pass only their occasion 0, and the last also passes
+        // occasions 1 and 2. Group 0's NEED of the first and its first
+        // MISSED wait in the handshake, and the later ones join the message
+        // in the slot. Decoded in order, the MISSEDs must give every missed
+        // occasion once.
+        $display("phase: New time bases while the sequencer holds the sender each keep their missed occasions (smp cycle %0d)", smp_cycle);
+        begin
+            int missed_list [$];
+            int sent_list [$];
+            int passes [6] = '{1, 1, 1, 1, 1, 3};
+            message_take[0] = 1'b0;
+            for (int base = 0; base < 6; base++) begin
+                configure(model_next[0] + 20, 1024, 1'b1, 8 + base);
+                for (int k = 0; k < passes[base]; k++) begin
+                    missed_list.push_back(k);
+                    drive_samples(model_boundary[0] + 2 - model_next[0], 1, 0);
+                end
+            end
+            check(missed_list.size() == 8, "restart", "the stimulus passed a different number of boundaries");
+            model_missed[0] = 1'b0;
+            model_skip[0] = 1'b0;
+            repeat (20) @(posedge dsp_clk);
+            message_take[0] = 1'b1;
+            repeat (400) @(posedge dsp_clk);
+            for (int i = 0; i < messages.size(); i++) begin
+                bit [46:0] m;
+                m = messages[i];
+                if (m[46] == 1'b0 && m[33:32] == KIND_MISSED) begin
+                    check(m[23:16] == 8'd0 && m[7:0] != 8'd0 && (m[45:34] == 12'd0 || m[15:8] != 8'd0), "restart",
+                          $sformatf("group 0 MISSED of occasion %0d with offset %h and %0d new time bases", m[31:24], m[23:0], m[45:34]));
+                    for (int k = 0; k < m[7:0]; k++)
+                        sent_list.push_back((m[31:24] + k) & 255);
+                    for (int base = 1; base <= m[45:34]; base++)
+                        for (int k = 0; k < ((base == m[45:34]) ? m[15:8] : 1); k++)
+                            sent_list.push_back(k);
+                    $display("group 0 MISSED from occasion %0d, count %0d, %0d new time bases, tail %0d", m[31:24], m[7:0], m[45:34], m[15:8]);
+                end
+            end
+            // group 1 has no beats, so it only asks for occasion 0 of each
+            for (int i = messages.size() - 1; i >= 0; i--) begin
+                if (messages[i][46] == 1'b1)
+                    check(messages[i][33:32] == KIND_NEED && messages[i][31:24] == 8'd0, "restart",
+                          $sformatf("group 1 sent kind %0d occasion %0d", messages[i][33:32], messages[i][31:24]));
+                messages.delete(i);
+            end
+            check(sent_list == missed_list, "restart", $sformatf("the MISSEDs gave occasions %p, expected %p", sent_list, missed_list));
+        end
 
         expect_silence(0, "silence");
         expect_silence(1, "silence");

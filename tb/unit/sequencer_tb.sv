@@ -46,7 +46,7 @@ module sequencer_tb;
     wire [34:0] status_dsp;
 
     wire [1:0]   evt_req;
-    wire [67:0]  evt_data;
+    wire [91:0]  evt_data;
     wire [1:0]   evt_ack;
     wire [1:0]   pred_req;
     wire [185:0] pred_data;
@@ -145,7 +145,7 @@ module sequencer_tb;
     // placer stand-in on clk_smp, built from the project's handshake halves
 
     reg  [1:0]  evt_send = 2'd0;
-    reg  [33:0] evt_word [0:1];
+    reg  [45:0] evt_word [0:1];
     wire [1:0]  evt_idle;
     wire [1:0]  pred_got;
     wire [92:0] pred_word [0:1];
@@ -156,7 +156,7 @@ module sequencer_tb;
     generate
         for (channel = 0; channel < 2; channel++) begin : g_placer
             handshake_tx #(
-                .WIDTH (34)
+                .WIDTH (46)
             ) u_event (
                 .clk       (smp_clk),
                 .rst_n     (placer_link_rst_n),
@@ -164,7 +164,7 @@ module sequencer_tb;
                 .send_data (evt_word[channel]),
                 .idle      (evt_idle[channel]),
                 .req       (evt_req[channel]),
-                .data      (evt_data[34*channel +: 34]),
+                .data      (evt_data[46*channel +: 46]),
                 .ack_async (evt_ack[channel])
             );
 
@@ -202,11 +202,13 @@ module sequencer_tb;
     localparam KIND_FULL   = 2'd1;
     localparam KIND_MISSED = 2'd2;
 
-    task automatic send_event(int group, logic [1:0] kind, logic [7:0] occasion, logic [23:0] offset);
+    // restarts: the new time bases that follow a MISSED's run
+    task automatic send_event(int group, logic [1:0] kind, logic [7:0] occasion, logic [23:0] offset,
+                              logic [11:0] restarts = 12'd0);
         @(posedge smp_clk);
         while (!evt_idle[group])
             @(posedge smp_clk);
-        evt_word[group] = {kind, occasion, offset};
+        evt_word[group] = {restarts, kind, occasion, offset};
         evt_send[group] <= 1'b1;
         @(posedge smp_clk);
         evt_send[group] <= 1'b0;
@@ -518,8 +520,8 @@ module sequencer_tb;
         @(posedge smp_clk);
         while (evt_idle != 2'b11)
             @(posedge smp_clk);
-        evt_word[0] = {KIND_FULL, occasion, offset0};
-        evt_word[1] = {KIND_FULL, occasion, offset1};
+        evt_word[0] = {12'd0, KIND_FULL, occasion, offset0};
+        evt_word[1] = {12'd0, KIND_FULL, occasion, offset1};
         evt_send <= 2'b11;
         @(posedge smp_clk);
         evt_send <= 2'b00;
@@ -1147,6 +1149,29 @@ module sequencer_tb;
         send_event(o.group, KIND_MISSED, occasion, 24'd1);
     endtask
 
+    // A MISSED of count occasions from occasion on, followed by restarts new
+    // time bases: all but the last missed only occasion 0, and the last
+    // missed occasions 0 to tail - 1.
+    task automatic missed_train_as_taken(occasion_t taken, logic [7:0] occasion, int count, int restarts, int tail);
+        occasion_t o;
+        o = taken;
+        for (int k = 0; k < count; k++) begin
+            o.occasion = occasion + k[7:0];
+            if (o.cells != 0)
+                occasions.push_back(o);
+        end
+        for (int base = 1; base <= restarts; base++)
+            for (int k = 0; k < ((base == restarts) ? tail : 1); k++) begin
+                o.occasion = k[7:0];
+                if (o.cells != 0)
+                    occasions.push_back(o);
+            end
+        wanted_earlier[o.group].push_back(wanted[o.group]);
+        wanted[o.group] = (restarts == 0) ? occasion + count[7:0] : tail[7:0];
+        wanted_valid[o.group] = 1'b1;
+        send_event(o.group, KIND_MISSED, occasion, {8'd0, tail[7:0], count[7:0]}, restarts[11:0]);
+    endtask
+
     // Occasions first to first + count - 1 of group 0, its reference cell
     // alone, with rpt_ready low from the first. Each must be measured and its
     // report written while the report queue has room for it. The stand-in
@@ -1414,6 +1439,62 @@ module sequencer_tb;
         cfg_cell_en = 8'b0000_1111;
     endtask
 
+    // MISSED messages that carry new time bases, while group 1's occasion
+    // keeps the datapath busy. Group 1's first three runs fill the occasion
+    // queue, so group 0's messages wait in its holding queue: a run, a train
+    // that joins it at the tail, a train that nothing may join, a run after
+    // it, and a train whose run starts at occasion 254 and wraps. Group 1's
+    // next train follows its youngest queue entry and joins it from the head
+    // of its holding queue; then come a run and a train with the most new
+    // time bases that a message carries. Every occasion must be reported
+    // once, in order.
+    task automatic time_base_trains();
+        occasion_t taken [0:1];
+        cfg_cell_en = 8'b1111_0010;
+        taken[0] = new_occasion(0, 8'd0, 1, 0);
+        taken[1] = new_occasion(1, 8'd0, 1, 0);
+        repeat (400) @(posedge clk);
+        groups_free = 1;
+        groups_case = "time base trains";
+        run_cycles = 600;
+        full(1, 8'd30, 24'h00_0000);
+        repeat (200) @(posedge clk);
+        full(0, 8'd30, 24'h00_0000);
+        missed_train_as_taken(taken[1], 8'd40, 1, 0, 0);
+        missed_train_as_taken(taken[1], 8'd42, 1, 0, 0);
+        missed_train_as_taken(taken[1], 8'd44, 1, 0, 0);
+        wait_arrival(1);
+        repeat (20) @(posedge clk);
+        missed_train_as_taken(taken[0], 8'd31, 2, 0, 0);
+        missed_train_as_taken(taken[0], 8'd33, 1, 3, 2);
+        wait_arrival(0);
+        repeat (20) @(posedge clk);
+        if (dut.hold_count[0] != 3'd1 || dut.holding[0][45:34] != 12'd3 || dut.holding[0][7:0] != 8'd3)
+            fail($sformatf("time base trains: group 0 holds %0d entries, the first %h, expected the train joined to its run",
+                           dut.hold_count[0], dut.holding[0]));
+        missed_train_as_taken(taken[1], 8'd45, 1, 1, 2);
+        wait_arrival(1);
+        repeat (20) @(posedge clk);
+        if (dut.hold_count[1] != 3'd0 || dut.queue_count != 3'd4 || dut.queued[3][45:34] != 12'd1
+            || dut.queued[3][15:0] != 16'h0202)
+            fail($sformatf("time base trains: group 1 holds %0d entries and the queue's last is %h, expected the train joined to it",
+                           dut.hold_count[1], dut.queued[3]));
+        missed_train_as_taken(taken[0], 8'd0, 1, 4, 1);
+        missed_train_as_taken(taken[0], 8'd1, 2, 0, 0);
+        missed_train_as_taken(taken[0], 8'd254, 3, 2, 4);
+        missed_train_as_taken(taken[1], 8'd2, 1, 0, 0);
+        missed_train_as_taken(taken[1], 8'd254, 2, 4095, 1);
+        wait_arrival(0);
+        wait_arrival(1);
+        if (dut.state == 0)
+            fail("time base trains: the datapath was idle, so nothing waited");
+        wait_until_idle(2000000);
+        expect_all_reported("time base trains");
+        groups_free = 0;
+        run_cycles = 60;
+        cfg_cell_en = 8'b0000_1111;
+    endtask
+
     // ------------------------------------------------------------------
     // scenario
 
@@ -1441,7 +1522,7 @@ module sequencer_tb;
             step_ready[group] = 0;
             predictions[group] = 0;
             releases[group] = 0;
-            evt_word[group] = 34'd0;
+            evt_word[group] = 46'd0;
         end
 
         repeat (10) @(posedge clk);
@@ -1929,6 +2010,7 @@ module sequencer_tb;
         new_time_base_behind(8'b1000_1111, 8'hDF, 3'd7, 3'd0, "new time base, group 0 without cells");
         missed_flood();
         time_base_restarts();
+        time_base_trains();
 
         repeat (50) @(posedge clk);
         if (occasions.size() != 0 || expected_commands.size() != 0)
