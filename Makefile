@@ -185,7 +185,7 @@ define run_bench
 endef
 
 
-.PHONY: check-time-bases check-count-hold check-memory-gates check-memory-gates-final model-test unit-tests clock-controller clock-controller-gates control-netlist check-xstate check-xstate-gates check-scan check-slvt check-final \
+.PHONY: check-time-bases check-time-bases-behind check-count-hold check-memory-gates check-memory-gates-final model-test unit-tests clock-controller clock-controller-gates control-netlist check-xstate check-xstate-gates check-scan check-slvt check-final \
 	bench-signoff
 
 model-test:
@@ -229,15 +229,25 @@ TB_FILES := tb/auklet_rlm_tb_pkg.sv tb/auklet_rlm_tb.sv
 
 # New time bases written while both groups' messages wait behind a long
 # occasion: every boundary must be reported once, in order. Twelve time bases
-# 3.25 us apart with REF 200 samples ahead; then as many as the ring carries
-# in one wait, first with the documented writes for each, then with only
-# REF_LO and REF_HI while the cells stay disabled.
-TIME_BASE_RUNS := twelve:+bases=12:+lead=200:+spacing=3250:+start=3300 fastest:+fastest:+lead=24 minimal:+minimal:+lead=24
+# 3.25 us apart with REF 200 samples ahead; time bases 12 us apart, which
+# pass occasions 0 and 1 each; and as many as the ring carries in one wait,
+# first with the documented writes for each, then with only REF_LO and REF_HI
+# while the cells stay disabled.
+TIME_BASE_RUNS := twelve:+bases=12:+lead=200:+spacing=3250:+start=3300 two:+bases=0:+lead=200:+spacing=12000 \
+	fastest:+fastest:+lead=24 minimal:+minimal:+lead=24
 
 check-time-bases:
 	@mkdir -p $(CHECKS)
 	@$(foreach run,$(TIME_BASE_RUNS),$(call run_bench,$(SIM_RTL) $(RTL_FILES) $(SIM_MODELS) tb/time_base_tb.sv --top time_base_tb \
 		$(wordlist 2,9,$(subst :, ,$(run))),$(CHECKS)/time_bases_$(firstword $(subst :, ,$(run))).log,new time bases while messages wait ($(firstword $(subst :, ,$(run))))) ;)
+
+# Twelve time bases whose REF lies one period behind the count, so that each
+# starts at occasion 1. Each needs a message of its own, and more than the
+# message path holds lose missed reports: a listed miss (tb/pending).
+check-time-bases-behind:
+	@mkdir -p $(CHECKS)
+	@$(call run_bench,$(SIM_RTL) $(RTL_FILES) $(SIM_MODELS) tb/time_base_tb.sv --top time_base_tb \
+		+bases=12 +lead=200 +spacing=3250 +start=3300 +behind=1,$(CHECKS)/time_bases_behind.log,time bases that start at occasion 1)
 
 check-count-hold:
 	@mkdir -p $(CHECKS)
@@ -398,7 +408,7 @@ test: $(TEST_STEPS)
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS :=
 SIGNOFF_OWN_CHECKS := check-floorplan check-count-hold check-memory-gates check-xstate check-xstate-gates check-final clock-controller clock-controller-gates accept-clocks \
-	check-memory-gates-final check-views check-west-pins power-split check-scan-enable check-time-bases
+	check-memory-gates-final check-views check-west-pins power-split check-scan-enable check-time-bases check-time-bases-behind
 TRIAL_OWN_CHECKS := check-trial-scan check-trial-xstate check-trial-faults check-flat-timing check-flat-timing-faults
 
 signoff: $(RELEASED_DIR)/$(TOP).gds $(SYNTH_DIR)/$(TOP).v $(CLOCK_REPORT_DIR)/clock_tree.rpt $(HANDOFF_VIEWS) \

@@ -10,7 +10,7 @@ L12_MAKE = $(MAKE) --no-print-directory LEVEL=$(L12) BUILD=$(L12_BUILD)/flow CHE
 
 L12_TARGETS := synth floorplan place check-floorplan eqcheck early picture cts route eco finish gds clock-report \
 	check-slvt check-scan check-xstate check-xstate-gates check-final check-memory-gates check-memory-gates-final \
-	accept-clocks bench-signoff hold-cells memory-paths doc-picture check-scan-enable check-time-bases
+	accept-clocks bench-signoff hold-cells memory-paths doc-picture check-scan-enable check-time-bases check-time-bases-behind
 
 .PHONY: $(addprefix l12-,$(L12_TARGETS))
 $(addprefix l12-,$(L12_TARGETS)): l12-%:
@@ -23,7 +23,7 @@ l12-layout:
 
 # the project's own checks on the derivative, run by make signoff
 L12_OWN_CHECKS := check-floorplan check-xstate check-xstate-gates check-final check-memory-gates check-memory-gates-final \
-	accept-clocks clock-report check-scan-enable check-time-bases
+	accept-clocks clock-report check-scan-enable check-time-bases check-time-bases-behind
 
 # sign-off groups that need only the sources, for continuous integration;
 # coverage and mutants at 12 lanes run in make signoff

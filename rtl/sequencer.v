@@ -208,8 +208,9 @@ module sequencer #(
     // message that finds no place is left in its receiver, which holds the
     // placer's sender until it is taken. A MISSED carries the number of
     // occasions of its run in bits 7:0, and in bits 45:34 the number of new
-    // time bases after the run: all but the last missed only occasion 0, and
-    // the last missed occasions 0 up to the count in bits 15:8, less one.
+    // time bases after the run: all but the last missed occasions 0 up to the
+    // count in bits 22:16, less one, and the last occasions 0 up to the count
+    // in bits 15:8, less one.
     reg  [1:0]  want_valid;
     reg  [7:0]  want_occasion [0:1];
     reg  [1:0]  sent;
@@ -227,8 +228,8 @@ module sequencer #(
 
     // Occasion queue: a MISSED's new time bases, group, missed, occasion,
     // then the window offset of a FULL, or for a MISSED the skip flag in bit
-    // 23, the last time base's count in bits 15:8 and the run's count in bits
-    // 7:0. While a group waits for its reports every boundary is missed, so a
+    // 23, the count of each new time base but the last in bits 22:16, the
+    // last one's count in bits 15:8 and the run's count in bits 7:0. While a group waits for its reports every boundary is missed, so a
     // MISSED that follows the run of the group's youngest waiting MISSED adds
     // to it, where that one has no new time bases and no skip flag. The
     // joined message's last occasion is the entry's last, so the entry takes
@@ -279,8 +280,7 @@ module sequencer #(
 
         for (entry = 0; entry < 4; entry = entry + 1) begin : g_merged
             assign entry_merged[entry] = {hold_word[queue_push_group][45:34], queued[entry][33:24],
-                                          hold_word[queue_push_group][23], queued[entry][22:16],
-                                          hold_word[queue_push_group][15:8], merged_count[queue_push_group][entry][7:0]};
+                                          hold_word[queue_push_group][23:8], merged_count[queue_push_group][entry][7:0]};
         end
     endgenerate
 
@@ -432,8 +432,7 @@ module sequencer #(
     wire loop_update = (state == DRAIN) && drained && loop_enable && ref_measured
                     && !ref_out_of_range && (ref_sinr >= loop_thresh);
     // A MISSED reports every cell of one occasion, then the next: the run,
-    // then occasion 0 of each new time base but the last, then the last one's
-    // occasions from 0 on.
+    // then the occasions of each new time base from 0 on.
     wire missed_push = (state == MISSED) && (cells != 8'd0) && (report_count != 3'd4);
     wire missed_last = (offset[7:0] == 8'd1) && (restarts == 12'd0);
     wire missed_step = (state == MISSED) && (cells == 8'd0) && !missed_last;
@@ -547,7 +546,8 @@ module sequencer #(
             cells <= cells_rest;
         // The count is at least 2 when the run steps on, so the decrement
         // never borrows. At the run's end the next time base starts at
-        // occasion 0, with a count of 1, or of the tail count for the last.
+        // occasion 0, with the count of bits 22:16, or of bits 15:8 for the
+        // last.
         if (missed_step) begin
             cells <= run_cells;
             if (offset[7:0] != 8'd1) begin
@@ -555,7 +555,7 @@ module sequencer #(
                 offset[7:0] <= offset[7:0] - 8'd1;
             end else begin
                 occasion    <= 8'd0;
-                offset[7:0] <= (restarts == 12'd1) ? offset[15:8] : 8'd1;
+                offset[7:0] <= (restarts == 12'd1) ? offset[15:8] : {1'b0, offset[22:16]};
                 restarts    <= restarts - 12'd1;
             end
         end
@@ -784,11 +784,8 @@ module sequencer #(
                                       && (!(message_full || message_missed) || hold_joins[channel]
                                           || hold_count[channel] != 3'd4);
             assign hold_push[channel]  = event_take[channel] && (message_full || message_missed) && !hold_joins[channel];
-            assign hold_new[channel]   = message_full ? message
-                                       : {message[45:34], KIND_MISSED, message[31:24], message[23], 7'd0,
-                                          message[15:8], message[7:0]};
-            assign hold_joined[channel] = {message[45:34], tail[33:24], message[23], tail[22:16], message[15:8],
-                                           tail[7:0] + message[7:0]};
+            assign hold_new[channel]   = message;
+            assign hold_joined[channel] = {message[45:34], tail[33:24], message[23:8], tail[7:0] + message[7:0]};
         end
     endgenerate
 

@@ -296,12 +296,12 @@ module window_control (
     // Message slot. A MISSED stands for a run of occasions from its occasion
     // on, whose count is in bits 7:0 of its offset. Bits 45:34 count the new
     // time bases that follow the run while the message waits: each of them
-    // but the last missed only its occasion 0, and the last missed occasions
-    // 0 up to its tail count, in offset bits 15:8, less one. Bit 23 marks an
-    // occasion still armed or filling when the next boundary was reached,
-    // whose occasion is then skipped; it belongs to the message's last
-    // occasion, so a message that has it takes no more. A cut time base
-    // leaves it clear.
+    // but the last missed occasions 0 up to the count in offset bits 22:16,
+    // less one, and the last missed occasions 0 up to its tail count, in
+    // offset bits 15:8, less one. Bit 23 marks an occasion still armed or
+    // filling when the next boundary was reached, whose occasion is then
+    // skipped; it belongs to the message's last occasion, so a message that
+    // has it takes no more. A cut time base leaves it clear.
     reg         event_pending;
     reg  [1:0]  event_kind;
     reg  [7:0]  event_occasion;
@@ -323,8 +323,9 @@ module window_control (
 
     // Joins of a missed occasion to the MISSED still waiting in the slot: it
     // follows the run or the last time base's occasions, or it is occasion 0
-    // of a new time base after a run or after a time base that missed only
-    // its occasion 0.
+    // of a new time base after a run, after one new time base that missed
+    // fewer than 128 occasions, or after a last time base that missed as many
+    // as each one before it.
     wire [7:0] missed_occasion = (abort | missed_armed) ? occasion_current : occasion_next;
     wire       missed_skip = (abort | missed_armed) & (abort | reached);
     wire       missed_new = ~full & (abort | missed_armed | missed_waiting);
@@ -333,8 +334,9 @@ module window_control (
                          & (event_offset[7:0] != 8'hFF);
     wire       joins_tail = joinable & event_restarted & (event_after == missed_occasion)
                           & (event_offset[15:8] != 8'hFF);
+    wire       tail_repeats = (event_restarts == 12'd1) ? ~event_offset[15] : (event_offset[15:8] == {1'b0, event_offset[22:16]});
     wire       joins_restart = joinable & ~joins_run & (missed_occasion == 8'd0) & ~missed_skip
-                             & (~event_restarted | (event_offset[15:8] == 8'd1)) & (event_restarts != 12'hFFF);
+                             & (~event_restarted | tail_repeats) & (event_restarts != 12'hFFF);
     wire       joins = missed_new & (joins_run | joins_tail | joins_restart);
 
     always @(posedge clk) begin
@@ -360,6 +362,8 @@ module window_control (
             if (joins_tail)
                 event_offset[15:8] <= event_offset[15:8] + 8'd1;
             if (joins_restart) begin
+                if (event_restarts == 12'd1)
+                    event_offset[22:16] <= event_offset[14:8];
                 event_offset[15:8] <= 8'd1;
                 event_restarts     <= event_restarts + 12'd1;
             end

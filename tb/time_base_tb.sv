@@ -5,12 +5,15 @@
 // software writes +bases= new time bases (default 4), the documented way,
 // each with REF +lead= samples (default 300) ahead of the larger sample
 // count. They start +spacing= ns apart (default 3,400), the first +start= ns
-// (default 1,000) after group 0's buffers are full. Each time base's
-// occasion 0 passes before the next write. With +fastest, new time bases
-// follow each other as fast as the ring carries the documented writes, each
-// as soon as the one before has passed its boundary 0, until group 1's last
-// cell starts; +minimal then writes only REF_LO and REF_HI, with the cells
-// disabled before the first and enabled after the last. Every boundary must
+// (default 1,000) after group 0's buffers are full; +bases=0 writes them
+// until group 1's last cell starts. Each time base's occasion 0 passes before
+// the next write. With +fastest, new time bases follow each other as fast as
+// the ring carries the documented writes, each as soon as the one before has
+// passed its boundary 0, until group 1's last cell starts; +minimal then
+// writes only REF_LO and REF_HI, with the cells disabled before the first and
+// enabled after the last. With +behind= (in
+// periods) each REF lies that far behind the count, so the boundaries already
+// passed are skipped and each time base starts at that occasion. Every boundary must
 // give its reference cell one report, in order, however the occasions are
 // numbered. At 12 lanes the occasion takes about 57 us.
 `timescale 1ns/1ps
@@ -24,6 +27,7 @@ module time_base_tb;
     int start = 1000;
     bit fastest = 1'b0;
     bit minimal = 1'b0;
+    int behind = 0;
 
     // clocks
     logic clk_dsp = 1'b0;
@@ -180,7 +184,7 @@ module time_base_tb;
         int unsigned reference;
         if (disable_cells)
             ring_write(8'h01, 16'h0000);
-        reference = ((sample_count[0] > sample_count[1]) ? sample_count[0] : sample_count[1]) + lead;
+        reference = ((sample_count[0] > sample_count[1]) ? sample_count[0] : sample_count[1]) + lead - behind * PERIOD;
         ring_write(8'h06, reference[15:0]);
         if (write_period) begin
             ring_write(8'h08, 16'(PERIOD));
@@ -195,6 +199,10 @@ module time_base_tb;
             boundary[g] = reference;
             occasion_next[g] = 0;
             timebase[g] = 1'b1;
+            while (int'(sample_count[g] - boundary[g]) >= 0) begin
+                boundary[g] = boundary[g] + PERIOD;
+                occasion_next[g] = (occasion_next[g] + 1) & 255;
+            end
         end
         if (enable_cells)
             enable_all();
@@ -233,6 +241,7 @@ module time_base_tb;
         void'($value$plusargs("lead=%d", lead));
         void'($value$plusargs("spacing=%d", spacing));
         void'($value$plusargs("start=%d", start));
+        void'($value$plusargs("behind=%d", behind));
         minimal = $test$plusargs("minimal");
         fastest = $test$plusargs("fastest") || minimal;
         for (int g = 0; g < 2; g++) begin
@@ -261,35 +270,39 @@ module time_base_tb;
         wait (dut.u_placer.u_group0.busy);
         $display("group 0's buffers full at %0.1f us", $realtime / 1000.0);
         #(start);
-        if (fastest) begin
-            // The last cell is left out, so that no missed occasion is taken
-            // while the writes have disabled the cells.
-            bases = 0;
-            if (minimal)
-                ring_write(8'h01, 16'h0000);
-            while (dut.u_sequencer.state != 0 && dut.u_sequencer.group == 1'b1 && dut.u_sequencer.current_cell != 3'd7) begin
-                new_time_base(!minimal, !minimal, !minimal);
-                bases++;
-                wait (occasion_next[0] != 0 && occasion_next[1] != 0);
-            end
-            if (minimal)
-                enable_all();
-            $display("%0d time bases written by %0.1f us, counts %0d and %0d", bases, $realtime / 1000.0,
-                     sample_count[0], sample_count[1]);
-            if (!dut.u_placer.u_group0.busy)
-                fail("group 0's wait had ended during the time bases");
-        end else begin
-            for (int base = 1; base <= bases; base++) begin
+        // With +bases=0 or +fastest the writes go on until group 1's last
+        // cell starts, so that no missed occasion is taken while they have
+        // disabled the cells.
+        if (minimal)
+            ring_write(8'h01, 16'h0000);
+        begin
+            int written;
+            written = 0;
+            while ((fastest || bases == 0) ? (dut.u_sequencer.state != 0 && dut.u_sequencer.group == 1'b1
+                                              && dut.u_sequencer.current_cell != 3'd7)
+                                           : written < bases) begin
+                int passed [2];
                 realtime begun;
                 begun = $realtime;
-                $display("time base %0d written from %0.1f us, counts %0d and %0d", base, begun / 1000.0,
-                         sample_count[0], sample_count[1]);
-                new_time_base(1'b1);
-                #(begun + spacing - $realtime);
+                passed = '{expected[0].size(), expected[1].size()};
+                if (!fastest)
+                    $display("time base %0d written from %0.1f us, counts %0d and %0d", written + 1, begun / 1000.0,
+                             sample_count[0], sample_count[1]);
+                new_time_base(!minimal, !minimal, !minimal);
+                written++;
+                if (fastest)
+                    wait (expected[0].size() > passed[0] && expected[1].size() > passed[1]);
+                else
+                    #(begun + spacing - $realtime);
                 if (dut.u_sequencer.state == 0 || dut.u_sequencer.group != 1'b1 || !dut.u_placer.u_group0.busy)
-                    fail($sformatf("group 1's occasion or group 0's wait had ended after time base %0d", base));
+                    fail($sformatf("group 1's occasion or group 0's wait had ended after time base %0d", written));
             end
+            bases = written;
         end
+        if (minimal)
+            enable_all();
+        $display("%0d time bases written by %0.1f us, counts %0d and %0d", bases, $realtime / 1000.0,
+                 sample_count[0], sample_count[1]);
 
         // run on until the last time base has been reported for a while,
         // then stop the tap and let the datapath finish

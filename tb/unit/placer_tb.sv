@@ -709,6 +709,51 @@ module placer_tb;
         $display("group %0d missed occasion %0d, next occasion %s", g, occasion & 255, skip ? "skipped" : "asked for");
     endtask
 
+    // New time bases, one for each entry of passes, that pass that many
+    // boundaries each while the sequencer holds group 0's sender; then the
+    // MISSEDs, decoded in order, must give every missed occasion once.
+    task automatic restart_phase(input int passes [$], input int first_epoch);
+        int missed_list [$];
+        int sent_list [$];
+        message_take[0] = 1'b0;
+        foreach (passes[base]) begin
+            configure(model_next[0] + 20, 1024, 1'b1, first_epoch + base);
+            for (int k = 0; k < passes[base]; k++) begin
+                missed_list.push_back(k);
+                drive_samples(model_boundary[0] + 2 - model_next[0], 1, 0);
+            end
+        end
+        model_missed[0] = 1'b0;
+        model_skip[0] = 1'b0;
+        repeat (20) @(posedge dsp_clk);
+        message_take[0] = 1'b1;
+        repeat (400) @(posedge dsp_clk);
+        for (int i = 0; i < messages.size(); i++) begin
+            bit [46:0] m;
+            m = messages[i];
+            if (m[46] == 1'b0 && m[33:32] == KIND_MISSED) begin
+                check(m[7:0] != 8'd0 && (m[45:34] == 12'd0 ? m[22:8] == 15'd0
+                                         : m[15:8] != 8'd0 && (m[45:34] == 12'd1) == (m[22:16] == 7'd0)), "restart",
+                      $sformatf("group 0 MISSED of occasion %0d with offset %h and %0d new time bases", m[31:24], m[23:0], m[45:34]));
+                for (int k = 0; k < m[7:0]; k++)
+                    sent_list.push_back((m[31:24] + k) & 255);
+                for (int base = 1; base <= m[45:34]; base++)
+                    for (int k = 0; k < ((base == m[45:34]) ? m[15:8] : m[22:16]); k++)
+                        sent_list.push_back(k);
+                $display("group 0 MISSED from occasion %0d, count %0d, %0d new time bases of %0d, the last of %0d",
+                         m[31:24], m[7:0], m[45:34], m[22:16], m[15:8]);
+            end
+        end
+        // group 1 has no beats, so it only asks for occasion 0 of each
+        for (int i = messages.size() - 1; i >= 0; i--) begin
+            if (messages[i][46] == 1'b1)
+                check(messages[i][33:32] == KIND_NEED && messages[i][31:24] == 8'd0, "restart",
+                      $sformatf("group 1 sent kind %0d occasion %0d", messages[i][33:32], messages[i][31:24]));
+            messages.delete(i);
+        end
+        check(sent_list == missed_list, "restart", $sformatf("the MISSEDs gave occasions %p, expected %p", sent_list, missed_list));
+    endtask
+
     // Resets in mid-window, while the beats go on: 1 clk_dsp, 2 clk_smp
     int reset_request = 0;
 
@@ -949,54 +994,15 @@ module placer_tb;
         end
         check(run_next == run_end, "join", $sformatf("the messages covered occasions up to %0d, expected %0d", run_next - 1, run_end - 1));
 
-        // Six new time bases while the sequencer holds group 0's sender: the
-        // first five pass only their occasion 0, and the last also passes
-        // occasions 1 and 2. Group 0's NEED of the first and its first
-        // MISSED wait in the handshake, and the later ones join the message
-        // in the slot. Decoded in order, the MISSEDs must give every missed
-        // occasion once.
+        // New time bases while the sequencer holds group 0's sender: five
+        // that pass only their occasion 0, the last also 1 and 2; then five
+        // that pass occasions 0 and 1, the last also 2. Group 0's NEED of the
+        // first and its first MISSED wait in the handshake, and the later
+        // ones join the message in the slot. Decoded in order, the MISSEDs
+        // must give every missed occasion once.
         $display("phase: New time bases while the sequencer holds the sender each keep their missed occasions (smp cycle %0d)", smp_cycle);
-        begin
-            int missed_list [$];
-            int sent_list [$];
-            int passes [6] = '{1, 1, 1, 1, 1, 3};
-            message_take[0] = 1'b0;
-            for (int base = 0; base < 6; base++) begin
-                configure(model_next[0] + 20, 1024, 1'b1, 8 + base);
-                for (int k = 0; k < passes[base]; k++) begin
-                    missed_list.push_back(k);
-                    drive_samples(model_boundary[0] + 2 - model_next[0], 1, 0);
-                end
-            end
-            check(missed_list.size() == 8, "restart", "the stimulus passed a different number of boundaries");
-            model_missed[0] = 1'b0;
-            model_skip[0] = 1'b0;
-            repeat (20) @(posedge dsp_clk);
-            message_take[0] = 1'b1;
-            repeat (400) @(posedge dsp_clk);
-            for (int i = 0; i < messages.size(); i++) begin
-                bit [46:0] m;
-                m = messages[i];
-                if (m[46] == 1'b0 && m[33:32] == KIND_MISSED) begin
-                    check(m[23:16] == 8'd0 && m[7:0] != 8'd0 && (m[45:34] == 12'd0 || m[15:8] != 8'd0), "restart",
-                          $sformatf("group 0 MISSED of occasion %0d with offset %h and %0d new time bases", m[31:24], m[23:0], m[45:34]));
-                    for (int k = 0; k < m[7:0]; k++)
-                        sent_list.push_back((m[31:24] + k) & 255);
-                    for (int base = 1; base <= m[45:34]; base++)
-                        for (int k = 0; k < ((base == m[45:34]) ? m[15:8] : 1); k++)
-                            sent_list.push_back(k);
-                    $display("group 0 MISSED from occasion %0d, count %0d, %0d new time bases, tail %0d", m[31:24], m[7:0], m[45:34], m[15:8]);
-                end
-            end
-            // group 1 has no beats, so it only asks for occasion 0 of each
-            for (int i = messages.size() - 1; i >= 0; i--) begin
-                if (messages[i][46] == 1'b1)
-                    check(messages[i][33:32] == KIND_NEED && messages[i][31:24] == 8'd0, "restart",
-                          $sformatf("group 1 sent kind %0d occasion %0d", messages[i][33:32], messages[i][31:24]));
-                messages.delete(i);
-            end
-            check(sent_list == missed_list, "restart", $sformatf("the MISSEDs gave occasions %p, expected %p", sent_list, missed_list));
-        end
+        restart_phase('{1, 1, 1, 1, 1, 3}, 8);
+        restart_phase('{2, 2, 2, 2, 3}, 0);
 
         expect_silence(0, "silence");
         expect_silence(1, "silence");

@@ -1150,9 +1150,10 @@ module sequencer_tb;
     endtask
 
     // A MISSED of count occasions from occasion on, followed by restarts new
-    // time bases: all but the last missed only occasion 0, and the last
-    // missed occasions 0 to tail - 1.
-    task automatic missed_train_as_taken(occasion_t taken, logic [7:0] occasion, int count, int restarts, int tail);
+    // time bases: all but the last missed occasions 0 to each - 1, and the
+    // last missed occasions 0 to tail - 1.
+    task automatic missed_train_as_taken(occasion_t taken, logic [7:0] occasion, int count, int restarts, int tail,
+                                         int each = 1);
         occasion_t o;
         o = taken;
         for (int k = 0; k < count; k++) begin
@@ -1161,7 +1162,7 @@ module sequencer_tb;
                 occasions.push_back(o);
         end
         for (int base = 1; base <= restarts; base++)
-            for (int k = 0; k < ((base == restarts) ? tail : 1); k++) begin
+            for (int k = 0; k < ((base == restarts) ? tail : each); k++) begin
                 o.occasion = k[7:0];
                 if (o.cells != 0)
                     occasions.push_back(o);
@@ -1169,7 +1170,7 @@ module sequencer_tb;
         wanted_earlier[o.group].push_back(wanted[o.group]);
         wanted[o.group] = (restarts == 0) ? occasion + count[7:0] : tail[7:0];
         wanted_valid[o.group] = 1'b1;
-        send_event(o.group, KIND_MISSED, occasion, {8'd0, tail[7:0], count[7:0]}, restarts[11:0]);
+        send_event(o.group, KIND_MISSED, occasion, {1'b0, each[6:0], tail[7:0], count[7:0]}, restarts[11:0]);
     endtask
 
     // Occasions first to first + count - 1 of group 0, its reference cell
@@ -1443,7 +1444,8 @@ module sequencer_tb;
     // keeps the datapath busy. Group 1's first three runs fill the occasion
     // queue, so group 0's messages wait in its holding queue: a run, a train
     // that joins it at the tail, a train that nothing may join, a run after
-    // it, and a train whose run starts at occasion 254 and wraps. Group 1's
+    // it, and a train whose run starts at occasion 254 and wraps, and whose
+    // new time bases missed three occasions each and four the last. Group 1's
     // next train follows its youngest queue entry and joins it from the head
     // of its holding queue; then come a run and a train with the most new
     // time bases that a message carries. Every occasion must be reported
@@ -1481,7 +1483,7 @@ module sequencer_tb;
                            dut.hold_count[1], dut.queued[3]));
         missed_train_as_taken(taken[0], 8'd0, 1, 4, 1);
         missed_train_as_taken(taken[0], 8'd1, 2, 0, 0);
-        missed_train_as_taken(taken[0], 8'd254, 3, 2, 4);
+        missed_train_as_taken(taken[0], 8'd254, 3, 3, 4, 3);
         missed_train_as_taken(taken[1], 8'd2, 1, 0, 0);
         missed_train_as_taken(taken[1], 8'd254, 2, 4095, 1);
         wait_arrival(0);
