@@ -184,6 +184,10 @@ define run_bench
 	echo "pass $(3)"
 endef
 
+# the same on one line, for runs side by side
+run_bench_line = { $(1) > $(2) 2>&1 || { tail -20 $(2); echo "FAIL $(3)"; exit 1; }; \
+	tail -1 $(2) | grep -q PASS || { tail -20 $(2); echo "FAIL $(3)"; exit 1; }; echo "pass $(3)"; }
+
 
 .PHONY: check-time-bases check-time-bases-behind check-count-hold check-memory-gates check-memory-gates-final model-test unit-tests clock-controller clock-controller-gates control-netlist check-xstate check-xstate-gates check-scan check-slvt check-final \
 	bench-signoff
@@ -229,17 +233,21 @@ TB_FILES := tb/auklet_rlm_tb_pkg.sv tb/auklet_rlm_tb.sv
 
 # New time bases written while both groups' messages wait behind a long
 # occasion: every boundary must be reported once, in order. Twelve time bases
-# 3.25 us apart with REF 200 samples ahead; time bases 12 us apart, which
-# pass occasions 0 and 1 each; and as many as the ring carries in one wait,
+# 3.25 us apart with REF 200 samples ahead; time bases 9.4 us apart with REF
+# 30 samples ahead, which pass occasions 0 and 1 each, until group 1's last
+# cell starts; and as many as the ring carries in one wait,
 # first with the documented writes for each, then with only REF_LO and REF_HI
 # while the cells stay disabled.
-TIME_BASE_RUNS := twelve:+bases=12:+lead=200:+spacing=3250:+start=3300 two:+bases=0:+lead=200:+spacing=12000 \
+TIME_BASE_RUNS := twelve:+bases=12:+lead=200:+spacing=3250:+start=3300 two:+bases=0:+lead=30:+spacing=9400 \
 	fastest:+fastest:+lead=24 minimal:+minimal:+lead=24
 
+# The four runs go side by side, and the target fails if any of them fails.
 check-time-bases:
 	@mkdir -p $(CHECKS)
-	@$(foreach run,$(TIME_BASE_RUNS),$(call run_bench,$(SIM_RTL) $(RTL_FILES) $(SIM_MODELS) tb/time_base_tb.sv --top time_base_tb \
-		$(wordlist 2,9,$(subst :, ,$(run))),$(CHECKS)/time_bases_$(firstword $(subst :, ,$(run))).log,new time bases while messages wait ($(firstword $(subst :, ,$(run))))) ;)
+	@pids=""; $(foreach run,$(TIME_BASE_RUNS),( $(call run_bench_line,$(SIM_RTL) $(RTL_FILES) $(SIM_MODELS) tb/time_base_tb.sv \
+		--top time_base_tb $(wordlist 2,9,$(subst :, ,$(run))),$(CHECKS)/time_bases_$(firstword $(subst :, ,$(run))).log,new time \
+		bases while messages wait ($(firstword $(subst :, ,$(run))))) ) & pids="$$pids $$!";) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 # Twelve time bases whose REF lies one period behind the count, so that each
 # starts at occasion 1. Each needs a message of its own, and more than the

@@ -440,7 +440,7 @@ receiving half                        sending half                              
 ``u_ring_node.u_smp_status_rx``       ``u_ring_node.u_smp_status_tx``           clk_smp, ring
 ===================================== ========================================= ================
 
-That is 492 data registers and 20 synchronizer stages. The reset synchronizers in
+That is 516 data registers and 20 synchronizer stages. The reset synchronizers in
 ``u_clock_control`` need no mask, because their first stages take the reset pins, which
 are held high in capture. The clock controllers' own synchronizers (``u_select_sync``) are
 part of the clock control and are not scan flops.

@@ -180,11 +180,17 @@ bits   field
 Groups are served in the order in which their window-full messages reach clk_dsp (group 0
 first when both arrive in one cycle). Missed reports of one group keep their occasion order, but
 their order against the other group's reports is free. Missed occasions that wait are
-kept as runs of up to 255 consecutive occasions, and each group can keep at least seven
-runs and window-full messages besides those in the sequencer's queue. A stall that outlasts
-about 1,500 boundaries of one group, a ``REF_HI`` write while cells are enabled, or a sixth
-``REF_HI`` write before the missed occasions from before the first have been reported can
-therefore lose missed reports. While ``rpt_ready`` is low, reports collect in the report
+kept as runs of up to 255 consecutive occasions. A run also keeps up to 4,095 new time
+bases that follow it, where each starts at occasion 0 and each but the last missed equally
+many occasions (up to 127; the last up to 255). Each group can keep at least seven runs and
+window-full messages besides those in the sequencer's queue. A group needs another run for
+a missed occasion that follows no earlier one and is not occasion 0 of a new time base (a
+new time base whose ``REF`` lies behind the sample count starts at a later occasion), for
+any missed occasion after one whose window the next boundary cut, and for occasion 0 of a
+new time base after new time bases whose last missed a different number of occasions than
+each one before it. A stall that outlasts about 1,500 boundaries
+of one group, a ``REF_HI`` write while cells are enabled, or more runs of one group than it
+keeps can therefore lose missed reports. While ``rpt_ready`` is low, reports collect in the report
 queue.
 A cell is started only while the queue has a free entry for every cell in flight, so once
 the queue is full the datapath stops after its current antenna, the group's buffers stay

@@ -140,24 +140,35 @@ Messages to the sequencer, one channel per group (``g`` = 0, 1), from ``handshak
 port         width meaning
 ============ ===== ===========================================================
 evt_req      2     request toggles
-evt_data     68    34 bits per group: kind (33:32), occasion (31:24), offset (23:0)
+evt_data     92    46 bits per group: new time bases (45:34), kind (33:32), occasion (31:24),
+                   offset (23:0)
 evt_ack      2     acknowledge toggles from the sequencer
 ============ ===== ===========================================================
 
 Kinds: 0 NEED (the placer wants a prediction for this occasion), 1 FULL (the group's four
 windows of this occasion are full, offset is the window offset; it now wants the next
-occasion), 2 MISSED (this occasion was missed; it now wants the next). A MISSED reports a
-run of consecutive occasions from the one it names, and offset bits 7:0 give their number
-(1 to 255). Bit 23 is set when the last one's window was still waiting to open or still
-filling as the next boundary passed, so that the next occasion is skipped without a
-message of its own. All other offset bits are clear.
+occasion), 2 MISSED (this occasion was missed; it now wants the one after the last that
+it reports). A MISSED reports a run of consecutive occasions from the one it names, and
+offset bits 7:0 give their number (1 to 255). Bits 45:34 give the number of new time bases
+that follow the run (0 to 4,095): each of them but the last missed occasions 0 up to the
+count in offset bits 22:16 (1 to 127), less one, and the last missed occasions 0 up to the
+count in offset bits 15:8 (1 to 255), less one. Bit 23 is set when the message's last
+occasion's window was still waiting to open or still filling as the next boundary passed,
+so that the next occasion is skipped without a message of its own. All other offset bits
+are clear, as are bits 22:8 where no new time base follows and bits 22:16 where one does.
 
-The sequencer takes a FULL or MISSED only once its group's holding queue (four entries)
-has room for it or the MISSED joins the run at the queue's tail. Until then the message
-stays in the receiver, and the next one waits in the placer's sender. While the sender
-waits, a MISSED that follows the run in the placer's slot joins it. Any other message
-replaces the one in the slot, which can happen only in the loss cases of *Auklet-RLM
-interface*, section Reports. A NEED may be replaced by a later NEED before it is sent.
+While the placer's sender waits, a missed occasion joins the MISSED in the placer's slot
+where the slot has no skip flag and the occasion follows the run (no new time base yet) or
+the last time base's occasions, or where it is occasion 0 of a new time base and the slot
+holds only a run, one new time base that missed fewer than 128 occasions, or new time bases
+whose last missed as many occasions as each one before it. The sequencer takes a FULL or
+MISSED only once its group's holding queue (four entries) has room for it or the MISSED
+joins the entry at the queue's tail: it joins where it follows that entry's run and the
+entry has neither new time bases nor a skip flag, and the entry then takes the message's
+new time bases and skip flag. Until it is taken the message stays in the receiver, and the
+next one waits in the placer's sender. Any other missed occasion replaces the MISSED in
+the slot, which can happen only in the loss cases of *Auklet-RLM interface*, section
+Reports. A NEED may be replaced by a later NEED before it is sent.
 
 Messages from the sequencer: ``pred_req`` (2), ``pred_data`` (186: 93 bits per group,
 occasion 92:85, delay 84:32, rate 31:0), ``pred_ack`` (2); ``rel_req`` (2), ``rel_data``
@@ -261,8 +272,8 @@ port         width dir meaning
 ============ ===== === ==============================================================
 push         1     in  a report is written into the queue
 push_data    64    in  the report
-push_twice   1     in  the report is the missed one of a run's last occasion, and the
-                       MISSED that ended the run had bit 23 set: two evaluations
+push_twice   1     in  the report is the missed one of a MISSED's last occasion, and
+                       the MISSED had bit 23 set: two evaluations
 ref_cell     3     in  the occasion's reference cell
 q_out        16    in  the occasion's Q_OUT
 q_in         16    in  the occasion's Q_IN

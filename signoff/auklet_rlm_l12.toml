@@ -134,8 +134,7 @@ fails = "bench:run/test=capture"
 [[fault]]
 name = "late_window_strobe"
 patch = "tests/faults/late_window_strobe.patch"
-# At 12 lanes the run of these cases fails without the fault too (tb/pending),
-# so the workload run, which the late strobe also fails, is the item named.
+# The late strobe fails the workload run, the item named.
 fails = "bench:run/test=workload,lag_lanes=12"
 
 [[fault]]
