@@ -32,11 +32,18 @@ dict set m9_strap offset [expr {fmod($first_pin - $core_left, $m9_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach layer {M5 M6 M7 M8 M9} {
+# The M9 straps run on to the die's edges. The grid builder starts a strap
+# beyond the block at its first M8 strap of the net, so where the block's
+# edge leaves less than a pitch to the last M8 strap before the core's edge,
+# a strap ending at the core would be no longer than its width and dropped,
+# and the block's pins would lose their strap on that side.
+foreach layer {M5 M6 M7 M8} {
     set strap [set [string tolower $layer]_strap]
     add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
         -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
+add_pdn_stripe -grid core -layer M9 -width [dict get $m9_strap width] -spacing [dict get $m9_strap spacing] \
+    -pitch [dict get $m9_strap pitch] -offset [dict get $m9_strap offset] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -49,7 +56,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 pdngen
 
 # landing on the block's pins
-# The grid builder stops the top's M9 straps 2 um short of each end of the
+# The grid builder stops the top's M9 straps short of each end of the
 # block's pins. Each strap is carried on over the whole pin, in the pin's
 # own shape, so the straps and the pins form one net and the bumps over the
 # block stand on wires of the top. Over the block the top draws nothing else.
