@@ -754,6 +754,45 @@ module placer_tb;
         check(sent_list == missed_list, "restart", $sformatf("the MISSEDs gave occasions %p, expected %p", sent_list, missed_list));
     endtask
 
+    // The group's sender is held while count boundaries pass with no
+    // prediction, from the group's beats alone; then its MISSEDs, decoded in
+    // order, must give every missed occasion once, each with a count of 1 to
+    // 255 and no new time base.
+    task automatic run_phase(input int g, input int count);
+        int missed_list [$];
+        int sent_list [$];
+        int messages_seen;
+        for (int k = 0; k < count; k++)
+            missed_list.push_back((model_occasion_next[g] + k) & 255);
+        message_take[g] = 1'b0;
+        drive_samples(model_boundary[g] + (count - 1) * model_period + 10 - model_next[g], 1 << g, 0);
+        model_missed[g] = 1'b0;
+        model_skip[g] = 1'b0;
+        repeat (20) @(posedge dsp_clk);
+        message_take[g] = 1'b1;
+        repeat (400) @(posedge dsp_clk);
+        messages_seen = 0;
+        for (int i = 0; i < messages.size(); i++) begin
+            bit [46:0] m;
+            m = messages[i];
+            if (m[46] == g[0] && m[33:32] == KIND_MISSED) begin
+                check(m[7:0] != 8'd0 && m[23:8] == 16'd0 && m[45:34] == 12'd0, "run",
+                      $sformatf("group %0d MISSED of occasion %0d with offset %h and %0d new time bases", g, m[31:24],
+                                m[23:0], m[45:34]));
+                for (int k = 0; k < m[7:0]; k++)
+                    sent_list.push_back((m[31:24] + k) & 255);
+                messages_seen++;
+            end
+        end
+        for (int i = messages.size() - 1; i >= 0; i--)
+            if (messages[i][46] == g[0])
+                messages.delete(i);
+        $display("group %0d: %0d missed occasions in %0d MISSEDs", g, sent_list.size(), messages_seen);
+        check(sent_list == missed_list, "run", $sformatf("group %0d: the MISSEDs gave %0d occasions from %0d, expected %0d from %0d",
+                                                         g, sent_list.size(), sent_list.size() ? sent_list[0] : -1,
+                                                         missed_list.size(), missed_list[0]));
+    endtask
+
     // Resets in mid-window, while the beats go on: 1 clk_dsp, 2 clk_smp
     int reset_request = 0;
 
@@ -1002,7 +1041,19 @@ module placer_tb;
         // must give every missed occasion once.
         $display("phase: New time bases while the sequencer holds the sender each keep their missed occasions (smp cycle %0d)", smp_cycle);
         restart_phase('{1, 1, 1, 1, 1, 3}, 8);
-        restart_phase('{2, 2, 2, 2, 3}, 0);
+        restart_phase('{2, 2, 2, 2, 3}, 2);
+
+        // 257 boundaries pass while the sequencer holds group 0's sender: two
+        // MISSEDs wait in the handshake and the run in the slot reaches the
+        // 255 occasions that a message counts. Then group 1 alone, on a new
+        // time base from its own count (group 0 skips to the first boundary
+        // ahead of its count and asks for it), with six boundaries, so that
+        // its slot's run grows too.
+        $display("phase: A run of 255 missed occasions in the slot, and group 1's run, while the sequencer holds the sender (smp cycle %0d)", smp_cycle);
+        run_phase(0, 257);
+        configure(model_next[1] + 20, 1024, 1'b1, 7);
+        expect_need(0, model_occasion_next[0], "run");
+        run_phase(1, 6);
 
         expect_silence(0, "silence");
         expect_silence(1, "silence");
