@@ -82,7 +82,10 @@ set balance_step 12.0
 # repair after the tree
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 10
-set hold_margin 10
+# Detailed routing takes 3 to 4 ps of hold from the repaired paths: with a
+# margin of 10 ps the host slice's eph_data inputs ended at +6.2 ps in shift at
+# FF in sign-off, under the plan's +12 ps. The margin leaves that.
+set hold_margin 16
 
 # routing
 set layer_adjustment 0.25
