@@ -47,8 +47,8 @@ clk_dsp tree. Shift needs a timer that passes the clock through such gates, as t
 layout tool (``tools/README.rst``) and the sign-off command do.
 
 Each timing model carries the block's clock insertion in its mode, which the top uses
-to balance the front end's clk_smp. The models of the release 3.3 layout, which the
-recorded run of release 3.3 signs off, are written by ``make views`` from the sign-off's
+to balance the front end's clk_smp. The models of the release 3.4 layout, which the
+recorded run of release 3.4 signs off, are written by ``make views`` from the sign-off's
 parasitics, as since release 3.1, and give these ranges in ps from an ideal edge at the
 clock pin, without derate (``make check-views`` prints them). The low end of each range
 is the clock controllers' own registers beside the pins, and the high end the latest
@@ -57,18 +57,18 @@ register or memory of the tree.
 ========== ============== ============== ============== ==============
 model      clk_dsp        clk_smp        clk_ring       tck_scan
 ========== ============== ============== ============== ==============
-func SS    13.0 to 229.9  15.1 to 220.8  132.5 to 146.9 24.1 to 27.8
-func TT    10.5 to 178.8  12.3 to 171.6  103.0 to 114.3 19.1 to 22.5
-func FF    9.4 to 151.3   11.0 to 144.6  87.1 to 96.4   16.7 to 20.0
-shift SS   13.0 to 14.1   15.1 to 16.1   --             24.1 to 282.0
-shift FF   9.4 to 10.2    11.0 to 11.6   --             16.7 to 181.3
-capture SS 13.0 to 268.4  15.1 to 260.0  --             24.1 to 232.5
-capture FF 9.4 to 174.1   11.0 to 167.7  --             16.7 to 156.8
+func SS    12.8 to 227.6  14.6 to 219.3  126.6 to 139.1 22.7 to 25.1
+func TT    10.3 to 173.5  11.9 to 170.2  97.8 to 109.9  18.1 to 20.1
+func FF    9.1 to 144.8   10.6 to 143.4  82.1 to 93.6   15.8 to 17.8
+shift SS   12.8 to 13.8   14.6 to 15.7   --             22.7 to 278.7
+shift FF   9.1 to 9.9     10.6 to 11.4   --             15.8 to 174.4
+capture SS 12.8 to 267.2  14.6 to 258.2  --             22.7 to 222.6
+capture FF 9.1 to 168.2   10.6 to 166.4  --             15.8 to 152.7
 ========== ============== ============== ============== ==============
 
 In shift, tck_scan drives all three trees, and clk_dsp and clk_smp reach only their
 controllers. In capture, tck_scan drives the ring tree. The clock-tree report of the
-release 3.3 layout, which carries the 5% late derate, gives at most 309.3 ps of insertion
+release 3.4 layout, which carries the 5% late derate, gives at most 305.8 ps of insertion
 (clk_dsp tree in shift at SS, memory clock pins included) against the specification's
 350 ps. Setup and hold arcs already hold the block's 5% OCV
 derate, and the delay arcs (clock to output, clock insertion) are nominal, so the top's
@@ -164,6 +164,60 @@ What does not change: the ports, the layer and shape of every pin, their order a
 edge, every port budget, and the function at the ports but for the two repairs that
 *Auklet-RLM interface*, section Reports, now states (the fourth report after rpt_ready
 falls, and missed occasions of new time bases that wait).
+
+Release 3.4 lays the block out again after a third repair of the report path: a missed
+message now carries the new time bases that follow its run, so that any number of them
+keep their missed occasions (*Auklet-RLM interface*, section Reports). The logic adds no
+register, but by the 53% rule the core's 3:2 height rounds one step up, so the top takes a
+new abstract again, and the netlists, SPEF, SDC files and timing models are written again
+from the new layout:
+
+======================== ============================== ==============================
+item                     release 3.3                    release 3.4
+======================== ============================== ==============================
+die                      217.512 x 144.720 um           216.162 x 146.880 um
+core                     213.192 x 140.400 um           211.842 x 142.560 um
+west pins                                               the same order; the tap and
+                                                        strobe pins 1.104 um further
+                                                        north, clk_smp and rst_smp_n
+                                                        unchanged
+east pins                x = 217.470 um                 x = 216.120 um, 1.104 um
+                                                        further north
+south pins                                              0.672 um further west,
+                                                        tck_scan 0.288 um
+north pins               y = 144.678 um                 y = 146.838 um, 0.672 um
+                                                        further west
+timing models            release 3.3's layout           release 3.4's layout, insertion
+                                                        ranges above
+======================== ============================== ==============================
+
+The port arcs change by the amounts below against release 3.3's models (new less old, in
+ps, over every mode and corner and both edges, at zero input transition and 5 fF, as
+``scripts/view_deltas.py`` reads the two sets of committed models). The clock-to-output
+arcs of win_strobe and of several scan outputs are shorter and the ring inputs' hold arcs
+longer, so a top must time its paths to these pins again; the block's sign-off holds
+every port budget with the new layout.
+
+================================ ================ ============== ===============
+ports                            setup            hold           clock to output
+================================ ================ ============== ===============
+fe_valid, fe_stream, fe_data     -30.9 to +62.6   -58.7 to +24.1
+win_strobe                                                       -105.5 to -34.1
+eph_valid, eph_first, eph_data   -19.8 to +20.6   -21.4 to +25.6
+eph_ready                                                        -8.1 to -4.7
+rpt_ready                        +3.3 to +12.2    -1.3 to +15.0
+rpt_valid, rpt_data                                              -68.8 to +25.3
+ring_in_valid, ring_in_data      -171.2 to +77.5  +8.4 to +131.9
+ring_out_valid, ring_out_data                                    -66.6 to +34.9
+rst_dsp_n, rst_smp_n, rst_ring_n -34.1 to +14.6   -1.5 to +56.1
+test_pulses                      -3.4 to -1.4     -0.6 to +1.6
+scan_in                          -75.9 to +113.6  -103.1 to +65.5
+scan_out                                                         -254.9 to +191.1
+================================ ================ ============== ===============
+
+The ports, the layer and shape of every pin, their order along each edge and every port
+budget stay as they were, and the function at the ports changes only as the interface's
+section Reports states.
 
 Speed grade. Release 2.0 is a drop-in for release 1.2 at the top. The top keeps the
 abstract (byte for byte release 1.1's, and release 1.2's in another order), the pin

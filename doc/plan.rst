@@ -828,6 +828,27 @@ release     core (um)             cells, taps (um2) utilization  reported then
 3.3         213.192 x 140.40      8,727.3 + 170.8   52.99%       52.99%
 =========== ===================== ================= ============ ==================
 
+Release 3.4 lets a missed message carry the new time bases that follow its run, which adds
+logic to the placer's message slot and the sequencer's queues but no register. The
+floorplan's sizing report gives 8,869.5 um2 of scan-mapped cells (58,720 cells, 10,127
+flops), so
+
+    A_core = (8,869.5 + 6,962.2) / (0.53 - 0.0058) = 30,202 um2
+    height = 2.16 x round(sqrt(30,202 / 1.5) / 2.16) = 2.16 x 66 = 142.56 um (528 rows)
+    width  = 0.054 x round(30,202 / 142.56 / 0.054) = 0.054 x 3,923 = 211.842 um
+
+a ratio of 1.486 and a die of 216.162 x 146.880 um (31,749.9 um2), inside the goal. The
+3:2 height now rounds to 66 steps rather than 65, so the core is one step taller and
+1.350 um narrower than release 3.3's, the west pins keep their order 1.104 um further
+north, and the top takes a new abstract. The core starts at 52.99% and at 53.2% with the
+587 spare cells.
+
+=========== ===================== ================= ============ ==================
+release     core (um)             cells, taps (um2) utilization  reported then
+=========== ===================== ================= ============ ==================
+3.4         211.842 x 142.56      8,869.5 + 172.2   52.99%       52.99%
+=========== ===================== ================= ============ ==================
+
 Release 1.2 is a metal-only change of release 1.1, so its cells and taps are 1.1's. The
 figures come from the sizing check on each release's floorplan, rebuilt from its commit
 by ``make release-1.0``, ``make release-1.2`` (which builds 1.1) and ``make release-2.0``.
@@ -1205,32 +1226,34 @@ Outline
 ~~~~~~~
 
 The core is sized by the rule of section Core size. The derivative's wider core places
-6,431 taps and endcaps (187.5 um2), 0.54% of it against the block's 0.58%, and its
-settings take that share. With release 3.3's sequencer the netlist has 74,887 cells and
-11,297.5 um2 of scan-mapped cells:
+6,431 taps and endcaps (187.5 um2), 0.53% of it against the block's 0.57%, and its
+settings take that share. With release 3.4's sequencer the floorplan's sizing report gives
+75,875 cells and 11,428.6 um2 of scan-mapped cells:
 
-    A_core = (11,297.5 + 6,962.2) / (0.53 - 0.0054) = 34,807 um2
-    height = 2.16 x round(sqrt(34,807 / 1.5) / 2.16) = 2.16 x 71 = 153.36 um (568 rows)
-    width  = 0.054 x round(34,807 / 153.36 / 0.054) = 0.054 x 4,203 = 226.962 um
+    A_core = (11,428.6 + 6,962.2) / (0.53 - 0.0054) = 35,057 um2
+    height = 2.16 x round(sqrt(35,057 / 1.5) / 2.16) = 2.16 x 71 = 153.36 um (568 rows)
+    width  = 0.054 x round(35,057 / 153.36 / 0.054) = 0.054 x 4,233 = 228.582 um
 
-The core is 34,806.9 um2 with a ratio of 1.480, and with the 2.16 um margin the die is
-231.282 x 157.680 um (36,468.5 um2), 0.7% over the 36,200 um2 that we had planned at most.
-The holding queues lifted the 3:2 height past the point where it rounds
-to 71 steps rather than 70. The core starts at (11,297.5 + 187.5 + 6,962.2) / 34,806.9 =
-53.00% of cells, taps and macros, and at 53.3% with the 749 spare cells (97.8 um2). These
-are the figures of the floorplan's sizing report (``make l12-floorplan``), and the sizing
-check (``make l12-check-floorplan``) passes with no listed miss.
+The core is 35,055.3 um2 with a ratio of 1.490, and with the 2.16 um margin the die is
+232.902 x 157.680 um (36,724.0 um2), 1.4% over the 36,200 um2 that we had planned at most
+(release 3.3's die was 36,468.5 um2, 0.7% over). Release 3.3's holding queues lifted the
+3:2 height past the point where it rounds to 71 steps rather than 70, and release 3.4's
+message trains widen the core by 1.620 um. The core starts at (11,428.6 + 187.5 + 6,962.2) /
+35,055.3 = 53.00% of cells, taps and macros, and at 53.3% with the 759 spare cells
+(98.4 um2). These are the figures of the floorplan's sizing report (``make
+l12-floorplan``), and the sizing check (``make l12-check-floorplan``) passes with no listed
+miss.
 
 =================== ===================== =====================
-figure              block (release 3.3)   derivative
+figure              block (release 3.4)   derivative
 =================== ===================== =====================
-core (um)           213.192 x 140.400     226.962 x 153.360
-rows, sites         520, 3,948            568, 4,203
-die (um)            217.512 x 144.720     231.282 x 157.680
-die area (um2)      31,478.3              36,468.5
-taps (um2)          170.8 (0.57%)         187.5 (0.54%)
+core (um)           211.842 x 142.560     228.582 x 153.360
+rows, sites         528, 3,923            568, 4,233
+die (um)            216.162 x 146.880     232.902 x 157.680
+die area (um2)      31,749.9              36,724.0
+taps (um2)          172.2 (0.57%)         187.5 (0.53%)
 utilization         52.99%                53.00%
-with spares         53.2% (575 cells)     53.3% (749 cells)
+with spares         53.2% (587 cells)     53.3% (759 cells)
 =================== ===================== =====================
 
 Arrangement
@@ -1241,13 +1264,13 @@ for twelve lanes rather than scaled. The placer strip and the capture field with
 channels come first, as in the block. The derotator and window reader follow just east of
 the field, and the dsp controller stands in the gap west of the replica column. The two
 replica macros stand flush south and north on the lane field's west side
-(x = 112.590 um), the lane field fills x = 131.328 to 188.676 um, and the east strip holds
-the SINR unit and the sequencer with the energy and ephemeris memories at x = 193.212 um,
+(x = 112.590 um), the lane field fills x = 131.328 to 187.380 um, and the east strip holds
+the SINR unit and the sequencer with the energy and ephemeris memories at x = 194.022 um,
 flush south and north.
 
 At this width the die's middle falls on the replica column, so the dsp controller cannot
 stand there. It stays in the gap west of the column, about 44 um from tck_scan as in the
-block, and clk_dsp moves with it to 8.7 um west of the south edge's middle
+block, and clk_dsp moves with it to 9.1 um west of the south edge's middle
 (x = 107.340 um). The floorplan check holds clk_dsp to its controller and lets it leave
 the middle only where a memory stands there.
 
