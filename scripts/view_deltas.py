@@ -4,8 +4,8 @@
 For each group of ports, prints the range of (new - old) over every model
 (mode and corner) found in both folders, every bit and both edges: the setup
 and hold arcs at zero transitions, and clock to output at zero input
-transition and a load of --load fF. The integration notes' tables of arc
-changes between releases are this script's output.
+transition and a load of --load fF. The integration notes' table of the arc
+changes from release 3.3 to 3.4 is this script's output.
 """
 
 import argparse
