@@ -68,6 +68,7 @@ switch $stage {
         unset_dont_use $hold_cells
         repair_timing -setup -setup_margin $setup_margin
         repair_timing -hold -hold_margin $hold_margin
+        repair_design -slew_margin $slew_margin
     }
     route - finish {
         read_spef $out/$top.spef

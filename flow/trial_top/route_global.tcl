@@ -27,11 +27,14 @@ foreach neighbour {front_end host ring} {
 close $balance
 set_dont_use $balance_cell
 
-# repair on the global routes
+# repair on the global routes; the design rules once more after the hold
+# cells, with the slew margin that the global routes' estimate needs (a net
+# that it left under the limit read 338 ps against 320 ps in sign-off)
 repair_design
 unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin
 global_connect
 detailed_placement
 check_placement -verbose

@@ -86,6 +86,8 @@ set setup_margin 10
 # margin of 10 ps the host slice's eph_data inputs ended at +6.2 ps in shift at
 # FF in sign-off, under the plan's +12 ps. The margin leaves that.
 set hold_margin 16
+# Slew margin, in percent, of the design repair after the hold cells
+set slew_margin 10
 
 # routing
 set layer_adjustment 0.25
