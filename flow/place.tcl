@@ -21,11 +21,17 @@ repair_design -case_ports
 repair_timing -setup
 
 # port buffers
-# Every switching port needs a cell of its own between it and the logic.
-# After repair, a port whose net reaches anything but one buffer gets a
-# buffer of its own, and the port's net is then held, so that later repair
-# buffers behind it. Clock ports get theirs with the clock tree.
+# Every switching port needs a cell of its own between it and the logic,
+# beside the pin, so that the timing models' arcs hold for the top's driver.
+# After repair, a port whose net reaches anything but one buffer within
+# port_buffer_reach of the pin gets a buffer of its own, and the port's net
+# is then held, so that later repair buffers behind it. A repair buffer that
+# the port's net reaches farther in does not count: the net's wire would then
+# lie inside the block, and the model's arc would take it as a lumped load
+# (one stood 78 um in and read hold 5.4 ps above flat timing at a top). Clock
+# ports get theirs with the clock tree.
 set clock_ports {clk_dsp clk_smp clk_ring tck_scan}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
     set net [$bterm getNet]
@@ -34,8 +40,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
     set terms [$net getITerms]
     if {[llength $terms] == 1} {
-        set master [[[lindex $terms 0] getInst] getMaster]
-        if {[string match BUF* [$master getName]]} {
+        set inst [[lindex $terms 0] getInst]
+        set pin [$bterm getBBox]
+        lassign [$inst getLocation] x y
+        set reach [expr {(abs($x - [$pin xMin]) + abs($y - [$pin yMin])) / double($dbu)}]
+        if {[string match BUF* [[$inst getMaster] getName]] && $reach <= $port_buffer_reach} {
             continue
         }
     }

@@ -86,6 +86,8 @@ set m8_m9_cut_pitch 0.114
 
 # placement
 set port_buffer_cell BUFx2_ASAP7_75t_R
+# how far from its pin a port's one buffer may stand, in um
+set port_buffer_reach 10.0
 set place_density 0.62
 set place_seed 1
 set max_fanout 24
