@@ -57,18 +57,18 @@ register or memory of the tree.
 ========== ============== ============== ============== ==============
 model      clk_dsp        clk_smp        clk_ring       tck_scan
 ========== ============== ============== ============== ==============
-func SS    12.8 to 227.6  14.6 to 219.3  126.6 to 139.1 22.7 to 25.1
-func TT    10.3 to 173.5  11.9 to 170.2  97.8 to 109.9  18.1 to 20.1
-func FF    9.1 to 144.8   10.6 to 143.4  82.1 to 93.6   15.8 to 17.8
-shift SS   12.8 to 13.8   14.6 to 15.7   --             22.7 to 278.7
-shift FF   9.1 to 9.9     10.6 to 11.4   --             15.8 to 174.4
-capture SS 12.8 to 267.2  14.6 to 258.2  --             22.7 to 222.6
-capture FF 9.1 to 168.2   10.6 to 166.4  --             15.8 to 152.7
+func SS    12.8 to 229.1  14.6 to 215.7  126.3 to 139.9 22.7 to 25.3
+func TT    10.3 to 174.5  11.9 to 167.0  97.4 to 110.7  18.0 to 20.4
+func FF    9.1 to 145.3   10.6 to 140.5  81.8 to 94.3   15.8 to 18.1
+shift SS   12.8 to 13.8   14.6 to 15.7   --             22.7 to 280.2
+shift FF   9.1 to 9.9     10.6 to 11.4   --             15.8 to 174.8
+capture SS 12.8 to 268.7  14.6 to 254.6  --             22.7 to 222.3
+capture FF 9.1 to 168.6   10.6 to 163.5  --             15.8 to 152.6
 ========== ============== ============== ============== ==============
 
 In shift, tck_scan drives all three trees, and clk_dsp and clk_smp reach only their
 controllers. In capture, tck_scan drives the ring tree. The clock-tree report of the
-release 3.4 layout, which carries the 5% late derate, gives at most 305.8 ps of insertion
+release 3.4 layout, which carries the 5% late derate, gives at most 307.2 ps of insertion
 (clk_dsp tree in shift at SS, memory clock pins included) against the specification's
 350 ps. Setup and hold arcs already hold the block's 5% OCV
 derate, and the delay arcs (clock to output, clock insertion) are nominal, so the top's
@@ -201,18 +201,18 @@ every port budget with the new layout.
 ================================ ================ ============== ===============
 ports                            setup            hold           clock to output
 ================================ ================ ============== ===============
-fe_valid, fe_stream, fe_data     -30.9 to +62.6   -58.7 to +24.1
-win_strobe                                                       -105.5 to -34.1
-eph_valid, eph_first, eph_data   -19.8 to +20.6   -21.4 to +25.6
-eph_ready                                                        -8.1 to -4.7
-rpt_ready                        +3.3 to +12.2    -1.3 to +15.0
-rpt_valid, rpt_data                                              -68.8 to +25.3
-ring_in_valid, ring_in_data      -171.2 to +77.5  +8.4 to +131.9
-ring_out_valid, ring_out_data                                    -66.6 to +34.9
-rst_dsp_n, rst_smp_n, rst_ring_n -34.1 to +14.6   -1.5 to +56.1
-test_pulses                      -3.4 to -1.4     -0.6 to +1.6
-scan_in                          -75.9 to +113.6  -103.1 to +65.5
-scan_out                                                         -254.9 to +191.1
+fe_valid, fe_stream, fe_data     -11.5 to +54.4   -51.4 to +5.5
+win_strobe                                                       -99.4 to -30.0
+eph_valid, eph_first, eph_data   -24.5 to +17.5   -16.0 to +25.0
+eph_ready                                                        -6.9 to -3.9
+rpt_ready                        -1.5 to +7.4     -0.5 to +6.7
+rpt_valid, rpt_data                                              -25.2 to +29.3
+ring_in_valid, ring_in_data      -174.2 to +62.6  +9.3 to +141.9
+ring_out_valid, ring_out_data                                    -64.1 to +32.8
+rst_dsp_n, rst_smp_n, rst_ring_n -35.9 to +15.1   -1.2 to +57.0
+test_pulses                      -3.5 to -1.4     -0.5 to +1.8
+scan_in                          -83.1 to +86.9   -80.5 to +72.1
+scan_out                                                         -288.7 to +92.1
 ================================ ================ ============== ===============
 
 The ports, the layer and shape of every pin, their order along each edge and every port
