@@ -96,6 +96,9 @@ repaired RTL (a3ae700)   finish    +27.7            0        +14.6     0        
 whole sign-off, 97c238a  sign-off  +34.5            0        +14.9     --       0     16,204
 holding queues (4685c26) finish    +34.8            0        +15.9     0        0     --
 whole sign-off, cb600e3  sign-off  +36.8            0        +15.3     --       0     16,426
+whole sign-off, 3171808  sign-off  +35.9            0        +14.6     --       0     16,638
+port buffers (a4dac62)   finish    +34.5            0        +14.1     0        0     16,810
+whole sign-off, a5e1ff7  sign-off  +36.6            0        +14.7     --       0     16,638
 ======================== ========= ================ ======== ========= ======== ===== ===========
 
 The first grid stopped in the power grid step and placed nothing.
@@ -155,6 +158,9 @@ Records
 * ``release_3_3.rst``: release 3.3, two faults of the sequencer's report path mended, the
   locked ``missed_run`` case taken, and the block in a wider core, the trial top and the
   derivative laid out again and signed off.
+* ``release_3_4.rst``: release 3.4, missed messages that carry the new time bases after
+  their run, the block in a core one height step taller, the port buffers held beside their
+  pins, and the trial top and the derivative laid out again and signed off.
 
 The row "whole sign-off, 9220ca6" is the whole sign-off run on the layout that
 ``make gds`` built from commit 9220ca6, with the memory grid, the ECO stage and the clock
@@ -226,9 +232,12 @@ core sized again at 53% from its netlist, stage by stage, and its recorded whole
 run and the release run from a clean checkout. The global route leaves 22 gcell edges over their adjusted capacity, all with free
 tracks, as release 2.2's left 21, so the overflow column reads 0. The two rows after
 release 3.1's are release 3.2 (``release_3_2.rst``): the repaired RTL taken through the
-whole flow in release 3.0's outline, and its recorded whole sign-off run. The last two are
-release 3.3 (``release_3_3.rst``): the sequencer's holding queues taken through the whole
-flow in a core sized again at 53%, and its recorded whole sign-off run.
+whole flow in release 3.0's outline, and its recorded whole sign-off run. The two after
+them are release 3.3 (``release_3_3.rst``): the sequencer's holding queues taken through
+the whole flow in a core sized again at 53%, and its recorded whole sign-off run. The last
+three are release 3.4 (``release_3_4.rst``): the recorded run of the message trains'
+first layout, in a core one height step taller, then the layout again from placement with
+the port buffers beside their pins and its recorded run.
 
 Release 3.1 (``release_3_1.rst``) ships release 3.0's layout: release 3.0 rebuilt from its
 commit gives the same DEF, and the block's sign-off ran twice with the renewed bench, the
@@ -279,4 +288,7 @@ fences on data pins (04291b7)   placement -24.2            -85.3    +19.9     --
 9ec6652 recorded sign-off       sign-off  +32.3            0        +13.8     --       0     12,024
 4685c26 ECO and finish          finish    +27.5            0        +12.1     --       0     --
 5a03a88 recorded sign-off       sign-off  +28.5            0        +8.7      --       0     12,339
+c954f44 recorded sign-off       sign-off  +25.8            0        +9.1      --       0     12,532
+a4dac62 ECO and finish          finish    +26.3            0        +14.3     --       0     19,615
+cb7a2a8 recorded sign-off       sign-off  +27.1            0        +8.5      --       0     12,465
 =============================== ========= ================ ======== ========= ======== ===== ===========
