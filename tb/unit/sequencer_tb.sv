@@ -1337,20 +1337,37 @@ module sequencer_tb;
         cfg_cell_en = 8'b0000_1111;
     endtask
 
-    // The queue as above, full, while each group's MISSED comes every few
-    // cycles: group 0's new occasions 0 to 15 and group 1's 1 to 16.
-    task automatic missed_flood();
-        occasion_t taken [0:1];
+    // Cells 1 and 4 to 7 enabled, then group 1's occasion 30 in the datapath
+    // and group 0's FULL of occasion 30 behind it; taken0 and taken1 are the
+    // groups' missed occasions as the sequencer will take them.
+    task automatic group1_busy(string name, output occasion_t taken0, output occasion_t taken1);
         cfg_cell_en = 8'b1111_0010;
-        taken[0] = new_occasion(0, 8'd0, 1, 0);
-        taken[1] = new_occasion(1, 8'd0, 1, 0);
+        taken0 = new_occasion(0, 8'd0, 1, 0);
+        taken1 = new_occasion(1, 8'd0, 1, 0);
         repeat (400) @(posedge clk);
         groups_free = 1;
-        groups_case = "flood";
+        groups_case = name;
         run_cycles = 600;
         full(1, 8'd30, 24'h00_0000);
         repeat (200) @(posedge clk);
         full(0, 8'd30, 24'h00_0000);
+    endtask
+
+    // The end of such a case: every occasion reported within limit cycles,
+    // and the stand-in and the cells as before it
+    task automatic group1_busy_end(string name, int limit);
+        wait_until_idle(limit);
+        expect_all_reported(name);
+        groups_free = 0;
+        run_cycles = 60;
+        cfg_cell_en = 8'b0000_1111;
+    endtask
+
+    // The queue as above, full, while each group's MISSED comes every few
+    // cycles: group 0's new occasions 0 to 15 and group 1's 1 to 16.
+    task automatic missed_flood();
+        occasion_t taken [0:1];
+        group1_busy("flood", taken[0], taken[1]);
         for (int k = 31; k < 33; k++) begin
             missed_as_taken(taken[1], k[7:0]);
             missed_as_taken(taken[0], k[7:0]);
@@ -1377,11 +1394,7 @@ module sequencer_tb;
         if (dut.state == 0)
             $display("flood: the datapath finished group 1's occasion before the last message");
 
-        wait_until_idle(20000);
-        expect_all_reported("flood");
-        groups_free = 0;
-        run_cycles = 60;
-        cfg_cell_en = 8'b0000_1111;
+        group1_busy_end("flood", 20000);
     endtask
 
     // Four new time bases during one occasion of group 1, each followed by
@@ -1433,11 +1446,7 @@ module sequencer_tb;
             end
         join
 
-        wait_until_idle(20000);
-        expect_all_reported("four time bases");
-        groups_free = 0;
-        run_cycles = 60;
-        cfg_cell_en = 8'b0000_1111;
+        group1_busy_end("four time bases", 20000);
     endtask
 
     // MISSED messages that carry new time bases, while group 1's occasion
@@ -1452,16 +1461,7 @@ module sequencer_tb;
     // once, in order.
     task automatic time_base_trains();
         occasion_t taken [0:1];
-        cfg_cell_en = 8'b1111_0010;
-        taken[0] = new_occasion(0, 8'd0, 1, 0);
-        taken[1] = new_occasion(1, 8'd0, 1, 0);
-        repeat (400) @(posedge clk);
-        groups_free = 1;
-        groups_case = "time base trains";
-        run_cycles = 600;
-        full(1, 8'd30, 24'h00_0000);
-        repeat (200) @(posedge clk);
-        full(0, 8'd30, 24'h00_0000);
+        group1_busy("time base trains", taken[0], taken[1]);
         missed_train_as_taken(taken[1], 8'd40, 1, 0, 0);
         missed_train_as_taken(taken[1], 8'd42, 1, 0, 0);
         missed_train_as_taken(taken[1], 8'd44, 1, 0, 0);
@@ -1490,11 +1490,7 @@ module sequencer_tb;
         wait_arrival(1);
         if (dut.state == 0)
             fail("time base trains: the datapath was idle, so nothing waited");
-        wait_until_idle(2000000);
-        expect_all_reported("time base trains");
-        groups_free = 0;
-        run_cycles = 60;
-        cfg_cell_en = 8'b0000_1111;
+        group1_busy_end("time base trains", 2000000);
     endtask
 
     // ------------------------------------------------------------------
