@@ -6,14 +6,18 @@ streams, removes the predicted Doppler, correlates each cell's pilot over 128 la
 reports SINR and timing error, while a loop keeps the windows on the satellite's
 drifting delay, and decides from each group's reference cell whether the link is in sync.
 It is one flat block, `auklet_rlm`, in ASAP7 with its datapath clock clk_dsp at 1.4 GHz,
-with about 57,500 standard cells, six lag lanes, 575 spare cells and 20 SRAM macros.
-Release 3.3 mends two faults left in the sequencer's report path: missed occasions lost
-when two or more new time bases fell within one occasion, and a datapath that stopped with
-one report entry free, so that a stall cost an occasion after three reports instead of
-four. The mend adds a holding queue of four messages for each group, so the core is sized
-again at the specification's 53% and is 2.754 um wider (213.192 x 140.400 um), the top
-takes a new abstract with the west pins unchanged, and the trial top and the twelve-lane
-derivative were laid out again with it. Release 3.2 mended four faults of the RTL: a
+with about 58,700 standard cells, six lag lanes, 587 spare cells and 20 SRAM macros.
+Release 3.4 mends the fault left in the report path: the missed occasions of new time
+bases written while a group's messages wait were kept for five time bases and lost beyond.
+A missed message now carries the new time bases that follow its run, so any number of them
+that start at occasion 0 keep their missed occasions; one whose reference lies behind the
+sample count still needs a message of its own, and that loss is listed below. The logic
+adds no register, but the specification's 53% rule now rounds the core's height one step
+up (211.842 x 142.560 um), so the top takes a new abstract with the west pins in their
+order, and the trial top and the twelve-lane derivative were laid out again. Release 3.3
+mended two faults of the sequencer's report path (new time bases within one occasion, and
+a datapath that stopped with one report entry free) with a holding queue of four messages
+for each group. Release 3.2 mended four faults of the RTL: a
 report stall that cost the next occasion with the report queue far from full, a ring reset that dropped the occasion whose window was
 filling, a missed report whose reference check and cells were judged at two moments, and
 missed occasions of a new time base lost while both groups had work waiting. It also
@@ -35,7 +39,7 @@ Release 4.0 is under way and not released: the twelve-lane derivative `auklet_rl
 for the modem's satellite-heavy variant, the same RTL with the define `AUKLET_LAG_LANES`
 at 12 (11 passes an antenna, 11,358 cycles a cell, 8.1 us at 1.4 GHz), with its own
 netlist, outline, lane field in two stacks, grid, trees and layout. Its RTL takes
-release 3.3's repair, and its recorded sign-off run and release 3.3's release run pass.
+release 3.4's repair, and its recorded sign-off run and release 3.4's release run pass.
 Its die goal and hand-off views follow.
 
 ![Routed auklet_rlm](doc/auklet_rlm.png)
@@ -47,7 +51,8 @@ Its die goal and hand-off views follow.
 The documents are in `doc/`: the specification with its floorplan and clocking
 (`plan.rst`), the ports, registers and arithmetic (`interface.rst`), the ports between
 units (`units.rst`), the design review, the integration notes and the generated west-edge
-pin order. Run records are in `runs/`; `runs/release_3_3.rst` is release 3.3's,
+pin order. Run records are in `runs/`; `runs/release_3_4.rst` is release 3.4's,
+`runs/release_3_3.rst` release 3.3's,
 `runs/release_3_2.rst` release 3.2's,
 `runs/release_3_1.rst` release 3.1's (with
 `runs/trial_top_layout.rst` for the top's layout), `runs/release_3_0.rst` release 3.0's,
@@ -71,38 +76,52 @@ pin order. Run records are in `runs/`; `runs/release_3_3.rst` is release 3.3's,
 | 4.0, first part | 1.4 GHz, twelve-lane derivative | 9ec6652 | `runs/l12_first_pass.rst` (first whole sign-off run of 04291b7, then the recorded run of 9ec6652) | SIGNOFF PASS in the recorded run (not a release run; no die goal or views yet) |
 | 3.2 | 1.4 GHz, release 3.0's outline and pins, repaired RTL | f43b70d | `runs/release_3_2.rst` (release run from a clean checkout; recorded runs of 97c238a's tree, same DEFs) | SIGNOFF PASS, release mode, block and trial top; the derivative is not released (OPEN on listed items) |
 | 3.3 | 1.4 GHz, core 213.192 x 140.400 um, repaired report path | 01144be | `runs/release_3_3.rst` (release run from a clean checkout; recorded runs of cb600e3's tree and the derivative's of 5a03a88, same DEFs) | SIGNOFF PASS, release mode, block, trial top and derivative; the derivative is not released (no die goal or views) |
+| 3.4 | 1.4 GHz, core 211.842 x 142.560 um, missed messages carry new time bases | a03fcef | `runs/release_3_4.rst` (release run from a clean checkout; recorded runs of a5e1ff7's and cb7a2a8's trees, same DEFs) | SIGNOFF PASS, release mode, block, trial top and derivative; the derivative is not released (no die goal or views) |
 
-Release 3.3. The sequencer takes a window-full or missed message only once it has a place
-for it, each group keeps four in a holding queue whose tail takes the next missed occasion
-into its run, and the placer's message slot does the same while its sender waits, so the
-missed occasions of new time bases wait instead of being replaced. The space rule lets
-antennas 1 to 3 use the last free report entry, so four reports are made after `rpt_ready`
-falls. Each mend has a test that fails on release 3.2's RTL: the new top-level bench
-`tb/time_base_tb.sv` (`make check-time-bases`, four and five time bases at 6 and 12 lanes),
-the placer bench's join phase and the sequencer bench's `report queue filled` case, and the
-sequencer bench's `time_base_restarts` now passes. No finite store holds the runs of any
-number of time bases, because the tap and the ring have no ready. Each group keeps seven
-runs or window-full messages besides the occasion queue, five `REF_HI` writes in one wait
-lose nothing, and eight lose a run (`make check-time-bases-eight`, listed in `tb/pending`),
-as the interface's section Reports states. The locked case `missed_run` now holds the
-reference model's files, and the derivative passes it. Synthesis gives 57,535 cells, and
-the 53% rule sizes a core of 213.192 x 140.400 um, so the spare grid takes tiles of at
-most 26 um, the sizing and floorplan checks follow the specification's rounded height, the
-trial top's die is 3 um wider, and the top takes a new abstract (integration notes,
-section Deliverables). The recorded runs gave **SIGNOFF PASS** for the block (30 passed,
-setup +36.8 ps, hold +15.3 ps, 109.5 mW), the trial top (28 passed, `levels` PASS, the flat
-timing passing in every mode) and, for the first time without a listed item, the
-derivative (29 passed, setup +28.5 ps, hold +8.7 ps, faults 5 of 5). Every own check of
-the three levels passed but the listed `check-time-bases-eight` at 6 and 12 lanes. `make
-signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 01144be, beside the project
-so that the lock was judged, with an empty build folder, took 97 min 13 s. The flow
-rebuilt all three finished DEFs byte for byte (block 1386f5d3..., trial top 1cfadc7d...,
-derivative 895d4e77...), and it gave **SIGNOFF PASS** in release mode at all three levels:
-the block with 31 passed (record 18 of 18), the trial top with 29 (record 15 of 15) and
-the derivative with 30 (record 18 of 18). Every own check passed but the listed
-`check-time-bases-eight` at both lane counts. CI on a clean clone of cb600e3 passed 23
-steps in 13 min 19 s, and on a clean clone of 2a603ac, after the release run, 23 steps in
-14 min 19 s (the later commits change documents only).
+Release 3.4. A missed message carries, beside its run, the number of new time bases that
+follow it: each of them but the last missed equally many occasions from 0, and the last
+any number from 0. The placer's slot takes a new time base's occasion 0 and the last time
+base's occasions into the waiting message, and the sequencer's queues carry the field, so
+any number of new time bases that start at occasion 0 keep their missed occasions while
+the group waits. The top-level bench `tb/time_base_tb.sv` (`make check-time-bases`, at 6
+and 12 lanes) runs four inputs that fail on release 3.3's RTL and pass now: the reported
+one (twelve time bases 3.25 us apart), time bases that pass two occasions each, and as
+many as the ring carries in one wait (386 with the documented writes, 429 with only
+`REF_LO` and `REF_HI`; 191 and 213 at 12 lanes). The placer bench's restart and run phases
+and the sequencer bench's `time_base_trains` test the joins in each unit, and mutants of
+them fail these. A new time base whose
+reference lies behind the sample count starts at a later occasion and still needs a
+message of its own: `make check-time-bases-behind` loses four of group 0's runs and five of
+group 1's, and is listed in `tb/pending` (below, Open). The logic adds 1,205 cells and no
+register (58,720 cells), and the 53% rule rounds the core's height one step up, so the
+top takes a new abstract: core 211.842 x 142.560 um, die 216.162 x 146.880 um, the west
+pins in their order 1.104 um further north (integration notes, section Deliverables, with
+the port arcs that change). The trial top's M9 straps now run to the die's edges, so that
+the taller block's pins keep a strap north of it; its hold repair takes 16 ps of margin
+and repairs the design rules again after the hold cells. The block's port buffers now
+stand beside their pins: a repair buffer 78 um inside the block on fe_stream[2] had put
+the model's hold 5.4 ps above flat timing at the top. The recorded runs gave **SIGNOFF
+PASS** for the block (30 passed, setup +36.6 ps, hold +14.7 ps, 109.7 mW),
+the trial top (28 passed, `levels` PASS, hold +12.5 ps by the models and +12.3 ps flat,
+the flat timing passing in every mode) and the derivative (29 passed, setup +27.1 ps,
+hold +8.5 ps, faults 5 of 5). Every own check of the three levels passed but the listed
+`check-time-bases-behind` at 6 and 12 lanes. `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit a03fcef, beside the project so that the lock was judged, with an
+empty build folder, took 103 min 20 s. The flow rebuilt all three finished DEFs byte for
+byte (block 50a59b3d..., trial top 76da2e05..., derivative c7f2715a...), and it gave
+**SIGNOFF PASS** in release mode at all three levels: the block with 31 passed (record 18
+of 18), the trial top with 29 (record 15 of 15) and the derivative with 30 (record 18 of
+18). Every own check passed but the listed `check-time-bases-behind` at both lane counts.
+CI on clean clones passed 23 steps: a03fcef in 14 min 3 s and 0a480b2 in 21 min 17 s, both
+beside the release run on the same machine (the later commits change documents only).
+
+Release 3.3. The sequencer took a window-full or missed message only once it had a place
+for it, each group kept four in a holding queue whose tail took the next missed occasion
+into its run, and the placer's message slot did the same while its sender waited. The space
+rule let antennas 1 to 3 use the last free report entry, so four reports are made after
+`rpt_ready` falls. The locked case `missed_run` took the reference model's files. Its
+release run on a clean checkout of commit 01144be gave **SIGNOFF PASS** in release mode at
+all three levels (`runs/release_3_3.rst`).
 
 Release 3.2. The sequencer's prediction now waits only for the group's reports to be
 written into the report queue, a missed message's reference check and cells are both
@@ -186,39 +205,40 @@ documents and merge the top's scan shift bench into the block's (its checks pass
 both levels after the change), and CI on a clean clone of 95d5012 passed 17 steps in
 13 min.
 
-Figures in the release 3.3 columns come from the recorded sign-off runs of the working
-tree at commit cb600e3 for the block and the trial top and at commit 5a03a88 for the
-derivative (the layouts that `make gds`, `make trial-gds` and `make l12-gds` built from the
-inputs of commits 4685c26 and 48d647e, which the later commits do not change) and the own
-checks on those layouts; those of release 3.2 from its recorded runs
-(`runs/release_3_2.rst`). The memories have typical views only, so figures that rest on
+Figures in the release 3.4 columns come from the recorded sign-off runs of the working
+trees at commit a5e1ff7 for the block, cb7a2a8 for the derivative and cb7a2a8 for the
+trial top (the layouts that `make gds`, `make l12-gds` and `make trial-gds` built from the
+inputs of commit a5e1ff7, which the later commits do not change) and the own
+checks on those layouts, the trial top's flat timing from the release run's check, which
+reads sign-off's parasitics of these layouts; those of release 3.3 from its recorded runs
+(`runs/release_3_3.rst`). The memories have typical views only, so figures that rest on
 them (power, IR drop, paths through the macros) are estimates.
 
-| target | limit | block, release 3.3 | block, release 3.2 | trial top, release 3.3 | derivative, release 3.3 layout |
+| target | limit | block, release 3.4 | block, release 3.3 | trial top, release 3.4 | derivative, release 3.4 layout |
 |---|---|---|---|---|---|
 | clk_dsp | 1.4 GHz (714.3 ps, 21.4 ps setup uncertainty) | 714.3 ps in func, shift and capture | 714.3 ps | 714.3 ps, each mode with the block's model of that mode | 714.3 ps in func, shift and capture |
-| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 57,535 after synthesis at six lanes, 9,899 registers, 575 spare cells | 56,586, 9,663 registers, 567 spare cells | 1,126 after synthesis (planned 1,000), 349 registers; 2,109 placed with 467 hold cells (HB cells of the finished DEF) | 74,887 after synthesis at twelve lanes, 12,089 registers, 749 spare cells |
+| standard cells | about 50,000, `LAG_LANES` 6 to 12 | 58,720 after synthesis at six lanes, 10,127 registers, 587 spare cells | 57,535, 9,899 registers, 575 spare cells | 1,125 after synthesis (planned 1,000); 1,996 placed with 418 hold cells (HB cells of the finished DEF) | 75,875 after synthesis at twelve lanes, 12,317 registers, 759 spare cells |
 | SRAM macros | 20 | 20, each clock pin gated by its enable | 20 | 20, in the block | 20 |
-| setup, all modes and corners | slack not negative; +20 ps planned | +36.8 ps worst (clk_dsp, capture, SS) | +34.5 ps | +56.7 ps by the models; flat +38.8 ps, inside the block (`make check-flat-timing`) | +28.5 ps worst (capture, SS) |
-| hold, SS and FF, all modes | slack not negative; +12 ps planned | +15.3 ps worst (FF) | +14.9 ps | +6.7 ps by the models, flat +7.1 ps (shift FF, the east slice), under the plan's +12 ps | +8.7 ps worst (shift, FF), under the plan's +12 ps |
+| setup, all modes and corners | slack not negative; +20 ps planned | +36.6 ps worst (clk_dsp, capture, SS) | +36.8 ps | +121.3 ps by the models; flat +38.8 ps, inside the block, ps (`make check-flat-timing`) | +27.1 ps worst (capture, SS) |
+| hold, SS and FF, all modes | slack not negative; +12 ps planned | +14.7 ps worst (FF) | +15.3 ps | +12.5 ps by the models, flat +12.3 ps (shift FF, the east slice's eph_data inputs) | +8.5 ps worst (shift, FF), under the plan's +12 ps |
 | uncertainty | 21.4 (clk_dsp), 30, 150, 300 ps setup, 8 ps hold | in the constraints; sign-off `sdc` PASS | the same | the block's, in the top's constraints; `sdc` PASS | the block's constraints; `sdc` PASS |
-| port budgets | block: tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns, test ports 7.2 ns; top: 25% of the period | sign-off `sdc`, `slack`, `clocks` PASS; scan_en by `make check-scan-enable`, tree at most 862.6 ps, first clk_dsp pulse met by 3,106.3 ps | PASS; scan_en tree 1,362 ps, first clk_dsp pulse met by 2,594.9 ps | PASS from the neighbours' registers; the block's reset, test_pulses and scan bounds stated again (T4) | sign-off `sdc`, `slack`, `clocks` PASS; `check-scan-enable` PASS |
-| models against flat timing | model slack at most 5 ps above flat on fe_, win_, eph_, rpt_, ring_ | hold at most 0.3 ps above flat, setup at most 0.4 ps above | release 3.2: hold at most 1.9 ps above flat | -- | not made (no views) |
+| port budgets | block: tap 661 ps, strobe 661 ps, east 400/356 ps, ring 2.5 ns, test ports 7.2 ns; top: 25% of the period | sign-off `sdc`, `slack`, `clocks` PASS; scan_en by `make check-scan-enable`, tree at most 1,190.8 ps, first clk_dsp pulse met by 2,782.0 ps | PASS; scan_en tree 862.6 ps, first clk_dsp pulse met by 3,106.3 ps | PASS from the neighbours' registers; the block's reset, test_pulses and scan bounds stated again (T4) | sign-off `sdc`, `slack`, `clocks` PASS; `check-scan-enable` PASS |
+| models against flat timing | model slack at most 5 ps above flat on fe_, win_, eph_, rpt_, ring_ | hold at most 1.9 ps above flat (win_strobe), setup at most 0.4 ps above (rpt_), at the trial top (`make check-flat-timing` in the release run) | hold at most 0.3 ps above flat, setup at most 0.4 ps above | -- | not made (no views) |
 | window strobe latency | at most 4 clk_smp cycles | 3 cycles, asserted on every window in the testbench | 3 | 5 at the top's pins (one register each way), asserted on every window | 3 cycles, asserted in the testbench |
-| clock skew per domain | 80 ps | 30.5 ps worst with the memory pins (clk_dsp, SS), `make clock-report` | 34.7 ps | 35.4 ps flat with the neighbours (tck_scan on the smp tree, shift, SS) | 36.9 ps worst with the memory pins, `make l12-clock-report` |
-| insertion from the pin, controller included | 350 ps in every mode | 309.3 ps worst (clk_dsp tree, shift, SS) | 318.9 ps | 339.9 ps from the top's pins to the block's registers (dsp tree, shift, SS), one BUFx12f included | 338.1 ps worst |
-| utilization at the start | 53% of cells, taps and macros | 52.99%, 53.2% with spares | 53.00% | 46.3% with the block | 53.00%, 53.3% with spares |
-| core shape | near 3:2, long side east-west | 213.192 x 140.400 um (ratio 1.518, the nearest 2.16 um height step), die 31,478.3 um2 (goal 30,850 to 32,400) | 210.438 x 140.400 um, die 31,079.8 um2 | die 372.978 x 190.080 um (70,895.7 um2), block fixed R0 30.5 um from the east edge | 226.962 x 153.360 um, die 231.282 x 157.680 um (36,468.5 um2), no die goal locked yet |
+| clock skew per domain | 80 ps | 29.8 ps worst with the memory pins (clk_dsp, SS), `make clock-report` | 30.5 ps | 32.4 ps flat with the neighbours (clk_dsp, capture, SS) | 36.9 ps worst with the memory pins, `make l12-clock-report` |
+| insertion from the pin, controller included | 350 ps in every mode | 307.2 ps worst (clk_dsp tree, shift, SS) | 309.3 ps | 337.8 ps from the top's pins to the block's registers (dsp tree, shift, SS), one BUFx12f included | 335.5 ps worst |
+| utilization at the start | 53% of cells, taps and macros | 52.99%, 53.2% with spares | 52.99% | 46.6% with the block | 53.00%, 53.3% with spares |
+| core shape | near 3:2, long side east-west | 211.842 x 142.560 um (ratio 1.486, the nearest 2.16 um height step), die 31,749.9 um2 (goal 30,850 to 32,400) | 213.192 x 140.400 um, die 31,478.3 um2 | die 372.978 x 190.080 um (70,895.7 um2), block fixed R0 30.1 um from the east edge | 228.582 x 153.360 um, die 232.902 x 157.680 um (36,724.0 um2), no die goal locked yet |
 | routing layers | signals M1 to M7, power M8 and M9 | sign-off `routing` PASS with top layer M7 | PASS | PASS, 0 router violations | sign-off `routing` PASS |
-| SLVT share | at most 35% | 17.9% of the final netlist | 15.3% | -- | 21.8% of the final netlist |
-| hold cells | at most 3,800 planned | 2,795 in the final netlist (`make hold-cells`) | 2,808 | 467 HB cells in the finished DEF | 3,838 in the final netlist (`make l12-hold-cells`), over the plan's 3,800 |
-| static IR drop at SS | 3% per rail, 1.5% in the block and 1.5% in the top from 3.1 | 0.85% VDD (5.35 mV), 0.84% VSS (5.27 mV), estimate | 1.23% VDD, 0.94% VSS | 0.84% worst rail (5.3 mV) from bumps 72 um apart, estimate | 0.79% worst rail (5.0 mV) against 1.5%, estimate |
+| SLVT share | at most 35% | 19.6% of the final netlist | 17.9% | -- | 22.8% of the final netlist |
+| hold cells | at most 3,800 planned | 3,250 in the final netlist (`make hold-cells`) | 2,795 | 418 HB cells in the finished DEF | 3,455, under the plan's 3,800 (release 3.3: 3,838) in the final netlist (`make l12-hold-cells`) |
+| static IR drop at SS | 3% per rail, 1.5% in the block and 1.5% in the top from 3.1 | 1.29% VDD (8.12 mV), 0.95% VSS (5.99 mV), estimate | 0.85% VDD, 0.84% VSS | 0.99% worst rail (6.2 mV) from bumps 72 um apart, estimate | 0.96% worst rail (6.1 mV) against 1.5%, estimate |
 | throughput | cell_cycles / lag_passes at most 1,050 | 22,593 / 22 = 1,027 | 1,027 | -- | 11,358 / 11 = 1,032.5 (limits 1,050, 11 passes, 11,550 cycles) |
-| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 48 captures at SS and FF on the routed netlist with its SDF, narrowest phase 47.59% (`make accept-clocks`) | 47.58% | the neighbours' controllers are of the block's design; the top's capture run counts their pulses | exact in 48 captures at SS and FF, narrowest phase 47.48% (`make l12-accept-clocks`) |
-| power, workload at SS | at most 125 mW planned | 109.5 mW (sign-off `power`, estimate) | 108.3 mW | 110.3 mW with the block | 122.8 mW (sign-off `power`, estimate; about 120 planned) |
-| function checks | coverage, both mutant bars | 99.40% of lines, 99.25% of branches, mutants 27 of 30 (one more proved equivalent) and 18 of 20 | 99.59%, 99.35%, 27 of 30, 19 of 20 | 100% of lines and branches of its own modules, mutants 29 of 30 and 20 of 20 | 99.40% of lines, 99.25% of branches at 12 lanes, mutants 27 of 30 and 18 of 20 |
-| scan chains | every chain shifts | 8 chains, 448 to 1,514 flops | 448 to 1,514 | each chain its block length plus two at the top's pins (`make check-trial-scan`) | 8 chains, 448 to 1,686 flops, each shifts on the final netlist |
-| sign-off | SIGNOFF PASS in func, shift and capture | **SIGNOFF PASS**, 30 passed (recorded run of cb600e3's tree) | SIGNOFF PASS (recorded run of 97c238a's tree; release run of f43b70d) | **SIGNOFF PASS**, 28 passed (recorded run of cb600e3's tree), `levels` PASS | **SIGNOFF PASS**, 29 passed (recorded run of 5a03a88's tree), faults 5 of 5 |
+| clock controllers at full rate | exact pulse count, no phase under 45% at either switch | exact in 48 captures at SS and FF on the routed netlist with its SDF, narrowest phase 47.60% (`make accept-clocks`) | 47.59% | the neighbours' controllers are of the block's design; the top's capture run counts their pulses | exact in 48 captures at SS and FF, narrowest phase 47.37% (`make l12-accept-clocks`) |
+| power, workload at SS | at most 125 mW planned | 109.7 mW (sign-off `power`, estimate) | 109.5 mW | 110.4 mW with the block | 123.8 mW (sign-off `power`, estimate; about 120 planned) |
+| function checks | coverage, both mutant bars | 98.60% of lines, 97.90% of branches, mutants 27 of 30 (one more proved equivalent) and 15 of 20 | 99.40%, 99.25%, 27 of 30, 18 of 20 | 100% of lines and branches of its own modules, mutants 29 of 30 and 20 of 20 | 98.60% of lines, 97.90% of branches at 12 lanes, mutants 27 of 30 and 15 of 20 |
+| scan chains | every chain shifts | 8 chains, 448 to 1,562 flops | 448 to 1,514 | each chain its block length plus two at the top's pins (`make check-trial-scan`) | 8 chains, 448 to 1,716 flops, each shifts on the final netlist |
+| sign-off | SIGNOFF PASS in func, shift and capture | **SIGNOFF PASS**, 30 passed (recorded run of a5e1ff7's tree) | SIGNOFF PASS (recorded run of cb600e3's tree; release run of 01144be) | **SIGNOFF PASS**, 28 passed (recorded run of cb7a2a8's tree), `levels` PASS | **SIGNOFF PASS**, 29 passed (recorded run of cb7a2a8's tree), faults 5 of 5 |
 
 ## Build and test
 
@@ -250,9 +270,11 @@ make check-block-unchanged # the finished DEF against release 3.0's digest; pass
                 # commits (last run at 31d7bdd), not on the layouts of release 3.2 and later
 make check-scan-enable # scan_en from its pin to every scan enable, clock-gate test enable
                 # and controller of the finished layout, against the edge that uses it
-make check-time-bases # the top-level time-base bench: four and five new time bases while
-                # messages wait (l12-check-time-bases at 12 lanes); check-time-bases-eight,
-                # eight of them, a listed miss
+make check-time-bases # the top-level time-base bench: twelve new time bases while messages
+                # wait, ten that pass two occasions each, and as many as the ring carries,
+                # with the documented writes and with REF_LO and REF_HI alone, side by side
+                # (l12-check-time-bases at 12 lanes); check-time-bases-behind, twelve whose
+                # reference lies behind the count, a listed miss
 make trial-gds  # the trial top: synthesis with the block as its model, floorplan, bump feed,
                 # placement, clock trees, routing, fill, and the GDS merged with the block's
                 # (build/trial_top/flow/); trial-synth, trial-place and the other stages alone
@@ -385,8 +407,11 @@ gives a reason to change the RTL, which stays frozen at 4d21cc3 (56,749 cells an
 reported faults, each with a failing test, and it is frozen again at commit a3ae700:
 56,586 cells and 14,633.7 um2 after synthesis. Release 3.3 changes it for the two faults
 of the sequencer's report path that a report gave, each with a failing test, and it is
-frozen again at commit 7a57c26: 57,535 cells after synthesis. A later RTL change needs a
-reason from a report, a review or a failing test.
+frozen again at commit 7a57c26: 57,535 cells after synthesis. Release 3.4 changes it for
+the fault that a report gave on release 3.3 (missed occasions of new time bases lost beyond
+five in one wait), with failing tests, and it is frozen again at commit 9ab9e65: 58,720
+cells after synthesis. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 Release 4.0, first part (the twelve-lane derivative): the lock and the derivative's
 configuration and design file, with the lane count as a define of the design file; the
@@ -415,6 +440,16 @@ prediction, the reference delay's read, STATUS bits 4:3, the 100 ns figures at c
 200 MHz, the ring reset's end of the time base, the reset lengths at 0.714 ns, the capture
 mask list and the trial top's slices in reset).
 
+Release 3.4: missed messages that carry the new time bases following their run, joined in
+the placer's slot and in the sequencer's queues; failing-before tests at the top (four
+inputs of `tb/time_base_tb.sv`, at 6 and 12 lanes), and tests in the placer and sequencer
+benches with the mutants that they catch; the interface's section Reports without the loss at a
+sixth `REF_HI` write; the core sized again at 53%; the trial top's straps to the die's
+edges, its hold margin and its design repair after the hold cells; the port buffers held
+beside their pins; the block, the trial top and the derivative laid out again and signed
+off, with the views, the integration notes' abstract, insertion and port-arc changes
+(`scripts/view_deltas.py`), and the planted stale view written against the new abstract.
+
 Release 3.3: the sequencer's message intake that takes a message only once it has a place,
 a holding queue of four for each group with its tail's run kept beside it, the placer's
 slot that joins missed occasions while its sender waits, and the space rule that lets the
@@ -430,34 +465,39 @@ written against the new abstract.
 
 Open:
 
-- The derivative is not released. Its recorded run and the release run of 01144be pass,
+- The derivative is not released. Its recorded run and the release run of a03fcef pass,
   but its die goal is not locked yet, and its hand-off views and its flat timing at a top
   are not made. The free placement without lane
   fences (+13.4 ps) beat the fenced one at placement (-24.2 ps); the fences were kept for
   the result bus's length, and both passed the placed target.
-- Line coverage counts 99.40% with unreachable items left out by reason; the locked bench
-  reaches neither a held missed message joined by the next, nor the queue's merge in the
-  cycle of a pop, nor a message that waits for a place, which the unit benches and
-  `tb/time_base_tb.sv` cover. Five mutants survive the locked bench in release 3.3's block
-  run (7, 8, 15, 93 and 95, each with its reason in `tb/README.rst`, section Surviving
-  mutants). Mutant 93 holds the placer's join at 0, which only a waiting sender reaches;
-  the placer bench's join phase catches it. At the top mutant 22 survives, the east slice's spare
-  load enable stuck at 1, which the block's one-cycle eph_ready stalls never reach
+- Missed reports of new time bases whose reference lies behind the sample count can still
+  be lost. Such a time base starts at a later occasion than 0, after the boundaries that
+  the skip passes, so its missed occasions need a message of their own, and a group keeps
+  at least seven besides the occasion queue (so do a missed occasion after a cut window
+  and a new time base after new time bases whose last missed a different number of
+  occasions than each one before it). Twelve such time bases in one wait lose four of group
+  0's runs and five of group 1's at 6 and 12 lanes (`make check-time-bases-behind` and
+  `l12-check-time-bases-behind`, listed in `tb/pending`), and the interface's section
+  Reports states the case. The report asked for no loss on any legal input; keeping every
+  new time base's first occasion, which software chooses, would take 8 bits for each, and
+  the `minimal` run starts 429 of them in one wait: about 3,400 bits a group against the
+  block's 10,127 registers.
+- Line coverage counts 98.60% with unreachable items left out by reason; the locked bench
+  writes no new time base while messages wait, so it reaches none of the joins of the
+  message trains, nor a message that waits for a place, which the unit benches and
+  `tb/time_base_tb.sv` cover. Eight mutants survive the locked bench in release 3.4's block
+  run (7, 8, 15, 93, 95, 96, 99 and 101, each with its reason in `tb/README.rst`, section
+  Surviving mutants); the placer bench catches 93, 99 and 101, and 95 differs only where a
+  stall may lose reports. At the top mutant 22 survives, the east slice's spare load enable
+  stuck at 1, which the block's one-cycle eph_ready stalls never reach
   (`tb/trial_top/README.rst`).
-- Missed reports of any number of `REF_HI` writes in one wait cannot all be kept: the tap
-  and the ring have no ready, so each new time base's occasions need a run of their own for
-  as long as the group waits, and each group keeps seven runs or window-full messages
-  besides the occasion queue. Five writes in one wait lose nothing, six passed in
-  `tb/time_base_tb.sv`, and eight lose one of group 1's runs at 6 and 12 lanes (`make
-  check-time-bases-eight` and `l12-check-time-bases-eight`, listed in `tb/pending`). The
-  interface's section Reports names the case (a sixth `REF_HI` write before the missed
-  occasions from before the first have been reported), where a report asked for no loss
-  at any number of writes; that request cannot be met by a finite store.
-- The derivative's hold slack is +8.7 ps and the trial top's +6.7 ps by the models (+7.1
-  ps flat), under the plan's +12 ps, and the derivative's final netlist has 3,838 hold
-  cells against the plan's 3,800. The derivative's die of 36,468.5 um2 lies 0.7% over the
-  36,200 um2 that the plan gave at most. The trial top's insertion from its pins reaches
-  339.9 ps of the 350 ps limit (shift, SS).
+- The derivative's hold slack is +8.5 ps (shift, FF), under the plan's +12 ps and 0.2 ps
+  less than release 3.3's +8.7 ps. Its die of 36,724.0 um2 lies 1.4% over the 36,200 um2
+  that the plan gave at most, where release 3.3's 36,468.5 um2 lay 0.7% over: the message
+  trains widen its core by 1.620 um by the 53% rule. Its hold cells, 3,455, are now under
+  the plan's 3,800 (release 3.3: 3,838). The trial top's insertion from its pins reaches
+  337.8 ps of the 350 ps limit (shift, SS); its hold, +12.5 ps by the models and +12.3 ps
+  flat, is now over the plan's +12 ps (release 3.3: +6.7 and +7.1 ps).
 - Sign-off's crossing check reads the block's pins at the top by its functional model
   in every mode, so the shift paths at the block's ports are listed as crossings of
   scheme other with that reason and are not verified by it; the flat timing times them
