@@ -516,8 +516,12 @@ Open:
 - The memory gate check runs on the final netlist in func and capture only; shift is
   checked on the RTL alone, since no run of the top-level bench shifts, and the netlist's
   capture run finds every enable low, so enabled capture cycles are checked on the RTL.
-- The controller acceptance on release 3.3's layout shows 3 timing-check violations at
-  SS and 1 at FF, all on synchronizer first stages in capture; the bench itself passes. Every register that receives a crossing between clk_dsp, clk_smp and the ring
+- The controller acceptance on release 3.4's layout shows 6 timing-check violations at
+  SS, all on synchronizer first stages in capture, and 22 at FF: one such, and 21
+  pulse-width checks at clock pins 0.14 to 0.19 ns after test_mode falls at the return to
+  func, where the bench's sequence lets the mode multiplexers cut a fast pulse while the
+  resets are held (the derivative's: 4 at SS, on synchronizer first stages, and none at
+  FF); the bench itself passes. Every register that receives a crossing between clk_dsp, clk_smp and the ring
   domain, and so can capture an unknown value in any capture, is listed in the integration
   notes for masking.
 - The plan's pipeline stages and east-port levers for 1.4 GHz were not built, because
